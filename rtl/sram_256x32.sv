@@ -1,0 +1,34 @@
+// ============================================================================
+// sram_256x32.sv
+// Survivor memory macro, write and read ports
+// ============================================================================
+
+module sram_256x32 (
+  input  logic        wr_clk,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        rd_clk,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic [31:0] port0_unused;
+
+  // Port 0 writes only
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (wr_clk),
+    .csb0   (~wr_en),
+    .web0   (1'b0),
+    .wmask0 (4'b1111),
+    .addr0  (wr_addr),
+    .din0   (wr_data),
+    .dout0  (port0_unused),
+    .clk1   (rd_clk),
+    .csb1   (~rd_en),
+    .addr1  (rd_addr),
+    .dout1  (rd_data)
+  );
+
+endmodule
