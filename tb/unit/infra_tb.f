@@ -1,0 +1,19 @@
+--timescale 1ns/1ps
+-DFUNCTIONAL
+-DUNIT_DELAY=
+${PDK_ROOT}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
+${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+rtl/struvite_pkg.sv
+rtl/sync_bit.sv
+rtl/reset_sync.sv
+rtl/clock_gate.sv
+rtl/sram_512x32.sv
+rtl/async_fifo.sv
+rtl/rx_ingress.sv
+rtl/burst_buffer.sv
+rtl/clock_control.sv
+rtl/burst_control.sv
+rtl/stream_out.sv
+rtl/reg_ring.sv
+tb/unit/infra_tb.sv
