@@ -1,0 +1,766 @@
+==============================
+Struvite-DEMOD Specification
+==============================
+
+1. Design
+=========
+
+Struvite-DEMOD demodulates GMR-1 3G packet-data bursts for the handheld
+satellite-phone chip. The chip has one instance, placed in the baseband
+subsystem on sky130hd.
+
+The RF front end delivers matched-filtered I/Q samples at two samples per
+symbol on rx_clk. They are written into one half of a ping-pong burst buffer.
+When a burst is complete the block starts its own gated core clock. A
+pilot-aided estimator picks the timing phase, measures the frequency offset and
+fits a three-tap channel. A derotator then reads the burst back through an NCO
+and feeds a 16-state reduced-state trellis equalizer with per-survivor ISI
+cancellation. Decisions leave with a 4-bit reliability on a 32-bit valid/ready
+stream to the DSP on dsp_clk. Configuration and status ride the chip's register
+ring on ring_clk. The core clock stops again when the burst is finished and no
+other burst is waiting.
+
+The ports, registers and stream format are specified in the Struvite-DEMOD
+Interface Specification. Clocking, pins and hand-off views for the chip are
+given in the Struvite-DEMOD Integration Notes.
+
+2. Main figures
+===============
+
+The main figures are listed in the following table. They are the
+specification's and are never relaxed.
+
+===============================  ==================================================
+Item                             Value
+===============================  ==================================================
+Top module                       struvite_demod, one flat level
+Kit                              sky130hd, corners ss_100C_1v60, tt_025C_1v80,
+                                 ff_n40C_1v95
+Core clock                       83.3 MHz (12.0 ns), behind the block's root gate
+Planned size                     about 36,000 cells after synthesis, six SRAM macros
+Sizing parameter                 LANES (branch-metric lanes), 4 or 8
+Burst                            64 to 1,024 samples, 32 to 512 symbols,
+                                 2 samples per symbol
+Modulations                      pi/4-QPSK and 16APSK
+Equalizer                        16 states, 4 branches per state
+Output                           4-bit symbol and 4-bit reliability per symbol
+Latency                          last sample to last decision of a 512-symbol
+                                 burst within 12,000 core cycles
+Outline                          rectangle 1.6:1, long side south, 45% utilization
+Metal                            signals met1 to met4, met5 for the power grid only
+Static IR drop                   under 3% per rail
+===============================  ==================================================
+
+3. Interfaces
+=============
+
+Every wide interface sits on the south edge in the baseband subsystem's pin
+order. The interfaces are summarized in the following table. Each port is
+driven by sky130_fd_sc_hd__buf_4 and loaded with 20 fF in the constraints, and
+every output comes straight from a flip-flop.
+
+=============  ============================================  ========  =============  =======================
+Interface      Ports                                         Clock     Edge           Budget
+=============  ============================================  ========  =============  =======================
+Samples        rx_clk, rx_rst_n, rx_valid, rx_first,         rx_clk    south, west    input 45 ns
+               rx_last, rx_data[23:0]
+Decisions      dsp_clk, dsp_rst_n, dsp_valid, dsp_first,     dsp_clk   south, middle  output 10 ns,
+               dsp_last, dsp_data[31:0], dsp_ready                                    ready input 8 ns
+Register ring  ring_clk, ring_rst_n, ring_in, ring_shift,    ring_clk  south, east    input and output 50 ns
+               ring_update, ring_capture, ring_out
+Core clock     core_clk, core_rst_n                          core_clk  north, middle  none
+Test           test_mode, scan_en, scan_in[7:0],             test      north          50% of the 50 ns
+               scan_out[7:0]                                                          period
+=============  ============================================  ========  =============  =======================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The four clocks are mutually asynchronous in functional mode. Their
+constraints are given in the following table. Setup uncertainty is 3% of each
+period and hold uncertainty is 50 ps.
+
+==========  ===============================  ============  ===========  ==========
+Clock       Source                           Period (ns)   Setup (ns)   Hold (ns)
+==========  ===============================  ============  ===========  ==========
+core_clk    chip PLL, then the root gate     12.0          0.36         0.05
+rx_clk      front end, with the samples      106.8         3.204        0.05
+dsp_clk     DSP, stopped at will             20.0          0.60         0.05
+ring_clk    register ring, always on         100.0         3.00         0.05
+shift mode  one 20 MHz test clock on all     50.0          1.50         0.05
+            four clock ports
+==========  ===============================  ============  ===========  ==========
+
+Setup is checked at ss_100C_1v60 with 5% OCV, and hold at ss and ff. The SRAM
+macros have a typical view only and are derated by 10% at the other corners, so
+their timing figures are estimates. Insertion delay is at most 3.5 ns and skew
+at most 0.6 ns in every domain, with the core measured after the root gate.
+
+4.2 Core clock gating
+---------------------
+
+The core_clk port toggles whenever the chip is in functional mode. A few
+registers stay on the ungated clock: the core reset synchronizer, the
+half-full synchronizers, the synchronizer of the DSP side's FIFO clear request
+and the gate enable. Every other core register runs on
+the output of one root gate, a sky130_fd_sc_hd__sdlclkp_4 whose test enable is
+test_mode. The gate enable comes straight from a flop on the ungated clock.
+
+The gate enable is a level. It is high while any of the following holds:
+
+* the core is busy with a burst, including its configuration snapshot and
+  status handshakes,
+* a half is full and not yet taken,
+* the DSP side requests a clear of the output FIFO, or the core side of the
+  FIFO is clearing.
+
+The gate closes only when no SRAM access is in flight, the last decision word of
+the burst has been written into the output FIFO and no half is waiting. A burst
+that completes while the core is busy therefore keeps the clock running. The
+first gated core edge must come within 6 core periods (72 ns) of a half's full
+flag leaving the rx domain. The path is two synchronizer stages, the enable
+flop and the gate latch, which gives 55 to 64 ns.
+
+4.3 Resets
+----------
+
+Each domain has its own active-low reset pin and synchronizer. A synchronizer
+asserts asynchronously and deasserts on its domain's clock after two stages.
+The core reset is synchronized on the ungated core_clk, and that one
+synchronized reset drives both the ungated and the gated core registers. The
+core reset tree reaches every core register within one period and is timed by
+recovery and removal at ss and ff. No reset path is set false.
+
+A reset of one domain alone leaves the other domains running and every
+crossing in a known state, because every crossing uses levels. The outcome of
+each reset alone is given below.
+
+rx reset
+   The rx side clears its full flags, write address, open burst and
+   dropped-burst counter. The held counts and burst numbers have no reset, so
+   they cannot change under a core that is taking a half. Any burst that the
+   core has not taken is dropped, including one being written. The rx-side
+   synchronizers of the core's taken flags reset to 1, so no half looks free
+   until the core's real taken levels have passed through two rx stages. A
+   half that the core is reading is therefore never overwritten. The burst
+   buffer contents are not cleared.
+
+core reset
+   The core side clears its taken flags and abandons the burst in progress,
+   whose remaining decisions are never sent. The half it was reading becomes
+   free once the rx side has lowered its full flag. A reset that comes before
+   that leaves the half full and not taken, so the burst is taken again and
+   processed whole. A half that is full and not taken stays full and is
+   taken after the reset, the older by burst number first. The core-side FIFO logic clears
+   itself and requests a clear of the DSP side, as described for the output
+   FIFO below. Pending snapshot and status handshakes return to idle through
+   their four phases.
+
+dsp reset
+   The DSP-side FIFO logic clears itself and requests a clear of the core side.
+   The core clock is woken to serve the request. The core side is blocked
+   while the DSP side is in reset, so processing stalls as it does for a
+   stopped dsp_clk. After the clear, the words of the burst in progress are
+   discarded until the next burst's first word.
+
+ring reset
+   The ring register and the configuration registers return to their reset
+   values. The ring forces the snapshot acknowledge low, so a pending snapshot
+   request is served again with the reset configuration. A core that had
+   already seen the acknowledge keeps the snapshot from before the reset,
+   which the ring holds in a register without reset. A pending status or
+   dropped-count request is accepted again once the ring is out of reset.
+
+The output FIFO has one reset per side, and each reset acts only on its own
+side. A reset blocks its side asynchronously. Once out of reset, that side
+requests a clear of the other side with a level. The other side clears its
+pointer synchronously and acknowledges with a level, and the requesting side
+then clears its own pointer and withdraws the request. The pointers have no
+asynchronous reset, because a pointer that jumped on a reset could be seen by
+the other side and release stale words. Each side stays blocked from its own
+reset, or from the first sight of the other side's reset or request, until the
+handshake has closed, so dsp_valid stays low while either side is in reset or
+clearing. After a clear in mid-burst the core-side writer discards
+words until the next burst's first word, so the DSP never receives the tail of
+a burst without its head.
+
+In shift mode test_mode bypasses every reset synchronizer, so the reset pins
+control the registers directly. The shift constraints hold every reset pin at
+its inactive level.
+
+4.4 Modes
+---------
+
+The modes are func, the main mode, and shift. In shift mode one 50 ns test
+clock drives all four clock ports, scan_en and test_mode are 1, and the four
+clocks keep their names and are timed as synchronous.
+
+There are eight scan chains with full scan. Each chain stays within one clock
+domain where its length allows, and a lockup latch (sky130_fd_sc_hd__dlxtn)
+separates domains where a chain crosses. Sign-off holds the registers on port
+paths within 2% of the period of their clock's mean arrival, so no chain begins
+or ends on a register of the ungated core branch.
+
+4.5 Crossings
+-------------
+
+Every crossing uses levels and not toggles. The crossings are listed in the
+following table, and every other signal stays in its own domain. Every bit
+synchronizer has two stages with no logic between them.
+
+=========  ===============  ===================================  ==========================================
+From       To               Signal                               Scheme
+=========  ===============  ===================================  ==========================================
+rx         core, ungated    full, one level per half, with its   2-stage synchronizer, reset value 0, count
+                            11-bit sample count and 2-bit burst  and number held by rx while full is high
+                            number
+core       rx               taken, one level per half            2-stage synchronizer, reset value 1
+core       dsp              decision words, 34 bits              asynchronous FIFO of 16 words, Gray
+                            (first, last, data)                  pointers, 2 stages each way
+core, dsp  dsp, core        FIFO clear request and acknowledge   held levels, 2 stages each way
+ring       core             configuration snapshot at burst      four-phase request and acknowledge,
+                            start                                snapshot held by the ring while
+                                                                 acknowledge is high
+core       ring             status at burst end                  four-phase, status held by the core while
+                                                                 request is high
+rx         ring             dropped-burst count                  four-phase, count held by rx while
+                                                                 request is high
+=========  ===============  ===================================  ==========================================
+
+A half is free for writing only when its full and taken flags, as seen in the
+rx domain, are both low. The rx side raises full when the burst's last sample
+is written. The core raises taken when it starts the burst, the rx side then
+lowers full, and the core lowers taken when it releases the half at the end of
+the burst.
+
+5. Units
+========
+
+The RTL is one module per file, written by hand and pipelined for 12 ns. SRAMs,
+clock gates and synchronizers sit behind wrappers. The units are listed in
+data-flow order in the following table.
+
+==================  =========  ================================================================
+Unit                Domain     Function
+==================  =========  ================================================================
+rx_ingress          rx         sample register, write address, half select, burst framing,
+                               dropped-burst count
+burst_buffer        rx, core   four 512x32 macros, written on rx_clk, read on the gated core
+                               clock, read mux and read register
+clock_control       core,      wake on a full half or a clear request, root gate, stop when
+                    ungated    idle
+burst_control       core       half selection, configuration snapshot, burst sequence, status
+pilot_estimator     core       timing phase, frequency offset, three-tap channel fit, tables
+cordic              core       pipelined CORDIC shared by the estimator (vectoring) and the NCO
+                               (rotation)
+derotator           core       reads the chosen sample phase, rotates by the NCO phase, sends
+                               one symbol at a time
+branch_metric       core       LANES lanes, per-survivor ISI cancellation, distance to each
+                               point of a subset
+acs_array           core       LANES/4 four-way add-compare-select units, modulo path metrics,
+                               state schedule, two banks
+traceback           core       three pointers over four blocks of 64 symbols, survivor memory,
+                               reliability store
+stream_out          core, dsp  reversal buffer, packing, asynchronous FIFO, valid/ready port
+reg_ring            ring       ring register, configuration and status registers, crossings
+                               to the core and rx domains
+==================  =========  ================================================================
+
+5.1 Burst control
+-----------------
+
+Each half carries its sample count (11 bits) and a 2-bit burst number, both
+held by the rx side while the half's full flag is high. Burst numbers count
+accepted bursts modulo 4, so two full halves carry numbers that differ by one.
+The rx side writes a new burst into half 0 when it is free and into half 1
+otherwise. The core takes whichever half is full and not taken. When both are,
+it takes the older one, which is half h when the number of half h plus 1
+equals the number of the other half modulo 4.
+
+A burst of count samples has N = floor(count / 2) symbols. Samples 2k and 2k+1
+are the two sample phases of symbol k, and an odd last sample is not used. At
+the start of a burst the core requests a configuration snapshot from the ring
+and holds it for the whole burst. At the end it sends the burst's status to the
+ring and releases the half.
+
+5.2 Front end
+-------------
+
+The pilot symbols are symbols 0 to 17 (the preamble) and every symbol k >= 32
+with k mod 32 < 4. The estimator correlates the pilots on both sample phases
+and picks the phase with the larger correlation, unless phase_mode is 1, which
+forces phase 0. It takes the frequency offset from a differential pilot
+correlation through the CORDIC, unless freq_enable is 0, which forces the
+frequency word to 0. The frequency word is signed 16 bits in units of
+2 pi / 65536 rad per symbol. The estimator then fits a three-tap channel h0,
+h1, h2 by least squares on the derotated pilots.
+
+From the taps it fills three tables of h times every constellation point, with
+I and Q each signed 12 bits:
+
+   T_t[idx] = saturate12( round_shift( h_t P[idx], 8 ) ),  t = 0, 1, 2
+
+The derotator reads the chosen sample phase of each symbol back from the
+buffer, rotates it by the NCO phase and sends the symbols y(0) to y(N-1) to the
+equalizer, each with I and Q signed 12 bits. The equalizer starts taking
+symbols once the tables are written.
+
+5.2.1 Front end fixed-point algorithm
+'''''''''''''''''''''''''''''''''''''
+
+This section takes the exact fixed-point algorithm of the front end: the pilot
+values, correlations, CORDIC, channel fit, rounding of h_t and the NCO.
+
+5.3 Constellations
+------------------
+
+Constellation points have a unit radius of 256. A symbol index is
+i = 4c + pt, where c is the subset (0 to 3) and pt the point within the subset
+(0 to 3). Coordinates are R cos and R sin of the angle, rounded half away from
+zero.
+
+For 16APSK, pt 0 is the inner-ring point at radius 100 and angle 45 + 90c
+degrees. Points pt 1, 2 and 3 lie on the outer ring at radius 256 and angle
+15 + 30n degrees, with n = c, c + 4 and c + 8. The table index is
+idx = 4c + pt and the output symbol value is 4c + pt. The resulting points are
+listed in the following table as (I, Q).
+
+======  ============  ============  ============  ============
+Subset  pt 0          pt 1          pt 2          pt 3
+======  ============  ============  ============  ============
+0       (71, 71)      (247, 66)     (-181, 181)   (-66, -247)
+1       (-71, 71)     (181, 181)    (-247, 66)    (66, -247)
+2       (-71, -71)    (66, 247)     (-247, -66)   (181, -181)
+3       (71, -71)     (-66, 247)    (-181, -181)  (247, -66)
+======  ============  ============  ============  ============
+
+For pi/4-QPSK each subset is the single point of the symbol's rotation, so pt
+is always 0. Symbol k uses radius 256 at angle 45 + 90c degrees when k is even
+and 90c degrees when k is odd. The table index is idx = 4 (k mod 2) + c, table
+entries 8 to 15 are unused and zero, and the output symbol value is c. The
+points are listed in the following table.
+
+========  ============  ============  ============  ============
+k         c = 0         c = 1         c = 2         c = 3
+========  ============  ============  ============  ============
+even      (181, 181)    (-181, 181)   (-181, -181)  (181, -181)
+odd       (256, 0)      (0, 256)      (-256, 0)     (0, -256)
+========  ============  ============  ============  ============
+
+5.4 Trellis
+-----------
+
+The trellis state is the pair of subsets of the last two symbols. State
+s = 4a + b holds subset a of x(k-1) and subset b of x(k-2). A branch from
+state (a, b) with new subset c leads to state (c, a) = 4c + a, so the four
+predecessors of state (c, a) are (a, b') for b' = 0 to 3. The survivor of a
+state holds the full table indices x1 = x(k-1) and x2 = x(k-2) of its
+surviving path. At the start of a burst every path metric and every survivor
+is 0.
+
+The arithmetic below is bit-exact in the reference model and the RTL. For
+symbol k, a predecessor (a, b') with survivor x1, x2, a new subset c and a
+point pt give the following values.
+
+1. ISI: s = T_1[x1] + T_2[x2], complex, 13 bits signed, not saturated. Both
+   terms are 0 for k = 0, and the T_2 term is 0 for k = 1.
+2. Error: e = (y(k) - T_0[idx(c, pt, k)]) - s, computed exactly for I and Q.
+3. Magnitude: m = e when e >= 0, else the ones' complement of e (-e - 1), for
+   each part.
+4. Scaled magnitude: v = min(127, m >> S), where S is bm_shift from the
+   configuration (0 to 15).
+5. Squared distance: d = v_I^2 + v_Q^2.
+6. Point metric: bm(pt) = min(255, d >> 5).
+7. Branch metric: bm = the minimum of bm(pt) over the points of the subset,
+   ties to the lower pt. The chosen pt goes with the branch. For pi/4-QPSK
+   only pt 0 exists.
+8. Candidate: cand(b') = (PM(a, b') + bm) mod 4096.
+
+The add-compare-select of state (c, a) then gives the following results.
+
+* Modulo compare: x is less than y when bit 11 of (x - y) mod 4096 is 1.
+* Every minimum is a scan in ascending index order that keeps the first strict
+  minimum, so a tie goes to the lower index. The hardware may reduce in any
+  tree or state order provided that it keeps this result.
+* New path metric: PM(c, a) = cand(b*), where b* is the best predecessor.
+* New survivor: x1 = idx(c, pt*, k), where pt* is the point of the best branch,
+  and x2 = the x1 of predecessor (a, b*).
+* Decision nibble of state s = (c, a): bits 1:0 hold b* and bits 3:2 hold pt*.
+  The nibble occupies bits 4s+3 to 4s of the symbol's 64-bit decision word.
+* Margin: min(15, (cand(second) - cand(b*)) mod 4096), where the second
+  candidate is the minimum of the other three.
+* Best state s*_k: the state with the smallest new path metric of symbol k,
+  ties to the lower state index. Its margin m_k and its index are stored as the
+  reliability entry of symbol k-2 (k >= 2), 8 bits in all.
+
+The ACS of symbol k chooses between predecessors that differ only in the
+subset of symbol k-2, which is why its margin describes symbol k-2. The 16APSK
+point within a subset gets no separate measure.
+
+5.5 Symbol loop, state order and banks
+--------------------------------------
+
+The branch-metric unit has LANES lanes and the ACS array LANES/4 four-way
+units. One symbol has 64 branches, so it takes 64 / LANES core cycles: 8 at
+LANES 8 (two states a cycle) and 16 at LANES 4 (one state a cycle). Each ACS
+updates a state in one cycle, and its new survivor feeds the branch metrics of
+its four successors in the next symbol. The survivor select, ISI cancellation,
+distance and minimum must therefore finish between a state's ACS and the ACS
+of its successors, which pipelining cannot remove.
+
+The states are updated in a fixed periodic order. With two states a cycle an
+exhaustive search finds at most 4 cycles from a state's ACS to the ACS of its
+successors in the next symbol, which leaves 3 pipeline stages for the branch
+metric. With one state a cycle the loop has at least 8 cycles. In every such
+order some successors are updated before their predecessors in the next
+symbol. Path metrics and survivor points are therefore kept in two banks
+selected by symbol parity. The values of symbol k are written into bank
+k mod 2, and the ACS of symbol k+1 reads bank k mod 2. A testbench assertion
+checks that every ACS reads its predecessors' values of exactly the previous
+symbol.
+
+The state order of both legal values of LANES is given in section 5.5.1.
+
+5.5.1 State order table
+'''''''''''''''''''''''
+
+This section takes the state order for LANES 8 and LANES 4 as printed by the
+state-order generator of the reference model, with the command that prints it.
+
+5.5.2 Choice of LANES
+'''''''''''''''''''''
+
+LANES must divide the 64 branches of a symbol into whole states a cycle, so
+only 4 and 8 are legal. It is chosen at the first synthesis as the value whose
+cell count is nearest 36,000. The two counts are listed in the following table.
+The figures come from the first synthesis run and are entered from its record
+in runs/.
+
+=======  =========================  =====================
+LANES    Cells after synthesis      Distance from 36,000
+=======  =========================  =====================
+4        not yet synthesized
+8        not yet synthesized
+=======  =========================  =====================
+
+5.6 Traceback
+-------------
+
+The ACS of symbol k writes its 64-bit decision word to the survivor memory at
+address k mod 256. A traceback step from state s at symbol t reads the nibble
+of state s. It decodes symbol t as subset c = s >> 2 with point pt (value 4c +
+pt for 16APSK, c for pi/4-QPSK) and moves to state 4 (s mod 4) + b' at symbol
+t-1. The path state at symbol t is the state reached after symbol t, so it
+holds the subsets of symbols t and t-1.
+
+Three pointers work on the survivor memory: the write pointer of the ACS, the
+trace pointer and the decode pointer. Symbols are grouped in blocks of 64, and
+block b holds symbols 64b to min(64b + 63, N - 1). The blocks are decoded and
+sent in block order. Block b is decoded from one trace, defined by symbol index
+and not by cycle:
+
+* the trace starts at symbol K_b = min(64b + 127, N - 1),
+* its start state is s*_{K_b}, the best state of symbol K_b,
+* it walks back from K_b to 64b, and the steps from 64b + 63 down to 64b give
+  the decoded symbols of block b.
+
+Every block except the last two is therefore trained over the block that
+follows it. The trace of block b may start at any time once symbol 64b + 127
+has been written, but it must start from the best state of that symbol, so the
+best state of the last symbol of every block is kept until the block before it
+has been decoded. For the blocks that end within 64 symbols of the burst end,
+K_b is N - 1 and the start state is the best final state, so all of them lie on
+one path. A burst shorter than 128 symbols is decoded from the best final state
+alone. The start symbols for the burst lengths of the test cases are listed in
+the following table.
+
+=====  ======  ==========================================
+N      Blocks  K_b for b = 0, 1, ...
+=====  ======  ==========================================
+64     1       63
+100    2       99, 99
+257    5       127, 191, 255, 256, 256
+512    8       127, 191, 255, 319, 383, 447, 511, 511
+=====  ======  ==========================================
+
+The decode pointer walks each block from its last symbol to its first and
+writes each byte into the reversal buffer of stream_out at address j mod 64, so
+the stream carries the symbols in order.
+
+5.7 Reliability
+---------------
+
+The reliability rel(j) of a decoded symbol j <= N - 3 is m_{j+2} when the
+state of the decoding trace at symbol j+2 equals s*_{j+2}, and 0 otherwise. The
+trace passes symbol j+2 two steps before symbol j, so the decoder delays the
+path state by two steps. For the first two symbols of a block the state comes
+from the block that follows, which the trace has already walked.
+
+The last two symbols take their reliability from the final path metrics PM(s)
+and the best final state B = (c_f, a_f) with metric p_B. The differences are
+taken modulo 4096 and saturated to 15, as given in the following table.
+
+=====  ==============================================================
+j      rel(j)
+=====  ==============================================================
+N - 1  minimum of PM(s) - p_B over the states s = (c, a) with c /= c_f
+N - 2  minimum of PM(s) - p_B over the states s = (c, a) with a /= a_f
+=====  ==============================================================
+
+Each output byte holds the decoded symbol in bits 7:4 and rel(j) in bits 3:0.
+Four bytes make a word, with symbol 4w + j in byte j of word w, and the last
+word of a burst is padded with zero bytes. A burst of N symbols gives
+ceil(N / 4) words.
+
+The reference model returns, for every symbol, the decision word, the 16 path
+metrics, margins and survivors, the best state and its margin, the state of
+the decoding trace, the block plan and the output byte. A mismatch can then be
+traced to the first unit that differs.
+
+5.8 Backpressure
+----------------
+
+The whole chain stalls on backpressure. A full output FIFO stops the decode
+pointer. The survivor writer then waits at a symbol boundary until its next
+block has been decoded, and the derotator, CORDIC and branch-metric pipeline
+stop with it. A stop of dsp_clk of any length loses no decision, and the core
+clock keeps running until the last word is in the FIFO.
+
+6. Memories
+===========
+
+The six macros are the kit's sky130_sram macros, with typical Liberty only.
+They are listed in the following table.
+
+=====================  ==================================  ===============  ========================================
+Instance               Macro                               Size (um)        Use
+=====================  ==================================  ===============  ========================================
+buffer 0 to 3          sky130_sram_2kbyte_1rw1r_32x512_8   683.10 x 416.54  half h is buffers 2h (samples 0 to 511)
+                                                                            and 2h+1 (samples 512 to 1,023), one
+                                                                            24-bit sample in bits 23:0 of each word
+survivor 0 and 1       sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.50  decision bits 31:0 (states 0 to 7) and
+                                                                            63:32 (states 8 to 15) of symbol k at
+                                                                            address k mod 256
+=====================  ==================================  ===============  ========================================
+
+Port 0 of a buffer macro is written only, on rx_clk, with write mask 0111.
+Port 1 is read only, on the gated core clock. A survivor macro is written on
+port 0 and read by the trace and decode pointers on port 1, both on the gated
+core clock. At LANES 8 a symbol slot of 8 cycles has one write and two reads,
+so neither port is busy more than a quarter of the time.
+
+Read data appears after the falling edge and is registered at the next rising
+edge. A read request registered at edge t is sampled by the macro at edge t+1,
+and its data is captured by a flop at edge t+2.
+
+The flop stores beside the macros are listed in the following table.
+
+========================  ==============  ======  ==========================================
+Store                     Size            Flops   Use
+========================  ==============  ======  ==========================================
+path metrics              2 x 16 x 12     384     two banks by symbol parity
+survivor points           2 x 16 x 8      256     x1 and x2 table indices, two banks
+reliability store         256 x 8         2,048   margin and best-state index per symbol
+reversal buffer           64 x 8          512     one block of output bytes
+output FIFO               16 x 34         544     first, last and data
+channel tables            3 x 16 x 24     1,152   T_0, T_1, T_2
+========================  ==============  ======  ==========================================
+
+The reliability store and the reversal buffer add about 2,560 flops to the
+cell budget. The reliability store holds the best-state index beside each
+margin, which doubles it from the 1,024 flops of a margin alone.
+
+7. Latency budget
+=================
+
+The cycle budget of a 512-symbol burst is given in the following table. It is
+measured from the rx_clk edge that writes the last sample to the dsp_clk edge
+that accepts the last word, in 12 ns periods, with dsp_ready high. The workload
+bench run prints it as FIGURE burst_cycles, and the limit is 12,000. The
+figures are the plan's and have not yet been measured.
+
+==================================  ========================  ====================
+Step                                Core cycles, LANES 8      LANES 4
+==================================  ========================  ====================
+crossing and clock start            6                         6
+configuration snapshot              60                        60
+timing phase and frequency          400                       400
+channel fit and tables              300                       300
+equalization, 512 symbols           4,096 plus pipeline fill  8,192 plus fill
+traceback flush and output          500                       700
+total                               5,362 plus fill           9,658 plus fill
+==================================  ========================  ====================
+
+Samples may arrive on every rx_clk cycle, so a full burst of 1,024 samples
+takes 109.4 us, about 9,100 core cycles. At LANES 8 a full burst is finished
+before the next full burst is complete. At LANES 4 a burst takes longer than
+the next one needs to arrive, so back-to-back full-rate bursts can find no free
+half, and the drop rule of the Interface Specification, section 3.3, applies. A burst
+that completes while the previous one is still in the core waits at most about
+600 cycles at LANES 4, which keeps its own latency near 10,300 cycles, inside
+the limit.
+
+8. Floorplan
+============
+
+The outline is a rectangle at 1.6:1 with the long side south, sized for 45%
+utilization counted with the macros included. It is fixed at RTL freeze from
+the routed cell area, including taps, clock buffers and hold buffers, and then
+joins the sign-off limits as the die area goal. The plan's outline is about
+2,722 um by 1,701 um (section 9.5).
+
+The pin sides of the 512x32 macro, unmirrored, are listed in the following
+table. Its obstruction covers met1 to met4, so no signal crosses a macro.
+
+===========  =================================================
+Side         Pins
+===========  =================================================
+south        din0, wmask0, addr0[1:0], dout0, addr1[8:7]
+west         addr0[8:2], csb0, web0, clk0
+north        dout1, addr1[1:0], clk1
+east         addr1[6:2], csb1
+power        vccd1 west, vssd1 east, on met4
+===========  =================================================
+
+Four 683 um buffer macros and their channels do not fit along a 2,722 um edge,
+so the buffer is a 2 by 2 block. The placement follows the data flow.
+
+* The buffer block sits on the south edge above the sample pins. Its lower row
+  is unmirrored, with its write port facing a strip of about 60 um above the
+  south edge that holds the rx write registers.
+* The upper row is mirrored about the x axis, so the read ports of both rows
+  face one 60 um core-domain channel between them. The read data registers and
+  the read mux sit in that channel.
+* The upper row's write pins then face north, so a second rx register strip
+  runs along its north face, fed through the column channel between the two
+  columns.
+* Seven of the nine read-address pins of each buffer macro sit on its east and
+  south faces. The read-address registers are placed at the east faces by pin
+  query.
+* The survivor macros sit east of the buffer block near the stream pins, with
+  the traceback and stream_out between them and the south edge.
+* The branch-metric lanes and the ACS array sit in one compact region north of
+  the buffer block, at the centre of the core clock's sinks. The estimator,
+  CORDIC and derotator sit between that region and the read channel.
+* Macros keep 60 um channels between them and halos on their pin sides. A macro
+  sits flush with a core edge where a row under 14 um would otherwise result.
+* The grid uses met1 rails, met4 straps and met5 straps. Signals use met1 to
+  met4.
+
+Macro, pin and region placement are scripts that find objects by query.
+
+9. Derivation of sizes and margins
+==================================
+
+9.1 Path metric width
+---------------------
+
+Path metrics wrap modulo 2^W and are compared by the sign of their difference,
+the modulo normalization used in "A FEC architecture for UWB system", section
+on the Viterbi decoder, equations (3) and (5). The width is
+
+   W = ceil( log2( Dmax + k Lmax ) ) + 1,  with  Dmax <= Lmax log2(N)
+
+where Lmax is the largest branch metric, N the number of states and k the
+number of branch metrics added in one ACS step. Here Lmax = 255, N = 16 and
+k = 1, so Dmax = 255 x 4 = 1,020 and
+
+   W = ceil( log2( 1,020 + 255 ) ) + 1 = ceil( 10.32 ) + 1 = 12.
+
+The bound is loose for this trellis. Every state is reached from every other
+in two symbols, so the path metrics of one symbol span at most 2 x 255 = 510,
+and the candidates of one ACS at most 765. The modulo compare is correct while
+the difference stays under 2^(W-1) = 2,048, which leaves a factor of 2.7.
+
+9.2 Branch metric saturation
+----------------------------
+
+The squared distance d of two 7-bit magnitudes is at most 2 x 127^2 = 32,258.
+Dropping 5 bits leaves at most 1,008, which would need 10 bits and, by section
+9.1, a 14-bit path metric. The branch metric is saturated at 255 (8 bits)
+instead, which keeps W at 12.
+
+The saturation does not change a decision that matters. With the default
+bm_shift of 2, the metric reaches 255 at a distance of about 361 (1.4 unit
+radii). The nearest points of different 16APSK subsets are 132 apart (metric
+34) and the nearest pi/4-QPSK points 362 apart. A saturated branch adds 255
+to its path, so the clipped part can only change a comparison between paths
+that are both far from the received symbols. The model and the RTL clip in the
+same way, so the outputs stay bit-exact.
+
+9.3 Data widths
+---------------
+
+Samples, symbols and table entries are signed 12 bits for I and for Q. The unit
+radius of 256 takes 9 bits with the sign, which leaves 3 bits (18 dB) of
+headroom for the channel gain and noise peaks. The quantization noise of a
+12-bit word is 74 dB below full scale, far below the channel noise at any
+useful operating point.
+
+The error term is computed exactly. Each part lies between -8,189 and 8,191,
+because y and the three table terms are each 12 bits signed, so 14 bits signed
+hold it and any wider word gives the same result. The magnitude is clipped to
+7 bits after the bm_shift, so the squarer is 7 by 7 bits and d fits in 15 bits.
+
+9.4 Output FIFO depth
+---------------------
+
+The FIFO is 16 words deep. The derivation uses the following figures.
+
+* The dsp_clk to core_clk ratio is 50 / 83.3 = 0.60, so the DSP takes at most
+  0.6 words per core cycle while stream_out can write one word per core cycle.
+* A block of 64 symbols is 16 words. stream_out drains it from the reversal
+  buffer in 16 core cycles (192 ns).
+* A written word becomes visible to the DSP after the write-pointer
+  synchronizer, at most 1 core period plus 3 dsp periods (72 ns, 6 core
+  cycles). A read becomes visible to the writer after at most 1 dsp period plus
+  3 core periods (56 ns, 5 core cycles).
+
+During a drain the DSP can take at most 0.6 x (16 - 6) = 6 words, and the
+writer sees them 5 cycles late. The writer's view of the FIFO therefore rises
+to at least 13 words, so an 8-word FIFO would stall the drain and hold the
+reversal buffer. With 16 words a whole block fits even when the DSP takes
+nothing, so the reversal buffer is free 16 cycles after each block whenever the
+FIFO was empty. Gray-coded pointers need a power of two, so 16 is the smallest
+depth that holds a block.
+
+The DSP empties a full FIFO in 16 x 20 ns = 320 ns, about 27 core cycles, while
+the next block takes 512 core cycles at LANES 8. With dsp_ready high the FIFO is
+empty again long before the next block, so the DSP never holds up the
+equalizer.
+
+9.5 Outline
+-----------
+
+The outline follows from the cell and macro areas at 45% utilization. The
+macro area from the LEF sizes is
+
+   4 x 683.10 x 416.54 + 2 x 479.78 x 397.50 = 1,519,579 um2.
+
+The plan's standard-cell area after scan, taps and repair is about 565,000
+um2. The core area is then
+
+   (565,000 + 1,519,579) / 0.45 = 4,632,398 um2, about 4.63 mm2,
+
+and at 1.6:1 the sides are sqrt(4,632,398 / 1.6) = 1,701 um and 1.6 x 1,701 =
+2,722 um. Taps add about 47,000 um2 and clock and hold buffers about 17,500
+um2, which is why the outline is fixed from the routed cell area at RTL freeze
+and not from the synthesized one.
+
+9.6 Channels
+------------
+
+The channels between macros are 60 um wide. A 60 um channel holds 22 rows of
+2.72 um standard cells, enough for the read data registers and read mux of the
+buffer block (96 flops and their mux) with room for repair buffers. Along the
+channel it offers 88 met3 tracks at 0.68 um, and the read channel carries about
+65 signals lengthwise: the 24-bit read bus, the four macros' read address and
+select, and the clock. Across the channel it offers 130 met2 tracks and 65 met4
+tracks, less the met4 straps of the grid, for the pins of the facing macros.
+The vertical column channel carries the rx write bus (24 data bits, 9 address
+bits and the selects) to the upper strip on the same tracks.
