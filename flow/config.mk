@@ -1,0 +1,69 @@
+# ==============================================================================
+# config.mk
+# Layout flow settings for struvite_demod
+# ==============================================================================
+
+export PLATFORM     = sky130hd
+export DESIGN_NAME  = struvite_demod
+export LAYOUT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export VIEW_DIR    ?= $(abspath $(LAYOUT_DIR)/../build/flow)
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(VIEW_DIR)/synth/$(DESIGN_NAME).v
+export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(abspath $(LAYOUT_DIR)/../constraints/func.sdc)
+
+# ------------------------------------------------------------------------------
+# Macros and corners
+# ------------------------------------------------------------------------------
+SRAM_LARGE = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_SMALL = sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_LIB    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# Run-time copies, written by flow/macro_views.py. The SRAMs have a typical
+# view only, so it serves both corners, under two library names.
+export ADDITIONAL_LEFS = $(VIEW_DIR)/lef/$(SRAM_LARGE).lef \
+                         $(VIEW_DIR)/lef/$(SRAM_SMALL).lef
+export ADDITIONAL_LIBS = $(VIEW_DIR)/lib/$(SRAM_LARGE)_TT_1p8V_25C.lib \
+                         $(VIEW_DIR)/lib/$(SRAM_SMALL)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_LARGE).gds \
+                         $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_SMALL).gds
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                         $(patsubst %.lib,%_fast.lib,$(ADDITIONAL_LIBS))
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The outline is set in flow/floorplan.tcl from the netlist's area. This
+# value only lets the stock step start.
+export CORE_UTILIZATION   = 45
+export CORE_ASPECT_RATIO  = 0.625
+export CORE_MARGIN        = 4
+
+export POST_FLOORPLAN_TCL   = $(LAYOUT_DIR)/floorplan.tcl
+export IO_CONSTRAINTS       = $(LAYOUT_DIR)/pins.tcl
+export MACRO_PLACE_HALO     = 10 10
+export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/scan_swap.tcl
+export PDN_TCL              = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(LAYOUT_DIR)/check_grid.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 1
+export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/scan_stitch.tcl
+export HOLD_SLACK_MARGIN      = 0.15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4

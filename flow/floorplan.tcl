@@ -1,0 +1,188 @@
+# ==============================================================================
+# floorplan.tcl
+# Outline, macro placement and channels of struvite_demod
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set site_width 0.46
+set row_height 2.72
+
+# ------------------------------------------------------------------------------
+# Netlist area
+# ------------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+set scan_delta 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {![regexp {^sky130_fd_sc_hd__(e?df\w+)$} [$master getName] -> flop]} continue
+  set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$flop]
+  if {$twin ne "NULL"} {
+    set twin_area [expr {[ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
+    set scan_delta [expr {$scan_delta + $twin_area - $area}]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Utilization counts cells, taps and macros over the core, as
+# report_design_area does. Cells are the netlist after the scan swap, plus an
+# allowance for placement repair, the clock tree and hold buffers that is to be
+# replaced by the routed figure at RTL freeze. Taps took 0.15% of the core in
+# the first layouts.
+set target_utilization 0.45
+set repair_allowance   0.06
+set tap_share          0.002
+set aspect             1.6
+
+set placed_cells [expr {($cell_area + $scan_delta) * (1.0 + $repair_allowance)}]
+set core_area    [expr {($placed_cells + $macro_area) / ($target_utilization - $tap_share)}]
+set core_width   [expr {$site_width * ceil(sqrt($core_area * $aspect) / $site_width)}]
+set core_height  [expr {$row_height * ceil($core_width / $aspect / $row_height)}]
+set margin       [expr {4 * $row_height}]
+set die_width    [expr {$core_width + 2 * $margin}]
+set die_height   [expr {$core_height + 2 * $margin}]
+
+utl::report [format "Outline: cells %.0f um2, scan swap %.0f um2, macros %.0f um2" \
+  $cell_area $scan_delta $macro_area]
+utl::report [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um" \
+  $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site unithd \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+set core   [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top   [ord::dbu_to_microns [$core yMax]]
+
+# ------------------------------------------------------------------------------
+# Macro placement
+# ------------------------------------------------------------------------------
+# Each SRAM's top edge sits 0.8 um above a multiple of 6.9 um, where the
+# router found the macro pins reachable.
+set channel 60.0
+set halo    10.0
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc row_base {lowest height} {
+  set top [expr {6.9 * ceil(($lowest + $height - 0.8) / 6.9) + 0.8}]
+  return [expr {round(($top - $height) * 1000) / 1000.0}]
+}
+
+proc snap_x {x} {
+  set origin [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+  return [expr {$origin + 0.46 * ceil(($x - $origin) / 0.46)}]
+}
+
+proc place_sram {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+set buffers   [macros_of sky130_sram_2kbyte_1rw1r_32x512_8]
+set survivors [macros_of sky130_sram_1kbyte_1rw1r_32x256_8]
+if {[llength $buffers] != 4 || [llength $survivors] != 2} {
+  utl::error FLW 901 "Expected 4 buffer and 2 survivor SRAMs, found [llength $buffers] and [llength $survivors]."
+}
+
+set buffer_master [[lindex $buffers 0] getMaster]
+set buffer_width  [ord::dbu_to_microns [$buffer_master getWidth]]
+set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
+set survivor_master [[lindex $survivors 0] getMaster]
+set survivor_width  [ord::dbu_to_microns [$survivor_master getWidth]]
+set survivor_height [ord::dbu_to_microns [$survivor_master getHeight]]
+
+# Buffer block: 2 by 2 on the south edge. The lower row faces its write port
+# south onto the rx strip, the upper row is mirrored so that both read ports
+# face the core channel between the rows.
+set column_x [list [snap_x [expr {$core_x + $channel}]]]
+lappend column_x [snap_x [expr {[lindex $column_x 0] + $buffer_width + $channel}]]
+set lower_y [row_base [expr {$core_y + $channel}] $buffer_height]
+set upper_y [row_base [expr {$lower_y + $buffer_height + $channel}] $buffer_height]
+
+foreach inst $buffers x [concat $column_x $column_x] \
+        y [list $lower_y $lower_y $upper_y $upper_y] orient {R0 R0 MX MX} {
+  place_sram $inst $x $y $orient
+}
+
+# Survivor memories east of the buffer block, above the traceback and
+# stream_out logic that sits between them and the stream pins.
+set survivor_x [snap_x [expr {[lindex $column_x 1] + $buffer_width + $channel}]]
+set survivor_y [row_base [expr {$core_y + 3 * $channel}] $survivor_height]
+foreach inst $survivors {
+  place_sram $inst $survivor_x $survivor_y R0
+  set survivor_x [snap_x [expr {$survivor_x + $survivor_width + $channel}]]
+}
+
+# ------------------------------------------------------------------------------
+# Legality of the macro placement
+# ------------------------------------------------------------------------------
+set macros [concat $buffers $survivors]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 902 "Macro $name lies outside the core."
+  }
+  foreach edge [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
+                     [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
+    if {$edge > 0 && [ord::dbu_to_microns $edge] < 14.0} {
+      utl::error FLW 903 "Macro $name leaves a strip under 14 um to the core edge."
+    }
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+    set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    if {max($gap_x, $gap_y) < round(($channel - 1) * $dbu)} {
+      utl::error FLW 904 "Macros $name and [$other getName] are less than $channel um apart."
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Halos and channel blockages
+# ------------------------------------------------------------------------------
+# Every side of these SRAMs carries pins, so each gets a halo all round.
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  odb::dbBox_create $inst [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
+
+# Soft blockages keep logic out of the column channels, whose ends would
+# otherwise overflow in global routing. The channel between the buffer rows
+# stays open for the read registers.
+set column_gap_x [expr {[lindex $column_x 0] + $buffer_width}]
+create_blockage -soft -region [list $column_gap_x $lower_y \
+  [lindex $column_x 1] [expr {$upper_y + $buffer_height}]]
+set first_survivor  [[lindex $survivors 0] getBBox]
+set second_survivor [[lindex $survivors 1] getBBox]
+create_blockage -soft -region [list [expr {[lindex $column_x 1] + $buffer_width}] $survivor_y \
+  [ord::dbu_to_microns [$first_survivor xMin]] [expr {$survivor_y + $survivor_height}]]
+create_blockage -soft -region [list [ord::dbu_to_microns [$first_survivor xMax]] $survivor_y \
+  [ord::dbu_to_microns [$second_survivor xMin]] [expr {$survivor_y + $survivor_height}]]
