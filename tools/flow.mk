@@ -1,0 +1,145 @@
+# ==============================================================================
+# flow.mk
+# Synthesis and layout steps up to detailed placement
+# ==============================================================================
+# Included by the top Makefile from the repository root.
+
+FLOW_NAME   ?= flow
+BUILD       ?= $(CURDIR)/build/$(FLOW_NAME)
+NUM_CORES   ?= 6
+LANES       ?= 8
+DESIGN_NAME  = struvite_demod
+KIT          = $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+
+SYNTHESIS   = /usr/local/bin/gatesyn
+PLACE_ROUTE = /usr/local/bin/laypnr
+OPENROAD    = openroad
+
+# ------------------------------------------------------------------------------
+# Sources, from design.json unless given
+# ------------------------------------------------------------------------------
+DESIGN_JSON ?= design.json
+json_list    = $(shell python3 -c "import json,sys; d=json.load(open('$(DESIGN_JSON)')); v=$(1); print(' '.join(v if isinstance(v, list) else [v]))" 2>/dev/null)
+# RTL_LIST names a file of sources, one a line, in place of design.json's list.
+RTL_LIST    ?=
+RTL_FILES   ?= $(if $(RTL_LIST),$(shell grep -v '^#' $(RTL_LIST)),$(call json_list,d['files']))
+RTL_INCLUDE ?= $(call json_list,d.get('inc') or [])
+SDC_FILES   ?= $(call json_list,d['flow']['sdc'])
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_DIR    = $(BUILD)/synth
+NETLIST      = $(SYNTH_DIR)/$(DESIGN_NAME).v
+SRAMS        = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SCAN_FLOPS   = sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* $(SCAN_FLOPS)
+SDC_HELPER_DIR = /opt/signoff
+
+synth_env = \
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib" \
+	SYNTH_MACRO_LIBS="$(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	SYNTH_MACRO_LEFS="$(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(m).lef)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_INCLUDES="$(abspath $(RTL_INCLUDE))" \
+	SYNTH_SDC="$(abspath $(SDC_FILES))" SYNTH_PARAMETERS="LANES=$(LANES)" \
+	SYNTH_KEEP_HIERARCHY="$(SYNTH_KEEP_HIERARCHY)" SDC_HELPER_DIR=$(SDC_HELPER_DIR)
+
+$(NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json missing or empty"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(synth_env) $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[06]|PROOF-001" $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Macro views for layout
+# ------------------------------------------------------------------------------
+MACRO_VIEWS = $(foreach m,$(SRAMS),$(BUILD)/lef/$(m).lef $(BUILD)/lib/$(m)_TT_1p8V_25C.lib \
+	$(BUILD)/lib/$(m)_TT_1p8V_25C_fast.lib)
+
+$(MACRO_VIEWS) &: flow/macro_views.py
+	python3 flow/macro_views.py --lef-dir $(KIT)/sky130_sram_macros/lef \
+		--lib-dir $(KIT)/sky130_sram_macros/lib --out $(BUILD) $(SRAMS)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# The layout flow takes the netlist as written. Without -o on its two
+# synthesis files, each call of the stock flow would synthesize again.
+RESULTS = $(BUILD)/results/sky130hd/$(DESIGN_NAME)/base
+LOGS    = $(BUILD)/logs/sky130hd/$(DESIGN_NAME)/base
+ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+	OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(abspath $(firstword $(SDC_FILES))) \
+	VIEW_DIR=$(BUILD) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+	flow/pdn.tcl flow/check_grid.tcl
+PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/check_constraints.tcl
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(RESULTS)
+	cp -p $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC_FILES)
+	mkdir -p $(RESULTS)
+	cat $^ > $@
+
+check_env = LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %C.lib,$(MACRO_VIEWS))" \
+	SDC_FILES="$(abspath $(SDC_FILES))"
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(MACRO_VIEWS) flow/check_constraints.tcl
+	$(ORFS) do-1_synth
+	$(check_env) ODB_FILE=$@ REPORT_FILE=$(LOGS)/1_synth_constraints.log \
+		$(PLACE_ROUTE) -exit -no_init flow/check_constraints.tcl || { rm -f $@; exit 1; }
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(ORFS) do-place
+	$(check_env) ODB_FILE=$@ REPORT_FILE=$(LOGS)/3_place_constraints.log \
+		$(PLACE_ROUTE) -exit -no_init flow/check_constraints.tcl || { rm -f $@; exit 1; }
+
+# Each stage's database is also kept as DEF, for the other tools.
+$(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
+	ODB_FILE=$< DEF_FILE=$@ $(PLACE_ROUTE) -exit -no_init flow/write_def.tcl > $(LOGS)/$*.def.log 2>&1
+
+FLOORPLAN_DEFS = $(foreach s,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan,$(RESULTS)/$(s).def)
+PLACE_DEFS     = $(foreach s,3_3_place_gp 3_4_place_resized 3_place,$(RESULTS)/$(s).def)
+
+.PHONY: floorplan place
+floorplan: $(RESULTS)/2_floorplan.odb $(FLOORPLAN_DEFS)
+place: $(RESULTS)/3_place.odb $(PLACE_DEFS) layout-picture floorplan-check
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+PICTURE = $(BUILD)/struvite_demod_placed.png
+
+.PHONY: layout-picture floorplan-check early-check
+layout-picture: $(PICTURE)
+$(PICTURE): $(RESULTS)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ \
+		LEF_FILES="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS))" \
+		$(OPENROAD) -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+floorplan-check: $(RESULTS)/3_place.def
+	python3 flow/check_floorplan.py --def $< --config flow/config.mk --pins doc/pin_order.rst
+
+early-check: $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $<
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
