@@ -71,4 +71,73 @@ module clock_control (
     .gclk        (gclk)
   );
 
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Gate assertions
+  // --------------------------------------------------------------------------
+  // gated_tick toggles on every gated edge, so gated_edge, seen at an ungated
+  // edge, tells that the previous ungated edge passed the gate.
+  logic       gated_tick;
+  logic       gated_tick_seen;
+  logic       gated_edge;
+  logic [1:0] full_seen;
+  logic [2:0] wake_edges [2];
+  logic       checks_off;
+  int         gate_failures;
+
+  // The disable has a net of its own, so that lint does not take the reset
+  // for a synchronous input as well
+  assign checks_off = !rst_n || test_mode;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      gated_tick <= 1'b0;
+    end else begin
+      gated_tick <= ~gated_tick;
+    end
+  end
+
+  assign gated_edge = gated_tick != gated_tick_seen;
+
+  // wake_edges counts the ungated edges without a gated one, from the first
+  // that sees a full flag high. That edge comes at most one period after the
+  // rise, so a gated edge by the sixth edge lies within 72 ns of it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gated_tick_seen <= 1'b0;
+      full_seen       <= '0;
+      wake_edges      <= '{default: '0};
+    end else begin
+      gated_tick_seen <= gated_tick;
+      full_seen       <= full;
+      for (int h = 0; h < 2; h++) begin
+        if (full[h] && !full_seen[h]) begin
+          wake_edges[h] <= 3'd1;
+        end else if (gated_edge) begin
+          wake_edges[h] <= 3'd0;
+        end else if (wake_edges[h] != 3'd0) begin
+          wake_edges[h] <= wake_edges[h] + 3'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : gen_wake_check
+    assert property (@(posedge clk) disable iff (checks_off)
+                     wake_edges[h] == 3'd6 |-> gated_edge)
+      else begin
+        gate_failures++;
+        $error("no gated core edge within 6 periods of full[%0d]", h);
+      end
+  end
+
+  // A waiting half holds the enable from the edge after it is seen
+  assert property (@(posedge clk) disable iff (checks_off)
+                   waiting |=> gate_enable)
+    else begin
+      gate_failures++;
+      $error("clock gate closed with a half full and not taken");
+    end
+`endif
+
 endmodule

@@ -14,7 +14,7 @@ module sram_512x32 (
   output logic [23:0] rd_data
 );
 
-  logic [31:0] read_word;
+  logic [7:0]  read_unused;
   logic [31:0] port0_unused;
 
   // Port 0 writes only, bits 31:24 masked off
@@ -29,9 +29,7 @@ module sram_512x32 (
     .clk1   (rd_clk),
     .csb1   (~rd_en),
     .addr1  (rd_addr),
-    .dout1  (read_word)
+    .dout1  ({read_unused, rd_data})
   );
-
-  assign rd_data = read_word[23:0];
 
 endmodule

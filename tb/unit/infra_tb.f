@@ -16,4 +16,5 @@ rtl/clock_control.sv
 rtl/burst_control.sv
 rtl/stream_out.sv
 rtl/reg_ring.sv
+tb/clock_gate_checks.sv
 tb/unit/infra_tb.sv

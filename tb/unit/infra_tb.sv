@@ -17,11 +17,11 @@ module infra_tb;
   logic dsp_clk    = 1'b0;
   logic ring_clk   = 1'b0;
   logic dsp_run    = 1'b1;
-  logic core_rst_n = 1'b0;
-  logic rx_rst_n   = 1'b0;
-  logic dsp_rst_n  = 1'b0;
-  logic ring_rst_n = 1'b0;
-  logic test_mode  = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic rx_rst_n   = 1'b1;
+  logic dsp_rst_n  = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic test_mode  = 1'b1;
 
   always #6.0 core_clk = ~core_clk;
 
@@ -252,7 +252,8 @@ module infra_tb;
   // ==========================================================================
   // Bookkeeping
   // ==========================================================================
-  int errors = 0;
+  int errors   = 0;
+  bit checking = 1'b0;
 
   typedef struct {
     int         id;
@@ -282,10 +283,14 @@ module infra_tb;
   // Sample source
   // ==========================================================================
   // Drives count samples of burst id. first and last may be left off to make
-  // stray runs and unterminated bursts.
-  task automatic rx_send(input int id, input int count, input bit mark_first, input bit mark_last);
+  // stray runs and unterminated bursts. With at_once the first sample is
+  // driven without waiting for an edge, so it is transferred at the next one.
+  task automatic rx_send(input int id, input int count, input bit mark_first, input bit mark_last,
+                         input bit at_once = 1'b0);
     for (int i = 0; i < count; i++) begin
-      @(posedge rx_clk);
+      if (i > 0 || !at_once) begin
+        @(posedge rx_clk);
+      end
       #1;
       rx_valid = 1'b1;
       rx_first = mark_first && i == 0;
@@ -319,6 +324,12 @@ module infra_tb;
   // ==========================================================================
   logic        stub_hold = 1'b0;
   logic [23:0] read_samples[$];
+
+  // Stub inputs change 1 ns after the gated edge, clear of every sampling edge
+  task automatic core_step();
+    @(posedge gclk);
+    #1;
+  endtask
 
   always @(posedge gclk) begin
     if (buf_rd_valid) begin
@@ -361,12 +372,12 @@ module infra_tb;
 
     // Read every sample of the half
     for (int i = 0; i < count; i++) begin
-      @(posedge gclk);
-      buf_rd_en   <= 1'b1;
-      buf_rd_addr <= 10'(i);
+      core_step();
+      buf_rd_en   = 1'b1;
+      buf_rd_addr = 10'(i);
     end
-    @(posedge gclk);
-    buf_rd_en <= 1'b0;
+    core_step();
+    buf_rd_en = 1'b0;
     repeat (3) @(posedge gclk);
     if (read_samples.size() != count) begin
       fail($sformatf("burst %0d: %0d samples read back, expected %0d", id, read_samples.size(), count));
@@ -381,11 +392,12 @@ module infra_tb;
       id = int'(read_samples[0][23:16]);
     end
 
-    fe_phase     <= id[0];
-    fe_frequency <= {8'(id), 8'h5a};
-    fe_done      <= 1'b1;
-    @(posedge gclk);
-    fe_done <= 1'b0;
+    core_step();
+    fe_phase     = id[0];
+    fe_frequency = {8'(id), 8'h5a};
+    fe_done      = 1'b1;
+    core_step();
+    fe_done = 1'b0;
 
     burst.id          = id;
     burst.count       = count;
@@ -398,36 +410,37 @@ module infra_tb;
       int length;
       length = (symbols - 64 * b) > 64 ? 64 : symbols - 64 * b;
       do @(posedge gclk); while (!rev_free);
+      #1;
       for (int k = 64 * b + length - 1; k >= 64 * b; k--) begin
-        rev_we   <= 1'b1;
-        rev_addr <= 6'(k);
-        rev_data <= symbol_byte(id, k);
-        @(posedge gclk);
+        rev_we   = 1'b1;
+        rev_addr = 6'(k);
+        rev_data = symbol_byte(id, k);
+        core_step();
       end
-      rev_we         <= 1'b0;
-      rev_block_done <= 1'b1;
-      rev_block_len  <= 7'(length);
-      rev_block_last <= b == blocks - 1;
-      @(posedge gclk);
-      rev_block_done <= 1'b0;
+      rev_we         = 1'b0;
+      rev_block_done = 1'b1;
+      rev_block_len  = 7'(length);
+      rev_block_last = b == blocks - 1;
+      core_step();
+      rev_block_done = 1'b0;
     end
-    eq_done <= 1'b1;
-    @(posedge gclk);
-    eq_done <= 1'b0;
+    eq_done = 1'b1;
+    core_step();
+    eq_done = 1'b0;
   endtask
 
   task automatic stub_idle();
-    buf_rd_en      <= 1'b0;
-    fe_done        <= 1'b0;
-    eq_done        <= 1'b0;
-    rev_we         <= 1'b0;
-    rev_block_done <= 1'b0;
+    buf_rd_en      = 1'b0;
+    fe_done        = 1'b0;
+    eq_done        = 1'b0;
+    rev_we         = 1'b0;
+    rev_block_done = 1'b0;
   endtask
 
   // A core reset abandons the burst in the stub as in the real units
   initial begin
     forever begin
-      wait (core_reset_n);
+      wait (checking && core_reset_n);
       fork
         forever stub_burst();
         @(negedge core_reset_n);
@@ -444,7 +457,13 @@ module infra_tb;
   int words_taken   = 0;
   int word_index    = 0;
   bit in_burst      = 1'b0;
+  bit expect_first  = 1'b0;
   burst_t current;
+
+  // After a clear of either side the next word must open a burst
+  always @(negedge dsp_reset_n or posedge u_stream_out.u_fifo.read_ack) begin
+    expect_first = 1'b1;
+  end
 
   always @(posedge dsp_clk) begin
     dsp_ready <= ($urandom_range(99) < ready_percent);
@@ -454,6 +473,11 @@ module infra_tb;
     int symbols;
     int words;
     logic [31:0] expected;
+
+    if (expect_first && !first) begin
+      fail($sformatf("word %h after a clear is not a first word", data));
+    end
+    expect_first = 1'b0;
 
     if (first) begin
       if (in_burst) begin
@@ -509,7 +533,7 @@ module infra_tb;
   endtask
 
   always @(posedge dsp_clk) begin
-    if (dsp_valid && dsp_ready) begin
+    if (checking && dsp_valid && dsp_ready) begin
       words_taken++;
       check_word(dsp_first, dsp_last, dsp_data);
     end
@@ -520,14 +544,84 @@ module infra_tb;
   logic [33:0] offer_word;
 
   always @(posedge dsp_clk) begin
-    if (offer_valid && dsp_reset_n && !dsp_valid && cuts_allowed == 0) begin
+    if (checking && offer_valid && dsp_reset_n && !dsp_valid && cuts_allowed == 0) begin
       fail("dsp_valid withdrawn without a reset");
     end
-    if (offer_valid && dsp_valid && {dsp_first, dsp_last, dsp_data} != offer_word) begin
+    if (checking && offer_valid && dsp_valid && {dsp_first, dsp_last, dsp_data} != offer_word) begin
       fail("word changed while on offer");
     end
     offer_valid <= dsp_valid && !dsp_ready;
     offer_word  <= {dsp_first, dsp_last, dsp_data};
+  end
+
+  // ==========================================================================
+  // Output FIFO clear checks
+  // ==========================================================================
+  // Each side changes only on its own clock edge or its own reset.
+  realtime write_side_event = 0.0;
+  realtime read_side_event  = 0.0;
+
+  always @(posedge gclk or negedge core_reset_n) begin
+    write_side_event = $realtime;
+  end
+
+  always @(posedge dsp_clk or negedge dsp_reset_n) begin
+    read_side_event = $realtime;
+  end
+
+  always @(u_stream_out.u_fifo.wr_binary or u_stream_out.u_fifo.wr_gray
+           or u_stream_out.u_fifo.write_pending or u_stream_out.u_fifo.write_request
+           or u_stream_out.u_fifo.write_clearing or u_stream_out.u_fifo.write_ack
+           or u_stream_out.u_fifo.rd_gray_synced or u_stream_out.u_fifo.read_pending_synced
+           or u_stream_out.u_fifo.read_ack_synced) begin
+    if (checking && $realtime != write_side_event) begin
+      fail("write side of the output FIFO changed off its own clock and reset");
+    end
+  end
+
+  always @(u_stream_out.u_fifo.rd_binary or u_stream_out.u_fifo.rd_gray
+           or u_stream_out.u_fifo.read_pending or u_stream_out.u_fifo.rd_clear_request
+           or u_stream_out.u_fifo.read_clearing or u_stream_out.u_fifo.read_ack
+           or u_stream_out.u_fifo.rd_valid or u_stream_out.u_fifo.wr_gray_synced
+           or u_stream_out.u_fifo.write_pending_synced or u_stream_out.u_fifo.write_request_synced
+           or u_stream_out.u_fifo.write_ack_synced) begin
+    if (checking && $realtime != read_side_event) begin
+      fail("read side of the output FIFO changed off its own clock and reset");
+    end
+  end
+
+  // A clear request is withdrawn only after its acknowledge was seen
+  logic read_request_held  = 1'b0;
+  logic write_request_held = 1'b0;
+
+  always @(posedge dsp_clk) begin
+    if (checking && dsp_reset_n && read_request_held && !u_stream_out.u_fifo.rd_clear_request) begin
+      fail("DSP-side clear request withdrawn before its acknowledge");
+    end
+    read_request_held <= u_stream_out.u_fifo.rd_clear_request && !u_stream_out.u_fifo.write_ack_synced;
+  end
+
+  always @(posedge gclk) begin
+    if (checking && core_reset_n && write_request_held && !u_stream_out.u_fifo.write_request) begin
+      fail("core-side clear request withdrawn before its acknowledge");
+    end
+    write_request_held <= u_stream_out.u_fifo.write_request && !u_stream_out.u_fifo.read_ack_synced;
+  end
+
+  // No word is offered while the DSP side clears, nor later than the third
+  // dsp_clk edge after the core side starts its own clear.
+  int core_clear_edges = 0;
+
+  always @(posedge dsp_clk) begin
+    if (u_stream_out.u_fifo.write_pending) begin
+      core_clear_edges++;
+    end else begin
+      core_clear_edges = 0;
+    end
+    if (checking && dsp_valid && (core_clear_edges > 3 || u_stream_out.u_fifo.read_pending
+                                  || u_stream_out.u_fifo.read_ack)) begin
+      fail("word offered while the output FIFO is clearing");
+    end
   end
 
   // ==========================================================================
@@ -605,21 +699,31 @@ module infra_tb;
 
   always @(posedge full[0]) begin
     full_rise[0] = $realtime;
-    full_wait[0] = 1'b1;
+    full_wait[0] = core_reset_n;
   end
 
   always @(posedge full[1]) begin
     full_rise[1] = $realtime;
-    full_wait[1] = 1'b1;
+    full_wait[1] = core_reset_n;
   end
 
-  // The gate never closes on a waiting half
-  always @(posedge core_clk) begin
-    if (core_reset_n && !u_clock_control.gate_enable && (|(full_synced & ~taken))
-        && $past(|(full_synced & ~taken)) && $past(core_reset_n)) begin
-      fail("clock gate closed with a half waiting");
-    end
+  always @(negedge core_reset_n) begin
+    full_wait = '{default: 1'b0};
   end
+
+  // Gate assertions on work in flight, as bound into the top level
+  clock_gate_checks u_clock_gate_checks (
+    .clk             (core_clk),
+    .gclk            (gclk),
+    .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
+    .gate_enable     (u_clock_control.gate_enable),
+    .buffer_read     ({buf_rd_en, u_burst_buffer.read_pending}),
+    .survivor_access (1'b0),
+    .eq_start        (eq_start),
+    .status_request  (status_request),
+    .rev_free        (rev_free)
+  );
 
   // ==========================================================================
   // Helpers
@@ -640,9 +744,14 @@ module infra_tb;
     repeat (40) @(posedge ring_clk);
   endtask
 
-  task automatic pulse_reset(ref logic pin, input realtime width);
+  // Delays chosen at run time, in whole nanoseconds
+  task automatic delay_ns(input int ns);
+    repeat (ns) #1;
+  endtask
+
+  task automatic pulse_reset(ref logic pin, input int width);
     pin = 1'b0;
-    #(width);
+    delay_ns(width);
     pin = 1'b1;
   endtask
 
@@ -656,8 +765,17 @@ module infra_tb;
     logic [63:0] word;
     int          gclk_edges;
 
-    // Power-up, resets released in a scattered order
-    #500;
+    // Power-up. The resets fall through the scan bypass, so that a
+    // two-state start still gives every flop a reset edge.
+    #50;
+    core_rst_n = 1'b0;
+    rx_rst_n   = 1'b0;
+    dsp_rst_n  = 1'b0;
+    ring_rst_n = 1'b0;
+    checking   = 1'b1;
+    #10;
+    test_mode  = 1'b0;
+    #440;
     ring_rst_n = 1'b1;
     #130;
     dsp_rst_n  = 1'b1;
@@ -671,12 +789,14 @@ module infra_tb;
     $display("%0t --- normal traffic", $time);
     ready_percent = 70;
     check_status(0, 0, "after power-up");
-    if (word[6:0] != 7'h00) begin
-    end
     rx_burst(1, 128, 1'b1);
     rx_burst(2, 1024, 1'b1);
     rx_idle(3);
     rx_burst(3, 129, 1'b1);
+
+    // Burst 3 waits in half 0 while burst 2 is processed, so burst 4 must
+    // wait for half 1 to be released.
+    rx_idle(250);
     rx_burst(4, 64, 1'b1);
     wait_drained("normal");
     completed_ring += 4;
@@ -756,9 +876,9 @@ module infra_tb;
       end
       begin
         repeat (60) begin
-          #($urandom_range(4000, 200));
+          delay_ns($urandom_range(4000, 200));
           dsp_run = 1'b0;
-          #($urandom_range(3000, 10));
+          delay_ns($urandom_range(3000, 10));
           dsp_run = 1'b1;
         end
       end
@@ -778,7 +898,7 @@ module infra_tb;
         wait (sent_bursts.size() != 0);
         wait (words_taken > 0 && in_burst && word_index > 40);
         cuts_allowed = 1;
-        pulse_reset(dsp_rst_n, 45.0);
+        pulse_reset(dsp_rst_n, 45);
       end
     join
     rx_burst(31, 150, 1'b1);
@@ -812,27 +932,26 @@ module infra_tb;
         wait (sent_bursts.size() != 0 && sent_bursts[0].id == 40);
         wait (words_taken > 0 && in_burst && word_index > 20);
         cuts_allowed = 1;
-        pulse_reset(core_rst_n, 40.0);
+        pulse_reset(core_rst_n, 40);
       end
     join
     wait_drained("core reset");
     completed_ring += 1;
     cuts_allowed = 0;
 
-    // Core reset while a full half waits behind a busy core
+    // Core reset with a burst in progress and one waiting in half 1. The
+    // reset frees half 0, which takes a newer burst while the core is held in
+    // reset, so the older burst of half 1 must be taken first.
     stub_hold = 1'b1;
-    rx_burst(42, 100, 1'b0);
+    rx_burst(42, 100, 1'b1);
     rx_burst(43, 120, 1'b1);
     rx_idle(4);
-    pulse_reset(core_rst_n, 30.0);
-    begin
-      burst_t burst;
-      burst.id          = 42;
-      burst.count       = 100;
-      burst.config_word = 7'h7f;
-      expected_bursts.push_front(burst);
-    end
-    stub_hold = 1'b0;
+    core_rst_n = 1'b0;
+    rx_idle(10);
+    rx_burst(44, 140, 1'b1);
+    rx_idle(4);
+    stub_hold  = 1'b0;
+    core_rst_n = 1'b1;
     wait_drained("core reset with a waiting half");
     completed_ring += 2;
     check_status(dropped_expected, completed_ring, "core reset");
@@ -847,19 +966,26 @@ module infra_tb;
       rx_send(52, 300, 1'b1, 1'b1);
       begin
         rx_idle(100);
-        pulse_reset(rx_rst_n, 150.0);
+        pulse_reset(rx_rst_n, 150);
       end
     join
+
+    // Half 0 is still held by the core, so the next burst must go to half 1
+    // and the one after it must be dropped.
+    rx_burst(55, 100, 1'b1);
+    rx_burst(56, 100, 1'b0);
+    rx_idle(4);
     stub_hold = 1'b0;
     wait_drained("rx reset, waiting half");
-    completed_ring += 1;
+    completed_ring += 2;
+    check_status(2, completed_ring, "rx reset, held half");
 
     // First sample after the rx logic leaves reset finds no free half
     rx_rst_n = 1'b0;
     #400;
     rx_rst_n = 1'b1;
     @(posedge rx_reset_n);
-    rx_send(53, 100, 1'b1, 1'b1);
+    rx_send(53, 100, 1'b1, 1'b1, 1'b1);
     rx_burst(54, 100, 1'b1);
     wait_drained("rx reset, first sample");
     completed_ring += 1;
@@ -868,7 +994,7 @@ module infra_tb;
 
     // ------------------------------------------------------------------------
     $display("%0t --- ring reset", $time);
-    pulse_reset(ring_rst_n, 250.0);
+    pulse_reset(ring_rst_n, 250);
     check_status(0, 0, "ring reset");
     ring_read(word);
     if (word[6:0] != 7'h24) begin
@@ -881,7 +1007,7 @@ module infra_tb;
       rx_burst(60, 100, 1'b1);
       begin
         wait (snap_request);
-        pulse_reset(ring_rst_n, 150.0);
+        pulse_reset(ring_rst_n, 150);
       end
     join
     wait_drained("ring reset during snapshot");
@@ -890,18 +1016,18 @@ module infra_tb;
     check_status(-1, 2, "ring reset during snapshot");
 
     // ------------------------------------------------------------------------
+    errors += u_clock_control.gate_failures + u_clock_gate_checks.failures;
     if (errors == 0) begin
       $display("PASS infra_tb: %0d bursts delivered, %0d words", completed, words_taken);
+      $finish;
     end else begin
-      $display("FAIL infra_tb: %0d errors", errors);
+      $fatal(1, "FAIL infra_tb: %0d errors", errors);
     end
-    $finish;
   end
 
   initial begin
     #20ms;
-    $display("FAIL infra_tb: timeout");
-    $finish;
+    $fatal(1, "FAIL infra_tb: timeout");
   end
 
 endmodule
