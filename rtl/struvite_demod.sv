@@ -210,7 +210,117 @@ module struvite_demod
   // ==========================================================================
   // Front end
   // ==========================================================================
-  // FRONT_END_INSTANCES
+  logic        tab_we;
+  logic [1:0]  tab_sel;
+  logic [3:0]  tab_index;
+  logic [23:0] tab_data;
+  logic        sym_valid;
+  logic        sym_ready;
+  logic [23:0] sym_data;
+  logic        fe_vector_start;
+  logic [15:0] fe_vector_x;
+  logic [15:0] fe_vector_y;
+  logic        fe_vector_done;
+  logic        fe_rotate_valid;
+  logic        fe_rotate_ready;
+  logic [15:0] fe_rotate_x;
+  logic [15:0] fe_rotate_y;
+  logic [15:0] fe_rotate_angle;
+  logic        fe_result_valid;
+  logic        fe_result_ready;
+  logic [15:0] fe_result_x;
+  logic [15:0] fe_result_y;
+  logic [17:0] fe_vector_z;
+  logic        fe_fit_start;
+  logic        fe_stream_start;
+  logic        fe_fit_valid;
+  logic        fe_fit_ready;
+  logic [23:0] fe_fit_data;
+  logic        fe_estimator_rd_en;
+  logic [9:0]  fe_estimator_rd_addr;
+  logic [23:0] fe_rd_sample;
+
+  pilot_estimator u_pilot_estimator (
+    .clk               (gclk),
+    .rst_n             (core_reset_n),
+    .fe_start          (fe_start),
+    .n_symbols         (n_symbols),
+    .cfg               (cfg),
+    .fe_phase          (fe_phase),
+    .fe_frequency      (fe_frequency),
+    .estimator_rd_en   (fe_estimator_rd_en),
+    .estimator_rd_addr (fe_estimator_rd_addr),
+    .buf_rd_valid      (buf_rd_valid),
+    .rd_sample         (fe_rd_sample),
+    .vector_start      (fe_vector_start),
+    .vector_x          (fe_vector_x),
+    .vector_y          (fe_vector_y),
+    .vector_done       (fe_vector_done),
+    .vector_z          (fe_vector_z),
+    .fit_start         (fe_fit_start),
+    .stream_start      (fe_stream_start),
+    .fit_valid         (fe_fit_valid),
+    .fit_ready         (fe_fit_ready),
+    .fit_data          (fe_fit_data),
+    .tab_we            (tab_we),
+    .tab_sel           (tab_sel),
+    .tab_index         (tab_index),
+    .tab_data          (tab_data)
+  );
+
+  cordic u_cordic (
+    .clk          (gclk),
+    .rst_n        (core_reset_n),
+    .flush        (fe_start),
+    .vector_start (fe_vector_start),
+    .vector_x     (fe_vector_x),
+    .vector_y     (fe_vector_y),
+    .vector_done  (fe_vector_done),
+    .rotate_valid (fe_rotate_valid),
+    .rotate_ready (fe_rotate_ready),
+    .rotate_x     (fe_rotate_x),
+    .rotate_y     (fe_rotate_y),
+    .rotate_angle (fe_rotate_angle),
+    .result_valid (fe_result_valid),
+    .result_ready (fe_result_ready),
+    .result_x     (fe_result_x),
+    .result_y     (fe_result_y),
+    .vector_z     (fe_vector_z)
+  );
+
+  derotator u_derotator (
+    .clk               (gclk),
+    .rst_n             (core_reset_n),
+    .fe_start          (fe_start),
+    .n_symbols         (n_symbols),
+    .phase             (fe_phase),
+    .frequency         (fe_frequency),
+    .fit_start         (fe_fit_start),
+    .stream_start      (fe_stream_start),
+    .fit_valid         (fe_fit_valid),
+    .fit_ready         (fe_fit_ready),
+    .fit_data          (fe_fit_data),
+    .estimator_rd_en   (fe_estimator_rd_en),
+    .estimator_rd_addr (fe_estimator_rd_addr),
+    .buf_rd_en         (buf_rd_en),
+    .buf_rd_addr       (buf_rd_addr),
+    .buf_rd_valid      (buf_rd_valid),
+    .buf_rd_data       (buf_rd_data),
+    .rd_sample         (fe_rd_sample),
+    .rotate_valid      (fe_rotate_valid),
+    .rotate_ready      (fe_rotate_ready),
+    .rotate_x          (fe_rotate_x),
+    .rotate_y          (fe_rotate_y),
+    .rotate_angle      (fe_rotate_angle),
+    .result_valid      (fe_result_valid),
+    .result_ready      (fe_result_ready),
+    .result_x          (fe_result_x),
+    .result_y          (fe_result_y),
+    .sym_valid         (sym_valid),
+    .sym_ready         (sym_ready),
+    .sym_data          (sym_data),
+    .fe_done           (fe_done)
+  );
 
   // ==========================================================================
   // Equalizer
