@@ -17,6 +17,8 @@
     "rtl/derotator.sv",
     "rtl/branch_metric.sv",
     "rtl/acs_array.sv",
+    "rtl/reliability_store.sv",
+    "rtl/tail_reliability.sv",
     "rtl/traceback.sv",
     "rtl/stream_out.sv",
     "rtl/reg_ring.sv",

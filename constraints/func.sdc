@@ -17,26 +17,50 @@ set_clock_uncertainty -setup 0.60  [get_clocks dsp_clk]
 set_clock_uncertainty -setup 3.00  [get_clocks ring_clk]
 set_clock_uncertainty -hold  0.05  [all_clocks]
 
-# The gated core registers are timed on core_clk itself. The root gate
-# (u_clock_control/u_root_gate/u_cell) is an integrated clock gate that passes
-# the clock unchanged, so it needs no generated clock, and its enable gets the
-# gate's own clock gating check.
+# The gated core registers stay on core_clk. The root gate
+# (u_clock_control/u_root_gate/u_cell) is a library clock gate, so the clock
+# propagates through it and its enable gets the gate's own gating check.
 
 # ------------------------------------------------------------------------------
 # Test inputs
 # ------------------------------------------------------------------------------
-# test_mode is 0 whenever the block is in use. This selects the reset
-# synchronizer outputs and leaves the root gate to its functional enable.
+# test_mode is 0 in functional mode. This selects the reset synchronizer
+# outputs and leaves the root gate to its functional enable.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is 0 outside scan shift, so every scan flop takes its functional data.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is held at 0 only at sign-off. Synthesis and layout leave the scan
+# muxes free, so that the shift paths get hold repair from this mode. There
+# the enable reaches every domain, and it only has to settle within half a
+# test clock period.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_max_delay 25.0 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Port drive and load
 # ------------------------------------------------------------------------------
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Derates and limits
+# ------------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAMs have a typical view only, so their delays are derated by 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell meets.
+# Those pins are held to the views' default of 0.5 ns instead.
+set_max_transition 0.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 
@@ -64,19 +88,20 @@ set_output_delay {*}$dsp_edge -min 0.0  $dsp_outputs
 # ------------------------------------------------------------------------------
 # Register ring (ring_clk)
 # ------------------------------------------------------------------------------
-set ring_edge   [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_rst_n ring_in ring_shift ring_update ring_capture}]
+set ring_edge    [at_mean_arrival ring_clk]
+set ring_inputs  [get_ports {ring_rst_n ring_in ring_shift ring_update ring_capture}]
+set ring_outputs [get_ports ring_out]
 
 set_input_delay  {*}$ring_edge -max 50.0 $ring_inputs
 set_input_delay  {*}$ring_edge -min 0.0  $ring_inputs
-set_output_delay {*}$ring_edge -max 50.0 [get_ports ring_out]
-set_output_delay {*}$ring_edge -min 0.0  [get_ports ring_out]
+set_output_delay {*}$ring_edge -max 50.0 $ring_outputs
+set_output_delay {*}$ring_edge -min 0.0  $ring_outputs
 
 # ------------------------------------------------------------------------------
 # Core reset and test (core_clk)
 # ------------------------------------------------------------------------------
-# Scan ports carry no data in this mode. They keep half a core period so that
-# every port has a budget once the chains are stitched.
+# The scan ports carry no data in this mode. They keep half a core period,
+# so that every port has a budget once the chains are stitched.
 set core_edge    [at_mean_arrival core_clk]
 set core_inputs  [get_ports {core_rst_n test_mode scan_en scan_in[*]}]
 set core_outputs [get_ports {scan_out[*]}]
@@ -89,14 +114,12 @@ set_output_delay {*}$core_edge -min 0.0 $core_outputs
 # ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
-# Every crossing is a level through a two-stage synchronizer, data held stable
-# while a synchronized level qualifies it, or a Gray-coded FIFO pointer. Each
-# pair of domains below is bounded by its path delay alone and has no hold
-# check, because the clocks are asynchronous and the receiving side never
-# samples the data while it changes.
+# Every crossing is a level into a two-stage synchronizer, data held while a
+# synchronized level qualifies it, or a Gray-coded FIFO pointer. Each pair of
+# clocks is bounded by path delay alone and has no hold check, because the
+# clocks are asynchronous and the receiver never samples data while it moves.
 
-# rx to core: half full levels, with the sample count and burst number held
-# while full is high
+# rx to core: half full levels, count and burst number held while full is high
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # rx to core: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
@@ -106,55 +129,66 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # core to rx: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
-# core to dsp: FIFO write pointer (Gray), FIFO words read while the pointer
-# marks them full, and the clear request and acknowledge levels. The bound is
-# half a core period, so that the pointer bits arrive well within one write
-# cycle of each other.
+# core to dsp: FIFO write pointer (Gray), FIFO words and clear handshake
+# levels. Half a core period keeps the skew between pointer bits well inside
+# one write cycle.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dsp_clk]
 # core to dsp: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dsp_clk]
 
-# dsp to core: FIFO read pointer (Gray) and the clear request and acknowledge
-# levels, bounded like the write side
+# dsp to core: FIFO read pointer (Gray) and clear handshake levels, bounded
+# like the write side
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks core_clk]
 # dsp to core: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks core_clk]
 
-# ring to core: snapshot acknowledge, with the configuration held while
-# acknowledge is high, and the status acknowledge
+# ring to core: snapshot and status acknowledge levels, configuration held
+# while the snapshot acknowledge is high
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # ring to core: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# core to ring: snapshot request, and the status request with the status held
-# while request is high
+# core to ring: snapshot and status request levels, status held while its
+# request is high
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # core to ring: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# rx to ring: dropped-burst count request, with the count held while request
-# is high
+# rx to ring: dropped-burst request level, count held while it is high
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks ring_clk]
 # rx to ring: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks ring_clk]
 
-# ring to rx: dropped-burst count acknowledge
+# ring to rx: dropped-burst acknowledge level
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks rx_clk]
 # ring to rx: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks rx_clk]
 
 # ------------------------------------------------------------------------------
-# Derates and limits
+# Scan crossings in synthesis and layout
 # ------------------------------------------------------------------------------
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late  -cell_delay 1.05
-set_timing_derate -early -net_delay  0.95
-set_timing_derate -late  -net_delay  1.05
+# With scan_en free, a chain that joins two domains through a lockup latch is
+# a crossing too. The dsp clock shares no functional crossing with rx or ring,
+# so those pairs are bounded here for the flow alone. Sign-off holds scan_en
+# and times these paths in shift mode.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # rx to dsp: scan shift through a lockup latch only
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks dsp_clk]
+  # rx to dsp: no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks dsp_clk]
 
-# The SRAMs have a typical view only, so their delays are derated by 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+  # dsp to rx: scan shift through a lockup latch only
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks rx_clk]
+  # dsp to rx: no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks rx_clk]
 
-# The SRAM views limit address and mask slew to 0.04 ns, which no cell meets.
-# Those pins are held to this design-wide limit instead, the views' default.
-set_max_transition 0.5 [current_design]
+  # ring to dsp: scan shift through a lockup latch only
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks dsp_clk]
+  # ring to dsp: no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks dsp_clk]
+
+  # dsp to ring: scan shift through a lockup latch only
+  set_max_delay 12.0 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks ring_clk]
+  # dsp to ring: no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks ring_clk]
+}
