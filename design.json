@@ -39,7 +39,7 @@
   ],
   "bench": {
     "top": "struvite_demod_tb",
-    "files": ["tb/struvite_demod_tb.sv"],
+    "files": ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/struvite_demod_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

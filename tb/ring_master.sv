@@ -51,15 +51,22 @@ module ring_master (
     idle(1);
   endtask
 
+  // Ring bits 63:7 are ignored by the update, so they carry noise
   task automatic write_config(input logic [6:0] value);
     logic [63:0] unused;
-    exchange({57'd0, value}, unused);
+    logic [63:0] noise;
+    noise = {$urandom, $urandom};
+    exchange({noise[56:0], value}, unused);
     update();
   endtask
 
-  task automatic capture_read(output logic [63:0] value);
+  // Capture, then shift the word out. The capture acts on the rising edge
+  // half a period after the request, which is returned as the capture time.
+  task automatic capture_read(output logic [63:0] value, output realtime captured_at);
     logic unused;
     step(1'b0, 1'b0, 1'b1, 1'b0, unused);
+    @(posedge ring_clk);
+    captured_at = $realtime;
     exchange(64'd0, value);
     idle(1);
   endtask

@@ -1,0 +1,1493 @@
+// ============================================================================
+// struvite_demod_tb.sv
+// Self-checking top-level testbench of the demodulator
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module struvite_demod_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam real RX_HALF        = 53.4;
+  localparam real DSP_HALF       = 10.0;
+  localparam real RING_HALF      = 50.0;
+  localparam real FIGURE_UNIT    = 12.0;
+  localparam real DROP_LATENCY   = 2500.0;
+  localparam real RELEASE_MARGIN = 6000.0;
+
+  localparam int MAX_ENTRIES  = 64;
+  localparam int MAX_BURSTS   = 24;
+  localparam int MAX_SAMPLES  = 12288;
+  localparam int MAX_WORDS    = 2048;
+  localparam int MAX_ERRORS   = 12;
+
+  localparam logic [6:0] CONFIG_RESET = 7'h24;
+
+  localparam int STATUS_NONE = 0;
+  localparam int STATUS_YES  = 1;
+
+  localparam int ENTRY_PENDING = 0;
+  localparam int ENTRY_STARTED = 1;
+  localparam int ENTRY_DONE    = 2;
+  localparam int ENTRY_CUT     = 3;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_MANUAL = 3;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real  core_period = 12.0;
+  logic core_clk    = 1'b0;
+  logic rx_clk      = 1'b0;
+  logic dsp_clk     = 1'b0;
+  logic ring_clk    = 1'b0;
+  bit   dsp_hold    = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #1.3;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #4.9;
+    forever #(RX_HALF) rx_clk = ~rx_clk;
+  end
+
+  initial begin
+    #27.7;
+    forever #(RING_HALF) ring_clk = ~ring_clk;
+  end
+
+  // Stoppable dsp_clk, held at its present level
+  initial begin
+    #3.1;
+    forever begin
+      #(DSP_HALF);
+      if (dsp_hold) begin
+        wait (!dsp_hold);
+        #(DSP_HALF);
+      end
+      dsp_clk = ~dsp_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic        core_rst_n   = 1'b1;
+  logic        rx_rst_n     = 1'b1;
+  logic        dsp_rst_n    = 1'b1;
+  logic        ring_rst_n   = 1'b1;
+  logic        rx_valid     = 1'b0;
+  logic        rx_first     = 1'b0;
+  logic        rx_last      = 1'b0;
+  logic [23:0] rx_data      = '0;
+  logic        dsp_ready    = 1'b0;
+  logic        dsp_valid;
+  logic        dsp_first;
+  logic        dsp_last;
+  logic [31:0] dsp_data;
+  logic        ring_in;
+  logic        ring_shift;
+  logic        ring_update;
+  logic        ring_capture;
+  logic        ring_out;
+  logic [7:0]  scan_out;
+
+  struvite_demod dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (rx_clk),
+    .rx_rst_n     (rx_rst_n),
+    .rx_valid     (rx_valid),
+    .rx_first     (rx_first),
+    .rx_last      (rx_last),
+    .rx_data      (rx_data),
+    .dsp_clk      (dsp_clk),
+    .dsp_rst_n    (dsp_rst_n),
+    .dsp_valid    (dsp_valid),
+    .dsp_first    (dsp_first),
+    .dsp_last     (dsp_last),
+    .dsp_data     (dsp_data),
+    .dsp_ready    (dsp_ready),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_in),
+    .ring_shift   (ring_shift),
+    .ring_update  (ring_update),
+    .ring_capture (ring_capture),
+    .ring_out     (ring_out),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (8'd0),
+    .scan_out     (scan_out)
+  );
+
+  ring_master ring (
+    .ring_clk     (ring_clk),
+    .ring_out     (ring_out),
+    .ring_in      (ring_in),
+    .ring_shift   (ring_shift),
+    .ring_update  (ring_update),
+    .ring_capture (ring_capture)
+  );
+
+  bit monitor_armed = 1'b0;
+  int monitor_errors;
+
+  dsp_monitor monitor (
+    .armed      (monitor_armed),
+    .dsp_clk    (dsp_clk),
+    .dsp_rst_n  (dsp_rst_n),
+    .core_rst_n (core_rst_n),
+    .dsp_valid  (dsp_valid),
+    .dsp_first  (dsp_first),
+    .dsp_last   (dsp_last),
+    .dsp_data   (dsp_data),
+    .dsp_ready  (dsp_ready),
+    .errors     (monitor_errors)
+  );
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+  string test_name   = "";
+  string first_error = "";
+  int    errors      = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns %s", $realtime, message);
+    if (first_error == "")
+      first_error = message;
+  endfunction
+
+  // ==========================================================================
+  // Test vectors
+  // ==========================================================================
+  logic [25:0] rx_mem     [MAX_SAMPLES];
+  logic [33:0] dsp_mem    [MAX_WORDS];
+  int          rx_total   = 0;
+  int          dsp_total  = 0;
+  int          burst_total = 0;
+  int          burst_sample_start [MAX_BURSTS];
+  int          burst_samples      [MAX_BURSTS];
+  int          burst_word_start   [MAX_BURSTS];
+  int          burst_words        [MAX_BURSTS];
+  logic [6:0]  burst_config       [MAX_BURSTS];
+  logic [27:0] burst_status       [MAX_BURSTS];
+  int          burst_disturbed    [MAX_BURSTS];
+
+  logic [25:0] rx_file        [8192];
+  logic [33:0] dsp_file       [1024];
+  logic [39:0] bursts_file    [8];
+  logic [27:0] status_file    [8];
+  logic [9:0]  disturbed_file [8];
+
+  // Load one case after the ones already loaded, and return its first burst
+  function automatic int load_case(input string name);
+    string prefix;
+    int    first_burst;
+    int    count;
+    int    samples;
+    int    words;
+
+    prefix = {"tests/cases/", name};
+    foreach (rx_file[i]) rx_file[i] = '1;
+    foreach (dsp_file[i]) dsp_file[i] = '1;
+    foreach (bursts_file[i]) bursts_file[i] = '1;
+    foreach (status_file[i]) status_file[i] = '1;
+    foreach (disturbed_file[i]) disturbed_file[i] = '1;
+    $readmemh({prefix, ".rx.hex"}, rx_file);
+    $readmemh({prefix, ".dsp.hex"}, dsp_file);
+    $readmemh({prefix, ".bursts.hex"}, bursts_file);
+    $readmemh({prefix, ".status.hex"}, status_file);
+    if (name == "reliability")
+      $readmemh({prefix, ".disturbed.hex"}, disturbed_file);
+
+    count = 0;
+    while (count < 8 && bursts_file[count] !== '1)
+      count++;
+    if (count == 0)
+      fail({"no bursts in case ", name});
+
+    first_burst = burst_total;
+    samples     = 0;
+    words       = 0;
+    for (int b = 0; b < count; b++) begin
+      int id;
+      id = burst_total;
+      burst_total++;
+      burst_samples[id]      = int'(bursts_file[b][39:29]);
+      burst_config[id]       = bursts_file[b][28:22];
+      burst_words[id]        = int'(bursts_file[b][21:12]);
+      burst_sample_start[id] = rx_total + samples;
+      burst_word_start[id]   = dsp_total + words;
+      burst_status[id]       = status_file[b];
+      burst_disturbed[id]    = (name == "reliability") ? int'(disturbed_file[b]) : -1;
+
+      // Framing of the files themselves
+      if (status_file[b] === '1)
+        fail($sformatf("case %s burst %0d has no status line", name, b));
+      if (rx_file[samples][25] !== 1'b1 || rx_file[samples + burst_samples[id] - 1][24] !== 1'b1)
+        fail($sformatf("case %s burst %0d sample flags do not frame %0d samples", name, b, burst_samples[id]));
+      if (burst_words[id] != (burst_samples[id] / 2 + 3) / 4)
+        fail($sformatf("case %s burst %0d word count does not match its samples", name, b));
+      if (dsp_file[words][33] !== 1'b1 || dsp_file[words + burst_words[id] - 1][32] !== 1'b1)
+        fail($sformatf("case %s burst %0d word flags do not frame %0d words", name, b, burst_words[id]));
+      if (burst_disturbed[id] >= burst_samples[id] / 2)
+        fail($sformatf("case %s burst %0d has no disturbed symbol", name, b));
+      samples += burst_samples[id];
+      words   += burst_words[id];
+    end
+    if (rx_file[samples - 1] === '1 || rx_file[samples] !== '1)
+      fail({"sample count of case ", name, " does not match its samples file"});
+    if (dsp_file[words - 1] === '1 || dsp_file[words] !== '1)
+      fail({"word count of case ", name, " does not match its stream file"});
+
+    for (int i = 0; i < samples; i++)
+      rx_mem[rx_total + i] = rx_file[i];
+    for (int i = 0; i < words; i++)
+      dsp_mem[dsp_total + i] = dsp_file[i];
+    rx_total  += samples;
+    dsp_total += words;
+    return first_burst;
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard of expected bursts, in burst number order
+  // ==========================================================================
+  int         entry_tail = 0;
+  int         entry_head = 0;
+  int         word_index = 0;
+  int         started_count = 0;
+  int         words_taken = 0;
+  int         bursts_done = 0;
+  int         entry_burst       [MAX_ENTRIES];
+  int         entry_words       [MAX_ENTRIES];
+  int         entry_symbols     [MAX_ENTRIES];
+  logic [6:0] entry_config      [MAX_ENTRIES];
+  int         entry_status      [MAX_ENTRIES];
+  int         entry_state       [MAX_ENTRIES];
+  bit         entry_may_cut     [MAX_ENTRIES];
+  bit         entry_must_cut    [MAX_ENTRIES];
+  bit         entry_half_free   [MAX_ENTRIES];
+  realtime    entry_last_sample [MAX_ENTRIES];
+  realtime    entry_first_time  [MAX_ENTRIES];
+  realtime    entry_end_time    [MAX_ENTRIES];
+  int         entry_rel_hit     [MAX_ENTRIES];
+  int         entry_rel_other   [MAX_ENTRIES];
+  int         worst_cycles = 0;
+
+  // Case burst, or -1 for a made-up one
+  function automatic int push_entry(input int burst, input int symbols, input logic [6:0] config_value);
+    int e;
+    e = entry_tail;
+    if (e >= MAX_ENTRIES) begin
+      fail("scoreboard full");
+      return 0;
+    end
+    entry_tail++;
+    entry_burst[e]       = burst;
+    entry_symbols[e]     = (burst >= 0) ? burst_samples[burst] / 2 : symbols;
+    entry_words[e]       = (entry_symbols[e] + 3) / 4;
+    entry_config[e]      = config_value;
+    entry_status[e]      = STATUS_YES;
+    entry_state[e]       = ENTRY_PENDING;
+    entry_may_cut[e]     = 1'b0;
+    entry_must_cut[e]    = 1'b0;
+    entry_half_free[e]   = 1'b0;
+    entry_last_sample[e] = 0.0;
+    entry_first_time[e]  = 0.0;
+    entry_end_time[e]    = 0.0;
+    entry_rel_hit[e]     = -1;
+    entry_rel_other[e]   = 16;
+    return e;
+  endfunction
+
+  function automatic logic [33:0] expected_word(input int e, input int index);
+    logic [33:0] word;
+    if (entry_burst[e] >= 0)
+      return dsp_mem[burst_word_start[entry_burst[e]] + index];
+    word = '0;
+    word[33] = index == 0;
+    word[32] = index == entry_words[e] - 1;
+    return word;
+  endfunction
+
+  // Made-up burst, padding and QPSK fields only
+  function automatic void check_made_up_word(input int e, input int index, input logic [31:0] data);
+    for (int j = 0; j < 4; j++) begin
+      if (4 * index + j >= entry_symbols[e] && data[8*j +: 8] != 8'd0)
+        fail($sformatf("entry %0d word %0d: byte %0d past the last symbol is not 0", e, index, j));
+      if (entry_config[e][0] == 1'b0 && data[8*j + 6 +: 2] != 2'd0)
+        fail($sformatf("entry %0d word %0d: pi/4-QPSK symbol %0d has bits 3:2 set", e, index, j));
+    end
+  endfunction
+
+  function automatic void note_reliability(input int e, input int index, input logic [31:0] data);
+    int target;
+    target = burst_disturbed[entry_burst[e]];
+    for (int j = 0; j < 4; j++) begin
+      int symbol;
+      int reliability;
+      symbol      = 4 * index + j;
+      reliability = int'(data[8*j +: 4]);
+      if (symbol == target)
+        entry_rel_hit[e] = reliability;
+      else if (symbol < entry_symbols[e] && reliability < entry_rel_other[e])
+        entry_rel_other[e] = reliability;
+    end
+  endfunction
+
+  function automatic void take_word(input logic first, input logic last, input logic [31:0] data);
+    int          e;
+    logic [33:0] expected;
+
+    words_taken++;
+    if (entry_head >= entry_tail) begin
+      fail($sformatf("unexpected word %b %b %08x", first, last, data));
+      return;
+    end
+    e = entry_head;
+
+    // A word with dsp_first in mid-burst ends a burst that a reset cut short
+    if (word_index > 0 && first) begin
+      if (!entry_may_cut[e]) begin
+        fail($sformatf("entry %0d cut short after %0d of %0d words", e, word_index, entry_words[e]));
+      end
+      entry_state[e]    = ENTRY_CUT;
+      entry_end_time[e] = $realtime;
+      entry_head++;
+      word_index = 0;
+      if (entry_head >= entry_tail) begin
+        fail($sformatf("unexpected burst start %08x", data));
+        return;
+      end
+      e = entry_head;
+    end
+
+    if (word_index == 0) begin
+      entry_state[e]      = ENTRY_STARTED;
+      entry_first_time[e] = $realtime;
+      started_count       = e + 1;
+    end
+
+    if (word_index >= entry_words[e]) begin
+      fail($sformatf("entry %0d runs past its %0d words", e, entry_words[e]));
+      return;
+    end
+
+    expected = expected_word(e, word_index);
+    if (entry_burst[e] >= 0) begin
+      if ({first, last, data} !== expected)
+        fail($sformatf("entry %0d word %0d: got %b %b %08x, expected %b %b %08x", e, word_index,
+                       first, last, data, expected[33], expected[32], expected[31:0]));
+      if (burst_disturbed[entry_burst[e]] >= 0)
+        note_reliability(e, word_index, data);
+    end else begin
+      if ({first, last} !== expected[33:32])
+        fail($sformatf("entry %0d word %0d: flags %b %b, expected %b %b", e, word_index,
+                       first, last, expected[33], expected[32]));
+      check_made_up_word(e, word_index, data);
+    end
+
+    if (last) begin
+      int cycles;
+      entry_state[e]    = ENTRY_DONE;
+      entry_end_time[e] = $realtime;
+      cycles = int'($ceil(($realtime - entry_last_sample[e]) / FIGURE_UNIT));
+      if (cycles > worst_cycles)
+        worst_cycles = cycles;
+      entry_head++;
+      bursts_done++;
+      word_index = 0;
+    end else begin
+      word_index++;
+    end
+  endfunction
+
+  // Transfers
+  bit sink_armed = 1'b0;
+
+  always @(posedge dsp_clk)
+    if (sink_armed && dsp_valid === 1'b1 && dsp_ready === 1'b1)
+      take_word(dsp_first, dsp_last, dsp_data);
+
+  // ==========================================================================
+  // DSP side stimulus
+  // ==========================================================================
+  int ready_mode    = READY_LOW;
+  int ready_percent = 70;
+
+  always @(posedge dsp_clk) begin
+    #2.0;
+    case (ready_mode)
+      READY_HIGH:   dsp_ready = 1'b1;
+      READY_LOW:    dsp_ready = 1'b0;
+      READY_RANDOM: dsp_ready = $urandom_range(0, 99) < ready_percent;
+      default:      ;
+    endcase
+  end
+
+  // Random dsp_clk stops
+  bit stalls_enabled = 1'b0;
+  int stall_count    = 0;
+
+  task automatic random_stalls(input int max_gap_ns, input int max_stop_ns);
+    while (stalls_enabled) begin
+      #($urandom_range(20, max_gap_ns) * 1.0 + $urandom_range(0, 9) * 0.1);
+      if (!stalls_enabled)
+        break;
+      dsp_hold = 1'b1;
+      stall_count++;
+      #($urandom_range(15, max_stop_ns) * 1.0);
+      dsp_hold = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sample side stimulus and framing reference
+  // ==========================================================================
+  int      rx_release_edges = 0;
+  realtime rx_edge_time     = 0.0;
+  bit      frame_open       = 1'b0;
+  bit      frame_discard    = 1'b0;
+  int      frame_count      = 0;
+  bit      force_no_free    = 1'b0;
+  int      rx_drops         = 0;
+  int      drop_field       = 0;
+  realtime drop_time        = 0.0;
+
+  always @(posedge rx_clk or negedge rx_rst_n)
+    if (!rx_rst_n)
+      rx_release_edges <= 0;
+    else if (rx_release_edges < 3)
+      rx_release_edges <= rx_release_edges + 1;
+
+  // An rx reset drops the open burst without counting it and clears the
+  // domain's counter. The status field keeps its value until the next drop.
+  always @(negedge rx_rst_n) begin
+    frame_open    = 1'b0;
+    frame_discard = 1'b0;
+    rx_drops      = 0;
+  end
+
+  function automatic void frame_drop();
+    rx_drops++;
+    drop_field = rx_drops % 256;
+    drop_time  = rx_edge_time;
+  endfunction
+
+  // Drop rules, 1 when the sample closes an accepted burst
+  function automatic bit frame_sample(input bit first, input bit last, input bit no_free);
+    if (first) begin
+      if (frame_open)
+        frame_drop();
+      frame_open    = 1'b0;
+      frame_discard = 1'b0;
+      frame_count   = 1;
+      if (no_free) begin
+        frame_drop();
+        frame_discard = !last;
+      end else if (last) begin
+        frame_drop();
+      end else begin
+        frame_open = 1'b1;
+      end
+      return 1'b0;
+    end
+
+    if (frame_open) begin
+      frame_count++;
+      if (frame_count > 1024) begin
+        frame_drop();
+        frame_open    = 1'b0;
+        frame_discard = !last;
+        return 1'b0;
+      end
+      if (last) begin
+        frame_open = 1'b0;
+        if (frame_count < 64) begin
+          frame_drop();
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+      return 1'b0;
+    end
+
+    if (frame_discard) begin
+      frame_discard = !last;
+      return 1'b0;
+    end
+
+    frame_drop();
+    frame_discard = !last;
+    return 1'b0;
+  endfunction
+
+  // One sample, set up at the falling edge and taken at the rising edge.
+  // The edge count is read at the falling edge, where it cannot move.
+  task automatic rx_send(input bit first, input bit last, input logic [23:0] data, output bit accepted);
+    int edges;
+    @(negedge rx_clk);
+    edges    = rx_release_edges;
+    rx_valid = 1'b1;
+    rx_first = first;
+    rx_last  = last;
+    rx_data  = data;
+    @(posedge rx_clk);
+    rx_edge_time = $realtime;
+    accepted = 1'b0;
+    if (edges >= 2 && rx_rst_n === 1'b1)
+      accepted = frame_sample(first, last, force_no_free || edges == 2);
+
+    // Flags and data carry noise while rx_valid is low
+    #2.0;
+    rx_valid = 1'b0;
+    rx_first = 1'($urandom);
+    rx_last  = 1'($urandom);
+    rx_data  = 24'($urandom);
+  endtask
+
+  task automatic rx_idle(input int cycles);
+    repeat (cycles) @(posedge rx_clk);
+  endtask
+
+  function automatic logic [23:0] sample_of(input int burst, input int index);
+    return rx_mem[burst_sample_start[burst] + index % burst_samples[burst]][23:0];
+  endfunction
+
+  // Sample slice, wrapping for long runs
+  task automatic send_slice(input int burst, input int from, input int count,
+                            input bit first, input bit last);
+    bit accepted;
+    for (int i = 0; i < count; i++)
+      rx_send(first && i == 0, last && i == count - 1, sample_of(burst, from + i), accepted);
+  endtask
+
+  task automatic send_strays(input int count, input bit last);
+    send_slice(0, 7, count, 1'b0, last);
+  endtask
+
+  // ==========================================================================
+  // Register ring service
+  // ==========================================================================
+  bit          poll_enable     = 1'b0;
+  bit          ring_busy       = 1'b0;
+  bit          config_request  = 1'b0;
+  logic [6:0]  config_value    = CONFIG_RESET;
+  logic [6:0]  ring_config_now = CONFIG_RESET;
+  int          status_next     = 0;
+  int          status_last     = -1;
+  int          completed_seen  = 0;
+  int          captures        = 0;
+  logic [63:0] last_capture    = '0;
+
+  function automatic void check_status(input logic [63:0] word, input realtime captured_at);
+    int reports;
+
+    captures++;
+    last_capture = word;
+    if (word[63:50] !== '0)
+      fail($sformatf("status bits 63:50 not 0: %016x", word));
+    if (word[6:0] !== ring_config_now)
+      fail($sformatf("configuration read-back %02x, expected %02x", word[6:0], ring_config_now));
+    if (captured_at - drop_time >= DROP_LATENCY && word[14:7] !== 8'(drop_field))
+      fail($sformatf("dropped_bursts %0d, expected %0d", word[14:7], drop_field));
+
+    reports = (int'(word[22:15]) - completed_seen) & 255;
+    for (int r = 0; r < reports; r++) begin
+      while (status_next < entry_tail && entry_status[status_next] == STATUS_NONE)
+        status_next++;
+      if (status_next >= entry_tail) begin
+        fail($sformatf("completed_bursts %0d counts a burst that was not accepted", word[22:15]));
+        break;
+      end
+      status_last = status_next;
+      status_next++;
+    end
+    completed_seen = int'(word[22:15]);
+
+    if (status_last < 0) begin
+      if (word[49:23] !== '0)
+        fail($sformatf("last-burst fields not 0 before any status: %016x", word));
+    end else begin
+      int          burst;
+      logic [27:0] status;
+      burst  = entry_burst[status_last];
+      status = (burst >= 0) ? burst_status[burst] : '0;
+      if (int'(word[33:24]) != entry_symbols[status_last])
+        fail($sformatf("entry %0d last_symbols %0d, expected %0d", status_last, word[33:24],
+                       entry_symbols[status_last]));
+      if (burst >= 0 && (word[23] !== status[27] || word[49:34] !== status[15:0]))
+        fail($sformatf("entry %0d last_phase %0d last_frequency %04x, expected %0d %04x", status_last,
+                       word[23], word[49:34], status[27], status[15:0]));
+    end
+  endfunction
+
+  task automatic capture_check();
+    logic [63:0] word;
+    realtime     captured_at;
+    ring.capture_read(word, captured_at);
+    check_status(word, captured_at);
+  endtask
+
+  task automatic ring_service();
+    forever begin
+      if (config_request) begin
+        ring_busy = 1'b1;
+        ring.write_config(config_value);
+        ring_config_now = config_value;
+        config_request  = 1'b0;
+        ring_busy       = 1'b0;
+      end else if (poll_enable) begin
+        ring_busy = 1'b1;
+        capture_check();
+        ring_busy = 1'b0;
+      end else begin
+        wait (config_request || poll_enable);
+      end
+    end
+  endtask
+
+  task automatic ring_write(input logic [6:0] value);
+    config_value   = value;
+    config_request = 1'b1;
+    wait (!config_request);
+  endtask
+
+  // Ring handed to the test sequence
+  task automatic ring_take();
+    poll_enable = 1'b0;
+    wait (!ring_busy && !config_request);
+  endtask
+
+  // Final capture and totals
+  task automatic final_status();
+    ring_take();
+    ring.idle(60);
+    capture_check();
+    for (int e = status_next; e < entry_tail; e++)
+      if (entry_status[e] == STATUS_YES)
+        fail($sformatf("no status reached the ring for entry %0d", e));
+  endtask
+
+  // ==========================================================================
+  // Burst sequencing
+  // ==========================================================================
+  // A half is taken to be free when fewer than two accepted bursts are
+  // outstanding or ended within RELEASE_MARGIN, because the half is released
+  // only after the status handshake that follows the last word.
+  task automatic wait_free_half();
+    forever begin
+      int held;
+      held = 0;
+      for (int e = 0; e < entry_tail; e++)
+        if (entry_half_free[e])
+          continue;
+        else if (entry_state[e] == ENTRY_PENDING || entry_state[e] == ENTRY_STARTED)
+          held++;
+        else if ($realtime - entry_end_time[e] < RELEASE_MARGIN)
+          held++;
+      if (held < 2)
+        break;
+      #500.0;
+    end
+  endtask
+
+  // A configuration written after the previous burst's first word and before
+  // this burst's last sample applies to this burst.
+  task automatic prepare_config(input int e, output bit done);
+    done = 1'b0;
+    wait (started_count >= e);
+    if (entry_config[e] !== ring_config_now)
+      ring_write(entry_config[e]);
+    done = 1'b1;
+  endtask
+
+  // Accepted case burst
+  task automatic send_burst(input int burst, output int e);
+    bit accepted;
+    bit config_done;
+    int count;
+
+    wait_free_half();
+    e     = push_entry(burst, 0, burst_config[burst]);
+    count = burst_samples[burst];
+    config_done = 1'b0;
+    fork
+      prepare_config(e, config_done);
+    join_none
+    send_slice(burst, 0, count - 1, 1'b1, 1'b0);
+    wait (config_done);
+    rx_send(1'b0, 1'b1, sample_of(burst, count - 1), accepted);
+    entry_last_sample[e] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", burst));
+  endtask
+
+  task automatic wait_words(input int count);
+    wait (words_taken >= count);
+  endtask
+
+  task automatic wait_all_done();
+    wait (entry_head >= entry_tail);
+  endtask
+
+  // End of a traffic run
+  task automatic final_checks();
+    int taken_before;
+
+    taken_before = words_taken;
+    #5000.0;
+    if (entry_head < entry_tail && word_index > 0 && entry_may_cut[entry_head]) begin
+      entry_state[entry_head] = ENTRY_CUT;
+      entry_head++;
+      word_index = 0;
+    end
+    for (int e = 0; e < entry_tail; e++) begin
+      if (entry_state[e] != ENTRY_DONE && entry_state[e] != ENTRY_CUT)
+        fail($sformatf("entry %0d incomplete (%0d of %0d words)", e, (e == entry_head) ? word_index : 0,
+                       entry_words[e]));
+      if (entry_must_cut[e] && entry_state[e] != ENTRY_CUT)
+        fail($sformatf("entry %0d was sent whole, but its rest must be discarded", e));
+    end
+    if (words_taken != taken_before)
+      fail("words arrived after the last expected burst");
+    final_status();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // The pins start high and fall after a few clock edges, because a
+  // two-state start gives no falling edge for the asynchronous resets behind
+  // the synchronizers. They rise between edges of their own clock, so each
+  // domain leaves reset at the second rising edge after the pin.
+  task automatic initial_resets();
+    #450.0;
+    core_rst_n = 1'b0;
+    rx_rst_n   = 1'b0;
+    dsp_rst_n  = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (5) @(negedge ring_clk);
+        #($urandom_range(50, 400) * 0.1);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (5) @(negedge rx_clk);
+        #($urandom_range(50, 400) * 0.1);
+        rx_rst_n = 1'b1;
+      end
+      begin
+        repeat (20) @(negedge core_clk);
+        #($urandom_range(5, 40) * 0.1);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (20) @(negedge dsp_clk);
+        #($urandom_range(10, 80) * 0.1);
+        dsp_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge ring_clk);
+    repeat (4) @(posedge rx_clk);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  int base = 0;
+
+  // One case, back to back
+  task automatic run_case(input string name);
+    int e;
+    base = load_case(name);
+    poll_enable = 1'b1;
+    for (int b = 0; b < burst_total; b++)
+      send_burst(base + b, e);
+    wait_all_done();
+    final_checks();
+  endtask
+
+  task automatic run_workload();
+    ready_mode = READY_HIGH;
+    run_case("workload");
+    if (bursts_done == 0)
+      fail("no burst finished, so no figure");
+    $display("FIGURE burst_cycles %0d", worst_cycles);
+  endtask
+
+  task automatic run_reliability();
+    ready_mode = READY_HIGH;
+    run_case("reliability");
+    for (int e = 0; e < entry_tail; e++) begin
+      if (entry_rel_hit[e] < 0)
+        fail($sformatf("entry %0d: disturbed symbol never received", e));
+      else if (entry_rel_hit[e] >= entry_rel_other[e])
+        fail($sformatf("entry %0d: disturbed symbol %0d has reliability %0d, not below %0d", e,
+                       burst_disturbed[entry_burst[e]], entry_rel_hit[e], entry_rel_other[e]));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // rx reset
+  // ------------------------------------------------------------------------
+  task automatic run_rx_reset();
+    int qpsk;
+    int apsk;
+    int e;
+    int seen;
+
+    qpsk = load_case("qpsk");
+    apsk = load_case("apsk");
+    ready_mode  = READY_HIGH;
+    poll_enable = 1'b1;
+
+    // Two drops before the reset
+    send_strays(3, 1'b1);
+    rx_idle(2);
+    send_strays(2, 1'b1);
+
+    // Burst taken by the core
+    send_burst(qpsk + 1, e);
+
+    // Reset in mid-burst, samples ignored
+    rx_idle(5);
+    send_slice(qpsk + 3, 0, 150, 1'b1, 1'b0);
+    @(negedge rx_clk);
+    #($urandom_range(50, 450) * 0.1);
+    rx_rst_n = 1'b0;
+    send_slice(qpsk + 3, 150, 3, 1'b0, 1'b0);
+    send_slice(qpsk + 0, 0, 4, 1'b1, 1'b1);
+    if (drop_field != 2)
+      fail("rx reset: bench drop count out of step");
+
+    // The field keeps its value while the rx side is in reset
+    ring_take();
+    capture_check();
+    if (last_capture[14:7] !== 8'd2)
+      fail($sformatf("rx reset: dropped_bursts %0d during the reset, expected 2", last_capture[14:7]));
+
+    // Release between edges, then open a burst at the first edge after the
+    // domain leaves reset. It finds no free half and counts as drop 1.
+    @(negedge rx_clk);
+    #($urandom_range(50, 450) * 0.1);
+    rx_rst_n = 1'b1;
+    @(negedge rx_clk);
+    if (rx_release_edges != 1)
+      fail("rx reset: release not between edges");
+    send_slice(qpsk + 0, 0, burst_samples[qpsk + 0], 1'b1, 1'b1);
+    if (drop_field != 1 || rx_drops != 1)
+      fail("rx reset: the first burst after the reset was not dropped by the framing rules");
+    #(DROP_LATENCY);
+    capture_check();
+    if (last_capture[14:7] !== 8'd1)
+      fail($sformatf("rx reset: dropped_bursts %0d after the reset, expected 1", last_capture[14:7]));
+    poll_enable = 1'b1;
+
+    // Later bursts exact
+    send_burst(apsk + 1, e);
+
+    // Second reset in mid-burst. The rest of the burst arrives without
+    // rx_first and counts once as a stray run, so the field steps 2 to 1.
+    send_strays(2, 1'b1);
+    wait_free_half();
+    send_slice(qpsk + 2, 0, 60, 1'b1, 1'b0);
+    @(negedge rx_clk);
+    #($urandom_range(50, 450) * 0.1);
+    rx_rst_n = 1'b0;
+    send_slice(qpsk + 2, 60, 3, 1'b0, 1'b0);
+    @(negedge rx_clk);
+    #($urandom_range(50, 450) * 0.1);
+    rx_rst_n = 1'b1;
+    send_slice(qpsk + 2, 63, burst_samples[qpsk + 2] - 63, 1'b0, 1'b1);
+    if (rx_drops != 1)
+      fail("rx reset: the rest of the burst was not counted as one stray run");
+
+    wait_all_done();
+    final_checks();
+    seen = completed_seen;
+    if (seen != 2)
+      fail($sformatf("rx reset: completed_bursts %0d, expected 2", seen));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // core reset
+  // ------------------------------------------------------------------------
+  bit late_sent = 1'b0;
+
+  // A burst opened during the core reset, once the cleared taken flag has
+  // crossed to the rx side and freed the abandoned burst's half
+  task automatic send_during_core_reset(input int victim, input int burst);
+    int e;
+    #800.0;
+    entry_half_free[victim] = 1'b1;
+    send_burst(burst, e);
+    late_sent = 1'b1;
+  endtask
+
+  task automatic run_core_reset();
+    int qpsk;
+    int victim;
+    int waiting;
+    int taken_at_reset;
+
+    qpsk = load_case("qpsk");
+    ready_mode  = READY_HIGH;
+    poll_enable = 1'b1;
+
+    send_burst(qpsk + 3, victim);
+    send_burst(qpsk + 1, waiting);
+
+    // Reset while the long burst streams and the next one waits in full.
+    // The pause lets the waiting burst's full flag cross to the core.
+    #2000.0;
+    wait (entry_head == victim && word_index >= 40);
+    if (entry_state[victim] != ENTRY_STARTED)
+      fail("core reset: the long burst finished before the reset");
+    entry_may_cut[victim]  = 1'b1;
+    entry_must_cut[victim] = 1'b1;
+    entry_status[victim]   = STATUS_NONE;
+    @(negedge core_clk);
+    #($urandom_range(5, 50) * 0.1);
+    core_rst_n = 1'b0;
+    taken_at_reset = words_taken;
+    fork
+      send_during_core_reset(victim, qpsk + 0);
+    join_none
+
+    // At most three more words
+    #($urandom_range(1500, 2500) * 1.0);
+    if (words_taken - taken_at_reset > 3)
+      fail($sformatf("core reset: %0d words taken after core_rst_n fell", words_taken - taken_at_reset));
+    @(negedge core_clk);
+    #($urandom_range(5, 50) * 0.1);
+    core_rst_n = 1'b1;
+
+    // Waiting burst, then the late one
+    wait (entry_head > victim);
+    if (entry_state[victim] != ENTRY_CUT)
+      fail("core reset: the abandoned burst was not cut short");
+    wait (late_sent);
+    wait_all_done();
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // dsp reset
+  // ------------------------------------------------------------------------
+  task automatic run_dsp_reset();
+    int qpsk;
+    int victim;
+    int waiting;
+    int e;
+
+    qpsk = load_case("qpsk");
+    ready_mode  = READY_HIGH;
+    poll_enable = 1'b1;
+
+    send_burst(qpsk + 3, victim);
+    send_burst(qpsk + 1, waiting);
+
+    #2000.0;
+    wait (entry_head == victim && word_index >= 40);
+    entry_may_cut[victim]  = 1'b1;
+    entry_must_cut[victim] = 1'b1;
+
+    // Reset with dsp_ready low, then raise it for the first edge after the
+    // domain leaves reset. dsp_valid stays low there, because the FIFO
+    // clear cannot have closed yet.
+    ready_mode = READY_MANUAL;
+    @(negedge dsp_clk);
+    #($urandom_range(10, 80) * 0.1);
+    dsp_rst_n = 1'b0;
+    dsp_ready = 1'b0;
+    repeat (6) @(posedge dsp_clk);
+    @(negedge dsp_clk);
+    #($urandom_range(10, 80) * 0.1);
+    dsp_rst_n = 1'b1;
+    @(posedge dsp_clk);
+    @(posedge dsp_clk);
+    #2.0;
+    dsp_ready = 1'b1;
+    @(posedge dsp_clk);
+    if (dsp_valid !== 1'b0)
+      fail("dsp reset: dsp_valid high at the first edge after the reset");
+    ready_mode = READY_HIGH;
+
+    wait (entry_head > victim);
+    send_burst(qpsk + 0, e);
+    wait_all_done();
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // ring reset
+  // ------------------------------------------------------------------------
+  task automatic ring_reset_pulse();
+    logic sampled;
+
+    // Reset in mid-shift
+    repeat (20) ring.step(1'b1, 1'b0, 1'b0, 1'($urandom), sampled);
+    #($urandom_range(10, 450) * 0.1);
+    ring_rst_n = 1'b0;
+    #1.0;
+    if (ring_out !== 1'b0)
+      fail("ring reset: ring_out not 0 at the reset");
+
+    // Controls are ignored in reset, and ring_out stays 0. The last request
+    // set here also meets the first edge after the pin rises.
+    repeat (4) begin
+      ring.step(1'($urandom), 1'($urandom), 1'($urandom), 1'($urandom), sampled);
+      if (sampled !== 1'b0)
+        fail("ring reset: ring_out not 0 during the reset");
+    end
+    ring.step(1'b1, 1'b1, 1'b0, 1'b1, sampled);
+    @(negedge ring_clk);
+    #($urandom_range(50, 400) * 0.1);
+    ring_rst_n = 1'b1;
+
+    // The second edge still ignores the controls. An update there would
+    // load 0 and show in the capture at the third edge.
+    ring.step(1'b1, 1'b1, 1'b0, 1'b1, sampled);
+    ring.step(1'b0, 1'b0, 1'b1, 1'b0, sampled);
+    if (sampled !== 1'b0)
+      fail("ring reset: ring_out not 0 right after the reset");
+    ring_config_now = CONFIG_RESET;
+    drop_field      = 0;
+    completed_seen  = 0;
+    status_last     = -1;
+  endtask
+
+  task automatic run_ring_reset();
+    int          qpsk;
+    int          apsk;
+    int          victim;
+    int          e;
+    logic [63:0] word;
+    realtime     captured_at;
+
+    qpsk = load_case("qpsk");
+    apsk = load_case("apsk");
+    ready_mode  = READY_HIGH;
+    poll_enable = 1'b1;
+
+    send_strays(2, 1'b1);
+    send_burst(qpsk + 3, victim);
+
+    // Reset after the snapshot
+    wait (entry_head == victim && word_index >= 8);
+    ring_take();
+    ring_reset_pulse();
+    @(posedge ring_clk);
+    captured_at = $realtime;
+    ring.exchange(64'd0, word);
+    ring.idle(1);
+    check_status(word, captured_at);
+    if (word !== {57'd0, CONFIG_RESET})
+      fail($sformatf("ring reset: first capture %016x, expected reset values", word));
+
+    // Configuration again, rx total on the next drop
+    poll_enable = 1'b1;
+    send_burst(apsk + 1, e);
+    send_strays(1, 1'b1);
+    if (drop_field != 2)
+      fail("ring reset: bench drop count out of step");
+    wait_all_done();
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // dsp_clk stops
+  // ------------------------------------------------------------------------
+  bit sending_done = 1'b0;
+
+  task automatic send_stall_bursts(input int short_case, input int qpsk);
+    int e;
+    send_burst(qpsk + 2, e);
+    for (int b = 0; b < 4; b++)
+      send_burst(short_case + b, e);
+    sending_done = 1'b1;
+  endtask
+
+  task automatic run_dsp_stall();
+    int short_case;
+    int qpsk;
+
+    short_case = load_case("short");
+    qpsk       = load_case("qpsk");
+    ready_mode    = READY_RANDOM;
+    ready_percent = 80;
+    poll_enable   = 1'b1;
+
+    stalls_enabled = 1'b1;
+    fork
+      send_stall_bursts(short_case, qpsk);
+      random_stalls(1500, 800);
+    join_none
+
+    // One stop longer than a burst
+    wait (entry_head == 0 && word_index >= 20);
+    stalls_enabled = 1'b0;
+    #1000.0;
+    dsp_hold = 1'b1;
+    #120000.0;
+    dsp_hold = 1'b0;
+
+    stalls_enabled = 1'b1;
+    fork
+      random_stalls(1500, 800);
+    join_none
+    wait (sending_done);
+    wait_all_done();
+    stalls_enabled = 1'b0;
+    #2000.0;
+    dsp_hold = 1'b0;
+    if (stall_count < 40)
+      fail($sformatf("dsp stall: only %0d stops", stall_count));
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Burst completed while the core is busy
+  // ------------------------------------------------------------------------
+  task automatic run_busy_core();
+    int qpsk;
+    int first_entry;
+    int second_entry;
+    int e;
+
+    qpsk = load_case("qpsk");
+    ready_mode  = READY_HIGH;
+    poll_enable = 1'b1;
+
+    send_burst(qpsk + 2, first_entry);
+    send_burst(qpsk + 1, second_entry);
+    if (entry_state[first_entry] == ENTRY_DONE)
+      fail("busy core: the first burst ended before the second was complete");
+    wait_all_done();
+
+    // Wake from an idle core
+    #30000.0;
+    send_burst(qpsk + 0, e);
+    wait_all_done();
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Register ring map and colliding requests
+  // ------------------------------------------------------------------------
+  task automatic expect_capture(input logic [63:0] expected, input string what);
+    logic [63:0] word;
+    realtime     captured_at;
+    ring.capture_read(word, captured_at);
+    check_status(word, captured_at);
+    if (word !== expected)
+      fail($sformatf("%s: captured %016x, expected %016x", what, word, expected));
+  endtask
+
+  function automatic logic [63:0] status_word();
+    return {14'd0, 16'd0, 10'd0, 1'b0, 8'd0, 8'(drop_field), ring_config_now};
+  endfunction
+
+  task automatic run_ring_config();
+    logic [63:0] pattern;
+    logic [63:0] word;
+    logic [63:0] expected;
+    logic [6:0]  value;
+    logic        sampled;
+    int          values [$];
+    int          last_seen;
+
+    ready_mode = READY_HIGH;
+
+    // Reset values
+    expect_capture({57'd0, CONFIG_RESET}, "after reset");
+
+    // Full 64-bit path
+    pattern = {$urandom, $urandom};
+    ring.exchange(pattern, word);
+    ring.exchange(~pattern, word);
+    if (word !== pattern)
+      fail($sformatf("ring path: shifted %016x back out as %016x", pattern, word));
+
+    // Configuration write and read-back
+    values = '{'h00, 'h7f, 'h55, 'h2a, 'h01, 'h40};
+    repeat (6) values.push_back($urandom_range(0, 127));
+    foreach (values[i]) begin
+      value = 7'(values[i]);
+      ring.write_config(value);
+      ring_config_now = value;
+      expect_capture(status_word(), $sformatf("read-back of %02x", value));
+    end
+
+    // Capture and shift at one edge: the capture wins and ring_in is lost
+    ring.exchange({$urandom, $urandom}, word);
+    ring.step(1'b1, 1'b0, 1'b1, 1'b1, sampled);
+    ring.exchange(64'd0, word);
+    ring.idle(1);
+    if (word !== status_word())
+      fail($sformatf("capture with shift: read %016x, expected %016x", word, status_word()));
+
+    // Update and capture at one edge: old configuration in the capture
+    expected = status_word();
+    value    = ~ring_config_now;
+    ring.exchange({57'h0abcdef, value}, word);
+    ring.step(1'b0, 1'b1, 1'b1, 1'b0, sampled);
+    ring.exchange(64'd0, word);
+    ring.idle(1);
+    ring_config_now = value;
+    if (word !== expected)
+      fail($sformatf("update with capture: read %016x, expected the old %016x", word, expected));
+    expect_capture(status_word(), "configuration after update with capture");
+
+    // Update and shift at one edge: the update takes ring[6:0] before the shift
+    value = 7'h5b;
+    ring.exchange({56'd0, 1'b0, value}, word);
+    ring.step(1'b1, 1'b1, 1'b0, 1'b1, sampled);
+    ring.idle(1);
+    ring_config_now = value;
+    expect_capture(status_word(), "update with shift");
+
+    // Update after a capture
+    ring.step(1'b0, 1'b0, 1'b1, 1'b0, sampled);
+    ring.update();
+    expect_capture(status_word(), "update after capture");
+
+    // Drops arriving around captures: the field steps from the old value
+    // to the new one and never shows anything else
+    fork
+      begin
+        rx_idle(3);
+        send_strays(1, 1'b1);
+      end
+    join_none
+    last_seen = drop_field;
+    repeat (24) begin
+      ring.step(1'b0, 1'b0, 1'b1, 1'b0, sampled);
+      for (int i = 0; i < 15; i++)
+        ring.step(1'b1, 1'b0, 1'b0, 1'b0, word[i]);
+      if (word[14:7] != 8'(last_seen) && word[14:7] != 8'(last_seen + 1))
+        fail($sformatf("capture during a drop: dropped_bursts %0d", word[14:7]));
+      if (word[14:7] == 8'(last_seen + 1))
+        last_seen++;
+      if (word[6:0] !== ring_config_now)
+        fail("capture during a drop: configuration read-back changed");
+    end
+    if (drop_field != 1 || last_seen != 1)
+      fail("capture during a drop: the drop never appeared");
+    ring.idle(1);
+
+    // Ring reset, capture at the first edge
+    ring_reset_pulse();
+    ring.exchange(64'd0, word);
+    ring.idle(1);
+    if (word !== {57'd0, CONFIG_RESET})
+      fail($sformatf("ring reset: first capture %016x, expected reset values", word));
+
+    // rx total on the next drop
+    send_strays(2, 1'b1);
+    #(DROP_LATENCY);
+    expect_capture(status_word(), "drop after a ring reset");
+    if (drop_field != 2)
+      fail("ring reset: bench drop count out of step");
+    ring.write_config(7'h33);
+    ring_config_now = 7'h33;
+    expect_capture(status_word(), "write after a ring reset");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Drop rules
+  // ------------------------------------------------------------------------
+  task automatic settle_drops(input string what);
+    int errors_before;
+    errors_before = errors;
+    #(DROP_LATENCY);
+    capture_check();
+    if (errors != errors_before)
+      fail({"drops: after ", what});
+  endtask
+
+  task automatic run_drops();
+    int short_case;
+    int qpsk;
+    int workload;
+    int expected;
+
+    short_case = load_case("short");
+    qpsk       = load_case("qpsk");
+    workload   = load_case("workload");
+
+    // No word is ever taken, so the bursts that are accepted hold their halves
+    ready_mode = READY_LOW;
+
+    // Stray runs, closed by rx_last and by the next rx_first
+    send_strays(4, 1'b1);
+    settle_drops("a stray run closed by rx_last");
+    send_strays(3, 1'b0);
+    send_slice(short_case + 1, 0, 40, 1'b1, 1'b1);
+    if (rx_drops != 3)
+      fail("drops: bench count out of step after stray runs");
+    settle_drops("a stray run and a 40-sample burst");
+
+    // Short bursts, at count 1 and one under the limit
+    send_slice(short_case + 0, 0, 1, 1'b1, 1'b1);
+    send_slice(short_case + 0, 0, 63, 1'b1, 1'b1);
+    settle_drops("bursts of 1 and 63 samples");
+
+    // A burst cut by a new rx_first
+    send_slice(short_case + 2, 0, 100, 1'b1, 1'b0);
+    send_slice(short_case + 3, 0, 50, 1'b1, 1'b1);
+    if (rx_drops != 7)
+      fail("drops: bench count out of step after the cut burst");
+    settle_drops("a burst cut by rx_first");
+
+    // Over 1,024 samples, closed by rx_last and by the next rx_first
+    send_slice(workload + 0, 0, 1030, 1'b1, 1'b1);
+    settle_drops("a burst of 1,030 samples");
+    send_slice(workload + 1, 0, 1025, 1'b1, 1'b0);
+    send_slice(short_case + 1, 0, 10, 1'b1, 1'b1);
+    if (rx_drops != 10)
+      fail("drops: bench count out of step after the long bursts");
+    settle_drops("a burst of 1,025 samples cut by rx_first");
+
+    // The counter wraps at 8 bits
+    for (int i = 0; i < 257; i++)
+      send_strays(1, 1'b1);
+    settle_drops("257 single-sample stray runs");
+
+    // Bursts at 64 samples and over the FIFO's worth of words are accepted
+    // and hold both halves, because no word is taken
+    expected = rx_drops;
+    send_slice(qpsk + 2, 0, burst_samples[qpsk + 2], 1'b1, 1'b1);
+    rx_idle(40);
+    send_slice(short_case + 0, 0, 64, 1'b1, 1'b1);
+    if (rx_drops != expected)
+      fail("drops: bench counted an accepted burst");
+    settle_drops("two accepted bursts");
+
+    // No free half, alone and cut by another burst that finds none either
+    force_no_free = 1'b1;
+    send_slice(short_case + 2, 0, burst_samples[short_case + 2], 1'b1, 1'b1);
+    settle_drops("a burst with no free half");
+    send_slice(short_case + 1, 0, 70, 1'b1, 1'b0);
+    send_slice(short_case + 3, 0, burst_samples[short_case + 3], 1'b1, 1'b1);
+    settle_drops("two bursts with no free half");
+    send_slice(workload + 2, 0, 1026, 1'b1, 1'b1);
+    settle_drops("a long burst with no free half");
+    if (rx_drops != expected + 4)
+      fail("drops: bench count out of step with no free half");
+    force_no_free = 1'b0;
+
+    // Nothing completed
+    ring.idle(100);
+    capture_check();
+    if (last_capture[22:15] !== 8'd0)
+      fail($sformatf("drops: completed_bursts %0d, expected 0", last_capture[22:15]));
+    if (words_taken != 0)
+      fail("drops: words taken with dsp_ready low");
+  endtask
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+  task automatic finish_run();
+    int total;
+    int cut;
+    cut = 0;
+    for (int e = 0; e < entry_tail; e++)
+      if (entry_state[e] == ENTRY_CUT)
+        cut++;
+    $display("SUMMARY %s: %0d bursts done, %0d cut, %0d words, %0d captures, %0d drops, %0d stops",
+             test_name, bursts_done, cut, words_taken, captures, rx_drops, stall_count);
+    total = errors + monitor_errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+      $finish;
+      return;
+    end
+    if (first_error == "")
+      first_error = monitor.first_message;
+    $display("BENCH FAIL %s: %0d errors, first: %s", test_name, total, first_error);
+    $fatal(1);
+  endtask
+
+  always @(errors or monitor_errors)
+    if (errors + monitor_errors >= MAX_ERRORS)
+      finish_run();
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  real watchdog_us = 0.0;
+  bit  run_ended   = 1'b0;
+
+  task automatic run_selected();
+    initial_resets();
+    monitor_armed = 1'b1;
+    sink_armed    = 1'b1;
+    fork
+      ring_service();
+    join_none
+
+    case (test_name)
+      "workload":    run_workload();
+      "qpsk":        begin ready_mode = READY_HIGH; run_case("qpsk"); end
+      "apsk":        begin ready_mode = READY_RANDOM; ready_percent = 75; run_case("apsk"); end
+      "reliability": run_reliability();
+      "rx_reset":    run_rx_reset();
+      "core_reset":  run_core_reset();
+      "dsp_reset":   run_dsp_reset();
+      "ring_reset":  run_ring_reset();
+      "dsp_stall":   run_dsp_stall();
+      "busy_core":   run_busy_core();
+      "ring_config": begin ring_take(); run_ring_config(); end
+      "drops":       begin ring_take(); run_drops(); end
+      default:       fail({"unknown test '", test_name, "'"});
+    endcase
+    run_ended = 1'b1;
+  endtask
+
+  task automatic watchdog();
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog at %0.0f us: %0d of %0d bursts done, %0d words taken, %0d captures",
+                   watchdog_us, entry_head, entry_tail, words_taken, captures));
+    run_ended = 1'b1;
+  endtask
+
+  task automatic main_sequence();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+
+    case (test_name)
+      "workload":    watchdog_us = 900.0;
+      "dsp_stall":   watchdog_us = 900.0;
+      "drops":       watchdog_us = 900.0;
+      "reliability": watchdog_us = 400.0;
+      "busy_core":   watchdog_us = 500.0;
+      "ring_config": watchdog_us = 500.0;
+      default:       watchdog_us = 600.0;
+    endcase
+
+    fork
+      run_selected();
+      watchdog();
+    join_none
+    wait (run_ended);
+    finish_run();
+  endtask
+
+  initial main_sequence();
+
+endmodule
