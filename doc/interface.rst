@@ -275,17 +275,19 @@ edge after that is served normally, except as stated below.
 
 rx reset
    Samples are ignored while the rx domain is in reset. The burst being
-   written is dropped without being counted. A burst that is full but not yet
-   taken is dropped in the same way, unless the core takes it in the last
-   core cycles before the cleared flag reaches it, in which case it is
-   processed whole. A burst that the core has taken is processed and sent
-   normally. The dropped-burst counter of the rx domain
-   returns to 0, and the status field keeps its last value until the next
-   drop, which reports 1. A burst opened by the first sample after the rx
-   logic leaves reset finds no free half and is dropped by rule 2 of section
-   3.3, because the taken flags read 1 until the core's levels have passed
-   the synchronizer. From the next sample on, every half that the core does
-   not hold is free.
+   written is dropped without being counted. If its samples go on after the
+   rx logic has left reset, they arrive without rx_first and are counted once
+   as a run of stray samples by rule 5 of section 3.3. A burst that is full
+   but not yet taken is dropped without being counted, unless the core takes
+   it in the last core cycles before the cleared flag reaches it, in which
+   case it is processed whole. A burst that the core has taken is processed
+   and sent normally. The dropped-burst counter of the rx domain returns to 0,
+   and the status field keeps its last value until the next drop, which
+   reports 1. A burst opened at the first rx_clk edge after the rx logic
+   leaves reset finds no free half and is dropped by rule 2 of section 3.3,
+   because the taken flags read 1 until the core's levels have passed the
+   synchronizer. From the next edge on, every half that the core does not
+   hold is free.
 
 core reset
    The burst in progress is abandoned. Its words still in the output FIFO and
@@ -343,7 +345,8 @@ a new burst while no half is free                 The new burst is dropped and c
 both halves full                                  The older burst number is processed first.
 a word for the output FIFO when it is full        The word waits in the core, and processing stalls. No word
                                                   is lost or overwritten.
-rx reset during a burst                           The burst is dropped without being counted. A burst already
+rx reset during a burst                           The burst is dropped without being counted. Its samples
+                                                  after the reset count once as a stray run. A burst already
                                                   taken by the core is completed.
 core reset during a transfer                      Up to three more words can be transferred, then dsp_valid
                                                   falls. The rest of the burst is never sent.

@@ -222,6 +222,8 @@ rx         core, ungated    full, one level per half, with its   2-stage synchro
 core       rx               taken, one level per half            2-stage synchronizer, reset value 1
 core       dsp              decision words, 34 bits              asynchronous FIFO of 16 words, Gray
                             (first, last, data)                  pointers, 2 stages each way
+core, dsp  dsp, core        FIFO reset pending, one level per    2-stage synchronizer, reset value 1
+                            side
 core, dsp  dsp, core        FIFO clear request and acknowledge   held levels, 2 stages each way
 ring       core             configuration snapshot at burst      four-phase request and acknowledge,
                             start                                snapshot held by the ring while
@@ -231,6 +233,10 @@ core       ring             status at burst end                  four-phase, sta
 rx         ring             dropped-burst count                  four-phase, count held by rx while
                                                                  request is high
 =========  ===============  ===================================  ==========================================
+
+In all handshakes the synchronizers of a request reset to 0 and those of an
+acknowledge to 1, so a side that leaves reset raises no request until it has
+seen the other side's real acknowledge low.
 
 A half is free for writing only when its full and taken flags, as seen in the
 rx domain, are both low. The rx side raises full when the burst's last sample
@@ -297,13 +303,11 @@ and picks the phase with the larger correlation, unless phase_mode is 1, which
 forces phase 0. It takes the frequency offset from a differential pilot
 correlation through the CORDIC, unless freq_enable is 0, which forces the
 frequency word to 0. The frequency word is signed 16 bits in units of
-2 pi / 65536 rad per symbol. The estimator then fits a three-tap channel h0,
-h1, h2 by least squares on the derotated pilots.
+2 pi / 65536 rad per symbol. The estimator then fits a three-tap channel h_0,
+h_1, h_2 by least squares on the derotated preamble.
 
-From the taps it fills three tables of h times every constellation point, with
-I and Q each signed 12 bits:
-
-   T_t[idx] = saturate12( round_shift( h_t P[idx], 8 ) ),  t = 0, 1, 2
+From the taps it fills three tables of h times every constellation point,
+T_t[idx] = h_t P[idx] / 256 for t = 0, 1, 2, with I and Q each signed 12 bits.
 
 The derotator reads the chosen sample phase of each symbol back from the
 buffer, rotates it by the NCO phase and sends the symbols y(0) to y(N-1) to the
@@ -313,8 +317,175 @@ symbols once the tables are written.
 5.2.1 Front end fixed-point algorithm
 '''''''''''''''''''''''''''''''''''''
 
-This section takes the exact fixed-point algorithm of the front end: the pilot
-values, correlations, CORDIC, channel fit, rounding of h_t and the NCO.
+The front end is defined bit-exactly by the reference model. All shifts are
+arithmetic, so a plain right shift rounds towards minus infinity. The two
+rounding rules used are listed in the following table.
+
+====================  ==================================================
+Rule                  Result of rounding v by s bits
+====================  ==================================================
+half up               (v + 2^(s-1)) >> s
+half away from zero   sign(v) x ((abs(v) + 2^(s-1)) >> s)
+====================  ==================================================
+
+Pilots
+......
+
+Pilot k carries the entry q(k) of an 18-entry sequence, q(k) = PILOT_Q[k] in
+the preamble and PILOT_Q[k mod 32] in later blocks. Each block therefore starts
+with the first four pilots of the preamble. The sequence is listed in the
+following table.
+
+==========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+k           0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15  16  17
+PILOT_Q[k]  0   2   1   2   0   0   1   1   0   0   1   0   0   2   2   0   2   0
+==========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The sequence is printed by ``python3 model/pilots.py``. It is chosen so that
+the three cross terms of the channel fit over symbols 2 to 17 are exactly zero
+with the rounded points of both modulations.
+
+The pilot point is P(k) = 181 g or P(k) = 256 g, where g is a unit taken from
+q(k) as listed in the following table. The diagonal units apply to all 16APSK
+pilots, which lie on an outer-ring point at 45 + 90q degrees (table index 5, 2,
+14 and 11 for q = 0 to 3), and to the pi/4-QPSK pilots at even k (table index
+q). The axis units apply to the pi/4-QPSK pilots at odd k (table index 4 + q).
+Multiplying by conj(g) needs only additions and negations.
+
+===  ==============  ==========
+q    diagonal g      axis g
+===  ==============  ==========
+0    1 + j           1
+1    -1 + j          j
+2    -1 - j          -1
+3    1 - j           -j
+===  ==============  ==========
+
+The despread pilot of symbol k on sample phase p is z_p(k) = x(2k + p)
+conj(g(k)), where x(n) is sample n of the burst.
+
+Timing phase
+............
+
+For each phase p the despread pilots are summed in groups of four symbol
+indices, group k >> 2. The preamble gives groups 0 to 4 (group 4 holds symbols
+16 and 17) and each later block one group. The metric M_p is the sum over the
+groups of abs(S_I) + abs(S_Q), where S is the group sum. Phase 1 is chosen when
+M_1 > M_0, and phase 0 otherwise. With phase_mode 1 the metrics are not formed
+and phase 0 is used.
+
+Frequency offset
+................
+
+For each symbol k with k mod 32 equal to 2 or 3, the despread pilot of the
+chosen phase p is halved and saturated, w(k) = sat(z_p(k) >> 1) per part with
+limits -2,048 and 2,047. Symbols k and k - 32 see the same three pilots through
+the channel, because each block repeats the first four preamble pilots, so the
+ISI cancels in conj(w(k-32)) w(k). The lag-32 correlation is
+
+   D = sum of conj(w(k-32)) w(k) over k >= 32 with k mod 32 = 2 or 3,
+
+taken in increasing k, that is D_I += a_I b_I + a_Q b_Q and D_Q += a_I b_Q -
+a_Q b_I with a = w(k-32) and b = w(k). The first pairs are (2, 34), (3, 35),
+(34, 66) and (35, 67).
+
+D is normalized before the CORDIC. Both parts are shifted right by one bit at a
+time, together, until both lie in -8,192 to 8,191 (14 bits signed). When D is
+(0, 0), which includes all bursts under 35 symbols, the frequency word is 0 and
+the CORDIC is not used. Otherwise the CORDIC vectors the normalized D from z =
+0, and its angle z gives the frequency word
+
+   f = wrap16( (z + 64) >> 7 ),
+
+which divides by 32 for the lag and by 4 for the angle fraction, rounding half
+up. The estimate is therefore limited to -1,024 to 1,024, or +-pi/32 rad per
+symbol. With freq_enable 0, f is 0.
+
+CORDIC
+......
+
+One CORDIC serves both the vectoring of D and the rotation of the derotator.
+Its parameters are listed in the following table.
+
+===================  ===========================================================
+Item                 Value
+===================  ===========================================================
+steps                16, i = 0 to 15
+x, y                 16 bits signed, never overflowing with the inputs below
+z                    18 bits signed, 2 pi / 2^18 rad per LSB (a 16-bit angle
+                     with 2 fraction bits), wrapping
+atan(i)              round(atan(2^-i) x 2^18 / (2 pi)): 32768, 19344, 10221,
+                     5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1
+gain                 1.64676, not compensated inside the CORDIC
+===================  ===========================================================
+
+A pre-rotation brings the vector into the right half plane. In rotation it
+applies when bits 17:16 of z are 01 or 10, and in vectoring when x < 0. It
+negates x and y and inverts bit 17 of z. Step i then computes
+
+   x' = x - d (y >> i),   y' = y + d (x >> i),   z' = z - d atan(i)
+
+from the old x and y, where d = +1 when z >= 0 in rotation or y < 0 in
+vectoring, and d = -1 otherwise.
+
+Vectoring starts from the normalized D (14 bits) and z = 0, and ends with the
+angle of D in z. Rotation starts from x = I << 2 and y = Q << 2 (two guard bits)
+and the 16-bit angle shifted left by 2, and ends with the turned sample in x
+and y.
+
+NCO and derotation
+..................
+
+The NCO angle of symbol k is theta(k) = wrap16(-k f), a 16-bit accumulator that
+starts at 0 and subtracts f once per symbol. The derotator turns the chosen
+sample x(2k + p) by theta(k) and rounds each part c of the CORDIC result by
+3 bits,
+
+   y(k) = sat( (c + 4) >> 3 ),
+
+half up with limits -2,048 and 2,047. The three bits drop the two guard bits
+and halve the CORDIC gain, so the net gain from sample to symbol is 0.8234.
+
+Channel fit and tables
+......................
+
+The taps are fitted on the derotated preamble symbols 2 to 17, where all three
+columns of the fit are pilots. For t = 0, 1 and 2 the sums
+
+   S_t = sum of y(k) conj(P(k-t)) over k = 2 to 17
+
+are formed exactly, as 181 y(k) or y(k) << 8 multiplied by conj(g(k-t)).
+Because the cross terms vanish, the least-squares solution is S_t divided by
+the sum of abs(P)^2, which is 16 x 65,522 for 16APSK and 16 x 65,529 for
+pi/4-QPSK and is taken as 2^20. With the unit radius of 256 this gives the tap
+h_t = S_t / 2^12, in symbol LSB per unit-radius point.
+
+The table entry of point idx is the complex product h_t P[idx] divided by 2^8.
+For pi/4-QPSK the entries 8 to 15 are 0. The widths and roundings of the front
+end are listed in the following table.
+
+=============  =================================  ====================  ==================  ===========
+Value          Formed as                          Rounding              Saturation          Width
+=============  =================================  ====================  ==================  ===========
+z_p(k)         x(2k + p) conj(g(k))               exact                 none                14 bits
+group sum S    sum of z_p(k) in a group           exact                 none                16 bits
+M_p            sum of abs(S_I) + abs(S_Q)         exact                 none                20 bits,
+                                                                                            unsigned
+w(k)           z_p(k) >> 1                        floor                 -2,048 to 2,047     12 bits
+D              sum of conj(w(k-32)) w(k)          exact                 none                32 bits
+normalized D   D >> n, n the smallest count       floor                 none                14 bits
+               that fits
+f              (z + 64) >> 7                      half up               none                16 bits
+theta(k)       -k f                               exact                 wraps               16 bits
+y(k)           (c + 4) >> 3                       half up               -2,048 to 2,047     12 bits
+S_t            sum of y(k) conj(P(k-t))           exact                 none                25 bits
+h_t            S_t / 2^12                         half away from zero   -2,047 to 2,047     12 bits
+T_t[idx]       h_t P[idx] / 2^8                   half away from zero   -2,047 to 2,047     12 bits
+=============  =================================  ====================  ==================  ===========
+
+The widths hold any value that 12-bit samples can produce, so no sum overflows.
+A burst of 512 symbols has 20 groups, so M_p stays below 2^20, and 30
+correlation pairs, so D stays below 2^28.
 
 5.3 Constellations
 ------------------
@@ -420,17 +591,46 @@ metric. With one state a cycle the loop has at least 8 cycles. In every such
 order some successors are updated before their predecessors in the next
 symbol. Path metrics and survivor points are therefore kept in two banks
 selected by symbol parity. The values of symbol k are written into bank
-k mod 2, and the ACS of symbol k+1 reads bank k mod 2. A testbench assertion
-checks that every ACS reads its predecessors' values of exactly the previous
-symbol.
+k mod 2, and the ACS of symbol k+1 reads bank k mod 2. An assertion in the
+RTL checks that every ACS reads its predecessors' values of exactly the previous
+symbol (section 10.3).
 
 The state order of both legal values of LANES is given in section 5.5.1.
 
 5.5.1 State order table
 '''''''''''''''''''''''
 
-This section takes the state order for LANES 8 and LANES 4 as printed by the
-state-order generator of the reference model, with the command that prints it.
+The state order of both values of LANES is generated by the reference model
+and printed by ``python3 model/state_order.py``. The same command with
+``--rtl rtl/state_order_pkg.sv`` writes the order as a package for the RTL. The
+orders are listed in the following table, one slot a cycle, with each state
+given as its index and its pair (c, a).
+
+====  ===============  ===============  ========
+Slot  LANES 8, unit 0  LANES 8, unit 1  LANES 4
+====  ===============  ===============  ========
+0     0 (0,0)          4 (1,0)          0 (0,0)
+1     1 (0,1)          5 (1,1)          1 (0,1)
+2     8 (2,0)          12 (3,0)         4 (1,0)
+3     2 (0,2)          6 (1,2)          2 (0,2)
+4     3 (0,3)          7 (1,3)          5 (1,1)
+5     9 (2,1)          13 (3,1)         6 (1,2)
+6     10 (2,2)         14 (3,2)         8 (2,0)
+7     11 (2,3)         15 (3,3)         3 (0,3)
+8                                       7 (1,3)
+9                                       9 (2,1)
+10                                      10 (2,2)
+11                                      11 (2,3)
+12                                      12 (3,0)
+13                                      13 (3,1)
+14                                      14 (3,2)
+15                                      15 (3,3)
+====  ===============  ===============  ========
+
+The shortest distance from the ACS of a state to the ACS of one of its
+successors is 4 cycles at LANES 8 and 8 cycles at LANES 4. Both orders
+update some successors before their predecessors in the next symbol, so both
+need the two banks of section 5.5.
 
 5.5.2 Choice of LANES
 '''''''''''''''''''''
@@ -517,10 +717,9 @@ Four bytes make a word, with symbol 4w + j in byte j of word w, and the last
 word of a burst is padded with zero bytes. A burst of N symbols gives
 ceil(N / 4) words.
 
-The reference model returns, for every symbol, the decision word, the 16 path
-metrics, margins and survivors, the best state and its margin, the state of
-the decoding trace, the block plan and the output byte. A mismatch can then be
-traced to the first unit that differs.
+The reference model returns the intermediate values of each symbol, as listed
+in the Struvite-DEMOD Equalizer Model, section 2, so a mismatch can be traced
+to the first unit that differs.
 
 5.8 Backpressure
 ----------------
@@ -579,9 +778,7 @@ margin, which doubles it from the 1,024 flops of a margin alone.
 =================
 
 The cycle budget of a 512-symbol burst is given in the following table. It is
-measured from the rx_clk edge that writes the last sample to the dsp_clk edge
-that accepts the last word, in 12 ns periods, with dsp_ready high. The workload
-bench run prints it as FIGURE burst_cycles, and the limit is 12,000. The
+counted as the figure burst_cycles of section 10.2, whose limit is 12,000. The
 figures are the plan's and have not yet been measured.
 
 ==================================  ========================  ====================
@@ -702,10 +899,11 @@ headroom for the channel gain and noise peaks. The quantization noise of a
 12-bit word is 74 dB below full scale, far below the channel noise at any
 useful operating point.
 
-The error term is computed exactly. Each part lies between -8,189 and 8,191,
-because y and the three table terms are each 12 bits signed, so 14 bits signed
-hold it and any wider word gives the same result. The magnitude is clipped to
-7 bits after the bm_shift, so the squarer is 7 by 7 bits and d fits in 15 bits.
+The error term is computed exactly. Each part lies between -8,189 and 8,188,
+because y lies in -2,048 to 2,047 and the three table terms in -2,047 to 2,047,
+so 14 bits signed hold it and any wider word gives the same result. The
+magnitude is clipped to 7 bits after the bm_shift, so the squarer is 7 by 7
+bits and d fits in 15 bits.
 
 9.4 Output FIFO depth
 ---------------------
@@ -764,3 +962,185 @@ select, and the clock. Across the channel it offers 130 met2 tracks and 65 met4
 tracks, less the met4 straps of the grid, for the pins of the facing macros.
 The vertical column channel carries the rx write bus (24 data bits, 9 address
 bits and the selects) to the upper strip on the same tracks.
+
+10. Verification
+================
+
+The RTL is checked against the reference model bit for bit. One top-level
+testbench runs the whole block on the cases of section 11, and four unit
+testbenches check the units and crossings in isolation. Every run ends with a
+PASS or FAIL line and exits non-zero on a failure. Items marked planned in the
+tables below are not yet built, and items in progress are being written.
+
+10.1 Testbench runs
+-------------------
+
+The top-level testbench, struvite_demod_tb, drives each port on its own clock
+and compares the output words, and the status read from the ring after each
+burst, with the case files. A monitor on the stream port checks the rules of
+the Interface Specification, section 4.3, in all runs. The test is chosen with
++test=NAME, and ``make bench`` runs all of them. The runs are listed in the
+following table.
+
+============  ===========================================================================  =======
+Run           Check                                                                        Status
+============  ===========================================================================  =======
+workload      the four 512-symbol bursts of the workload case, words and status            planned
+              bit-exact, and the figure burst_cycles of section 10.2
+qpsk          pi/4-QPSK bursts of 64, 100, 257 and 512 symbols, words and status           planned
+              bit-exact, covering the block plans of section 5.6
+apsk          the same burst lengths in 16APSK                                             planned
+reliability   words bit-exact, and the disturbed symbol has the lowest reliability of      planned
+              its burst
+rx_reset      rx resets during a write, with a half waiting and with a half taken, with    planned
+              the delivered bursts and the drop count compared with the model's framing
+core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         planned
+              without dsp_last, and the waiting halves are processed older first
+dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      planned
+              first dsp_clk edge after the reset
+ring_reset    ring resets alone and during a snapshot, reset values and the                planned
+              configuration that the burst uses
+dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of them longer   planned
+              than a burst, with no word lost, repeated or changed
+busy_core     bursts that complete while the core is busy and with both halves full,       planned
+              processing order and clock wake-up
+ring_config   the short case with each burst's configuration written through the ring,     planned
+              read-back and the collisions of the Interface Specification, section 7
+drops         each drop rule of the Interface  Specification, section 3.3, with the drop   planned
+              count compared with the model's framing
+============  ===========================================================================  =======
+
+The unit testbenches run with ``make unit``. They are listed in the following
+table.
+
+=======================  ===========================================================  ===========
+Testbench                Check                                                        Status
+=======================  ===========================================================  ===========
+tb/unit/infra_tb.sv      rx_ingress, burst_buffer, clock_control, burst_control,      in place
+                         stream_out and reg_ring around a core stub: drop rules,
+                         resets of each domain, ring access, dsp_clk stops and the
+                         clock start and stop checks of section 10.3
+tb/unit/frontend_tb.sv   the front end on the seven unit cases of the Struvite-DEMOD  in progress
+                         Front-End Model, section 3: phase, frequency word, tap h_0,
+                         the 48 table entries and all symbols, with sym_ready held
+                         high and toggled at random
+tb/unit/symloop_tb.sv    branch metric and ACS array at LANES 4 and 8: decision       planned
+                         words, best states, margins and final path metrics
+tb/unit/traceback_tb.sv  traceback on the model's decisions: block plan, output       in progress
+                         bytes and reliabilities, with fast, random and slow drains
+                         of the reversal buffer
+=======================  ===========================================================  ===========
+
+10.2 Burst cycles figure
+------------------------
+
+The figure burst_cycles of a burst is the time from the rx_clk edge that
+transfers its last sample (rx_valid and rx_last high) to the dsp_clk edge that
+accepts its last word, divided by 12 ns and rounded up. dsp_ready is held high.
+The workload run sends one sample per rx_clk cycle and leaves 188 idle rx_clk
+cycles (about 20 us) between bursts, so that no burst waits for the core or is
+dropped at either value of LANES. It prints the largest of the four values as
+FIGURE burst_cycles. The limit is 12,000.
+
+10.3 Assertions
+---------------
+
+The RTL carries the assertions listed in the following table. They are
+excluded from synthesis by the SYNTHESIS macro, so all simulations check them,
+and they are off in test mode.
+
+==================================================================  =============  ========
+Property                                                            Unit           Status
+==================================================================  =============  ========
+the first gated core edge comes within 6 core periods (72 ns) of a  clock_control  in place
+half's full flag leaving the rx domain
+the gate never closes while a half is full and not taken            clock_control  in place
+the gate never closes while an SRAM access is in flight or the      clock_control  planned
+last decision word of the burst is not yet in the output FIFO
+every ACS reads its predecessors' path metrics and survivors from   acs_array      planned
+exactly the previous symbol's bank
+==================================================================  =============  ========
+
+10.4 Reset, scan and clock-stop simulations
+-------------------------------------------
+
+Three further simulations are listed in the following table.
+
+===================  ==========================================================================  =======
+Simulation           Check                                                                       Status
+===================  ==========================================================================  =======
+four-state reset     the top level starts with all registers unknown and all resets low. The     planned
+                     resets are released in turn and then pulsed one at a time while the others
+                     run. No register with a reset may stay unknown once its domain has left
+                     reset, and no unknown value may reach an output port
+                     (``make reset-check``)
+scan shift           the netlist after scan insertion in shift mode, with a pattern shifted      planned
+                     through each of the eight chains and its length and lockup latches checked
+clock stop           100 dsp_clk stops of random position and length and core clock stops        planned
+                     between bursts, with the stream compared with the model and the gate
+                     assertions of section 10.3 active
+===================  ==========================================================================  =======
+
+10.5 Coverage
+-------------
+
+Line and branch coverage of the RTL is measured over all top-level runs and
+unit testbenches. At RTL freeze both must reach 90%, and each excluded line is
+listed with its reason. Coverage collection is planned.
+
+11. Test vectors
+================
+
+The cases of the testbench are generated by the reference model with ``python3
+model/make_vectors.py`` and are never edited by hand. Each burst comes from a
+fixed seed, so the command always gives the same files. Each burst passes a
+three-tap channel with a random carrier phase, a frequency offset, one of the
+two sample phases and Gaussian noise, and all bursts are accepted.
+
+11.1 File formats
+-----------------
+
+Each case NAME has the files listed in the following table. Each line holds one
+hexadecimal number of ceil(bits / 4) digits, without a prefix, and the lines
+follow the order of the bursts.
+
+=========================  ==========  =======================================================
+File                       One line    Bits
+=========================  ==========  =======================================================
+NAME.rx.hex                per sample  26: bit 25 rx_first, 24 rx_last, 23:12 I, 11:0 Q
+NAME.bursts.hex            per burst   40: 39:29 sample count, 28:22 configuration (ring bits
+                                       6:0), 21:12 number of output words, 11:0 zero
+NAME.dsp.hex               per word    34: bit 33 dsp_first, 32 dsp_last, 31:0 dsp_data
+NAME.status.hex            per burst   28: bit 27 phase, 26:17 N, 16 zero, 15:0 frequency word
+reliability.disturbed.hex  per burst   10: index of the disturbed symbol
+=========================  ==========  =======================================================
+
+The rx file holds only the samples with rx_valid high. rx_first marks the first
+sample of each burst and rx_last its last. The testbench chooses the gaps
+between samples and bursts, and writes each burst's configuration through the
+ring in the window that the Interface Specification, section 5.2, gives for it.
+The status fields are those that the ring reports as last_phase, last_symbols
+and last_frequency (Interface Specification, section 5.3).
+
+11.2 Cases
+----------
+
+The cases are listed in the following table. Unless stated otherwise a burst
+has 2N samples and the configuration freq_enable 1, phase_mode 0 and
+bm_shift 3.
+
+============  ================================================  ===============================================
+Case          Bursts                                            Purpose
+============  ================================================  ===============================================
+workload      pi/4-QPSK, 16APSK, pi/4-QPSK and 16APSK, each     latency figure, switching activity for the
+              512 symbols, two of them noisy                    power analysis, symbol errors
+qpsk          pi/4-QPSK, N = 64, 100, 257 and 512, with 515     block plans of section 5.6, an unused odd last
+              samples for N = 257 and bm_shift 1 for N = 512    sample, path metric wraps, noisy bursts
+apsk          16APSK, as qpsk                                   as qpsk
+reliability   16APSK and pi/4-QPSK, N = 256, with symbol 150    reliability of section 5.7
+              moved 42% and symbol 201 moved 49% of the way
+              towards the nearest point of another subset
+short         pi/4-QPSK 64, 16APSK 72 with freq_enable 0,       configurations other than the usual, short
+              pi/4-QPSK 80 with phase_mode 1 and bm_shift 2,    bursts
+              16APSK 67 with 135 samples
+============  ================================================  ===============================================

@@ -161,12 +161,8 @@ following table, one per burst in file order.
 
 {table}
 
-The file formats and the cases are defined in the specification, section 6.
-The ``.rx.hex`` files hold one sample per line, the ``.bursts.hex`` and
-``.status.hex`` files one line per burst, and the ``.dsp.hex`` files one
-expected output word per line. The reliability case adds
-``reliability.disturbed.hex`` with the index of the disturbed symbol of each
-burst.
+The file formats and the cases are defined in the Struvite-DEMOD
+Specification, section 11.
 """
 
 
