@@ -2,6 +2,7 @@
   "top": "struvite_demod",
   "files": [
     "rtl/struvite_pkg.sv",
+    "rtl/state_order_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_bit.sv",
     "rtl/clock_gate.sv",

@@ -333,7 +333,118 @@ module struvite_demod
   logic        rev_block_last;
   logic        rev_free;
 
-  // EQUALIZER_INSTANCES
+  logic                  dec_valid;
+  logic [9:0]            dec_index;
+  logic [63:0]           dec_word;
+  logic [3:0]            dec_best_state;
+  logic [3:0]            dec_best_margin;
+  logic                  dec_last;
+  logic [15:0][11:0]     dec_final_pm;
+  logic                  dec_allow;
+
+  localparam int UNITS  = LANES / 4;
+  localparam int SLOT_W = $clog2(64 / LANES);
+
+  logic                             eq_rd_valid;
+  logic [SLOT_W-1:0]                eq_rd_slot;
+  logic [9:0]                       eq_rd_symbol;
+  logic                             eq_bm_valid;
+  logic [SLOT_W-1:0]                eq_bm_slot;
+  logic [9:0]                       eq_bm_symbol;
+  logic                             eq_bm_last;
+  logic [UNITS-1:0][3:0][BM_W-1:0]  eq_bm_metric;
+  logic [UNITS-1:0][3:0][1:0]       eq_bm_point;
+  logic                             eq_acs_valid;
+  logic [9:0]                       eq_acs_symbol;
+  logic [UNITS-1:0][3:0]            eq_acs_state;
+  logic [UNITS-1:0][1:0]            eq_acs_choice;
+  logic [UNITS-1:0][1:0]            eq_acs_point;
+
+  branch_metric #(
+    .LANES (LANES)
+  ) u_branch_metric (
+    .clk        (gclk),
+    .rst_n      (core_reset_n),
+    .eq_start   (eq_start),
+    .n_symbols  (n_symbols),
+    .modulation (cfg.modulation),
+    .bm_shift   (cfg.bm_shift),
+    .tab_we     (tab_we),
+    .tab_sel    (tab_sel),
+    .tab_index  (tab_index),
+    .tab_data   (tab_data),
+    .sym_valid  (sym_valid),
+    .sym_ready  (sym_ready),
+    .sym_data   (sym_data),
+    .dec_allow  (dec_allow),
+    .rd_valid   (eq_rd_valid),
+    .rd_slot    (eq_rd_slot),
+    .rd_symbol  (eq_rd_symbol),
+    .bm_valid   (eq_bm_valid),
+    .bm_slot    (eq_bm_slot),
+    .bm_symbol  (eq_bm_symbol),
+    .bm_last    (eq_bm_last),
+    .bm_metric  (eq_bm_metric),
+    .bm_point   (eq_bm_point),
+    .acs_valid  (eq_acs_valid),
+    .acs_symbol (eq_acs_symbol),
+    .acs_state  (eq_acs_state),
+    .acs_choice (eq_acs_choice),
+    .acs_point  (eq_acs_point)
+  );
+
+  acs_array #(
+    .LANES (LANES)
+  ) u_acs_array (
+    .clk             (gclk),
+    .rst_n           (core_reset_n),
+    .eq_start        (eq_start),
+    .rd_valid        (eq_rd_valid),
+    .rd_slot         (eq_rd_slot),
+    .rd_symbol       (eq_rd_symbol),
+    .bm_valid        (eq_bm_valid),
+    .bm_slot         (eq_bm_slot),
+    .bm_symbol       (eq_bm_symbol),
+    .bm_last         (eq_bm_last),
+    .bm_metric       (eq_bm_metric),
+    .bm_point        (eq_bm_point),
+    .acs_valid       (eq_acs_valid),
+    .acs_symbol      (eq_acs_symbol),
+    .acs_state       (eq_acs_state),
+    .acs_choice      (eq_acs_choice),
+    .acs_point       (eq_acs_point),
+    .dec_valid       (dec_valid),
+    .dec_index       (dec_index),
+    .dec_word        (dec_word),
+    .dec_best_state  (dec_best_state),
+    .dec_best_margin (dec_best_margin),
+    .dec_last        (dec_last),
+    .dec_final_pm    (dec_final_pm)
+  );
+
+  traceback u_traceback (
+    .clk             (gclk),
+    .rst_n           (core_reset_n),
+    .eq_start        (eq_start),
+    .n_symbols       (n_symbols),
+    .modulation      (cfg.modulation),
+    .eq_done         (eq_done),
+    .dec_valid       (dec_valid),
+    .dec_index       (dec_index),
+    .dec_word        (dec_word),
+    .dec_best_state  (dec_best_state),
+    .dec_best_margin (dec_best_margin),
+    .dec_last        (dec_last),
+    .dec_final_pm    (dec_final_pm),
+    .dec_allow       (dec_allow),
+    .rev_we          (rev_we),
+    .rev_addr        (rev_addr),
+    .rev_data        (rev_data),
+    .rev_block_done  (rev_block_done),
+    .rev_block_len   (rev_block_len),
+    .rev_block_last  (rev_block_last),
+    .rev_free        (rev_free)
+  );
 
   // ==========================================================================
   // Output stream

@@ -19,6 +19,9 @@ rtl/burst_control.sv
 rtl/cordic.sv
 rtl/pilot_estimator.sv
 rtl/derotator.sv
+rtl/state_order_pkg.sv
+rtl/branch_metric.sv
+rtl/acs_array.sv
 rtl/reliability_store.sv
 rtl/tail_reliability.sv
 rtl/traceback.sv
