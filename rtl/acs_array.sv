@@ -198,9 +198,16 @@ module acs_array
       acs_pm[u]     <= select_pm[u];
       acs_margin[u] <= select_margin[u];
     end
-    if (bm_valid) begin
+  end
+
+  // Each nibble has its own enable. The front end that the mutation run uses
+  // read a left-hand part-select with a variable base as a write to nibble 0.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 16; s++) begin
       for (int u = 0; u < UNITS; u++) begin
-        decision_word[4 * select_state[u] +: 4] <= {select_point[u], select_choice[u]};
+        if (bm_valid && select_state[u] == 4'(s)) begin
+          decision_word[4 * s +: 4] <= {select_point[u], select_choice[u]};
+        end
       end
     end
   end
