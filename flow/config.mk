@@ -45,6 +45,10 @@ export CORE_UTILIZATION   = 45
 export CORE_ASPECT_RATIO  = 0.625
 export CORE_MARGIN        = 4
 
+# A netlist without the equalizer has no survivor SRAMs. Bring-up runs set
+# SURVIVOR_SRAMS = 0, every other run expects both.
+export SURVIVOR_SRAMS      ?= 2
+
 export POST_FLOORPLAN_TCL   = $(LAYOUT_DIR)/floorplan.tcl
 export IO_CONSTRAINTS       = $(LAYOUT_DIR)/pins.tcl
 export MACRO_PLACE_HALO     = 10 10

@@ -36,11 +36,11 @@ foreach inst [$block getInsts] {
 # Utilization counts cells, taps and macros over the core, as
 # report_design_area does. Cells are the netlist after the scan swap, plus an
 # allowance for placement repair, the clock tree and hold buffers that is to be
-# replaced by the routed figure at RTL freeze. Taps took 0.15% of the core in
+# replaced by the routed figure at RTL freeze. Taps took 0.9% of the core in
 # the first layouts.
 set target_utilization 0.45
 set repair_allowance   0.06
-set tap_share          0.002
+set tap_share          0.009
 set aspect             1.6
 
 set placed_cells [expr {($cell_area + $scan_delta) * (1.0 + $repair_allowance)}]
@@ -102,14 +102,15 @@ proc place_sram {inst x y orient} {
 
 set buffers   [macros_of sky130_sram_2kbyte_1rw1r_32x512_8]
 set survivors [macros_of sky130_sram_1kbyte_1rw1r_32x256_8]
-if {[llength $buffers] != 4 || [llength $survivors] != 2} {
-  utl::error FLW 901 "Expected 4 buffer and 2 survivor SRAMs, found [llength $buffers] and [llength $survivors]."
+set survivor_count $::env(SURVIVOR_SRAMS)
+if {[llength $buffers] != 4 || [llength $survivors] != $survivor_count} {
+  utl::error FLW 901 "Expected 4 buffer and $survivor_count survivor SRAMs, found [llength $buffers] and [llength $survivors]."
 }
 
 set buffer_master [[lindex $buffers 0] getMaster]
 set buffer_width  [ord::dbu_to_microns [$buffer_master getWidth]]
 set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
-set survivor_master [[lindex $survivors 0] getMaster]
+set survivor_master [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
 set survivor_width  [ord::dbu_to_microns [$survivor_master getWidth]]
 set survivor_height [ord::dbu_to_microns [$survivor_master getHeight]]
 
@@ -127,12 +128,28 @@ foreach inst $buffers x [concat $column_x $column_x] \
 }
 
 # Survivor memories east of the buffer block, above the traceback and
-# stream_out logic that sits between them and the stream pins.
+# stream_out logic that sits between them and the stream pins. They stand side
+# by side where the core is wide enough, the eastern one flush with the core
+# edge if a strip under 14 um would remain, and else one above the other.
 set survivor_x [snap_x [expr {[lindex $column_x 1] + $buffer_width + $channel}]]
 set survivor_y [row_base [expr {$core_y + 3 * $channel}] $survivor_height]
-foreach inst $survivors {
-  place_sram $inst $survivor_x $survivor_y R0
-  set survivor_x [snap_x [expr {$survivor_x + $survivor_width + $channel}]]
+set second_x   [snap_x [expr {$survivor_x + $survivor_width + $channel}]]
+set second_y   $survivor_y
+if {$core_right - ($second_x + $survivor_width) < 14.0} {
+  set second_x [expr {$core_right - $survivor_width}]
+}
+if {$second_x < $survivor_x + $survivor_width + $channel} {
+  set second_x $survivor_x
+  set second_y [row_base [expr {$survivor_y + $survivor_height + $channel}] $survivor_height]
+  if {$core_right - ($survivor_x + $survivor_width) < 14.0} {
+    set survivor_x [expr {$core_right - $survivor_width}]
+    set second_x   $survivor_x
+  }
+}
+foreach inst $survivors x [list $survivor_x $second_x] y [list $survivor_y $second_y] {
+  if {$inst ne ""} {
+    place_sram $inst $x $y R0
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -166,12 +183,11 @@ foreach inst $macros {
 # ------------------------------------------------------------------------------
 # Halos and channel blockages
 # ------------------------------------------------------------------------------
-# Every side of these SRAMs carries pins, so each gets a halo all round.
+# Every side of these SRAMs carries pins, so each gets a halo all round. A
+# halo box holds the distances from the macro's edges, not coordinates.
 set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst $macros {
-  set box [$inst getBBox]
-  odb::dbBox_create $inst [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
-    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
 
 # Soft blockages keep logic out of the column channels, whose ends would
@@ -180,9 +196,17 @@ foreach inst $macros {
 set column_gap_x [expr {[lindex $column_x 0] + $buffer_width}]
 create_blockage -soft -region [list $column_gap_x $lower_y \
   [lindex $column_x 1] [expr {$upper_y + $buffer_height}]]
-set first_survivor  [[lindex $survivors 0] getBBox]
-set second_survivor [[lindex $survivors 1] getBBox]
-create_blockage -soft -region [list [expr {[lindex $column_x 1] + $buffer_width}] $survivor_y \
-  [ord::dbu_to_microns [$first_survivor xMin]] [expr {$survivor_y + $survivor_height}]]
-create_blockage -soft -region [list [ord::dbu_to_microns [$first_survivor xMax]] $survivor_y \
-  [ord::dbu_to_microns [$second_survivor xMin]] [expr {$survivor_y + $survivor_height}]]
+# Each survivor memory's channel to the nearest macro on its west.
+foreach inst $survivors {
+  set box [$inst getBBox]
+  set channel_west [expr {[lindex $column_x 1] + $buffer_width}]
+  foreach other $survivors {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= [$box xMin] && [$other_box yMin] < [$box yMax] &&
+        [$other_box yMax] > [$box yMin]} {
+      set channel_west [ord::dbu_to_microns [$other_box xMax]]
+    }
+  }
+  create_blockage -soft -region [list $channel_west [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]]
+}

@@ -8,11 +8,18 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Pin Markers" visible true
-save_image -width 1600 $::env(PICTURE)
+# ------------------------------------------------------------------------------
+# Display
+# ------------------------------------------------------------------------------
+# Without a window the display controls are passed to save_image itself.
+set options {}
+foreach {control visible} {
+  "Nets/Power"            false
+  "Nets/Ground"           false
+  "Instances/Physical/*"  false
+  "Misc/Instances/names"  true
+  "Blockages/*"           true
+} {
+  lappend options -display_option [list $control $visible]
+}
+save_image -width 1600 {*}$options $::env(PICTURE)

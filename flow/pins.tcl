@@ -6,7 +6,8 @@
 # ------------------------------------------------------------------------------
 # Order
 # ------------------------------------------------------------------------------
-# The south order is the baseband subsystem's, as listed in doc/pin_order.rst.
+# The south order is the baseband subsystem's, as listed in the Struvite-DEMOD
+# Pin Order, section 2.
 # Buses run from bit 0 eastward.
 proc ports_in_order {names} {
   set ordered {}
@@ -68,9 +69,15 @@ proc place_row {ports x y pitch} {
 set buffers   [sram_boxes sky130_sram_2kbyte_1rw1r_32x512_8]
 set survivors [sram_boxes sky130_sram_1kbyte_1rw1r_32x256_8]
 
-set rx_start   [expr {[lindex $buffers 0 0] + 110.0}]
-set dsp_start  [expr {[lindex $survivors 0 0] + 60.0}]
-set ring_start [expr {[lindex $survivors end 2] - 7 * $pitch}]
+# Without survivor SRAMs the stream starts where the first one would stand.
+set rx_start [expr {[lindex $buffers 0 0] + 110.0}]
+if {[llength $survivors] > 0} {
+  set dsp_start  [expr {[lindex $survivors 0 0] + 60.0}]
+  set ring_start [expr {[lindex $survivors end 2] - 7 * $pitch}]
+} else {
+  set dsp_start  [expr {[lindex $buffers end 2] + 120.0}]
+  set ring_start 0.0
+}
 
 place_row $rx_ports   $rx_start   0 $pitch
 set dsp_end [place_row $dsp_ports $dsp_start 0 $pitch]

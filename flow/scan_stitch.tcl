@@ -114,17 +114,32 @@ if {[dict exists $domains none]} {
   utl::error FLW 952 "[llength [dict get $domains none]] scan registers have no clock port."
 }
 
+# The scan ports are timed on the core clock, and the crossing bounds leave
+# no time from or to another domain. Chains therefore begin and end in the
+# gated core domain, the largest. A clock that also feeds a gate marks its
+# own registers as the ungated branch.
+set port_domain ""
+dict for {domain members} $domains {
+  if {$port_domain eq "" || [llength $members] > [llength [dict get $domains $port_domain]]} {
+    set port_domain $domain
+  }
+}
+if {![string match */gated $port_domain]} {
+  utl::error FLW 956 "The largest scan domain, $port_domain, is not behind a clock gate."
+}
+
 set end_barred [dict create]
 dict for {domain members} $domains {
+  set ungated [dict exists $domains "$domain/gated"]
   foreach inst $members {
     set source [data_source [[$inst findITerm D] getNet]]
-    if {[string match u_clock_control/* [$inst getName]] ||
-        $source in {port tie} ||
+    if {$domain ne $port_domain || $ungated || $source in {port tie} ||
         ([dict exists $domain_of $source] && [dict get $domain_of $source] ne $domain)} {
       dict set end_barred $inst 1
     }
   }
 }
+utl::report "Scan stitch: [dict size $end_barred] registers may not end a chain"
 
 # ------------------------------------------------------------------------------
 # Order by location
@@ -155,16 +170,52 @@ foreach entry [lsort -integer -decreasing -index 1 $sizes] {
 
 set total  [llength $walk]
 set length [expr {int(ceil($total / double($chains)))}]
+if {$total < 2 * $chains} {
+  utl::error FLW 955 "Only $total scan registers for $chains chains."
+}
 
-proc move_allowed_to_front {chain barred} {
-  for {set index 0} {$index < [llength $chain]} {incr index} {
-    set inst [lindex $chain $index]
+# The walk's two ends must be registers that may end a chain. Each cut
+# between chains then goes to the place nearest its even share where both
+# registers beside it may end a chain.
+proc move_allowed_to_front {walk barred} {
+  for {set index 0} {$index < [llength $walk]} {incr index} {
+    set inst [lindex $walk $index]
     if {![dict exists $barred $inst]} {
-      return [linsert [lreplace $chain $index $index] 0 $inst]
+      return [linsert [lreplace $walk $index $index] 0 $inst]
     }
   }
-  utl::error FLW 953 "A scan chain holds only registers that may not end it."
+  utl::error FLW 953 "No scan register may end a chain."
 }
+
+set walk [move_allowed_to_front $walk $end_barred]
+set walk [lreverse [move_allowed_to_front [lreverse $walk] $end_barred]]
+
+set cuts {}
+for {set index 2} {$index < $total - 1} {incr index} {
+  if {![dict exists $end_barred [lindex $walk $index]] &&
+      ![dict exists $end_barred [lindex $walk [expr {$index - 1}]]]} {
+    lappend cuts $index
+  }
+}
+if {[llength $cuts] < $chains - 1} {
+  utl::error FLW 953 "Only [llength $cuts] places to cut the walk into $chains chains."
+}
+
+set starts {0}
+set first_cut 0
+for {set chain_index 1} {$chain_index < $chains} {incr chain_index} {
+  set target [expr {$chain_index * $length}]
+  set last_cut [expr {[llength $cuts] - ($chains - $chain_index)}]
+  set best $first_cut
+  for {set index $first_cut} {$index <= $last_cut} {incr index} {
+    if {abs([lindex $cuts $index] - $target) < abs([lindex $cuts $best] - $target)} {
+      set best $index
+    }
+  }
+  lappend starts [lindex $cuts $best]
+  set first_cut [expr {$best + 1}]
+}
+lappend starts $total
 
 # ------------------------------------------------------------------------------
 # Stitching
@@ -192,16 +243,58 @@ proc port_net {name} {
   return $net
 }
 
+# The tied-off scan output either drives the port itself or, after port
+# buffering, the input of its output buffer. The chain takes the tie's place
+# and the tie cell goes once nothing else uses it.
+proc drop_tie {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || ![regexp {__conb_} [[[$iterm getInst] getMaster] getName]]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach pin [$tie getITerms] {
+      if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+        incr used
+      }
+    }
+    if {$used == 0} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc connect_scan_out {port net} {
+  set port_net [$port getNet]
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {__buf_} [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        set tie_net [$input getNet]
+        $input disconnect
+        $input connect $net
+        if {$tie_net ne "NULL"} {
+          drop_tie $tie_net
+        }
+        return
+      }
+    }
+    $port disconnect
+    drop_tie $port_net
+  }
+  $port connect $net
+}
+
 set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
 set lockups 0
 for {set chain_index 0} {$chain_index < $chains} {incr chain_index} {
-  set chain [lrange $walk [expr {$chain_index * $length}] [expr {($chain_index + 1) * $length - 1}]]
-  if {[dict exists $end_barred [lindex $chain 0]]} {
-    set chain [move_allowed_to_front $chain $end_barred]
-  }
-  if {[dict exists $end_barred [lindex $chain end]]} {
-    set chain [lreverse [move_allowed_to_front [lreverse $chain] $end_barred]]
-  }
+  set chain [lrange $walk [lindex $starts $chain_index] [expr {[lindex $starts [expr {$chain_index + 1}]] - 1}]]
 
   set net [port_net "scan_in\[$chain_index\]"]
   set previous ""
@@ -229,32 +322,15 @@ for {set chain_index 0} {$chain_index < $chains} {incr chain_index} {
   if {$out_port eq "NULL"} {
     utl::error FLW 954 "Port scan_out\[$chain_index\] is missing."
   }
-  set old_net [$out_port getNet]
-  if {$old_net ne "NULL"} {
-    $out_port disconnect
-    if {[llength [$old_net getBTerms]] == 0} {
-      foreach iterm [$old_net getITerms] {
-        set tie [$iterm getInst]
-        set used 0
-        foreach pin [$tie getITerms] {
-          if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
-            incr used
-          }
-        }
-        if {[regexp {__conb_} [[$tie getMaster] getName]] && $used == 1} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-    }
-  }
-  $out_port connect $net
+  connect_scan_out $out_port $net
 
   puts $report [format "chain %d  length %5d  lockups %d  first %s  last %s" \
     $chain_index [llength $chain] $crossings [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 close $report
+
+# The lockup latches come after the grid, so they get their supplies from the
+# grid's connection rules here.
+global_connect
 
 utl::report "Scan stitch: $total registers in $chains chains, $lockups lockup latches"
