@@ -49,7 +49,14 @@ synth_env = \
 	SYNTH_SDC="$(abspath $(SDC_FILES))" SYNTH_PARAMETERS="LANES=$(LANES)" \
 	SYNTH_KEEP_HIERARCHY="$(SYNTH_KEEP_HIERARCHY)" SDC_HELPER_DIR=$(SDC_HELPER_DIR)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+# The netlist is rebuilt when LANES or the source list changes, not only
+# when a source is edited.
+SYNTH_STAMP   = $(SYNTH_DIR)/parameters.txt
+synth_inputs  = LANES=$(LANES) $(RTL_FILES)
+$(shell mkdir -p $(SYNTH_DIR) && echo "$(synth_inputs)" | cmp -s - $(SYNTH_STAMP) \
+	|| echo "$(synth_inputs)" > $(SYNTH_STAMP))
+
+$(NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json missing or empty"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	$(synth_env) $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
@@ -76,6 +83,7 @@ $(MACRO_VIEWS) &: flow/macro_views.py
 # synthesis files, each call of the stock flow would synthesize again.
 RESULTS = $(BUILD)/results/sky130hd/$(DESIGN_NAME)/base
 LOGS    = $(BUILD)/logs/sky130hd/$(DESIGN_NAME)/base
+REPORTS = $(BUILD)/reports/sky130hd/$(DESIGN_NAME)/base
 ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
 	OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(NUM_CORES) \
@@ -85,7 +93,7 @@ ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/check_constraints.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/check_constraints.tcl
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
@@ -118,9 +126,19 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 FLOORPLAN_DEFS = $(foreach s,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan,$(RESULTS)/$(s).def)
 PLACE_DEFS     = $(foreach s,3_3_place_gp 3_4_place_resized 3_place,$(RESULTS)/$(s).def)
 
-.PHONY: floorplan place
+# Setup slack at the slow corner with placement parasitics
+PLACE_TIMING = $(REPORTS)/3_place_timing.rpt
+$(PLACE_TIMING): $(RESULTS)/3_place.odb flow/place_timing.tcl
+	$(check_env) ODB_FILE=$< PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$@ \
+		PATHS_FILE=$(REPORTS)/3_place_paths.rpt \
+		$(PLACE_ROUTE) -exit -no_init flow/place_timing.tcl > $(LOGS)/3_place_timing.log 2>&1 \
+		|| { rm -f $@; tail -20 $(LOGS)/3_place_timing.log; exit 1; }
+	cat $@
+
+.PHONY: floorplan place place-timing
 floorplan: $(RESULTS)/2_floorplan.odb $(FLOORPLAN_DEFS)
-place: $(RESULTS)/3_place.odb $(PLACE_DEFS) layout-picture floorplan-check
+place: $(RESULTS)/3_place.odb $(PLACE_DEFS) place-timing layout-picture floorplan-check
+place-timing: $(PLACE_TIMING)
 
 # ------------------------------------------------------------------------------
 # Checks and picture
@@ -134,8 +152,11 @@ $(PICTURE): $(RESULTS)/3_place.def flow/picture.tcl
 		LEF_FILES="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS))" \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-floorplan-check: $(RESULTS)/3_place.def
-	python3 flow/check_floorplan.py --def $< --config flow/config.mk --pins doc/pin_order.rst
+SURVIVOR_SRAMS ?= 2
+floorplan-check: $(RESULTS)/3_place.def flow/check_floorplan.py doc/pin_order.rst
+	python3 flow/check_floorplan.py --def $< --config flow/config.mk --pins doc/pin_order.rst \
+		--survivors $(SURVIVOR_SRAMS) \
+		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
 
 early-check: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $<

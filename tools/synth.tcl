@@ -39,10 +39,11 @@ read_rtl {*}$rtl_args {*}$::env(SYNTH_FILES)
 # Register and hierarchy policy
 # ------------------------------------------------------------------------------
 # Registers stay as written, so that the sign-off register check and the
-# equivalence check can pair them by name.
+# equivalence check can pair them by name. Macros stay even where a
+# partial netlist leaves their read ports unread.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -keep_macros
 if {[string trim $::env(SYNTH_KEEP_HIERARCHY)] ne ""} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP_HIERARCHY)
 }
