@@ -609,14 +609,14 @@ given as its index and its pair (c, a).
 ====  ===============  ===============  ========
 Slot  LANES 8, unit 0  LANES 8, unit 1  LANES 4
 ====  ===============  ===============  ========
-0     0 (0,0)          4 (1,0)          0 (0,0)
-1     1 (0,1)          5 (1,1)          1 (0,1)
-2     8 (2,0)          12 (3,0)         4 (1,0)
-3     2 (0,2)          6 (1,2)          2 (0,2)
-4     3 (0,3)          7 (1,3)          5 (1,1)
-5     9 (2,1)          13 (3,1)         6 (1,2)
-6     10 (2,2)         14 (3,2)         8 (2,0)
-7     11 (2,3)         15 (3,3)         3 (0,3)
+0     0 (0,0)          1 (0,1)          0 (0,0)
+1     2 (0,2)          4 (1,0)          1 (0,1)
+2     5 (1,1)          6 (1,2)          4 (1,0)
+3     3 (0,3)          7 (1,3)          2 (0,2)
+4     8 (2,0)          9 (2,1)          5 (1,1)
+5     10 (2,2)         11 (2,3)         6 (1,2)
+6     12 (3,0)         13 (3,1)         8 (2,0)
+7     14 (3,2)         15 (3,3)         3 (0,3)
 8                                       7 (1,3)
 9                                       9 (2,1)
 10                                      10 (2,2)
@@ -637,16 +637,20 @@ need the two banks of section 5.5.
 
 LANES must divide the 64 branches of a symbol into whole states a cycle, so
 only 4 and 8 are legal. It is chosen at the first synthesis as the value whose
-cell count is nearest 36,000. The two counts are listed in the following table.
-The figures come from the first synthesis run and are entered from its record
-in runs/.
+cell count is nearest 36,000. The two counts of run s1 are listed in the
+following table.
 
-=======  =========================  =====================
-LANES    Cells after synthesis      Distance from 36,000
-=======  =========================  =====================
-4        not yet synthesized
-8        not yet synthesized
-=======  =========================  =====================
+=======  =====================  =====================
+LANES    Cells after synthesis  Distance from 36,000
+=======  =====================  =====================
+4        29,298                 6,702
+8        42,819                 6,819
+=======  =====================  =====================
+
+LANES is therefore 4. The two distances differ by less than 0.3%, so the choice
+rests on the rule and not on a clear difference in size. At LANES 4 a
+512-symbol burst takes 9,315 core cycles in the workload run of the bench,
+within the limit of 12,000.
 
 5.6 Traceback
 -------------

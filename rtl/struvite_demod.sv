@@ -6,7 +6,7 @@
 module struvite_demod
   import struvite_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

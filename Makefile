@@ -1,0 +1,95 @@
+# ==============================================================================
+# Makefile
+# Model, tests, layout stages and sign-off of struvite_demod
+# ==============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+NUM_CORES ?= 8
+LANES     ?= 4
+CONFIG     = signoff/struvite_demod.toml
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Tool-specific rules live in tools/
+include tools/flow.mk
+include tools/eqcheck.mk
+include tools/reset_check.mk
+
+.PHONY: help
+help:
+	@echo "make model         regenerate tests/cases and run the model's own tests"
+	@echo "make model-check   model tests, and the committed cases equal a fresh generation"
+	@echo "make unit          unit benches in Verilator"
+	@echo "make bench         sign-off lock, design, bench and mutant checks"
+	@echo "make synth         synthesis (LANES=$(LANES))"
+	@echo "make floorplan     floorplan, power grid and scan swap"
+	@echo "make place         global placement, scan stitch, detailed placement, picture, floorplan check"
+	@echo "make eqcheck       equivalence of the placed netlist with the RTL"
+	@echo "make early-check   early sign-off on the placed DEF"
+	@echo "make reset-check   four-state reset simulation of the top"
+	@echo "make test          everything CI runs"
+
+# ------------------------------------------------------------------------------
+# Reference model and cases
+# ------------------------------------------------------------------------------
+.PHONY: model model-test model-check
+model: model-test
+	python3 model/make_vectors.py
+
+model-test:
+	python3 model/test_frontend.py
+	python3 model/test_model.py
+
+model-check: model-test
+	rm -rf build/model/cases
+	python3 model/make_vectors.py --out build/model/cases
+	diff -r build/model/cases tests/cases
+
+# ------------------------------------------------------------------------------
+# Unit benches
+# ------------------------------------------------------------------------------
+UNIT_BENCHES = infra frontend symloop symloop4 traceback
+VERILATOR    = verilator
+
+# The front-end bench reads vectors that the model writes beforehand
+UNIT_PREP_frontend = python3 -c "import sys; sys.path.insert(0, '.'); \
+	from model.frontend import write_unit_vectors; write_unit_vectors('build/unit/frontend/vectors')"
+
+# The symbol loop is checked at both legal values of LANES
+UNIT_TOP_symloop4   = symloop
+UNIT_FLAGS_symloop4 = -GLANES=4
+UNIT_LIST_symloop4  = tb/unit/symloop_tb.f
+
+.PHONY: unit
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-%:
+	rm -rf build/unit/$*
+	mkdir -p build/unit/$*
+	$(UNIT_PREP_$*)
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 $(UNIT_FLAGS_$*) \
+		-Mdir build/unit/$* -o $*_tb --top-module $(or $(UNIT_TOP_$*),$*)_tb \
+		-f $(or $(UNIT_LIST_$*),tb/unit/$*_tb.f) > build/unit/$*/build.log 2>&1 \
+		|| { tail -40 build/unit/$*/build.log; exit 1; }
+	build/unit/$*/$*_tb +verilator+quiet +vectors=build/unit/$*/vectors | tee build/unit/$*/run.log | tail -5
+	grep -q "^PASS" build/unit/$*/run.log
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+.PHONY: bench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The flow runs through detailed placement, the checks that need the placed
+# design follow it.
+.PHONY: test
+test: model-check unit bench reset-check place eqcheck early-check
+	@echo "make test: all steps passed"
