@@ -7,7 +7,7 @@
 FLOW_NAME   ?= flow
 BUILD       ?= $(CURDIR)/build/$(FLOW_NAME)
 NUM_CORES   ?= 6
-LANES       ?= 8
+LANES       ?= 4
 DESIGN_NAME  = struvite_demod
 KIT          = $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
