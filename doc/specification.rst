@@ -973,8 +973,8 @@ bits and the selects) to the upper strip on the same tracks.
 The RTL is checked against the reference model bit for bit. One top-level
 testbench runs the whole block on the cases of section 11, and four unit
 testbenches check the units and crossings in isolation. Every run ends with a
-PASS or FAIL line and exits non-zero on a failure. Items marked planned in the
-tables below are not yet built, and items in progress are being written.
+PASS or FAIL line and exits non-zero on a failure. The status column of each
+table gives the run that last passed, or says that the item is not yet built.
 
 10.1 Testbench runs
 -------------------
@@ -989,28 +989,30 @@ following table.
 ============  ===========================================================================  =======
 Run           Check                                                                        Status
 ============  ===========================================================================  =======
-workload      the four 512-symbol bursts of the workload case, words and status            planned
+workload      the four 512-symbol bursts of the workload case, words and status            b2
               bit-exact, and the figure burst_cycles of section 10.2
-qpsk          pi/4-QPSK bursts of 64, 100, 257 and 512 symbols, words and status           planned
+qpsk          pi/4-QPSK bursts of 64, 100, 257 and 512 symbols, words and status           b2
               bit-exact, covering the block plans of section 5.6
-apsk          the same burst lengths in 16APSK                                             planned
-reliability   words bit-exact, and the disturbed symbol has the lowest reliability of      planned
+apsk          the same burst lengths in 16APSK, and a 100-symbol burst at -0.07 rad per    b2
+              symbol, whose frequency correlation lies past -90 degrees
+reliability   words bit-exact, and the disturbed symbol has the lowest reliability of      b2
               its burst
-rx_reset      rx resets during a write, with a half waiting and with a half taken, with    planned
+rx_reset      rx resets during a write, with a half waiting and with a half taken, with    b2
               the delivered bursts and the drop count compared with the model's framing
-core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         planned
+core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         b2
               without dsp_last, and the waiting halves are processed older first
-dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      planned
+dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      b2
               first dsp_clk edge after the reset
-ring_reset    ring resets alone and during a snapshot, reset values and the                planned
+ring_reset    ring resets alone and during a snapshot, reset values and the                b2
               configuration that the burst uses
-dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of them longer   planned
+dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of them longer   b2
               than a burst, with no word lost, repeated or changed
-busy_core     bursts that complete while the core is busy and with both halves full,       planned
-              processing order and clock wake-up
-ring_config   the short case with each burst's configuration written through the ring,     planned
+busy_core     bursts that complete while the core is busy and with both halves full,       b2
+              processing order and clock wake-up, all with test_mode high and scan_en
+              low (reset pins acting directly, root gate open)
+ring_config   the short case with each burst's configuration written through the ring,     b2
               read-back and the collisions of the Interface Specification, section 7
-drops         each drop rule of the Interface  Specification, section 3.3, with the drop   planned
+drops         each drop rule of the Interface  Specification, section 3.3, with the drop   b2
               count compared with the model's framing
 ============  ===========================================================================  =======
 
@@ -1049,9 +1051,11 @@ FIGURE burst_cycles. The limit is 12,000.
 10.3 Assertions
 ---------------
 
-The RTL carries the assertions listed in the following table. They are
-excluded from synthesis by the SYNTHESIS macro, so all simulations check them,
-and they are off in test mode.
+The assertions are listed in the following table. Those in clock_control are
+excluded from synthesis by the SYNTHESIS macro and are off in test mode. The
+other two need signals inside the block, so they live in testbench code that
+the unit testbenches attach, because the top-level testbench treats the block
+as a black box.
 
 ==================================================================  =============  ========
 Property                                                            Unit           Status
@@ -1059,9 +1063,11 @@ Property                                                            Unit        
 the first gated core edge comes within 6 core periods (72 ns) of a  clock_control  in place
 half's full flag leaving the rx domain
 the gate never closes while a half is full and not taken            clock_control  in place
-the gate never closes while an SRAM access is in flight or the      clock_control  planned
-last decision word of the burst is not yet in the output FIFO
-every ACS reads its predecessors' path metrics and survivors from   acs_array      planned
+the gate never closes while an SRAM access is in flight or the      infra_tb       in place,
+last decision word of the burst is not yet in the output FIFO       (bound         survivor
+                                                                    checker)       port tied
+                                                                                   low
+every ACS reads its predecessors' path metrics and survivors from   symloop_tb     in place
 exactly the previous symbol's bank
 ==================================================================  =============  ========
 
@@ -1073,11 +1079,11 @@ Three further simulations are listed in the following table.
 ===================  ==========================================================================  =======
 Simulation           Check                                                                       Status
 ===================  ==========================================================================  =======
-four-state reset     the top level starts with all registers unknown and all resets low. The     planned
-                     resets are released in turn and then pulsed one at a time while the others
-                     run. No register with a reset may stay unknown once its domain has left
-                     reset, and no unknown value may reach an output port
-                     (``make reset-check``)
+four-state reset     the top level starts with every register unknown in the four-state          passes
+                     simulator, the four resets are applied with the clocks running and
+                     released, and the control outputs (dsp_valid, dsp_first, dsp_last,
+                     ring_out, scan_out) and the control state behind them must then be
+                     known (``make reset-check``)
 scan shift           the netlist after scan insertion in shift mode, with a pattern shifted      planned
                      through each of the eight chains and its length and lockup latches checked
 clock stop           100 dsp_clk stops of random position and length and core clock stops        planned

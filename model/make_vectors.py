@@ -60,7 +60,11 @@ CASES = {
         burst(APSK, 512, 1003, freq=0.003, phase=0),
     ],
     "qpsk": length_set(QPSK, 2000, (40.0, 110.0, 60.0)),
-    "apsk": length_set(APSK, 3000, (20.0, 45.0, 30.0)),
+    # The last apsk burst turns the frequency correlation past -90 degrees,
+    # so that the CORDIC's vectoring starts with a half-turn.
+    "apsk": length_set(APSK, 3000, (20.0, 45.0, 30.0)) + [
+        burst(APSK, 100, 3004, freq=-0.07, phase=0, noise=20.0),
+    ],
     "reliability": [
         burst(APSK, 256, 4000, freq=0.005, phase=0, spike=(150, 0.42), noise=2.0),
         burst(QPSK, 256, 4001, freq=-0.007, phase=1, spike=(201, 0.49), noise=2.0),

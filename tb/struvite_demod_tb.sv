@@ -100,6 +100,11 @@ module struvite_demod_tb;
   logic        ring_out;
   logic [7:0]  scan_out;
 
+  // The busy_core run keeps test_mode high, with scan_en low. The reset pins
+  // then act directly and the root gate stays open, and every burst must
+  // still come out exactly.
+  logic test_mode = 1'b0;
+
   struvite_demod dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
@@ -123,7 +128,7 @@ module struvite_demod_tb;
     .ring_update  (ring_update),
     .ring_capture (ring_capture),
     .ring_out     (ring_out),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      (8'd0),
     .scan_out     (scan_out)
@@ -1434,6 +1439,8 @@ module struvite_demod_tb;
   bit  run_ended   = 1'b0;
 
   task automatic run_selected();
+    if (test_name == "busy_core")
+      test_mode = 1'b1;
     initial_resets();
     monitor_armed = 1'b1;
     sink_armed    = 1'b1;
