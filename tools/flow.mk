@@ -159,7 +159,7 @@ floorplan-check: $(RESULTS)/3_place.def flow/check_floorplan.py doc/pin_order.rs
 		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
 
 early-check: $(RESULTS)/3_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $<
+	signoff run signoff/$(DESIGN_NAME).toml --early $< --out $(BUILD)/signoff-early
 
 .PHONY: clean-flow
 clean-flow:
