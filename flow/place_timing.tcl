@@ -46,6 +46,9 @@ foreach group $groups {
   }
   lappend lines [format "%-14s %10.3f %10.3f %10d" $group $worst $total $failing]
 }
+# Hold with ideal clocks at the slow corner, for the run table only
+lappend lines [format "%-14s %10.3f %10.3f" hold [worst_slack -min] [total_negative_slack -min]]
+
 set report [open $::env(REPORT_FILE) w]
 puts $report [join $lines \n]
 close $report

@@ -1,0 +1,34 @@
+==================
+Struvite-DEMOD Runs
+==================
+
+1. Run table
+============
+
+Every run that decided something is listed in the following table, with its
+record in this folder. Timing is setup at ss_100C_1v60 with 5% OCV and the
+locked uncertainty. Before the clock tree the clocks are ideal, so hold is
+given for information only. Overflow is the final density overflow of global
+placement, because no run has been routed yet. Area is report_design_area with
+the macros.
+
+=====  =====  ========================  =========  ========  ========  ========  =========  =====  ==============
+Run    LANES  Stage reached             Core WNS   Core TNS  Hold WNS  Overflow  DRC count  Util.  Area (um2)
+                                        (ns)       (ns)      (ns)
+=====  =====  ========================  =========  ========  ========  ========  =========  =====  ==============
+s1     4, 8   synthesis                 see s1     see s1    n/a       n/a       n/a        n/a    1,900,166 and
+                                                                                                   1,999,548
+p1     8      detailed placement        +0.332     0.000     not run   0.099     not routed 46.3%  not recorded
+p2     4      detailed placement        +0.673     0.000     -0.297    0.099     not routed 46.1%  2,079,657
+=====  =====  ========================  =========  ========  ========  ========  =========  =====  ==============
+
+The sign-off runs of the bench and the mutants are listed in the following
+table.
+
+=====  ============================================  ==================================================
+Run    Command                                       Result
+=====  ============================================  ==================================================
+b1     ``signoff run ... --only lock,design,bench``  lock, design and bench pass, burst_cycles 5,117
+                                                     at LANES 8
+m1     ``... --only lock,design,bench,mutants``      23 of 30 mutants caught at LANES 8 (bar 26)
+=====  ============================================  ==================================================
