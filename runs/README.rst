@@ -1,6 +1,6 @@
-==================
+===================
 Struvite-DEMOD Runs
-==================
+===================
 
 1. Run table
 ============
@@ -30,5 +30,9 @@ Run    Command                                       Result
 =====  ============================================  ==================================================
 b1     ``signoff run ... --only lock,design,bench``  lock, design and bench pass, burst_cycles 5,117
                                                      at LANES 8
-m1     ``... --only lock,design,bench,mutants``      23 of 30 mutants caught at LANES 8 (bar 26)
+m1     ``... --only lock,design,bench,mutants``      no mutant run: the workload failed on the RTL as
+                                                     the mutation step reads it (record m3)
+m2     same                                          24 of 30 caught at LANES 4 (bar 26), control passes
+b2     same (bench part of m3)                       all twelve runs pass at LANES 4, burst_cycles 9,315
+m3     same                                          26 of 30 caught, control passes: PASS
 =====  ============================================  ==================================================
