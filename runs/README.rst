@@ -12,15 +12,16 @@ given for information only. Overflow is the final density overflow of global
 placement, because no run has been routed yet. Area is report_design_area with
 the macros.
 
-=====  =====  ========================  =========  ========  ========  ========  =========  =====  ==============
-Run    LANES  Stage reached             Core WNS   Core TNS  Hold WNS  Overflow  DRC count  Util.  Area (um2)
-                                        (ns)       (ns)      (ns)
-=====  =====  ========================  =========  ========  ========  ========  =========  =====  ==============
-s1     4, 8   synthesis                 see s1     see s1    n/a       n/a       n/a        n/a    1,900,166 and
-                                                                                                   1,999,548
-p1     8      detailed placement        +0.332     0.000     not run   0.099     not routed 46.3%  not recorded
-p2     4      detailed placement        +0.673     0.000     -0.297    0.099     not routed 46.1%  2,079,657
-=====  =====  ========================  =========  ========  ========  ========  =========  =====  ==============
+=====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
+Run    LANES  Stage reached       WNS (ns)  TNS (ns)  Hold      Overflow  DRC count   Util.  Area (um2)
+=====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
+s1     4, 8   synthesis           record    record    n/a       n/a       n/a         n/a    record
+p1     8      detailed placement  +0.332    0.000     not run   0.099     not routed  46.3%  not kept
+p2     4      detailed placement  +0.673    0.000     -0.297    0.099     not routed  46.1%  2,079,657
+=====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
+
+WNS and TNS are those of core_clk, and hold is the worst hold slack in ns.
+Record s1 gives the synthesis slack and area at both values of LANES.
 
 The sign-off runs of the bench and the mutants are listed in the following
 table.
