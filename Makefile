@@ -24,7 +24,7 @@ help:
 	@echo "make model         regenerate tests/cases and run the model's own tests"
 	@echo "make model-check   model tests, and the committed cases equal a fresh generation"
 	@echo "make unit          unit benches in Verilator"
-	@echo "make bench         sign-off lock, design, bench and mutant checks"
+	@echo "make bench         sign-off lock, design, bench, mutant and coverage checks"
 	@echo "make synth         synthesis (LANES=$(LANES))"
 	@echo "make floorplan     floorplan, power grid and scan swap"
 	@echo "make place         global placement, scan stitch, detailed placement, picture, floorplan check"
@@ -83,7 +83,7 @@ unit-%:
 # ------------------------------------------------------------------------------
 .PHONY: bench
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # ------------------------------------------------------------------------------
 # Continuous integration
