@@ -18,6 +18,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/flow.mk
 include tools/eqcheck.mk
 include tools/reset_check.mk
+include tools/clock_stop.mk
 
 .PHONY: help
 help:
@@ -31,6 +32,7 @@ help:
 	@echo "make eqcheck       equivalence of the placed netlist with the RTL"
 	@echo "make early-check   early sign-off on the placed DEF"
 	@echo "make reset-check   four-state reset simulation of the top"
+	@echo "make clock-stop    clock-stop simulation against the model"
 	@echo "make test          everything CI runs"
 
 # ------------------------------------------------------------------------------
@@ -91,5 +93,5 @@ bench:
 # The flow runs through detailed placement, the checks that need the placed
 # design follow it.
 .PHONY: test
-test: model-check unit bench reset-check place eqcheck early-check
+test: model-check unit bench reset-check clock-stop place eqcheck early-check
 	@echo "make test: all steps passed"
