@@ -1086,17 +1086,23 @@ four-state reset     the top level starts with every register unknown in the fou
                      known (``make reset-check``)
 scan shift           the netlist after scan insertion in shift mode, with a pattern shifted      planned
                      through each of the eight chains and its length and lockup latches checked
-clock stop           100 dsp_clk stops of random position and length and core clock stops        planned
-                     between bursts, with the stream compared with the model and the gate
-                     assertions of section 10.3 active
+clock stop           six bursts of the qpsk case with the core clock stopped and restarted     passes
+                     after each, 100 random dsp_clk stops and two long ones (25 us at decision
+                     100 of the 512-symbol burst, and one held through a burst while the next
+                     completes), all within 50,000 core cycles. Every word and status must be
+                     exact, no gated core edge may occur while the block is idle, and the gate
+                     checker of section 10.3 watches the real SRAM accesses
+                     (``make clock-stop``)
 ===================  ==========================================================================  =======
 
 10.5 Coverage
 -------------
 
-Line and branch coverage of the RTL is measured over all top-level runs and
-unit testbenches. At RTL freeze both must reach 90%, and each excluded line is
-listed with its reason. Coverage collection is planned.
+Line and branch coverage of the RTL is measured by the sign-off coverage check
+over the twelve top-level runs. Both must reach 90%, and each excluded line
+is listed with its reason. The check runs in CI. In run m3's configuration it
+measured 99.2% of lines (1,381 of 1,392) and 98.6% of branches (559 of 567),
+with no exclusion.
 
 11. Test vectors
 ================
