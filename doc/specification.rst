@@ -1086,7 +1086,7 @@ four-state reset     the top level starts with every register unknown in the fou
                      known (``make reset-check``)
 scan shift           the netlist after scan insertion in shift mode, with a pattern shifted      planned
                      through each of the eight chains and its length and lockup latches checked
-clock stop           six bursts of the qpsk case with the core clock stopped and restarted     passes
+clock stop           six bursts of the qpsk case with the core clock stopped and restarted       passes
                      after each, 100 random dsp_clk stops and two long ones (25 us at decision
                      100 of the 512-symbol burst, and one held through a burst while the next
                      completes), all within 50,000 core cycles. Every word and status must be
