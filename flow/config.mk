@@ -71,3 +71,6 @@ export HOLD_SLACK_MARGIN      = 0.15
 export MIN_ROUTING_LAYER     = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
+
+# Clock tree, routing and finishing
+include $(LAYOUT_DIR)/route_config.mk
