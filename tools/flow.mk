@@ -141,6 +141,76 @@ place: $(RESULTS)/3_place.odb $(PLACE_DEFS) place-timing layout-picture floorpla
 place-timing: $(PLACE_TIMING)
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+# CTS_ARGS replaces the stock options, so these are repeated here.
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4
+
+CTS_SCRIPTS = flow/route_config.mk flow/tie_padding.tcl flow/cts_repair.tcl flow/timing_modes.tcl \
+	constraints/shift.sdc
+GRT_SCRIPTS = flow/route_config.mk flow/route_setup.tcl flow/antenna_repair.tcl flow/timing_modes.tcl
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(ORFS) do-cts CTS_ARGS="$(CTS_ARGS)"
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS)
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# 6_final.def comes from the final report step, not from flow/write_def.tcl.
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
+	test -f $@ && touch $@
+
+# KLayout merges the GDS. The block's pin shapes are then copied to drawn
+# metal, which the chip's router and the DRC deck read.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/pin_shapes.py
+	$(ORFS) do-gds
+	python3 flow/pin_shapes.py --gds $@
+
+# Timing, clock trees and picture of each stage
+corner_env = SLOW_LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %C.lib,$(MACRO_VIEWS))" \
+	FAST_LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %_fast.lib,$(MACRO_VIEWS))" \
+	CONSTRAINTS_SDC=$(abspath $(firstword $(SDC_FILES))) SHIFT_SDC=$(abspath constraints/shift.sdc) \
+	LAYOUT_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR)
+
+CLOCK_LATENCY_LIMIT ?= 3.5
+CLOCK_SKEW_LIMIT    ?= 0.6
+
+$(REPORTS)/%_clocks.rpt: $(RESULTS)/%.odb flow/clock_report.tcl $(SDC_FILES)
+	$(corner_env) ODB_FILE=$< REPORT_FILE=$@ \
+		LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		$(PLACE_ROUTE) -exit -no_init flow/clock_report.tcl > $(LOGS)/$*_clocks.log 2>&1 \
+		|| { rm -f $@; tail -30 $(LOGS)/$*_clocks.log; exit 1; }
+	cat $@
+
+$(REPORTS)/%_timing.rpt: $(RESULTS)/%.odb flow/stage_timing.tcl flow/timing_modes.tcl \
+		$(SDC_FILES) constraints/shift.sdc
+	$(corner_env) ODB_FILE=$< REPORT_FILE=$@ PATHS_FILE=$(REPORTS)/$*_paths.rpt \
+		$(PLACE_ROUTE) -exit -no_init flow/stage_timing.tcl > $(LOGS)/$*_timing.log 2>&1 \
+		|| { rm -f $@; tail -30 $(LOGS)/$*_timing.log; exit 1; }
+	cat $@
+
+ROUTED_PICTURE = $(BUILD)/struvite_demod_routed.png
+$(ROUTED_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ \
+		LEF_FILES="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS))" \
+		$(OPENROAD) -exit -no_init flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+.PHONY: cts grt route finish gds clock-report
+cts: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def $(REPORTS)/4_cts_clocks.rpt $(REPORTS)/4_cts_timing.rpt
+grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/5_1_grt_timing.rpt
+route: $(RESULTS)/5_route.odb $(RESULTS)/5_route.def
+finish: $(RESULTS)/6_final.def $(REPORTS)/6_final_clocks.rpt $(REPORTS)/6_final_timing.rpt $(ROUTED_PICTURE)
+gds: $(RESULTS)/6_final.gds
+clock-report: $(REPORTS)/6_final_clocks.rpt
+
+# ------------------------------------------------------------------------------
 # Checks and picture
 # ------------------------------------------------------------------------------
 PICTURE = $(BUILD)/struvite_demod_placed.png
