@@ -142,6 +142,47 @@ dict for {domain members} $domains {
 utl::report "Scan stitch: [dict size $end_barred] registers may not end a chain"
 
 # ------------------------------------------------------------------------------
+# Synchronizer pairs
+# ------------------------------------------------------------------------------
+# The first stage of a synchronizer may load its own second stage and nothing
+# else, so the second stage follows it in the chain and neither ends a chain
+# or a domain's stretch of one.
+# First stages are found by their D source and by the register names of the
+# synchronizer wrappers, and their load is followed through buffers.
+proc register_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      lappend loads {*}[register_loads [[$inst findITerm X] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm SCD] ne "NULL"} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+set pair_of [dict create]
+dict for {domain members} $domains {
+  foreach inst $members {
+    set source [data_source [[$inst findITerm D] getNet]]
+    set named [regexp {/(meta|first_stage)\$} [$inst getName]]
+    if {!($named || $source in {port tie} ||
+          ([dict exists $domain_of $source] && [dict get $domain_of $source] ne $domain))} {
+      continue
+    }
+    set loads [register_loads [[$inst findITerm Q] getNet]]
+    if {[llength $loads] == 1 && [dict get $domain_of [lindex $loads 0]] eq $domain} {
+      dict set pair_of $inst [lindex $loads 0]
+      dict set end_barred $inst 1
+      dict set end_barred [lindex $loads 0] 1
+    }
+  }
+}
+utl::report "Scan stitch: [dict size $pair_of] synchronizer stages kept beside their second stage"
+
+# ------------------------------------------------------------------------------
 # Order by location
 # ------------------------------------------------------------------------------
 # Each domain is walked in rows of 40 um, alternately east and west, and the
@@ -166,6 +207,13 @@ dict for {domain members} $domains {
 }
 foreach entry [lsort -integer -decreasing -index 1 $sizes] {
   lappend walk {*}[lsort -command walk_order [dict get $domains [lindex $entry 0]]]
+}
+
+dict for {first second} $pair_of {
+  set index [lsearch -exact $walk $second]
+  set walk [lreplace $walk $index $index]
+  set index [lsearch -exact $walk $first]
+  set walk [linsert $walk [expr {$index + 1}] $second]
 }
 
 set total  [llength $walk]
