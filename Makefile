@@ -19,6 +19,7 @@ include tools/flow.mk
 include tools/eqcheck.mk
 include tools/reset_check.mk
 include tools/clock_stop.mk
+include tools/scan.mk
 
 .PHONY: help
 help:
@@ -33,6 +34,9 @@ help:
 	@echo "make early-check   early sign-off on the placed DEF"
 	@echo "make reset-check   four-state reset simulation of the top"
 	@echo "make clock-stop    clock-stop simulation against the model"
+	@echo "make scan-check    scan shift simulation of the placed netlist"
+	@echo "make cts, grt, route, finish, gds   later layout stages"
+	@echo "make signoff       clean build to GDS, full sign-off and the project's scripts"
 	@echo "make test          everything CI runs"
 
 # ------------------------------------------------------------------------------
@@ -86,6 +90,28 @@ unit-%:
 .PHONY: bench
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+
+# Full sign-off from a clean checkout: every layout stage to the GDS, the
+# sign-off command and the project's own scripts. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds FLOW_NAME=flow
+	failed=""; \
+	signoff run $(CONFIG) --out build/signoff/full || failed="$$failed signoff"; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory $$step FLOW_NAME=flow || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# The scan shift simulation on the routed netlist
+.PHONY: scan-check-final
+scan-check-final:
+	$(MAKE) --no-print-directory scan-check SCAN_DB=$(RESULTS)/6_final.odb \
+		SCAN_DEF=$(RESULTS)/6_final.def SCAN_BUILD=$(BUILD)/scan_final
 
 # ------------------------------------------------------------------------------
 # Continuous integration
