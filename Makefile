@@ -94,7 +94,7 @@ bench:
 # Full sign-off from a clean checkout: every layout stage to the GDS, the
 # sign-off command and the project's own scripts. Every step runs, and the
 # target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check
+SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check-final
 
 .PHONY: signoff
 signoff:
@@ -106,6 +106,13 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# The floorplan, utilization and routing-layer check on the routed DEF
+.PHONY: floorplan-check-final
+floorplan-check-final: $(RESULTS)/6_final.def
+	python3 flow/check_floorplan.py --def $< --config flow/config.mk --pins doc/pin_order.rst \
+		--survivors $(SURVIVOR_SRAMS) \
+		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
 
 # The scan shift simulation on the routed netlist
 .PHONY: scan-check-final

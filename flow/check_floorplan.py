@@ -126,7 +126,9 @@ def read_def(path):
         nets[unescape(match.group(1))] = [(unescape(inst), pin) for inst, pin in
                                           re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
                                           if not re.match(r"-?\d+$", inst)]
-        wired_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", entry))
+        # A layer counts as wired only where a segment has two points. A lone
+        # point with a via is pin access (li1 to met1 on every cell pin).
+        wired_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+) \( [^)]*\) \(", entry))
     design["nets"] = nets
     design["wired_layers"] = wired_layers
 
@@ -223,6 +225,9 @@ def check_outline(checks, design, sizes, row_height):
     area = 0.0
     missing = set()
     for component in design["components"].values():
+        # Filler and decap cells are left out, as report_design_area does
+        if re.search(r"__(fill|decap)_", component["master"]):
+            continue
         if component["master"] not in sizes:
             missing.add(component["master"])
             continue
