@@ -123,8 +123,10 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)", entry)
         if not match:
             continue
+        # Connections come before the first property, routing points after it
+        connections = entry.split("+", 1)[0]
         nets[unescape(match.group(1))] = [(unescape(inst), pin) for inst, pin in
-                                          re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+                                          re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
                                           if not re.match(r"-?\d+$", inst)]
         # A layer counts as wired only where a segment has two points. A lone
         # point with a via is pin access (li1 to met1 on every cell pin).
