@@ -1084,8 +1084,11 @@ four-state reset     the top level starts with every register unknown in the fou
                      released, and the control outputs (dsp_valid, dsp_first, dsp_last,
                      ring_out, scan_out) and the control state behind them must then be
                      known (``make reset-check``)
-scan shift           the netlist after scan insertion in shift mode, with a pattern shifted      planned
-                     through each of the eight chains and its length and lockup latches checked
+scan shift           the netlist after scan insertion in shift mode, with a pseudo-random          passes
+                     sequence shifted through each of the eight chains, the length of every
+                     chain and the register at every position checked against the chain list
+                     traced from the layout (``make scan-check``, and on the routed netlist
+                     ``make scan-check-final``)
 clock stop           six bursts of the qpsk case with the core clock stopped and restarted       passes
                      after each, 100 random dsp_clk stops and two long ones (25 us at decision
                      100 of the 512-symbol burst, and one held through a burst while the next
