@@ -1,0 +1,66 @@
+=================================
+Runs f1 and f2: full sign-off
+=================================
+
+1. Purpose
+==========
+
+Runs f1 and f2 are ``signoff run signoff/struvite_demod.toml`` in full, on the
+routed designs of runs r1 and r2, in both modes (func and shift) at the slow,
+typical and fast corners. Run f2 was made with ``--record``, which wrote
+runs/signoff.csv.
+
+2. Run f1
+=========
+
+Run f1 failed one real item, the crossing of the core reset synchronizer that
+a scan lockup latch loaded (record r2 gives the fix). Every other failure was
+a row of signoff/pending under which nothing failed any more, so those rows
+were removed.
+
+3. Run f2
+=========
+
+All 29 checks that apply passed. The run's verdict was still FAIL, because
+the pending list kept its row for the run record, and the run wrote that
+record itself. The row is removed, so a full run on this database is expected
+to give SIGNOFF PASS, but that run is not part of this record. Lines of the
+report are given below.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    14 of 14 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       28 of 28 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   FAIL  record       0 of 1 items passed
+         fail pending/run: nothing fails under the pending row struvite_demod:record:run: remove the row
+
+   pass setup/func/ss_100C_1v60      1.3042 ns, u_stream_out/u_fifo/rd_clear_request/Q to u_clock_control/u_clear_request_sync/meta/D
+   pass hold/func/ff_n40C_1v95       0.12017 ns, scan_in[7] to u_branch_metric/p2_v_i[0][2][3][5]/SCD
+   pass removal/func/ff_n40C_1v95    0.14722 ns, u_dsp_reset/second_stage/Q to u_stream_out/u_fifo/rd_data[0]/RESET_B
+   pass recovery/func/ss_100C_1v60   4.0383 ns, core_rst_n to u_core_reset/first_stage/RESET_B
+   pass hold/shift/ff_n40C_1v95      0.12017 ns, scan_in[7] to u_branch_metric/p2_v_i[0][2][3][5]/SCD
+   pass drop/VDD                     0.146 % (at most 3), 2.63 mV
+   pass drop/VSS                     0.14567 % (at most 3), 2.62 mV
+   pass total                        74.13 mW on the run test=workload, mode func, corner tt_025C_1v80
+
+The worst setup path of the func mode at ss is a crossing bounded by
+set_max_delay. Its figures are those of runs/signoff.csv: 29,292 synthesized
+cells, a die of 4.612 mm2 and a core of 4.516 mm2, 74.1 mW, setup slack
++1.30 ns and hold slack +0.12 ns.
+
+4. Not checked
+==============
+
+The DRC treats the six SRAMs as black boxes and does not check density,
+because metal fill is off. The SRAMs have a typical view only, so their
+timing at the slow and fast corners is an estimate from the 10% derate.
