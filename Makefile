@@ -36,6 +36,7 @@ help:
 	@echo "make clock-stop    clock-stop simulation against the model"
 	@echo "make scan-check    scan shift simulation of the placed netlist"
 	@echo "make cts, grt, route, finish, gds   later layout stages"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block"
 	@echo "make signoff       clean build to GDS, full sign-off and the project's scripts"
 	@echo "make test          everything CI runs"
 

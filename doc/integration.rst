@@ -135,8 +135,9 @@ core and test ports    core_clk    50% of period    50% of period
 6. Hand-off views
 =================
 
-The Makefile builds every view from a clean checkout. The views are listed in
-the following table. Figures that rest on the SRAM models are estimates,
+The Makefile builds every view from a clean checkout with ``make handoff``,
+which writes them into build/flow/handoff. The views are listed in the
+following table. Figures that rest on the SRAM models are estimates,
 because the macros have a typical view only.
 
 ==========  ==================================================================
@@ -144,7 +145,8 @@ View        Content
 ==========  ==================================================================
 GDS         routed block with the SRAM layouts merged in
 LEF         abstract with pins, supply pins on met5 and obstructions
-Liberty     timing model of the block at the sign-off corners
+Liberty     timing model of the block, one file for ss_100C_1v60 and one for
+            ff_n40C_1v95, each written in a run of its own
 netlist     Verilog netlist after scan insertion and routing
 SPEF        parasitics extracted from the routed block
 SDC         constraints for the func mode and for the shift mode
