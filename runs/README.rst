@@ -44,4 +44,6 @@ c1     ``make clock-stop``                           passes, 45,867 core cycles,
 f1     ``signoff run signoff/struvite_demod.toml``   FAIL on one crossing (scan lockup on a first stage)
 f2     same, with ``--record``                       every check passes; FAIL only on the stale
                                                      pending row of the record
+f3     ``make signoff`` on a clean clone             28 checks and every own script pass; record open
+f4     ``signoff run signoff/struvite_demod.toml``   SIGNOFF PASS, 30 checks
 =====  ============================================  ==================================================

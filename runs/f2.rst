@@ -1,6 +1,6 @@
-=================================
-Runs f1 and f2: full sign-off
-=================================
+==========================================
+Runs f1 to f4: full sign-off, SIGNOFF PASS
+==========================================
 
 1. Purpose
 ==========
@@ -23,9 +23,7 @@ were removed.
 
 All 29 checks that apply passed. The run's verdict was still FAIL, because
 the pending list kept its row for the run record, and the run wrote that
-record itself. The row is removed, so a full run on this database is expected
-to give SIGNOFF PASS, but that run is not part of this record. Lines of the
-report are given below.
+record itself. The row was then removed (run f4 below). Lines of the report are given below.
 
 .. code-block:: text
 
@@ -58,7 +56,37 @@ set_max_delay. Its figures are those of runs/signoff.csv: 29,292 synthesized
 cells, a die of 4.612 mm2 and a core of 4.516 mm2, 74.1 mW, setup slack
 +1.30 ns and hold slack +0.12 ns.
 
-4. Not checked
+4. Runs f3 and f4
+=================
+
+Run f3 is ``make signoff`` on a clean clone of the repository at commit
+68aee20. It rebuilt the design from the RTL to the GDS, ran the whole
+sign-off and the project's own scripts, and took 56 minutes. Every check but
+the run record passed (28 checks), and the record stood open on its pending
+row because that clone had no runs/signoff.csv yet. The clock report, the
+four-state reset check, the clock-stop simulation in both simulators, the
+scan shift simulation of the routed netlist in both simulators and the
+floorplan check of the routed DEF all passed, and the figures were exactly
+those of run f2.
+
+.. code-block:: text
+
+   SIGNOFF OPEN struvite_demod (not signed off): 28 passed; open: record
+   make signoff: every step passed
+
+Run f4 is the full sign-off in the working tree at commit ba72078, on the
+database of run r2, after the pending row was removed and runs/signoff.csv
+committed. It compared its figures with that file and passed every check.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS struvite_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+5. Not checked
 ==============
 
 The DRC treats the six SRAMs as black boxes and does not check density,
