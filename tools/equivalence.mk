@@ -1,5 +1,5 @@
 # ==============================================================================
-# eqcheck.mk
+# equivalence.mk
 # Equivalence of a netlist with the RTL
 # ==============================================================================
 # eqcheck refuses paths through symbolic links and inputs in its working
@@ -29,7 +29,7 @@ EQ_RTL      ?= $(if $(EQ_RTL_LIST),$(shell grep -v '^\#' $(EQ_RTL_LIST)),$(shell
 EQ_IN       = $(EQ_WORK)/in
 EQ_IN_LIBS  = $(addprefix in/,$(notdir $(EQ_LIB) $(EQ_MACRO_LIB)))
 
-.PHONY: eqcheck eqcheck-inputs
+.PHONY: equivalence eqcheck-inputs
 
 # Placed netlist, written from the layout database
 $(EQ_WORK)/placed/$(EQ_TOP).v: $(EQ_DB)
@@ -38,7 +38,7 @@ $(EQ_WORK)/placed/$(EQ_TOP).v: $(EQ_DB)
 	laypnr -exit -no_init $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || { rm -f $@; tail -20 $(@D)/write_netlist.log; exit 1; }
 
-eqcheck: eqcheck-inputs
+equivalence: eqcheck-inputs
 	cd "$$(realpath $(EQ_WORK))" && eqcheck --config job.yaml
 
 # The SRAMs are library cells without a function, kept in the reference as
