@@ -16,7 +16,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # Tool-specific rules live in tools/
 include tools/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/reset_check.mk
 include tools/clock_stop.mk
 include tools/scan.mk
@@ -30,7 +30,7 @@ help:
 	@echo "make synth         synthesis (LANES=$(LANES))"
 	@echo "make floorplan     floorplan, power grid and scan swap"
 	@echo "make place         global placement, scan stitch, detailed placement, picture, floorplan check"
-	@echo "make eqcheck       equivalence of the placed netlist with the RTL"
+	@echo "make equivalence   equivalence of the placed netlist with the RTL"
 	@echo "make early-check   early sign-off on the placed DEF"
 	@echo "make reset-check   four-state reset simulation of the top"
 	@echo "make clock-stop    clock-stop simulation against the model"
@@ -127,5 +127,5 @@ scan-check-final:
 # The flow runs through detailed placement, the checks that need the placed
 # design follow it.
 .PHONY: test
-test: model-check unit bench reset-check clock-stop place eqcheck early-check
+test: model-check unit bench reset-check clock-stop place equivalence early-check
 	@echo "make test: all steps passed"
