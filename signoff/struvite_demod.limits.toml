@@ -64,6 +64,8 @@ uncertainty_ns = [0.05, 1.5]
 name     = "rx_*"
 modes    = ["func"]
 input_ns = [0.0, 45.0]
+driver   = "sky130_fd_sc_hd__buf_4"
+load_ff  = 20
 
 # Decision stream
 [[timing.port]]
@@ -71,6 +73,8 @@ name      = "dsp_*"
 modes     = ["func"]
 input_ns  = [0.0, 8.0]
 output_ns = [0.0, 10.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
 
 # Register ring
 [[timing.port]]
@@ -78,6 +82,8 @@ name      = "ring_*"
 modes     = ["func"]
 input_ns  = [0.0, 50.0]
 output_ns = [0.0, 50.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
 
 # Other ports
 [[timing.port]]
@@ -106,3 +112,9 @@ load_ff    = 20
 [[goal]]
 figure = "bench_burst_cycles"
 max    = 12000
+
+# Outline at RTL freeze: 1.6:1, long side south, sized at 45% utilization
+# from the routed cell area; die 2,708.6 um by 1,702.7 um
+[[goal]]
+figure = "die_area_um2"
+max    = 4620000
