@@ -95,7 +95,8 @@ bench:
 # Full sign-off from a clean checkout: every layout stage to the GDS, the
 # sign-off command and the project's own scripts. Every step runs, and the
 # target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check-final
+SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check-final \
+	feed-points-check-final
 
 .PHONY: signoff
 signoff:
@@ -114,6 +115,12 @@ floorplan-check-final: $(RESULTS)/6_final.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk --pins doc/pin_order.rst \
 		--survivors $(SURVIVOR_SRAMS) \
 		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
+
+# The sign-off feed points against the met5 strap ends of the routed DEF. The
+# DEF is no prerequisite, so that the check never starts a layout run.
+.PHONY: feed-points-check-final
+feed-points-check-final:
+	python3 flow/feed_points.py --check --def $(RESULTS)/6_final.def --config $(CONFIG)
 
 # The scan shift simulation on the routed netlist
 .PHONY: scan-check-final

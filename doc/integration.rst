@@ -178,22 +178,54 @@ neighbours.
 ========
 
 The block has one supply net, VDD, and one ground net, VSS. Its supply pins
-are the horizontal met5 straps of its grid, 1.60 um wide at a 27.20 um pitch.
-Below them the grid has vertical met4 straps, 1.60 um wide at a 27.14 um pitch,
-and met1 rails along the cell rows. The macros' vccd1 and vssd1 pins are met4
-columns, which the met5 straps cross and join by vias. Signals use met1 to
-met4, so met5 carries nothing but the grid. The chip connects its own grid to
-the met5 straps.
+are the horizontal met5 straps of its grid. Below them the grid has vertical
+met4 straps, 1.60 um wide at a 27.14 um pitch, and met1 rails along the cell
+rows. The macros' vccd1 and vssd1 pins are met4 columns, which the met5
+straps cross and join by vias. Signals use met1 to met4, so met5 carries
+nothing but the grid.
 
-The sign-off power analysis assumes 3 mW for each active 512x32 macro and 2 mW
-for each 256x32 macro, 16 mW for the six, with the standard-cell activity
-taken from the workload bench run.
+8.1 Supply straps
+-----------------
 
-Static IR drop must stay under 3% of the supply on each rail. The block's
-figure is measured from its met5 pins, taken as ideal sources. The chip's grid
-drop from its supply pads to those pins adds to the block's own, so the limit
-for the chip is shared between the levels of the hierarchy, and the chip's
-share is what remains after the block's measured drop.
+The met5 straps are 1.60 um wide and run the full width of the core, from
+x = 11.04 um to x = 2,697.44 um. Each rail has a strap every 27.20 um, and
+the VDD and VSS straps alternate 13.60 um apart. The straps are listed in the
+following table, by the y of their centre lines.
+
+=====  ======  ==================  ==========
+Net    Straps  Centre lines (um)   Pitch (um)
+=====  ======  ==================  ==========
+VSS    62      24.48 to 1,683.68   27.20
+VDD    61      38.08 to 1,670.08   27.20
+=====  ======  ==================  ==========
+
+The chip must join its grid to both ends of every strap of both rails, at
+x = 11.04 um in the west and x = 2,697.44 um in the east. These ends lie
+11.04 um inside the west edge and 11.18 um inside the east edge of the die,
+which is 2,708.62 um by 1,702.72 um.
+
+8.2 IR drop
+-----------
+
+Static IR drop must stay under 3% of the supply on each rail (Struvite-DEMOD
+Specification, section 2), which is 54 mV at 1.80 V. The block's own drop was
+analysed with an ideal source on a 1.60 um square at each end of every strap,
+at the workload's 74.1 mW in the func mode at tt_025C_1v80. The SRAM power
+in that figure is the Liberty power plus 3 mW for each 512x32 macro and 2 mW
+for each 256x32 macro. The results are given in the following table.
+
+=====  ==========  ===========  ===============  ================
+Net    Drop (mV)   Drop (%)     Share of limit   Left for chip
+=====  ==========  ===========  ===============  ================
+VDD    3.86        0.214        7.1%             50.1 mV, 2.786%
+VSS    3.81        0.212        7.1%             50.2 mV, 2.788%
+=====  ==========  ===========  ===============  ================
+
+The drop of the chip's grid from its supply pads to the strap ends adds to
+the block's own, so the chip must keep its share within the remainder given
+in the last column. The block's figure holds for a feed at both ends of
+every strap. With one end alone, the farthest cells are twice as far from a
+source along the straps, and that case has not been analysed.
 
 9. Scan
 =======
