@@ -244,6 +244,20 @@ def check_outline(checks, design, sizes, row_height):
     return x0, y0, x1, y1
 
 
+def check_frozen_outline(checks, design, settings):
+    dbu = design["dbu"]
+    try:
+        frozen = [round(float(value) * dbu) for value in settings["DIE_AREA"].split()]
+    except (KeyError, ValueError):
+        checks.report("frozen outline", False, "no DIE_AREA of four numbers in the flow settings")
+        return
+    die = list(design["die"])
+    detail = "die {:.2f} x {:.2f} um, frozen {:.2f} x {:.2f} um".format(
+        (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu,
+        (frozen[2] - frozen[0]) / dbu, (frozen[3] - frozen[1]) / dbu)
+    checks.report("frozen outline", len(frozen) == 4 and die == frozen, detail)
+
+
 def check_macros(checks, design, sizes, core, survivors):
     dbu = design["dbu"]
     macros = {name: component for name, component in design["components"].items()
@@ -481,6 +495,7 @@ def main():
     settings = read_config(args.config)
     order = read_pin_order(args.pins)
 
+    check_frozen_outline(checks, design, settings)
     core = check_outline(checks, design, sizes, args.row_height)
     if core:
         boxes = check_macros(checks, design, sizes, core, args.survivors)

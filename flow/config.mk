@@ -39,11 +39,11 @@ export FAST_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The outline is set in flow/floorplan.tcl from the netlist's area. This
-# value only lets the stock step start.
-export CORE_UTILIZATION   = 45
-export CORE_ASPECT_RATIO  = 0.625
-export CORE_MARGIN        = 4
+# The outline was fixed at RTL freeze from the routed design of run r2, as the
+# Struvite-DEMOD Specification, section 9.5, derives it. The core is 5,841
+# sites by 618 rows, inside a margin of four rows.
+export DIE_AREA  = 0 0 2708.62 1702.72
+export CORE_AREA = 10.88 10.88 2697.74 1691.84
 
 # A netlist without the equalizer has no survivor SRAMs. Bring-up runs set
 # SURVIVOR_SRAMS = 0, every other run expects both.
@@ -59,6 +59,8 @@ export POST_PDN_TCL         = $(LAYOUT_DIR)/check_grid.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+export PLACEMENT_GUIDES      ?= rx_strip read_address clock_root symbol_loop
+export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/placement_guides.tcl
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1

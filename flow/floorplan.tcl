@@ -5,8 +5,6 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set site_width 0.46
-set row_height 2.72
 
 # ------------------------------------------------------------------------------
 # Netlist area
@@ -33,35 +31,16 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# Utilization counts cells, taps and macros over the core, as
-# report_design_area does. Cells are the netlist after the scan swap, plus an
-# allowance for placement repair, the clock tree and hold buffers that is to be
-# replaced by the routed figure at RTL freeze. Taps took 0.9% of the core in
-# the first layouts.
-set target_utilization 0.45
-set repair_allowance   0.06
-set tap_share          0.009
-set aspect             1.6
+# The stock step has drawn the frozen outline (DIE_AREA and CORE_AREA). Its
+# utilization before placement repair, the clock tree and hold buffers is
+# reported for the run record.
+set core       [$block getCoreArea]
+set core_width  [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+utl::report [format "Outline: core %.2f x %.2f um, netlist with scan and macros at %.1f%%" \
+  $core_width $core_height \
+  [expr {100.0 * ($cell_area + $scan_delta + $macro_area) / ($core_width * $core_height)}]]
 
-set placed_cells [expr {($cell_area + $scan_delta) * (1.0 + $repair_allowance)}]
-set core_area    [expr {($placed_cells + $macro_area) / ($target_utilization - $tap_share)}]
-set core_width   [expr {$site_width * ceil(sqrt($core_area * $aspect) / $site_width)}]
-set core_height  [expr {$row_height * ceil($core_width / $aspect / $row_height)}]
-set margin       [expr {4 * $row_height}]
-set die_width    [expr {$core_width + 2 * $margin}]
-set die_height   [expr {$core_height + 2 * $margin}]
-
-utl::report [format "Outline: cells %.0f um2, scan swap %.0f um2, macros %.0f um2" \
-  $cell_area $scan_delta $macro_area]
-utl::report [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um" \
-  $core_width $core_height $die_width $die_height]
-
-initialize_floorplan -site unithd \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $::env(PLATFORM_DIR)/make_tracks.tcl
-
-set core   [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]

@@ -100,6 +100,36 @@ foreach scene {slow fast shift_slow shift_fast} {
   lappend lines [format "%-13s %-10s %d" limit_misses $scene $violations]
 }
 
+# ------------------------------------------------------------------------------
+# SRAM pins
+# ------------------------------------------------------------------------------
+# Worst setup slack at the slow corner into each group of macro inputs, and
+# from the read data outputs.
+set buffers   u_burst_buffer/u_ram*/u_macro
+set survivors u_traceback/u_surv*/u_macro
+set macro_groups [list \
+  buffer_write    to   [list $buffers/addr0* $buffers/din0* $buffers/wmask0* $buffers/csb0 $buffers/web0] \
+  buffer_read     to   [list $buffers/addr1* $buffers/csb1] \
+  buffer_data     from [list $buffers/dout1*] \
+  survivor_write  to   [list $survivors/addr0* $survivors/din0* $survivors/wmask0* $survivors/csb0 $survivors/web0] \
+  survivor_read   to   [list $survivors/addr1* $survivors/csb1] \
+  survivor_data   from [list $survivors/dout1*]]
+
+lappend lines ""
+lappend lines [format "%-15s %10s  %s" sram_pins setup_wns worst_pin]
+foreach {name direction patterns} $macro_groups {
+  set pins [get_pins -quiet $patterns]
+  set paths [find_timing_paths -$direction $pins -path_delay max -scenes slow -group_path_count 1]
+  if {[llength $paths] == 0} {
+    lappend lines [format "%-15s %10s  %s" $name - "no path"]
+    continue
+  }
+  set path [lindex $paths 0]
+  set pin [expr {$direction eq "to" ? [get_full_name [get_property $path endpoint]] \
+                                    : [get_full_name [get_property $path startpoint]]}]
+  lappend lines [format "%-15s %10.3f  %s" $name [get_property $path slack] $pin]
+}
+
 set report [open $::env(REPORT_FILE) w]
 puts $report [join $lines \n]
 close $report
