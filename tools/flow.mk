@@ -93,7 +93,7 @@ ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/scan_stitch.tcl flow/check_constraints.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/placement_guides.tcl flow/scan_stitch.tcl flow/check_constraints.tcl
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
