@@ -128,6 +128,13 @@ scan-check-final:
 	$(MAKE) --no-print-directory scan-check SCAN_DB=$(RESULTS)/6_final.odb \
 		SCAN_DEF=$(RESULTS)/6_final.def SCAN_BUILD=$(BUILD)/scan_final
 
+# The placed picture with each unit's registers in its own colour
+PYTHON_EXE ?= python3
+.PHONY: unit-picture
+unit-picture: $(RESULTS)/3_place.def flow/unit_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/unit_picture.py --def $< --out $(BUILD)/struvite_demod_units.png \
+		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

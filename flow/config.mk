@@ -59,7 +59,6 @@ export POST_PDN_TCL         = $(LAYOUT_DIR)/check_grid.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACEMENT_GUIDES      ?= rx_strip read_address clock_root symbol_loop
 export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/placement_guides.tcl
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
