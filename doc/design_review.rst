@@ -51,10 +51,12 @@ No.  Failing case                                  Severity  Fix                
      backwards, so the first word of a burst                 stream_out, and both stores counted in the
      carries symbols 63 to 60, and the                       cell budget.
      reliability store needs 1,024 flops.
-9    The mirrored upper buffer row faces its       medium    Pin sides taken from the LEF, a second rx     floorplan check
-     write pins north, about 890 um from the rx              register strip north of the upper row, and    (flow/check_floorplan.py)
-     strip, and 7 of the 9 read-address pins of              read-address registers placed by pin query.
-     each macro face away from the read channel.
+9    The mirrored upper buffer row faces its       medium    Pin sides taken from the LEF. The rx bank     floorplan check
+     write pins north, about 890 um from the rx              drives both rows, so it sits between them     (flow/check_floorplan.py),
+     strip, and 7 of the 9 read-address pins of              where the placer puts it, and the read-       placement runs fp0 to fp8
+     each macro face away from the read channel.             address registers keep 7 ns of slack          (runs/p3.rst)
+                                                             without a guide. Strips and a read-address
+                                                             region cost slack and overflow (run p3).
 10   In shift mode the reset bypass makes every    medium    The shift constraints hold every reset pin    sign-off run in shift mode,
      register a port path, which sign-off holds              inactive, and no scan chain begins or ends    scan shift simulation
      within 1.0 ns of its clock's mean arrival,              on a register of the ungated core branch.

@@ -810,10 +810,11 @@ the limit.
 ============
 
 The outline is a rectangle at 1.6:1 with the long side south, sized for 45%
-utilization counted with the macros included. It is fixed at RTL freeze from
-the routed cell area, including taps, clock buffers and hold buffers, and then
-joins the sign-off limits as the die area goal. The plan's outline is about
-2,722 um by 1,701 um (section 9.5).
+utilization counted with the macros included. It was fixed at RTL freeze from
+the routed design of run r2 and is part of the sign-off limits as the die area
+goal. The die is 2,708.62 um by 1,702.72 um, and the core, four rows inside
+it, is 5,840 sites by 618 rows (section 9.5). The flow settings hold both
+boxes, and the floorplan check fails on a DEF whose die differs from them.
 
 The pin sides of the 512x32 macro, unmirrored, are listed in the following
 table. Its obstruction covers met1 to met4, so no signal crosses a macro.
@@ -828,32 +829,50 @@ east         addr1[6:2], csb1
 power        vccd1 west, vssd1 east, on met4
 ===========  =================================================
 
-Four 683 um buffer macros and their channels do not fit along a 2,722 um edge,
-so the buffer is a 2 by 2 block. The placement follows the data flow.
+Four 683 um buffer macros and their channels do not fit along the 2,709 um
+edge, so the buffer is a 2 by 2 block. The placement follows the data flow.
 
 * The buffer block sits on the south edge above the sample pins. Its lower row
-  is unmirrored, with its write port facing a strip of about 60 um above the
-  south edge that holds the rx write registers.
-* The upper row is mirrored about the x axis, so the read ports of both rows
-  face one 60 um core-domain channel between them. The read data registers and
-  the read mux sit in that channel.
-* The upper row's write pins then face north, so a second rx register strip
-  runs along its north face, fed through the column channel between the two
-  columns.
+  is unmirrored, with its write port facing south. The upper row is mirrored
+  about the x axis, so the read ports of both rows face one 60 um core-domain
+  channel between them. The read data registers and the read mux sit in that
+  channel.
+* The rx write registers are one bank that writes both rows. The placer puts
+  the sample registers near the sample pins and the write address and data
+  registers between the rows' write pins. A strip along the south edge alone
+  spread the rx tree and overflowed the column channel, so the rx bank is left
+  to the placer (runs/p3.rst, run fp8).
 * Seven of the nine read-address pins of each buffer macro sit on its east and
-  south faces. The read-address registers are placed at the east faces by pin
-  query.
+  south faces. Their registers, found through the pins' fan-in, sit in the
+  derotator at the north-east corner of the block with more than 7 ns of
+  slack. Held in the read channel, they took its room from the read data
+  registers (run fp5), so they are not placed by a guide.
 * The survivor macros sit east of the buffer block near the stream pins, with
-  the traceback and stream_out between them and the south edge.
-* The branch-metric lanes and the ACS array sit in one compact region north of
-  the buffer block, at the centre of the core clock's sinks. The estimator,
-  CORDIC and derotator sit between that region and the read channel.
+  the traceback north of them and its output logic and stream_out between them
+  and the south edge.
+* The branch-metric lanes and the ACS array form one cluster north of the
+  buffer block's east column, centred under the core_clk pin, which is the
+  centre of the core clock's sinks. The estimator, CORDIC and derotator sit
+  west of it, above the upper buffer row, on the way from the read channel.
+  Synthesis flattens the design, so a region can hold the loop's registers but
+  not its logic, and such a region overflowed (run fp3). The placer finds the
+  cluster unaided.
+* The root gate and the ten registers of the ungated core branch are held in an
+  80 um by 40 um region just inside the core_clk pin. The port-to-gate trunk is
+  then short, and the ungated branch, which the tree builder balances against
+  the gated leaves, is about 0.4 ns shorter (run fp4).
+* The north-west of the core, above the upper buffer row's west macro, holds no
+  logic. Placement runs at a target density of 0.50, which keeps each unit's
+  cells together. At 0.40 the cells spread into the north-west and the wire
+  grew by 9% with no slack gained; at 0.60 the wire fell by 5% and the read
+  data path lost 0.5 ns as the read channel filled (runs fp6 and fp7).
 * Macros keep 60 um channels between them and halos on their pin sides. A macro
   sits flush with a core edge where a row under 14 um would otherwise result.
 * The grid uses met1 rails, met4 straps and met5 straps. Signals use met1 to
   met4.
 
-Macro, pin and region placement are scripts that find objects by query.
+Macro, pin and region placement are scripts that find objects by query
+(flow/floorplan.tcl, flow/pins.tcl and flow/placement_guides.tcl).
 
 9. Derivation of sizes and margins
 ==================================
@@ -944,15 +963,22 @@ macro area from the LEF sizes is
 
    4 x 683.10 x 416.54 + 2 x 479.78 x 397.50 = 1,519,579 um2.
 
-The plan's standard-cell area after scan, taps and repair is about 565,000
+The plan's standard-cell area after scan, taps and repair was about 565,000
 um2. The core area is then
 
    (565,000 + 1,519,579) / 0.45 = 4,632,398 um2, about 4.63 mm2,
 
 and at 1.6:1 the sides are sqrt(4,632,398 / 1.6) = 1,701 um and 1.6 x 1,701 =
 2,722 um. Taps add about 47,000 um2 and clock and hold buffers about 17,500
-um2, which is why the outline is fixed from the routed cell area at RTL freeze
+um2, which is why the outline was fixed from the routed design at RTL freeze
 and not from the synthesized one.
+
+The routed design of run r2 (RTL of commit 725333b) gave a core of 2,686.4 um
+by 1,681.0 um (4.516 mm2), 5,840 sites of 0.46 um by 618 rows of 2.72 um, at
+46.4% utilization with taps and macros, and the die adds a margin of four rows
+on each side: 2,708.62 um by 1,702.72 um (4,612,021 um2). The sign-off limit
+of the die area is 4,620,000 um2. The outline is frozen at these figures, and
+a later netlist changes the utilization but not the outline.
 
 9.6 Channels
 ------------

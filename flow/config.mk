@@ -40,7 +40,7 @@ export FAST_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 # Floorplan
 # ------------------------------------------------------------------------------
 # The outline was fixed at RTL freeze from the routed design of run r2, as the
-# Struvite-DEMOD Specification, section 9.5, derives it. The core is 5,841
+# Struvite-DEMOD Specification, section 9.5, derives it. The core is 5,840
 # sites by 618 rows, inside a margin of four rows.
 export DIE_AREA  = 0 0 2708.62 1702.72
 export CORE_AREA = 10.88 10.88 2697.74 1691.84
