@@ -234,32 +234,3 @@ early-check: $(RESULTS)/3_place.def
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-# GDS, netlist, SPEF and both SDC files are copied; the abstract LEF and one
-# timing model per corner are written from the final database. The SDC for
-# the models leaves out set_driving_cell, which names a library of one corner.
-HANDOFF = $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb flow/handoff.tcl
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN_NAME).spef
-	cp constraints/func.sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
-	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF)/model.sdc
-	CORNER=ss_100C_1v60 CORNER_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %C.lib,$(MACRO_VIEWS))" \
-		ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=$(HANDOFF)/model.sdc \
-		LIB_OUT=$(HANDOFF)/$(DESIGN_NAME)_ss_100C_1v60.lib LEF_OUT=$(HANDOFF)/$(DESIGN_NAME).lef \
-		$(PLACE_ROUTE) -exit -no_init flow/handoff.tcl > $(HANDOFF)/slow.log 2>&1 || { tail -20 $(HANDOFF)/slow.log; exit 1; }
-	CORNER=ff_n40C_1v95 CORNER_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %_fast.lib,$(MACRO_VIEWS))" \
-		ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=$(HANDOFF)/model.sdc \
-		LIB_OUT=$(HANDOFF)/$(DESIGN_NAME)_ff_n40C_1v95.lib \
-		$(PLACE_ROUTE) -exit -no_init flow/handoff.tcl > $(HANDOFF)/fast.log 2>&1 || { tail -20 $(HANDOFF)/fast.log; exit 1; }
-	rm $(HANDOFF)/model.sdc
-	ls -l $(HANDOFF)

@@ -1,0 +1,185 @@
+# ==============================================================================
+# handoff.mk
+# Hand-off views and Liberty read-back of the routed block
+# ==============================================================================
+# Included by the top Makefile after tools/flow.mk and tools/clock_stop.mk.
+
+# The views come from the signed-off database as it is. The database files
+# are no prerequisites, so that a changed script never rebuilds the layout
+# behind a release.
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_WORK    ?= $(BUILD)/handoff_work
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_THREADS ?= 2
+SIGNOFF_RUN     ?= build/signoff/full
+RUN_NAME        ?= $(FLOW_NAME)
+RELEASE         ?= 1.0
+
+HANDOFF_ROUTER = $(PLACE_ROUTE) -threads $(HANDOFF_THREADS) -exit -no_init
+CELL_LIBS      = $(KIT)/sky130_fd_sc_hd/lib
+RC_RULES       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+HANDOFF_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+CORNER_LIBS_ss_100C_1v60 = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %C.lib,$(MACRO_VIEWS))
+CORNER_LIBS_ff_n40C_1v95 = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %_fast.lib,$(MACRO_VIEWS))
+
+# The platform has one nominal rules file, so the kit's rules of each corner
+# are used.
+EXTRACTION_RULES = ss_100C_1v60 $(RC_RULES).max.calibre \
+	ff_n40C_1v95 $(RC_RULES).min.calibre \
+	tt_025C_1v80 $(RC_RULES).nom.calibre
+
+# Port timing of one mode at one corner, with the committed constraints and
+# with their flat form, which must give the same slacks.
+# $(1) corner, $(2) mode
+define handoff_port_timing
+CORNER_LIBS="$(CORNER_LIBS_$(1))" ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb \
+	SPEF_FILE=$(HANDOFF)/spef/$(DESIGN_NAME)_$(1).spef SDC_FILE=constraints/$(2).sdc \
+	REFERENCE_OUT=$(HANDOFF_WORK)/$(2)_$(1).references.tsv SLACKS_OUT=$(HANDOFF_WORK)/$(2)_$(1).slacks.tsv \
+	$(HANDOFF_ROUTER) flow/port_timing.tcl > $(HANDOFF_WORK)/$(2)_$(1).log 2>&1 \
+	|| { tail -20 $(HANDOFF_WORK)/$(2)_$(1).log; exit 1; }
+python3 flow/handoff_sdc.py write --sdc constraints/$(2).sdc --mode $(2) --corner $(1) \
+	--references $(HANDOFF_WORK)/$(2)_$(1).references.tsv --form flat \
+	$(if $(filter func,$(2)),--form boundary) --out $(HANDOFF)/sdc
+CORNER_LIBS="$(CORNER_LIBS_$(1))" ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb \
+	SPEF_FILE=$(HANDOFF)/spef/$(DESIGN_NAME)_$(1).spef SDC_FILE=$(HANDOFF)/sdc/$(DESIGN_NAME)_$(2)_flat_$(1).sdc \
+	SLACKS_OUT=$(HANDOFF_WORK)/$(2)_flat_$(1).slacks.tsv \
+	$(HANDOFF_ROUTER) flow/port_timing.tcl > $(HANDOFF_WORK)/$(2)_flat_$(1).log 2>&1 \
+	|| { tail -20 $(HANDOFF_WORK)/$(2)_flat_$(1).log; exit 1; }
+python3 flow/handoff_sdc.py same $(HANDOFF_WORK)/$(2)_$(1).slacks.tsv $(HANDOFF_WORK)/$(2)_flat_$(1).slacks.tsv
+
+endef
+
+# The timing model of one corner, in a session with that corner alone.
+# write_timing_model counts the clock pin's driving cell into every arc, so
+# the model is written from constraints without set_driving_cell.
+# $(1) corner
+define handoff_model
+CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb \
+	SPEF_FILE=$(HANDOFF)/spef/$(DESIGN_NAME)_$(1).spef SDC_FILE=$(HANDOFF_WORK)/model.sdc \
+	LIB_OUT=$(HANDOFF)/lib/$(DESIGN_NAME)_$(1).lib \
+	$(HANDOFF_ROUTER) flow/timing_model.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
+	|| { tail -20 $(HANDOFF_WORK)/model_$(1).log; exit 1; }
+python3 flow/handoff_manifest.py notes --lib $(HANDOFF)/lib/$(DESIGN_NAME)_$(1).lib --corner $(1) \
+	--slacks $(HANDOFF_WORK)/func_$(1).slacks.tsv
+
+endef
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+HANDOFF_INPUTS = $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds \
+	$(SIGNOFF_RUN)/report.json $(CLOCK_STOP_BUILD)/verilator/run.log $(CLOCK_STOP_BUILD)/poppy/sim.log
+
+.PHONY: handoff
+handoff: $(MACRO_VIEWS)
+	@for file in $(HANDOFF_INPUTS); do \
+		test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; \
+	done
+	python3 flow/handoff_manifest.py signed-off --report $(SIGNOFF_RUN)/report.json \
+		--def $(HANDOFF_RESULTS)/6_final.def --gds $(HANDOFF_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/lib \
+		$(HANDOFF)/sdc $(HANDOFF)/doc $(HANDOFF_WORK)
+
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/gds/$(DESIGN_NAME).gds
+	NETLIST_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb \
+		LEF_OUT=$(HANDOFF)/lef/$(DESIGN_NAME).lef NETLIST_OUT=$(HANDOFF)/netlist/$(DESIGN_NAME).v \
+		POWER_NETLIST_OUT=$(HANDOFF)/netlist/$(DESIGN_NAME)_power.v \
+		EXTRACTION_RULES="$(EXTRACTION_RULES)" SPEF_DIR=$(HANDOFF)/spef \
+		$(HANDOFF_ROUTER) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	python3 flow/check_abstract.py --lef $(HANDOFF)/lef/$(DESIGN_NAME).lef \
+		--gds $(HANDOFF)/gds/$(DESIGN_NAME).gds --pins doc/pin_order.rst
+
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(call handoff_port_timing,$(corner),$(mode))))
+	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_WORK)/model.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(corner)))
+
+	cp doc/pin_order.rst $(HANDOFF)/doc/
+	cp runs/c1.rst $(HANDOFF)/doc/
+	python3 flow/handoff_manifest.py clock-stop --out $(HANDOFF)/doc/clock_stop.txt \
+		$(CLOCK_STOP_BUILD)/verilator/run.log $(CLOCK_STOP_BUILD)/poppy/sim.log
+	python3 flow/handoff_manifest.py manifest --folder $(HANDOFF) --run $(RUN_NAME) \
+		--release $(RELEASE) --signoff $(SIGNOFF_RUN)
+	cat $(HANDOFF)/MANIFEST.rst
+
+# ------------------------------------------------------------------------------
+# Liberty read-back
+# ------------------------------------------------------------------------------
+# The slow model in a wrapper, against the boundary form of the functional
+# constraints, compared with the routed block and with sign-off port by port.
+LIBERTY_CHECK        ?= $(BUILD)/liberty_check
+LIBERTY_CHECK_CORNER ?= ss_100C_1v60
+LIBERTY_CHECK_MODEL  ?= $(HANDOFF)/lib/$(DESIGN_NAME)_$(LIBERTY_CHECK_CORNER).lib
+LIBERTY_CHECK_SDC    ?= $(HANDOFF)/sdc/$(DESIGN_NAME)_func_boundary_$(LIBERTY_CHECK_CORNER).sdc
+LIBERTY_CHECK_INPUTS  = $(LIBERTY_CHECK_MODEL) $(LIBERTY_CHECK_SDC) $(HANDOFF)/netlist/$(DESIGN_NAME).v \
+	$(HANDOFF_WORK)/func_$(LIBERTY_CHECK_CORNER).slacks.tsv \
+	$(SIGNOFF_RUN)/timing/func/$(LIBERTY_CHECK_CORNER)/sta.tsv
+
+.PHONY: liberty-check
+liberty-check:
+	@for file in $(LIBERTY_CHECK_INPUTS); do \
+		test -f $$file || { echo "liberty-check: $$file is missing (make handoff first)"; exit 1; }; \
+	done
+	rm -rf $(LIBERTY_CHECK)
+	mkdir -p $(LIBERTY_CHECK)
+	python3 flow/liberty_check.py wrapper --netlist $(HANDOFF)/netlist/$(DESIGN_NAME).v \
+		--out $(LIBERTY_CHECK)/wrapper.v
+	CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(LIBERTY_CHECK_CORNER).lib MODEL_LIB=$(LIBERTY_CHECK_MODEL) \
+		WRAPPER=$(LIBERTY_CHECK)/wrapper.v SDC_FILE=$(LIBERTY_CHECK_SDC) \
+		SLACKS_OUT=$(LIBERTY_CHECK)/model.slacks.tsv \
+		$(HANDOFF_ROUTER) flow/liberty_check.tcl > $(LIBERTY_CHECK)/read_back.log 2>&1 \
+		|| { tail -20 $(LIBERTY_CHECK)/read_back.log; exit 1; }
+	python3 flow/liberty_check.py compare --model $(LIBERTY_CHECK_MODEL) \
+		--model-slacks $(LIBERTY_CHECK)/model.slacks.tsv \
+		--flat-slacks $(HANDOFF_WORK)/func_$(LIBERTY_CHECK_CORNER).slacks.tsv \
+		--signoff $(SIGNOFF_RUN)/timing/func/$(LIBERTY_CHECK_CORNER)/sta.tsv \
+		--sdc constraints/func.sdc --table $(LIBERTY_CHECK)/table.rst
+
+# ------------------------------------------------------------------------------
+# Bad inputs that must fail
+# ------------------------------------------------------------------------------
+# An abstract with one pin moved, two pins swapped and met4 partly blocked, a
+# flat form with one budget changed, and a model whose output dsp_valid has
+# a combinational arc in place of its clock-to-output arcs must each fail.
+HANDOFF_SELF = $(BUILD)/handoff_selftest
+
+.PHONY: handoff-selftest
+handoff-selftest:
+	rm -rf $(HANDOFF_SELF)
+	mkdir -p $(HANDOFF_SELF)
+	sed -e '/^  PIN core_clk/,/^  END core_clk/s/RECT  1354.4 1702.23 1354.54 /RECT  1354.68 1702.23 1354.82 /' \
+		-e 's/^\(  [A-Z]* \)rx_data\[0\]/\1swap_pin/; s/^\(  [A-Z]* \)rx_data\[1\]/\1rx_data[0]/' \
+		-e 's/^\(  [A-Z]* \)swap_pin/\1rx_data[1]/' \
+		-e '/^    LAYER met4 ;/{n;s/RECT  0 0 [0-9.]* /RECT  0 0 1000 /}' \
+		$(HANDOFF)/lef/$(DESIGN_NAME).lef > $(HANDOFF_SELF)/altered.lef
+	! cmp -s $(HANDOFF)/lef/$(DESIGN_NAME).lef $(HANDOFF_SELF)/altered.lef
+	! python3 flow/check_abstract.py --lef $(HANDOFF_SELF)/altered.lef \
+		--gds $(HANDOFF)/gds/$(DESIGN_NAME).gds --pins doc/pin_order.rst > $(HANDOFF_SELF)/abstract.log
+	grep FAIL $(HANDOFF_SELF)/abstract.log
+
+	sed 's/-max 45.0 \$$rx_inputs/-max 44.0 $$rx_inputs/' \
+		$(HANDOFF)/sdc/$(DESIGN_NAME)_func_flat_ss_100C_1v60.sdc > $(HANDOFF_SELF)/flat.sdc
+	! cmp -s $(HANDOFF)/sdc/$(DESIGN_NAME)_func_flat_ss_100C_1v60.sdc $(HANDOFF_SELF)/flat.sdc
+	CORNER_LIBS="$(CORNER_LIBS_ss_100C_1v60)" ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb \
+		SPEF_FILE=$(HANDOFF)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef SDC_FILE=$(HANDOFF_SELF)/flat.sdc \
+		SLACKS_OUT=$(HANDOFF_SELF)/flat.slacks.tsv \
+		$(HANDOFF_ROUTER) flow/port_timing.tcl > $(HANDOFF_SELF)/flat.log 2>&1
+	! python3 flow/handoff_sdc.py same $(HANDOFF_WORK)/func_ss_100C_1v60.slacks.tsv \
+		$(HANDOFF_SELF)/flat.slacks.tsv > $(HANDOFF_SELF)/same.log
+	grep -m 3 FAIL $(HANDOFF_SELF)/same.log
+
+	sed '/pin("dsp_valid")/,/pin("/s/timing_type : rising_edge/timing_type : combinational/' \
+		$(LIBERTY_CHECK_MODEL) > $(HANDOFF_SELF)/model.lib
+	! cmp -s $(LIBERTY_CHECK_MODEL) $(HANDOFF_SELF)/model.lib
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) liberty-check \
+		LIBERTY_CHECK=$(HANDOFF_SELF)/liberty_check LIBERTY_CHECK_MODEL=$(HANDOFF_SELF)/model.lib \
+		> $(HANDOFF_SELF)/liberty_check.log 2>&1
+	grep FAIL $(HANDOFF_SELF)/liberty_check.log
+	@echo "handoff-selftest: the altered abstract, flat form and model failed as expected"
