@@ -20,6 +20,7 @@ include tools/equivalence.mk
 include tools/reset_check.mk
 include tools/clock_stop.mk
 include tools/scan.mk
+include tools/handoff.mk
 
 .PHONY: help
 help:
@@ -36,7 +37,10 @@ help:
 	@echo "make clock-stop    clock-stop simulation against the model"
 	@echo "make scan-check    scan shift simulation of the placed netlist"
 	@echo "make cts, grt, route, finish, gds   later layout stages"
-	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of the signed-off block"
+	@echo "make liberty-check the slow timing model read back against the port budgets"
+	@echo "make handoff-selftest  altered hand-off views that the checks must reject"
+	@echo "make unit-picture  placed picture with the units in colour"
 	@echo "make signoff       clean build to GDS, full sign-off and the project's scripts"
 	@echo "make test          everything CI runs"
 
