@@ -102,11 +102,14 @@ bench:
 SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check-final \
 	feed-points-check-final
 
+# SIGNOFF_FLAGS passes options such as --release or --record to the command.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds FLOW_NAME=flow
 	failed=""; \
-	signoff run $(CONFIG) --out build/signoff/full || failed="$$failed signoff"; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$step FLOW_NAME=flow || failed="$$failed $$step"; \
 	done; \
