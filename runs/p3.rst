@@ -124,6 +124,26 @@ high:
 
    FAIL  frozen outline         die 2708.62 x 1702.72 um, frozen 2708.62 x 1700.00 um
 
+The insertion delay and skew of every tree of the routed designs, from
+flow/clock_report.tcl with extracted parasitics, are listed in the following
+table. The gated core branch is measured after the root gate, with the
+gate's own arrival given first.
+
+==============  ======  =========================  =========================
+Tree            Corner  r2: insertion / skew (ns)  fp4: insertion / skew (ns)
+==============  ======  =========================  =========================
+core, gated     ss      1.11 + 2.01 / 0.16         0.51 + 2.25 / 0.19
+core, gated     ff      0.43 + 0.84 / 0.09         0.17 + 0.93 / 0.10
+core, ungated   ss      3.12 / 0.03                2.78 / 0.13
+core, ungated   ff      1.19 / 0.01                1.01 / 0.05
+rx              ss      1.76 / 0.15                2.11 / 0.25
+rx              ff      0.73 / 0.07                0.83 / 0.10
+dsp             ss      0.86 / 0.02                0.79 / 0.04
+dsp             ff      0.34 / 0.02                0.32 / 0.03
+ring            ss      1.69 / 0.04                1.64 / 0.04
+ring            ff      0.72 / 0.04                0.68 / 0.03
+==============  ======  =========================  =========================
+
 5. Not checked
 ==============
 
