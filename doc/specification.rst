@@ -1015,32 +1015,43 @@ following table.
 ============  ===========================================================================  =======
 Run           Check                                                                        Status
 ============  ===========================================================================  =======
-workload      the four 512-symbol bursts of the workload case, words and status            b2
+workload      the four 512-symbol bursts of the workload case, words and status            m4
               bit-exact, and the figure burst_cycles of section 10.2
-qpsk          pi/4-QPSK bursts of 64, 100, 257 and 512 symbols, words and status           b2
+qpsk          pi/4-QPSK bursts of 64, 100, 257 and 512 symbols, words and status           m4
               bit-exact, covering the block plans of section 5.6
-apsk          the same burst lengths in 16APSK, and a 100-symbol burst at -0.07 rad per    b2
+apsk          the same burst lengths in 16APSK, and a 100-symbol burst at -0.07 rad per    m4
               symbol, whose frequency correlation lies past -90 degrees
-reliability   words bit-exact, and the disturbed symbol has the lowest reliability of      b2
+reliability   words bit-exact, and the disturbed symbol has the lowest reliability of      m4
               its burst
-rx_reset      rx resets during a write, with a half waiting and with a half taken, with    b2
+rx_reset      rx resets during a write, with a half waiting and with a half taken, with    m4
               the delivered bursts and the drop count compared with the model's framing
-core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         b2
+core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         m4
               without dsp_last, and the waiting halves are processed older first
-dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      b2
+dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      m4
               first dsp_clk edge after the reset
-ring_reset    ring resets alone and during a snapshot, reset values and the                b2
-              configuration that the burst uses
-dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of them longer   b2
+ring_reset    a first burst in the reset configuration with no ring write before it,       m4
+              ring resets alone and during a snapshot, reset values and the
+              configuration that the burst uses, and the two bursts of the nopair case
+dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of them longer   m4
               than a burst, with no word lost, repeated or changed
-busy_core     bursts that complete while the core is busy and with both halves full,       b2
+busy_core     bursts that complete while the core is busy and with both halves full,       m4
               processing order and clock wake-up, all with test_mode high and scan_en
               low (reset pins acting directly, root gate open)
-ring_config   the short case with each burst's configuration written through the ring,     b2
+ring_config   the short case with each burst's configuration written through the ring,     m4
               read-back and the collisions of the Interface Specification, section 7
-drops         each drop rule of the Interface  Specification, section 3.3, with the drop   b2
-              count compared with the model's framing
+drops         each drop rule of the Interface Specification, section 3.3, with the drop    m4
+              count compared with the model's framing, and an rx reset 600 ns and 750 ns
+              after a lone drop, inside its ring handshake, after which dropped_bursts
+              must keep the acknowledged count
 ============  ===========================================================================  =======
+
+The sign-off bench check allows twelve runs, so new checks are added to the
+existing runs. Every traffic run ends with an idle window, from 2 us after the
+last word to the end of the run, in which no gated core edge may come. The
+testbench cannot see the gated clock through the ports, so the window is
+judged only in a build that adds tb/root_gate_idle_check.sv, which binds a
+counter to the root gate cell (section 10.3). The plain build prints "idle
+edges not watched" in its summary line.
 
 The unit testbenches run with ``make unit``. They are listed in the following
 table.
@@ -1079,9 +1090,11 @@ FIGURE burst_cycles. The limit is 12,000.
 
 The assertions are listed in the following table. Those in clock_control are
 excluded from synthesis by the SYNTHESIS macro and are off in test mode. The
-other two need signals inside the block, so they live in testbench code that
-the unit testbenches attach, because the top-level testbench treats the block
-as a black box.
+others need signals inside the block, so they live in testbench code that is
+bound to it, because the top-level testbench treats the block as a black box.
+The idle-window checker is bound to the root gate cell, which keeps its name
+in a flattened netlist, but the sign-off bench check refuses a bind in the
+bench files, so it does not run there.
 
 ==================================================================  =============  ========
 Property                                                            Unit           Status
@@ -1095,6 +1108,10 @@ last decision word of the burst is not yet in the output FIFO       (bound      
                                                                                    low
 every ACS reads its predecessors' path metrics and survivors from   symloop_tb     in place
 exactly the previous symbol's bank
+no gated core edge comes from 2 us after the last word of a         top-level      in place,
+traffic run until the run ends                                      testbench      outside the
+                                                                    (bound         sign-off
+                                                                    checker)       bench
 ==================================================================  =============  ========
 
 10.4 Reset, scan and clock-stop simulations
@@ -1129,8 +1146,8 @@ clock stop           six bursts of the qpsk case with the core clock stopped and
 
 Line and branch coverage of the RTL is measured by the sign-off coverage check
 over the twelve top-level runs. Both must reach 90%, and each excluded line
-is listed with its reason. The check runs in CI. In run m3's configuration it
-measured 99.2% of lines (1,381 of 1,392) and 98.6% of branches (559 of 567),
+is listed with its reason. The check runs in CI. In run m4's configuration it
+measured 99.5% of lines (1,385 of 1,392) and 98.9% of branches (561 of 567),
 with no exclusion.
 
 11. Test vectors
@@ -1172,7 +1189,9 @@ and last_frequency (Interface Specification, section 5.3).
 
 The cases are listed in the following table. Unless stated otherwise a burst
 has 2N samples and the configuration freq_enable 1, phase_mode 0 and
-bm_shift 3.
+bm_shift 3. The reset configuration of the Interface Specification, section
+5.2, has bm_shift 2 (ring bits 6:0 equal to 0x24), and the model uses it when
+no configuration is given.
 
 ============  ================================================  ===============================================
 Case          Bursts                                            Purpose
@@ -1188,4 +1207,7 @@ reliability   16APSK and pi/4-QPSK, N = 256, with symbol 150    reliability of s
 short         pi/4-QPSK 64, 16APSK 72 with freq_enable 0,       configurations other than the usual, short
               pi/4-QPSK 80 with phase_mode 1 and bm_shift 2,    bursts
               16APSK 67 with 135 samples
+nopair        pi/4-QPSK 34 in the reset configuration, and      no lag-32 pilot pair, so D is 0 and the CORDIC
+              16APSK 33 with 67 samples, phase_mode 1 and       is not used, and the reset configuration
+              freq_enable 0
 ============  ================================================  ===============================================

@@ -19,13 +19,17 @@ from model.equalizer import APSK, QPSK
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 NOISE = 6.0
 
+# The cases were made at bm_shift 3, one above the reset value, and keep it so
+# that their files do not change with the model's default.
+CASE_BM_SHIFT = 3
+
 
 # ----------------------------------------------------------------------------
 # Case definitions
 # ----------------------------------------------------------------------------
 
 def burst(modulation, n_symbols, seed, freq=0.0, phase=0, extra_sample=False, spike=None,
-          freq_enable=1, phase_mode=0, bm_shift=struvite_model.DEFAULT_BM_SHIFT, noise=NOISE):
+          freq_enable=1, phase_mode=0, bm_shift=CASE_BM_SHIFT, noise=NOISE):
     return {
         "modulation": modulation,
         "n_symbols": n_symbols,
@@ -74,6 +78,14 @@ CASES = {
         burst(APSK, 72, 5001, freq=0.0, phase=0, freq_enable=0),
         burst(QPSK, 80, 5002, freq=-0.004, phase=0, phase_mode=1, bm_shift=2),
         burst(APSK, 67, 5003, freq=0.009, phase=1, extra_sample=True),
+    ],
+    # Under 35 symbols no lag-32 pilot pair exists, so D is 0 and the CORDIC
+    # is skipped. The first burst is decoded in the reset configuration.
+    "nopair": [
+        burst(QPSK, 34, 6000, freq=0.003, phase=1, noise=10.0,
+              bm_shift=struvite_model.DEFAULT_BM_SHIFT),
+        burst(APSK, 33, 6001, freq=0.0, phase=0, extra_sample=True,
+              freq_enable=0, phase_mode=1),
     ],
 }
 
@@ -164,6 +176,10 @@ gives the same files on every run. The seeds of each case are listed in the
 following table, one per burst in file order.
 
 {table}
+
+Bursts are decoded at bm_shift 3 unless the case states otherwise. The first
+burst of the nopair case uses the reset configuration (ring bits 6:0 = 0x24,
+bm_shift 2), and the ring_reset run sends it before any ring write.
 
 The file formats and the cases are defined in the Struvite-DEMOD
 Specification, section 11.

@@ -9,7 +9,7 @@ from model import frontend
 MAX_SAMPLES = 1024
 MIN_SAMPLES = 64
 MASK12 = 0xFFF
-DEFAULT_BM_SHIFT = 3
+DEFAULT_BM_SHIFT = 2
 
 
 # ----------------------------------------------------------------------------

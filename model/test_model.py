@@ -145,6 +145,22 @@ def test_drop_rules():
     assert dropped == 6
 
 
+def test_reset_configuration():
+    # Ring bits 6:0 after a ring reset: pi/4-QPSK, bm_shift 2, freq_enable 1
+    assert struvite_model.RESET_CONFIG == 0x24
+    assert struvite_model.config_fields(struvite_model.RESET_CONFIG)["bm_shift"] == 2
+
+
+def test_bursts_without_pair():
+    _, results = make_vectors.build_case(make_vectors.CASES["nopair"])
+    assert results[0][2]["config"] == struvite_model.RESET_CONFIG
+    for spec, made, result in results:
+        assert spec["n_symbols"] < 35
+        assert tuple(result["frontend"]["d"]) == (0, 0)
+        assert result["status"]["freq_word"] == 0
+        assert result["equalizer"]["symbols"] == made["values"]
+
+
 def test_vectors_regenerate():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, os.path.join(ROOT, "model", "make_vectors.py"), "--out", folder],

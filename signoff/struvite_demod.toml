@@ -51,6 +51,20 @@ name   = ["u_burst_buffer/u_ram*/u_macro/addr0*",
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no kit cell can drive, so the 0.5 ns limit of the constraints holds instead"
 
 # ------------------------------------------------------------------------------
+# Idle clock check
+# ------------------------------------------------------------------------------
+# The bench sees only the ports, so a root gate that stays open while the core
+# is idle shows in no output. This second build of the bench binds a counter
+# to the root gate cell and fails on a gated core edge in the idle window that
+# ends every traffic run.
+[[extra_bench]]
+top       = "struvite_demod_tb"
+files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/struvite_demod_tb.sv",
+             "tb/root_gate_idle_check.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=qpsk"]
+
+# ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 # Samples to core

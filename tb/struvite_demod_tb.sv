@@ -645,10 +645,13 @@ module struvite_demod_tb;
     check_status(word, captured_at);
   endtask
 
+  int ring_writes;
+
   task automatic ring_service();
     forever begin
       if (config_request) begin
         ring_busy = 1'b1;
+        ring_writes++;
         ring.write_config(config_value);
         ring_config_now = config_value;
         config_request  = 1'b0;
@@ -747,12 +750,33 @@ module struvite_demod_tb;
     wait (entry_head >= entry_tail);
   endtask
 
+  // Root gate idle window. The core releases its half after the status
+  // handshake on ring_clk, well within IDLE_SETTLE of the last word, and then
+  // no gated core edge may come until the next burst. Only a checker bound
+  // to the root gate cell sees those edges, so idle_watch tells whether one
+  // is present in this build.
+  localparam real IDLE_SETTLE = 2000.0;
+
+  bit core_idle;
+  bit idle_watch;
+  int idle_edges;
+
+  function automatic bit idle_expected();
+    return entry_head >= entry_tail && !frame_open && test_mode == 1'b0
+           && core_rst_n && rx_rst_n && dsp_rst_n && ring_rst_n;
+  endfunction
+
   // End of a traffic run
   task automatic final_checks();
     int taken_before;
 
     taken_before = words_taken;
-    #5000.0;
+    #(IDLE_SETTLE);
+    core_idle = idle_expected();
+    #(5000.0 - IDLE_SETTLE);
+    core_idle = 1'b0;
+    if (idle_edges != 0)
+      fail($sformatf("%0d gated core edges while the core was idle", idle_edges));
     if (entry_head < entry_tail && word_index > 0 && entry_may_cut[entry_head]) begin
       entry_state[entry_head] = ENTRY_CUT;
       entry_head++;
@@ -1078,15 +1102,25 @@ module struvite_demod_tb;
   task automatic run_ring_reset();
     int          qpsk;
     int          apsk;
+    int          nopair;
     int          victim;
     int          e;
     logic [63:0] word;
     realtime     captured_at;
 
-    qpsk = load_case("qpsk");
-    apsk = load_case("apsk");
+    qpsk   = load_case("qpsk");
+    apsk   = load_case("apsk");
+    nopair = load_case("nopair");
     ready_mode  = READY_HIGH;
     poll_enable = 1'b1;
+
+    // First burst in the reset configuration, with no ring write before it
+    if (burst_config[nopair] !== CONFIG_RESET)
+      fail($sformatf("ring reset: case configuration %02x is not the reset value %02x",
+                     burst_config[nopair], CONFIG_RESET));
+    send_burst(nopair + 0, e);
+    if (ring_writes != 0)
+      fail($sformatf("ring reset: %0d ring writes before the reset-configuration burst", ring_writes));
 
     send_strays(2, 1'b1);
     send_burst(qpsk + 3, victim);
@@ -1106,6 +1140,7 @@ module struvite_demod_tb;
     // Configuration again, rx total on the next drop
     poll_enable = 1'b1;
     send_burst(apsk + 1, e);
+    send_burst(nopair + 1, e);
     send_strays(1, 1'b1);
     if (drop_field != 2)
       fail("ring reset: bench drop count out of step");
@@ -1324,6 +1359,25 @@ module struvite_demod_tb;
       fail({"drops: after ", what});
   endtask
 
+  // A lone drop raises the rx request two rx_clk cycles after its sample, the
+  // ring acknowledges it by 520 ns and still sees the request until at least
+  // 850 ns. An rx reset in between clears the held count while the ring's
+  // synchronized request is high, and the field must keep the acknowledged
+  // count.
+  localparam real HANDSHAKE_RESET_NS [2] = '{600.0, 750.0};
+
+  task automatic drop_then_rx_reset(input real reset_after);
+    send_strays(1, 1'b1);
+    #(reset_after - ($realtime - rx_edge_time));
+    rx_rst_n = 1'b0;
+    rx_idle(3);
+    @(negedge rx_clk);
+    #($urandom_range(50, 450) * 0.1);
+    rx_rst_n = 1'b1;
+    rx_idle(4);
+    settle_drops($sformatf("an rx reset %0.0f ns after a drop", reset_after));
+  endtask
+
   task automatic run_drops();
     int short_case;
     int qpsk;
@@ -1402,6 +1456,14 @@ module struvite_demod_tb;
       fail($sformatf("drops: completed_bursts %0d, expected 0", last_capture[22:15]));
     if (words_taken != 0)
       fail("drops: words taken with dsp_ready low");
+
+    // rx reset during the drop handshake
+    foreach (HANDSHAKE_RESET_NS[i])
+      drop_then_rx_reset(HANDSHAKE_RESET_NS[i]);
+    send_strays(1, 1'b1);
+    if (drop_field != 1)
+      fail("drops: bench count out of step after the rx resets");
+    settle_drops("the first drop after the rx resets");
   endtask
 
   // ==========================================================================
@@ -1414,8 +1476,9 @@ module struvite_demod_tb;
     for (int e = 0; e < entry_tail; e++)
       if (entry_state[e] == ENTRY_CUT)
         cut++;
-    $display("SUMMARY %s: %0d bursts done, %0d cut, %0d words, %0d captures, %0d drops, %0d stops",
-             test_name, bursts_done, cut, words_taken, captures, rx_drops, stall_count);
+    $display("SUMMARY %s: %0d bursts done, %0d cut, %0d words, %0d captures, %0d drops, %0d stops, %s",
+             test_name, bursts_done, cut, words_taken, captures, rx_drops, stall_count,
+             idle_watch ? $sformatf("%0d idle gated edges", idle_edges) : "idle edges not watched");
     total = errors + monitor_errors;
     if (total == 0) begin
       $display("BENCH PASS");
