@@ -925,8 +925,11 @@ useful operating point.
 The error term is computed exactly. Each part lies between -8,189 and 8,188,
 because y lies in -2,048 to 2,047 and the three table terms in -2,047 to 2,047,
 so 14 bits signed hold it and any wider word gives the same result. The
-magnitude is clipped to 7 bits after the bm_shift, so the squarer is 7 by 7
-bits and d fits in 15 bits.
+magnitude is clipped to 7 bits after the bm_shift, so each square is read
+from a 128-entry table of 14-bit values and d fits in 15 bits. The table
+replaces a 7 by 7 multiplier because synthesis builds products in radix-4
+digits that the sign-off equivalence check cannot pair with the RTL's
+products, which left the branch metric registers without a proof (run eq1).
 
 9.4 Output FIFO depth
 ---------------------
