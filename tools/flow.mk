@@ -182,17 +182,28 @@ corner_env = SLOW_LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C
 CLOCK_LATENCY_LIMIT ?= 3.5
 CLOCK_SKEW_LIMIT    ?= 0.6
 
+# laypnr at times exits with an error and no message while it extracts or
+# reads the SPEF, and a second run of the same script passes. A run that ends
+# without writing its report is therefore tried once more, with the first log
+# kept beside the second. A report that was written and failed is final.
+clock_report_run = $(corner_env) ODB_FILE=$< REPORT_FILE=$@ \
+	LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	$(PLACE_ROUTE) -exit -no_init flow/clock_report.tcl > $(LOGS)/$*_clocks.log 2>&1
+stage_timing_run = $(corner_env) ODB_FILE=$< REPORT_FILE=$@ PATHS_FILE=$(REPORTS)/$*_paths.rpt \
+	$(PLACE_ROUTE) -exit -no_init flow/stage_timing.tcl > $(LOGS)/$*_timing.log 2>&1
+
 $(REPORTS)/%_clocks.rpt: $(RESULTS)/%.odb flow/clock_report.tcl $(SDC_FILES)
-	$(corner_env) ODB_FILE=$< REPORT_FILE=$@ \
-		LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-		$(PLACE_ROUTE) -exit -no_init flow/clock_report.tcl > $(LOGS)/$*_clocks.log 2>&1 \
+	rm -f $@
+	$(clock_report_run) \
+		|| { test ! -s $@ && mv $(LOGS)/$*_clocks.log $(LOGS)/$*_clocks.first.log && $(clock_report_run); } \
 		|| { rm -f $@; tail -30 $(LOGS)/$*_clocks.log; exit 1; }
 	cat $@
 
 $(REPORTS)/%_timing.rpt: $(RESULTS)/%.odb flow/stage_timing.tcl flow/timing_modes.tcl \
 		$(SDC_FILES) constraints/shift.sdc
-	$(corner_env) ODB_FILE=$< REPORT_FILE=$@ PATHS_FILE=$(REPORTS)/$*_paths.rpt \
-		$(PLACE_ROUTE) -exit -no_init flow/stage_timing.tcl > $(LOGS)/$*_timing.log 2>&1 \
+	rm -f $@
+	$(stage_timing_run) \
+		|| { test ! -s $@ && mv $(LOGS)/$*_timing.log $(LOGS)/$*_timing.first.log && $(stage_timing_run); } \
 		|| { rm -f $@; tail -30 $(LOGS)/$*_timing.log; exit 1; }
 	cat $@
 
