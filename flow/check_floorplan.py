@@ -32,7 +32,7 @@ ORIENTATIONS = {
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_")
-PASS_CELL = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal)")
+PASS_CELL = re.compile(r"^sky130_fd_sc_hd__((clk)?(buf|inv|dlygate|dlymetal)|clkdlybuf)")
 
 
 # ------------------------------------------------------------------------------
