@@ -20,12 +20,28 @@ p1     8      detailed placement  +0.332    0.000     not run   0.099     not ro
 p2     4      detailed placement  +0.673    0.000     -0.297    0.099     not routed  46.1%  2,079,657
 r1     4      GDS                 +0.686    0.000     +0.118    0         0           46.3%  2,090,552
 r2     4      GDS                 +1.299    0.000     +0.110    0         0           46.4%  not kept
+fp0    4      global route        +1.277    0.000     +0.136    0         not routed  46%    2,094,965
+fp2    4      global route        +0.348    0.000     +0.151    69        not routed  46%    2,096,487
+fp3    4      global placement    failed    n/a       n/a       25,741    not routed  n/a    n/a
+fp4    4      GDS                 +1.115    0.000     +0.152    1         0           46%    2,094,475
+fp5    4      global route        +0.671    0.000     +0.151    0         not routed  46%    2,092,727
+fp6    4      global route        +1.129    0.000     +0.156    0         not routed  47%    2,102,947
+fp7    4      global route        +1.162    0.000     +0.154    1         not routed  46%    2,082,001
+fp8    4      global route        +1.094    0.000     +0.150    131       not routed  46%    2,095,892
+sq     4      GDS                 +1.321    0.000     +0.135    0         0           46%    2,097,897
+sq2    4      GDS                 +1.116    0.000     +0.146    0         0           46%    2,096,933
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
 either corner, in ns. From r1 on, overflow is that of global routing and the
 DRC count that of the router. Record s1 gives the synthesis slack and area at
-both values of LANES.
+both values of LANES. Runs fp0 to fp8 (record p3) try the placement guides on
+the netlist of r2 with the frozen outline, and their utilization and area
+are those of report_design_area. fp3 overflowed in global placement and
+stopped in detailed placement. Runs sq and sq2 build the netlist with the
+table of squares (record eq1), sq with the flow's settings and sq2 with the
+tree's skew bound at 0.25 ns in place of 0.4 ns, which made the ungated core
+branch 0.2 ns longer, so the bound was left at 0.4 ns.
 
 The sign-off runs of the bench and the mutants are listed in the following
 table.
@@ -46,4 +62,17 @@ f2     same, with ``--record``                       every check passes; FAIL on
                                                      pending row of the record
 f3     ``make signoff`` on a clean clone             28 checks and every own script pass; record open
 f4     ``signoff run signoff/struvite_demod.toml``   SIGNOFF PASS, 30 checks
+ir1    ``... --only power,ir`` on r2, new feed       0.214% (VDD), 0.212% (VSS), record ir1
+m4     ``... --only lock,design,bench,mutants,``     26 of 30, control 19 of 20, coverage 99.5% and
+       ``coverage`` with the new bench runs          98.9%: PASS (record m4)
+m5     same, with the idle check as a second bench   all pass; 28 of 30 with the second bench, 26 of
+                                                     30 by the design's own bench
+eq1    ``... --only rtl`` on synthesized netlists    51 of 25,494 points on random cycles (record eq1)
+eq2    same, with the table of squares               20 points on random cycles, all in the
+                                                     estimator's product (record eq1)
+f5     layout, timing and power groups on fp4        19 checks pass, DRC and LVS clean; goals not
+                                                     measured without the bench
+t1     ``... --only slack,clocks,electrical`` on sq  pass, setup +1.444 ns, hold +0.136 ns
+l1     ``make liberty-check`` on r2's views          every port budget met, model within 0.11 ns of
+                                                     the routed block (record l1)
 =====  ============================================  ==================================================
