@@ -67,6 +67,9 @@ m4     ``... --only lock,design,bench,mutants,``     26 of 30, control 19 of 20,
        ``coverage`` with the new bench runs          98.9%: PASS (record m4)
 m5     same, with the idle check as a second bench   all pass; 28 of 30 with the second bench, 26 of
                                                      30 by the design's own bench
+m6     ``... --only lock,design,bench,mutants``      all pass on the RTL with the table of squares;
+       with the idle check listed                    28 of 30, 26 by the design's own bench, control
+                                                     20 of 20 (record m4, section 6)
 eq1    ``... --only rtl`` on synthesized netlists    51 of 25,494 points on random cycles (record eq1)
 eq2    same, with the table of squares               20 points on random cycles, all in the
                                                      estimator's product (record eq1)

@@ -146,7 +146,39 @@ burst of the new nopair case is in the reset configuration, and the
 ring_reset run sends it first. It fails if the case's configuration is not
 0x24 or if any ring write came before the burst.
 
-6. Not checked
+6. Run m6: the idle check listed, the RTL with the table of squares
+===================================================================
+
+The configuration now lists the idle check as a second bench, and
+branch_metric reads its squares from a table (record eq1). Run m6 is
+``signoff run signoff/struvite_demod.toml --only lock,design,bench,mutants``
+at commit b282a19. The changed RTL gave a new draw of the mutants, and the
+check proved mutants 25 (all modules) and 92 and 110 (control) equivalent,
+so it did not count them.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 617 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: survivor 24 (all): rtl/pilot_estimator.sv:297: the value after
+               'state <= FIT_START;' stuck at 1, in the logic of u_pilot_estimator.vector_start
+         note: survivor 30 (all): rtl/burst_control.sv:102: u_branch_metric.modulation is never reset
+         note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+The second bench caught mutants 3 and 19 (run qpsk), so 28 of 30 are caught
+over all modules, and 26 of 30 by the design's own bench, which is the
+figure that a release run counts. All 20 control mutants were caught.
+Mutant 103 was caught by the drops run.
+
+Mutant 24 survives for the reason given in section 4. Mutant 30 removes the
+reset of the configuration register cfg of burst_control. cfg is loaded from
+the ring's snapshot in the SNAPSHOT state (burst_control.sv, line 140) before
+START raises fe_start and eq_start, and the branch metrics read its
+modulation field only for the symbols of a started burst. The register's
+value after a reset is therefore never used, and no run at the ports can
+tell the mutant apart. It is equivalent in the same way as mutant 111 of m4.
+
+7. Not checked
 ==============
 
 The SymbiYosys proof and the reset-time probe were run in scratch builds
