@@ -22,4 +22,5 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 1600 {*}$options $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(PICTURE)
