@@ -13,19 +13,21 @@ Struvite-DEMOD Interface Specification, and its design in the Struvite-DEMOD
 Specification.
 
 The main figures of the block are listed in the following table. They were
-measured by sign-off run f4 on the routed layout of run r2.
+measured by sign-off run f6, which built the layout from the RTL on a clean
+copy of the design inputs of the release and signed it off.
 
 ==============================  ================================================
 Figure                          Value
 ==============================  ================================================
 Die                             2,708.62 um by 1,702.72 um (4.612 mm2)
 Core                            2,686.40 um by 1,680.96 um
-Cells after synthesis           29,292
-Placed cells                    42,342, without taps and fillers
+Cells after synthesis           31,390
+Placed cells                    45,135, without taps and fillers
 Flip-flops                      8,347, all of them scan flops
 SRAM macros                     six
-Utilization                     46.4%, with taps and macros
+Utilization                     46.5%, with taps and macros
 Signal layers                   met1 to met4, with met5 for the power grid only
+Signal wire length              2.043 m
 Burst latency                   9,315 core cycles for 512 symbols (limit 12,000)
 ==============================  ================================================
 
@@ -149,7 +151,7 @@ FIFO clear request and the gate enable flop run on the ungated core_clk.
 2.2 Clock trees
 ---------------
 
-The clock trees were measured on the routed layout of run fp4 at
+The clock trees were measured on the routed layout of run f6 at
 ss_100C_1v60 and ff_n40C_1v95, with the platform's extraction rules. The
 limits are 3.5 ns of insertion delay and 0.6 ns of skew in every domain, with
 the gated core branch measured after the root gate. The insertion delay and
@@ -158,19 +160,26 @@ skew of each domain and branch are given in the following table (ns).
 =================================  ======  =======  =============  ========  =============  ========
 Tree                               Sinks   Buffers  Insertion, ss  Skew, ss  Insertion, ff  Skew, ff
 =================================  ======  =======  =============  ========  =============  ========
-core_clk, gated, after root gate   8,015   671      2.25           0.19      0.93           0.10
-core_clk, ungated                  10      8        2.78           0.13      1.01           0.05
-core_clk, every sink from the pin  8,025            2.78           0.21      1.10           0.14
-rx_clk                             138     44       2.11           0.25      0.83           0.10
-dsp_clk                            68      11       0.79           0.04      0.32           0.03
-ring_clk                           133     17       1.64           0.04      0.68           0.03
+core_clk, gated, after root gate   8,015   1,096    2.25           0.45      0.93           0.21
+core_clk, ungated                  10      12       2.87           0.14      1.04           0.06
+core_clk, every sink from the pin  8,025            2.87           0.50      1.13           0.21
+rx_clk                             138     43       2.31           0.26      0.91           0.08
+dsp_clk                            68      14       1.06           0.02      0.42           0.03
+ring_clk                           133     17       1.35           0.10      0.58           0.06
 =================================  ======  =======  =============  ========  =============  ========
 
 Insertion delay is the latest arrival at a sink of the tree, and skew is the
 spread of arrivals within it. The clock input of the root gate is reached
-0.51 ns (ss) and 0.17 ns (ff) after the core_clk pin. The sinks include the
+0.57 ns (ss) and 0.20 ns (ff) after the core_clk pin. The sinks include the
 SRAM clock pins and the scan lockup latches. Every tree is within its limits
-at both corners.
+at both corners. The gated core branch has 0.45 ns of skew at ss, because
+the tree builder may spend skew up to its bound of 0.4 ns on timing.
+
+Sign-off times the clocks with its own extraction and counts register and
+latch clock pins only, without the eight SRAM clock pins on core_clk. Its
+widest spread of arrivals within one clock is 0.154 ns (core_clk at
+tt_025C_1v80), and every port register lies within 0.072 ns of the mean
+arrival of the port registers on its clock (core_clk at ff_n40C_1v95).
 
 3. Resets
 =========
@@ -222,7 +231,7 @@ Interface Specification, section 5.2.
 The four-state reset simulation (``make reset-check``) starts the block with
 every register unknown, applies the four resets with the clocks running and
 releases them in turn. The control outputs and the control state behind them
-must then be known. It passed in run f3.
+must then be known. It passed in run f6.
 
 3.2 Resets in scan shift
 ------------------------
@@ -266,13 +275,13 @@ after dsp_clk restarts.
 4.3 Clock-stop simulation
 -------------------------
 
-The clock-stop simulation of run c1 (``make clock-stop``, LANES 4) sends six
+The clock-stop simulation (``make clock-stop``, LANES 4, record c1) sends six
 bursts of the qpsk case, with the core clock stopping and restarting after
 each. Meanwhile the testbench stops dsp_clk 100 times at random phases and
 twice for long periods, once for 25 us at decision 100 of the 512-symbol burst
 and once through a whole burst while the next completes. Every word and every
-status matched the reference model. The figures of the run are given in the
-following table.
+status matched the reference model. The figures of run f6 in Verilator are
+given in the following table.
 
 =====================================  ========================================
 Figure                                 Value
@@ -285,9 +294,10 @@ output FIFO full in the 25 us stop     1,498 gated edges
 survivor-memory access edges           2,862, with no gate assertion failing
 =====================================  ========================================
 
-The four-state simulator passed the same run with a few edges more or less. A
-dsp_clk stop long enough to make the survivor writer wait was not simulated,
-because at LANES 4 the writer leads the decoder by about 49 us.
+The four-state simulator passed the same run in 45,875 core cycles, with the
+same 102 dsp_clk stops, no gated edge while idle and a few edges more or less
+per burst. A dsp_clk stop long enough to make the survivor writer wait was
+not simulated, because at LANES 4 the writer leads the decoder by about 49 us.
 
 5. Power
 ========
@@ -323,47 +333,48 @@ margins included.
 5.2 Power on the workload
 -------------------------
 
-Power was measured by sign-off run f4 on the workload run of the testbench,
+Power was measured by sign-off run f6 on the workload run of the testbench,
 four 512-symbol bursts over 581.9 us, in the func mode at tt_025C_1v80. The
-activity of the routed netlist was annotated on all 155,976 pins, and the
-parasitics were extracted. The total is 74.13 mW, which is 43.14 uJ over the
+activity of the routed netlist was annotated on all 164,372 pins, and the
+parasitics were extracted. The total is 75.45 mW, which is 43.90 uJ over the
 run. Its parts are listed in the following table.
 
 =======================  ==========
 Part                     Power (mW)
 =======================  ==========
-clock network            10.50
-sequential cells         26.02
-combinational cells      8.60
+clock network            11.47
+sequential cells         26.09
+combinational cells      8.88
 SRAM macros              29.01
-total                    74.13
+total                    75.45
 =======================  ==========
 
 Leakage is 0.09 mW of the total. The SRAM views are typical only, so the SRAM
-power is an estimate. Sign-off adds an assumed 3 mW to each 512x32 macro and
-2 mW to each 256x32 macro, 16 mW in all, to the 13.01 mW that their Liberty
-views give. The activity comes from a simulation without cell delays, so
-glitch power is left out.
+power, and with it the total, is an estimate. Sign-off adds an assumed 3 mW
+to each 512x32 macro and 2 mW to each 256x32 macro, 16 mW in all, to the
+13.01 mW that their Liberty views give. The activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 5.3 IR drop
 -----------
 
 Static IR drop must stay under 3% of the supply on each rail (Struvite-DEMOD
 Specification, section 2), which is 54 mV at 1.80 V. The block's own drop was
-analysed by run ir1 at the power of section 5.2, with an ideal source on a
-1.60 um square at each end of every strap. The results are given in the
-following table.
+analysed by sign-off run f6 at the power of section 5.2, with an ideal source
+on a 1.60 um square at each end of every strap (122 on VDD, 124 on VSS). It
+rests on the assumed SRAM power, so it is an estimate. The results and the
+location of the worst drop are given in the following table.
 
-=====  ==========  ===========  ===============  ================
-Net    Drop (mV)   Drop (%)     Share of limit   Left for chip
-=====  ==========  ===========  ===============  ================
-VDD    3.86        0.214        7.1%             50.1 mV, 2.786%
-VSS    3.81        0.212        7.1%             50.2 mV, 2.788%
-=====  ==========  ===========  ===============  ================
+===  =========  ========  ==============  ================  ==================
+Net  Drop (mV)  Drop (%)  Share of limit  Left for chip     Worst at (um)
+===  =========  ========  ==============  ================  ==================
+VDD  4.04       0.2245    7.5%            49.96 mV, 2.776%  1,464.18, 1,324.64
+VSS  3.99       0.2218    7.4%            50.01 mV, 2.778%  1,532.49, 1,251.20
+===  =========  ========  ==============  ================  ==================
 
 The drop of the chip's grid from its supply pads to the strap ends adds to
 the block's own, so the chip must keep its share within the remainder given
-in the last column. The block's figure holds for a feed at both ends of
+under Left for chip. The block's figure holds for a feed at both ends of
 every strap. With one end alone, the farthest cells are twice as far from a
 source along the straps, and that case has not been analysed.
 
@@ -374,8 +385,8 @@ Every flip-flop is a scan flop. The flops are stitched after placement into
 eight chains, each from scan_in[i] to scan_out[i]. Every chain begins and
 ends in the gated core domain, never on a register of the ungated core branch
 and never on the first stage of a synchronizer, whose second stage follows it
-directly in the chain. The chains of the delivered layout (run r2) are listed
-in the following table. Run fp4 has the same lengths and lockup latches.
+directly in the chain. The chains of the delivered layout (run f6) are listed
+in the following table.
 
 =====  =============  ==============  ==================================================
 Chain  Flip-flops     Lockup latches  Clock domains, in chain order
@@ -415,7 +426,7 @@ skew. Skew between these pins on the chip side was not analysed.
 
 The shift-mode slacks are given in section 7.3. The scan shift simulation
 shifted a pseudo-random sequence through every chain of the routed netlist
-and checked each chain's length and order in both simulators (run r2,
+and checked each chain's length and order in both simulators (run f6,
 ``make scan-check-final``).
 
 7. Timing model
@@ -437,15 +448,16 @@ The following figures are estimates:
 
 * The SRAM macros have a typical timing view only, timed with a 10% derate at
   every corner, so every arc and check that depends on an SRAM path is an
-  estimate. No port path starts or ends at an SRAM (run l1).
+  estimate. No port path starts or ends at an SRAM (run l2).
 * The SRAM views limit address and mask slew to 0.04 ns, which no kit cell can
   drive, so those 128 pins are held to the 0.5 ns limit of the constraints.
+  The worst of them reaches 0.37 ns at ss_100C_1v60 (run f6).
 * The input checks of the models carry the block's derates, but the
   clock-to-output arcs and clock latencies carry none. At the outputs the slow
-  model reads up to 0.06 ns (stream) and 0.11 ns (scan) better than the
-  routed block.
-* The router's extraction gives 9.7% more total capacitance than the sign-off
-  extraction from the same maximum rules (run l1).
+  model reads up to 0.07 ns (stream) and 0.15 ns (ring and scan) better than
+  the routed block (run l2).
+* The router's extraction gives 9.5% more total capacitance than the sign-off
+  extraction from the same maximum rules (runs f6 and l2).
 
 7.2 Port budgets
 ----------------
@@ -477,55 +489,61 @@ scan_out are timed.
 7.3 Sign-off slacks
 -------------------
 
-The worst slacks of the block in sign-off run f4 are given in the following
+The worst slacks of the block in sign-off run f6 are given in the following
 table (ns).
 
 =====  ============  ======  =====  ========  =======
 Mode   Corner        Setup   Hold   Recovery  Removal
 =====  ============  ======  =====  ========  =======
-func   ss_100C_1v60  1.304   0.387  4.038     0.363
-func   tt_025C_1v80  3.646   0.192  4.726     0.238
-func   ff_n40C_1v95  4.374   0.120  5.001     0.147
-shift  ss_100C_1v60  16.943  0.387
-shift  tt_025C_1v80  20.110  0.192
-shift  ff_n40C_1v95  21.352  0.120
+func   ss_100C_1v60  1.444   0.575  3.609     0.438
+func   tt_025C_1v80  3.548   0.254  4.707     0.261
+func   ff_n40C_1v95  4.266   0.136  4.965     0.157
+shift  ss_100C_1v60  17.048  0.575
+shift  tt_025C_1v80  20.228  0.254
+shift  ff_n40C_1v95  21.472  0.136
 =====  ============  ======  =====  ========  =======
 
-The worst functional setup path at ss is a crossing bounded by a maximum
-delay.
+The worst functional setup path at ss runs within the gated core domain, from
+the frequency estimate of the pilot estimator to the NCO angle of the
+derotator. At tt and ff the worst functional setup path starts at a read
+port of a burst buffer macro, so these two figures are estimates. At every
+corner the worst hold path runs from scan_in[6] to the scan input of a
+flip-flop.
 
 7.4 Liberty read-back
 ---------------------
 
-Run l1 read the ss_100C_1v60 model back into the timer, with the block as a
-black box under a generated wrapper and the boundary form of the functional
-constraints (``make liberty-check``). Every one of the 88 timed ports has an
-arc in the model and meets its budget through it. The worst slack of each
-interface through the model and in sign-off run f4 is given in the following
-table (ns).
+Run l2 read the ss_100C_1v60 model of run f6 back into the timer, with the
+block as a black box under a generated wrapper and the boundary form of the
+functional constraints (``make liberty-check``). Every one of the 88 timed
+ports has an arc in the model and meets its budget through it. The worst
+slack of each interface through the model and in sign-off run f6 is given in
+the following table (ns).
 
 ============  ========  =======  ============  ===============  ===========  ==============
 Interface     Clock     Budget   Setup, model  Setup, sign-off  Hold, model  Hold, sign-off
 ============  ========  =======  ============  ===============  ===========  ==============
-rx inputs     rx_clk    in 45    54.75         54.64            0.67         0.68
-dsp inputs    dsp_clk   in 8     4.67          4.84             0.57         0.53
-dsp outputs   dsp_clk   out 10   8.04          8.02             0.96         0.94
-ring inputs   ring_clk  in 50    41.67         41.68            0.95         0.88
-ring output   ring_clk  out 50   44.17         44.14            2.47         2.41
-core inputs   core_clk  in 6     2.92          2.81             0.37         0.36
-scan outputs  core_clk  out 6    3.50          3.53             1.05         1.14
+rx inputs     rx_clk    in 45    55.15         55.14            0.72         0.71
+dsp inputs    dsp_clk   in 8     4.83          4.95             0.59         0.57
+dsp outputs   dsp_clk   out 10   7.57          7.57             0.95         0.94
+ring inputs   ring_clk  in 50    41.12         41.17            0.99         0.90
+ring output   ring_clk  out 50   43.03         42.95            3.48         3.33
+core inputs   core_clk  in 6     2.79          2.74             0.37         0.44
+scan outputs  core_clk  out 6    3.06          3.02             0.95         1.02
 ============  ========  =======  ============  ===============  ===========  ==============
 
 At the inputs the model is within 0.02 ns of the routed block. The routed
-block and sign-off differ by up to 0.19 ns at a port, because they use
-different timers and extractions. The ff_n40C_1v95 model, read back the same
-way, was within 0.04 ns of the routed block at every interface. The flat
-forms of both modes gave the same 90 port slacks as the committed constraints
-within 1 ps at both corners.
+block and sign-off differ by up to 0.19 ns at a port (scan_out[0] hold),
+because they use different timers and extractions. The ff_n40C_1v95 model,
+read back the same way, was within 0.06 ns of the routed block at every
+interface. The flat forms of both modes gave the same 90 port slacks as the
+committed constraints within 1 ps at both corners.
 
-scan_en and test_mode are not timed in the functional mode, and ring_in and
-ring_shift were not compared with sign-off, whose table lists another path at
-their endpoints. The minimum period and pulse width checks of the models and
+scan_en and test_mode are not timed in the functional mode. Sign-off's table
+holds the worst path of each endpoint only. It lists no path from ring_in,
+and its worst path from ring_shift (41.72 ns) is not the 41.16 ns path of the
+routed block, so the sign-off setup figure of the ring inputs is that of
+ring_capture. The minimum period and pulse width checks of the models and
 their clock latencies on their own were not compared with sign-off.
 
 8. Left to the chip
@@ -538,9 +556,10 @@ to chip integration.
 Item                       Status
 =========================  =========================================================
 Metal fill and density     The flow inserts filler cells but no metal fill, and the
-                           sign-off DRC did not check density (runs r2 and f4).
+                           sign-off DRC did not check density (run f6).
 Current density            Not judged for the grid or the signals. The largest
-                           segment current of the grid is 2.18 mA on VDD (run ir1).
+                           segment current of the grid, an estimate, is 2.21 mA
+                           on VDD and 2.23 mA on VSS, both on met4 (run f6).
 IR drop                    Static only, from ideal sources at both strap ends. The
                            chip grid, a feed at one end and dynamic drop were not
                            analysed.
@@ -559,7 +578,7 @@ rx_clk stops               Not simulated (section 2).
 Equivalence                The routed netlist was proved equal to the synthesized
                            one, and that was compared with the RTL, both with
                            scan_en at 0 and without the scan_out ports. In the RTL
-                           comparison 54 of 25,494 compare points rest on random
-                           simulation (64 runs of 20,000 cycles) and not on a
-                           proof (run f4).
+                           comparison 20 of 25,494 compare points, the product
+                           bits of the pilot estimator, rest on random simulation
+                           (64 runs of 20,000 cycles) and not on a proof (run f6).
 =========================  =========================================================

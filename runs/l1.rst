@@ -121,3 +121,40 @@ The models' minimum period and pulse width checks, and their clock tree
 latencies on their own, were not compared with sign-off. No port path starts
 or ends at an SRAM, but any arc that involves one rests on the typical SRAM
 view with its 10% derate. The typical SPEF has no timing model.
+
+5. Run l2 on the views of run f6
+================================
+
+Run l2 reads back the views of sign-off run f6. It was made in the clean
+clone of that run by the following command::
+
+   make handoff liberty-check handoff-selftest FLOW_NAME=flow \
+       SIGNOFF_RUN=build/signoff/full RUN_NAME=f6
+
+The read-back passed with 88 timed ports, none of them with a path to or from
+an SRAM. The worst slack of each interface is given in the following table
+(ns).
+
+============  ========  ===========  =====  ===========  ===========  ==============  ==========  ==========  =============  =============  ==============
+Interface     Clock     Budget (ns)  Ports  Setup model  Setup block  Setup sign-off  Hold model  Hold block  Hold sign-off  Model - block  Sign-off ports
+============  ========  ===========  =====  ===========  ===========  ==============  ==========  ==========  =============  =============  ==============
+rx_inputs     rx_clk    in 45        28     55.15        55.14        55.14           0.72        0.71        0.71           0.01           28
+dsp_inputs    dsp_clk   in 8         2      4.83         4.82         4.95            0.59        0.58        0.57           0.01           2
+dsp_outputs   dsp_clk   out 10       35     7.57         7.51         7.57            0.95        0.90        0.94           0.07           35
+ring_inputs   ring_clk  in 50        5      41.12        41.10        41.17           0.99        0.97        0.90           0.02           4
+ring_outputs  ring_clk  out 50       1      43.03        42.88        42.95           3.48        3.34        3.33           0.15           1
+core_inputs   core_clk  in 6         9      2.79         2.79         2.74            0.37        0.36        0.44           0.02           9
+core_outputs  core_clk  out 6        8      3.06         2.91         3.02            0.95        0.92        1.02           0.15           8
+============  ========  ===========  =====  ===========  ===========  ==============  ==========  ==========  =============  =============  ==============
+
+Compared with l1, the inputs stay within 0.02 ns of the routed block, while
+the outputs read up to 0.07 ns (stream) and 0.15 ns (ring and scan) better
+instead of 0.06 ns and 0.11 ns, and sign-off now lists four of the five ring
+inputs. The fast model, read back the same way against the same views and
+sign-off run (``make liberty-check LIBERTY_CHECK_CORNER=ff_n40C_1v95`` with
+HANDOFF, HANDOFF_WORK and SIGNOFF_RUN pointing at them), passed within
+0.06 ns of the routed block at every interface. The flat forms gave the same
+90 port slacks as the committed constraints within 1 ps in both modes at both
+corners, and each altered view of the self-test failed. The router's
+extraction gives 9.5% more total capacitance than sign-off's from the
+maximum rules (5.6% with the minimum rules, 6.8% with the nominal ones).
