@@ -30,12 +30,14 @@ fp7    4      global route        +1.162    0.000     +0.154    1         not ro
 fp8    4      global route        +1.094    0.000     +0.150    131       not routed  46%    2,095,892
 sq     4      GDS                 +1.321    0.000     +0.135    0         0           46%    2,097,897
 sq2    4      GDS                 +1.116    0.000     +0.146    0         0           46%    2,096,933
+f6     4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
 either corner, in ns. From r1 on, overflow is that of global routing and the
 DRC count that of the router. Record s1 gives the synthesis slack and area at
-both values of LANES. Runs fp0 to fp8 (record p3) try the placement guides on
+both values of LANES. The row of f6 gives sign-off's slack of the clean-clone
+run, whose layout equals that of sq. Runs fp0 to fp8 (record p3) try the placement guides on
 the netlist of r2 with the frozen outline, and their utilization and area
 are those of report_design_area. fp3 overflowed in global placement and
 stopped in detailed placement. Runs sq and sq2 build the netlist with the
@@ -76,6 +78,14 @@ eq2    same, with the table of squares               20 points on random cycles,
 f5     layout, timing and power groups on fp4        19 checks pass, DRC and LVS clean; goals not
                                                      measured without the bench
 t1     ``... --only slack,clocks,electrical`` on sq  pass, setup +1.444 ns, hold +0.136 ns
+f6     ``make signoff`` on a clean clone, b282a19    SIGNOFF PASS, 28 checks, every own script passes;
+       with ``--record``                             record f6
+f7     ``signoff run ... --release`` on the          stopped after 20 minutes in favour of f8
+       database of f6
+f8     ``make signoff`` with ``--release`` and       SIGNOFF PASS, 29 checks, nothing open, every own
+       ``make handoff``, clean clone of 4b5974a      script and the hand-off checks pass (record f6)
 l1     ``make liberty-check`` on r2's views          every port budget met, model within 0.11 ns of
+                                                     the routed block (record l1)
+l2     ``make liberty-check`` on f6's views          every port budget met, model within 0.15 ns of
                                                      the routed block (record l1)
 =====  ============================================  ==================================================

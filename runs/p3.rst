@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Runs fp0 to fp8: placement guidance and the clock root
-=====================================================
+======================================================
 
 1. Purpose
 ==========
@@ -32,15 +32,16 @@ Run    Guides               Density  core WNS  Read data  Read addr.   rx tree  
 =====  ===================  =======  ========  =========  ===========  ===========  =============  ===========  ========
 fp0    none                 0.50     +1.277    +2.241     +7.529       2.01 / 0.15  1.15 + 2.10    3.21 / 0.03  2.765
 fp2    rx, address, clock   0.50     +0.348    +0.348     +8.621       2.48 / 0.25  0.69 + 2.56    3.28 / 0.38  2.933
-fp3    symbol loop          0.50     failed in detailed placement, 25,741 tracks of overflow, 4.569 m
+fp3    symbol loop          0.50     failed    n/a        n/a          n/a          n/a            n/a          4.569
 fp4    clock root           0.50     +1.157    +1.860     +7.270       2.41 / 0.30  0.51 + 2.36    2.78 / 0.12  2.753
 fp5    read address         0.50     +0.671    +1.104     +7.778       2.04 / 0.05  1.25 + 2.27    3.47 / 0.07  2.772
 fp6    clock root           0.40     +1.129    +2.492     +7.324       2.35 / 0.10  0.51 + 2.32    2.80 / 0.12  3.003
-fp7    clock root           0.60     +1.162    +1.964     n/r          2.58 / 0.38  0.63 + 2.26    2.91 / 0.02  2.612
-fp8    rx strip             0.50     +1.094    +2.405     n/r          2.52 / 0.45  1.17 + 2.01    3.28 / 0.05  2.923
+fp7    clock root           0.60     +1.162    +1.964     +7.503       2.58 / 0.38  0.63 + 2.26    2.91 / 0.02  2.612
+fp8    rx strip             0.50     +1.094    +2.405     +7.764       2.52 / 0.45  1.17 + 2.01    3.28 / 0.05  2.923
 =====  ===================  =======  ========  =========  ===========  ===========  =============  ===========  ========
 
-Global-route overflow was 0 in fp0, fp5 and fp6, one track in fp4 and fp7,
+fp3 failed in detailed placement after 25,741 tracks of global-route
+overflow. Global-route overflow was 0 in fp0, fp5 and fp6, one track in fp4 and fp7,
 69 in fp2 and 131 in fp8. fp1, with all four guides, stopped in detailed
 placement because the clock root box lay inside the symbol loop region.
 
