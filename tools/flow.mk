@@ -160,8 +160,18 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS)
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+# Metal-only change on the routed database: the met5 supply straps and their
+# pins reach the die edge. Its database stands in for the stock fill stage,
+# which copies the routed database when USE_FILL is 0.
+$(RESULTS)/5_4_straps.odb: $(RESULTS)/5_route.odb flow/strap_eco.tcl
+	ODB_IN=$< ODB_OUT=$@ REPORT_FILE=$(REPORTS)/5_4_straps.rpt \
+		$(PLACE_ROUTE) -exit -no_init flow/strap_eco.tcl > $(LOGS)/5_4_straps.log 2>&1 \
+		|| { rm -f $@; tail -20 $(LOGS)/5_4_straps.log; exit 1; }
+	cat $(REPORTS)/5_4_straps.rpt
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_straps.odb
+	cp $< $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
 # 6_final.def comes from the final report step, not from flow/write_def.tcl.
 $(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
@@ -213,12 +223,15 @@ $(ROUTED_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
 		LEF_FILES="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS))" \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
-.PHONY: cts grt route finish gds clock-report
+.PHONY: cts grt route straps finish gds clock-report
 cts: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def $(REPORTS)/4_cts_clocks.rpt $(REPORTS)/4_cts_timing.rpt
 grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/5_1_grt_timing.rpt
 route: $(RESULTS)/5_route.odb $(RESULTS)/5_route.def
+straps: $(RESULTS)/5_4_straps.odb
 finish: $(RESULTS)/6_final.def $(REPORTS)/6_final_clocks.rpt $(REPORTS)/6_final_timing.rpt $(ROUTED_PICTURE)
-gds: $(RESULTS)/6_final.gds
+# The routed DEF from before the strap change is the start that sign-off
+# compares the final layout with.
+gds: $(RESULTS)/6_final.gds $(RESULTS)/5_route.def
 clock-report: $(REPORTS)/6_final_clocks.rpt
 
 # ------------------------------------------------------------------------------
