@@ -21,6 +21,7 @@ DRAWN = 20
 PIN = 16
 LABEL = 5
 SIGNAL_LAYER = "met2"
+SUPPLY_LAYER = "met5"
 
 
 # ------------------------------------------------------------------------------
@@ -144,6 +145,31 @@ def check_order(checks, lef_pins, order, size):
                       + ("" if ordered else ", not in the order from west to east"))
 
 
+def check_pin_access(checks, lef_pins, obstructions, size):
+    # A supply pin under an obstruction cannot be reached by the chip's grid,
+    # even where its shape agrees with the GDS. The chip joins the straps at
+    # the west and east edges.
+    straps = [(name, box) for name, (use, rects) in lef_pins.items() if use in ("POWER", "GROUND")
+              for layer, box in rects if layer == SUPPLY_LAYER]
+    covered = [f"{name} {box}" for name, box in straps
+               if any(layer == SUPPLY_LAYER and obs.overlaps(box) for layer, obs in obstructions)]
+    checks.report("supply pins clear", bool(straps) and not covered,
+                  f"{len(straps)} {SUPPLY_LAYER} strap pins"
+                  + (f"; {len(covered)} under an obstruction: {sample(covered)}" if covered else ""))
+    short = [f"{name} {box}" for name, box in straps if box.left != 0 or box.right != size[0]]
+    checks.report("supply pins at edges", bool(straps) and not short,
+                  f"{len(straps)} {SUPPLY_LAYER} strap pins"
+                  + (f"; {len(short)} stop short of the west or east edge: {sample(short)}" if short else ""))
+
+    # The abstract writer obstructs the signal layer over the whole outline,
+    # pins included. That is printed, not judged.
+    signal = [name for name, (use, rects) in lef_pins.items() if use == "SIGNAL"
+              if any(any(layer == obs_layer and obs.overlaps(box) for obs_layer, obs in obstructions)
+                     for layer, box in rects)]
+    print(f"note  {'signal pins':<22} {len(signal)} of "
+          f"{sum(1 for use, _ in lef_pins.values() if use == 'SIGNAL')} lie under the {SIGNAL_LAYER} obstruction")
+
+
 def check_obstructions(checks, top, layout, lef_pins, obstructions, size):
     die = kdb.Box(0, 0, *size)
     outside = [f"{layer} {box}" for layer, box in obstructions if not box.inside(die)]
@@ -200,6 +226,7 @@ def main():
                   f"LEF {size}, GDS {top.bbox()} (database units)")
     check_pins(checks, lef_pins, gds_pins(top, layout))
     check_order(checks, lef_pins, read_pin_order(args.pins), size)
+    check_pin_access(checks, lef_pins, obstructions, size)
     check_obstructions(checks, top, layout, lef_pins, obstructions, size)
 
     if checks.failures:
