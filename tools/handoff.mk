@@ -13,7 +13,7 @@ HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_THREADS ?= 2
 SIGNOFF_RUN     ?= build/signoff/full
 RUN_NAME        ?= $(FLOW_NAME)
-RELEASE         ?= 1.0
+RELEASE         ?= 1.0.1
 
 HANDOFF_ROUTER = $(PLACE_ROUTE) -threads $(HANDOFF_THREADS) -exit -no_init
 CELL_LIBS      = $(KIT)/sky130_fd_sc_hd/lib
@@ -93,6 +93,8 @@ handoff: $(MACRO_VIEWS)
 		EXTRACTION_RULES="$(EXTRACTION_RULES)" SPEF_DIR=$(HANDOFF)/spef \
 		$(HANDOFF_ROUTER) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	python3 flow/abstract_met5.py --lef $(HANDOFF)/lef/$(DESIGN_NAME).lef \
+		--tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 	python3 flow/check_abstract.py --lef $(HANDOFF)/lef/$(DESIGN_NAME).lef \
 		--gds $(HANDOFF)/gds/$(DESIGN_NAME).gds --pins doc/pin_order.rst
 
@@ -108,6 +110,27 @@ handoff: $(MACRO_VIEWS)
 	python3 flow/handoff_manifest.py manifest --folder $(HANDOFF) --run $(RUN_NAME) \
 		--release $(RELEASE) --signoff $(SIGNOFF_RUN)
 	cat $(HANDOFF)/MANIFEST.rst
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) trial-join
+
+# ------------------------------------------------------------------------------
+# Trial join of a chip grid
+# ------------------------------------------------------------------------------
+# The chip integrator's view: the abstract and the slow model in a small chip,
+# whose met5 grid must join every strap of both rails at both block edges.
+# TRIAL_JOIN_LEF may name another abstract, such as an earlier release's.
+TRIAL_JOIN     ?= $(BUILD)/trial_join
+TRIAL_JOIN_LEF ?= $(HANDOFF)/lef/$(DESIGN_NAME).lef
+TRIAL_JOIN_LIB ?= $(HANDOFF)/lib/$(DESIGN_NAME)_ss_100C_1v60.lib
+
+.PHONY: trial-join
+trial-join:
+	rm -rf $(TRIAL_JOIN)
+	mkdir -p $(TRIAL_JOIN)
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef ABSTRACT_LEF=$(TRIAL_JOIN_LEF) \
+		BLOCK_LIB=$(TRIAL_JOIN_LIB) WORK_DIR=$(TRIAL_JOIN) REPORT_FILE=$(TRIAL_JOIN)/report.txt \
+		$(PLACE_ROUTE) -threads 4 -exit -no_init flow/trial_join.tcl > $(TRIAL_JOIN)/run.log 2>&1 \
+		|| { cat $(TRIAL_JOIN)/report.txt; exit 1; }
+	cat $(TRIAL_JOIN)/report.txt
 
 # ------------------------------------------------------------------------------
 # Liberty read-back
@@ -145,8 +168,8 @@ liberty-check:
 # ------------------------------------------------------------------------------
 # Bad inputs that must fail
 # ------------------------------------------------------------------------------
-# An abstract with one pin moved, two pins swapped and met4 partly blocked, a
-# flat form with one budget changed, and a model whose output dsp_valid has
+# An abstract with one pin moved, two pins swapped and met4 partly blocked, one
+# whose met5 obstruction covers the supply pins, a flat form with one budget changed, and a model whose output dsp_valid has
 # a combinational arc in place of its clock-to-output arcs must each fail.
 HANDOFF_SELF = $(BUILD)/handoff_selftest
 
@@ -163,6 +186,13 @@ handoff-selftest:
 	! python3 flow/check_abstract.py --lef $(HANDOFF_SELF)/altered.lef \
 		--gds $(HANDOFF)/gds/$(DESIGN_NAME).gds --pins doc/pin_order.rst > $(HANDOFF_SELF)/abstract.log
 	grep FAIL $(HANDOFF_SELF)/abstract.log
+
+	sed '/^    LAYER met5 ;/{n;s/RECT  0 0 \([0-9.]*\) [0-9.]* ;/RECT  0 0 \1 1702.72 ;/}' \
+		$(HANDOFF)/lef/$(DESIGN_NAME).lef > $(HANDOFF_SELF)/covered.lef
+	! cmp -s $(HANDOFF)/lef/$(DESIGN_NAME).lef $(HANDOFF_SELF)/covered.lef
+	! python3 flow/check_abstract.py --lef $(HANDOFF_SELF)/covered.lef \
+		--gds $(HANDOFF)/gds/$(DESIGN_NAME).gds --pins doc/pin_order.rst > $(HANDOFF_SELF)/covered.log
+	grep "FAIL  supply pins clear" $(HANDOFF_SELF)/covered.log
 
 	sed 's/-max 45.0 \$$rx_inputs/-max 44.0 $$rx_inputs/' \
 		$(HANDOFF)/sdc/$(DESIGN_NAME)_func_flat_ss_100C_1v60.sdc > $(HANDOFF_SELF)/flat.sdc
