@@ -869,7 +869,10 @@ edge, so the buffer is a 2 by 2 block. The placement follows the data flow.
 * Macros keep 60 um channels between them and halos on their pin sides. A macro
   sits flush with a core edge where a row under 14 um would otherwise result.
 * The grid uses met1 rails, met4 straps and met5 straps. Signals use met1 to
-  met4.
+  met4. The met5 straps are the block's supply pins and run from the west to
+  the east edge of the die, so that the chip's grid joins them at both edges.
+  The grid generator ends them at the core edge, and a metal-only stage after
+  detailed routing (flow/strap_eco.tcl) draws them on to the die edge.
 
 Macro, pin and region placement are scripts that find objects by query
 (flow/floorplan.tcl, flow/pins.tcl and flow/placement_guides.tcl).

@@ -6,11 +6,13 @@ Struvite-DEMOD Runs
 ============
 
 Every run that decided something is listed in the following table, with its
-record in this folder. Timing is setup at ss_100C_1v60 with 5% OCV and the
-locked uncertainty. Before the clock tree the clocks are ideal, so hold is
-given for information only. Overflow is the final density overflow of global
-placement, because no run has been routed yet. Area is report_design_area with
-the macros.
+record in this folder. Most of them reach global routing or the GDS. Timing
+is setup at ss_100C_1v60 with 5% OCV and the locked uncertainty. Overflow is
+that of global routing and the DRC count that of the router. Runs p1 and p2
+stopped at detailed placement and fp3 in global placement, so their overflow
+is the final density overflow of global placement, and their hold figure,
+taken with ideal clocks, is given for information only. Area is
+report_design_area with the macros.
 
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 Run    LANES  Stage reached       WNS (ns)  TNS (ns)  Hold      Overflow  DRC count   Util.  Area (um2)
@@ -34,8 +36,7 @@ f6     4      GDS, sign-off       +1.444    0.000     +0.136    0         0     
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
-either corner, in ns. From r1 on, overflow is that of global routing and the
-DRC count that of the router. Record s1 gives the synthesis slack and area at
+either corner, in ns. Record s1 gives the synthesis slack and area at
 both values of LANES. The row of f6 gives sign-off's slack of the clean-clone
 run, whose layout equals that of sq. Runs fp0 to fp8 (record p3) try the placement guides on
 the netlist of r2 with the frozen outline, and their utilization and area
