@@ -100,5 +100,24 @@ No.  Failing case                                  Severity  Fix                
      first.
 ===  ============================================  ========  ============================================  ==============================
 
+3. Review of release 1.0
+========================
+
+Release 1.0 was reviewed from the chip integrator's side, with its abstract,
+its Integration Notes and the requirements. The case found is listed in the
+following table, and its fix is release 1.0.1.
+
+===  ============================================  ========  ============================================  ==============================
+No.  Failing case                                  Severity  Fix                                           Covered by
+===  ============================================  ========  ============================================  ==============================
+1    The supply pins are the met5 straps, which    high      A metal-only change on the routed database    trial join (run st1, fails on
+     end 11.04 um and 11.18 um inside the west               (flow/strap_eco.tcl) draws every strap and    release 1.0's abstract),
+     and east die edges, and the abstract                    its pin from die edge to die edge. The        abstract check (supply pins
+     obstructs met5 over the whole outline, pins             abstract's met5 obstruction becomes bands     clear and at edges), GDS layer
+     included. A chip grid that abuts the block              between the straps, one spacing from each.    check against release 1.0,
+     meets the obstruction before any pin, so                Nothing below met5 changes.                   frozen check, sign-off run f9
+     the block's supply cannot be joined.
+===  ============================================  ========  ============================================  ==============================
+
 Work that changes the architecture is reviewed in the same way before it
 lands.

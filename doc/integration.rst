@@ -6,15 +6,19 @@ Struvite-DEMOD Integration Notes
 ==================
 
 Struvite-DEMOD is delivered to chip integration as one hard block,
-struvite_demod, at release 1.0. The chip has one instance, placed in the
+struvite_demod, at release 1.0.1. The chip has one instance, placed in the
 baseband subsystem on sky130hd. The block is built with four branch-metric
 lanes (LANES 4). Its ports and their behaviour are given in the
 Struvite-DEMOD Interface Specification, and its design in the Struvite-DEMOD
 Specification.
 
 The main figures of the block are listed in the following table. They were
-measured by sign-off run f6, which built the layout from the RTL on a clean
-copy of the design inputs of the release and signed it off.
+measured by sign-off run f6 for release 1.0, which built the layout from the
+RTL on a clean copy of its design inputs and signed it off. Release 1.0.1
+changes only the met5 supply straps and the abstract (section 5.1). Its
+sign-off run f9 rebuilt the same layout, applied that change and measured
+every figure of this document again. All of them equal those of f6 except
+the IR drop of section 5.3, which is that of f9.
 
 ==============================  ================================================
 Figure                          Value
@@ -73,8 +77,9 @@ The views are built from the signed-off database by ``make handoff``, which
 writes them into build/flow/handoff. The target stops unless the sign-off
 report (build/signoff/full/report.json, or the run that SIGNOFF_RUN names)
 has the verdict PASS on the same DEF and GDS, compared by their SHA-256. It
-checks the abstract against the GDS and the pin order, and checks that the
-self-contained constraints give the same port slacks as the committed ones.
+checks the abstract against the GDS and the pin order, checks that the
+self-contained constraints give the same port slacks as the committed ones,
+and ends with the trial join of a chip grid (section 5.1).
 
 The views are listed in the following table by their path in the hand-off
 folder. A corner in a file name is one of ss_100C_1v60, ff_n40C_1v95 and
@@ -86,7 +91,9 @@ File                                           Corners     Content
 gds/struvite_demod.gds                         any         routed block with the SRAM layouts merged and the
                                                            pins drawn on metal
 lef/struvite_demod.lef                         any         abstract with signal pins on met2, supply pins on
-                                                           met5 and obstructions on every layer
+                                                           met5 from edge to edge, obstructions over the
+                                                           outline on every layer up to met4 and between
+                                                           the supply pins on met5
 netlist/struvite_demod.v                       any         Verilog netlist after scan insertion and routing,
                                                            without supply pins, fillers and taps
 netlist/struvite_demod_power.v                 any         the same netlist with supply pins, fillers and
@@ -110,8 +117,9 @@ MANIFEST.rst                                   any         commit, sign-off run 
 
 ``make liberty-check`` reads the slow model back against the port budgets
 (section 7.4). ``make handoff-selftest`` shows that the checks reject an
-abstract with moved and swapped pins, a constraint form with a changed budget
-and a model with a broken arc.
+abstract with moved and swapped pins, an abstract whose met5 obstruction
+covers the supply pins, a constraint form with a changed budget and a model
+with a broken arc.
 
 2. Clocks
 =========
@@ -312,10 +320,12 @@ nothing but the grid.
 5.1 Supply straps
 -----------------
 
-The met5 straps are 1.60 um wide and run the full width of the core, from
-x = 11.04 um to x = 2,697.44 um. Each rail has a strap every 27.20 um, and
-the VDD and VSS straps alternate 13.60 um apart. The straps are listed in the
-following table, by the y of their centre lines.
+The met5 straps are 1.60 um wide and run the full width of the die, from the
+west edge at x = 0 to the east edge at x = 2,708.62 um. Each strap is a pin
+shape of its net. Each rail has a strap every 27.20 um, and the VDD and VSS
+straps alternate 13.60 um apart. The straps of run f9 are listed in the
+following table, by the y of their centre lines above the block's lower
+edge.
 
 =====  ======  ==================  ==========
 Net    Straps  Centre lines (um)   Pitch (um)
@@ -324,11 +334,41 @@ VSS    62      24.48 to 1,683.68   27.20
 VDD    61      38.08 to 1,670.08   27.20
 =====  ======  ==================  ==========
 
-The chip must join its grid to both ends of every strap of both rails, at
-x = 11.04 um in the west and x = 2,697.44 um in the east. These ends lie
-11.04 um inside the west edge and 11.18 um inside the east edge of the die.
-The abstract obstructs met5 over the whole outline outside the strap pins,
-margins included.
+The chip joins its grid to the straps on met5 at the west and east edges of
+the block. A chip strap that meets a block strap must have its width and
+centre line, so the chip's met5 straps at both block edges are 1.60 um wide,
+27.20 um apart on each rail, with VSS at 24.48 um plus a whole number of
+pitches above the block's lower edge and VDD 13.60 um above each VSS strap.
+Both ends of every strap of both rails must be joined, because the IR drop
+of section 5.3 holds for a feed at both ends.
+
+In the abstract, met5 is obstructed only by 124 horizontal bands across the
+outline between the straps, each 1.60 um (the met5 spacing) away from the
+nearest strap. No obstruction covers a strap or lies between a strap and the
+die edge. Over the block, the chip uses met5 only to continue the straps.
+The straps reached the die edge from release 1.0.1 on. In release 1.0 they
+ended 11 um inside the die under an obstruction of the whole outline, and
+could not be joined (Struvite-DEMOD Design Review, section 3).
+
+The hand-off includes a trial join (``make trial-join``). It places the
+abstract in a chip with a margin of two strap pitches (54.40 um) on every
+side, builds a met5 grid at the block's pitch and offsets with the grid
+generator, and runs the power-grid connectivity check with each chip strap
+end reaching a source only through the block strap that it meets. The
+grid generator stops each chip strap 3.20 um (two met5 spacings) short of the
+block, so the trial join draws that last piece to the block edge itself, as
+the chip's grid script or router must. Its results are listed in the
+following table.
+
+=======================  ==============  ==============  ==================  =======
+Abstract                 VDD joined W/E  VSS joined W/E  Connectivity        Result
+=======================  ==============  ==============  ==================  =======
+release 1.0 (run f8)     0 / 0 of 61     0 / 0 of 62     not connected       FAIL
+release 1.0.1 (run f9)   61 / 61         62 / 62        all shapes joined   PASS
+=======================  ==============  ==============  ==================  =======
+
+The trial join checks connectivity only. No DRC ran on the trial chip, and
+no chip signal was routed to the block's pins.
 
 5.2 Power on the workload
 -------------------------
@@ -360,17 +400,22 @@ without cell delays, so glitch power is left out.
 
 Static IR drop must stay under 3% of the supply on each rail (Struvite-DEMOD
 Specification, section 2), which is 54 mV at 1.80 V. The block's own drop was
-analysed by sign-off run f6 at the power of section 5.2, with an ideal source
-on a 1.60 um square at each end of every strap (122 on VDD, 124 on VSS). It
+analysed by sign-off run f9 at the power of section 5.2, with an ideal source
+on a 1.60 um square at each end of every strap (122 on VDD, 124 on VSS),
+centred 0.80 um inside the die edge at x = 0.80 um and x = 2,707.82 um. It
 rests on the assumed SRAM power, so it is an estimate. The results and the
 location of the worst drop are given in the following table.
 
 ===  =========  ========  ==============  ================  ==================
 Net  Drop (mV)  Drop (%)  Share of limit  Left for chip     Worst at (um)
 ===  =========  ========  ==============  ================  ==================
-VDD  4.04       0.2245    7.5%            49.96 mV, 2.776%  1,464.18, 1,324.64
-VSS  3.99       0.2218    7.4%            50.01 mV, 2.778%  1,532.49, 1,251.20
+VDD  4.09       0.2274    7.6%            49.91 mV, 2.773%  1,464.18, 1,324.64
+VSS  4.05       0.2251    7.5%            49.95 mV, 2.775%  1,532.49, 1,251.20
 ===  =========  ========  ==============  ================  ==================
+
+In release 1.0 the straps and their feed ended at the core edge, 11 um
+further in, and run f6 gave 4.04 mV (0.2245%) on VDD and 3.99 mV (0.2218%)
+on VSS at the same places.
 
 The drop of the chip's grid from its supply pads to the strap ends adds to
 the block's own, so the chip must keep its share within the remainder given
@@ -563,8 +608,11 @@ Current density            Not judged for the grid or the signals. The largest
 IR drop                    Static only, from ideal sources at both strap ends. The
                            chip grid, a feed at one end and dynamic drop were not
                            analysed.
-Strap connection           The join of a chip grid to the strap ends across the
-                           obstructed margin of section 5.1 was not tried.
+Strap connection           The trial join of section 5.1 checks the connectivity
+                           of a chip grid to every strap, not its design rules.
+Signal pins                The met2 signal pins lie under the abstract's met2
+                           obstruction, as the abstract writer draws it. No chip
+                           signal route to them was tried.
 SRAM macros                DRC and LVS treat them as black boxes. Their timing and
                            power are estimates (sections 5.2 and 7.1).
 Glitch power               Left out of the power of section 5.2.

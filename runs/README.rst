@@ -33,12 +33,18 @@ fp8    4      global route        +1.094    0.000     +0.150    131       not ro
 sq     4      GDS                 +1.321    0.000     +0.135    0         0           46%    2,097,897
 sq2    4      GDS                 +1.116    0.000     +0.146    0         0           46%    2,096,933
 f6     4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
+st1    4      GDS, strap change   +1.444    0.000     +0.136    0         0           46.5%  2,097,897
+f9     4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
 either corner, in ns. Record s1 gives the synthesis slack and area at
 both values of LANES. The row of f6 gives sign-off's slack of the clean-clone
-run, whose layout equals that of sq. Runs fp0 to fp8 (record p3) try the placement guides on
+run, whose layout equals that of sq. Runs st1 and f9 hold the metal-only
+change of release 1.0.1 on that layout (record st1), with cells, routing
+below met5 and timing equal to those of f6. st1 ran no timing of its own, so
+its row gives the figures of f9, which rebuilt the same layout on a clean
+clone. Runs fp0 to fp8 (record p3) try the placement guides on
 the netlist of r2 with the frozen outline, and their utilization and area
 are those of report_design_area. fp3 overflowed in global placement and
 stopped in detailed placement. Runs sq and sq2 build the netlist with the
@@ -85,6 +91,15 @@ f7     ``signoff run ... --release`` on the          stopped after 20 minutes in
        database of f6
 f8     ``make signoff`` with ``--release`` and       SIGNOFF PASS, 29 checks, nothing open, every own
        ``make handoff``, clean clone of 4b5974a      script and the hand-off checks pass (record f6)
+st1    ``--only frozen`` on the strap change,       frozen 17 of 17; GDS layer, feed-point and abstract
+       its own checks and the trial join             checks pass, and fail on release 1.0 and on bad
+                                                     inputs; trial join fails on release 1.0's abstract
+                                                     and passes on the new one (record st1)
+f9     ``make signoff`` on a clean clone, df6bde2    SIGNOFF PASS, 30 checks incl. frozen and record,
+       (release 1.0.1), and ``make handoff``         every own script and the hand-off checks pass
+                                                     (record f9)
+f10    ``signoff run ... --release`` on the          SIGNOFF PASS, 30 checks, nothing open, 26 of 30
+       database of f9                                mutants by the design's own bench (record f9)
 l1     ``make liberty-check`` on r2's views          every port budget met, model within 0.11 ns of
                                                      the routed block (record l1)
 l2     ``make liberty-check`` on f6's views          every port budget met, model within 0.15 ns of
