@@ -115,7 +115,7 @@ one passed:
 4. Release run f8
 =================
 
-Run f8 is a clean clone of commit 4b5974a, the release commit (tag v1.0),
+Run f8 is a clean clone of commit 4b5974a, the release commit of 1.0,
 with::
 
    make signoff NUM_CORES=8 SIGNOFF_FLAGS="--release -j 11"
