@@ -364,7 +364,7 @@ following table.
 Abstract                 VDD joined W/E  VSS joined W/E  Connectivity        Result
 =======================  ==============  ==============  ==================  =======
 release 1.0 (run f8)     0 / 0 of 61     0 / 0 of 62     not connected       FAIL
-release 1.0.1 (run f9)   61 / 61         62 / 62        all shapes joined   PASS
+release 1.0.1 (run f9)   61 / 61         62 / 62         all shapes joined   PASS
 =======================  ==============  ==============  ==================  =======
 
 The trial join checks connectivity only. No DRC ran on the trial chip, and

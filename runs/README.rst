@@ -91,8 +91,8 @@ f7     ``signoff run ... --release`` on the          stopped after 20 minutes in
        database of f6
 f8     ``make signoff`` with ``--release`` and       SIGNOFF PASS, 29 checks, nothing open, every own
        ``make handoff``, clean clone of 4b5974a      script and the hand-off checks pass (record f6)
-st1    ``--only frozen`` on the strap change,       frozen 17 of 17; GDS layer, feed-point and abstract
-       its own checks and the trial join             checks pass, and fail on release 1.0 and on bad
+st1    ``--only frozen`` on the strap change, its    frozen 17 of 17; GDS layer, feed-point and abstract
+       own checks and the trial join                 checks pass, and fail on release 1.0 and on bad
                                                      inputs; trial join fails on release 1.0's abstract
                                                      and passes on the new one (record st1)
 f9     ``make signoff`` on a clean clone, df6bde2    SIGNOFF PASS, 30 checks incl. frozen and record,

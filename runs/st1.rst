@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run st1: supply straps to the die edge (release 1.0.1)
-=====================================================
+======================================================
 
 1. Cause
 ========
