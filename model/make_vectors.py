@@ -98,6 +98,15 @@ def hex_line(value, bits):
     return format(value, "0{}x".format((bits + 3) // 4))
 
 
+# The estimator's cycle count depends on D, which the testbench cannot form
+# from the burst's length and configuration. Bit 5 is set when the CORDIC
+# vectors D, and bits 4:0 hold the normalization shifts.
+def estimator_fields(front):
+    vectoring = int(front["d_norm"] != (0, 0))
+    assert 0 <= front["shifts"] < 32
+    return (vectoring << 5) | front["shifts"]
+
+
 def build_case(bursts):
     rx_lines = []
     burst_lines = []
@@ -125,7 +134,8 @@ def build_case(bursts):
             rx_lines.append(hex_line(word, 26))
 
         words = result["words"]
-        burst_lines.append(hex_line((len(samples) << 29) | (config << 22) | (len(words) << 12), 40))
+        burst_lines.append(hex_line((len(samples) << 29) | (config << 22) | (len(words) << 12)
+                                    | estimator_fields(result["frontend"]), 40))
 
         for word in words:
             dsp_lines.append(hex_line((word["first"] << 33) | (word["last"] << 32) | word["data"], 34))
