@@ -92,6 +92,23 @@ unit-%:
 	grep -q "^PASS" build/unit/$*/run.log
 
 # ------------------------------------------------------------------------------
+# Latency by step
+# ------------------------------------------------------------------------------
+# The bench with a probe bound to the step boundaries, on the workload run.
+# It prints the core cycles of each step of every burst (Struvite-DEMOD
+# Specification, section 7).
+.PHONY: latency
+latency:
+	rm -rf build/latency
+	mkdir -p build/latency
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module struvite_demod_tb \
+		-f tb/struvite_demod_tb.f tb/latency_probe.sv -Mdir build/latency -o latency_tb \
+		> build/latency/build.log 2>&1 || { tail -40 build/latency/build.log; exit 1; }
+	build/latency/latency_tb +test=workload +lanes=4 > build/latency/workload.log
+	grep -q "^BENCH PASS" build/latency/workload.log
+	python3 tb/latency_table.py build/latency/workload.log | tee build/latency/table.txt
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 .PHONY: bench
