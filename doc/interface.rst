@@ -359,3 +359,346 @@ core reset or dsp reset at a burst's first word   The DSP receives that burst fr
                                                   all.
 sample while the rx domain is in reset            Ignored, not counted.
 ================================================  ==========================================================
+
+8. Latency
+==========
+
+8.1 Counting and crossings
+--------------------------
+
+A burst's latency is counted from the rising rx_clk edge that takes its last
+sample (rx_valid and rx_last high), called R below. A decision word appears at
+the first rising dsp_clk edge at which dsp_valid is high with that word on
+dsp_data. With dsp_ready high it is also transferred at that edge.
+
+Core cycles are counted on core_clk as it enters the port, whether the root
+gate is open or not. An event is placed at the rising edge of its clock at
+which the register concerned changes, so the signal is high in the cycle after
+that edge. For an edge e, e + m is the m-th rising edge of the same clock
+after e, t(e) is the time of e, and X_k(t) is the k-th rising edge of clock X
+(core, rx, ring or dsp) strictly after time t.
+
+Every crossing passes a level through a two-stage synchronizer, or a Gray
+pointer through one synchronizer per bit. A level that a sending-clock edge
+changes at time t is taken by the first rising edge of the receiving clock
+after t and is seen by the receiving logic after the second, so the receiving
+logic acts on it at the third rising edge, X_3(t). In silicon the delay of
+the crossing and metastability can make the first stage take the level one
+edge later. The tolerance of each crossing is therefore 0 or +1 cycle of the
+receiving clock, applied crossing by crossing, and a later edge moves every
+event after it by the same number of receiving-clock edges. The formulas
+below are exact for the RTL simulated without delays. Each crossing in them
+is written as X_3(t) or, for the output FIFO, as dsp_4(t), and it is the only
+place where a tolerance applies.
+
+The steps of a burst and the edges that end them are listed in the following
+table. Sections 8.2 to 8.8 give each edge.
+
+====================================  =====  ======================================================
+Step                                  Edge   Event at the edge
+====================================  =====  ======================================================
+crossing and clock start              T      the core takes the burst's half
+configuration snapshot                U      the core enters RUN with the burst's configuration
+timing phase and frequency, channel   V      the estimator starts the stream pass to the equalizer
+fit and tables
+equalization                          Y      the derotator starts, then one symbol every M cycles
+traceback and output                  W_j    word j is written into the output FIFO
+crossing to the DSP port              O_j    word j appears at the port
+end of the burst                      E      the core releases the half and returns to idle
+====================================  =====  ======================================================
+
+8.2 Crossing and clock start
+----------------------------
+
+The rx side raises the full flag of the burst's half at rx edge R + 3. Its
+synchronizer on the ungated core clock shows it at core edge
+
+   C = core_2(t(R + 3)).
+
+The core takes the half (it leaves its idle state and raises the half's taken
+flag) at core edge T. The cases are listed in the following table, where
+E_prev is the core edge at which the previous burst returned to idle (section
+8.8).
+
+====================================================  ===============
+Condition                                             T
+====================================================  ===============
+core idle, test_mode low                              C + 2
+core idle, test_mode high (root gate held open)       C + 1
+C not later than E_prev (core busy, burst queued)     E_prev + 1
+====================================================  ===============
+
+With the core idle and test_mode low, the gate enable register rises at C + 1
+and the first gated core edge is C + 2. A pending clear of the output FIFO also
+holds the gate open, and T is then C + 1 as with test_mode high. The rx side
+sees the taken flag at rx edge rx_3(t(T)) and lowers the full flag there.
+
+8.3 Configuration snapshot
+--------------------------
+
+The core raises its snapshot request at core edge T + 1. The acknowledge of
+the previous snapshot must then be low as seen by the core, which holds from
+three core edges after the ring lowered it. The ring raises its acknowledge
+and copies the configuration registers at ring edge
+
+   G = ring_3(t(T + 1)).
+
+The core takes the snapshot, lowers its request and enters START at core edge
+
+   K = core_3(t(G)),
+
+and at U = K + 1 it enters RUN and starts the estimator and the equalizer.
+
+8.4 Timing phase and frequency
+------------------------------
+
+The estimator's cycle counts depend on N, phase_mode, freq_enable and, for the
+frequency pass, on the lag-32 correlation D of the Struvite-DEMOD
+Specification, section 5.2.1. They do not depend on LANES, the modulation,
+bm_shift or the sample phase that is chosen, and neither do the steps of
+sections 8.2, 8.3 and 8.8. Two pilot counts are used:
+
+* P, the number of pilot positions below N (symbols 0 to 17 and every
+  k >= 32 with k mod 32 < 4), P = 18 + sum over b = 1 to 15 of
+  min(4, max(0, N - 32 b)),
+* F, the number of symbols k < N with k mod 32 equal to 2 or 3,
+  F = floor((N + 29) / 32) + floor((N + 28) / 32).
+
+The phase pass reads both sample phases of every pilot, one read per cycle,
+and then drains its pipeline in 7 cycles. The frequency pass reads one pilot
+every four cycles, drains, normalizes D by one shift per cycle and vectors it
+in the CORDIC. The parts are listed in the following table.
+
+=====================  ================================  ====================
+Part                   Core cycles                       Present when
+=====================  ================================  ====================
+phase pass             2 P + 7                           phase_mode = 0
+frequency reads        4 F - 3                           freq_enable = 1
+frequency drain        11 for N >= 36, 7 for N = 35,     freq_enable = 1
+                       6 for N <= 34
+normalization          n + 1                             freq_enable = 1
+vectoring              11 when D is not 0, 1 when D      freq_enable = 1
+                       is 0
+=====================  ================================  ====================
+
+n is the number of one-bit shifts that bring both parts of D into -8,192 to
+8,191 (0 when D already lies there or is 0). T_phase and T_freq are the sums
+of the parts that are present. D is 0 for every burst under 35 symbols, and
+the CORDIC is then not used. For N of 35 or more, D and n depend on the
+burst's samples.
+
+8.5 Channel fit and tables
+--------------------------
+
+The fit pass derotates preamble symbols 2 to 17 and forms the three tap sums,
+and the estimator then rounds each tap and writes its 16-entry table. This
+takes 362 core cycles for every burst: 1 to start the fit pass, 145 for the
+fit and 72 for each of the three tables. The estimator then starts the
+derotator's stream pass to the equalizer at core edge
+
+   V = U + 1 + T_phase + T_freq + 362.
+
+For a 512-symbol burst with phase_mode 0, freq_enable 1, D not 0 and n = 10,
+V = U + 684 (T_phase 163 with P = 78, T_freq 158 with F = 32).
+
+8.6 Equalization
+----------------
+
+The equalizer counts from Y = V + 1, the core edge at which the derotator
+takes the start of the stream pass. The symbol period is M = 64 / LANES core
+cycles, 16 at LANES 4 and 8 at LANES 8. The derotator reads one sample phase
+of each symbol, rotates it in the shared CORDIC in 8 cycles and hands it to the
+branch-metric unit. Because M is at least 8, the next symbol is always ready
+before the branch-metric unit asks for it, and the symbol loop runs without a
+gap. The edges of the equalizer are listed in the following table, for symbol
+k from 0 to N - 1.
+
+==================================================  ===================
+Event                                               Edge
+==================================================  ===================
+symbol k enters the branch-metric pipeline          Y + 16 + M k
+ACS of the last state of symbol N - 1 (last ACS)    Y + 19 + M N
+decision word of symbol k handed to traceback       Y + 21 + M (k + 1)
+decision word of symbol k in the survivor memory    Y + 23 + M (k + 1)
+tail reliability ready                              Y + 41 + M N
+==================================================  ===================
+
+None of these edges depends on the modulation, bm_shift, freq_enable,
+phase_mode or the burst's data. The symbol loop can also wait at a symbol
+boundary until traceback has freed a block of the survivor memory. Under the
+conditions of section 8.9 a block is decoded long before the loop needs its
+space, so this wait never occurs.
+
+8.7 Traceback and output
+------------------------
+
+The N symbols are decoded in NB = ceil(N / 64) blocks of 64 (Struvite-DEMOD
+Specification, section 5.6). The last block holds r = N - 64 (NB - 1)
+symbols, from 1 to 64. The parameters of block b are listed in the following
+table.
+
+======  ======================  ================================================
+Name    Value                   Meaning
+======  ======================  ================================================
+l_b     min(64 b + 63, N - 1)   last symbol of the block
+k_b     min(64 b + 127, N - 1)  start symbol of its trace
+d_b     l_b - 64 b + 1          symbols decoded, 64 except in the last block
+t_b     k_b - l_b               training steps before the first decoded symbol
+w_b     ceil(d_b / 4)           words of the block, 16 except in the last block
+======  ======================  ================================================
+
+A tail block is a block that holds symbol N - 2 or N - 1. The last block is
+always a tail block, and block NB - 2 is one too when r = 1.
+
+Traceback walks one symbol a cycle. The trace of block b can start once its
+start symbol is in the survivor memory, and a tail block also waits for the
+tail reliability. The earliest start edge is
+
+   TR_b = Y + 24 + M (k_b + 1) for a block that is not a tail block,
+
+   TR_b = Y + 42 + M N for a tail block.
+
+A block starts only after the previous one is complete, and decodes a symbol
+only while the reversal buffer of stream_out is free. The buffer is busy for
+w_b cycles after each block, while its words are copied out. The edges of
+block b follow from those of block b - 1 as listed in the following table.
+For b = 0 the terms with b - 1 are left out.
+
+=====  =================================================  ==============================
+Edge   Value                                              Event
+=====  =================================================  ==============================
+TS_b   max(TR_b, BD_{b-1} + 2)                            trace starts
+DS_b   max(TS_b + 2 + t_b, BD_{b-1} + 2 + w_{b-1})        first decoding step
+BD_b   DS_b + d_b + 4                                     block handed to stream_out
+=====  =================================================  ==============================
+
+Word i of block b (i from 0 to w_b - 1) is written into the output FIFO at core
+edge BD_b + 3 + i, one word a cycle. The first word of the burst is written at
+BD_0 + 3 and the last at BD_{NB-1} + 2 + w_{NB-1}.
+
+The recurrence reduces to a closed form. For NB >= 3 every block up to NB - 3
+starts at TR_b, so BD_b = Y + 158 + M (64 b + 128). The first and last FIFO
+writes are listed in the following table, with
+
+   DS_{NB-2} = max(TR_{NB-2} + 2 + r, Y + 162 + M (N - r) + max(r, 14)),
+
+where TR_{NB-2} is Y + 24 + M N for r >= 2 and Y + 42 + M N for r = 1, and the
+second term is left out when NB = 2.
+
+=============  ==============================  ===========================================
+Blocks         First word written              Last word written
+=============  ==============================  ===========================================
+NB = 1         Y + 51 + (M + 1) N              Y + 50 + (M + 1) N + ceil(N / 4)
+NB = 2         DS_0 + 71                       DS_{NB-2} + 92 + r + ceil(r / 4)
+NB >= 3        Y + 161 + 128 M                 DS_{NB-2} + 92 + r + ceil(r / 4)
+=============  ==============================  ===========================================
+
+For NB = 2, DS_0 is DS_{NB-2}. The edges for the lengths of the test cases are
+listed in the following table, as offsets from Y.
+
+=====  ======  =====  ========  ==========  =========
+N      Blocks  LANES  Last ACS  First word  Last word
+=====  ======  =====  ========  ==========  =========
+33     1       4      547       612         620
+64     1       4      1,043     1,139       1,154
+100    2       4      1,619     1,733       1,799
+256    4       4      4,115     2,209       4,358
+257    5       4      4,131     2,209       4,366
+512    8       4      8,211     2,209       8,454
+33     1       8      283       348         356
+64     1       8      531       627         642
+100    2       8      819       933         999
+256    4       8      2,067     1,185       2,310
+257    5       8      2,075     1,185       2,318
+512    8       8      4,115     1,185       4,358
+=====  ======  =====  ========  ==========  =========
+
+8.8 Crossing to the DSP port and end of the burst
+-------------------------------------------------
+
+The output FIFO carries its write pointer to dsp_clk in Gray code. A word
+written at core edge W is taken at dsp_1(t(W)), seen by the read logic after
+dsp_2(t(W)), loaded into the output register at dsp_3(t(W)) and appears at
+dsp_4(t(W)). With several words waiting, the read side loads one word at every
+dsp_clk edge. Word j, counted in FIFO order across bursts and written at core
+edge W_j, therefore appears at
+
+   O_j = max(dsp_4(t(W_j)), O_{j-1} + 1).
+
+The write pointer crossing adds its tolerance of 0 or +1 dsp_clk cycle to
+dsp_4(t(W_j)), independently for every word. The words of a block are written
+on consecutive core edges. At the nominal clocks (core_clk 83.3 MHz, dsp_clk
+50 MHz) the read side is the slower one, so with dsp_ready high the words of a
+block appear on consecutive dsp_clk edges. With a dsp_clk faster than
+core_clk, the first term of the maximum governs and the words appear at the
+spacing of their core edges.
+
+The core sees the output idle at Z, the core edge after the last word of the
+burst is written. It then reports the burst's status to the ring and releases
+the half, as listed in the following table.
+
+==============================================  ==================================
+Event                                           Edge
+==============================================  ==================================
+status request rises                            Z + 1 (core)
+ring raises the status acknowledge              H1 = ring_3(t(Z + 1))
+core lowers the status request                  Q = core_3(t(H1))
+ring lowers the status acknowledge              H2 = ring_3(t(Q))
+core releases the half and returns to idle      E = core_3(t(H2))
+==============================================  ==================================
+
+The release also waits for the half's full flag to be low as seen by the
+core, which is the case long before E. With no half waiting, the gate enable
+falls at E + 1 and the root gate passes no core edge after E + 1. A burst whose
+C is not later than E is taken at E + 1 (section 8.2). The rx side sees the
+taken flag low at rx edge rx_3(t(E)), and from then the half is free for a new
+burst.
+
+8.9 Conditions
+--------------
+
+The edges of sections 8.2 to 8.8 hold under the following conditions.
+
+* No reset pin is asserted from R until the burst's release at E, and no
+  clear of the output FIFO is pending.
+* ring_clk runs, and test_mode is constant, as section 8.2 states.
+* dsp_ready is high at every dsp_clk edge from the first write of the burst's
+  words into the FIFO until its last word is transferred.
+* dsp_clk runs in that time with a period of at most three core_clk periods.
+
+The last condition keeps the FIFO from filling. The closest pair of blocks is
+block NB - 2, whose 16 words are written from BD_{NB-2} + 3, followed by word
+i of the last block at BD_{NB-2} + 25 + r + i with r >= 4 i + 1. A dsp_clk
+period of up to four core periods lets enough words leave by then, so three
+keeps a period of margin.
+
+When dsp_ready is low or dsp_clk stops, the FIFO can fill. The writer then
+stops, stream_out holds the reversal buffer, and the decoding of the next
+block waits. Once four blocks wait to be decoded, the symbol loop stops at a
+symbol boundary, and the derotator and the CORDIC stop with it. No decision is
+lost, and the edges above are then the earliest at which each word can
+appear. A reset abandons or restarts bursts as section 6 describes. A burst
+that waits in a full half during a core reset is taken again as in section
+8.2 once the reset has ended, and its snapshot also waits for the
+acknowledge synchronizer, which resets to 1, to show the ring's low
+acknowledge.
+
+8.10 A 512-symbol burst
+-----------------------
+
+The edges of a 512-symbol burst with phase_mode 0, freq_enable 1, D not 0 and
+n = 10 on an idle core are summed in the following table, in core cycles. The
+crossings are counted at their nominal edges, which depend on the phases of
+the clocks, so the figures are rounded to the core cycle.
+
+==========================================  ============  ============
+From edge to edge                           LANES 4       LANES 8
+==========================================  ============  ============
+R to T (crossing and clock start)           about 31      about 31
+T to U (configuration snapshot)             about 27      about 27
+U to V (phase, frequency, fit and tables)   684           684
+V to the last ACS                           8,212         4,116
+last ACS to the last FIFO write             243           243
+last FIFO write to its appearance           about 16      about 16
+R to the last word                          about 9,213   about 5,117
+==========================================  ============  ============

@@ -781,30 +781,44 @@ margin, which doubles it from the 1,024 flops of a margin alone.
 7. Latency budget
 =================
 
-The cycle budget of a 512-symbol burst is given in the following table. It is
-counted as the figure burst_cycles of section 10.2, whose limit is 12,000. The
-figures are the plan's and have not yet been measured.
+The cycle budget of a 512-symbol burst is given in the following table, with
+the plan's figures beside those measured at LANES 4 in run lt1 (``make
+latency``, the workload run of the bench with a probe on the step boundaries,
+at commit f5c6dd8). The measured figures are those of burst 0 of the workload
+run, which finds the core idle, with phase_mode 0, freq_enable 1 and n = 10.
+The exact edges of every step, and the tolerance of each clock crossing, are
+given in the Struvite-DEMOD Interface Specification, section 8, and the bench
+checks them on every burst. The total is counted as the figure burst_cycles
+of section 10.2, whose limit is 12,000.
 
-==================================  ========================  ====================
-Step                                Core cycles, LANES 8      LANES 4
-==================================  ========================  ====================
-crossing and clock start            6                         6
-configuration snapshot              60                        60
-timing phase and frequency          400                       400
-channel fit and tables              300                       300
-equalization, 512 symbols           4,096 plus pipeline fill  8,192 plus fill
-traceback flush and output          500                       700
-total                               5,362 plus fill           9,658 plus fill
-==================================  ========================  ====================
+==================================  ================  ================  ================
+Step                                Plan, LANES 8     Plan, LANES 4     Measured, LANES 4
+==================================  ================  ================  ================
+crossing and clock start            6                 6                 31
+configuration snapshot              60                60                27
+timing phase and frequency          400               400               322
+channel fit and tables              300               300               362
+equalization, 512 symbols           4,096 plus fill   8,192 plus fill   8,213
+traceback flush                     500               700               242
+output FIFO to the port                                                 15
+total                               5,362 plus fill   9,658 plus fill   9,212
+==================================  ================  ================  ================
+
+The crossing step is counted from the rx_clk edge of the last sample, so it
+includes the three rx_clk cycles (about 27 core cycles) in which the rx side
+closes the burst and raises the half's full flag. The plan counted from the
+flag. Equalization ends at the last ACS of the burst, and the traceback flush
+at the last word written into the output FIFO. The first word appears 2,957
+cycles after the last sample.
 
 Samples may arrive on every rx_clk cycle, so a full burst of 1,024 samples
 takes 109.4 us, about 9,100 core cycles. At LANES 8 a full burst is finished
 before the next full burst is complete. At LANES 4 a burst takes longer than
 the next one needs to arrive, so back-to-back full-rate bursts can find no free
-half, and the drop rule of the Interface Specification, section 3.3, applies. A burst
-that completes while the previous one is still in the core waits at most about
-600 cycles at LANES 4, which keeps its own latency near 10,300 cycles, inside
-the limit.
+half, and the drop rule of the Interface Specification, section 3.3, applies.
+A burst that completes while the previous one is still in the core waits for
+its release. In the workload run bursts 1 and 3 wait 106 and 25 cycles, and
+burst 1 sets the figure burst_cycles at 9,315.
 
 8. Floorplan
 ============
@@ -1087,9 +1101,10 @@ The figure burst_cycles of a burst is the time from the rx_clk edge that
 transfers its last sample (rx_valid and rx_last high) to the dsp_clk edge that
 accepts its last word, divided by 12 ns and rounded up. dsp_ready is held high.
 The workload run sends one sample per rx_clk cycle and leaves 188 idle rx_clk
-cycles (about 20 us) between bursts, so that no burst waits for the core or is
-dropped at either value of LANES. It prints the largest of the four values as
-FIGURE burst_cycles. The limit is 12,000.
+cycles (about 20 us) between bursts, so that no burst is dropped at either
+value of LANES. At LANES 4 bursts 1 and 3 still complete before the core has
+released the previous burst and wait for it (section 7). The run prints the
+largest of the four values as FIGURE burst_cycles. The limit is 12,000.
 
 10.3 Assertions
 ---------------
@@ -1177,11 +1192,17 @@ File                       One line    Bits
 =========================  ==========  =======================================================
 NAME.rx.hex                per sample  26: bit 25 rx_first, 24 rx_last, 23:12 I, 11:0 Q
 NAME.bursts.hex            per burst   40: 39:29 sample count, 28:22 configuration (ring bits
-                                       6:0), 21:12 number of output words, 11:0 zero
+                                       6:0), 21:12 number of output words, 11:6 zero, 5 D
+                                       vectored, 4:0 normalization shifts n
 NAME.dsp.hex               per word    34: bit 33 dsp_first, 32 dsp_last, 31:0 dsp_data
 NAME.status.hex            per burst   28: bit 27 phase, 26:17 N, 16 zero, 15:0 frequency word
 reliability.disturbed.hex  per burst   10: index of the disturbed symbol
 =========================  ==========  =======================================================
+
+Bits 5 and 4:0 of a burst line give the two facts of section 5.2.1 on which
+the estimator's cycle count depends. Bit 5 is 1 when the CORDIC vectors D,
+that is when freq_enable is 1 and D is not 0. Bits 4:0 hold the number of
+one-bit shifts that normalize D, which is 0 when freq_enable is 0.
 
 The rx file holds only the samples with rx_valid high. rx_first marks the first
 sample of each burst and rx_last its last. The testbench chooses the gaps
