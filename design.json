@@ -46,18 +46,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=qpsk",
-      "+test=apsk",
-      "+test=reliability",
-      "+test=rx_reset",
-      "+test=core_reset",
-      "+test=dsp_reset",
-      "+test=ring_reset",
-      "+test=dsp_stall",
-      "+test=busy_core",
-      "+test=ring_config",
-      "+test=drops"
+      "+test=workload +lanes=4",
+      "+test=qpsk +lanes=4",
+      "+test=apsk +lanes=4",
+      "+test=reliability +lanes=4",
+      "+test=rx_reset +lanes=4",
+      "+test=core_reset +lanes=4",
+      "+test=dsp_reset +lanes=4",
+      "+test=ring_reset +lanes=4",
+      "+test=dsp_stall +lanes=4",
+      "+test=busy_core +lanes=4",
+      "+test=ring_config +lanes=4",
+      "+test=drops +lanes=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -187,6 +187,8 @@ module struvite_demod_tb;
   int          burst_words        [MAX_BURSTS];
   logic [6:0]  burst_config       [MAX_BURSTS];
   logic [27:0] burst_status       [MAX_BURSTS];
+  bit          burst_vectored     [MAX_BURSTS];
+  int          burst_shifts       [MAX_BURSTS];
   int          burst_disturbed    [MAX_BURSTS];
 
   logic [25:0] rx_file        [8192];
@@ -236,6 +238,8 @@ module struvite_demod_tb;
       burst_word_start[id]   = dsp_total + words;
       burst_status[id]       = status_file[b];
       burst_disturbed[id]    = (name == "reliability") ? int'(disturbed_file[b]) : -1;
+      burst_vectored[id]     = bursts_file[b][5];
+      burst_shifts[id]       = int'(bursts_file[b][4:0]);
 
       // Framing of the files themselves
       if (status_file[b] === '1)
@@ -248,6 +252,8 @@ module struvite_demod_tb;
         fail($sformatf("case %s burst %0d word flags do not frame %0d words", name, b, burst_words[id]));
       if (burst_disturbed[id] >= burst_samples[id] / 2)
         fail($sformatf("case %s burst %0d has no disturbed symbol", name, b));
+      if (bursts_file[b][11:6] !== '0)
+        fail($sformatf("case %s burst %0d has bits 11:6 set", name, b));
       samples += burst_samples[id];
       words   += burst_words[id];
     end
@@ -313,6 +319,9 @@ module struvite_demod_tb;
     entry_end_time[e]    = 0.0;
     entry_rel_hit[e]     = -1;
     entry_rel_other[e]   = 16;
+    entry_first_word[e]  = -1;
+    entry_word_count[e]  = 0;
+    entry_release[e].delete();
     return e;
   endfunction
 
@@ -389,6 +398,7 @@ module struvite_demod_tb;
       return;
     end
 
+    note_word_timing(e, word_index);
     expected = expected_word(e, word_index);
     if (entry_burst[e] >= 0) begin
       if ({first, last, data} !== expected)
@@ -421,9 +431,23 @@ module struvite_demod_tb;
   // Transfers
   bit sink_armed = 1'b0;
 
-  always @(posedge dsp_clk)
-    if (sink_armed && dsp_valid === 1'b1 && dsp_ready === 1'b1)
+  // Edge record, then the word offered and taken at this edge
+  always @(posedge dsp_clk) begin
+    int position;
+    position = dsp_edge.size();
+    dsp_edge.push_back($realtime);
+    dsp_ready_low.push_back(((position > 0) ? dsp_ready_low[position - 1] : 0) + int'(dsp_ready !== 1'b1));
+    dsp_slow.push_back(((position > 0) ? dsp_slow[position - 1] : 0)
+                       + int'(position > 0 && $realtime - dsp_edge[position - 1] > 3.0 * core_period));
+    if (dsp_valid !== 1'b1)
+      offer_edge = -1;
+    else if (offer_edge < 0)
+      offer_edge = position;
+    if (sink_armed && dsp_valid === 1'b1 && dsp_ready === 1'b1) begin
       take_word(dsp_first, dsp_last, dsp_data);
+      offer_edge = -1;
+    end
+  end
 
   // ==========================================================================
   // DSP side stimulus
@@ -1467,18 +1491,510 @@ module struvite_demod_tb;
   endtask
 
   // ==========================================================================
+  // Latency reference (Interface Specification, section 8)
+  // ==========================================================================
+  localparam int CLOCK_CORE = 0;
+  localparam int CLOCK_RX   = 1;
+  localparam int CLOCK_RING = 2;
+  localparam int CLOCK_DSP  = 3;
+
+  // Edge times closer than EDGE_EPSILON are one instant
+  localparam real EDGE_EPSILON = 0.0005;
+  localparam real NEVER        = 1.0e15;
+
+  // The release follows the last word within a few ring round trips, so a
+  // reset this long after the last word still counts against the burst.
+  localparam real RELEASE_WINDOW = 2000.0;
+
+  typedef int edge_set_t[$];
+
+  int lanes         = 0;
+  int symbol_period = 0;
+
+  // Rising edges of the four clocks
+  realtime core_edge [$];
+  realtime rx_edge   [$];
+  realtime ring_edge [$];
+  realtime dsp_edge  [$];
+
+  // Running counts over the dsp_clk edges, for the conditions of section 8.9
+  int dsp_ready_low [$];
+  int dsp_slow      [$];
+
+  always @(posedge core_clk) core_edge.push_back($realtime);
+  always @(posedge rx_clk)   rx_edge.push_back($realtime);
+  always @(posedge ring_clk) ring_edge.push_back($realtime);
+
+  // Reset pin intervals, any domain
+  realtime reset_from [$];
+  realtime reset_to   [$];
+  bit      reset_low = 1'b0;
+
+  always @(core_rst_n or rx_rst_n or dsp_rst_n or ring_rst_n) begin
+    bit asserted;
+    asserted = !(core_rst_n === 1'b1 && rx_rst_n === 1'b1 && dsp_rst_n === 1'b1 && ring_rst_n === 1'b1);
+    if (asserted && !reset_low)
+      reset_from.push_back($realtime);
+    if (!asserted && reset_low)
+      reset_to.push_back($realtime);
+    reset_low = asserted;
+  end
+
+  // Words as observed at the port
+  int word_records = 0;
+  int word_entry    [MAX_WORDS];
+  int word_number   [MAX_WORDS];
+  int word_appear   [MAX_WORDS];
+  int word_transfer [MAX_WORDS];
+  int offer_edge    = -1;
+
+  int        entry_first_word [MAX_ENTRIES];
+  int        entry_word_count [MAX_ENTRIES];
+  edge_set_t entry_release    [MAX_ENTRIES];
+
+  int exact_checks   = 0;
+  int bounded_checks = 0;
+  int burst_checks   = 0;
+
+  function automatic void note_word_timing(input int e, input int index);
+    int k;
+    k = word_records;
+    if (k >= MAX_WORDS)
+      return;
+    word_records++;
+    word_entry[k]    = e;
+    word_number[k]   = index;
+    word_appear[k]   = offer_edge;
+    word_transfer[k] = dsp_edge.size() - 1;
+    if (entry_word_count[e] == 0)
+      entry_first_word[e] = k;
+    entry_word_count[e]++;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Edge arithmetic
+  // --------------------------------------------------------------------------
+  function automatic int edge_count(input int clock);
+    case (clock)
+      CLOCK_CORE: return core_edge.size();
+      CLOCK_RX:   return rx_edge.size();
+      CLOCK_RING: return ring_edge.size();
+      default:    return dsp_edge.size();
+    endcase
+  endfunction
+
+  // Edges after the end of the run lie at NEVER
+  function automatic realtime edge_time(input int clock, input int index);
+    if (index < 0)
+      return -NEVER;
+    if (index >= edge_count(clock))
+      return NEVER;
+    case (clock)
+      CLOCK_CORE: return core_edge[index];
+      CLOCK_RX:   return rx_edge[index];
+      CLOCK_RING: return ring_edge[index];
+      default:    return dsp_edge[index];
+    endcase
+  endfunction
+
+  // X_k(t), the k-th rising edge strictly after t
+  function automatic int edge_after(input int clock, input realtime t, input int k);
+    int low;
+    int high;
+    low  = 0;
+    high = edge_count(clock);
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (edge_time(clock, middle) > t + EDGE_EPSILON)
+        high = middle;
+      else
+        low = middle + 1;
+    end
+    return low + k - 1;
+  endfunction
+
+  function automatic void set_add(ref edge_set_t members, input int value);
+    int position;
+    position = 0;
+    while (position < members.size() && members[position] < value)
+      position++;
+    if (position < members.size() && members[position] == value)
+      return;
+    members.insert(position, value);
+  endfunction
+
+  function automatic edge_set_t set_shift(input edge_set_t members, input int cycles);
+    edge_set_t result;
+    foreach (members[i])
+      result.push_back(members[i] + cycles);
+    return result;
+  endfunction
+
+  // X_3(t) of every sending edge, and the one later edge of the crossing
+  function automatic edge_set_t crossing(input int from, input edge_set_t members, input int to, input int k);
+    edge_set_t result;
+    foreach (members[i]) begin
+      int target;
+      target = edge_after(to, edge_time(from, members[i]), k);
+      set_add(result, target);
+      set_add(result, target + 1);
+    end
+    return result;
+  endfunction
+
+  function automatic bit set_has(input edge_set_t members, input int value);
+    foreach (members[i])
+      if (members[i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string edge_list(input int clock, input edge_set_t members);
+    string text;
+    text = "";
+    foreach (members[i]) begin
+      if (i > 0)
+        text = {text, ", "};
+      if (members[i] >= edge_count(clock))
+        text = {text, "after the run"};
+      else
+        text = {text, $sformatf("%0.1f ns", edge_time(clock, members[i]))};
+    end
+    return text;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Conditions
+  // --------------------------------------------------------------------------
+  function automatic bit reset_between(input realtime from, input realtime to);
+    foreach (reset_from[i]) begin
+      realtime ended;
+      ended = (i < reset_to.size()) ? reset_to[i] : NEVER;
+      if (reset_from[i] <= to && ended >= from)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // dsp_ready high and dsp_clk no slower than three core periods
+  function automatic bit stream_clean(input realtime from, input realtime to);
+    int first;
+    int last;
+    first = edge_after(CLOCK_DSP, from, 1);
+    last  = edge_after(CLOCK_DSP, to, 0);
+    if (last >= dsp_edge.size())
+      last = dsp_edge.size() - 1;
+    if (last < first)
+      return 1'b1;
+    if (dsp_ready_low[last] != ((first > 0) ? dsp_ready_low[first - 1] : 0))
+      return 1'b0;
+    return dsp_slow[last] == ((first > 0) ? dsp_slow[first - 1] : 0);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cycle counts of sections 8.4 to 8.7
+  // --------------------------------------------------------------------------
+  // Core edges from K to Y
+  function automatic int start_cycles(input int e);
+    int         symbols;
+    int         burst;
+    int         cycles;
+    logic [6:0] settings;
+
+    symbols  = entry_symbols[e];
+    burst    = entry_burst[e];
+    settings = entry_config[e];
+
+    // U = K + 1, V = U + 1 + T_phase + T_freq + 362, Y = V + 1
+    cycles = 3 + 362;
+
+    // Phase pass
+    if (settings[6] == 1'b0) begin
+      int pilots;
+      pilots = 18;
+      for (int b = 1; b <= 15; b++)
+        pilots += (symbols - 32 * b >= 4) ? 4 : (symbols - 32 * b > 0) ? symbols - 32 * b : 0;
+      cycles += 2 * pilots + 7;
+    end
+
+    // Frequency pass
+    if (settings[5] == 1'b1) begin
+      int pairs;
+      pairs   = (symbols + 29) / 32 + (symbols + 28) / 32;
+      cycles += 4 * pairs - 3;
+      cycles += (symbols >= 36) ? 11 : (symbols == 35) ? 7 : 6;
+      cycles += burst_shifts[burst] + 1;
+      cycles += burst_vectored[burst] ? 11 : 1;
+    end
+    return cycles;
+  endfunction
+
+  // W_j - Y for every word of a burst
+  function automatic edge_set_t write_offsets(input int symbols);
+    edge_set_t offsets;
+    int        blocks;
+    int        done_before;
+    int        words_before;
+
+    blocks = (symbols + 63) / 64;
+    done_before  = 0;
+    words_before = 0;
+    for (int b = 0; b < blocks; b++) begin
+      int last_symbol;
+      int start_symbol;
+      int decoded;
+      int training;
+      int words;
+      int ready;
+      int trace;
+      int decode;
+      int done;
+
+      last_symbol  = (64 * b + 63 < symbols - 1) ? 64 * b + 63 : symbols - 1;
+      start_symbol = (64 * b + 127 < symbols - 1) ? 64 * b + 127 : symbols - 1;
+      decoded      = last_symbol - 64 * b + 1;
+      training     = start_symbol - last_symbol;
+      words        = (decoded + 3) / 4;
+
+      // A tail block waits for the tail reliability
+      if (last_symbol >= symbols - 2)
+        ready = 42 + symbol_period * symbols;
+      else
+        ready = 24 + symbol_period * (start_symbol + 1);
+
+      if (b == 0) begin
+        trace  = ready;
+        decode = trace + 2 + training;
+      end else begin
+        trace  = (ready > done_before + 2) ? ready : done_before + 2;
+        decode = trace + 2 + training;
+        if (done_before + 2 + words_before > decode)
+          decode = done_before + 2 + words_before;
+      end
+      done = decode + decoded + 4;
+
+      for (int i = 0; i < words; i++)
+        offsets.push_back(done + 3 + i);
+      done_before  = done;
+      words_before = words;
+    end
+    return offsets;
+  endfunction
+
+  // O_j for a word written at core edge W, after the previous transfer
+  function automatic edge_set_t word_edges(input int write_edge, input int previous);
+    edge_set_t edges;
+    int        fourth;
+    fourth = edge_after(CLOCK_DSP, edge_time(CLOCK_CORE, write_edge), 4);
+    set_add(edges, (fourth > previous + 1) ? fourth : previous + 1);
+    set_add(edges, (fourth + 1 > previous + 1) ? fourth + 1 : previous + 1);
+    return edges;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  function automatic string word_name(input int e, input int index);
+    if (index == 0)
+      return "0 (first)";
+    if (index == entry_words[e] - 1)
+      return $sformatf("%0d (last)", index);
+    return $sformatf("%0d", index);
+  endfunction
+
+  // Exact check of one word, keeping the start edges Y that explain it
+  function automatic void check_word_exact(input int e, input int k, ref edge_set_t starts,
+                                           input edge_set_t offsets);
+    edge_set_t allowed;
+    edge_set_t kept;
+    int        previous;
+    int        index;
+
+    previous = (k > 0) ? word_transfer[k - 1] : -1;
+    index    = word_number[k];
+    foreach (starts[i]) begin
+      edge_set_t edges;
+      edges = word_edges(starts[i] + offsets[index], previous);
+      foreach (edges[j])
+        set_add(allowed, edges[j]);
+      if (set_has(edges, word_appear[k]))
+        kept.push_back(starts[i]);
+    end
+    exact_checks++;
+    if (kept.size() == 0)
+      fail($sformatf("latency %s burst %0d word %s: appeared at %0.1f ns, allowed dsp_clk edges %s",
+                     test_name, e, word_name(e, index), edge_time(CLOCK_DSP, word_appear[k]),
+                     edge_list(CLOCK_DSP, allowed)));
+    else
+      starts = kept;
+  endfunction
+
+  // Bounded check: never before the earliest allowed edge
+  function automatic void check_word_bound(input int e, input int k, input int start, input edge_set_t offsets);
+    int earliest;
+    earliest = edge_after(CLOCK_DSP, edge_time(CLOCK_CORE, start + offsets[word_number[k]]), 4);
+    bounded_checks++;
+    if (word_appear[k] < earliest)
+      fail($sformatf("latency %s burst %0d word %s: appeared at %0.1f ns, before the earliest allowed dsp_clk edge %s",
+                     test_name, e, word_name(e, word_number[k]), edge_time(CLOCK_DSP, word_appear[k]),
+                     edge_list(CLOCK_DSP, '{earliest})));
+  endfunction
+
+  // Start edges Y, not before the bound, that place the first word where it
+  // appeared. None when the previous word governs its edge.
+  function automatic edge_set_t infer_starts(input int k, input int lowest, input edge_set_t offsets);
+    edge_set_t starts;
+    int        previous;
+    int        observed;
+    int        from;
+    int        to;
+
+    previous = (k > 0) ? word_transfer[k - 1] : -1;
+    observed = word_appear[k];
+    if (observed <= previous + 1 || observed < 6)
+      return starts;
+    from = edge_after(CLOCK_CORE, edge_time(CLOCK_DSP, observed - 6), 0);
+    to   = edge_after(CLOCK_CORE, edge_time(CLOCK_DSP, observed - 2), 1);
+    for (int w = from; w <= to; w++)
+      if (w - offsets[0] >= lowest && set_has(word_edges(w, previous), observed))
+        starts.push_back(w - offsets[0]);
+    return starts;
+  endfunction
+
+  // E from the start edges, through the status handshake
+  function automatic edge_set_t release_edges(input edge_set_t starts, input edge_set_t offsets);
+    edge_set_t edges;
+    edges = set_shift(starts, offsets[offsets.size() - 1] + 2);
+    edges = crossing(CLOCK_CORE, edges, CLOCK_RING, 3);
+    edges = crossing(CLOCK_RING, edges, CLOCK_CORE, 3);
+    edges = crossing(CLOCK_CORE, edges, CLOCK_RING, 3);
+    return crossing(CLOCK_RING, edges, CLOCK_CORE, 3);
+  endfunction
+
+  function automatic void check_burst_latency(input int e);
+    edge_set_t offsets;
+    edge_set_t starts;
+    edge_set_t taken;
+    int        count;
+    int        first;
+    int        last_sample;
+    int        full_seen;
+    int        checks_before;
+    int        gap;
+    int        lowest;
+    realtime   last_time;
+    bit        clean;
+    bit        front_exact;
+    bit        back_exact;
+    string     how;
+
+    count = entry_word_count[e];
+    first = entry_first_word[e];
+    if (count == 0)
+      return;
+    checks_before = exact_checks + bounded_checks;
+    offsets   = write_offsets(entry_symbols[e]);
+    last_time = edge_time(CLOCK_DSP, word_transfer[first + count - 1]);
+
+    // Section 8.9, with the release taken as RELEASE_WINDOW after the last word
+    clean      = !reset_between(entry_last_sample[e], last_time + RELEASE_WINDOW);
+    back_exact = clean && entry_state[e] == ENTRY_DONE && stream_clean(entry_last_sample[e], last_time);
+
+    // C, then T on an idle core or after the previous release
+    last_sample = edge_after(CLOCK_RX, entry_last_sample[e] - 2.0 * EDGE_EPSILON, 1);
+    full_seen   = edge_after(CLOCK_CORE, edge_time(CLOCK_RX, last_sample + 3), 2);
+    gap         = test_mode ? 1 : 2;
+    front_exact = clean;
+    if (e > 0 && entry_release[e - 1].size() > 0) begin
+      foreach (entry_release[e - 1][i])
+        for (int c = full_seen; c <= full_seen + 1; c++)
+          set_add(taken, (c <= entry_release[e - 1][i]) ? entry_release[e - 1][i] + 1 : c + gap);
+    end else if (e == 0 || (entry_word_count[e - 1] > 0 && edge_time(CLOCK_CORE, full_seen) >
+             edge_time(CLOCK_DSP, word_transfer[entry_first_word[e - 1] + entry_word_count[e - 1] - 1])
+             + RELEASE_WINDOW)) begin
+      set_add(taken, full_seen + gap);
+      set_add(taken, full_seen + 1 + gap);
+    end else begin
+      front_exact = 1'b0;
+    end
+
+    // A late or held take only moves T later, and a pending FIFO clear
+    // takes at C + 1, so C + 1 bounds every case
+    if (!front_exact)
+      taken = '{full_seen + 1};
+
+    // Snapshot, estimator and the stream pass
+    starts = crossing(CLOCK_CORE, set_shift(taken, 1), CLOCK_RING, 3);
+    starts = crossing(CLOCK_RING, starts, CLOCK_CORE, 3);
+    starts = set_shift(starts, start_cycles(e));
+    if (!front_exact)
+      starts = '{starts[0]};
+
+    lowest = starts[0];
+    if (front_exact && back_exact) begin
+      how = "exact";
+      for (int k = first; k < first + count; k++)
+        check_word_exact(e, k, starts, offsets);
+    end else if (back_exact) begin
+      // The back of the chain counts from the burst's own Y, placed by its
+      // first word, which is only bounded by the front
+      check_word_bound(e, first, lowest, offsets);
+      starts = infer_starts(first, lowest, offsets);
+      if (starts.size() > 0) begin
+        how = "first word bounded, rest exact";
+        for (int k = first + 1; k < first + count; k++)
+          check_word_exact(e, k, starts, offsets);
+      end else begin
+        how = "bounded, start not placed";
+        for (int k = first + 1; k < first + count; k++)
+          check_word_bound(e, k, lowest, offsets);
+      end
+    end else begin
+      how = !clean ? "bounded, reset" : (entry_state[e] != ENTRY_DONE) ? "bounded, cut" : "bounded, dsp stall";
+      for (int k = first; k < first + count; k++)
+        check_word_bound(e, k, lowest, offsets);
+    end
+
+    if (back_exact && starts.size() > 0)
+      entry_release[e] = release_edges(starts, offsets);
+
+    if (exact_checks + bounded_checks == checks_before)
+      fail($sformatf("latency %s burst %0d: %0d words and no check", test_name, e, count));
+    else
+      burst_checks++;
+    $display("LATENCY %s burst %0d: N %0d, %0d words, %s", test_name, e, entry_symbols[e], count, how);
+  endfunction
+
+  function automatic void check_latency();
+    if (symbol_period == 0)
+      return;
+    for (int e = 0; e < entry_tail; e++)
+      if (errors < MAX_ERRORS)
+        check_burst_latency(e);
+  endfunction
+
+  // ==========================================================================
   // Verdict
   // ==========================================================================
+  bit verdict_started = 1'b0;
+
   task automatic finish_run();
     int total;
     int cut;
+    if (verdict_started)
+      return;
+    verdict_started = 1'b1;
+    check_latency();
     cut = 0;
     for (int e = 0; e < entry_tail; e++)
       if (entry_state[e] == ENTRY_CUT)
         cut++;
-    $display("SUMMARY %s: %0d bursts done, %0d cut, %0d words, %0d captures, %0d drops, %0d stops, %s",
+    $display("SUMMARY %s: %0d bursts done, %0d cut, %0d words, %0d captures, %0d drops, %0d stops, %s, %s",
              test_name, bursts_done, cut, words_taken, captures, rx_drops, stall_count,
-             idle_watch ? $sformatf("%0d idle gated edges", idle_edges) : "idle edges not watched");
+             idle_watch ? $sformatf("%0d idle gated edges", idle_edges) : "idle edges not watched",
+             $sformatf("latency %0d exact and %0d bounded checks in %0d bursts", exact_checks,
+                       bounded_checks, burst_checks));
     total = errors + monitor_errors;
     if (total == 0) begin
       $display("BENCH PASS");
@@ -1492,7 +2008,7 @@ module struvite_demod_tb;
   endtask
 
   always @(errors or monitor_errors)
-    if (errors + monitor_errors >= MAX_ERRORS)
+    if (errors + monitor_errors >= MAX_ERRORS && !verdict_started)
       finish_run();
 
   // ==========================================================================
@@ -1539,6 +2055,13 @@ module struvite_demod_tb;
   task automatic main_sequence();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+
+    // LANES sets the symbol period and comes from the run, never from the design
+    if (!$value$plusargs("lanes=%d", lanes) || (lanes != 4 && lanes != 8)) begin
+      fail("plusarg +lanes missing or not 4 or 8");
+      finish_run();
+    end
+    symbol_period = 64 / lanes;
 
     case (test_name)
       "workload":    watchdog_us = 900.0;
