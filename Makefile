@@ -21,6 +21,7 @@ include tools/reset_check.mk
 include tools/clock_stop.mk
 include tools/scan.mk
 include tools/handoff.mk
+include tools/power.mk
 
 .PHONY: help
 help:
