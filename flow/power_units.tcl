@@ -16,6 +16,7 @@ set def_file      $::env(RESULTS_DIR)/6_final.def
 set spef_file     $::env(SPEF_FILE)
 set sdc_file      $::env(HANDOFF_DIR)/sdc/struvite_demod_func_flat_ss_100C_1v60.sdc
 set activity_file $::env(SIGNOFF_DIR)/activity/activity.tcl
+if {[info exists ::env(ACTIVITY_FILE)]} { set activity_file $::env(ACTIVITY_FILE) }
 set sram_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set cell_lib      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 

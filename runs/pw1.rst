@@ -128,20 +128,87 @@ already high in every idle cycle.
 6. In and between bursts
 ========================
 
-The split in the following table is an estimate from the measured running
-share, not a measurement in windows. Power that stops with the gated clock
-(64.471 mW averaged over the run) was divided by the running share of 76.1%.
+The power with the core clock running and stopped was measured in two
+windows of the workload run. The routed netlist of release 1.0.1 (without
+supply pins) was simulated in the bench with the kit's functional cell
+models, and the whole run passed (BENCH PASS). A wrapper module bound into
+the bench dumped every net of the design from the opening to the closing of
+its window and then ended the run. Each dump was checked to hold all 45,876
+nets of the DEF, each net's toggle rate and duty were set on all its pins,
+and the power was analysed as in section 2 with the tt SPEF of sign-off.
+Every window annotated 164,372 of the 164,446 connected pins.
 
-=====================  =========  ==========
-Window                 Share (%)  Power (mW)
-=====================  =========  ==========
-core clock running     76.1       95.7
-core clock stopped     23.9       11.0
-=====================  =========  ==========
+The windows are given in the following table. The running window covers
+the first burst from the start of the gated clock, that is phase and
+frequency estimation, the fit, equalization and the traceback flush
+(9,315 core cycles). The stopped window covers the first long gap from the
+first sample of the first burst to the start of the gated clock, while the
+rx side writes the burst buffer.
 
-Windowed activity was not obtained. A Verilator trace of the flat netlist
-kept only register pins, so the running and stopped cycles could not be
-told apart in it.
+=======  =========  =======  ===========  =============
+Window   From (us)  To (us)  Length (us)  Value changes
+=======  =========  =======  ===========  =============
+running  111.499    223.291  111.792      72,736,442
+stopped  1.831      111.499  109.668      890,622
+=======  =========  =======  ===========  =============
+
+The power of each window by class is given in the following table. An SRAM
+is charged its assumed power (3 mW per 512x32, 2 mW per 256x32) while its
+clock runs, so in the stopped window the four burst-buffer macros count
+(12 mW) and the two survivor macros do not.
+
+===============  ============  ============
+Class            Running (mW)  Stopped (mW)
+===============  ============  ============
+clock            14.933        0.424
+sequential       34.128        0.331
+combinational    11.474        0.200
+macro (Liberty)  16.731        1.127
+macro (assumed)  16.000        12.000
+internal         56.258        1.577
+switching        20.918        0.415
+leakage          0.090         0.090
+total            93.266        14.082
+===============  ============  ============
+
+The largest parts of each window are listed in the following table. In the
+stopped window almost all the logic power is in the burst-buffer macros, the
+rx side, the ungated and dsp trees and the ring.
+
+=========================  ============  ============
+Unit                       Running (mW)  Stopped (mW)
+=========================  ============  ============
+u_branch_metric            20.436        0.004
+clock tree, core gated     14.514        0.005
+u_traceback                10.910        0.002
+u_burst_buffer/u_ram0..3   4 x 5.579     4 x 3.277
+u_acs_array                5.383         0.001
+u_traceback/u_surv0..1     2 x 5.209     2 x 0.010
+u_stream_out               4.820         0.150
+u_pilot_estimator          1.909         0.000
+clock tree, dsp            0.181         0.181
+u_rx_ingress               0.109         0.107
+=========================  ============  ============
+
+In the same simulation the gated clock ran 443.280 us of 581.928 us
+(76.17%). Weighted by this share, the two windows give 75.353 mW when the
+assumed SRAM power is counted at all times as sign-off does, which is 0.12%
+under the whole-run figure of 75.447 mW. With the SRAMs charged only while
+their clock runs, the weighted sum is 74.400 mW. The windows are samples,
+so the closure is not exact. The running window holds one of the four
+bursts, and the stopped window leaves out the gap after the second burst
+and the end of the run, in which the dsp side still reads words out.
+
+The run is reproduced with the following command, on the same folders as
+in section 2. It ends with a PASS line, and fails when the whole run does
+not pass, when a dump misses a net of the DEF, when a window is shorter
+than 20 us, or when fewer than 99% of the connected pins are annotated.
+
+.. code-block:: sh
+
+   make power-windows POWER_BUILD=$PWD/build/pw1 POWER_THREADS=4 \
+       POWER_RESULTS=F9/flow/results/sky130hd/struvite_demod/base \
+       POWER_HANDOFF=F9/flow/handoff POWER_SIGNOFF=F9/signoff/full
 
 7. Unit clock gates and operand isolation
 =========================================
@@ -208,7 +275,8 @@ run writes (``power_report.txt``).
 9. Not measured or not checked
 ==============================
 
-* The split between bursts and gaps is an estimate (section 6).
+* The windows of section 6 sample one burst and the first gap only, and the
+  assumed SRAM power is not measured in either.
 * The unit enable slack is taken at the drivers of the enable terms found by
   name in the routed netlist, so the added OR cells and the gate's setup are
   not in it, and terms that synthesis renamed or merged are not covered.
