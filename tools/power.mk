@@ -47,3 +47,48 @@ power-report:
 		> $(POWER_BUILD)/enables.log 2>&1 || { tail -20 $(POWER_BUILD)/enables.log; exit 1; }
 	python3 flow/power_report.py report --out $(POWER_BUILD) --signoff $(POWER_SIGNOFF) \
 		| tee $(POWER_BUILD)/report.log
+
+# ------------------------------------------------------------------------------
+# Power in windows of the routed netlist
+# ------------------------------------------------------------------------------
+# The workload run on the hand-off netlist, once to the end for the running
+# share and once for each window. Every window dumps the whole design, and
+# its nets are checked against the DEF before the analysis.
+POWER_NETLIST      ?= $(POWER_HANDOFF)/netlist/struvite_demod.v
+POWER_WINDOWS      ?= $(POWER_BUILD)/windows
+POWER_RUNNING_US   ?= 111.78
+POWER_WINDOW_ARGS   = +test=workload +lanes=$(POWER_LANES) +period_ns=12
+
+power_window_sim = $(POPPY) sim -f $(POWER_WINDOWS)/netlist.f --top struvite_demod_tb --seed 1 \
+	--threads 1 --build-threads $(POWER_THREADS) $(POWER_WINDOW_ARGS)
+
+.PHONY: power-windows
+power-windows:
+	rm -rf $(POWER_WINDOWS)
+	mkdir -p $(POWER_WINDOWS)/running $(POWER_WINDOWS)/stopped
+	grep -v '^rtl/' $(POWER_BENCH) > $(POWER_WINDOWS)/netlist.f
+	printf '%s\n' $(POWER_NETLIST) tb/power_window.sv >> $(POWER_WINDOWS)/netlist.f
+	$(power_window_sim) > $(POWER_WINDOWS)/whole.log 2>&1 & whole=$$!; \
+	$(power_window_sim) +power_window=running +power_length_us=$(POWER_RUNNING_US) \
+		+power_vcd=$(POWER_WINDOWS)/running/dump.vcd > $(POWER_WINDOWS)/running/sim.log 2>&1 & running=$$!; \
+	$(power_window_sim) +power_window=stopped +power_vcd=$(POWER_WINDOWS)/stopped/dump.vcd \
+		> $(POWER_WINDOWS)/stopped/sim.log 2>&1 & stopped=$$!; \
+	failed=0; \
+	for pid in $$whole $$running $$stopped; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then tail -5 $(POWER_WINDOWS)/whole.log $(POWER_WINDOWS)/*/sim.log; exit 1; fi
+	grep -q "^BENCH PASS" $(POWER_WINDOWS)/whole.log
+	grep -h "^POWER WINDOW" $(POWER_WINDOWS)/running/sim.log $(POWER_WINDOWS)/stopped/sim.log
+	for window in running stopped; do \
+		python3 flow/power_windows.py activity --vcd $(POWER_WINDOWS)/$$window/dump.vcd \
+			--def $(POWER_RESULTS)/6_final.def --window $$window --out $(POWER_WINDOWS)/$$window || exit 1; \
+		rm -f $(POWER_WINDOWS)/$$window/dump.vcd; \
+		mkdir -p $(POWER_WINDOWS)/$$window/units; \
+		$(power_env) OUT_DIR=$(POWER_WINDOWS)/$$window/units SPEF_FILE=$(POWER_SPEF) \
+			ACTIVITY_FILE=$(POWER_WINDOWS)/$$window/activity.tcl \
+			$(PLACE_ROUTE) -no_init -no_splash -exit -threads $(POWER_THREADS) flow/power_units.tcl \
+			> $(POWER_WINDOWS)/$$window/units/run.log 2>&1 \
+			|| { tail -20 $(POWER_WINDOWS)/$$window/units/run.log; exit 1; }; \
+		grep "^ACTIVITY" $(POWER_WINDOWS)/$$window/units/run.log; \
+	done
+	python3 flow/power_windows.py report --out $(POWER_WINDOWS) --signoff $(POWER_SIGNOFF) \
+		--share-log $(POWER_WINDOWS)/whole.log | tee $(POWER_WINDOWS)/report.log
