@@ -12,6 +12,7 @@ module struvite_demod_tb;
   // ==========================================================================
   localparam real RX_HALF        = 53.4;
   localparam real DSP_HALF       = 10.0;
+  localparam real DSP_FAST_HALF  = 4.0;
   localparam real RING_HALF      = 50.0;
   localparam real FIGURE_UNIT    = 12.0;
   localparam real DROP_LATENCY   = 2500.0;
@@ -42,6 +43,7 @@ module struvite_demod_tb;
   // Clocks
   // ==========================================================================
   real  core_period = 12.0;
+  real  dsp_half    = DSP_HALF;
   logic core_clk    = 1'b0;
   logic rx_clk      = 1'b0;
   logic dsp_clk     = 1'b0;
@@ -68,14 +70,22 @@ module struvite_demod_tb;
   initial begin
     #3.1;
     forever begin
-      #(DSP_HALF);
+      #(dsp_half);
       if (dsp_hold) begin
         wait (!dsp_hold);
-        #(DSP_HALF);
+        #(dsp_half);
       end
       dsp_clk = ~dsp_clk;
     end
   end
+
+  // A new half period is set 1 ns after a rising edge, so the half in
+  // progress keeps its length and no pulse is cut short
+  task automatic set_dsp_half(input real half);
+    @(posedge dsp_clk);
+    #1.0;
+    dsp_half = half;
+  endtask
 
   // ==========================================================================
   // Device under test
@@ -294,6 +304,8 @@ module struvite_demod_tb;
   realtime    entry_end_time    [MAX_ENTRIES];
   int         entry_rel_hit     [MAX_ENTRIES];
   int         entry_rel_other   [MAX_ENTRIES];
+  bit         entry_placed      [MAX_ENTRIES];
+  bit         entry_fast        [MAX_ENTRIES];
   int         worst_cycles = 0;
 
   // Case burst, or -1 for a made-up one
@@ -319,6 +331,8 @@ module struvite_demod_tb;
     entry_end_time[e]    = 0.0;
     entry_rel_hit[e]     = -1;
     entry_rel_other[e]   = 16;
+    entry_placed[e]      = 1'b0;
+    entry_fast[e]        = 1'b0;
     entry_first_word[e]  = -1;
     entry_word_count[e]  = 0;
     entry_release[e].delete();
@@ -745,11 +759,39 @@ module struvite_demod_tb;
     done = 1'b1;
   endtask
 
-  // Accepted case burst
-  task automatic send_burst(input int burst, output int e);
+  // The snapshot request T + 1 of a placed burst, on an idle core, falls 1 to
+  // PLACE_WINDOW ns after a rising ring_clk edge, less than one core period.
+  // A clock start one core cycle early then puts the request before that
+  // ring edge and the whole burst one ring period early, which no tolerance
+  // of section 8 allows, since every tolerance is later.
+  localparam real PLACE_WINDOW = 10.0;
+  localparam real PLACE_FLOOR  = 1.0;
+  localparam int  PLACE_TRIES  = 100;
+
+  // rx_clk cycles to hold the last sample, from the next edge on
+  task automatic placement_wait(input int burst, output int cycles);
+    realtime recorded;
+    @(posedge rx_clk);
+    #1.0;
+    recorded = rx_edge[rx_edge.size() - 1];
+    for (int m = 1; m <= PLACE_TRIES; m++) begin
+      real offset;
+      offset = request_offset(recorded + m * 2.0 * RX_HALF);
+      if (offset >= PLACE_FLOOR && offset <= PLACE_WINDOW) begin
+        cycles = m - 1;
+        return;
+      end
+    end
+    fail($sformatf("burst %0d: no rx_clk edge in %0d places the snapshot request", burst, PLACE_TRIES));
+    cycles = 0;
+  endtask
+
+  // Accepted case burst, its last sample held back when placed
+  task automatic send_burst(input int burst, output int e, input bit placed = 1'b0);
     bit accepted;
     bit config_done;
     int count;
+    int cycles;
 
     wait_free_half();
     e     = push_entry(burst, 0, burst_config[burst]);
@@ -760,8 +802,13 @@ module struvite_demod_tb;
     join_none
     send_slice(burst, 0, count - 1, 1'b1, 1'b0);
     wait (config_done);
+    if (placed) begin
+      placement_wait(burst, cycles);
+      rx_idle(cycles);
+    end
     rx_send(1'b0, 1'b1, sample_of(burst, count - 1), accepted);
     entry_last_sample[e] = rx_edge_time;
+    entry_placed[e]      = placed;
     if (!accepted)
       fail($sformatf("burst %0d was not accepted by the framing rules", burst));
   endtask
@@ -879,6 +926,20 @@ module struvite_demod_tb;
     if (bursts_done == 0)
       fail("no burst finished, so no figure");
     $display("FIGURE burst_cycles %0d", worst_cycles);
+  endtask
+
+  // Case bursts, then the first again, placed on the idle core
+  task automatic run_qpsk();
+    int e;
+    ready_mode = READY_HIGH;
+    base = load_case("qpsk");
+    poll_enable = 1'b1;
+    for (int b = 0; b < burst_total; b++)
+      send_burst(base + b, e);
+    wait_all_done();
+    send_burst(base + 0, e, 1'b1);
+    wait_all_done();
+    final_checks();
   endtask
 
   task automatic run_reliability();
@@ -1123,10 +1184,16 @@ module struvite_demod_tb;
     status_last     = -1;
   endtask
 
+  task automatic nominal_dsp_after(input int e);
+    wait (entry_state[e] == ENTRY_DONE);
+    set_dsp_half(DSP_HALF);
+  endtask
+
   task automatic run_ring_reset();
     int          qpsk;
     int          apsk;
     int          nopair;
+    int          fast;
     int          victim;
     int          e;
     logic [63:0] word;
@@ -1138,11 +1205,18 @@ module struvite_demod_tb;
     ready_mode  = READY_HIGH;
     poll_enable = 1'b1;
 
-    // First burst in the reset configuration, with no ring write before it
+    // First burst in the reset configuration, with no ring write before it.
+    // dsp_clk runs faster than core_clk until its last word, so its words
+    // leave at the spacing of their core edges.
     if (burst_config[nopair] !== CONFIG_RESET)
       fail($sformatf("ring reset: case configuration %02x is not the reset value %02x",
                      burst_config[nopair], CONFIG_RESET));
-    send_burst(nopair + 0, e);
+    set_dsp_half(DSP_FAST_HALF);
+    send_burst(nopair + 0, fast);
+    entry_fast[fast] = 1'b1;
+    fork
+      nominal_dsp_after(fast);
+    join_none
     if (ring_writes != 0)
       fail($sformatf("ring reset: %0d ring writes before the reset-configuration burst", ring_writes));
 
@@ -1614,6 +1688,24 @@ module struvite_demod_tb;
     return low + k - 1;
   endfunction
 
+  // X_k(t) ahead of the simulation, from a recorded edge and the period.
+  // k = 0 gives the last edge at or before t.
+  function automatic realtime edge_ahead(input realtime recorded, input real period, input realtime t, input int k);
+    return recorded + ($floor((t + EDGE_EPSILON - recorded) / period) + k) * period;
+  endfunction
+
+  // Time from the last ring_clk edge to the request T + 1 = C + 3, for the
+  // last sample taken at rx edge time last_sample
+  function automatic real request_offset(input realtime last_sample);
+    realtime full_seen;
+    realtime request;
+    realtime ring_before;
+    full_seen   = edge_ahead(core_edge[core_edge.size() - 1], core_period, last_sample + 6.0 * RX_HALF, 2);
+    request     = full_seen + 3.0 * core_period;
+    ring_before = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, request, 0);
+    return request - ring_before;
+  endfunction
+
   function automatic void set_add(ref edge_set_t members, input int value);
     int position;
     position = 0;
@@ -1872,6 +1964,55 @@ module struvite_demod_tb;
     return crossing(CLOCK_RING, edges, CLOCK_CORE, 3);
   endfunction
 
+  // The placed burst must be taken by an idle core and checked exactly, with
+  // its request where it was placed
+  function automatic string placement_note(input int e, input int full_seen, input bit exact);
+    realtime request;
+    real     offset;
+    bit      idle;
+    string   checked;
+
+    checked = exact ? "exact" : "not exact";
+    request = edge_time(CLOCK_CORE, full_seen + 3);
+    offset  = request - edge_time(CLOCK_RING, edge_after(CLOCK_RING, request, 0));
+    idle    = test_mode == 1'b0;
+    if (e > 0)
+      foreach (entry_release[e - 1][i])
+        if (entry_release[e - 1][i] >= full_seen)
+          idle = 1'b0;
+    if (!exact || !idle || offset < PLACE_FLOOR || offset > PLACE_WINDOW)
+      fail($sformatf("latency %s burst %0d: placement not met (%s, %s core, request %0.1f ns after a ring_clk edge)",
+                     test_name, e, checked, idle ? "idle" : "busy", offset));
+    return $sformatf(", request %0.1f ns after a ring_clk edge", offset);
+  endfunction
+
+  // The fast burst must be checked exactly, every word must appear at a
+  // dsp_clk period under the core period, and some word must wait for its
+  // write rather than follow the word before it
+  function automatic string fast_note(input int e, input bit exact);
+    int    first;
+    int    count;
+    int    slow;
+    int    waited;
+    string checked;
+
+    checked = exact ? "exact" : "not exact";
+    first   = entry_first_word[e];
+    count   = entry_word_count[e];
+    slow    = 0;
+    waited  = 0;
+    for (int k = first; k < first + count; k++) begin
+      if (edge_time(CLOCK_DSP, word_appear[k]) - edge_time(CLOCK_DSP, word_appear[k] - 1) >= core_period)
+        slow++;
+      if (k > first && word_appear[k] > word_transfer[k - 1] + 1)
+        waited++;
+    end
+    if (!exact || slow > 0 || waited == 0)
+      fail($sformatf("latency %s burst %0d: fast dsp_clk not met (%s, %0d words at a slow edge, %0d waited)",
+                     test_name, e, checked, slow, waited));
+    return $sformatf(", fast dsp_clk, %0d of %0d words waited for their write", waited, count);
+  endfunction
+
   function automatic void check_burst_latency(input int e);
     edge_set_t offsets;
     edge_set_t starts;
@@ -1956,6 +2097,11 @@ module struvite_demod_tb;
         check_word_bound(e, k, lowest, offsets);
     end
 
+    if (entry_placed[e])
+      how = {how, placement_note(e, full_seen, front_exact && back_exact)};
+    if (entry_fast[e])
+      how = {how, fast_note(e, front_exact && back_exact)};
+
     if (back_exact && starts.size() > 0)
       entry_release[e] = release_edges(starts, offsets);
 
@@ -2029,7 +2175,7 @@ module struvite_demod_tb;
 
     case (test_name)
       "workload":    run_workload();
-      "qpsk":        begin ready_mode = READY_HIGH; run_case("qpsk"); end
+      "qpsk":        run_qpsk();
       "apsk":        begin ready_mode = READY_RANDOM; ready_percent = 75; run_case("apsk"); end
       "reliability": run_reliability();
       "rx_reset":    run_rx_reset();
