@@ -32,7 +32,9 @@ SRAM macros                     six
 Utilization                     46.5%, with taps and macros
 Signal layers                   met1 to met4, with met5 for the power grid only
 Signal wire length              2.043 m
-Burst latency                   9,315 core cycles for 512 symbols (limit 12,000)
+Burst latency                   9,315 core cycles for 512 symbols (limit 12,000),
+                                edges by step in the Interface Specification,
+                                section 8
 ==============================  ================================================
 
 1.1 Macros

@@ -1037,8 +1037,10 @@ Run           Check                                                             
 ============  ===========================================================================  =======
 workload      the four 512-symbol bursts of the workload case, words and status            m4
               bit-exact, and the figure burst_cycles of section 10.2
-qpsk          pi/4-QPSK bursts of 64, 100, 257 and 512 symbols, words and status           m4
-              bit-exact, covering the block plans of section 5.6
+qpsk          pi/4-QPSK bursts of 64, 100, 257 and 512 symbols, words and status           m8
+              bit-exact, covering the block plans of section 5.6, then the first again
+              on the idle core with its last sample placed so that the snapshot
+              request falls 1 to 10 ns after a ring_clk edge
 apsk          the same burst lengths in 16APSK, and a 100-symbol burst at -0.07 rad per    m4
               symbol, whose frequency correlation lies past -90 degrees
 reliability   words bit-exact, and the disturbed symbol has the lowest reliability of      m4
@@ -1049,9 +1051,10 @@ core_reset    core resets in mid-burst and with a half waiting, the cut burst en
               without dsp_last, and the waiting halves are processed older first
 dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      m4
               first dsp_clk edge after the reset
-ring_reset    a first burst in the reset configuration with no ring write before it,       m4
-              ring resets alone and during a snapshot, reset values and the
-              configuration that the burst uses, and the two bursts of the nopair case
+ring_reset    a first burst in the reset configuration with no ring write before it,       m8
+              sent with dsp_clk at 8 ns, faster than core_clk, ring resets alone and
+              during a snapshot, reset values and the configuration that the burst
+              uses, and the two bursts of the nopair case
 dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of them longer   m4
               than a burst, with no word lost, repeated or changed
 busy_core     bursts that complete while the core is busy and with both halves full,       m4
@@ -1064,6 +1067,24 @@ drops         each drop rule of the Interface Specification, section 3.3, with t
               after a lone drop, inside its ring handshake, after which dropped_bursts
               must keep the acknowledged count
 ============  ===========================================================================  =======
+
+In every run the testbench also checks when each word appears. It records
+the rising edges of its own four clocks and computes, for every burst, the
+dsp_clk edges that the Interface Specification, section 8, allows for each of
+its words, from the burst's length, configuration and the two estimator facts
+of its case line (section 11.1), with the stated tolerance at each crossing.
+Where the conditions of that section hold, each word must appear at an allowed
+edge. Elsewhere (dsp_ready low, a dsp_clk stop, a reset between the last
+sample and the release) it must appear no earlier than the first allowed edge.
+Every run gives LANES to the testbench as +lanes=N, and the testbench
+overrides no parameter, so the same runs serve a LANES 8 build (record lt1).
+Two parts of the runs aim at the crossings. The placed burst of the qpsk run
+puts the snapshot request just after a ring_clk edge, so that a clock start
+one core cycle early moves the whole burst one ring period early, which no
+tolerance allows. The fast dsp_clk of the first nopair burst in the
+ring_reset run makes each word appear at the spacing of its core edge, as
+the Interface Specification, section 8.8, states for a dsp_clk faster than
+core_clk, so that a shift of two core cycles exceeds the tolerance.
 
 The sign-off bench check allows twelve runs, so new checks are added to the
 existing runs. Every traffic run ends with an idle window, from 2 us after the
