@@ -36,7 +36,7 @@ power-probe:
 # Power of every instance, bank slacks and tables
 # ------------------------------------------------------------------------------
 .PHONY: power-report
-power-report:
+power-report: power-probe
 	mkdir -p $(POWER_BUILD)/units
 	$(power_env) OUT_DIR=$(POWER_BUILD)/units SPEF_FILE=$(POWER_SPEF) \
 		$(PLACE_ROUTE) -no_init -no_splash -exit -threads $(POWER_THREADS) flow/power_units.tcl \
