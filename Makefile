@@ -44,6 +44,9 @@ help:
 	@echo "make gds-layers-check  the final GDS differs from release 1.0 only on met5 and via4"
 	@echo "make gds-layers-selftest  a moved cell and a changed met4 shape must fail that check"
 	@echo "make unit-picture  placed picture with the units in colour"
+	@echo "make latency       core cycles of each step of the workload bursts"
+	@echo "make power-report  power by unit, bank and SRAM of the signed-off database"
+	@echo "make power-windows power with the core clock running and stopped, on the routed netlist"
 	@echo "make signoff       clean build to GDS, full sign-off and the project's scripts"
 	@echo "make test          everything CI runs"
 
