@@ -119,5 +119,32 @@ No.  Failing case                                  Severity  Fix                
      the block's supply cannot be joined.
 ===  ============================================  ========  ============================================  ==============================
 
+4. Sign-off bench of release 1.0.1
+==================================
+
+Later jobs on the block lock the sign-off bench before they start, so the
+bench of release 1.0.1 was checked for what a design change could slip past
+it. The case found is listed in the following table. The RTL, the layout and
+the mutant draw stay as released.
+
+===  ============================================  ========  ============================================  ==============================
+No.  Failing case                                  Severity  Fix                                           Covered by
+===  ============================================  ========  ============================================  ==============================
+1    The bench checks values but not when they     medium    The Interface Specification, section 8,       runs lt1 (probe on every
+     appear, and the Interface Specification did             states every edge of a burst from its last    burst at LANES 4 and 8, the
+     not state a burst's latency. Mutants 3 and              sample to each word and its release, with     bench failing on a formula
+     19 (root gate held open) and 24 (an extra               0 or +1 receiving-clock cycle per crossing.   one cycle off), m7 (26 of
+     CORDIC vectoring) change only timing at the             The bench checks the allowed edges of every   30 with the sign-off bench
+     ports, so the release figure sat at the bar             word on every burst, with a burst placed      alone), m8 (29 of 30), m9,
+     (26 of 30) and a change that moved one                  near a ring_clk edge and one sent with a      f12, f13
+     mutant would leave a locked bench below it.             fast dsp_clk. LANES is a plusarg of every
+                                                             run.
+===  ============================================  ========  ============================================  ==============================
+
+With the tolerance alone the three mutants survived, because each moves the
+words by one or two core cycles before a crossing whose tolerance covers it.
+The placed burst and the fast dsp_clk burst make those shifts exceed the
+tolerance, and all three are caught (record lt1).
+
 Work that changes the architecture is reviewed in the same way before it
 lands.

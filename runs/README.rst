@@ -35,18 +35,20 @@ sq2    4      GDS                 +1.116    0.000     +0.146    0         0     
 f6     4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
 st1    4      GDS, strap change   +1.444    0.000     +0.136    0         0           46.5%  2,097,897
 f9     4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
+f11    4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
+f12    4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
-either corner, in ns. Record s1 gives the synthesis slack and area at
-both values of LANES. The row of f6 gives sign-off's slack of the clean-clone
-run, whose layout equals that of sq. Runs st1 and f9 hold the metal-only
-change of release 1.0.1 on that layout (record st1), with cells, routing
-below met5 and timing equal to those of f6. st1 ran no timing of its own, so
-its row gives the figures of f9, which rebuilt the same layout on a clean
-clone. Runs fp0 to fp8 (record p3) try the placement guides on
-the netlist of r2 with the frozen outline, and their utilization and area
-are those of report_design_area. fp3 overflowed in global placement and
+either corner, in ns. Record s1 gives the synthesis slack and area at both
+values of LANES. The row of f6 gives sign-off's slack of the clean-clone run,
+whose layout equals that of sq. Runs st1 and f9 hold the metal-only change of
+release 1.0.1 on that layout (record st1), with cells, routing below met5 and
+timing equal to those of f6. st1 ran no timing of its own, so its row gives
+the figures of f9, which rebuilt the same layout on a clean clone, as did f11
+and f12 with later benches. Runs fp0 to fp8 (record p3) try the placement
+guides on the netlist of r2 with the frozen outline, and their utilization and
+area are those of report_design_area. fp3 overflowed in global placement and
 stopped in detailed placement. Runs sq and sq2 build the netlist with the
 table of squares (record eq1), sq with the flow's settings and sq2 with the
 tree's skew bound at 0.25 ns in place of 0.4 ns, which made the ungated core
@@ -100,6 +102,29 @@ f9     ``make signoff`` on a clean clone, df6bde2    SIGNOFF PASS, 30 checks inc
                                                      (record f9)
 f10    ``signoff run ... --release`` on the          SIGNOFF PASS, 30 checks, nothing open, 26 of 30
        database of f9                                mutants by the design's own bench (record f9)
+lt1    ``make latency`` and the latency section's    every burst at LANES 4 and 8 agrees with the
+       formulas against a probe on the RTL           section; steps of 31, 27, 322, 362, 8,213, 242
+                                                     and 15 cycles on an idle core (record lt1)
+gs1    ``--only gatesim``, bench of 39d388c          24 of 24 items pass (record lt1)
+rec1   ``--record --only lock,design,bench``,        bench_burst_cycles 9,315 written, unchanged
+       39d388c
+m7     ``--only lock,design,bench,mutants,``         26 of 30 caught, 3, 19 and 24 survive within the
+       ``coverage`` without the idle check, 39d388c  stated tolerance (record lt1)
+f11    ``make signoff`` on a clean clone, 39d388c    SIGNOFF PASS, 30 checks, every own script passes;
+                                                     every figure but the bench time equals f9's
+pw1    ``make power-report`` and ``make              75.447 mW split by unit, bank and SRAM, equal to
+       power-windows`` on the database of f9         f9 in every class; 93.27 mW running, 14.08 mW
+                                                     stopped (record pw1)
+m8     as m7, bench of a1bdc96                       29 of 30 caught, only 30 survives (record lt1)
+m9     ``--only lock,design,bench,mutants,           every check passes, 96.7% all and 100% control
+       coverage,gatesim`` with the idle check,       by the design's own bench (record lt1)
+       a1bdc96
+rec2   ``--record --only lock,design,bench``,        bench_burst_cycles 9,315 written, unchanged
+       a1bdc96
+f12    ``make signoff`` on a clean clone, a1bdc96    SIGNOFF PASS, 30 checks, every own script passes;
+                                                     29 of 30 by the sign-off bench (record f12)
+f13    ``signoff run ... --release`` on the          SIGNOFF PASS, 30 checks, nothing open, 29 of 30
+       database of f12                               mutants by the sign-off bench (record f12)
 l1     ``make liberty-check`` on r2's views          every port budget met, model within 0.11 ns of
                                                      the routed block (record l1)
 l2     ``make liberty-check`` on f6's views          every port budget met, model within 0.15 ns of
