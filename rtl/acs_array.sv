@@ -40,7 +40,9 @@ module acs_array
   output logic [3:0]                           dec_best_state,
   output logic [REL_W-1:0]                     dec_best_margin,
   output logic                                 dec_last,
-  output logic [15:0][PM_W-1:0]                dec_final_pm
+  output logic [15:0][PM_W-1:0]                dec_final_pm,
+
+  input  logic                                 test_mode
 );
 
   localparam int UNITS  = LANES / 4;

@@ -46,7 +46,9 @@ module branch_metric
   input  logic [9:0]                           acs_symbol,
   input  logic [LANES/4-1:0][3:0]              acs_state,
   input  logic [LANES/4-1:0][1:0]              acs_choice,
-  input  logic [LANES/4-1:0][1:0]              acs_point
+  input  logic [LANES/4-1:0][1:0]              acs_point,
+
+  input  logic                                 test_mode
 );
 
   localparam int UNITS  = LANES / 4;

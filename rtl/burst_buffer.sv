@@ -16,7 +16,9 @@ module burst_buffer (
   input  logic        rd_en,
   input  logic [9:0]  rd_addr,
   output logic        rd_valid,
-  output logic [23:0] rd_data
+  output logic [23:0] rd_data,
+
+  input  logic        test_mode
 );
 
   // --------------------------------------------------------------------------
@@ -51,7 +53,8 @@ module burst_buffer (
     .rd_clk  (rd_clk),
     .rd_en   (read_enable[0]),
     .rd_addr (rd_addr[8:0]),
-    .rd_data (macro_data[0])
+    .rd_data   (macro_data[0]),
+    .test_mode (test_mode)
   );
 
   sram_512x32 u_ram1 (
@@ -62,7 +65,8 @@ module burst_buffer (
     .rd_clk  (rd_clk),
     .rd_en   (read_enable[1]),
     .rd_addr (rd_addr[8:0]),
-    .rd_data (macro_data[1])
+    .rd_data   (macro_data[1]),
+    .test_mode (test_mode)
   );
 
   sram_512x32 u_ram2 (
@@ -73,7 +77,8 @@ module burst_buffer (
     .rd_clk  (rd_clk),
     .rd_en   (read_enable[2]),
     .rd_addr (rd_addr[8:0]),
-    .rd_data (macro_data[2])
+    .rd_data   (macro_data[2]),
+    .test_mode (test_mode)
   );
 
   sram_512x32 u_ram3 (
@@ -84,7 +89,8 @@ module burst_buffer (
     .rd_clk  (rd_clk),
     .rd_en   (read_enable[3]),
     .rd_addr (rd_addr[8:0]),
-    .rd_data (macro_data[3])
+    .rd_data   (macro_data[3]),
+    .test_mode (test_mode)
   );
 
   // --------------------------------------------------------------------------

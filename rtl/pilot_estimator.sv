@@ -42,7 +42,9 @@ module pilot_estimator
   output logic                   tab_we,
   output logic [1:0]             tab_sel,
   output logic [3:0]             tab_index,
-  output logic [2*TAB_W-1:0]     tab_data
+  output logic [2*TAB_W-1:0]     tab_data,
+
+  input  logic                   test_mode
 );
 
   // ==========================================================================

@@ -26,7 +26,9 @@ module stream_out (
   output logic        dsp_first,
   output logic        dsp_last,
   output logic [31:0] dsp_data,
-  input  logic        dsp_ready
+  input  logic        dsp_ready,
+
+  input  logic        test_mode
 );
 
   // --------------------------------------------------------------------------

@@ -133,7 +133,8 @@ module struvite_demod
     .rd_en    (buf_rd_en),
     .rd_addr  (buf_rd_addr),
     .rd_valid (buf_rd_valid),
-    .rd_data  (buf_rd_data)
+    .rd_data   (buf_rd_data),
+    .test_mode (test_mode)
   );
 
   // ==========================================================================
@@ -265,7 +266,8 @@ module struvite_demod
     .tab_we            (tab_we),
     .tab_sel           (tab_sel),
     .tab_index         (tab_index),
-    .tab_data          (tab_data)
+    .tab_data          (tab_data),
+    .test_mode         (test_mode)
   );
 
   cordic u_cordic (
@@ -390,7 +392,8 @@ module struvite_demod
     .acs_symbol (eq_acs_symbol),
     .acs_state  (eq_acs_state),
     .acs_choice (eq_acs_choice),
-    .acs_point  (eq_acs_point)
+    .acs_point  (eq_acs_point),
+    .test_mode  (test_mode)
   );
 
   acs_array #(
@@ -419,7 +422,8 @@ module struvite_demod
     .dec_best_state  (dec_best_state),
     .dec_best_margin (dec_best_margin),
     .dec_last        (dec_last),
-    .dec_final_pm    (dec_final_pm)
+    .dec_final_pm    (dec_final_pm),
+    .test_mode       (test_mode)
   );
 
   traceback u_traceback (
@@ -443,7 +447,8 @@ module struvite_demod
     .rev_block_done  (rev_block_done),
     .rev_block_len   (rev_block_len),
     .rev_block_last  (rev_block_last),
-    .rev_free        (rev_free)
+    .rev_free        (rev_free),
+    .test_mode       (test_mode)
   );
 
   // ==========================================================================
@@ -469,7 +474,8 @@ module struvite_demod
     .dsp_first            (dsp_first),
     .dsp_last             (dsp_last),
     .dsp_data             (dsp_data),
-    .dsp_ready            (dsp_ready)
+    .dsp_ready            (dsp_ready),
+    .test_mode            (test_mode)
   );
 
   // ==========================================================================

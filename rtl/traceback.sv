@@ -35,7 +35,9 @@ module traceback
   output logic                  rev_block_done,
   output logic [6:0]            rev_block_len,
   output logic                  rev_block_last,
-  input  logic                  rev_free
+  input  logic                  rev_free,
+
+  input  logic                  test_mode
 );
 
   // ==========================================================================
@@ -159,7 +161,8 @@ module traceback
     .rd_clk  (clk),
     .rd_en   (read_en),
     .rd_addr (read_addr),
-    .rd_data (read_data[31:0])
+    .rd_data   (read_data[31:0]),
+    .test_mode (test_mode)
   );
 
   sram_256x32 u_surv1 (
@@ -170,7 +173,8 @@ module traceback
     .rd_clk  (clk),
     .rd_en   (read_en),
     .rd_addr (read_addr),
-    .rd_data (read_data[63:32])
+    .rd_data   (read_data[63:32]),
+    .test_mode (test_mode)
   );
 
   // ==========================================================================

@@ -104,7 +104,8 @@ module frontend_tb;
     .tab_we            (tab_we),
     .tab_sel           (tab_sel),
     .tab_index         (tab_index),
-    .tab_data          (tab_data)
+    .tab_data          (tab_data),
+    .test_mode         (1'b0)
   );
 
   cordic u_cordic (

@@ -103,18 +103,19 @@ module infra_tb;
   logic [23:0] buf_rd_data;
 
   burst_buffer u_burst_buffer (
-    .wr_clk   (rx_clk),
-    .wr_en    (wr_en),
-    .wr_half  (wr_half),
-    .wr_addr  (wr_addr),
-    .wr_data  (wr_data),
-    .rd_clk   (gclk),
-    .rd_rst_n (core_reset_n),
-    .rd_half  (fe_half),
-    .rd_en    (buf_rd_en),
-    .rd_addr  (buf_rd_addr),
-    .rd_valid (buf_rd_valid),
-    .rd_data  (buf_rd_data)
+    .wr_clk    (rx_clk),
+    .wr_en     (wr_en),
+    .wr_half   (wr_half),
+    .wr_addr   (wr_addr),
+    .wr_data   (wr_data),
+    .rd_clk    (gclk),
+    .rd_rst_n  (core_reset_n),
+    .rd_half   (fe_half),
+    .rd_en     (buf_rd_en),
+    .rd_addr   (buf_rd_addr),
+    .rd_valid  (buf_rd_valid),
+    .rd_data   (buf_rd_data),
+    .test_mode (1'b0)
   );
 
 
@@ -219,7 +220,8 @@ module infra_tb;
     .dsp_first            (dsp_first),
     .dsp_last             (dsp_last),
     .dsp_data             (dsp_data),
-    .dsp_ready            (dsp_ready)
+    .dsp_ready            (dsp_ready),
+    .test_mode            (1'b0)
   );
 
   logic ring_in      = 1'b0;

@@ -98,7 +98,8 @@ module symloop_tb;
     .acs_symbol (eq_acs_symbol),
     .acs_state  (eq_acs_state),
     .acs_choice (eq_acs_choice),
-    .acs_point  (eq_acs_point)
+    .acs_point  (eq_acs_point),
+    .test_mode  (1'b0)
   );
 
   acs_array #(
@@ -127,7 +128,8 @@ module symloop_tb;
     .dec_best_state  (dec_best_state),
     .dec_best_margin (dec_best_margin),
     .dec_last        (dec_last),
-    .dec_final_pm    (dec_final_pm)
+    .dec_final_pm    (dec_final_pm),
+    .test_mode       (1'b0)
   );
 
   // ==========================================================================

@@ -78,7 +78,8 @@ module traceback_tb;
     .rev_block_done  (rev_block_done),
     .rev_block_len   (rev_block_len),
     .rev_block_last  (rev_block_last),
-    .rev_free        (rev_free)
+    .rev_free        (rev_free),
+    .test_mode       (1'b0)
   );
 
   // The macro model prints every access unless told otherwise. Verilator
