@@ -21,7 +21,9 @@ module async_fifo #(
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
   input  logic             rd_ready,
-  output logic             rd_clear_request
+  output logic             rd_clear_request,
+
+  input  logic             test_mode
 );
 
   localparam int POINTER_W = DEPTH_LOG2 + 1;
@@ -145,11 +147,26 @@ module async_fifo #(
     end
   end
 
+  // Each word is clocked only when it is written
   logic [WIDTH-1:0] storage [DEPTH];
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+  for (genvar w = 0; w < DEPTH; w++) begin : gen_word
+    logic word_enable;
+    logic word_clk;
+
+    assign word_enable = push & (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(w));
+
+    clock_gate u_word_gate (
+      .clk         (wr_clk),
+      .enable      (word_enable),
+      .test_enable (test_mode),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (word_enable) begin
+        storage[w] <= wr_data;
+      end
     end
   end
 

@@ -32,13 +32,33 @@ module stream_out (
 );
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // The reversal, drain, staging and discard registers run on unit_clk. The
+  // FIFO's write side stays on clk, because its synchronizers must sample in
+  // every cycle while the DSP drains the FIFO.
+  logic staged;
+  logic fifo_cleared;
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = rev_we | rev_block_done | ~rev_free | staged | fifo_cleared;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Reversal buffer
   // --------------------------------------------------------------------------
   // Sixteen words of four bytes, byte j of word w holding symbol 4w+j of the
   // block. Data only, no reset.
   logic [15:0][3:0][7:0] reversal;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rev_we) begin
       reversal[rev_addr[5:2]][rev_addr[1:0]] <= rev_data;
     end
@@ -57,7 +77,6 @@ module stream_out (
   logic [31:0] drain_word;
   logic       drain_final;
 
-  logic        staged;
   logic        staged_first;
   logic        staged_last;
   logic [31:0] staged_data;
@@ -77,7 +96,7 @@ module stream_out (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rev_free   <= 1'b1;
       block_last <= 1'b0;
@@ -97,7 +116,7 @@ module stream_out (
   // --------------------------------------------------------------------------
   // Staging word
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged        <= 1'b0;
       staged_first  <= 1'b0;
@@ -121,7 +140,6 @@ module stream_out (
   // When the read side clears the FIFO in mid-burst, the rest of that burst
   // is dropped, so the DSP never receives a tail without its head.
   logic fifo_ready;
-  logic fifo_cleared;
   logic fifo_clear_busy;
   logic in_burst;
   logic discard;
@@ -132,7 +150,7 @@ module stream_out (
   assign push_word    = staged & ~drop_word;
   assign staged_taken = drop_word | (push_word & fifo_ready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_burst <= 1'b0;
       discard  <= 1'b0;
@@ -170,7 +188,8 @@ module stream_out (
     .rd_valid                (dsp_valid),
     .rd_data                 (fifo_out),
     .rd_ready                (dsp_ready),
-    .rd_clear_request        (clear_request)
+    .rd_clear_request        (clear_request),
+    .test_mode               (test_mode)
   );
 
   assign dsp_first = fifo_out[33];
