@@ -213,3 +213,44 @@ handoff-selftest:
 		> $(HANDOFF_SELF)/liberty_check.log 2>&1
 	grep FAIL $(HANDOFF_SELF)/liberty_check.log
 	@echo "handoff-selftest: the altered abstract, flat form and model failed as expected"
+
+# ------------------------------------------------------------------------------
+# Abstract against release 1.0.1
+# ------------------------------------------------------------------------------
+# A later release must drop in where release 1.0.1 sits: same outline, pins
+# and met5 straps. The LEF is no prerequisite, so that the check never starts
+# a layout run.
+ABSTRACT_LEF       ?= $(HANDOFF)/lef/$(DESIGN_NAME).lef
+ABSTRACT_REFERENCE ?= flow/abstract_release_1.0.1.txt
+ABSTRACT_SELF      ?= $(BUILD)/abstract_compare_selftest
+
+.PHONY: abstract-compare abstract-compare-selftest
+abstract-compare:
+	@test -f $(ABSTRACT_LEF) || { echo "abstract-compare: $(ABSTRACT_LEF) is missing (make handoff first)"; exit 1; }
+	python3 flow/abstract_compare.py check --lef $(ABSTRACT_LEF) --reference $(ABSTRACT_REFERENCE)
+
+# The abstract must pass against a summary of itself, so that the altered
+# copies fail for their one change alone and not for a real difference from
+# release 1.0.1. Each copy must also fail against the release reference.
+abstract-compare-selftest:
+	@test -f $(ABSTRACT_LEF) || { echo "abstract-compare-selftest: $(ABSTRACT_LEF) is missing (make handoff first)"; exit 1; }
+	rm -rf $(ABSTRACT_SELF)
+	mkdir -p $(ABSTRACT_SELF)
+	python3 flow/abstract_compare.py write --lef $(ABSTRACT_LEF) --out $(ABSTRACT_SELF)/own.txt \
+		--run $(RUN_NAME) --commit $$(git rev-parse --short HEAD 2>/dev/null || echo none) --release self-test
+	python3 flow/abstract_compare.py check --lef $(ABSTRACT_LEF) --reference $(ABSTRACT_SELF)/own.txt \
+		> $(ABSTRACT_SELF)/own.log || { cat $(ABSTRACT_SELF)/own.log; exit 1; }
+	for case in move short rename; do \
+		python3 flow/abstract_compare.py alter --case $$case --lef $(ABSTRACT_LEF) \
+			--out $(ABSTRACT_SELF)/$$case.lef || exit 1; \
+		! cmp -s $(ABSTRACT_LEF) $(ABSTRACT_SELF)/$$case.lef || exit 1; \
+		for reference in $(ABSTRACT_REFERENCE) $(ABSTRACT_SELF)/own.txt; do \
+			! python3 flow/abstract_compare.py check --lef $(ABSTRACT_SELF)/$$case.lef \
+				--reference $$reference > $(ABSTRACT_SELF)/$$case.log || exit 1; \
+		done; \
+		grep -E "^(differs|FAIL)" $(ABSTRACT_SELF)/$$case.log; \
+	done
+	! python3 flow/abstract_compare.py check --lef $(ABSTRACT_SELF)/absent.lef \
+		--reference $(ABSTRACT_REFERENCE) > $(ABSTRACT_SELF)/absent.log
+	grep FAIL $(ABSTRACT_SELF)/absent.log
+	@echo "abstract-compare-selftest: the moved pin, shortened strap, renamed pin and absent file failed as expected"
