@@ -45,6 +45,7 @@ help:
 	@echo "make gds-layers-selftest  a moved cell and a changed met4 shape must fail that check"
 	@echo "make unit-picture  placed picture with the units in colour"
 	@echo "make latency       core cycles of each step of the workload bursts"
+	@echo "make gate-check    every bench run with the clock gates forced open and their enables checked"
 	@echo "make power-report  power by unit, bank and SRAM of the signed-off database"
 	@echo "make power-windows power with the core clock running and stopped, on the routed netlist"
 	@echo "make signoff       clean build to GDS, full sign-off and the project's scripts"
@@ -111,6 +112,39 @@ latency:
 	build/latency/latency_tb +test=workload +lanes=4 > build/latency/workload.log
 	grep -q "^BENCH PASS" build/latency/workload.log
 	python3 tb/latency_table.py build/latency/workload.log | tee build/latency/table.txt
+
+# ------------------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------------------
+# Every gate below the root gate is forced open by checks bound into the
+# bench, which fail when a register behind a gate changes at an edge with the
+# gate's enable low. The checks are generated from the RTL and must be up to
+# date. Each run of the sign-off bench is repeated with them.
+GATE_CHECK_BUILD ?= build/gate_check
+GATE_CHECK_RUNS   = $(shell python3 -c "import json; print(' '.join(r.replace(' ', '@') for r in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: gate-check
+gate-check:
+	python3 tb/gate_checks.py --check
+	rm -rf $(GATE_CHECK_BUILD)
+	mkdir -p $(GATE_CHECK_BUILD)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module struvite_demod_tb \
+		-f tb/struvite_demod_tb.f tb/gate_enable_checks.sv -Mdir $(GATE_CHECK_BUILD)/obj -o gate_tb \
+		> $(GATE_CHECK_BUILD)/build.log 2>&1 || { tail -40 $(GATE_CHECK_BUILD)/build.log; exit 1; }
+	failed=""; \
+	for run in $(GATE_CHECK_RUNS); do \
+		name=$$(echo $$run | tr '@+=' '_  ' | tr -d ' '); \
+		$(GATE_CHECK_BUILD)/obj/gate_tb $$(echo $$run | tr '@' ' ') +gate_summary > $(GATE_CHECK_BUILD)/$$name.log 2>&1 || true; \
+		if grep -q "^BENCH PASS" $(GATE_CHECK_BUILD)/$$name.log && grep -q "^GATE CHECK PASS" $(GATE_CHECK_BUILD)/$$name.log \
+			&& ! grep -q "GATE CHECK FAIL\|%Error\|BENCH FAIL" $(GATE_CHECK_BUILD)/$$name.log; then \
+			echo "pass $$run"; \
+		else \
+			echo "FAIL $$run: $$(grep -m1 "GATE CHECK FAIL\|%Error\|BENCH FAIL" $(GATE_CHECK_BUILD)/$$name.log)"; \
+			failed="$$failed $$run"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gate-check: FAIL in$$failed"; exit 1; fi; \
+	echo "gate-check: PASS, every run with every gate forced open"
 
 # ------------------------------------------------------------------------------
 # Sign-off
