@@ -41,8 +41,6 @@ help:
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of the signed-off block"
 	@echo "make liberty-check the slow timing model read back against the port budgets"
 	@echo "make handoff-selftest  altered hand-off views that the checks must reject"
-	@echo "make gds-layers-check  the final GDS differs from release 1.0 only on met5 and via4"
-	@echo "make gds-layers-selftest  a moved cell and a changed met4 shape must fail that check"
 	@echo "make unit-picture  placed picture with the units in colour"
 	@echo "make latency       core cycles of each step of the workload bursts"
 	@echo "make gate-check    every bench run with the clock gates forced open and their enables checked"
@@ -157,7 +155,7 @@ bench:
 # sign-off command and the project's own scripts. Every step runs, and the
 # target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check-final \
-	feed-points-check-final gds-layers-check
+	feed-points-check-final gate-check
 
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS ?=
@@ -185,29 +183,6 @@ floorplan-check-final: $(RESULTS)/6_final.def
 .PHONY: feed-points-check-final
 feed-points-check-final:
 	python3 flow/feed_points.py --check --def $(RESULTS)/6_final.def --config $(CONFIG)
-
-# The final GDS against the per-layer digests of release 1.0's GDS. The
-# metal-only change of release 1.0.1 may touch met5 and via4 alone.
-PYTHON_EXE    ?= python3
-GDS_REFERENCE  = flow/gds_layers_release_1.0.txt
-GDS_SELFTEST   = $(BUILD)/gds_layers_selftest
-
-.PHONY: gds-layers-check gds-layers-selftest
-gds-layers-check:
-	$(PYTHON_EXE) flow/gds_layers.py check --gds $(RESULTS)/6_final.gds --reference $(GDS_REFERENCE)
-
-# One cell moved by a site and one met4 shape widened must each fail.
-gds-layers-selftest:
-	rm -rf $(GDS_SELFTEST)
-	mkdir -p $(GDS_SELFTEST)
-	for case in move met4; do \
-		$(PYTHON_EXE) flow/gds_layers.py alter --case $$case --gds $(RESULTS)/6_final.gds \
-			--out $(GDS_SELFTEST)/$$case.gds; \
-		! $(PYTHON_EXE) flow/gds_layers.py check --gds $(GDS_SELFTEST)/$$case.gds \
-			--reference $(GDS_REFERENCE) > $(GDS_SELFTEST)/$$case.log || exit 1; \
-		tail -1 $(GDS_SELFTEST)/$$case.log; \
-	done
-	@echo "gds-layers-selftest: the moved cell and the widened met4 shape failed as expected"
 
 # The scan shift simulation on the routed netlist
 .PHONY: scan-check-final

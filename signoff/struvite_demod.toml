@@ -18,16 +18,17 @@ def   = "build/flow/results/sky130hd/struvite_demod/base/6_final.def"
 gds   = "build/flow/results/sky130hd/struvite_demod/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Metal-only change of release 1.0.1
+# Release 1.1
 # ------------------------------------------------------------------------------
-# The met5 supply straps and their pins are lengthened to the die edge on the
-# routed database of release 1.0. Cells, clock trees, pins of the signals and
-# every layer below met5 must stay as routed.
-[frozen]
-start  = "build/flow/results/sky130hd/struvite_demod/base/5_route.def"
-keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pin_order", "outline"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
-reason = "supply pins reachable from the chip, by a metal-only change on met5"
+# Release 1.1 adds clock gates, so cells, placement and routing change and the
+# comparison with release 1.0's routed layout ([frozen]) ends here. The
+# outline, every pin and the met5 straps stay those of release 1.0.1, which
+# make abstract-compare holds. Release 1.0.1 is built from commit df6bde2.
+
+# Workload power at tt_025C_1v80, 15% below release 1.0.1's 75.45 mW
+[[goal]]
+figure = "power_mw"
+max    = 64.0
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -75,6 +76,19 @@ files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/struvite_demod_tb.sv"
              "tb/root_gate_idle_check.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=qpsk +lanes=4"]
+
+# Clock gate enables. Every gate below the root gate is forced open by checks
+# bound into the top, which fail when a register behind a gate changes at an
+# edge with the gate's enable low. Written by tb/gate_checks.py.
+[[extra_bench]]
+top       = "struvite_demod_tb"
+files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/struvite_demod_tb.sv",
+             "tb/gate_enable_checks.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload +lanes=4", "+test=qpsk +lanes=4", "+test=apsk +lanes=4",
+             "+test=reliability +lanes=4", "+test=rx_reset +lanes=4", "+test=core_reset +lanes=4",
+             "+test=dsp_reset +lanes=4", "+test=ring_reset +lanes=4", "+test=dsp_stall +lanes=4",
+             "+test=busy_core +lanes=4", "+test=ring_config +lanes=4", "+test=drops +lanes=4"]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
