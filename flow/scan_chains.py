@@ -62,24 +62,51 @@ class Netlist:
                     found += self.scan_sinks(following, inversions + bool(INVERTER.match(master)), depth + 1)
         return found
 
-    # Clock root of a register: a port or a clock gate, through the tree
-    def clock_root(self, inst, pin):
+    # Clock domain of a register: the port its clock comes from, through
+    # buffers, inverters and every clock gate, marked gated where a gate was
+    # passed. Registers behind nested gates thus share the domain of the root
+    # gate. This is sound because test_mode opens every gate in the shift mode
+    # and the shift-mode hold across gates is timed at the fast corner.
+    def clock_domain(self, inst, pin):
         net = self.net_of_pin.get((inst, pin))
+        gates = []
         for _ in range(64):
             if net is None:
-                return "none"
+                break
             if net in self.ports:
-                return self.ports[net][0]
+                return self.ports[net][0] + ("/gated" if gates else ""), gates
             if net not in self.driver:
-                return "none"
+                break
             source, _ = self.driver[net]
             master = self.master(source)
             if CLOCK_GATE.match(master):
-                return source
+                gates.append(source)
+                net = self.net_of_pin.get((source, "CLK"))
+            elif PASS_CELL.match(master):
+                net = self.net_of_pin.get((source, "A"))
+            else:
+                break
+        return "none", gates
+
+    # Port that opens a clock gate in the shift mode, through buffers and an
+    # even number of inverters
+    def test_enable(self, gate):
+        net = self.net_of_pin.get((gate, "SCE"))
+        inversions = 0
+        for _ in range(16):
+            if net is None:
+                return None
+            if net in self.ports:
+                return None if inversions % 2 else self.ports[net][0]
+            if net not in self.driver:
+                return None
+            source, _ = self.driver[net]
+            master = self.master(source)
             if not PASS_CELL.match(master):
-                return "none"
+                return None
+            inversions += bool(INVERTER.match(master))
             net = self.net_of_pin.get((source, "A"))
-        return "none"
+        return None
 
 
 # ------------------------------------------------------------------------------
@@ -105,7 +132,7 @@ def trace(netlist, index, faults):
             if name != f"scan_out[{index}]":
                 faults.append(f"chain {index}: ends at {name}")
             elements.append({"kind": "port", "name": name, "position": position, "invert": parity,
-                             "clock": "-"})
+                             "clock": "-", "gates": []})
             return elements
         if name in visited:
             faults.append(f"chain {index}: loops at {name}")
@@ -113,19 +140,21 @@ def trace(netlist, index, faults):
         visited.add(name)
         if kind == "flop":
             position += 1
-            clock = netlist.clock_root(name, "CLK_N" if (name, "CLK_N") in netlist.net_of_pin else "CLK")
+            clock, gates = netlist.clock_domain(name, "CLK_N" if (name, "CLK_N") in netlist.net_of_pin else "CLK")
         else:
-            clock = netlist.clock_root(name, "GATE_N")
+            clock, gates = netlist.clock_domain(name, "GATE_N")
+        if clock == "none":
+            faults.append(f"chain {index}: the clock of {name} leads to no port")
         elements.append({"kind": kind, "name": name, "position": position, "invert": parity,
-                         "clock": clock, "master": netlist.master(name)})
+                         "clock": clock, "gates": gates, "master": netlist.master(name)})
         net = netlist.output_net(name, "Q")
         if net is None:
             faults.append(f"chain {index}: {name} drives no net from Q")
             return elements
 
 
-# Consecutive flops on different clock roots need a lockup latch between
-# them, opened by the clock of the flop before it
+# Consecutive flops in different domains need a lockup latch between them,
+# opened by the clock of the flop before it
 def check_lockups(index, elements, faults):
     previous = None
     latch = None
@@ -183,11 +212,12 @@ def compare_report(index, elements, summary, faults):
 # Outputs
 # ------------------------------------------------------------------------------
 def write_list(path, chains):
-    lines = ["# chain  position  kind    invert  clock                          name"]
+    lines = ["# chain  position  kind    invert  clock           nearest gate" + " " * 41 + "name"]
     for index, elements in enumerate(chains):
         for element in elements:
+            gate = element["gates"][0] if element["gates"] else "-"
             lines.append(f"{index:<8} {element['position']:<9} {element['kind']:<7} {element['invert']:<7} "
-                         f"{element['clock']:<30} {element['name']}")
+                         f"{element['clock']:<15} {gate:<52} {element['name']}")
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -245,6 +275,18 @@ def main():
         compare_report(index, elements, summary, faults)
         chains.append(elements)
 
+    gates = {gate for elements in chains for element in elements for gate in element["gates"]}
+    for gate in sorted(gates):
+        if netlist.test_enable(gate) != "test_mode":
+            faults.append(f"clock gate {gate} is not held open by test_mode")
+
+    # Links in one domain from one gate's registers to another's
+    across = 0
+    for elements in chains:
+        flops = [element for element in elements if element["kind"] == "flop"]
+        across += sum(before["clock"] == after["clock"] and before["gates"][:1] != after["gates"][:1]
+                      for before, after in zip(flops, flops[1:]))
+
     scan_flops = {name for name, component in netlist.components.items() if SCAN_FLOP.match(component["master"])}
     chained = {element["name"] for elements in chains for element in elements if element["kind"] == "flop"}
     if scan_flops - chained:
@@ -256,12 +298,15 @@ def main():
         flops = sum(element["kind"] == "flop" for element in elements)
         lockups = sum(element["kind"] == "lockup" for element in elements)
         print(f"chain {index}  length {flops:5d}  lockups {lockups}")
+    domains = sorted({element["clock"] for elements in chains for element in elements} - {"-"})
+    print(f"domains {', '.join(domains)}")
     for fault in faults:
         print(f"fault  {fault}")
     if faults:
         print(f"FAIL: {len(faults)} faults in the scan chains of {args.def_file}")
         return 1
-    print(f"PASS: {len(chained)} scan flops in {CHAINS} chains, {probes} probes written")
+    print(f"PASS: {len(chained)} scan flops in {CHAINS} chains, {len(gates)} clock gates open in the shift mode, "
+          f"{across} links between gates of one domain, {probes} probes written")
     return 0
 
 

@@ -12,8 +12,11 @@ set lockup     [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 # Clock domains
 # ------------------------------------------------------------------------------
 # A domain is the clock port that a register's clock pin traces back to,
-# through buffers, inverters and clock gates. Registers behind a gate form a
-# domain of their own, since their tree is built apart.
+# through buffers, inverters and every clock gate on the way. Registers behind
+# any gate form the port's gated domain, apart from its ungated branch, whose
+# tree is built apart. Nested gates stay in the gated domain and are chained
+# without lockup latches, because test_mode opens every gate in the shift mode
+# and the shift-mode hold across gates is timed at the fast corner.
 proc clock_domain {net} {
   set gated ""
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -31,10 +34,10 @@ proc clock_domain {net} {
     }
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
-    if {[regexp {clkp_\d+$} $master_name]} {
+    if {[regexp {__s?dlclkp_} $master_name]} {
       set gated "/gated"
       set next [$inst findITerm CLK]
-    } elseif {[regexp {__(clk)?(buf|inv)} $master_name]} {
+    } elseif {[regexp {__((clk)?(buf|inv|dlygate|dlymetal)|clkdlybuf)} $master_name]} {
       set next [$inst findITerm A]
     } else {
       return "none"
