@@ -1,6 +1,6 @@
 # ==============================================================================
 # scan.mk
-# Scan shift simulation of the placed netlist
+# Scan chain check and shift simulation of the placed netlist
 # ==============================================================================
 # Included by the top Makefile from the repository root. Run alone, it takes
 # the layout rules from flow.mk.
@@ -24,7 +24,7 @@ SCAN_LEFS       = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,
 # and the lockup latches. Poppy reads them all in seconds.
 SCAN_PROBE_STEP_VERILATOR ?= 64
 
-.PHONY: scan-check scan-check-poppy scan-check-verilator scan-chains
+.PHONY: scan-check scan-check-poppy scan-check-verilator scan-chains scan-chains-selftest
 
 # ------------------------------------------------------------------------------
 # Netlist and chain list
@@ -50,6 +50,63 @@ $(SCAN_CHAIN_FILES) &: $(SCAN_DEF) $(SCAN_REPORT) $(MACRO_VIEWS) flow/scan_chain
 		|| { rm -f $(SCAN_CHAIN_FILES); exit 1; }
 
 scan-chains: $(SCAN_CHAIN_FILES)
+
+# ------------------------------------------------------------------------------
+# Chain check on broken copies of the DEF
+# ------------------------------------------------------------------------------
+# Each case must fail with its own fault. Two cases turn a lockup latch into
+# a buffer, at the edge of the ungated core branch and where the gated core
+# domain hands over to another clock. The third cuts a nested clock gate off
+# test_mode. DEF escapes the slashes and brackets of that gate's name, so awk
+# matches its pin as a plain string taken from the environment.
+SCAN_SELFTEST        = $(SCAN_BUILD)/selftest
+SCAN_SELFTEST_SCRIPT ?= flow/scan_chains.py
+SCAN_CORE_CLOCK      ?= core_clk
+SCAN_SELFTEST_GATE   ?= u_stream_out/u_unit_gate/u_cell
+
+# Latch between a flop of domain $(1) and the next flop of domain $(2), in
+# the chain list, where "other" is any clock but the core clock
+scan_find_lockup = awk -v first='$(1)' -v second='$(2)' -v core='$(SCAN_CORE_CLOCK)' ' \
+	function matches(domain, wanted) { \
+		return wanted == "other" ? domain != core && domain != core "/gated" : domain == wanted } \
+	$$3 == "lockup" { latch = $$7; before = $$5; next } \
+	$$3 == "flop" { if (latch != "" && matches(before, first) && matches($$5, second)) { print latch; exit } latch = "" }' \
+	$(SCAN_BUILD)/scan_chains.txt
+
+# The latch keeps its place and nets, and becomes a buffer
+scan_latch_to_buffer = sed -e "s/^\( *- $$latch \)sky130_fd_sc_hd__dlxtn_1 /\1sky130_fd_sc_hd__buf_1 /" \
+	-e "s/( $$latch D )/( $$latch A )/" -e "s/( $$latch Q )/( $$latch X )/" -e "s/ ( $$latch GATE_N )//" \
+	$(SCAN_DEF) > $(SCAN_SELFTEST)/$(1).def
+
+scan_selftest_check = python3 $(SCAN_SELFTEST_SCRIPT) --def $(SCAN_SELFTEST)/$(1).def --report $(SCAN_REPORT) \
+	$(addprefix --lef ,$(SCAN_LEFS)) --list $(SCAN_SELFTEST)/$(1).txt --include $(SCAN_SELFTEST)/$(1).svh \
+	> $(SCAN_SELFTEST)/$(1).log \
+	&& { echo "FAIL scan-chains-selftest: the $(1) case passed the chain check"; exit 1; }; \
+	grep -m 1 -E '^fault  $(2)' $(SCAN_SELFTEST)/$(1).log \
+	|| { echo "FAIL scan-chains-selftest: the $(1) case failed on another fault"; \
+	     grep -m 3 '^fault' $(SCAN_SELFTEST)/$(1).log; exit 1; }
+
+scan_core_domain = \($(SCAN_CORE_CLOCK)(/gated)?\)
+
+scan-chains-selftest: $(SCAN_CHAIN_FILES)
+	rm -rf $(SCAN_SELFTEST)
+	mkdir -p $(SCAN_SELFTEST)
+	latch=$$($(call scan_find_lockup,$(SCAN_CORE_CLOCK),$(SCAN_CORE_CLOCK)/gated)); \
+	test -z "$$latch" && latch=$$($(call scan_find_lockup,$(SCAN_CORE_CLOCK)/gated,$(SCAN_CORE_CLOCK))); \
+	test -n "$$latch" || { echo "FAIL scan-chains-selftest: no lockup latch at the ungated core branch"; exit 1; }; \
+	$(call scan_latch_to_buffer,branch); \
+	$(call scan_selftest_check,branch,chain [0-9]+: no lockup between .* $(scan_core_domain) and .* $(scan_core_domain))
+	latch=$$($(call scan_find_lockup,$(SCAN_CORE_CLOCK)/gated,other)); \
+	test -n "$$latch" || { echo "FAIL scan-chains-selftest: no lockup latch from the gated core domain"; exit 1; }; \
+	$(call scan_latch_to_buffer,clock); \
+	$(call scan_selftest_check,clock,chain [0-9]+: no lockup between .* \($(SCAN_CORE_CLOCK)/gated\) and )
+	FROM="( $$(echo '$(SCAN_SELFTEST_GATE)' | sed 's|[][/]|\\&|g') SCE )" awk \
+		'{ at = index($$0, ENVIRON["FROM"]); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(ENVIRON["FROM"])) } 1' \
+		$(SCAN_DEF) > $(SCAN_SELFTEST)/gate.def
+	! cmp -s $(SCAN_DEF) $(SCAN_SELFTEST)/gate.def \
+		|| { echo "FAIL scan-chains-selftest: no SCE pin of $(SCAN_SELFTEST_GATE) in $(SCAN_DEF)"; exit 1; }
+	$(call scan_selftest_check,gate,clock gate $(SCAN_SELFTEST_GATE) is not held open by test_mode)
+	@echo "PASS scan-chains-selftest: the chain check refused the branch, clock and gate cases"
 
 # ------------------------------------------------------------------------------
 # Four-state run
