@@ -37,6 +37,7 @@ help:
 	@echo "make reset-check   four-state reset simulation of the top"
 	@echo "make clock-stop    clock-stop simulation against the model"
 	@echo "make scan-check    scan shift simulation of the placed netlist"
+	@echo "make scan-chains-selftest  scan chain check on broken copies of the placed DEF"
 	@echo "make cts, grt, route, finish, gds   later layout stages"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of the signed-off block"
 	@echo "make liberty-check the slow timing model read back against the port budgets"
@@ -202,5 +203,5 @@ unit-picture: $(RESULTS)/3_place.def flow/unit_picture.py
 # The flow runs through detailed placement, the checks that need the placed
 # design follow it.
 .PHONY: test
-test: model-check unit bench reset-check clock-stop place equivalence early-check
+test: model-check unit bench gate-check reset-check clock-stop place equivalence early-check
 	@echo "make test: all steps passed"
