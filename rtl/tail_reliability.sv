@@ -16,7 +16,8 @@ module tail_reliability
 
   output logic                  ready,
   output logic [REL_W-1:0]      rel_last,
-  output logic [REL_W-1:0]      rel_second
+  output logic [REL_W-1:0]      rel_second,
+  output logic                  active
 );
 
   localparam logic [REL_W-1:0] REL_MAX = '1;
@@ -141,5 +142,24 @@ module tail_reliability
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Activity
+  // --------------------------------------------------------------------------
+  // The metric select, the distance and the outputs trail the sequence by
+  // up to three cycles on free-running loads, and active stays high until
+  // settled is all ones. It clears to zero, the value that simulators
+  // without a reset edge start from.
+  logic [2:0] settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= '0;
+    end else begin
+      settled <= {settled[1:0], !(start | clear | busy)};
+    end
+  end
+
+  assign active = start | clear | busy | !(&settled);
 
 endmodule

@@ -70,13 +70,28 @@ module traceback
   endfunction
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+  // Every register of the unit runs on unit_clk, the survivor macros on clk
+  // behind their own port gates.
+  logic unit_enable;
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
+  // ==========================================================================
   // Burst registers
   // ==========================================================================
   logic [9:0] last_symbol;
   logic [9:0] second_last_symbol;
   logic       apsk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_symbol        <= '0;
       second_last_symbol <= '0;
@@ -96,7 +111,7 @@ module traceback
   logic [63:0] surv_wr_data;
   logic [7:0]  entry_wr_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       surv_we <= 1'b0;
     end else begin
@@ -104,7 +119,7 @@ module traceback
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (dec_valid) begin
       surv_wr_addr  <= dec_index[7:0];
       surv_wr_data  <= dec_word;
@@ -126,7 +141,7 @@ module traceback
   // symbol k before the decision of k-1 arrives.
   assign look_ahead_block = 5'(({1'b0, received} + 11'(dec_valid) + 11'd2) >> 6);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       received      <= '0;
       write_pointer <= '0;
@@ -186,9 +201,10 @@ module traceback
   logic             tail_ready;
   logic [REL_W-1:0] rel_last;
   logic [REL_W-1:0] rel_second;
+  logic             tail_active;
 
   reliability_store u_reliability_store (
-    .clk     (clk),
+    .clk     (unit_clk),
     .wr_en   (surv_we),
     .wr_addr (surv_wr_addr),
     .wr_data (entry_wr_data),
@@ -198,7 +214,7 @@ module traceback
   );
 
   tail_reliability u_tail_reliability (
-    .clk         (clk),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
     .clear       (eq_start),
     .start       (dec_valid & dec_last),
@@ -206,7 +222,8 @@ module traceback
     .final_state (dec_best_state),
     .ready       (tail_ready),
     .rel_last    (rel_last),
-    .rel_second  (rel_second)
+    .rel_second  (rel_second),
+    .active      (tail_active)
   );
 
   // ==========================================================================
@@ -224,6 +241,7 @@ module traceback
   phase_t     phase;
   logic [2:0] block;
   plan_t      plan;
+  plan_t      next_plan;
   logic [9:0] trace_pointer;
   logic       training;
   logic       issue;
@@ -255,8 +273,9 @@ module traceback
   assign training   = trace_pointer > plan.last;
   assign issue      = phase == WALK && (training || rev_free);
   assign pipe_empty = !s1_valid && !s2_valid && !s3_valid && !rev_we;
+  assign next_plan  = block_plan(block, last_symbol);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase          <= IDLE;
       block          <= '0;
@@ -279,7 +298,7 @@ module traceback
 
       case (phase)
         PLAN_BLOCK: begin
-          plan  <= block_plan(block, last_symbol);
+          plan  <= next_plan;
           phase <= WAIT_START;
         end
 
@@ -321,7 +340,7 @@ module traceback
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_done <= 1'b0;
     end else begin
@@ -334,7 +353,7 @@ module traceback
   // ==========================================================================
   // Stage 1 drives the macros' read port, stage 2 the store's read address.
   // Survivor word and store entry both land at stage 3.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_load  <= 1'b0;
@@ -359,7 +378,7 @@ module traceback
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     s1_decode      <= !training;
     s1_tail_last   <= trace_pointer == last_symbol;
     s1_tail_second <= trace_pointer == second_last_symbol;
@@ -385,7 +404,7 @@ module traceback
   // Macro read data is valid after the falling edge
   logic [63:0] word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (s2_valid) begin
       word <= read_data;
     end
@@ -418,7 +437,7 @@ module traceback
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (s3_load) begin
       path_state  <= entry[7:4];
       state_back1 <= entry[7:4];
@@ -430,7 +449,7 @@ module traceback
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rev_we <= 1'b0;
     end else if (eq_start) begin
@@ -440,10 +459,82 @@ module traceback
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     rev_addr <= s3_symbol;
     rev_data <= {symbol_value, reliability};
   end
+
+  // ==========================================================================
+  // Unit clock enable
+  // ==========================================================================
+  // start_written and above_block hold write_pointer > plan.start and
+  // trace_pointer > plan.last. They load from next-state values, so that the
+  // enable needs no comparator.
+  logic [9:0] next_write_pointer;
+  logic [9:0] next_start;
+  logic [9:0] next_trace_pointer;
+  logic [9:0] next_last;
+  logic       start_written;
+  logic       above_block;
+
+  assign next_write_pointer = write_pointer + 10'(surv_we);
+  assign next_start         = phase == PLAN_BLOCK ? next_plan.start : plan.start;
+  assign next_last          = phase == PLAN_BLOCK ? next_plan.last : plan.last;
+
+  always_comb begin
+    if (phase == LOAD_START) begin
+      next_trace_pointer = plan.start;
+    end else if (issue) begin
+      next_trace_pointer = trace_pointer - 10'd1;
+    end else begin
+      next_trace_pointer = trace_pointer;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_written <= 1'b0;
+      above_block   <= 1'b0;
+    end else if (eq_start) begin
+      start_written <= 1'b0;
+      above_block   <= 1'b0;
+    end else begin
+      start_written <= next_write_pointer > next_start;
+      above_block   <= next_trace_pointer > next_last;
+    end
+  end
+
+  // Loads of the control registers
+  logic start_go;
+  logic walk_go;
+  logic flush_go;
+
+  assign start_go = phase == WAIT_START && start_written && (!plan.needs_tail || tail_ready);
+  assign walk_go  = phase == WALK && (above_block || rev_free);
+  assign flush_go = phase == FLUSH && rev_free;
+
+  // The stage tags and the output byte follow trace_pointer, plan and phase
+  // on free-running loads, up to four cycles later. The clock runs until
+  // trace_settled is all ones. It clears to zero, the value that simulators
+  // without a reset edge start from, so the first four edges always pass.
+  logic       trace_load;
+  logic [3:0] trace_settled;
+
+  assign trace_load = eq_start || phase == PLAN_BLOCK || phase == LOAD_START || walk_go;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_settled <= '0;
+    end else begin
+      trace_settled <= {trace_settled[2:0], !trace_load};
+    end
+  end
+
+  // The write pointer and the store load one cycle after dec_valid, and
+  // dec_allow one cycle after rev_block_done.
+  assign unit_enable = dec_valid || surv_we || tail_active ||
+                       trace_load || !(&trace_settled) ||
+                       start_go || flush_go || rev_block_done || eq_done;
 
   // ==========================================================================
   // Protocol checks
@@ -462,6 +553,13 @@ module traceback
   // Bytes and block ends only while the reversal buffer is free
   assert property (@(posedge clk) disable iff (!rst_n)
     (rev_we || rev_block_done) |-> rev_free);
+
+  // The copies in the enable equal the comparisons they stand for. rst_n
+  // as the antecedent passes the unknown reset at power-up.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |-> start_written == (write_pointer > plan.start));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |-> above_block == training);
 `endif
 
 endmodule

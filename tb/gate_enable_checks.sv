@@ -873,6 +873,590 @@ module gate_enable_checks (input logic core_reset_n);
     g24_reset_seen = 1'b0;
   end
 
+// ----------------------------------------------------------------------------
+  // u_traceback.u_unit_gate: 2639 register bits, 1 memories, 0 SRAM ports
+  // ----------------------------------------------------------------------------
+  initial force u_traceback.u_unit_gate.u_cell.GATE = 1'b1;
+
+  longint g25_edges;
+  longint g25_closed;
+  bit     g25_armed;
+  bit     g25_was_closed;
+  bit     g25_reset_seen;
+
+  // A core reset clears registers behind a closed gate, so the edges around
+  // it are not compared.
+  always @(negedge core_reset_n) g25_reset_seen = 1'b1;
+  logic [0:0] g25_r0;
+  logic [0:0] g25_r0_before;
+  assign g25_r0 = u_traceback.above_block;
+  logic [0:0] g25_r1;
+  logic [0:0] g25_r1_before;
+  assign g25_r1 = u_traceback.apsk;
+  logic [2:0] g25_r2;
+  logic [2:0] g25_r2_before;
+  assign g25_r2 = u_traceback.block;
+  logic [0:0] g25_r3;
+  logic [0:0] g25_r3_before;
+  assign g25_r3 = u_traceback.dec_allow;
+  logic [3:0] g25_r4;
+  logic [3:0] g25_r4_before;
+  assign g25_r4 = u_traceback.decoded;
+  logic [7:0] g25_r5;
+  logic [7:0] g25_r5_before;
+  assign g25_r5 = u_traceback.u_reliability_store.rd_addr;
+  logic [7:0] g25_r6;
+  logic [7:0] g25_r6_before;
+  assign g25_r6 = u_traceback.u_reliability_store.wr_data;
+  logic [0:0] g25_r7;
+  logic [0:0] g25_r7_before;
+  assign g25_r7 = u_traceback.eq_done;
+  logic [9:0] g25_r8;
+  logic [9:0] g25_r8_before;
+  assign g25_r8 = u_traceback.last_symbol;
+  logic [3:0] g25_r9;
+  logic [3:0] g25_r9_before;
+  assign g25_r9 = u_traceback.path_state;
+  logic [2:0] g25_r10;
+  logic [2:0] g25_r10_before;
+  assign g25_r10 = u_traceback.phase;
+  logic [28:0] g25_r11;
+  logic [28:0] g25_r11_before;
+  assign g25_r11 = u_traceback.plan;
+  logic [9:0] g25_r12;
+  logic [9:0] g25_r12_before;
+  assign g25_r12 = u_traceback.received;
+  logic [5:0] g25_r13;
+  logic [5:0] g25_r13_before;
+  assign g25_r13 = u_traceback.rev_addr;
+  logic [0:0] g25_r14;
+  logic [0:0] g25_r14_before;
+  assign g25_r14 = u_traceback.rev_block_done;
+  logic [0:0] g25_r15;
+  logic [0:0] g25_r15_before;
+  assign g25_r15 = u_traceback.rev_block_last;
+  logic [6:0] g25_r16;
+  logic [6:0] g25_r16_before;
+  assign g25_r16 = u_traceback.rev_block_len;
+  logic [7:0] g25_r17;
+  logic [7:0] g25_r17_before;
+  assign g25_r17 = u_traceback.rev_data;
+  logic [0:0] g25_r18;
+  logic [0:0] g25_r18_before;
+  assign g25_r18 = u_traceback.rev_we;
+  logic [0:0] g25_r19;
+  logic [0:0] g25_r19_before;
+  assign g25_r19 = u_traceback.s1_decode;
+  logic [7:0] g25_r20;
+  logic [7:0] g25_r20_before;
+  assign g25_r20 = u_traceback.s1_entry_addr;
+  logic [0:0] g25_r21;
+  logic [0:0] g25_r21_before;
+  assign g25_r21 = u_traceback.s1_load;
+  logic [7:0] g25_r22;
+  logic [7:0] g25_r22_before;
+  assign g25_r22 = u_traceback.u_surv0.rd_addr;
+  logic [0:0] g25_r23;
+  logic [0:0] g25_r23_before;
+  assign g25_r23 = u_traceback.s1_tail_last;
+  logic [0:0] g25_r24;
+  logic [0:0] g25_r24_before;
+  assign g25_r24 = u_traceback.s1_tail_second;
+  logic [0:0] g25_r25;
+  logic [0:0] g25_r25_before;
+  assign g25_r25 = u_traceback.u_surv0.u_read_gate.enable;
+  logic [0:0] g25_r26;
+  logic [0:0] g25_r26_before;
+  assign g25_r26 = u_traceback.s2_decode;
+  logic [0:0] g25_r27;
+  logic [0:0] g25_r27_before;
+  assign g25_r27 = u_traceback.s2_load;
+  logic [5:0] g25_r28;
+  logic [5:0] g25_r28_before;
+  assign g25_r28 = u_traceback.s2_symbol;
+  logic [0:0] g25_r29;
+  logic [0:0] g25_r29_before;
+  assign g25_r29 = u_traceback.s2_tail_last;
+  logic [0:0] g25_r30;
+  logic [0:0] g25_r30_before;
+  assign g25_r30 = u_traceback.s2_tail_second;
+  logic [0:0] g25_r31;
+  logic [0:0] g25_r31_before;
+  assign g25_r31 = u_traceback.s2_valid;
+  logic [0:0] g25_r32;
+  logic [0:0] g25_r32_before;
+  assign g25_r32 = u_traceback.s3_decode;
+  logic [0:0] g25_r33;
+  logic [0:0] g25_r33_before;
+  assign g25_r33 = u_traceback.s3_load;
+  logic [5:0] g25_r34;
+  logic [5:0] g25_r34_before;
+  assign g25_r34 = u_traceback.s3_symbol;
+  logic [0:0] g25_r35;
+  logic [0:0] g25_r35_before;
+  assign g25_r35 = u_traceback.s3_tail_last;
+  logic [0:0] g25_r36;
+  logic [0:0] g25_r36_before;
+  assign g25_r36 = u_traceback.s3_tail_second;
+  logic [0:0] g25_r37;
+  logic [0:0] g25_r37_before;
+  assign g25_r37 = u_traceback.s3_valid;
+  logic [9:0] g25_r38;
+  logic [9:0] g25_r38_before;
+  assign g25_r38 = u_traceback.second_last_symbol;
+  logic [0:0] g25_r39;
+  logic [0:0] g25_r39_before;
+  assign g25_r39 = u_traceback.start_written;
+  logic [3:0] g25_r40;
+  logic [3:0] g25_r40_before;
+  assign g25_r40 = u_traceback.state_back1;
+  logic [3:0] g25_r41;
+  logic [3:0] g25_r41_before;
+  assign g25_r41 = u_traceback.state_back2;
+  logic [0:0] g25_r42;
+  logic [0:0] g25_r42_before;
+  assign g25_r42 = u_traceback.u_surv0.u_write_gate.enable;
+  logic [7:0] g25_r43;
+  logic [7:0] g25_r43_before;
+  assign g25_r43 = u_traceback.u_surv0.wr_addr;
+  logic [31:0] g25_r44;
+  logic [31:0] g25_r44_before;
+  assign g25_r44 = u_traceback.u_surv0.wr_data;
+  logic [31:0] g25_r45;
+  logic [31:0] g25_r45_before;
+  assign g25_r45 = u_traceback.u_surv1.wr_data;
+  logic [9:0] g25_r46;
+  logic [9:0] g25_r46_before;
+  assign g25_r46 = u_traceback.trace_pointer;
+  logic [3:0] g25_r47;
+  logic [3:0] g25_r47_before;
+  assign g25_r47 = u_traceback.trace_settled;
+  logic [7:0] g25_r48;
+  logic [7:0] g25_r48_before;
+  assign g25_r48 = u_traceback.u_reliability_store.rd_data;
+  logic [0:0] g25_r49;
+  logic [0:0] g25_r49_before;
+  assign g25_r49 = u_traceback.u_tail_reliability.best_loading;
+  logic [11:0] g25_r50;
+  logic [11:0] g25_r50_before;
+  assign g25_r50 = u_traceback.u_tail_reliability.best_metric;
+  logic [3:0] g25_r51;
+  logic [3:0] g25_r51_before;
+  assign g25_r51 = u_traceback.u_tail_reliability.best_state;
+  logic [0:0] g25_r52;
+  logic [0:0] g25_r52_before;
+  assign g25_r52 = u_traceback.u_tail_reliability.busy;
+  logic [11:0] g25_r53;
+  logic [11:0] g25_r53_before;
+  assign g25_r53 = u_traceback.u_tail_reliability.candidate;
+  logic [3:0] g25_r54;
+  logic [3:0] g25_r54_before;
+  assign g25_r54 = u_traceback.u_tail_reliability.candidate_state;
+  logic [0:0] g25_r55;
+  logic [0:0] g25_r55_before;
+  assign g25_r55 = u_traceback.u_tail_reliability.candidate_valid;
+  logic [3:0] g25_r56;
+  logic [3:0] g25_r56_before;
+  assign g25_r56 = u_traceback.u_tail_reliability.distance;
+  logic [3:0] g25_r57;
+  logic [3:0] g25_r57_before;
+  assign g25_r57 = u_traceback.u_tail_reliability.distance_state;
+  logic [0:0] g25_r58;
+  logic [0:0] g25_r58_before;
+  assign g25_r58 = u_traceback.u_tail_reliability.distance_valid;
+  logic [191:0] g25_r59;
+  logic [191:0] g25_r59_before;
+  assign g25_r59 = u_traceback.u_tail_reliability.metric;
+  logic [0:0] g25_r60;
+  logic [0:0] g25_r60_before;
+  assign g25_r60 = u_traceback.u_tail_reliability.picking;
+  logic [0:0] g25_r61;
+  logic [0:0] g25_r61_before;
+  assign g25_r61 = u_traceback.u_tail_reliability.ready;
+  logic [3:0] g25_r62;
+  logic [3:0] g25_r62_before;
+  assign g25_r62 = u_traceback.u_tail_reliability.rel_last;
+  logic [3:0] g25_r63;
+  logic [3:0] g25_r63_before;
+  assign g25_r63 = u_traceback.u_tail_reliability.rel_second;
+  logic [2:0] g25_r64;
+  logic [2:0] g25_r64_before;
+  assign g25_r64 = u_traceback.u_tail_reliability.settled;
+  logic [3:0] g25_r65;
+  logic [3:0] g25_r65_before;
+  assign g25_r65 = u_traceback.u_tail_reliability.state_index;
+  logic [63:0] g25_r66;
+  logic [63:0] g25_r66_before;
+  assign g25_r66 = u_traceback.word;
+  logic [9:0] g25_r67;
+  logic [9:0] g25_r67_before;
+  assign g25_r67 = u_traceback.write_pointer;
+  logic [2047:0] g25_m0;
+  logic [2047:0] g25_m0_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_traceback.u_reliability_store.entry, 1); i0 <= $high(u_traceback.u_reliability_store.entry, 1); i0++) begin
+      g25_m0[position +: $bits(u_traceback.u_reliability_store.entry[i0])] = u_traceback.u_reliability_store.entry[i0];
+      position += $bits(u_traceback.u_reliability_store.entry[i0]);
+    end
+  end
+
+  always @(posedge u_traceback.u_unit_gate.clk) begin
+    if (g25_armed && g25_was_closed && !g25_reset_seen && core_reset_n) begin
+      if ((g25_r0[0] != g25_r0_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.above_block changed at an edge with the enable low");
+      end
+      if ((g25_r1[0] != g25_r1_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.apsk changed at an edge with the enable low");
+      end
+      if ((g25_r2[2:0] != g25_r2_before[2:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.block changed at an edge with the enable low");
+      end
+      if ((g25_r3[0] != g25_r3_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.dec_allow changed at an edge with the enable low");
+      end
+      if ((g25_r4[3:0] != g25_r4_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.decoded changed at an edge with the enable low");
+      end
+      if ((g25_r5[7:0] != g25_r5_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.rd_addr changed at an edge with the enable low");
+      end
+      if ((g25_r6[7:0] != g25_r6_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.wr_data changed at an edge with the enable low");
+      end
+      if ((g25_r7[0] != g25_r7_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.eq_done changed at an edge with the enable low");
+      end
+      if ((g25_r8[9:0] != g25_r8_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.last_symbol changed at an edge with the enable low");
+      end
+      if ((g25_r9[3:0] != g25_r9_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.path_state changed at an edge with the enable low");
+      end
+      if ((g25_r10[2:0] != g25_r10_before[2:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.phase changed at an edge with the enable low");
+      end
+      if ((g25_r11[28:0] != g25_r11_before[28:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.plan changed at an edge with the enable low");
+      end
+      if ((g25_r12[9:0] != g25_r12_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.received changed at an edge with the enable low");
+      end
+      if ((g25_r13[5:0] != g25_r13_before[5:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_addr changed at an edge with the enable low");
+      end
+      if ((g25_r14[0] != g25_r14_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_block_done changed at an edge with the enable low");
+      end
+      if ((g25_r15[0] != g25_r15_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_block_last changed at an edge with the enable low");
+      end
+      if ((g25_r16[6:0] != g25_r16_before[6:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_block_len changed at an edge with the enable low");
+      end
+      if ((g25_r17[7:0] != g25_r17_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_data changed at an edge with the enable low");
+      end
+      if ((g25_r18[0] != g25_r18_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_we changed at an edge with the enable low");
+      end
+      if ((g25_r19[0] != g25_r19_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_decode changed at an edge with the enable low");
+      end
+      if ((g25_r20[7:0] != g25_r20_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_entry_addr changed at an edge with the enable low");
+      end
+      if ((g25_r21[0] != g25_r21_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_load changed at an edge with the enable low");
+      end
+      if ((g25_r22[7:0] != g25_r22_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.rd_addr changed at an edge with the enable low");
+      end
+      if ((g25_r23[0] != g25_r23_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_tail_last changed at an edge with the enable low");
+      end
+      if ((g25_r24[0] != g25_r24_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_tail_second changed at an edge with the enable low");
+      end
+      if ((g25_r25[0] != g25_r25_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.u_read_gate.enable changed at an edge with the enable low");
+      end
+      if ((g25_r26[0] != g25_r26_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_decode changed at an edge with the enable low");
+      end
+      if ((g25_r27[0] != g25_r27_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_load changed at an edge with the enable low");
+      end
+      if ((g25_r28[5:0] != g25_r28_before[5:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_symbol changed at an edge with the enable low");
+      end
+      if ((g25_r29[0] != g25_r29_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_tail_last changed at an edge with the enable low");
+      end
+      if ((g25_r30[0] != g25_r30_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_tail_second changed at an edge with the enable low");
+      end
+      if ((g25_r31[0] != g25_r31_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_valid changed at an edge with the enable low");
+      end
+      if ((g25_r32[0] != g25_r32_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_decode changed at an edge with the enable low");
+      end
+      if ((g25_r33[0] != g25_r33_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_load changed at an edge with the enable low");
+      end
+      if ((g25_r34[5:0] != g25_r34_before[5:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_symbol changed at an edge with the enable low");
+      end
+      if ((g25_r35[0] != g25_r35_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_tail_last changed at an edge with the enable low");
+      end
+      if ((g25_r36[0] != g25_r36_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_tail_second changed at an edge with the enable low");
+      end
+      if ((g25_r37[0] != g25_r37_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_valid changed at an edge with the enable low");
+      end
+      if ((g25_r38[9:0] != g25_r38_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.second_last_symbol changed at an edge with the enable low");
+      end
+      if ((g25_r39[0] != g25_r39_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.start_written changed at an edge with the enable low");
+      end
+      if ((g25_r40[3:0] != g25_r40_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.state_back1 changed at an edge with the enable low");
+      end
+      if ((g25_r41[3:0] != g25_r41_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.state_back2 changed at an edge with the enable low");
+      end
+      if ((g25_r42[0] != g25_r42_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.u_write_gate.enable changed at an edge with the enable low");
+      end
+      if ((g25_r43[7:0] != g25_r43_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.wr_addr changed at an edge with the enable low");
+      end
+      if ((g25_r44[31:0] != g25_r44_before[31:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.wr_data changed at an edge with the enable low");
+      end
+      if ((g25_r45[31:0] != g25_r45_before[31:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv1.wr_data changed at an edge with the enable low");
+      end
+      if ((g25_r46[9:0] != g25_r46_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.trace_pointer changed at an edge with the enable low");
+      end
+      if ((g25_r47[3:0] != g25_r47_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.trace_settled changed at an edge with the enable low");
+      end
+      if ((g25_r48[7:0] != g25_r48_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.rd_data changed at an edge with the enable low");
+      end
+      if ((g25_r49[0] != g25_r49_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.best_loading changed at an edge with the enable low");
+      end
+      if ((g25_r50[11:0] != g25_r50_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.best_metric changed at an edge with the enable low");
+      end
+      if ((g25_r51[3:0] != g25_r51_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.best_state changed at an edge with the enable low");
+      end
+      if ((g25_r52[0] != g25_r52_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.busy changed at an edge with the enable low");
+      end
+      if ((g25_r53[11:0] != g25_r53_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.candidate changed at an edge with the enable low");
+      end
+      if ((g25_r54[3:0] != g25_r54_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.candidate_state changed at an edge with the enable low");
+      end
+      if ((g25_r55[0] != g25_r55_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.candidate_valid changed at an edge with the enable low");
+      end
+      if ((g25_r56[3:0] != g25_r56_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.distance changed at an edge with the enable low");
+      end
+      if ((g25_r57[3:0] != g25_r57_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.distance_state changed at an edge with the enable low");
+      end
+      if ((g25_r58[0] != g25_r58_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.distance_valid changed at an edge with the enable low");
+      end
+      if ((g25_r59[191:0] != g25_r59_before[191:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.metric changed at an edge with the enable low");
+      end
+      if ((g25_r60[0] != g25_r60_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.picking changed at an edge with the enable low");
+      end
+      if ((g25_r61[0] != g25_r61_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.ready changed at an edge with the enable low");
+      end
+      if ((g25_r62[3:0] != g25_r62_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.rel_last changed at an edge with the enable low");
+      end
+      if ((g25_r63[3:0] != g25_r63_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.rel_second changed at an edge with the enable low");
+      end
+      if ((g25_r64[2:0] != g25_r64_before[2:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.settled changed at an edge with the enable low");
+      end
+      if ((g25_r65[3:0] != g25_r65_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.state_index changed at an edge with the enable low");
+      end
+      if ((g25_r66[63:0] != g25_r66_before[63:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.word changed at an edge with the enable low");
+      end
+      if ((g25_r67[9:0] != g25_r67_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.write_pointer changed at an edge with the enable low");
+      end
+      if ((g25_m0 != g25_m0_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.entry changed at an edge with the enable low");
+      end
+    end
+    g25_edges++;
+    if (!u_traceback.u_unit_gate.enable) g25_closed++;
+    g25_was_closed = !u_traceback.u_unit_gate.enable;
+    g25_armed = core_reset_n;
+    g25_r0_before = g25_r0;
+    g25_r1_before = g25_r1;
+    g25_r2_before = g25_r2;
+    g25_r3_before = g25_r3;
+    g25_r4_before = g25_r4;
+    g25_r5_before = g25_r5;
+    g25_r6_before = g25_r6;
+    g25_r7_before = g25_r7;
+    g25_r8_before = g25_r8;
+    g25_r9_before = g25_r9;
+    g25_r10_before = g25_r10;
+    g25_r11_before = g25_r11;
+    g25_r12_before = g25_r12;
+    g25_r13_before = g25_r13;
+    g25_r14_before = g25_r14;
+    g25_r15_before = g25_r15;
+    g25_r16_before = g25_r16;
+    g25_r17_before = g25_r17;
+    g25_r18_before = g25_r18;
+    g25_r19_before = g25_r19;
+    g25_r20_before = g25_r20;
+    g25_r21_before = g25_r21;
+    g25_r22_before = g25_r22;
+    g25_r23_before = g25_r23;
+    g25_r24_before = g25_r24;
+    g25_r25_before = g25_r25;
+    g25_r26_before = g25_r26;
+    g25_r27_before = g25_r27;
+    g25_r28_before = g25_r28;
+    g25_r29_before = g25_r29;
+    g25_r30_before = g25_r30;
+    g25_r31_before = g25_r31;
+    g25_r32_before = g25_r32;
+    g25_r33_before = g25_r33;
+    g25_r34_before = g25_r34;
+    g25_r35_before = g25_r35;
+    g25_r36_before = g25_r36;
+    g25_r37_before = g25_r37;
+    g25_r38_before = g25_r38;
+    g25_r39_before = g25_r39;
+    g25_r40_before = g25_r40;
+    g25_r41_before = g25_r41;
+    g25_r42_before = g25_r42;
+    g25_r43_before = g25_r43;
+    g25_r44_before = g25_r44;
+    g25_r45_before = g25_r45;
+    g25_r46_before = g25_r46;
+    g25_r47_before = g25_r47;
+    g25_r48_before = g25_r48;
+    g25_r49_before = g25_r49;
+    g25_r50_before = g25_r50;
+    g25_r51_before = g25_r51;
+    g25_r52_before = g25_r52;
+    g25_r53_before = g25_r53;
+    g25_r54_before = g25_r54;
+    g25_r55_before = g25_r55;
+    g25_r56_before = g25_r56;
+    g25_r57_before = g25_r57;
+    g25_r58_before = g25_r58;
+    g25_r59_before = g25_r59;
+    g25_r60_before = g25_r60;
+    g25_r61_before = g25_r61;
+    g25_r62_before = g25_r62;
+    g25_r63_before = g25_r63;
+    g25_r64_before = g25_r64;
+    g25_r65_before = g25_r65;
+    g25_r66_before = g25_r66;
+    g25_r67_before = g25_r67;
+    g25_m0_before = g25_m0;
+    g25_reset_seen = 1'b0;
+  end
+
   // The summary is asked for by plusarg, because the bench's own last line
   // must stay its verdict.
   final begin
@@ -902,8 +1486,9 @@ module gate_enable_checks (input logic core_reset_n);
       $display("GATE CHECK u_traceback.u_surv0.u_write_gate closed %0d of %0d edges", g22_closed, g22_edges);
       $display("GATE CHECK u_traceback.u_surv1.u_read_gate closed %0d of %0d edges", g23_closed, g23_edges);
       $display("GATE CHECK u_traceback.u_surv1.u_write_gate closed %0d of %0d edges", g24_closed, g24_edges);
+      $display("GATE CHECK u_traceback.u_unit_gate closed %0d of %0d edges", g25_closed, g25_edges);
       if (errors == 0)
-        $display("GATE CHECK PASS 25 gates");
+        $display("GATE CHECK PASS 26 gates");
       else
         $display("GATE CHECK FAIL %0d errors", errors);
     end

@@ -82,11 +82,50 @@ module traceback_tb;
     .test_mode       (1'b0)
   );
 
+  // ==========================================================================
+  // Reference with the unit clock forced open
+  // ==========================================================================
+  logic             open_eq_done;
+  logic             open_dec_allow;
+  logic             open_rev_we;
+  logic [5:0]       open_rev_addr;
+  logic [7:0]       open_rev_data;
+  logic             open_rev_block_done;
+  logic [6:0]       open_rev_block_len;
+  logic             open_rev_block_last;
+
+  traceback u_open (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .eq_start        (eq_start),
+    .n_symbols       (n_symbols),
+    .modulation      (modulation),
+    .eq_done         (open_eq_done),
+    .dec_valid       (dec_valid),
+    .dec_index       (dec_index),
+    .dec_word        (dec_word),
+    .dec_best_state  (dec_best_state),
+    .dec_best_margin (dec_best_margin),
+    .dec_last        (dec_last),
+    .dec_final_pm    (dec_final_pm),
+    .dec_allow       (open_dec_allow),
+    .rev_we          (open_rev_we),
+    .rev_addr        (open_rev_addr),
+    .rev_data        (open_rev_data),
+    .rev_block_done  (open_rev_block_done),
+    .rev_block_len   (open_rev_block_len),
+    .rev_block_last  (open_rev_block_last),
+    .rev_free        (rev_free),
+    .test_mode       (1'b1)
+  );
+
   // The macro model prints every access unless told otherwise. Verilator
   // takes no hierarchical defparam, so its log keeps those lines.
 `ifndef VERILATOR
   defparam u_traceback.u_surv0.u_macro.VERBOSE = 0;
   defparam u_traceback.u_surv1.u_macro.VERBOSE = 0;
+  defparam u_open.u_surv0.u_macro.VERBOSE = 0;
+  defparam u_open.u_surv1.u_macro.VERBOSE = 0;
 `endif
 
   // ==========================================================================
@@ -288,6 +327,101 @@ module traceback_tb;
   endtask
 
   // ==========================================================================
+  // Unit clock enable
+  // ==========================================================================
+  // Both instances start from the same state, so the gated one stays equal
+  // to the open one exactly when its enable covers every load. Every
+  // register of the unit is compared at every edge.
+`define COMPARE_REGISTER(name) \
+  if (u_traceback.name !== u_open.name) begin \
+    fail(`"name differs from the open reference`"); \
+  end
+
+  int running_cycles = 0;
+  int idle_cycles    = 0;
+
+  task automatic compare_registers();
+    `COMPARE_REGISTER(last_symbol)
+    `COMPARE_REGISTER(second_last_symbol)
+    `COMPARE_REGISTER(apsk)
+    `COMPARE_REGISTER(surv_we)
+    `COMPARE_REGISTER(surv_wr_addr)
+    `COMPARE_REGISTER(surv_wr_data)
+    `COMPARE_REGISTER(entry_wr_data)
+    `COMPARE_REGISTER(received)
+    `COMPARE_REGISTER(write_pointer)
+    `COMPARE_REGISTER(dec_allow)
+    `COMPARE_REGISTER(phase)
+    `COMPARE_REGISTER(block)
+    `COMPARE_REGISTER(plan)
+    `COMPARE_REGISTER(trace_pointer)
+    `COMPARE_REGISTER(decoded)
+    `COMPARE_REGISTER(rev_block_done)
+    `COMPARE_REGISTER(rev_block_len)
+    `COMPARE_REGISTER(rev_block_last)
+    `COMPARE_REGISTER(eq_done)
+    `COMPARE_REGISTER(s1_valid)
+    `COMPARE_REGISTER(s1_load)
+    `COMPARE_REGISTER(s1_decode)
+    `COMPARE_REGISTER(s1_tail_last)
+    `COMPARE_REGISTER(s1_tail_second)
+    `COMPARE_REGISTER(s1_symbol)
+    `COMPARE_REGISTER(s1_entry_addr)
+    `COMPARE_REGISTER(s2_valid)
+    `COMPARE_REGISTER(s2_load)
+    `COMPARE_REGISTER(s2_decode)
+    `COMPARE_REGISTER(s2_tail_last)
+    `COMPARE_REGISTER(s2_tail_second)
+    `COMPARE_REGISTER(s2_symbol)
+    `COMPARE_REGISTER(entry_rd_addr)
+    `COMPARE_REGISTER(s3_valid)
+    `COMPARE_REGISTER(s3_load)
+    `COMPARE_REGISTER(s3_decode)
+    `COMPARE_REGISTER(s3_tail_last)
+    `COMPARE_REGISTER(s3_tail_second)
+    `COMPARE_REGISTER(s3_symbol)
+    `COMPARE_REGISTER(word)
+    `COMPARE_REGISTER(path_state)
+    `COMPARE_REGISTER(state_back1)
+    `COMPARE_REGISTER(state_back2)
+    `COMPARE_REGISTER(rev_we)
+    `COMPARE_REGISTER(rev_addr)
+    `COMPARE_REGISTER(rev_data)
+    `COMPARE_REGISTER(start_written)
+    `COMPARE_REGISTER(above_block)
+    `COMPARE_REGISTER(trace_settled)
+    `COMPARE_REGISTER(u_reliability_store.entry)
+    `COMPARE_REGISTER(u_reliability_store.rd_data)
+    `COMPARE_REGISTER(u_tail_reliability.metric)
+    `COMPARE_REGISTER(u_tail_reliability.best_state)
+    `COMPARE_REGISTER(u_tail_reliability.best_metric)
+    `COMPARE_REGISTER(u_tail_reliability.busy)
+    `COMPARE_REGISTER(u_tail_reliability.picking)
+    `COMPARE_REGISTER(u_tail_reliability.best_loading)
+    `COMPARE_REGISTER(u_tail_reliability.state_index)
+    `COMPARE_REGISTER(u_tail_reliability.candidate_valid)
+    `COMPARE_REGISTER(u_tail_reliability.candidate)
+    `COMPARE_REGISTER(u_tail_reliability.candidate_state)
+    `COMPARE_REGISTER(u_tail_reliability.distance)
+    `COMPARE_REGISTER(u_tail_reliability.distance_state)
+    `COMPARE_REGISTER(u_tail_reliability.distance_valid)
+    `COMPARE_REGISTER(u_tail_reliability.ready)
+    `COMPARE_REGISTER(u_tail_reliability.rel_last)
+    `COMPARE_REGISTER(u_tail_reliability.rel_second)
+    `COMPARE_REGISTER(u_tail_reliability.settled)
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      running_cycles++;
+      if (!u_traceback.unit_enable) begin
+        idle_cycles++;
+      end
+      compare_registers();
+    end
+  end
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
   int deadline = BURST_LIMIT;
@@ -438,6 +572,7 @@ module traceback_tb;
       fail("dec_allow never held back a symbol");
     end
     $display("dec_allow held back %0d symbol starts", allow_stalls);
+    $display("unit clock enable low in %0d of %0d cycles", idle_cycles, running_cycles);
 
     if (errors == 0) begin
       $display("PASS traceback_tb: %0d bursts", burst_count);
