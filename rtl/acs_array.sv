@@ -62,6 +62,25 @@ module acs_array
   endfunction
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+  // The enable is the valid of every stage, from the path metric read to the
+  // decision. The data stages load only behind their valid.
+  logic pm_valid;
+  logic slot_valid;
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = rd_valid | pm_valid | bm_valid | acs_valid | slot_valid | dec_valid;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
+  // ==========================================================================
   // Path metric banks
   // ==========================================================================
   logic [PM_W-1:0] pm_bank [2][16];
@@ -80,7 +99,7 @@ module acs_array
   end
 
   // Every path metric starts at zero, so symbol 0 reads zeros
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rd_valid) begin
       for (int u = 0; u < UNITS; u++) begin
         for (int b = 0; b < 4; b++) begin
@@ -96,12 +115,22 @@ module acs_array
   logic [PM_W-1:0] p3_pm      [UNITS][4];
   logic [PM_W-1:0] p3_pm_diff [UNITS][4][4];
 
-  always_ff @(posedge clk) begin
-    for (int u = 0; u < UNITS; u++) begin
-      for (int i = 0; i < 4; i++) begin
-        p3_pm[u][i] <= p2_pm[u][i];
-        for (int j = 0; j < 4; j++) begin
-          p3_pm_diff[u][i][j] <= p2_pm[u][i] - p2_pm[u][j];
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pm_valid <= 1'b0;
+    end else begin
+      pm_valid <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (pm_valid) begin
+      for (int u = 0; u < UNITS; u++) begin
+        for (int i = 0; i < 4; i++) begin
+          p3_pm[u][i] <= p2_pm[u][i];
+          for (int j = 0; j < 4; j++) begin
+            p3_pm_diff[u][i][j] <= p2_pm[u][i] - p2_pm[u][j];
+          end
         end
       end
     end
@@ -162,7 +191,7 @@ module acs_array
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pm_write_en) begin
       for (int u = 0; u < UNITS; u++) begin
         pm_bank[pm_write_bank][select_state[u]] <= select_pm[u];
@@ -180,7 +209,7 @@ module acs_array
   logic [REL_W-1:0]    acs_margin [UNITS];
   logic [63:0]         decision_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       acs_valid <= 1'b0;
     end else begin
@@ -188,23 +217,25 @@ module acs_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    acs_symbol      <= bm_symbol;
-    acs_first_slot  <= bm_slot == '0;
-    acs_last_slot   <= bm_slot == SLOT_W'(SLOTS - 1);
-    acs_last_symbol <= bm_last;
-    for (int u = 0; u < UNITS; u++) begin
-      acs_state[u]  <= select_state[u];
-      acs_choice[u] <= select_choice[u];
-      acs_point[u]  <= select_point[u];
-      acs_pm[u]     <= select_pm[u];
-      acs_margin[u] <= select_margin[u];
+  always_ff @(posedge unit_clk) begin
+    if (bm_valid) begin
+      acs_symbol      <= bm_symbol;
+      acs_first_slot  <= bm_slot == '0;
+      acs_last_slot   <= bm_slot == SLOT_W'(SLOTS - 1);
+      acs_last_symbol <= bm_last;
+      for (int u = 0; u < UNITS; u++) begin
+        acs_state[u]  <= select_state[u];
+        acs_choice[u] <= select_choice[u];
+        acs_point[u]  <= select_point[u];
+        acs_pm[u]     <= select_pm[u];
+        acs_margin[u] <= select_margin[u];
+      end
     end
   end
 
   // Each nibble has its own enable. The front end that the mutation run uses
   // read a left-hand part-select with a variable base as a write to nibble 0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int s = 0; s < 16; s++) begin
       for (int u = 0; u < UNITS; u++) begin
         if (bm_valid && select_state[u] == 4'(s)) begin
@@ -217,7 +248,6 @@ module acs_array
   // ==========================================================================
   // Best state of the slot
   // ==========================================================================
-  logic             slot_valid;
   logic             slot_first;
   logic             slot_last;
   logic [9:0]       slot_symbol;
@@ -226,7 +256,7 @@ module acs_array
   logic [3:0]       slot_best_state;
   logic [REL_W-1:0] slot_best_margin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
     end else begin
@@ -234,7 +264,7 @@ module acs_array
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     logic [PM_W-1:0]  pm;
     logic [3:0]       state;
     logic [REL_W-1:0] margin;
@@ -248,19 +278,37 @@ module acs_array
         margin = acs_margin[u];
       end
     end
-    slot_first       <= acs_first_slot;
-    slot_last        <= acs_last_slot;
-    slot_symbol      <= acs_symbol;
-    slot_last_symbol <= acs_last_symbol;
-    slot_best_pm          <= pm;
-    slot_best_state       <= state;
-    slot_best_margin      <= margin;
+    if (acs_valid) begin
+      slot_first       <= acs_first_slot;
+      slot_last        <= acs_last_slot;
+      slot_symbol      <= acs_symbol;
+      slot_last_symbol <= acs_last_symbol;
+      slot_best_pm     <= pm;
+      slot_best_state  <= state;
+      slot_best_margin <= margin;
+    end
   end
 
+  // --------------------------------------------------------------------------
+  // Decision word
+  // --------------------------------------------------------------------------
   // The word is complete one cycle after the last slot's ACS, before the
-  // next symbol's first nibbles land in it.
-  always_ff @(posedge clk) begin
-    if (acs_valid && acs_last_slot) begin
+  // next symbol's first nibbles land in it. It loads once per symbol, so the
+  // bank has a gate of its own on clk.
+  logic dec_word_load;
+  logic dec_word_clk;
+
+  assign dec_word_load = acs_valid & acs_last_slot;
+
+  clock_gate u_dec_word_gate (
+    .clk         (clk),
+    .enable      (dec_word_load),
+    .test_enable (test_mode),
+    .gclk        (dec_word_clk)
+  );
+
+  always_ff @(posedge dec_word_clk) begin
+    if (dec_word_load) begin
       dec_word <= decision_word;
     end
   end
@@ -275,7 +323,7 @@ module acs_array
 
   assign replace = slot_first || ranks_before(slot_best_pm, slot_best_state, best_pm, best_state);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (slot_valid && replace) begin
       best_pm     <= slot_best_pm;
       best_state  <= slot_best_state;
@@ -283,7 +331,7 @@ module acs_array
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid       <= 1'b0;
       dec_index       <= '0;

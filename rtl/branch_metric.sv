@@ -65,11 +65,21 @@ module branch_metric
   // ==========================================================================
   // Tables
   // ==========================================================================
+  // The tables load once per burst, so they have a gate of their own on clk
+  // and stay out of the unit gate, which is open for most of a burst.
   logic [23:0] table0 [16];
   logic [23:0] table1 [16];
   logic [23:0] table2 [16];
+  logic        table_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (tab_we),
+    .test_enable (test_mode),
+    .gclk        (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (tab_we) begin
       case (tab_sel)
         2'd0:    table0[tab_index] <= tab_data;
@@ -102,7 +112,29 @@ module branch_metric
   assign boundary  = !issue_valid || (issue_slot == SLOT_W'(SLOTS - 1));
   assign start     = hold_full && dec_allow && boundary;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // One term per load: a symbol offered to an empty hold, a held symbol
+  // that dec_allow lets start, a valid in any stage and an ISI bank write.
+  // The data stages load only behind their valid, so they hold while the
+  // tables and the configuration change between bursts.
+  logic p1_valid;
+  logic p2_valid;
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = eq_start | (sym_valid & ~hold_full) | (hold_full & dec_allow) | issue_valid
+                       | p1_valid | p2_valid | bm_valid | acs_valid;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= '0;
       taken        <= '0;
@@ -141,7 +173,7 @@ module branch_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (take) begin
       hold_data <= sym_data;
     end
@@ -153,14 +185,13 @@ module branch_metric
   // ==========================================================================
   // Stage 1: symbol minus reference
   // ==========================================================================
-  logic                 p1_valid;
   logic [SLOT_W-1:0]    p1_slot;
   logic [9:0]           p1_symbol;
   logic                 p1_last;
   logic signed [U_W-1:0] p1_u_i [UNITS][4];
   logic signed [U_W-1:0] p1_u_q [UNITS][4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
     end else begin
@@ -168,20 +199,22 @@ module branch_metric
     end
   end
 
-  always_ff @(posedge clk) begin
-    p1_slot   <= issue_slot;
-    p1_symbol <= issue_symbol;
-    p1_last   <= issue_last;
-    for (int u = 0; u < UNITS; u++) begin
-      for (int pt = 0; pt < 4; pt++) begin
-        logic [1:0]  subset;
-        logic [3:0]  index;
-        logic [23:0] point;
-        subset = 2'(state_at(issue_slot, 1'(u)) >> 2);
-        index  = modulation ? {subset, 2'(pt)} : {1'b0, issue_symbol[0], subset};
-        point        = table0[index];
-        p1_u_i[u][pt] <= U_W'($signed(issue_y[23:12])) - U_W'($signed(point[23:12]));
-        p1_u_q[u][pt] <= U_W'($signed(issue_y[11:0])) - U_W'($signed(point[11:0]));
+  always_ff @(posedge unit_clk) begin
+    if (issue_valid) begin
+      p1_slot   <= issue_slot;
+      p1_symbol <= issue_symbol;
+      p1_last   <= issue_last;
+      for (int u = 0; u < UNITS; u++) begin
+        for (int pt = 0; pt < 4; pt++) begin
+          logic [1:0]  subset;
+          logic [3:0]  index;
+          logic [23:0] point;
+          subset = 2'(state_at(issue_slot, 1'(u)) >> 2);
+          index  = modulation ? {subset, 2'(pt)} : {1'b0, issue_symbol[0], subset};
+          point        = table0[index];
+          p1_u_i[u][pt] <= U_W'($signed(issue_y[23:12])) - U_W'($signed(point[23:12]));
+          p1_u_q[u][pt] <= U_W'($signed(issue_y[11:0])) - U_W'($signed(point[11:0]));
+        end
       end
     end
   end
@@ -221,7 +254,7 @@ module branch_metric
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (isi_write_en) begin
       for (int u = 0; u < UNITS; u++) begin
         isi_i_bank[isi_write_bank][isi_write_state[u]] <= isi_new_i[u];
@@ -234,7 +267,6 @@ module branch_metric
   // ==========================================================================
   // Stage 2: error, magnitude and scaling
   // ==========================================================================
-  logic                 p2_valid;
   logic [SLOT_W-1:0]    p2_slot;
   logic [9:0]           p2_symbol;
   logic                 p2_last;
@@ -256,7 +288,7 @@ module branch_metric
     return (|shifted[E_W-2:V_W]) ? {V_W{1'b1}} : shifted[V_W-1:0];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       p2_valid <= 1'b0;
     end else begin
@@ -272,19 +304,21 @@ module branch_metric
     end
   end
 
-  always_ff @(posedge clk) begin
-    p2_slot   <= p1_slot;
-    p2_symbol <= p1_symbol;
-    p2_last   <= p1_last;
-    for (int u = 0; u < UNITS; u++) begin
-      for (int b = 0; b < 4; b++) begin
-        logic signed [U_W-1:0] isi_i;
-        logic signed [U_W-1:0] isi_q;
-        isi_i = (p1_symbol == '0) ? '0 : isi_i_bank[isi_read_bank][isi_read_state[u][b]];
-        isi_q = (p1_symbol == '0) ? '0 : isi_q_bank[isi_read_bank][isi_read_state[u][b]];
-        for (int pt = 0; pt < 4; pt++) begin
-          p2_v_i[u][b][pt] <= scaled(E_W'(p1_u_i[u][pt]) - E_W'(isi_i), bm_shift);
-          p2_v_q[u][b][pt] <= scaled(E_W'(p1_u_q[u][pt]) - E_W'(isi_q), bm_shift);
+  always_ff @(posedge unit_clk) begin
+    if (p1_valid) begin
+      p2_slot   <= p1_slot;
+      p2_symbol <= p1_symbol;
+      p2_last   <= p1_last;
+      for (int u = 0; u < UNITS; u++) begin
+        for (int b = 0; b < 4; b++) begin
+          logic signed [U_W-1:0] isi_i;
+          logic signed [U_W-1:0] isi_q;
+          isi_i = (p1_symbol == '0) ? '0 : isi_i_bank[isi_read_bank][isi_read_state[u][b]];
+          isi_q = (p1_symbol == '0) ? '0 : isi_q_bank[isi_read_bank][isi_read_state[u][b]];
+          for (int pt = 0; pt < 4; pt++) begin
+            p2_v_i[u][b][pt] <= scaled(E_W'(p1_u_i[u][pt]) - E_W'(isi_i), bm_shift);
+            p2_v_q[u][b][pt] <= scaled(E_W'(p1_u_q[u][pt]) - E_W'(isi_q), bm_shift);
+          end
         end
       end
     end
@@ -321,7 +355,7 @@ module branch_metric
     return (|d[2*V_W-4:BM_W]) ? {BM_W{1'b1}} : d[BM_W-1:0];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bm_valid <= 1'b0;
     end else begin
@@ -330,41 +364,43 @@ module branch_metric
   end
 
   // Ties go to the lower point, so the left pair wins an equal compare
-  always_ff @(posedge clk) begin
-    bm_slot   <= p2_slot;
-    bm_symbol <= p2_symbol;
-    bm_last   <= p2_last;
-    for (int u = 0; u < UNITS; u++) begin
-      for (int b = 0; b < 4; b++) begin
-        logic [BM_W-1:0] metric [4];
-        logic [BM_W-1:0] low;
-        logic [BM_W-1:0] high;
-        logic [1:0]      low_point;
-        logic [1:0]      high_point;
-        for (int pt = 0; pt < 4; pt++) begin
-          metric[pt] = point_metric(p2_v_i[u][b][pt], p2_v_q[u][b][pt]);
-        end
-        low        = metric[0];
-        low_point  = 2'd0;
-        high       = metric[2];
-        high_point = 2'd2;
-        if (metric[1] < metric[0]) begin
-          low       = metric[1];
-          low_point = 2'd1;
-        end
-        if (metric[3] < metric[2]) begin
-          high       = metric[3];
-          high_point = 2'd3;
-        end
-        if (modulation && high < low) begin
-          bm_metric[u][b] <= high;
-          bm_point[u][b]  <= high_point;
-        end else if (modulation) begin
-          bm_metric[u][b] <= low;
-          bm_point[u][b]  <= low_point;
-        end else begin
-          bm_metric[u][b] <= metric[0];
-          bm_point[u][b]  <= 2'd0;
+  always_ff @(posedge unit_clk) begin
+    if (p2_valid) begin
+      bm_slot   <= p2_slot;
+      bm_symbol <= p2_symbol;
+      bm_last   <= p2_last;
+      for (int u = 0; u < UNITS; u++) begin
+        for (int b = 0; b < 4; b++) begin
+          logic [BM_W-1:0] metric [4];
+          logic [BM_W-1:0] low;
+          logic [BM_W-1:0] high;
+          logic [1:0]      low_point;
+          logic [1:0]      high_point;
+          for (int pt = 0; pt < 4; pt++) begin
+            metric[pt] = point_metric(p2_v_i[u][b][pt], p2_v_q[u][b][pt]);
+          end
+          low        = metric[0];
+          low_point  = 2'd0;
+          high       = metric[2];
+          high_point = 2'd2;
+          if (metric[1] < metric[0]) begin
+            low       = metric[1];
+            low_point = 2'd1;
+          end
+          if (metric[3] < metric[2]) begin
+            high       = metric[3];
+            high_point = 2'd3;
+          end
+          if (modulation && high < low) begin
+            bm_metric[u][b] <= high;
+            bm_point[u][b]  <= high_point;
+          end else if (modulation) begin
+            bm_metric[u][b] <= low;
+            bm_point[u][b]  <= low_point;
+          end else begin
+            bm_metric[u][b] <= metric[0];
+            bm_point[u][b]  <= 2'd0;
+          end
         end
       end
     end

@@ -192,6 +192,25 @@ module pilot_estimator
   // Phase 1 metric minus phase 0 metric
   logic signed [21:0] metric_difference;
 
+  // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // The sequencer leaves IDLE for the whole of a burst's estimation and
+  // returns only after the reads, the multiplier and the rounding have
+  // drained. stream_start is the one register that still loads after that,
+  // as it falls in the first IDLE cycle.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = fe_start | stream_start | (state != IDLE);
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
   always_comb begin
     if (pilot == LAST_PREAMBLE) begin
       next_phase_pilot = FIRST_BLOCK;
@@ -211,7 +230,7 @@ module pilot_estimator
   assign in_range = sum0_re[28:13] == {16{sum0_re[28]}} && sum0_im[28:13] == {16{sum0_im[28]}};
   assign sum_zero = sum0_re == '0 && sum0_im == '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       pilot        <= '0;
@@ -400,7 +419,7 @@ module pilot_estimator
   assign estimator_rd_en   = phase_read || frequency_read;
   assign estimator_rd_addr = {pilot[8:0], phase_read ? read_phase : fe_phase};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       flight       <= '0;
       sample_valid <= 1'b0;
@@ -413,7 +432,7 @@ module pilot_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (estimator_rd_en) begin
       read_tag <= '{
         first:    pilot[1:0] == 2'd0,
@@ -424,9 +443,17 @@ module pilot_estimator
         diagonal: cfg.modulation || !pilot[0]
       };
     end
-    flight_tag[0] <= read_tag;
-    flight_tag[1] <= flight_tag[0];
-    sample_tag    <= flight_tag[1];
+
+    // Each tag moves with its read, so the stages hold between reads
+    if (flight[0]) begin
+      flight_tag[0] <= read_tag;
+    end
+    if (flight[1]) begin
+      flight_tag[1] <= flight_tag[0];
+    end
+    if (flight[2]) begin
+      sample_tag <= flight_tag[1];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -464,7 +491,7 @@ module pilot_estimator
   assign conjugate_re       = conjugate_out[27:14];
   assign conjugate_im       = conjugate_out[13:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else if (fe_start) begin
@@ -474,7 +501,7 @@ module pilot_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (sample_valid) begin
       product_re    <= conjugate_re;
       product_im    <= conjugate_im;
@@ -498,7 +525,7 @@ module pilot_estimator
 
   assign phase_pass = state == PHASE || state == PHASE_DRAIN;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_done <= 1'b0;
     end else if (fe_start) begin
@@ -508,7 +535,7 @@ module pilot_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (product_valid && phase_pass) begin
       group_re    <= product_first ? 16'(product_re) : group_re + 16'(product_re);
       group_im    <= product_first ? 16'(product_im) : group_im + 16'(product_im);
@@ -523,7 +550,7 @@ module pilot_estimator
   assign group_magnitude = group_re_folded + group_im_folded
                            + 22'(group_re[15]) + 22'(group_im[15]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (fe_start) begin
       metric_difference <= '0;
     end else if (group_done) begin
@@ -551,7 +578,7 @@ module pilot_estimator
   assign later_re = halve(product_re);
   assign later_im = halve(product_im);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (sample_valid && !phase_pass) begin
       earlier_re <= later_re;
       earlier_im <= later_im;
@@ -664,7 +691,7 @@ module pilot_estimator
   // A fit symbol is held by the derotator until its last product issues.
   assign fit_ready = fit_count == 3'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_count <= '0;
       fit_count  <= '0;
@@ -720,7 +747,7 @@ module pilot_estimator
   logic signed [28:0] total;
   logic               clear_sums;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid  <= 1'b0;
       multiply_valid <= 1'b0;
@@ -733,7 +760,7 @@ module pilot_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (issue_valid) begin
       operand_a      <= issue_a;
       operand_b      <= issue_b;
@@ -771,7 +798,7 @@ module pilot_estimator
                       || state == FIT_START;
 
   // Accumulators, sum 0 also holds D during normalisation
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (clear_sums) begin
       sum0_re <= '0;
       sum0_im <= '0;
@@ -852,7 +879,7 @@ module pilot_estimator
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       round_request <= 1'b0;
       clip_valid    <= 1'b0;
@@ -873,11 +900,21 @@ module pilot_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
-    round_tap    <= state == TAP;
-    round_source <= state == TAP ? table_number : 2'd0;
-    clip_tap     <= round_tap;
+  // Reset to their IDLE values. Left unreset, they would come up random and
+  // load those values at the first edge, which the unit gate may not pass.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_tap    <= 1'b0;
+      round_source <= '0;
+      clip_tap     <= 1'b0;
+    end else begin
+      round_tap    <= state == TAP;
+      round_source <= state == TAP ? table_number : 2'd0;
+      clip_tap     <= round_tap;
+    end
+  end
 
+  always_ff @(posedge unit_clk) begin
     if (round_request) begin
       if (round_tap) begin
         tap_re <= rounded_re;

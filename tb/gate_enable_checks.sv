@@ -9,9 +9,9 @@ module gate_enable_checks (input logic core_reset_n);
   int errors;
 
 // ----------------------------------------------------------------------------
-  // u_burst_buffer.u_ram0.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // u_acs_array.u_dec_word_gate: 64 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_burst_buffer.u_ram0.u_read_gate.u_cell.GATE = 1'b1;
+  initial force u_acs_array.u_dec_word_gate.u_cell.GATE = 1'b1;
 
   longint g0_edges;
   longint g0_closed;
@@ -22,25 +22,29 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g0_reset_seen = 1'b1;
+  logic [63:0] g0_r0;
+  logic [63:0] g0_r0_before;
+  assign g0_r0 = u_acs_array.dec_word;
 
-  always @(posedge u_burst_buffer.u_ram0.u_read_gate.clk) begin
+  always @(posedge u_acs_array.u_dec_word_gate.clk) begin
     if (g0_armed && g0_was_closed && !g0_reset_seen && core_reset_n) begin
-    end
-    if (!u_burst_buffer.u_ram0.u_read_gate.enable && !u_burst_buffer.u_ram0.u_macro.csb1 && core_reset_n) begin
-      errors++;
-      $error("GATE CHECK FAIL u_burst_buffer.u_ram0.u_read_gate: u_burst_buffer.u_ram0.u_macro selected (csb1 low) with the enable low");
+      if ((g0_r0[63:0] != g0_r0_before[63:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_dec_word_gate: u_acs_array.dec_word changed at an edge with the enable low");
+      end
     end
     g0_edges++;
-    if (!u_burst_buffer.u_ram0.u_read_gate.enable) g0_closed++;
-    g0_was_closed = !u_burst_buffer.u_ram0.u_read_gate.enable;
+    if (!u_acs_array.u_dec_word_gate.enable) g0_closed++;
+    g0_was_closed = !u_acs_array.u_dec_word_gate.enable;
     g0_armed = core_reset_n;
+    g0_r0_before = g0_r0;
     g0_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_burst_buffer.u_ram1.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // u_acs_array.u_unit_gate: 849 register bits, 4 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_burst_buffer.u_ram1.u_read_gate.u_cell.GATE = 1'b1;
+  initial force u_acs_array.u_unit_gate.u_cell.GATE = 1'b1;
 
   longint g1_edges;
   longint g1_closed;
@@ -51,25 +55,309 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g1_reset_seen = 1'b1;
-
-  always @(posedge u_burst_buffer.u_ram1.u_read_gate.clk) begin
-    if (g1_armed && g1_was_closed && !g1_reset_seen && core_reset_n) begin
+  logic [11:0] g1_r0;
+  logic [11:0] g1_r0_before;
+  assign g1_r0 = u_acs_array.acs_pm[0];
+  logic [3:0] g1_r1;
+  logic [3:0] g1_r1_before;
+  assign g1_r1 = u_acs_array.acs_margin[0];
+  logic [1:0] g1_r2;
+  logic [1:0] g1_r2_before;
+  assign g1_r2 = u_acs_array.acs_choice;
+  logic [0:0] g1_r3;
+  logic [0:0] g1_r3_before;
+  assign g1_r3 = u_acs_array.acs_first_slot;
+  logic [0:0] g1_r4;
+  logic [0:0] g1_r4_before;
+  assign g1_r4 = u_acs_array.acs_last_slot;
+  logic [0:0] g1_r5;
+  logic [0:0] g1_r5_before;
+  assign g1_r5 = u_acs_array.acs_last_symbol;
+  logic [1:0] g1_r6;
+  logic [1:0] g1_r6_before;
+  assign g1_r6 = u_acs_array.acs_point;
+  logic [3:0] g1_r7;
+  logic [3:0] g1_r7_before;
+  assign g1_r7 = u_acs_array.acs_state;
+  logic [9:0] g1_r8;
+  logic [9:0] g1_r8_before;
+  assign g1_r8 = u_acs_array.acs_symbol;
+  logic [0:0] g1_r9;
+  logic [0:0] g1_r9_before;
+  assign g1_r9 = u_acs_array.acs_valid;
+  logic [3:0] g1_r10;
+  logic [3:0] g1_r10_before;
+  assign g1_r10 = u_acs_array.best_margin;
+  logic [11:0] g1_r11;
+  logic [11:0] g1_r11_before;
+  assign g1_r11 = u_acs_array.best_pm;
+  logic [3:0] g1_r12;
+  logic [3:0] g1_r12_before;
+  assign g1_r12 = u_acs_array.best_state;
+  logic [3:0] g1_r13;
+  logic [3:0] g1_r13_before;
+  assign g1_r13 = u_acs_array.dec_best_margin;
+  logic [3:0] g1_r14;
+  logic [3:0] g1_r14_before;
+  assign g1_r14 = u_traceback.u_tail_reliability.final_state;
+  logic [9:0] g1_r15;
+  logic [9:0] g1_r15_before;
+  assign g1_r15 = u_acs_array.dec_index;
+  logic [0:0] g1_r16;
+  logic [0:0] g1_r16_before;
+  assign g1_r16 = u_acs_array.dec_last;
+  logic [0:0] g1_r17;
+  logic [0:0] g1_r17_before;
+  assign g1_r17 = u_acs_array.dec_valid;
+  logic [63:0] g1_r18;
+  logic [63:0] g1_r18_before;
+  assign g1_r18 = u_acs_array.decision_word;
+  logic [0:0] g1_r19;
+  logic [0:0] g1_r19_before;
+  assign g1_r19 = u_acs_array.pm_valid;
+  logic [3:0] g1_r20;
+  logic [3:0] g1_r20_before;
+  assign g1_r20 = u_acs_array.slot_best_margin;
+  logic [11:0] g1_r21;
+  logic [11:0] g1_r21_before;
+  assign g1_r21 = u_acs_array.slot_best_pm;
+  logic [3:0] g1_r22;
+  logic [3:0] g1_r22_before;
+  assign g1_r22 = u_acs_array.slot_best_state;
+  logic [0:0] g1_r23;
+  logic [0:0] g1_r23_before;
+  assign g1_r23 = u_acs_array.slot_first;
+  logic [0:0] g1_r24;
+  logic [0:0] g1_r24_before;
+  assign g1_r24 = u_acs_array.slot_last;
+  logic [0:0] g1_r25;
+  logic [0:0] g1_r25_before;
+  assign g1_r25 = u_acs_array.slot_last_symbol;
+  logic [9:0] g1_r26;
+  logic [9:0] g1_r26_before;
+  assign g1_r26 = u_acs_array.slot_symbol;
+  logic [0:0] g1_r27;
+  logic [0:0] g1_r27_before;
+  assign g1_r27 = u_acs_array.slot_valid;
+  logic [47:0] g1_m0;
+  logic [47:0] g1_m0_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_acs_array.p2_pm, 2); i0 <= $high(u_acs_array.p2_pm, 2); i0++) begin
+      g1_m0[position +: $bits(u_acs_array.p2_pm[0][i0])] = u_acs_array.p2_pm[0][i0];
+      position += $bits(u_acs_array.p2_pm[0][i0]);
     end
-    if (!u_burst_buffer.u_ram1.u_read_gate.enable && !u_burst_buffer.u_ram1.u_macro.csb1 && core_reset_n) begin
-      errors++;
-      $error("GATE CHECK FAIL u_burst_buffer.u_ram1.u_read_gate: u_burst_buffer.u_ram1.u_macro selected (csb1 low) with the enable low");
+  end
+  logic [47:0] g1_m1;
+  logic [47:0] g1_m1_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_acs_array.p3_pm, 2); i0 <= $high(u_acs_array.p3_pm, 2); i0++) begin
+      g1_m1[position +: $bits(u_acs_array.p3_pm[0][i0])] = u_acs_array.p3_pm[0][i0];
+      position += $bits(u_acs_array.p3_pm[0][i0]);
+    end
+  end
+  logic [191:0] g1_m2;
+  logic [191:0] g1_m2_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_acs_array.p3_pm_diff, 2); i0 <= $high(u_acs_array.p3_pm_diff, 2); i0++) begin
+      for (int i1 = $low(u_acs_array.p3_pm_diff, 3); i1 <= $high(u_acs_array.p3_pm_diff, 3); i1++) begin
+        g1_m2[position +: $bits(u_acs_array.p3_pm_diff[0][i0][i1])] = u_acs_array.p3_pm_diff[0][i0][i1];
+        position += $bits(u_acs_array.p3_pm_diff[0][i0][i1]);
+      end
+    end
+  end
+  logic [383:0] g1_m3;
+  logic [383:0] g1_m3_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_acs_array.pm_bank, 1); i0 <= $high(u_acs_array.pm_bank, 1); i0++) begin
+      for (int i1 = $low(u_acs_array.pm_bank, 2); i1 <= $high(u_acs_array.pm_bank, 2); i1++) begin
+        g1_m3[position +: $bits(u_acs_array.pm_bank[i0][i1])] = u_acs_array.pm_bank[i0][i1];
+        position += $bits(u_acs_array.pm_bank[i0][i1]);
+      end
+    end
+  end
+
+  always @(posedge u_acs_array.u_unit_gate.clk) begin
+    if (g1_armed && g1_was_closed && !g1_reset_seen && core_reset_n) begin
+      if ((g1_r0[11:0] != g1_r0_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_pm[0] changed at an edge with the enable low");
+      end
+      if ((g1_r1[3:0] != g1_r1_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_margin[0] changed at an edge with the enable low");
+      end
+      if ((g1_r2[1:0] != g1_r2_before[1:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_choice changed at an edge with the enable low");
+      end
+      if ((g1_r3[0] != g1_r3_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_first_slot changed at an edge with the enable low");
+      end
+      if ((g1_r4[0] != g1_r4_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_last_slot changed at an edge with the enable low");
+      end
+      if ((g1_r5[0] != g1_r5_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_last_symbol changed at an edge with the enable low");
+      end
+      if ((g1_r6[1:0] != g1_r6_before[1:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_point changed at an edge with the enable low");
+      end
+      if ((g1_r7[3:0] != g1_r7_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_state changed at an edge with the enable low");
+      end
+      if ((g1_r8[9:0] != g1_r8_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_symbol changed at an edge with the enable low");
+      end
+      if ((g1_r9[0] != g1_r9_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.acs_valid changed at an edge with the enable low");
+      end
+      if ((g1_r10[3:0] != g1_r10_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.best_margin changed at an edge with the enable low");
+      end
+      if ((g1_r11[11:0] != g1_r11_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.best_pm changed at an edge with the enable low");
+      end
+      if ((g1_r12[3:0] != g1_r12_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.best_state changed at an edge with the enable low");
+      end
+      if ((g1_r13[3:0] != g1_r13_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.dec_best_margin changed at an edge with the enable low");
+      end
+      if ((g1_r14[3:0] != g1_r14_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_traceback.u_tail_reliability.final_state changed at an edge with the enable low");
+      end
+      if ((g1_r15[9:0] != g1_r15_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.dec_index changed at an edge with the enable low");
+      end
+      if ((g1_r16[0] != g1_r16_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.dec_last changed at an edge with the enable low");
+      end
+      if ((g1_r17[0] != g1_r17_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.dec_valid changed at an edge with the enable low");
+      end
+      if ((g1_r18[63:0] != g1_r18_before[63:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.decision_word changed at an edge with the enable low");
+      end
+      if ((g1_r19[0] != g1_r19_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.pm_valid changed at an edge with the enable low");
+      end
+      if ((g1_r20[3:0] != g1_r20_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.slot_best_margin changed at an edge with the enable low");
+      end
+      if ((g1_r21[11:0] != g1_r21_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.slot_best_pm changed at an edge with the enable low");
+      end
+      if ((g1_r22[3:0] != g1_r22_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.slot_best_state changed at an edge with the enable low");
+      end
+      if ((g1_r23[0] != g1_r23_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.slot_first changed at an edge with the enable low");
+      end
+      if ((g1_r24[0] != g1_r24_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.slot_last changed at an edge with the enable low");
+      end
+      if ((g1_r25[0] != g1_r25_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.slot_last_symbol changed at an edge with the enable low");
+      end
+      if ((g1_r26[9:0] != g1_r26_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.slot_symbol changed at an edge with the enable low");
+      end
+      if ((g1_r27[0] != g1_r27_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.slot_valid changed at an edge with the enable low");
+      end
+      if ((g1_m0 != g1_m0_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.p2_pm[0] changed at an edge with the enable low");
+      end
+      if ((g1_m1 != g1_m1_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.p3_pm[0] changed at an edge with the enable low");
+      end
+      if ((g1_m2 != g1_m2_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.p3_pm_diff[0] changed at an edge with the enable low");
+      end
+      if ((g1_m3 != g1_m3_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_acs_array.u_unit_gate: u_acs_array.pm_bank changed at an edge with the enable low");
+      end
     end
     g1_edges++;
-    if (!u_burst_buffer.u_ram1.u_read_gate.enable) g1_closed++;
-    g1_was_closed = !u_burst_buffer.u_ram1.u_read_gate.enable;
+    if (!u_acs_array.u_unit_gate.enable) g1_closed++;
+    g1_was_closed = !u_acs_array.u_unit_gate.enable;
     g1_armed = core_reset_n;
+    g1_r0_before = g1_r0;
+    g1_r1_before = g1_r1;
+    g1_r2_before = g1_r2;
+    g1_r3_before = g1_r3;
+    g1_r4_before = g1_r4;
+    g1_r5_before = g1_r5;
+    g1_r6_before = g1_r6;
+    g1_r7_before = g1_r7;
+    g1_r8_before = g1_r8;
+    g1_r9_before = g1_r9;
+    g1_r10_before = g1_r10;
+    g1_r11_before = g1_r11;
+    g1_r12_before = g1_r12;
+    g1_r13_before = g1_r13;
+    g1_r14_before = g1_r14;
+    g1_r15_before = g1_r15;
+    g1_r16_before = g1_r16;
+    g1_r17_before = g1_r17;
+    g1_r18_before = g1_r18;
+    g1_r19_before = g1_r19;
+    g1_r20_before = g1_r20;
+    g1_r21_before = g1_r21;
+    g1_r22_before = g1_r22;
+    g1_r23_before = g1_r23;
+    g1_r24_before = g1_r24;
+    g1_r25_before = g1_r25;
+    g1_r26_before = g1_r26;
+    g1_r27_before = g1_r27;
+    g1_m0_before = g1_m0;
+    g1_m1_before = g1_m1;
+    g1_m2_before = g1_m2;
+    g1_m3_before = g1_m3;
     g1_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_burst_buffer.u_ram2.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // u_branch_metric.u_table_gate: 1152 register bits, 3 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_burst_buffer.u_ram2.u_read_gate.u_cell.GATE = 1'b1;
+  initial force u_branch_metric.u_table_gate.u_cell.GATE = 1'b1;
 
   longint g2_edges;
   longint g2_closed;
@@ -80,25 +368,66 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g2_reset_seen = 1'b1;
-
-  always @(posedge u_burst_buffer.u_ram2.u_read_gate.clk) begin
-    if (g2_armed && g2_was_closed && !g2_reset_seen && core_reset_n) begin
+  logic [383:0] g2_m0;
+  logic [383:0] g2_m0_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.table0, 1); i0 <= $high(u_branch_metric.table0, 1); i0++) begin
+      g2_m0[position +: $bits(u_branch_metric.table0[i0])] = u_branch_metric.table0[i0];
+      position += $bits(u_branch_metric.table0[i0]);
     end
-    if (!u_burst_buffer.u_ram2.u_read_gate.enable && !u_burst_buffer.u_ram2.u_macro.csb1 && core_reset_n) begin
-      errors++;
-      $error("GATE CHECK FAIL u_burst_buffer.u_ram2.u_read_gate: u_burst_buffer.u_ram2.u_macro selected (csb1 low) with the enable low");
+  end
+  logic [383:0] g2_m1;
+  logic [383:0] g2_m1_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.table1, 1); i0 <= $high(u_branch_metric.table1, 1); i0++) begin
+      g2_m1[position +: $bits(u_branch_metric.table1[i0])] = u_branch_metric.table1[i0];
+      position += $bits(u_branch_metric.table1[i0]);
+    end
+  end
+  logic [383:0] g2_m2;
+  logic [383:0] g2_m2_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.table2, 1); i0 <= $high(u_branch_metric.table2, 1); i0++) begin
+      g2_m2[position +: $bits(u_branch_metric.table2[i0])] = u_branch_metric.table2[i0];
+      position += $bits(u_branch_metric.table2[i0]);
+    end
+  end
+
+  always @(posedge u_branch_metric.u_table_gate.clk) begin
+    if (g2_armed && g2_was_closed && !g2_reset_seen && core_reset_n) begin
+      if ((g2_m0 != g2_m0_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_table_gate: u_branch_metric.table0 changed at an edge with the enable low");
+      end
+      if ((g2_m1 != g2_m1_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_table_gate: u_branch_metric.table1 changed at an edge with the enable low");
+      end
+      if ((g2_m2 != g2_m2_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_table_gate: u_branch_metric.table2 changed at an edge with the enable low");
+      end
     end
     g2_edges++;
-    if (!u_burst_buffer.u_ram2.u_read_gate.enable) g2_closed++;
-    g2_was_closed = !u_burst_buffer.u_ram2.u_read_gate.enable;
+    if (!u_branch_metric.u_table_gate.enable) g2_closed++;
+    g2_was_closed = !u_branch_metric.u_table_gate.enable;
     g2_armed = core_reset_n;
+    g2_m0_before = g2_m0;
+    g2_m1_before = g2_m1;
+    g2_m2_before = g2_m2;
     g2_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_burst_buffer.u_ram3.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // u_branch_metric.u_unit_gate: 1471 register bits, 7 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_burst_buffer.u_ram3.u_read_gate.u_cell.GATE = 1'b1;
+  initial force u_branch_metric.u_unit_gate.u_cell.GATE = 1'b1;
 
   longint g3_edges;
   longint g3_closed;
@@ -109,25 +438,328 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g3_reset_seen = 1'b1;
-
-  always @(posedge u_burst_buffer.u_ram3.u_read_gate.clk) begin
-    if (g3_armed && g3_was_closed && !g3_reset_seen && core_reset_n) begin
+  logic [0:0] g3_r0;
+  logic [0:0] g3_r0_before;
+  assign g3_r0 = u_acs_array.bm_last;
+  logic [31:0] g3_r1;
+  logic [31:0] g3_r1_before;
+  assign g3_r1 = u_acs_array.bm_metric;
+  logic [7:0] g3_r2;
+  logic [7:0] g3_r2_before;
+  assign g3_r2 = u_acs_array.bm_point;
+  logic [3:0] g3_r3;
+  logic [3:0] g3_r3_before;
+  assign g3_r3 = u_acs_array.bm_slot;
+  logic [9:0] g3_r4;
+  logic [9:0] g3_r4_before;
+  assign g3_r4 = u_acs_array.bm_symbol;
+  logic [0:0] g3_r5;
+  logic [0:0] g3_r5_before;
+  assign g3_r5 = u_acs_array.bm_valid;
+  logic [23:0] g3_r6;
+  logic [23:0] g3_r6_before;
+  assign g3_r6 = u_branch_metric.hold_data;
+  logic [0:0] g3_r7;
+  logic [0:0] g3_r7_before;
+  assign g3_r7 = u_branch_metric.hold_full;
+  logic [0:0] g3_r8;
+  logic [0:0] g3_r8_before;
+  assign g3_r8 = u_branch_metric.issue_last;
+  logic [3:0] g3_r9;
+  logic [3:0] g3_r9_before;
+  assign g3_r9 = u_branch_metric.issue_slot;
+  logic [9:0] g3_r10;
+  logic [9:0] g3_r10_before;
+  assign g3_r10 = u_branch_metric.issue_symbol;
+  logic [0:0] g3_r11;
+  logic [0:0] g3_r11_before;
+  assign g3_r11 = u_branch_metric.issue_valid;
+  logic [23:0] g3_r12;
+  logic [23:0] g3_r12_before;
+  assign g3_r12 = u_branch_metric.issue_y;
+  logic [9:0] g3_r13;
+  logic [9:0] g3_r13_before;
+  assign g3_r13 = u_branch_metric.next_symbol;
+  logic [0:0] g3_r14;
+  logic [0:0] g3_r14_before;
+  assign g3_r14 = u_branch_metric.p1_last;
+  logic [3:0] g3_r15;
+  logic [3:0] g3_r15_before;
+  assign g3_r15 = u_acs_array.rd_slot;
+  logic [9:0] g3_r16;
+  logic [9:0] g3_r16_before;
+  assign g3_r16 = u_acs_array.rd_symbol;
+  logic [0:0] g3_r17;
+  logic [0:0] g3_r17_before;
+  assign g3_r17 = u_acs_array.rd_valid;
+  logic [0:0] g3_r18;
+  logic [0:0] g3_r18_before;
+  assign g3_r18 = u_branch_metric.p2_last;
+  logic [3:0] g3_r19;
+  logic [3:0] g3_r19_before;
+  assign g3_r19 = u_branch_metric.p2_slot;
+  logic [9:0] g3_r20;
+  logic [9:0] g3_r20_before;
+  assign g3_r20 = u_branch_metric.p2_symbol;
+  logic [0:0] g3_r21;
+  logic [0:0] g3_r21_before;
+  assign g3_r21 = u_branch_metric.p2_valid;
+  logic [9:0] g3_r22;
+  logic [9:0] g3_r22_before;
+  assign g3_r22 = u_branch_metric.symbol_count;
+  logic [9:0] g3_r23;
+  logic [9:0] g3_r23_before;
+  assign g3_r23 = u_branch_metric.taken;
+  logic [51:0] g3_m0;
+  logic [51:0] g3_m0_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.p1_u_i, 2); i0 <= $high(u_branch_metric.p1_u_i, 2); i0++) begin
+      g3_m0[position +: $bits(u_branch_metric.p1_u_i[0][i0])] = u_branch_metric.p1_u_i[0][i0];
+      position += $bits(u_branch_metric.p1_u_i[0][i0]);
     end
-    if (!u_burst_buffer.u_ram3.u_read_gate.enable && !u_burst_buffer.u_ram3.u_macro.csb1 && core_reset_n) begin
-      errors++;
-      $error("GATE CHECK FAIL u_burst_buffer.u_ram3.u_read_gate: u_burst_buffer.u_ram3.u_macro selected (csb1 low) with the enable low");
+  end
+  logic [51:0] g3_m1;
+  logic [51:0] g3_m1_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.p1_u_q, 2); i0 <= $high(u_branch_metric.p1_u_q, 2); i0++) begin
+      g3_m1[position +: $bits(u_branch_metric.p1_u_q[0][i0])] = u_branch_metric.p1_u_q[0][i0];
+      position += $bits(u_branch_metric.p1_u_q[0][i0]);
+    end
+  end
+  logic [415:0] g3_m2;
+  logic [415:0] g3_m2_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.isi_i_bank, 1); i0 <= $high(u_branch_metric.isi_i_bank, 1); i0++) begin
+      for (int i1 = $low(u_branch_metric.isi_i_bank, 2); i1 <= $high(u_branch_metric.isi_i_bank, 2); i1++) begin
+        g3_m2[position +: $bits(u_branch_metric.isi_i_bank[i0][i1])] = u_branch_metric.isi_i_bank[i0][i1];
+        position += $bits(u_branch_metric.isi_i_bank[i0][i1]);
+      end
+    end
+  end
+  logic [415:0] g3_m3;
+  logic [415:0] g3_m3_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.isi_q_bank, 1); i0 <= $high(u_branch_metric.isi_q_bank, 1); i0++) begin
+      for (int i1 = $low(u_branch_metric.isi_q_bank, 2); i1 <= $high(u_branch_metric.isi_q_bank, 2); i1++) begin
+        g3_m3[position +: $bits(u_branch_metric.isi_q_bank[i0][i1])] = u_branch_metric.isi_q_bank[i0][i1];
+        position += $bits(u_branch_metric.isi_q_bank[i0][i1]);
+      end
+    end
+  end
+  logic [127:0] g3_m4;
+  logic [127:0] g3_m4_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.x1_bank, 1); i0 <= $high(u_branch_metric.x1_bank, 1); i0++) begin
+      for (int i1 = $low(u_branch_metric.x1_bank, 2); i1 <= $high(u_branch_metric.x1_bank, 2); i1++) begin
+        g3_m4[position +: $bits(u_branch_metric.x1_bank[i0][i1])] = u_branch_metric.x1_bank[i0][i1];
+        position += $bits(u_branch_metric.x1_bank[i0][i1]);
+      end
+    end
+  end
+  logic [111:0] g3_m5;
+  logic [111:0] g3_m5_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.p2_v_i, 2); i0 <= $high(u_branch_metric.p2_v_i, 2); i0++) begin
+      for (int i1 = $low(u_branch_metric.p2_v_i, 3); i1 <= $high(u_branch_metric.p2_v_i, 3); i1++) begin
+        g3_m5[position +: $bits(u_branch_metric.p2_v_i[0][i0][i1])] = u_branch_metric.p2_v_i[0][i0][i1];
+        position += $bits(u_branch_metric.p2_v_i[0][i0][i1]);
+      end
+    end
+  end
+  logic [111:0] g3_m6;
+  logic [111:0] g3_m6_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_branch_metric.p2_v_q, 2); i0 <= $high(u_branch_metric.p2_v_q, 2); i0++) begin
+      for (int i1 = $low(u_branch_metric.p2_v_q, 3); i1 <= $high(u_branch_metric.p2_v_q, 3); i1++) begin
+        g3_m6[position +: $bits(u_branch_metric.p2_v_q[0][i0][i1])] = u_branch_metric.p2_v_q[0][i0][i1];
+        position += $bits(u_branch_metric.p2_v_q[0][i0][i1]);
+      end
+    end
+  end
+
+  always @(posedge u_branch_metric.u_unit_gate.clk) begin
+    if (g3_armed && g3_was_closed && !g3_reset_seen && core_reset_n) begin
+      if ((g3_r0[0] != g3_r0_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_acs_array.bm_last changed at an edge with the enable low");
+      end
+      if ((g3_r1[31:0] != g3_r1_before[31:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_acs_array.bm_metric changed at an edge with the enable low");
+      end
+      if ((g3_r2[7:0] != g3_r2_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_acs_array.bm_point changed at an edge with the enable low");
+      end
+      if ((g3_r3[3:0] != g3_r3_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_acs_array.bm_slot changed at an edge with the enable low");
+      end
+      if ((g3_r4[9:0] != g3_r4_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_acs_array.bm_symbol changed at an edge with the enable low");
+      end
+      if ((g3_r5[0] != g3_r5_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_acs_array.bm_valid changed at an edge with the enable low");
+      end
+      if ((g3_r6[23:0] != g3_r6_before[23:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.hold_data changed at an edge with the enable low");
+      end
+      if ((g3_r7[0] != g3_r7_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.hold_full changed at an edge with the enable low");
+      end
+      if ((g3_r8[0] != g3_r8_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.issue_last changed at an edge with the enable low");
+      end
+      if ((g3_r9[3:0] != g3_r9_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.issue_slot changed at an edge with the enable low");
+      end
+      if ((g3_r10[9:0] != g3_r10_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.issue_symbol changed at an edge with the enable low");
+      end
+      if ((g3_r11[0] != g3_r11_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.issue_valid changed at an edge with the enable low");
+      end
+      if ((g3_r12[23:0] != g3_r12_before[23:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.issue_y changed at an edge with the enable low");
+      end
+      if ((g3_r13[9:0] != g3_r13_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.next_symbol changed at an edge with the enable low");
+      end
+      if ((g3_r14[0] != g3_r14_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.p1_last changed at an edge with the enable low");
+      end
+      if ((g3_r15[3:0] != g3_r15_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_acs_array.rd_slot changed at an edge with the enable low");
+      end
+      if ((g3_r16[9:0] != g3_r16_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_acs_array.rd_symbol changed at an edge with the enable low");
+      end
+      if ((g3_r17[0] != g3_r17_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_acs_array.rd_valid changed at an edge with the enable low");
+      end
+      if ((g3_r18[0] != g3_r18_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.p2_last changed at an edge with the enable low");
+      end
+      if ((g3_r19[3:0] != g3_r19_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.p2_slot changed at an edge with the enable low");
+      end
+      if ((g3_r20[9:0] != g3_r20_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.p2_symbol changed at an edge with the enable low");
+      end
+      if ((g3_r21[0] != g3_r21_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.p2_valid changed at an edge with the enable low");
+      end
+      if ((g3_r22[9:0] != g3_r22_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.symbol_count changed at an edge with the enable low");
+      end
+      if ((g3_r23[9:0] != g3_r23_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.taken changed at an edge with the enable low");
+      end
+      if ((g3_m0 != g3_m0_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.p1_u_i[0] changed at an edge with the enable low");
+      end
+      if ((g3_m1 != g3_m1_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.p1_u_q[0] changed at an edge with the enable low");
+      end
+      if ((g3_m2 != g3_m2_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.isi_i_bank changed at an edge with the enable low");
+      end
+      if ((g3_m3 != g3_m3_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.isi_q_bank changed at an edge with the enable low");
+      end
+      if ((g3_m4 != g3_m4_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.x1_bank changed at an edge with the enable low");
+      end
+      if ((g3_m5 != g3_m5_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.p2_v_i[0] changed at an edge with the enable low");
+      end
+      if ((g3_m6 != g3_m6_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_branch_metric.u_unit_gate: u_branch_metric.p2_v_q[0] changed at an edge with the enable low");
+      end
     end
     g3_edges++;
-    if (!u_burst_buffer.u_ram3.u_read_gate.enable) g3_closed++;
-    g3_was_closed = !u_burst_buffer.u_ram3.u_read_gate.enable;
+    if (!u_branch_metric.u_unit_gate.enable) g3_closed++;
+    g3_was_closed = !u_branch_metric.u_unit_gate.enable;
     g3_armed = core_reset_n;
+    g3_r0_before = g3_r0;
+    g3_r1_before = g3_r1;
+    g3_r2_before = g3_r2;
+    g3_r3_before = g3_r3;
+    g3_r4_before = g3_r4;
+    g3_r5_before = g3_r5;
+    g3_r6_before = g3_r6;
+    g3_r7_before = g3_r7;
+    g3_r8_before = g3_r8;
+    g3_r9_before = g3_r9;
+    g3_r10_before = g3_r10;
+    g3_r11_before = g3_r11;
+    g3_r12_before = g3_r12;
+    g3_r13_before = g3_r13;
+    g3_r14_before = g3_r14;
+    g3_r15_before = g3_r15;
+    g3_r16_before = g3_r16;
+    g3_r17_before = g3_r17;
+    g3_r18_before = g3_r18;
+    g3_r19_before = g3_r19;
+    g3_r20_before = g3_r20;
+    g3_r21_before = g3_r21;
+    g3_r22_before = g3_r22;
+    g3_r23_before = g3_r23;
+    g3_m0_before = g3_m0;
+    g3_m1_before = g3_m1;
+    g3_m2_before = g3_m2;
+    g3_m3_before = g3_m3;
+    g3_m4_before = g3_m4;
+    g3_m5_before = g3_m5;
+    g3_m6_before = g3_m6;
     g3_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[0].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_burst_buffer.u_ram0.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[0].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_burst_buffer.u_ram0.u_read_gate.u_cell.GATE = 1'b1;
 
   longint g4_edges;
   longint g4_closed;
@@ -138,29 +770,25 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g4_reset_seen = 1'b1;
-  logic [33:0] g4_r0;
-  logic [33:0] g4_r0_before;
-  assign g4_r0 = u_stream_out.u_fifo.storage[0];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[0].u_word_gate.clk) begin
+  always @(posedge u_burst_buffer.u_ram0.u_read_gate.clk) begin
     if (g4_armed && g4_was_closed && !g4_reset_seen && core_reset_n) begin
-      if ((g4_r0[33:0] != g4_r0_before[33:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[0].u_word_gate: u_stream_out.u_fifo.storage[0] changed at an edge with the enable low");
-      end
+    end
+    if (!u_burst_buffer.u_ram0.u_read_gate.enable && !u_burst_buffer.u_ram0.u_macro.csb1 && core_reset_n) begin
+      errors++;
+      $error("GATE CHECK FAIL u_burst_buffer.u_ram0.u_read_gate: u_burst_buffer.u_ram0.u_macro selected (csb1 low) with the enable low");
     end
     g4_edges++;
-    if (!u_stream_out.u_fifo.gen_word[0].u_word_gate.enable) g4_closed++;
-    g4_was_closed = !u_stream_out.u_fifo.gen_word[0].u_word_gate.enable;
+    if (!u_burst_buffer.u_ram0.u_read_gate.enable) g4_closed++;
+    g4_was_closed = !u_burst_buffer.u_ram0.u_read_gate.enable;
     g4_armed = core_reset_n;
-    g4_r0_before = g4_r0;
     g4_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[1].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_burst_buffer.u_ram1.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[1].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_burst_buffer.u_ram1.u_read_gate.u_cell.GATE = 1'b1;
 
   longint g5_edges;
   longint g5_closed;
@@ -171,29 +799,25 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g5_reset_seen = 1'b1;
-  logic [33:0] g5_r0;
-  logic [33:0] g5_r0_before;
-  assign g5_r0 = u_stream_out.u_fifo.storage[1];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[1].u_word_gate.clk) begin
+  always @(posedge u_burst_buffer.u_ram1.u_read_gate.clk) begin
     if (g5_armed && g5_was_closed && !g5_reset_seen && core_reset_n) begin
-      if ((g5_r0[33:0] != g5_r0_before[33:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[1].u_word_gate: u_stream_out.u_fifo.storage[1] changed at an edge with the enable low");
-      end
+    end
+    if (!u_burst_buffer.u_ram1.u_read_gate.enable && !u_burst_buffer.u_ram1.u_macro.csb1 && core_reset_n) begin
+      errors++;
+      $error("GATE CHECK FAIL u_burst_buffer.u_ram1.u_read_gate: u_burst_buffer.u_ram1.u_macro selected (csb1 low) with the enable low");
     end
     g5_edges++;
-    if (!u_stream_out.u_fifo.gen_word[1].u_word_gate.enable) g5_closed++;
-    g5_was_closed = !u_stream_out.u_fifo.gen_word[1].u_word_gate.enable;
+    if (!u_burst_buffer.u_ram1.u_read_gate.enable) g5_closed++;
+    g5_was_closed = !u_burst_buffer.u_ram1.u_read_gate.enable;
     g5_armed = core_reset_n;
-    g5_r0_before = g5_r0;
     g5_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[2].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_burst_buffer.u_ram2.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[2].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_burst_buffer.u_ram2.u_read_gate.u_cell.GATE = 1'b1;
 
   longint g6_edges;
   longint g6_closed;
@@ -204,29 +828,25 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g6_reset_seen = 1'b1;
-  logic [33:0] g6_r0;
-  logic [33:0] g6_r0_before;
-  assign g6_r0 = u_stream_out.u_fifo.storage[2];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[2].u_word_gate.clk) begin
+  always @(posedge u_burst_buffer.u_ram2.u_read_gate.clk) begin
     if (g6_armed && g6_was_closed && !g6_reset_seen && core_reset_n) begin
-      if ((g6_r0[33:0] != g6_r0_before[33:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[2].u_word_gate: u_stream_out.u_fifo.storage[2] changed at an edge with the enable low");
-      end
+    end
+    if (!u_burst_buffer.u_ram2.u_read_gate.enable && !u_burst_buffer.u_ram2.u_macro.csb1 && core_reset_n) begin
+      errors++;
+      $error("GATE CHECK FAIL u_burst_buffer.u_ram2.u_read_gate: u_burst_buffer.u_ram2.u_macro selected (csb1 low) with the enable low");
     end
     g6_edges++;
-    if (!u_stream_out.u_fifo.gen_word[2].u_word_gate.enable) g6_closed++;
-    g6_was_closed = !u_stream_out.u_fifo.gen_word[2].u_word_gate.enable;
+    if (!u_burst_buffer.u_ram2.u_read_gate.enable) g6_closed++;
+    g6_was_closed = !u_burst_buffer.u_ram2.u_read_gate.enable;
     g6_armed = core_reset_n;
-    g6_r0_before = g6_r0;
     g6_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[3].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_burst_buffer.u_ram3.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[3].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_burst_buffer.u_ram3.u_read_gate.u_cell.GATE = 1'b1;
 
   longint g7_edges;
   longint g7_closed;
@@ -237,29 +857,25 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g7_reset_seen = 1'b1;
-  logic [33:0] g7_r0;
-  logic [33:0] g7_r0_before;
-  assign g7_r0 = u_stream_out.u_fifo.storage[3];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[3].u_word_gate.clk) begin
+  always @(posedge u_burst_buffer.u_ram3.u_read_gate.clk) begin
     if (g7_armed && g7_was_closed && !g7_reset_seen && core_reset_n) begin
-      if ((g7_r0[33:0] != g7_r0_before[33:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[3].u_word_gate: u_stream_out.u_fifo.storage[3] changed at an edge with the enable low");
-      end
+    end
+    if (!u_burst_buffer.u_ram3.u_read_gate.enable && !u_burst_buffer.u_ram3.u_macro.csb1 && core_reset_n) begin
+      errors++;
+      $error("GATE CHECK FAIL u_burst_buffer.u_ram3.u_read_gate: u_burst_buffer.u_ram3.u_macro selected (csb1 low) with the enable low");
     end
     g7_edges++;
-    if (!u_stream_out.u_fifo.gen_word[3].u_word_gate.enable) g7_closed++;
-    g7_was_closed = !u_stream_out.u_fifo.gen_word[3].u_word_gate.enable;
+    if (!u_burst_buffer.u_ram3.u_read_gate.enable) g7_closed++;
+    g7_was_closed = !u_burst_buffer.u_ram3.u_read_gate.enable;
     g7_armed = core_reset_n;
-    g7_r0_before = g7_r0;
     g7_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[4].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_pilot_estimator.u_unit_gate: 481 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[4].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_pilot_estimator.u_unit_gate.u_cell.GATE = 1'b1;
 
   longint g8_edges;
   longint g8_closed;
@@ -270,29 +886,565 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g8_reset_seen = 1'b1;
-  logic [33:0] g8_r0;
-  logic [33:0] g8_r0_before;
-  assign g8_r0 = u_stream_out.u_fifo.storage[4];
+  logic [6:0] g8_r0;
+  logic [6:0] g8_r0_before;
+  assign g8_r0 = u_pilot_estimator.flight_tag[0];
+  logic [6:0] g8_r1;
+  logic [6:0] g8_r1_before;
+  assign g8_r1 = u_pilot_estimator.flight_tag[1];
+  logic [1:0] g8_r2;
+  logic [1:0] g8_r2_before;
+  assign g8_r2 = u_pilot_estimator.cadence;
+  logic [0:0] g8_r3;
+  logic [0:0] g8_r3_before;
+  assign g8_r3 = u_pilot_estimator.clip_tap;
+  logic [0:0] g8_r4;
+  logic [0:0] g8_r4_before;
+  assign g8_r4 = u_pilot_estimator.clip_valid;
+  logic [11:0] g8_r5;
+  logic [11:0] g8_r5_before;
+  assign g8_r5 = u_pilot_estimator.earlier_im;
+  logic [11:0] g8_r6;
+  logic [11:0] g8_r6_before;
+  assign g8_r6 = u_pilot_estimator.earlier_re;
+  logic [0:0] g8_r7;
+  logic [0:0] g8_r7_before;
+  assign g8_r7 = u_derotator.phase;
+  logic [2:0] g8_r8;
+  logic [2:0] g8_r8_before;
+  assign g8_r8 = u_pilot_estimator.fit_count;
+  logic [0:0] g8_r9;
+  logic [0:0] g8_r9_before;
+  assign g8_r9 = u_derotator.fit_start;
+  logic [4:0] g8_r10;
+  logic [4:0] g8_r10_before;
+  assign g8_r10 = u_pilot_estimator.fit_symbol;
+  logic [2:0] g8_r11;
+  logic [2:0] g8_r11_before;
+  assign g8_r11 = u_pilot_estimator.flight;
+  logic [15:0] g8_r12;
+  logic [15:0] g8_r12_before;
+  assign g8_r12 = u_derotator.frequency;
+  logic [0:0] g8_r13;
+  logic [0:0] g8_r13_before;
+  assign g8_r13 = u_pilot_estimator.group_done;
+  logic [15:0] g8_r14;
+  logic [15:0] g8_r14_before;
+  assign g8_r14 = u_pilot_estimator.group_im;
+  logic [0:0] g8_r15;
+  logic [0:0] g8_r15_before;
+  assign g8_r15 = u_pilot_estimator.group_phase;
+  logic [15:0] g8_r16;
+  logic [15:0] g8_r16_before;
+  assign g8_r16 = u_pilot_estimator.group_re;
+  logic [21:0] g8_r17;
+  logic [21:0] g8_r17_before;
+  assign g8_r17 = u_pilot_estimator.metric_difference;
+  logic [0:0] g8_r18;
+  logic [0:0] g8_r18_before;
+  assign g8_r18 = u_pilot_estimator.multiply_emit;
+  logic [0:0] g8_r19;
+  logic [0:0] g8_r19_before;
+  assign g8_r19 = u_pilot_estimator.multiply_first;
+  logic [0:0] g8_r20;
+  logic [0:0] g8_r20_before;
+  assign g8_r20 = u_pilot_estimator.multiply_imag;
+  logic [0:0] g8_r21;
+  logic [0:0] g8_r21_before;
+  assign g8_r21 = u_pilot_estimator.multiply_negate;
+  logic [25:0] g8_r22;
+  logic [25:0] g8_r22_before;
+  assign g8_r22 = u_pilot_estimator.multiply_out;
+  logic [1:0] g8_r23;
+  logic [1:0] g8_r23_before;
+  assign g8_r23 = u_pilot_estimator.multiply_sum;
+  logic [0:0] g8_r24;
+  logic [0:0] g8_r24_before;
+  assign g8_r24 = u_pilot_estimator.multiply_valid;
+  logic [13:0] g8_r25;
+  logic [13:0] g8_r25_before;
+  assign g8_r25 = u_pilot_estimator.operand_a;
+  logic [11:0] g8_r26;
+  logic [11:0] g8_r26_before;
+  assign g8_r26 = u_pilot_estimator.operand_b;
+  logic [0:0] g8_r27;
+  logic [0:0] g8_r27_before;
+  assign g8_r27 = u_pilot_estimator.operand_emit;
+  logic [0:0] g8_r28;
+  logic [0:0] g8_r28_before;
+  assign g8_r28 = u_pilot_estimator.operand_first;
+  logic [0:0] g8_r29;
+  logic [0:0] g8_r29_before;
+  assign g8_r29 = u_pilot_estimator.operand_imag;
+  logic [0:0] g8_r30;
+  logic [0:0] g8_r30_before;
+  assign g8_r30 = u_pilot_estimator.operand_negate;
+  logic [1:0] g8_r31;
+  logic [1:0] g8_r31_before;
+  assign g8_r31 = u_pilot_estimator.operand_sum;
+  logic [0:0] g8_r32;
+  logic [0:0] g8_r32_before;
+  assign g8_r32 = u_pilot_estimator.operand_valid;
+  logic [2:0] g8_r33;
+  logic [2:0] g8_r33_before;
+  assign g8_r33 = u_pilot_estimator.pair_count;
+  logic [9:0] g8_r34;
+  logic [9:0] g8_r34_before;
+  assign g8_r34 = u_pilot_estimator.pilot;
+  logic [0:0] g8_r35;
+  logic [0:0] g8_r35_before;
+  assign g8_r35 = u_pilot_estimator.product_first;
+  logic [13:0] g8_r36;
+  logic [13:0] g8_r36_before;
+  assign g8_r36 = u_pilot_estimator.product_im;
+  logic [0:0] g8_r37;
+  logic [0:0] g8_r37_before;
+  assign g8_r37 = u_pilot_estimator.product_last;
+  logic [0:0] g8_r38;
+  logic [0:0] g8_r38_before;
+  assign g8_r38 = u_pilot_estimator.product_phase;
+  logic [13:0] g8_r39;
+  logic [13:0] g8_r39_before;
+  assign g8_r39 = u_pilot_estimator.product_re;
+  logic [0:0] g8_r40;
+  logic [0:0] g8_r40_before;
+  assign g8_r40 = u_pilot_estimator.product_valid;
+  logic [0:0] g8_r41;
+  logic [0:0] g8_r41_before;
+  assign g8_r41 = u_pilot_estimator.read_phase;
+  logic [6:0] g8_r42;
+  logic [6:0] g8_r42_before;
+  assign g8_r42 = u_pilot_estimator.read_tag;
+  logic [0:0] g8_r43;
+  logic [0:0] g8_r43_before;
+  assign g8_r43 = u_pilot_estimator.round_request;
+  logic [1:0] g8_r44;
+  logic [1:0] g8_r44_before;
+  assign g8_r44 = u_pilot_estimator.round_source;
+  logic [0:0] g8_r45;
+  logic [0:0] g8_r45_before;
+  assign g8_r45 = u_pilot_estimator.round_tap;
+  logic [6:0] g8_r46;
+  logic [6:0] g8_r46_before;
+  assign g8_r46 = u_pilot_estimator.sample_tag;
+  logic [0:0] g8_r47;
+  logic [0:0] g8_r47_before;
+  assign g8_r47 = u_pilot_estimator.sample_valid;
+  logic [3:0] g8_r48;
+  logic [3:0] g8_r48_before;
+  assign g8_r48 = u_pilot_estimator.state;
+  logic [0:0] g8_r49;
+  logic [0:0] g8_r49_before;
+  assign g8_r49 = u_derotator.stream_start;
+  logic [15:0] g8_r50;
+  logic [15:0] g8_r50_before;
+  assign g8_r50 = u_cordic.vector_y;
+  logic [28:0] g8_r51;
+  logic [28:0] g8_r51_before;
+  assign g8_r51 = u_pilot_estimator.sum0_im;
+  logic [15:0] g8_r52;
+  logic [15:0] g8_r52_before;
+  assign g8_r52 = u_cordic.vector_x;
+  logic [28:0] g8_r53;
+  logic [28:0] g8_r53_before;
+  assign g8_r53 = u_pilot_estimator.sum0_re;
+  logic [24:0] g8_r54;
+  logic [24:0] g8_r54_before;
+  assign g8_r54 = u_pilot_estimator.sum1_im;
+  logic [24:0] g8_r55;
+  logic [24:0] g8_r55_before;
+  assign g8_r55 = u_pilot_estimator.sum1_re;
+  logic [24:0] g8_r56;
+  logic [24:0] g8_r56_before;
+  assign g8_r56 = u_pilot_estimator.sum2_im;
+  logic [24:0] g8_r57;
+  logic [24:0] g8_r57_before;
+  assign g8_r57 = u_pilot_estimator.sum2_re;
+  logic [23:0] g8_r58;
+  logic [23:0] g8_r58_before;
+  assign g8_r58 = u_branch_metric.tab_data;
+  logic [0:0] g8_r59;
+  logic [0:0] g8_r59_before;
+  assign g8_r59 = u_branch_metric.u_table_gate.enable;
+  logic [3:0] g8_r60;
+  logic [3:0] g8_r60_before;
+  assign g8_r60 = u_pilot_estimator.table_entry;
+  logic [1:0] g8_r61;
+  logic [1:0] g8_r61_before;
+  assign g8_r61 = u_pilot_estimator.table_number;
+  logic [1:0] g8_r62;
+  logic [1:0] g8_r62_before;
+  assign g8_r62 = u_pilot_estimator.table_step;
+  logic [11:0] g8_r63;
+  logic [11:0] g8_r63_before;
+  assign g8_r63 = u_pilot_estimator.tap_im;
+  logic [11:0] g8_r64;
+  logic [11:0] g8_r64_before;
+  assign g8_r64 = u_pilot_estimator.tap_re;
+  logic [0:0] g8_r65;
+  logic [0:0] g8_r65_before;
+  assign g8_r65 = u_cordic.vector_start;
+  logic [3:0] g8_r66;
+  logic [3:0] g8_r66_before;
+  assign g8_r66 = u_branch_metric.tab_index;
+  logic [1:0] g8_r67;
+  logic [1:0] g8_r67_before;
+  assign g8_r67 = u_branch_metric.tab_sel;
 
-  always @(posedge u_stream_out.u_fifo.gen_word[4].u_word_gate.clk) begin
+  always @(posedge u_pilot_estimator.u_unit_gate.clk) begin
     if (g8_armed && g8_was_closed && !g8_reset_seen && core_reset_n) begin
-      if ((g8_r0[33:0] != g8_r0_before[33:0])) begin
+      if ((g8_r0[6:0] != g8_r0_before[6:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[4].u_word_gate: u_stream_out.u_fifo.storage[4] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.flight_tag[0] changed at an edge with the enable low");
+      end
+      if ((g8_r1[6:0] != g8_r1_before[6:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.flight_tag[1] changed at an edge with the enable low");
+      end
+      if ((g8_r2[1:0] != g8_r2_before[1:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.cadence changed at an edge with the enable low");
+      end
+      if ((g8_r3[0] != g8_r3_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.clip_tap changed at an edge with the enable low");
+      end
+      if ((g8_r4[0] != g8_r4_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.clip_valid changed at an edge with the enable low");
+      end
+      if ((g8_r5[11:0] != g8_r5_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.earlier_im changed at an edge with the enable low");
+      end
+      if ((g8_r6[11:0] != g8_r6_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.earlier_re changed at an edge with the enable low");
+      end
+      if ((g8_r7[0] != g8_r7_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_derotator.phase changed at an edge with the enable low");
+      end
+      if ((g8_r8[2:0] != g8_r8_before[2:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.fit_count changed at an edge with the enable low");
+      end
+      if ((g8_r9[0] != g8_r9_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_derotator.fit_start changed at an edge with the enable low");
+      end
+      if ((g8_r10[4:0] != g8_r10_before[4:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.fit_symbol changed at an edge with the enable low");
+      end
+      if ((g8_r11[2:0] != g8_r11_before[2:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.flight changed at an edge with the enable low");
+      end
+      if ((g8_r12[11:0] != g8_r12_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_derotator.frequency changed at an edge with the enable low");
+      end
+      if ((g8_r13[0] != g8_r13_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.group_done changed at an edge with the enable low");
+      end
+      if ((g8_r14[15:0] != g8_r14_before[15:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.group_im changed at an edge with the enable low");
+      end
+      if ((g8_r15[0] != g8_r15_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.group_phase changed at an edge with the enable low");
+      end
+      if ((g8_r16[15:0] != g8_r16_before[15:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.group_re changed at an edge with the enable low");
+      end
+      if ((g8_r17[21:0] != g8_r17_before[21:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.metric_difference changed at an edge with the enable low");
+      end
+      if ((g8_r18[0] != g8_r18_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.multiply_emit changed at an edge with the enable low");
+      end
+      if ((g8_r19[0] != g8_r19_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.multiply_first changed at an edge with the enable low");
+      end
+      if ((g8_r20[0] != g8_r20_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.multiply_imag changed at an edge with the enable low");
+      end
+      if ((g8_r21[0] != g8_r21_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.multiply_negate changed at an edge with the enable low");
+      end
+      if ((g8_r22[25:0] != g8_r22_before[25:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.multiply_out changed at an edge with the enable low");
+      end
+      if ((g8_r23[1:0] != g8_r23_before[1:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.multiply_sum changed at an edge with the enable low");
+      end
+      if ((g8_r24[0] != g8_r24_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.multiply_valid changed at an edge with the enable low");
+      end
+      if ((g8_r25[13:0] != g8_r25_before[13:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.operand_a changed at an edge with the enable low");
+      end
+      if ((g8_r26[11:0] != g8_r26_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.operand_b changed at an edge with the enable low");
+      end
+      if ((g8_r27[0] != g8_r27_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.operand_emit changed at an edge with the enable low");
+      end
+      if ((g8_r28[0] != g8_r28_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.operand_first changed at an edge with the enable low");
+      end
+      if ((g8_r29[0] != g8_r29_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.operand_imag changed at an edge with the enable low");
+      end
+      if ((g8_r30[0] != g8_r30_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.operand_negate changed at an edge with the enable low");
+      end
+      if ((g8_r31[1:0] != g8_r31_before[1:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.operand_sum changed at an edge with the enable low");
+      end
+      if ((g8_r32[0] != g8_r32_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.operand_valid changed at an edge with the enable low");
+      end
+      if ((g8_r33[2:0] != g8_r33_before[2:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.pair_count changed at an edge with the enable low");
+      end
+      if ((g8_r34[9:0] != g8_r34_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.pilot changed at an edge with the enable low");
+      end
+      if ((g8_r35[0] != g8_r35_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.product_first changed at an edge with the enable low");
+      end
+      if ((g8_r36[13:0] != g8_r36_before[13:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.product_im changed at an edge with the enable low");
+      end
+      if ((g8_r37[0] != g8_r37_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.product_last changed at an edge with the enable low");
+      end
+      if ((g8_r38[0] != g8_r38_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.product_phase changed at an edge with the enable low");
+      end
+      if ((g8_r39[13:0] != g8_r39_before[13:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.product_re changed at an edge with the enable low");
+      end
+      if ((g8_r40[0] != g8_r40_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.product_valid changed at an edge with the enable low");
+      end
+      if ((g8_r41[0] != g8_r41_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.read_phase changed at an edge with the enable low");
+      end
+      if ((g8_r42[6:0] != g8_r42_before[6:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.read_tag changed at an edge with the enable low");
+      end
+      if ((g8_r43[0] != g8_r43_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.round_request changed at an edge with the enable low");
+      end
+      if ((g8_r44[1:0] != g8_r44_before[1:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.round_source changed at an edge with the enable low");
+      end
+      if ((g8_r45[0] != g8_r45_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.round_tap changed at an edge with the enable low");
+      end
+      if ((g8_r46[6:0] != g8_r46_before[6:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.sample_tag changed at an edge with the enable low");
+      end
+      if ((g8_r47[0] != g8_r47_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.sample_valid changed at an edge with the enable low");
+      end
+      if ((g8_r48[3:0] != g8_r48_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.state changed at an edge with the enable low");
+      end
+      if ((g8_r49[0] != g8_r49_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_derotator.stream_start changed at an edge with the enable low");
+      end
+      if ((g8_r50[15:0] != g8_r50_before[15:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_cordic.vector_y changed at an edge with the enable low");
+      end
+      if ((g8_r51[28:16] != g8_r51_before[28:16])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.sum0_im changed at an edge with the enable low");
+      end
+      if ((g8_r52[15:0] != g8_r52_before[15:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_cordic.vector_x changed at an edge with the enable low");
+      end
+      if ((g8_r53[28:16] != g8_r53_before[28:16])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.sum0_re changed at an edge with the enable low");
+      end
+      if ((g8_r54[24:0] != g8_r54_before[24:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.sum1_im changed at an edge with the enable low");
+      end
+      if ((g8_r55[24:0] != g8_r55_before[24:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.sum1_re changed at an edge with the enable low");
+      end
+      if ((g8_r56[24:0] != g8_r56_before[24:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.sum2_im changed at an edge with the enable low");
+      end
+      if ((g8_r57[24:0] != g8_r57_before[24:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.sum2_re changed at an edge with the enable low");
+      end
+      if ((g8_r58[23:0] != g8_r58_before[23:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_branch_metric.tab_data changed at an edge with the enable low");
+      end
+      if ((g8_r59[0] != g8_r59_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_branch_metric.u_table_gate.enable changed at an edge with the enable low");
+      end
+      if ((g8_r60[3:0] != g8_r60_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.table_entry changed at an edge with the enable low");
+      end
+      if ((g8_r61[1:0] != g8_r61_before[1:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.table_number changed at an edge with the enable low");
+      end
+      if ((g8_r62[1:0] != g8_r62_before[1:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.table_step changed at an edge with the enable low");
+      end
+      if ((g8_r63[11:0] != g8_r63_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.tap_im changed at an edge with the enable low");
+      end
+      if ((g8_r64[11:0] != g8_r64_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_pilot_estimator.tap_re changed at an edge with the enable low");
+      end
+      if ((g8_r65[0] != g8_r65_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_cordic.vector_start changed at an edge with the enable low");
+      end
+      if ((g8_r66[3:0] != g8_r66_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_branch_metric.tab_index changed at an edge with the enable low");
+      end
+      if ((g8_r67[1:0] != g8_r67_before[1:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_pilot_estimator.u_unit_gate: u_branch_metric.tab_sel changed at an edge with the enable low");
       end
     end
     g8_edges++;
-    if (!u_stream_out.u_fifo.gen_word[4].u_word_gate.enable) g8_closed++;
-    g8_was_closed = !u_stream_out.u_fifo.gen_word[4].u_word_gate.enable;
+    if (!u_pilot_estimator.u_unit_gate.enable) g8_closed++;
+    g8_was_closed = !u_pilot_estimator.u_unit_gate.enable;
     g8_armed = core_reset_n;
     g8_r0_before = g8_r0;
+    g8_r1_before = g8_r1;
+    g8_r2_before = g8_r2;
+    g8_r3_before = g8_r3;
+    g8_r4_before = g8_r4;
+    g8_r5_before = g8_r5;
+    g8_r6_before = g8_r6;
+    g8_r7_before = g8_r7;
+    g8_r8_before = g8_r8;
+    g8_r9_before = g8_r9;
+    g8_r10_before = g8_r10;
+    g8_r11_before = g8_r11;
+    g8_r12_before = g8_r12;
+    g8_r13_before = g8_r13;
+    g8_r14_before = g8_r14;
+    g8_r15_before = g8_r15;
+    g8_r16_before = g8_r16;
+    g8_r17_before = g8_r17;
+    g8_r18_before = g8_r18;
+    g8_r19_before = g8_r19;
+    g8_r20_before = g8_r20;
+    g8_r21_before = g8_r21;
+    g8_r22_before = g8_r22;
+    g8_r23_before = g8_r23;
+    g8_r24_before = g8_r24;
+    g8_r25_before = g8_r25;
+    g8_r26_before = g8_r26;
+    g8_r27_before = g8_r27;
+    g8_r28_before = g8_r28;
+    g8_r29_before = g8_r29;
+    g8_r30_before = g8_r30;
+    g8_r31_before = g8_r31;
+    g8_r32_before = g8_r32;
+    g8_r33_before = g8_r33;
+    g8_r34_before = g8_r34;
+    g8_r35_before = g8_r35;
+    g8_r36_before = g8_r36;
+    g8_r37_before = g8_r37;
+    g8_r38_before = g8_r38;
+    g8_r39_before = g8_r39;
+    g8_r40_before = g8_r40;
+    g8_r41_before = g8_r41;
+    g8_r42_before = g8_r42;
+    g8_r43_before = g8_r43;
+    g8_r44_before = g8_r44;
+    g8_r45_before = g8_r45;
+    g8_r46_before = g8_r46;
+    g8_r47_before = g8_r47;
+    g8_r48_before = g8_r48;
+    g8_r49_before = g8_r49;
+    g8_r50_before = g8_r50;
+    g8_r51_before = g8_r51;
+    g8_r52_before = g8_r52;
+    g8_r53_before = g8_r53;
+    g8_r54_before = g8_r54;
+    g8_r55_before = g8_r55;
+    g8_r56_before = g8_r56;
+    g8_r57_before = g8_r57;
+    g8_r58_before = g8_r58;
+    g8_r59_before = g8_r59;
+    g8_r60_before = g8_r60;
+    g8_r61_before = g8_r61;
+    g8_r62_before = g8_r62;
+    g8_r63_before = g8_r63;
+    g8_r64_before = g8_r64;
+    g8_r65_before = g8_r65;
+    g8_r66_before = g8_r66;
+    g8_r67_before = g8_r67;
     g8_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[5].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[0].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[5].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[0].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g9_edges;
   longint g9_closed;
@@ -305,27 +1457,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g9_reset_seen = 1'b1;
   logic [33:0] g9_r0;
   logic [33:0] g9_r0_before;
-  assign g9_r0 = u_stream_out.u_fifo.storage[5];
+  assign g9_r0 = u_stream_out.u_fifo.storage[0];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[5].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[0].u_word_gate.clk) begin
     if (g9_armed && g9_was_closed && !g9_reset_seen && core_reset_n) begin
       if ((g9_r0[33:0] != g9_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[5].u_word_gate: u_stream_out.u_fifo.storage[5] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[0].u_word_gate: u_stream_out.u_fifo.storage[0] changed at an edge with the enable low");
       end
     end
     g9_edges++;
-    if (!u_stream_out.u_fifo.gen_word[5].u_word_gate.enable) g9_closed++;
-    g9_was_closed = !u_stream_out.u_fifo.gen_word[5].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[0].u_word_gate.enable) g9_closed++;
+    g9_was_closed = !u_stream_out.u_fifo.gen_word[0].u_word_gate.enable;
     g9_armed = core_reset_n;
     g9_r0_before = g9_r0;
     g9_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[6].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[1].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[6].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[1].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g10_edges;
   longint g10_closed;
@@ -338,27 +1490,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g10_reset_seen = 1'b1;
   logic [33:0] g10_r0;
   logic [33:0] g10_r0_before;
-  assign g10_r0 = u_stream_out.u_fifo.storage[6];
+  assign g10_r0 = u_stream_out.u_fifo.storage[1];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[6].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[1].u_word_gate.clk) begin
     if (g10_armed && g10_was_closed && !g10_reset_seen && core_reset_n) begin
       if ((g10_r0[33:0] != g10_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[6].u_word_gate: u_stream_out.u_fifo.storage[6] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[1].u_word_gate: u_stream_out.u_fifo.storage[1] changed at an edge with the enable low");
       end
     end
     g10_edges++;
-    if (!u_stream_out.u_fifo.gen_word[6].u_word_gate.enable) g10_closed++;
-    g10_was_closed = !u_stream_out.u_fifo.gen_word[6].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[1].u_word_gate.enable) g10_closed++;
+    g10_was_closed = !u_stream_out.u_fifo.gen_word[1].u_word_gate.enable;
     g10_armed = core_reset_n;
     g10_r0_before = g10_r0;
     g10_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[7].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[2].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[7].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[2].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g11_edges;
   longint g11_closed;
@@ -371,27 +1523,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g11_reset_seen = 1'b1;
   logic [33:0] g11_r0;
   logic [33:0] g11_r0_before;
-  assign g11_r0 = u_stream_out.u_fifo.storage[7];
+  assign g11_r0 = u_stream_out.u_fifo.storage[2];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[7].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[2].u_word_gate.clk) begin
     if (g11_armed && g11_was_closed && !g11_reset_seen && core_reset_n) begin
       if ((g11_r0[33:0] != g11_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[7].u_word_gate: u_stream_out.u_fifo.storage[7] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[2].u_word_gate: u_stream_out.u_fifo.storage[2] changed at an edge with the enable low");
       end
     end
     g11_edges++;
-    if (!u_stream_out.u_fifo.gen_word[7].u_word_gate.enable) g11_closed++;
-    g11_was_closed = !u_stream_out.u_fifo.gen_word[7].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[2].u_word_gate.enable) g11_closed++;
+    g11_was_closed = !u_stream_out.u_fifo.gen_word[2].u_word_gate.enable;
     g11_armed = core_reset_n;
     g11_r0_before = g11_r0;
     g11_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[8].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[3].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[8].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[3].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g12_edges;
   longint g12_closed;
@@ -404,27 +1556,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g12_reset_seen = 1'b1;
   logic [33:0] g12_r0;
   logic [33:0] g12_r0_before;
-  assign g12_r0 = u_stream_out.u_fifo.storage[8];
+  assign g12_r0 = u_stream_out.u_fifo.storage[3];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[8].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[3].u_word_gate.clk) begin
     if (g12_armed && g12_was_closed && !g12_reset_seen && core_reset_n) begin
       if ((g12_r0[33:0] != g12_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[8].u_word_gate: u_stream_out.u_fifo.storage[8] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[3].u_word_gate: u_stream_out.u_fifo.storage[3] changed at an edge with the enable low");
       end
     end
     g12_edges++;
-    if (!u_stream_out.u_fifo.gen_word[8].u_word_gate.enable) g12_closed++;
-    g12_was_closed = !u_stream_out.u_fifo.gen_word[8].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[3].u_word_gate.enable) g12_closed++;
+    g12_was_closed = !u_stream_out.u_fifo.gen_word[3].u_word_gate.enable;
     g12_armed = core_reset_n;
     g12_r0_before = g12_r0;
     g12_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[9].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[4].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[9].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[4].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g13_edges;
   longint g13_closed;
@@ -437,27 +1589,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g13_reset_seen = 1'b1;
   logic [33:0] g13_r0;
   logic [33:0] g13_r0_before;
-  assign g13_r0 = u_stream_out.u_fifo.storage[9];
+  assign g13_r0 = u_stream_out.u_fifo.storage[4];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[9].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[4].u_word_gate.clk) begin
     if (g13_armed && g13_was_closed && !g13_reset_seen && core_reset_n) begin
       if ((g13_r0[33:0] != g13_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[9].u_word_gate: u_stream_out.u_fifo.storage[9] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[4].u_word_gate: u_stream_out.u_fifo.storage[4] changed at an edge with the enable low");
       end
     end
     g13_edges++;
-    if (!u_stream_out.u_fifo.gen_word[9].u_word_gate.enable) g13_closed++;
-    g13_was_closed = !u_stream_out.u_fifo.gen_word[9].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[4].u_word_gate.enable) g13_closed++;
+    g13_was_closed = !u_stream_out.u_fifo.gen_word[4].u_word_gate.enable;
     g13_armed = core_reset_n;
     g13_r0_before = g13_r0;
     g13_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[10].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[5].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[10].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[5].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g14_edges;
   longint g14_closed;
@@ -470,27 +1622,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g14_reset_seen = 1'b1;
   logic [33:0] g14_r0;
   logic [33:0] g14_r0_before;
-  assign g14_r0 = u_stream_out.u_fifo.storage[10];
+  assign g14_r0 = u_stream_out.u_fifo.storage[5];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[10].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[5].u_word_gate.clk) begin
     if (g14_armed && g14_was_closed && !g14_reset_seen && core_reset_n) begin
       if ((g14_r0[33:0] != g14_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[10].u_word_gate: u_stream_out.u_fifo.storage[10] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[5].u_word_gate: u_stream_out.u_fifo.storage[5] changed at an edge with the enable low");
       end
     end
     g14_edges++;
-    if (!u_stream_out.u_fifo.gen_word[10].u_word_gate.enable) g14_closed++;
-    g14_was_closed = !u_stream_out.u_fifo.gen_word[10].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[5].u_word_gate.enable) g14_closed++;
+    g14_was_closed = !u_stream_out.u_fifo.gen_word[5].u_word_gate.enable;
     g14_armed = core_reset_n;
     g14_r0_before = g14_r0;
     g14_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[11].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[6].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[11].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[6].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g15_edges;
   longint g15_closed;
@@ -503,27 +1655,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g15_reset_seen = 1'b1;
   logic [33:0] g15_r0;
   logic [33:0] g15_r0_before;
-  assign g15_r0 = u_stream_out.u_fifo.storage[11];
+  assign g15_r0 = u_stream_out.u_fifo.storage[6];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[11].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[6].u_word_gate.clk) begin
     if (g15_armed && g15_was_closed && !g15_reset_seen && core_reset_n) begin
       if ((g15_r0[33:0] != g15_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[11].u_word_gate: u_stream_out.u_fifo.storage[11] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[6].u_word_gate: u_stream_out.u_fifo.storage[6] changed at an edge with the enable low");
       end
     end
     g15_edges++;
-    if (!u_stream_out.u_fifo.gen_word[11].u_word_gate.enable) g15_closed++;
-    g15_was_closed = !u_stream_out.u_fifo.gen_word[11].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[6].u_word_gate.enable) g15_closed++;
+    g15_was_closed = !u_stream_out.u_fifo.gen_word[6].u_word_gate.enable;
     g15_armed = core_reset_n;
     g15_r0_before = g15_r0;
     g15_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[12].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[7].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[12].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[7].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g16_edges;
   longint g16_closed;
@@ -536,27 +1688,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g16_reset_seen = 1'b1;
   logic [33:0] g16_r0;
   logic [33:0] g16_r0_before;
-  assign g16_r0 = u_stream_out.u_fifo.storage[12];
+  assign g16_r0 = u_stream_out.u_fifo.storage[7];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[12].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[7].u_word_gate.clk) begin
     if (g16_armed && g16_was_closed && !g16_reset_seen && core_reset_n) begin
       if ((g16_r0[33:0] != g16_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[12].u_word_gate: u_stream_out.u_fifo.storage[12] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[7].u_word_gate: u_stream_out.u_fifo.storage[7] changed at an edge with the enable low");
       end
     end
     g16_edges++;
-    if (!u_stream_out.u_fifo.gen_word[12].u_word_gate.enable) g16_closed++;
-    g16_was_closed = !u_stream_out.u_fifo.gen_word[12].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[7].u_word_gate.enable) g16_closed++;
+    g16_was_closed = !u_stream_out.u_fifo.gen_word[7].u_word_gate.enable;
     g16_armed = core_reset_n;
     g16_r0_before = g16_r0;
     g16_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[13].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[8].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[13].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[8].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g17_edges;
   longint g17_closed;
@@ -569,27 +1721,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g17_reset_seen = 1'b1;
   logic [33:0] g17_r0;
   logic [33:0] g17_r0_before;
-  assign g17_r0 = u_stream_out.u_fifo.storage[13];
+  assign g17_r0 = u_stream_out.u_fifo.storage[8];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[13].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[8].u_word_gate.clk) begin
     if (g17_armed && g17_was_closed && !g17_reset_seen && core_reset_n) begin
       if ((g17_r0[33:0] != g17_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[13].u_word_gate: u_stream_out.u_fifo.storage[13] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[8].u_word_gate: u_stream_out.u_fifo.storage[8] changed at an edge with the enable low");
       end
     end
     g17_edges++;
-    if (!u_stream_out.u_fifo.gen_word[13].u_word_gate.enable) g17_closed++;
-    g17_was_closed = !u_stream_out.u_fifo.gen_word[13].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[8].u_word_gate.enable) g17_closed++;
+    g17_was_closed = !u_stream_out.u_fifo.gen_word[8].u_word_gate.enable;
     g17_armed = core_reset_n;
     g17_r0_before = g17_r0;
     g17_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[14].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[9].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[14].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[9].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g18_edges;
   longint g18_closed;
@@ -602,27 +1754,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g18_reset_seen = 1'b1;
   logic [33:0] g18_r0;
   logic [33:0] g18_r0_before;
-  assign g18_r0 = u_stream_out.u_fifo.storage[14];
+  assign g18_r0 = u_stream_out.u_fifo.storage[9];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[14].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[9].u_word_gate.clk) begin
     if (g18_armed && g18_was_closed && !g18_reset_seen && core_reset_n) begin
       if ((g18_r0[33:0] != g18_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[14].u_word_gate: u_stream_out.u_fifo.storage[14] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[9].u_word_gate: u_stream_out.u_fifo.storage[9] changed at an edge with the enable low");
       end
     end
     g18_edges++;
-    if (!u_stream_out.u_fifo.gen_word[14].u_word_gate.enable) g18_closed++;
-    g18_was_closed = !u_stream_out.u_fifo.gen_word[14].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[9].u_word_gate.enable) g18_closed++;
+    g18_was_closed = !u_stream_out.u_fifo.gen_word[9].u_word_gate.enable;
     g18_armed = core_reset_n;
     g18_r0_before = g18_r0;
     g18_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_fifo.gen_word[15].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[10].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_fifo.gen_word[15].u_word_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[10].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g19_edges;
   longint g19_closed;
@@ -635,27 +1787,27 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g19_reset_seen = 1'b1;
   logic [33:0] g19_r0;
   logic [33:0] g19_r0_before;
-  assign g19_r0 = u_stream_out.u_fifo.storage[15];
+  assign g19_r0 = u_stream_out.u_fifo.storage[10];
 
-  always @(posedge u_stream_out.u_fifo.gen_word[15].u_word_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[10].u_word_gate.clk) begin
     if (g19_armed && g19_was_closed && !g19_reset_seen && core_reset_n) begin
       if ((g19_r0[33:0] != g19_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[15].u_word_gate: u_stream_out.u_fifo.storage[15] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[10].u_word_gate: u_stream_out.u_fifo.storage[10] changed at an edge with the enable low");
       end
     end
     g19_edges++;
-    if (!u_stream_out.u_fifo.gen_word[15].u_word_gate.enable) g19_closed++;
-    g19_was_closed = !u_stream_out.u_fifo.gen_word[15].u_word_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[10].u_word_gate.enable) g19_closed++;
+    g19_was_closed = !u_stream_out.u_fifo.gen_word[10].u_word_gate.enable;
     g19_armed = core_reset_n;
     g19_r0_before = g19_r0;
     g19_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_stream_out.u_unit_gate: 563 register bits, 0 memories, 0 SRAM ports
+  // u_stream_out.u_fifo.gen_word[11].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_stream_out.u_unit_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[11].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g20_edges;
   longint g20_closed;
@@ -666,101 +1818,29 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g20_reset_seen = 1'b1;
-  logic [0:0] g20_r0;
-  logic [0:0] g20_r0_before;
-  assign g20_r0 = u_stream_out.block_last;
-  logic [6:0] g20_r1;
-  logic [6:0] g20_r1_before;
-  assign g20_r1 = u_stream_out.block_len;
-  logic [0:0] g20_r2;
-  logic [0:0] g20_r2_before;
-  assign g20_r2 = u_stream_out.discard;
-  logic [0:0] g20_r3;
-  logic [0:0] g20_r3_before;
-  assign g20_r3 = u_stream_out.first_pending;
-  logic [0:0] g20_r4;
-  logic [0:0] g20_r4_before;
-  assign g20_r4 = u_stream_out.in_burst;
-  logic [0:0] g20_r5;
-  logic [0:0] g20_r5_before;
-  assign g20_r5 = u_traceback.rev_free;
-  logic [511:0] g20_r6;
-  logic [511:0] g20_r6_before;
-  assign g20_r6 = u_stream_out.reversal;
-  logic [0:0] g20_r7;
-  logic [0:0] g20_r7_before;
-  assign g20_r7 = u_stream_out.staged;
-  logic [33:0] g20_r8;
-  logic [33:0] g20_r8_before;
-  assign g20_r8 = u_stream_out.u_fifo.wr_data;
-  logic [3:0] g20_r9;
-  logic [3:0] g20_r9_before;
-  assign g20_r9 = u_stream_out.word_index;
+  logic [33:0] g20_r0;
+  logic [33:0] g20_r0_before;
+  assign g20_r0 = u_stream_out.u_fifo.storage[11];
 
-  always @(posedge u_stream_out.u_unit_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[11].u_word_gate.clk) begin
     if (g20_armed && g20_was_closed && !g20_reset_seen && core_reset_n) begin
-      if ((g20_r0[0] != g20_r0_before[0])) begin
+      if ((g20_r0[33:0] != g20_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.block_last changed at an edge with the enable low");
-      end
-      if ((g20_r1[6:0] != g20_r1_before[6:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.block_len changed at an edge with the enable low");
-      end
-      if ((g20_r2[0] != g20_r2_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.discard changed at an edge with the enable low");
-      end
-      if ((g20_r3[0] != g20_r3_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.first_pending changed at an edge with the enable low");
-      end
-      if ((g20_r4[0] != g20_r4_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.in_burst changed at an edge with the enable low");
-      end
-      if ((g20_r5[0] != g20_r5_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_traceback.rev_free changed at an edge with the enable low");
-      end
-      if ((g20_r6[511:0] != g20_r6_before[511:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.reversal changed at an edge with the enable low");
-      end
-      if ((g20_r7[0] != g20_r7_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.staged changed at an edge with the enable low");
-      end
-      if ((g20_r8[33:0] != g20_r8_before[33:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.u_fifo.wr_data changed at an edge with the enable low");
-      end
-      if ((g20_r9[3:0] != g20_r9_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.word_index changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[11].u_word_gate: u_stream_out.u_fifo.storage[11] changed at an edge with the enable low");
       end
     end
     g20_edges++;
-    if (!u_stream_out.u_unit_gate.enable) g20_closed++;
-    g20_was_closed = !u_stream_out.u_unit_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[11].u_word_gate.enable) g20_closed++;
+    g20_was_closed = !u_stream_out.u_fifo.gen_word[11].u_word_gate.enable;
     g20_armed = core_reset_n;
     g20_r0_before = g20_r0;
-    g20_r1_before = g20_r1;
-    g20_r2_before = g20_r2;
-    g20_r3_before = g20_r3;
-    g20_r4_before = g20_r4;
-    g20_r5_before = g20_r5;
-    g20_r6_before = g20_r6;
-    g20_r7_before = g20_r7;
-    g20_r8_before = g20_r8;
-    g20_r9_before = g20_r9;
     g20_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_traceback.u_surv0.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // u_stream_out.u_fifo.gen_word[12].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_traceback.u_surv0.u_read_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[12].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g21_edges;
   longint g21_closed;
@@ -771,25 +1851,29 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g21_reset_seen = 1'b1;
+  logic [33:0] g21_r0;
+  logic [33:0] g21_r0_before;
+  assign g21_r0 = u_stream_out.u_fifo.storage[12];
 
-  always @(posedge u_traceback.u_surv0.u_read_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[12].u_word_gate.clk) begin
     if (g21_armed && g21_was_closed && !g21_reset_seen && core_reset_n) begin
-    end
-    if (!u_traceback.u_surv0.u_read_gate.enable && !u_traceback.u_surv0.u_macro.csb1 && core_reset_n) begin
-      errors++;
-      $error("GATE CHECK FAIL u_traceback.u_surv0.u_read_gate: u_traceback.u_surv0.u_macro selected (csb1 low) with the enable low");
+      if ((g21_r0[33:0] != g21_r0_before[33:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[12].u_word_gate: u_stream_out.u_fifo.storage[12] changed at an edge with the enable low");
+      end
     end
     g21_edges++;
-    if (!u_traceback.u_surv0.u_read_gate.enable) g21_closed++;
-    g21_was_closed = !u_traceback.u_surv0.u_read_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[12].u_word_gate.enable) g21_closed++;
+    g21_was_closed = !u_stream_out.u_fifo.gen_word[12].u_word_gate.enable;
     g21_armed = core_reset_n;
+    g21_r0_before = g21_r0;
     g21_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_traceback.u_surv0.u_write_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // u_stream_out.u_fifo.gen_word[13].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_traceback.u_surv0.u_write_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[13].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g22_edges;
   longint g22_closed;
@@ -800,25 +1884,29 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g22_reset_seen = 1'b1;
+  logic [33:0] g22_r0;
+  logic [33:0] g22_r0_before;
+  assign g22_r0 = u_stream_out.u_fifo.storage[13];
 
-  always @(posedge u_traceback.u_surv0.u_write_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[13].u_word_gate.clk) begin
     if (g22_armed && g22_was_closed && !g22_reset_seen && core_reset_n) begin
-    end
-    if (!u_traceback.u_surv0.u_write_gate.enable && !u_traceback.u_surv0.u_macro.csb0 && core_reset_n) begin
-      errors++;
-      $error("GATE CHECK FAIL u_traceback.u_surv0.u_write_gate: u_traceback.u_surv0.u_macro selected (csb0 low) with the enable low");
+      if ((g22_r0[33:0] != g22_r0_before[33:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[13].u_word_gate: u_stream_out.u_fifo.storage[13] changed at an edge with the enable low");
+      end
     end
     g22_edges++;
-    if (!u_traceback.u_surv0.u_write_gate.enable) g22_closed++;
-    g22_was_closed = !u_traceback.u_surv0.u_write_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[13].u_word_gate.enable) g22_closed++;
+    g22_was_closed = !u_stream_out.u_fifo.gen_word[13].u_word_gate.enable;
     g22_armed = core_reset_n;
+    g22_r0_before = g22_r0;
     g22_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_traceback.u_surv1.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // u_stream_out.u_fifo.gen_word[14].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_traceback.u_surv1.u_read_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[14].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g23_edges;
   longint g23_closed;
@@ -829,25 +1917,29 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g23_reset_seen = 1'b1;
+  logic [33:0] g23_r0;
+  logic [33:0] g23_r0_before;
+  assign g23_r0 = u_stream_out.u_fifo.storage[14];
 
-  always @(posedge u_traceback.u_surv1.u_read_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[14].u_word_gate.clk) begin
     if (g23_armed && g23_was_closed && !g23_reset_seen && core_reset_n) begin
-    end
-    if (!u_traceback.u_surv1.u_read_gate.enable && !u_traceback.u_surv1.u_macro.csb1 && core_reset_n) begin
-      errors++;
-      $error("GATE CHECK FAIL u_traceback.u_surv1.u_read_gate: u_traceback.u_surv1.u_macro selected (csb1 low) with the enable low");
+      if ((g23_r0[33:0] != g23_r0_before[33:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[14].u_word_gate: u_stream_out.u_fifo.storage[14] changed at an edge with the enable low");
+      end
     end
     g23_edges++;
-    if (!u_traceback.u_surv1.u_read_gate.enable) g23_closed++;
-    g23_was_closed = !u_traceback.u_surv1.u_read_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[14].u_word_gate.enable) g23_closed++;
+    g23_was_closed = !u_stream_out.u_fifo.gen_word[14].u_word_gate.enable;
     g23_armed = core_reset_n;
+    g23_r0_before = g23_r0;
     g23_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_traceback.u_surv1.u_write_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // u_stream_out.u_fifo.gen_word[15].u_word_gate: 34 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_traceback.u_surv1.u_write_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_fifo.gen_word[15].u_word_gate.u_cell.GATE = 1'b1;
 
   longint g24_edges;
   longint g24_closed;
@@ -858,25 +1950,29 @@ module gate_enable_checks (input logic core_reset_n);
   // A core reset clears registers behind a closed gate, so the edges around
   // it are not compared.
   always @(negedge core_reset_n) g24_reset_seen = 1'b1;
+  logic [33:0] g24_r0;
+  logic [33:0] g24_r0_before;
+  assign g24_r0 = u_stream_out.u_fifo.storage[15];
 
-  always @(posedge u_traceback.u_surv1.u_write_gate.clk) begin
+  always @(posedge u_stream_out.u_fifo.gen_word[15].u_word_gate.clk) begin
     if (g24_armed && g24_was_closed && !g24_reset_seen && core_reset_n) begin
-    end
-    if (!u_traceback.u_surv1.u_write_gate.enable && !u_traceback.u_surv1.u_macro.csb0 && core_reset_n) begin
-      errors++;
-      $error("GATE CHECK FAIL u_traceback.u_surv1.u_write_gate: u_traceback.u_surv1.u_macro selected (csb0 low) with the enable low");
+      if ((g24_r0[33:0] != g24_r0_before[33:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_stream_out.u_fifo.gen_word[15].u_word_gate: u_stream_out.u_fifo.storage[15] changed at an edge with the enable low");
+      end
     end
     g24_edges++;
-    if (!u_traceback.u_surv1.u_write_gate.enable) g24_closed++;
-    g24_was_closed = !u_traceback.u_surv1.u_write_gate.enable;
+    if (!u_stream_out.u_fifo.gen_word[15].u_word_gate.enable) g24_closed++;
+    g24_was_closed = !u_stream_out.u_fifo.gen_word[15].u_word_gate.enable;
     g24_armed = core_reset_n;
+    g24_r0_before = g24_r0;
     g24_reset_seen = 1'b0;
   end
 
 // ----------------------------------------------------------------------------
-  // u_traceback.u_unit_gate: 2639 register bits, 1 memories, 0 SRAM ports
+  // u_stream_out.u_unit_gate: 563 register bits, 0 memories, 0 SRAM ports
   // ----------------------------------------------------------------------------
-  initial force u_traceback.u_unit_gate.u_cell.GATE = 1'b1;
+  initial force u_stream_out.u_unit_gate.u_cell.GATE = 1'b1;
 
   longint g25_edges;
   longint g25_closed;
@@ -889,501 +1985,81 @@ module gate_enable_checks (input logic core_reset_n);
   always @(negedge core_reset_n) g25_reset_seen = 1'b1;
   logic [0:0] g25_r0;
   logic [0:0] g25_r0_before;
-  assign g25_r0 = u_traceback.above_block;
-  logic [0:0] g25_r1;
-  logic [0:0] g25_r1_before;
-  assign g25_r1 = u_traceback.apsk;
-  logic [2:0] g25_r2;
-  logic [2:0] g25_r2_before;
-  assign g25_r2 = u_traceback.block;
+  assign g25_r0 = u_stream_out.block_last;
+  logic [6:0] g25_r1;
+  logic [6:0] g25_r1_before;
+  assign g25_r1 = u_stream_out.block_len;
+  logic [0:0] g25_r2;
+  logic [0:0] g25_r2_before;
+  assign g25_r2 = u_stream_out.discard;
   logic [0:0] g25_r3;
   logic [0:0] g25_r3_before;
-  assign g25_r3 = u_traceback.dec_allow;
-  logic [3:0] g25_r4;
-  logic [3:0] g25_r4_before;
-  assign g25_r4 = u_traceback.decoded;
-  logic [7:0] g25_r5;
-  logic [7:0] g25_r5_before;
-  assign g25_r5 = u_traceback.u_reliability_store.rd_addr;
-  logic [7:0] g25_r6;
-  logic [7:0] g25_r6_before;
-  assign g25_r6 = u_traceback.u_reliability_store.wr_data;
+  assign g25_r3 = u_stream_out.first_pending;
+  logic [0:0] g25_r4;
+  logic [0:0] g25_r4_before;
+  assign g25_r4 = u_stream_out.in_burst;
+  logic [0:0] g25_r5;
+  logic [0:0] g25_r5_before;
+  assign g25_r5 = u_traceback.rev_free;
+  logic [511:0] g25_r6;
+  logic [511:0] g25_r6_before;
+  assign g25_r6 = u_stream_out.reversal;
   logic [0:0] g25_r7;
   logic [0:0] g25_r7_before;
-  assign g25_r7 = u_traceback.eq_done;
-  logic [9:0] g25_r8;
-  logic [9:0] g25_r8_before;
-  assign g25_r8 = u_traceback.last_symbol;
+  assign g25_r7 = u_stream_out.staged;
+  logic [33:0] g25_r8;
+  logic [33:0] g25_r8_before;
+  assign g25_r8 = u_stream_out.u_fifo.wr_data;
   logic [3:0] g25_r9;
   logic [3:0] g25_r9_before;
-  assign g25_r9 = u_traceback.path_state;
-  logic [2:0] g25_r10;
-  logic [2:0] g25_r10_before;
-  assign g25_r10 = u_traceback.phase;
-  logic [28:0] g25_r11;
-  logic [28:0] g25_r11_before;
-  assign g25_r11 = u_traceback.plan;
-  logic [9:0] g25_r12;
-  logic [9:0] g25_r12_before;
-  assign g25_r12 = u_traceback.received;
-  logic [5:0] g25_r13;
-  logic [5:0] g25_r13_before;
-  assign g25_r13 = u_traceback.rev_addr;
-  logic [0:0] g25_r14;
-  logic [0:0] g25_r14_before;
-  assign g25_r14 = u_traceback.rev_block_done;
-  logic [0:0] g25_r15;
-  logic [0:0] g25_r15_before;
-  assign g25_r15 = u_traceback.rev_block_last;
-  logic [6:0] g25_r16;
-  logic [6:0] g25_r16_before;
-  assign g25_r16 = u_traceback.rev_block_len;
-  logic [7:0] g25_r17;
-  logic [7:0] g25_r17_before;
-  assign g25_r17 = u_traceback.rev_data;
-  logic [0:0] g25_r18;
-  logic [0:0] g25_r18_before;
-  assign g25_r18 = u_traceback.rev_we;
-  logic [0:0] g25_r19;
-  logic [0:0] g25_r19_before;
-  assign g25_r19 = u_traceback.s1_decode;
-  logic [7:0] g25_r20;
-  logic [7:0] g25_r20_before;
-  assign g25_r20 = u_traceback.s1_entry_addr;
-  logic [0:0] g25_r21;
-  logic [0:0] g25_r21_before;
-  assign g25_r21 = u_traceback.s1_load;
-  logic [7:0] g25_r22;
-  logic [7:0] g25_r22_before;
-  assign g25_r22 = u_traceback.u_surv0.rd_addr;
-  logic [0:0] g25_r23;
-  logic [0:0] g25_r23_before;
-  assign g25_r23 = u_traceback.s1_tail_last;
-  logic [0:0] g25_r24;
-  logic [0:0] g25_r24_before;
-  assign g25_r24 = u_traceback.s1_tail_second;
-  logic [0:0] g25_r25;
-  logic [0:0] g25_r25_before;
-  assign g25_r25 = u_traceback.u_surv0.u_read_gate.enable;
-  logic [0:0] g25_r26;
-  logic [0:0] g25_r26_before;
-  assign g25_r26 = u_traceback.s2_decode;
-  logic [0:0] g25_r27;
-  logic [0:0] g25_r27_before;
-  assign g25_r27 = u_traceback.s2_load;
-  logic [5:0] g25_r28;
-  logic [5:0] g25_r28_before;
-  assign g25_r28 = u_traceback.s2_symbol;
-  logic [0:0] g25_r29;
-  logic [0:0] g25_r29_before;
-  assign g25_r29 = u_traceback.s2_tail_last;
-  logic [0:0] g25_r30;
-  logic [0:0] g25_r30_before;
-  assign g25_r30 = u_traceback.s2_tail_second;
-  logic [0:0] g25_r31;
-  logic [0:0] g25_r31_before;
-  assign g25_r31 = u_traceback.s2_valid;
-  logic [0:0] g25_r32;
-  logic [0:0] g25_r32_before;
-  assign g25_r32 = u_traceback.s3_decode;
-  logic [0:0] g25_r33;
-  logic [0:0] g25_r33_before;
-  assign g25_r33 = u_traceback.s3_load;
-  logic [5:0] g25_r34;
-  logic [5:0] g25_r34_before;
-  assign g25_r34 = u_traceback.s3_symbol;
-  logic [0:0] g25_r35;
-  logic [0:0] g25_r35_before;
-  assign g25_r35 = u_traceback.s3_tail_last;
-  logic [0:0] g25_r36;
-  logic [0:0] g25_r36_before;
-  assign g25_r36 = u_traceback.s3_tail_second;
-  logic [0:0] g25_r37;
-  logic [0:0] g25_r37_before;
-  assign g25_r37 = u_traceback.s3_valid;
-  logic [9:0] g25_r38;
-  logic [9:0] g25_r38_before;
-  assign g25_r38 = u_traceback.second_last_symbol;
-  logic [0:0] g25_r39;
-  logic [0:0] g25_r39_before;
-  assign g25_r39 = u_traceback.start_written;
-  logic [3:0] g25_r40;
-  logic [3:0] g25_r40_before;
-  assign g25_r40 = u_traceback.state_back1;
-  logic [3:0] g25_r41;
-  logic [3:0] g25_r41_before;
-  assign g25_r41 = u_traceback.state_back2;
-  logic [0:0] g25_r42;
-  logic [0:0] g25_r42_before;
-  assign g25_r42 = u_traceback.u_surv0.u_write_gate.enable;
-  logic [7:0] g25_r43;
-  logic [7:0] g25_r43_before;
-  assign g25_r43 = u_traceback.u_surv0.wr_addr;
-  logic [31:0] g25_r44;
-  logic [31:0] g25_r44_before;
-  assign g25_r44 = u_traceback.u_surv0.wr_data;
-  logic [31:0] g25_r45;
-  logic [31:0] g25_r45_before;
-  assign g25_r45 = u_traceback.u_surv1.wr_data;
-  logic [9:0] g25_r46;
-  logic [9:0] g25_r46_before;
-  assign g25_r46 = u_traceback.trace_pointer;
-  logic [3:0] g25_r47;
-  logic [3:0] g25_r47_before;
-  assign g25_r47 = u_traceback.trace_settled;
-  logic [7:0] g25_r48;
-  logic [7:0] g25_r48_before;
-  assign g25_r48 = u_traceback.u_reliability_store.rd_data;
-  logic [0:0] g25_r49;
-  logic [0:0] g25_r49_before;
-  assign g25_r49 = u_traceback.u_tail_reliability.best_loading;
-  logic [11:0] g25_r50;
-  logic [11:0] g25_r50_before;
-  assign g25_r50 = u_traceback.u_tail_reliability.best_metric;
-  logic [3:0] g25_r51;
-  logic [3:0] g25_r51_before;
-  assign g25_r51 = u_traceback.u_tail_reliability.best_state;
-  logic [0:0] g25_r52;
-  logic [0:0] g25_r52_before;
-  assign g25_r52 = u_traceback.u_tail_reliability.busy;
-  logic [11:0] g25_r53;
-  logic [11:0] g25_r53_before;
-  assign g25_r53 = u_traceback.u_tail_reliability.candidate;
-  logic [3:0] g25_r54;
-  logic [3:0] g25_r54_before;
-  assign g25_r54 = u_traceback.u_tail_reliability.candidate_state;
-  logic [0:0] g25_r55;
-  logic [0:0] g25_r55_before;
-  assign g25_r55 = u_traceback.u_tail_reliability.candidate_valid;
-  logic [3:0] g25_r56;
-  logic [3:0] g25_r56_before;
-  assign g25_r56 = u_traceback.u_tail_reliability.distance;
-  logic [3:0] g25_r57;
-  logic [3:0] g25_r57_before;
-  assign g25_r57 = u_traceback.u_tail_reliability.distance_state;
-  logic [0:0] g25_r58;
-  logic [0:0] g25_r58_before;
-  assign g25_r58 = u_traceback.u_tail_reliability.distance_valid;
-  logic [191:0] g25_r59;
-  logic [191:0] g25_r59_before;
-  assign g25_r59 = u_traceback.u_tail_reliability.metric;
-  logic [0:0] g25_r60;
-  logic [0:0] g25_r60_before;
-  assign g25_r60 = u_traceback.u_tail_reliability.picking;
-  logic [0:0] g25_r61;
-  logic [0:0] g25_r61_before;
-  assign g25_r61 = u_traceback.u_tail_reliability.ready;
-  logic [3:0] g25_r62;
-  logic [3:0] g25_r62_before;
-  assign g25_r62 = u_traceback.u_tail_reliability.rel_last;
-  logic [3:0] g25_r63;
-  logic [3:0] g25_r63_before;
-  assign g25_r63 = u_traceback.u_tail_reliability.rel_second;
-  logic [2:0] g25_r64;
-  logic [2:0] g25_r64_before;
-  assign g25_r64 = u_traceback.u_tail_reliability.settled;
-  logic [3:0] g25_r65;
-  logic [3:0] g25_r65_before;
-  assign g25_r65 = u_traceback.u_tail_reliability.state_index;
-  logic [63:0] g25_r66;
-  logic [63:0] g25_r66_before;
-  assign g25_r66 = u_traceback.word;
-  logic [9:0] g25_r67;
-  logic [9:0] g25_r67_before;
-  assign g25_r67 = u_traceback.write_pointer;
-  logic [2047:0] g25_m0;
-  logic [2047:0] g25_m0_before;
-  always_comb begin
-    int unsigned position;
-    position = 0;
-    for (int i0 = $low(u_traceback.u_reliability_store.entry, 1); i0 <= $high(u_traceback.u_reliability_store.entry, 1); i0++) begin
-      g25_m0[position +: $bits(u_traceback.u_reliability_store.entry[i0])] = u_traceback.u_reliability_store.entry[i0];
-      position += $bits(u_traceback.u_reliability_store.entry[i0]);
-    end
-  end
+  assign g25_r9 = u_stream_out.word_index;
 
-  always @(posedge u_traceback.u_unit_gate.clk) begin
+  always @(posedge u_stream_out.u_unit_gate.clk) begin
     if (g25_armed && g25_was_closed && !g25_reset_seen && core_reset_n) begin
       if ((g25_r0[0] != g25_r0_before[0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.above_block changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.block_last changed at an edge with the enable low");
       end
-      if ((g25_r1[0] != g25_r1_before[0])) begin
+      if ((g25_r1[6:0] != g25_r1_before[6:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.apsk changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.block_len changed at an edge with the enable low");
       end
-      if ((g25_r2[2:0] != g25_r2_before[2:0])) begin
+      if ((g25_r2[0] != g25_r2_before[0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.block changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.discard changed at an edge with the enable low");
       end
       if ((g25_r3[0] != g25_r3_before[0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.dec_allow changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.first_pending changed at an edge with the enable low");
       end
-      if ((g25_r4[3:0] != g25_r4_before[3:0])) begin
+      if ((g25_r4[0] != g25_r4_before[0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.decoded changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.in_burst changed at an edge with the enable low");
       end
-      if ((g25_r5[7:0] != g25_r5_before[7:0])) begin
+      if ((g25_r5[0] != g25_r5_before[0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.rd_addr changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_traceback.rev_free changed at an edge with the enable low");
       end
-      if ((g25_r6[7:0] != g25_r6_before[7:0])) begin
+      if ((g25_r6[511:0] != g25_r6_before[511:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.wr_data changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.reversal changed at an edge with the enable low");
       end
       if ((g25_r7[0] != g25_r7_before[0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.eq_done changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.staged changed at an edge with the enable low");
       end
-      if ((g25_r8[9:0] != g25_r8_before[9:0])) begin
+      if ((g25_r8[33:0] != g25_r8_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.last_symbol changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.u_fifo.wr_data changed at an edge with the enable low");
       end
       if ((g25_r9[3:0] != g25_r9_before[3:0])) begin
         errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.path_state changed at an edge with the enable low");
-      end
-      if ((g25_r10[2:0] != g25_r10_before[2:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.phase changed at an edge with the enable low");
-      end
-      if ((g25_r11[28:0] != g25_r11_before[28:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.plan changed at an edge with the enable low");
-      end
-      if ((g25_r12[9:0] != g25_r12_before[9:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.received changed at an edge with the enable low");
-      end
-      if ((g25_r13[5:0] != g25_r13_before[5:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_addr changed at an edge with the enable low");
-      end
-      if ((g25_r14[0] != g25_r14_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_block_done changed at an edge with the enable low");
-      end
-      if ((g25_r15[0] != g25_r15_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_block_last changed at an edge with the enable low");
-      end
-      if ((g25_r16[6:0] != g25_r16_before[6:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_block_len changed at an edge with the enable low");
-      end
-      if ((g25_r17[7:0] != g25_r17_before[7:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_data changed at an edge with the enable low");
-      end
-      if ((g25_r18[0] != g25_r18_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_we changed at an edge with the enable low");
-      end
-      if ((g25_r19[0] != g25_r19_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_decode changed at an edge with the enable low");
-      end
-      if ((g25_r20[7:0] != g25_r20_before[7:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_entry_addr changed at an edge with the enable low");
-      end
-      if ((g25_r21[0] != g25_r21_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_load changed at an edge with the enable low");
-      end
-      if ((g25_r22[7:0] != g25_r22_before[7:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.rd_addr changed at an edge with the enable low");
-      end
-      if ((g25_r23[0] != g25_r23_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_tail_last changed at an edge with the enable low");
-      end
-      if ((g25_r24[0] != g25_r24_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_tail_second changed at an edge with the enable low");
-      end
-      if ((g25_r25[0] != g25_r25_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.u_read_gate.enable changed at an edge with the enable low");
-      end
-      if ((g25_r26[0] != g25_r26_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_decode changed at an edge with the enable low");
-      end
-      if ((g25_r27[0] != g25_r27_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_load changed at an edge with the enable low");
-      end
-      if ((g25_r28[5:0] != g25_r28_before[5:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_symbol changed at an edge with the enable low");
-      end
-      if ((g25_r29[0] != g25_r29_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_tail_last changed at an edge with the enable low");
-      end
-      if ((g25_r30[0] != g25_r30_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_tail_second changed at an edge with the enable low");
-      end
-      if ((g25_r31[0] != g25_r31_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_valid changed at an edge with the enable low");
-      end
-      if ((g25_r32[0] != g25_r32_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_decode changed at an edge with the enable low");
-      end
-      if ((g25_r33[0] != g25_r33_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_load changed at an edge with the enable low");
-      end
-      if ((g25_r34[5:0] != g25_r34_before[5:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_symbol changed at an edge with the enable low");
-      end
-      if ((g25_r35[0] != g25_r35_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_tail_last changed at an edge with the enable low");
-      end
-      if ((g25_r36[0] != g25_r36_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_tail_second changed at an edge with the enable low");
-      end
-      if ((g25_r37[0] != g25_r37_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_valid changed at an edge with the enable low");
-      end
-      if ((g25_r38[9:0] != g25_r38_before[9:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.second_last_symbol changed at an edge with the enable low");
-      end
-      if ((g25_r39[0] != g25_r39_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.start_written changed at an edge with the enable low");
-      end
-      if ((g25_r40[3:0] != g25_r40_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.state_back1 changed at an edge with the enable low");
-      end
-      if ((g25_r41[3:0] != g25_r41_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.state_back2 changed at an edge with the enable low");
-      end
-      if ((g25_r42[0] != g25_r42_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.u_write_gate.enable changed at an edge with the enable low");
-      end
-      if ((g25_r43[7:0] != g25_r43_before[7:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.wr_addr changed at an edge with the enable low");
-      end
-      if ((g25_r44[31:0] != g25_r44_before[31:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.wr_data changed at an edge with the enable low");
-      end
-      if ((g25_r45[31:0] != g25_r45_before[31:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv1.wr_data changed at an edge with the enable low");
-      end
-      if ((g25_r46[9:0] != g25_r46_before[9:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.trace_pointer changed at an edge with the enable low");
-      end
-      if ((g25_r47[3:0] != g25_r47_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.trace_settled changed at an edge with the enable low");
-      end
-      if ((g25_r48[7:0] != g25_r48_before[7:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.rd_data changed at an edge with the enable low");
-      end
-      if ((g25_r49[0] != g25_r49_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.best_loading changed at an edge with the enable low");
-      end
-      if ((g25_r50[11:0] != g25_r50_before[11:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.best_metric changed at an edge with the enable low");
-      end
-      if ((g25_r51[3:0] != g25_r51_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.best_state changed at an edge with the enable low");
-      end
-      if ((g25_r52[0] != g25_r52_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.busy changed at an edge with the enable low");
-      end
-      if ((g25_r53[11:0] != g25_r53_before[11:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.candidate changed at an edge with the enable low");
-      end
-      if ((g25_r54[3:0] != g25_r54_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.candidate_state changed at an edge with the enable low");
-      end
-      if ((g25_r55[0] != g25_r55_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.candidate_valid changed at an edge with the enable low");
-      end
-      if ((g25_r56[3:0] != g25_r56_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.distance changed at an edge with the enable low");
-      end
-      if ((g25_r57[3:0] != g25_r57_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.distance_state changed at an edge with the enable low");
-      end
-      if ((g25_r58[0] != g25_r58_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.distance_valid changed at an edge with the enable low");
-      end
-      if ((g25_r59[191:0] != g25_r59_before[191:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.metric changed at an edge with the enable low");
-      end
-      if ((g25_r60[0] != g25_r60_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.picking changed at an edge with the enable low");
-      end
-      if ((g25_r61[0] != g25_r61_before[0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.ready changed at an edge with the enable low");
-      end
-      if ((g25_r62[3:0] != g25_r62_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.rel_last changed at an edge with the enable low");
-      end
-      if ((g25_r63[3:0] != g25_r63_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.rel_second changed at an edge with the enable low");
-      end
-      if ((g25_r64[2:0] != g25_r64_before[2:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.settled changed at an edge with the enable low");
-      end
-      if ((g25_r65[3:0] != g25_r65_before[3:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.state_index changed at an edge with the enable low");
-      end
-      if ((g25_r66[63:0] != g25_r66_before[63:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.word changed at an edge with the enable low");
-      end
-      if ((g25_r67[9:0] != g25_r67_before[9:0])) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.write_pointer changed at an edge with the enable low");
-      end
-      if ((g25_m0 != g25_m0_before)) begin
-        errors++;
-        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.entry changed at an edge with the enable low");
+        $error("GATE CHECK FAIL u_stream_out.u_unit_gate: u_stream_out.word_index changed at an edge with the enable low");
       end
     end
     g25_edges++;
-    if (!u_traceback.u_unit_gate.enable) g25_closed++;
-    g25_was_closed = !u_traceback.u_unit_gate.enable;
+    if (!u_stream_out.u_unit_gate.enable) g25_closed++;
+    g25_was_closed = !u_stream_out.u_unit_gate.enable;
     g25_armed = core_reset_n;
     g25_r0_before = g25_r0;
     g25_r1_before = g25_r1;
@@ -1395,100 +2071,746 @@ module gate_enable_checks (input logic core_reset_n);
     g25_r7_before = g25_r7;
     g25_r8_before = g25_r8;
     g25_r9_before = g25_r9;
-    g25_r10_before = g25_r10;
-    g25_r11_before = g25_r11;
-    g25_r12_before = g25_r12;
-    g25_r13_before = g25_r13;
-    g25_r14_before = g25_r14;
-    g25_r15_before = g25_r15;
-    g25_r16_before = g25_r16;
-    g25_r17_before = g25_r17;
-    g25_r18_before = g25_r18;
-    g25_r19_before = g25_r19;
-    g25_r20_before = g25_r20;
-    g25_r21_before = g25_r21;
-    g25_r22_before = g25_r22;
-    g25_r23_before = g25_r23;
-    g25_r24_before = g25_r24;
-    g25_r25_before = g25_r25;
-    g25_r26_before = g25_r26;
-    g25_r27_before = g25_r27;
-    g25_r28_before = g25_r28;
-    g25_r29_before = g25_r29;
-    g25_r30_before = g25_r30;
-    g25_r31_before = g25_r31;
-    g25_r32_before = g25_r32;
-    g25_r33_before = g25_r33;
-    g25_r34_before = g25_r34;
-    g25_r35_before = g25_r35;
-    g25_r36_before = g25_r36;
-    g25_r37_before = g25_r37;
-    g25_r38_before = g25_r38;
-    g25_r39_before = g25_r39;
-    g25_r40_before = g25_r40;
-    g25_r41_before = g25_r41;
-    g25_r42_before = g25_r42;
-    g25_r43_before = g25_r43;
-    g25_r44_before = g25_r44;
-    g25_r45_before = g25_r45;
-    g25_r46_before = g25_r46;
-    g25_r47_before = g25_r47;
-    g25_r48_before = g25_r48;
-    g25_r49_before = g25_r49;
-    g25_r50_before = g25_r50;
-    g25_r51_before = g25_r51;
-    g25_r52_before = g25_r52;
-    g25_r53_before = g25_r53;
-    g25_r54_before = g25_r54;
-    g25_r55_before = g25_r55;
-    g25_r56_before = g25_r56;
-    g25_r57_before = g25_r57;
-    g25_r58_before = g25_r58;
-    g25_r59_before = g25_r59;
-    g25_r60_before = g25_r60;
-    g25_r61_before = g25_r61;
-    g25_r62_before = g25_r62;
-    g25_r63_before = g25_r63;
-    g25_r64_before = g25_r64;
-    g25_r65_before = g25_r65;
-    g25_r66_before = g25_r66;
-    g25_r67_before = g25_r67;
-    g25_m0_before = g25_m0;
     g25_reset_seen = 1'b0;
+  end
+
+// ----------------------------------------------------------------------------
+  // u_traceback.u_surv0.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // ----------------------------------------------------------------------------
+  initial force u_traceback.u_surv0.u_read_gate.u_cell.GATE = 1'b1;
+
+  longint g26_edges;
+  longint g26_closed;
+  bit     g26_armed;
+  bit     g26_was_closed;
+  bit     g26_reset_seen;
+
+  // A core reset clears registers behind a closed gate, so the edges around
+  // it are not compared.
+  always @(negedge core_reset_n) g26_reset_seen = 1'b1;
+
+  always @(posedge u_traceback.u_surv0.u_read_gate.clk) begin
+    if (g26_armed && g26_was_closed && !g26_reset_seen && core_reset_n) begin
+    end
+    if (!u_traceback.u_surv0.u_read_gate.enable && !u_traceback.u_surv0.u_macro.csb1 && core_reset_n) begin
+      errors++;
+      $error("GATE CHECK FAIL u_traceback.u_surv0.u_read_gate: u_traceback.u_surv0.u_macro selected (csb1 low) with the enable low");
+    end
+    g26_edges++;
+    if (!u_traceback.u_surv0.u_read_gate.enable) g26_closed++;
+    g26_was_closed = !u_traceback.u_surv0.u_read_gate.enable;
+    g26_armed = core_reset_n;
+    g26_reset_seen = 1'b0;
+  end
+
+// ----------------------------------------------------------------------------
+  // u_traceback.u_surv0.u_write_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // ----------------------------------------------------------------------------
+  initial force u_traceback.u_surv0.u_write_gate.u_cell.GATE = 1'b1;
+
+  longint g27_edges;
+  longint g27_closed;
+  bit     g27_armed;
+  bit     g27_was_closed;
+  bit     g27_reset_seen;
+
+  // A core reset clears registers behind a closed gate, so the edges around
+  // it are not compared.
+  always @(negedge core_reset_n) g27_reset_seen = 1'b1;
+
+  always @(posedge u_traceback.u_surv0.u_write_gate.clk) begin
+    if (g27_armed && g27_was_closed && !g27_reset_seen && core_reset_n) begin
+    end
+    if (!u_traceback.u_surv0.u_write_gate.enable && !u_traceback.u_surv0.u_macro.csb0 && core_reset_n) begin
+      errors++;
+      $error("GATE CHECK FAIL u_traceback.u_surv0.u_write_gate: u_traceback.u_surv0.u_macro selected (csb0 low) with the enable low");
+    end
+    g27_edges++;
+    if (!u_traceback.u_surv0.u_write_gate.enable) g27_closed++;
+    g27_was_closed = !u_traceback.u_surv0.u_write_gate.enable;
+    g27_armed = core_reset_n;
+    g27_reset_seen = 1'b0;
+  end
+
+// ----------------------------------------------------------------------------
+  // u_traceback.u_surv1.u_read_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // ----------------------------------------------------------------------------
+  initial force u_traceback.u_surv1.u_read_gate.u_cell.GATE = 1'b1;
+
+  longint g28_edges;
+  longint g28_closed;
+  bit     g28_armed;
+  bit     g28_was_closed;
+  bit     g28_reset_seen;
+
+  // A core reset clears registers behind a closed gate, so the edges around
+  // it are not compared.
+  always @(negedge core_reset_n) g28_reset_seen = 1'b1;
+
+  always @(posedge u_traceback.u_surv1.u_read_gate.clk) begin
+    if (g28_armed && g28_was_closed && !g28_reset_seen && core_reset_n) begin
+    end
+    if (!u_traceback.u_surv1.u_read_gate.enable && !u_traceback.u_surv1.u_macro.csb1 && core_reset_n) begin
+      errors++;
+      $error("GATE CHECK FAIL u_traceback.u_surv1.u_read_gate: u_traceback.u_surv1.u_macro selected (csb1 low) with the enable low");
+    end
+    g28_edges++;
+    if (!u_traceback.u_surv1.u_read_gate.enable) g28_closed++;
+    g28_was_closed = !u_traceback.u_surv1.u_read_gate.enable;
+    g28_armed = core_reset_n;
+    g28_reset_seen = 1'b0;
+  end
+
+// ----------------------------------------------------------------------------
+  // u_traceback.u_surv1.u_write_gate: 0 register bits, 0 memories, 1 SRAM ports
+  // ----------------------------------------------------------------------------
+  initial force u_traceback.u_surv1.u_write_gate.u_cell.GATE = 1'b1;
+
+  longint g29_edges;
+  longint g29_closed;
+  bit     g29_armed;
+  bit     g29_was_closed;
+  bit     g29_reset_seen;
+
+  // A core reset clears registers behind a closed gate, so the edges around
+  // it are not compared.
+  always @(negedge core_reset_n) g29_reset_seen = 1'b1;
+
+  always @(posedge u_traceback.u_surv1.u_write_gate.clk) begin
+    if (g29_armed && g29_was_closed && !g29_reset_seen && core_reset_n) begin
+    end
+    if (!u_traceback.u_surv1.u_write_gate.enable && !u_traceback.u_surv1.u_macro.csb0 && core_reset_n) begin
+      errors++;
+      $error("GATE CHECK FAIL u_traceback.u_surv1.u_write_gate: u_traceback.u_surv1.u_macro selected (csb0 low) with the enable low");
+    end
+    g29_edges++;
+    if (!u_traceback.u_surv1.u_write_gate.enable) g29_closed++;
+    g29_was_closed = !u_traceback.u_surv1.u_write_gate.enable;
+    g29_armed = core_reset_n;
+    g29_reset_seen = 1'b0;
+  end
+
+// ----------------------------------------------------------------------------
+  // u_traceback.u_unit_gate: 2639 register bits, 1 memories, 0 SRAM ports
+  // ----------------------------------------------------------------------------
+  initial force u_traceback.u_unit_gate.u_cell.GATE = 1'b1;
+
+  longint g30_edges;
+  longint g30_closed;
+  bit     g30_armed;
+  bit     g30_was_closed;
+  bit     g30_reset_seen;
+
+  // A core reset clears registers behind a closed gate, so the edges around
+  // it are not compared.
+  always @(negedge core_reset_n) g30_reset_seen = 1'b1;
+  logic [0:0] g30_r0;
+  logic [0:0] g30_r0_before;
+  assign g30_r0 = u_traceback.above_block;
+  logic [0:0] g30_r1;
+  logic [0:0] g30_r1_before;
+  assign g30_r1 = u_traceback.apsk;
+  logic [2:0] g30_r2;
+  logic [2:0] g30_r2_before;
+  assign g30_r2 = u_traceback.block;
+  logic [0:0] g30_r3;
+  logic [0:0] g30_r3_before;
+  assign g30_r3 = u_traceback.dec_allow;
+  logic [3:0] g30_r4;
+  logic [3:0] g30_r4_before;
+  assign g30_r4 = u_traceback.decoded;
+  logic [7:0] g30_r5;
+  logic [7:0] g30_r5_before;
+  assign g30_r5 = u_traceback.u_reliability_store.rd_addr;
+  logic [7:0] g30_r6;
+  logic [7:0] g30_r6_before;
+  assign g30_r6 = u_traceback.u_reliability_store.wr_data;
+  logic [0:0] g30_r7;
+  logic [0:0] g30_r7_before;
+  assign g30_r7 = u_traceback.eq_done;
+  logic [9:0] g30_r8;
+  logic [9:0] g30_r8_before;
+  assign g30_r8 = u_traceback.last_symbol;
+  logic [3:0] g30_r9;
+  logic [3:0] g30_r9_before;
+  assign g30_r9 = u_traceback.path_state;
+  logic [2:0] g30_r10;
+  logic [2:0] g30_r10_before;
+  assign g30_r10 = u_traceback.phase;
+  logic [28:0] g30_r11;
+  logic [28:0] g30_r11_before;
+  assign g30_r11 = u_traceback.plan;
+  logic [9:0] g30_r12;
+  logic [9:0] g30_r12_before;
+  assign g30_r12 = u_traceback.received;
+  logic [5:0] g30_r13;
+  logic [5:0] g30_r13_before;
+  assign g30_r13 = u_traceback.rev_addr;
+  logic [0:0] g30_r14;
+  logic [0:0] g30_r14_before;
+  assign g30_r14 = u_traceback.rev_block_done;
+  logic [0:0] g30_r15;
+  logic [0:0] g30_r15_before;
+  assign g30_r15 = u_traceback.rev_block_last;
+  logic [6:0] g30_r16;
+  logic [6:0] g30_r16_before;
+  assign g30_r16 = u_traceback.rev_block_len;
+  logic [7:0] g30_r17;
+  logic [7:0] g30_r17_before;
+  assign g30_r17 = u_traceback.rev_data;
+  logic [0:0] g30_r18;
+  logic [0:0] g30_r18_before;
+  assign g30_r18 = u_traceback.rev_we;
+  logic [0:0] g30_r19;
+  logic [0:0] g30_r19_before;
+  assign g30_r19 = u_traceback.s1_decode;
+  logic [7:0] g30_r20;
+  logic [7:0] g30_r20_before;
+  assign g30_r20 = u_traceback.s1_entry_addr;
+  logic [0:0] g30_r21;
+  logic [0:0] g30_r21_before;
+  assign g30_r21 = u_traceback.s1_load;
+  logic [7:0] g30_r22;
+  logic [7:0] g30_r22_before;
+  assign g30_r22 = u_traceback.u_surv0.rd_addr;
+  logic [0:0] g30_r23;
+  logic [0:0] g30_r23_before;
+  assign g30_r23 = u_traceback.s1_tail_last;
+  logic [0:0] g30_r24;
+  logic [0:0] g30_r24_before;
+  assign g30_r24 = u_traceback.s1_tail_second;
+  logic [0:0] g30_r25;
+  logic [0:0] g30_r25_before;
+  assign g30_r25 = u_traceback.u_surv0.u_read_gate.enable;
+  logic [0:0] g30_r26;
+  logic [0:0] g30_r26_before;
+  assign g30_r26 = u_traceback.s2_decode;
+  logic [0:0] g30_r27;
+  logic [0:0] g30_r27_before;
+  assign g30_r27 = u_traceback.s2_load;
+  logic [5:0] g30_r28;
+  logic [5:0] g30_r28_before;
+  assign g30_r28 = u_traceback.s2_symbol;
+  logic [0:0] g30_r29;
+  logic [0:0] g30_r29_before;
+  assign g30_r29 = u_traceback.s2_tail_last;
+  logic [0:0] g30_r30;
+  logic [0:0] g30_r30_before;
+  assign g30_r30 = u_traceback.s2_tail_second;
+  logic [0:0] g30_r31;
+  logic [0:0] g30_r31_before;
+  assign g30_r31 = u_traceback.s2_valid;
+  logic [0:0] g30_r32;
+  logic [0:0] g30_r32_before;
+  assign g30_r32 = u_traceback.s3_decode;
+  logic [0:0] g30_r33;
+  logic [0:0] g30_r33_before;
+  assign g30_r33 = u_traceback.s3_load;
+  logic [5:0] g30_r34;
+  logic [5:0] g30_r34_before;
+  assign g30_r34 = u_traceback.s3_symbol;
+  logic [0:0] g30_r35;
+  logic [0:0] g30_r35_before;
+  assign g30_r35 = u_traceback.s3_tail_last;
+  logic [0:0] g30_r36;
+  logic [0:0] g30_r36_before;
+  assign g30_r36 = u_traceback.s3_tail_second;
+  logic [0:0] g30_r37;
+  logic [0:0] g30_r37_before;
+  assign g30_r37 = u_traceback.s3_valid;
+  logic [9:0] g30_r38;
+  logic [9:0] g30_r38_before;
+  assign g30_r38 = u_traceback.second_last_symbol;
+  logic [0:0] g30_r39;
+  logic [0:0] g30_r39_before;
+  assign g30_r39 = u_traceback.start_written;
+  logic [3:0] g30_r40;
+  logic [3:0] g30_r40_before;
+  assign g30_r40 = u_traceback.state_back1;
+  logic [3:0] g30_r41;
+  logic [3:0] g30_r41_before;
+  assign g30_r41 = u_traceback.state_back2;
+  logic [0:0] g30_r42;
+  logic [0:0] g30_r42_before;
+  assign g30_r42 = u_traceback.u_surv0.u_write_gate.enable;
+  logic [7:0] g30_r43;
+  logic [7:0] g30_r43_before;
+  assign g30_r43 = u_traceback.u_surv0.wr_addr;
+  logic [31:0] g30_r44;
+  logic [31:0] g30_r44_before;
+  assign g30_r44 = u_traceback.u_surv0.wr_data;
+  logic [31:0] g30_r45;
+  logic [31:0] g30_r45_before;
+  assign g30_r45 = u_traceback.u_surv1.wr_data;
+  logic [9:0] g30_r46;
+  logic [9:0] g30_r46_before;
+  assign g30_r46 = u_traceback.trace_pointer;
+  logic [3:0] g30_r47;
+  logic [3:0] g30_r47_before;
+  assign g30_r47 = u_traceback.trace_settled;
+  logic [7:0] g30_r48;
+  logic [7:0] g30_r48_before;
+  assign g30_r48 = u_traceback.u_reliability_store.rd_data;
+  logic [0:0] g30_r49;
+  logic [0:0] g30_r49_before;
+  assign g30_r49 = u_traceback.u_tail_reliability.best_loading;
+  logic [11:0] g30_r50;
+  logic [11:0] g30_r50_before;
+  assign g30_r50 = u_traceback.u_tail_reliability.best_metric;
+  logic [3:0] g30_r51;
+  logic [3:0] g30_r51_before;
+  assign g30_r51 = u_traceback.u_tail_reliability.best_state;
+  logic [0:0] g30_r52;
+  logic [0:0] g30_r52_before;
+  assign g30_r52 = u_traceback.u_tail_reliability.busy;
+  logic [11:0] g30_r53;
+  logic [11:0] g30_r53_before;
+  assign g30_r53 = u_traceback.u_tail_reliability.candidate;
+  logic [3:0] g30_r54;
+  logic [3:0] g30_r54_before;
+  assign g30_r54 = u_traceback.u_tail_reliability.candidate_state;
+  logic [0:0] g30_r55;
+  logic [0:0] g30_r55_before;
+  assign g30_r55 = u_traceback.u_tail_reliability.candidate_valid;
+  logic [3:0] g30_r56;
+  logic [3:0] g30_r56_before;
+  assign g30_r56 = u_traceback.u_tail_reliability.distance;
+  logic [3:0] g30_r57;
+  logic [3:0] g30_r57_before;
+  assign g30_r57 = u_traceback.u_tail_reliability.distance_state;
+  logic [0:0] g30_r58;
+  logic [0:0] g30_r58_before;
+  assign g30_r58 = u_traceback.u_tail_reliability.distance_valid;
+  logic [191:0] g30_r59;
+  logic [191:0] g30_r59_before;
+  assign g30_r59 = u_traceback.u_tail_reliability.metric;
+  logic [0:0] g30_r60;
+  logic [0:0] g30_r60_before;
+  assign g30_r60 = u_traceback.u_tail_reliability.picking;
+  logic [0:0] g30_r61;
+  logic [0:0] g30_r61_before;
+  assign g30_r61 = u_traceback.u_tail_reliability.ready;
+  logic [3:0] g30_r62;
+  logic [3:0] g30_r62_before;
+  assign g30_r62 = u_traceback.u_tail_reliability.rel_last;
+  logic [3:0] g30_r63;
+  logic [3:0] g30_r63_before;
+  assign g30_r63 = u_traceback.u_tail_reliability.rel_second;
+  logic [2:0] g30_r64;
+  logic [2:0] g30_r64_before;
+  assign g30_r64 = u_traceback.u_tail_reliability.settled;
+  logic [3:0] g30_r65;
+  logic [3:0] g30_r65_before;
+  assign g30_r65 = u_traceback.u_tail_reliability.state_index;
+  logic [63:0] g30_r66;
+  logic [63:0] g30_r66_before;
+  assign g30_r66 = u_traceback.word;
+  logic [9:0] g30_r67;
+  logic [9:0] g30_r67_before;
+  assign g30_r67 = u_traceback.write_pointer;
+  logic [2047:0] g30_m0;
+  logic [2047:0] g30_m0_before;
+  always_comb begin
+    int unsigned position;
+    position = 0;
+    for (int i0 = $low(u_traceback.u_reliability_store.entry, 1); i0 <= $high(u_traceback.u_reliability_store.entry, 1); i0++) begin
+      g30_m0[position +: $bits(u_traceback.u_reliability_store.entry[i0])] = u_traceback.u_reliability_store.entry[i0];
+      position += $bits(u_traceback.u_reliability_store.entry[i0]);
+    end
+  end
+
+  always @(posedge u_traceback.u_unit_gate.clk) begin
+    if (g30_armed && g30_was_closed && !g30_reset_seen && core_reset_n) begin
+      if ((g30_r0[0] != g30_r0_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.above_block changed at an edge with the enable low");
+      end
+      if ((g30_r1[0] != g30_r1_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.apsk changed at an edge with the enable low");
+      end
+      if ((g30_r2[2:0] != g30_r2_before[2:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.block changed at an edge with the enable low");
+      end
+      if ((g30_r3[0] != g30_r3_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.dec_allow changed at an edge with the enable low");
+      end
+      if ((g30_r4[3:0] != g30_r4_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.decoded changed at an edge with the enable low");
+      end
+      if ((g30_r5[7:0] != g30_r5_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.rd_addr changed at an edge with the enable low");
+      end
+      if ((g30_r6[7:0] != g30_r6_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.wr_data changed at an edge with the enable low");
+      end
+      if ((g30_r7[0] != g30_r7_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.eq_done changed at an edge with the enable low");
+      end
+      if ((g30_r8[9:0] != g30_r8_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.last_symbol changed at an edge with the enable low");
+      end
+      if ((g30_r9[3:0] != g30_r9_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.path_state changed at an edge with the enable low");
+      end
+      if ((g30_r10[2:0] != g30_r10_before[2:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.phase changed at an edge with the enable low");
+      end
+      if ((g30_r11[28:0] != g30_r11_before[28:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.plan changed at an edge with the enable low");
+      end
+      if ((g30_r12[9:0] != g30_r12_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.received changed at an edge with the enable low");
+      end
+      if ((g30_r13[5:0] != g30_r13_before[5:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_addr changed at an edge with the enable low");
+      end
+      if ((g30_r14[0] != g30_r14_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_block_done changed at an edge with the enable low");
+      end
+      if ((g30_r15[0] != g30_r15_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_block_last changed at an edge with the enable low");
+      end
+      if ((g30_r16[6:0] != g30_r16_before[6:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_block_len changed at an edge with the enable low");
+      end
+      if ((g30_r17[7:0] != g30_r17_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_data changed at an edge with the enable low");
+      end
+      if ((g30_r18[0] != g30_r18_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.rev_we changed at an edge with the enable low");
+      end
+      if ((g30_r19[0] != g30_r19_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_decode changed at an edge with the enable low");
+      end
+      if ((g30_r20[7:0] != g30_r20_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_entry_addr changed at an edge with the enable low");
+      end
+      if ((g30_r21[0] != g30_r21_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_load changed at an edge with the enable low");
+      end
+      if ((g30_r22[7:0] != g30_r22_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.rd_addr changed at an edge with the enable low");
+      end
+      if ((g30_r23[0] != g30_r23_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_tail_last changed at an edge with the enable low");
+      end
+      if ((g30_r24[0] != g30_r24_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s1_tail_second changed at an edge with the enable low");
+      end
+      if ((g30_r25[0] != g30_r25_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.u_read_gate.enable changed at an edge with the enable low");
+      end
+      if ((g30_r26[0] != g30_r26_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_decode changed at an edge with the enable low");
+      end
+      if ((g30_r27[0] != g30_r27_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_load changed at an edge with the enable low");
+      end
+      if ((g30_r28[5:0] != g30_r28_before[5:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_symbol changed at an edge with the enable low");
+      end
+      if ((g30_r29[0] != g30_r29_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_tail_last changed at an edge with the enable low");
+      end
+      if ((g30_r30[0] != g30_r30_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_tail_second changed at an edge with the enable low");
+      end
+      if ((g30_r31[0] != g30_r31_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s2_valid changed at an edge with the enable low");
+      end
+      if ((g30_r32[0] != g30_r32_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_decode changed at an edge with the enable low");
+      end
+      if ((g30_r33[0] != g30_r33_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_load changed at an edge with the enable low");
+      end
+      if ((g30_r34[5:0] != g30_r34_before[5:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_symbol changed at an edge with the enable low");
+      end
+      if ((g30_r35[0] != g30_r35_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_tail_last changed at an edge with the enable low");
+      end
+      if ((g30_r36[0] != g30_r36_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_tail_second changed at an edge with the enable low");
+      end
+      if ((g30_r37[0] != g30_r37_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.s3_valid changed at an edge with the enable low");
+      end
+      if ((g30_r38[9:0] != g30_r38_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.second_last_symbol changed at an edge with the enable low");
+      end
+      if ((g30_r39[0] != g30_r39_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.start_written changed at an edge with the enable low");
+      end
+      if ((g30_r40[3:0] != g30_r40_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.state_back1 changed at an edge with the enable low");
+      end
+      if ((g30_r41[3:0] != g30_r41_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.state_back2 changed at an edge with the enable low");
+      end
+      if ((g30_r42[0] != g30_r42_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.u_write_gate.enable changed at an edge with the enable low");
+      end
+      if ((g30_r43[7:0] != g30_r43_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.wr_addr changed at an edge with the enable low");
+      end
+      if ((g30_r44[31:0] != g30_r44_before[31:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv0.wr_data changed at an edge with the enable low");
+      end
+      if ((g30_r45[31:0] != g30_r45_before[31:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_surv1.wr_data changed at an edge with the enable low");
+      end
+      if ((g30_r46[9:0] != g30_r46_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.trace_pointer changed at an edge with the enable low");
+      end
+      if ((g30_r47[3:0] != g30_r47_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.trace_settled changed at an edge with the enable low");
+      end
+      if ((g30_r48[7:0] != g30_r48_before[7:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.rd_data changed at an edge with the enable low");
+      end
+      if ((g30_r49[0] != g30_r49_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.best_loading changed at an edge with the enable low");
+      end
+      if ((g30_r50[11:0] != g30_r50_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.best_metric changed at an edge with the enable low");
+      end
+      if ((g30_r51[3:0] != g30_r51_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.best_state changed at an edge with the enable low");
+      end
+      if ((g30_r52[0] != g30_r52_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.busy changed at an edge with the enable low");
+      end
+      if ((g30_r53[11:0] != g30_r53_before[11:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.candidate changed at an edge with the enable low");
+      end
+      if ((g30_r54[3:0] != g30_r54_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.candidate_state changed at an edge with the enable low");
+      end
+      if ((g30_r55[0] != g30_r55_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.candidate_valid changed at an edge with the enable low");
+      end
+      if ((g30_r56[3:0] != g30_r56_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.distance changed at an edge with the enable low");
+      end
+      if ((g30_r57[3:0] != g30_r57_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.distance_state changed at an edge with the enable low");
+      end
+      if ((g30_r58[0] != g30_r58_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.distance_valid changed at an edge with the enable low");
+      end
+      if ((g30_r59[191:0] != g30_r59_before[191:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.metric changed at an edge with the enable low");
+      end
+      if ((g30_r60[0] != g30_r60_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.picking changed at an edge with the enable low");
+      end
+      if ((g30_r61[0] != g30_r61_before[0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.ready changed at an edge with the enable low");
+      end
+      if ((g30_r62[3:0] != g30_r62_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.rel_last changed at an edge with the enable low");
+      end
+      if ((g30_r63[3:0] != g30_r63_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.rel_second changed at an edge with the enable low");
+      end
+      if ((g30_r64[2:0] != g30_r64_before[2:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.settled changed at an edge with the enable low");
+      end
+      if ((g30_r65[3:0] != g30_r65_before[3:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_tail_reliability.state_index changed at an edge with the enable low");
+      end
+      if ((g30_r66[63:0] != g30_r66_before[63:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.word changed at an edge with the enable low");
+      end
+      if ((g30_r67[9:0] != g30_r67_before[9:0])) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.write_pointer changed at an edge with the enable low");
+      end
+      if ((g30_m0 != g30_m0_before)) begin
+        errors++;
+        $error("GATE CHECK FAIL u_traceback.u_unit_gate: u_traceback.u_reliability_store.entry changed at an edge with the enable low");
+      end
+    end
+    g30_edges++;
+    if (!u_traceback.u_unit_gate.enable) g30_closed++;
+    g30_was_closed = !u_traceback.u_unit_gate.enable;
+    g30_armed = core_reset_n;
+    g30_r0_before = g30_r0;
+    g30_r1_before = g30_r1;
+    g30_r2_before = g30_r2;
+    g30_r3_before = g30_r3;
+    g30_r4_before = g30_r4;
+    g30_r5_before = g30_r5;
+    g30_r6_before = g30_r6;
+    g30_r7_before = g30_r7;
+    g30_r8_before = g30_r8;
+    g30_r9_before = g30_r9;
+    g30_r10_before = g30_r10;
+    g30_r11_before = g30_r11;
+    g30_r12_before = g30_r12;
+    g30_r13_before = g30_r13;
+    g30_r14_before = g30_r14;
+    g30_r15_before = g30_r15;
+    g30_r16_before = g30_r16;
+    g30_r17_before = g30_r17;
+    g30_r18_before = g30_r18;
+    g30_r19_before = g30_r19;
+    g30_r20_before = g30_r20;
+    g30_r21_before = g30_r21;
+    g30_r22_before = g30_r22;
+    g30_r23_before = g30_r23;
+    g30_r24_before = g30_r24;
+    g30_r25_before = g30_r25;
+    g30_r26_before = g30_r26;
+    g30_r27_before = g30_r27;
+    g30_r28_before = g30_r28;
+    g30_r29_before = g30_r29;
+    g30_r30_before = g30_r30;
+    g30_r31_before = g30_r31;
+    g30_r32_before = g30_r32;
+    g30_r33_before = g30_r33;
+    g30_r34_before = g30_r34;
+    g30_r35_before = g30_r35;
+    g30_r36_before = g30_r36;
+    g30_r37_before = g30_r37;
+    g30_r38_before = g30_r38;
+    g30_r39_before = g30_r39;
+    g30_r40_before = g30_r40;
+    g30_r41_before = g30_r41;
+    g30_r42_before = g30_r42;
+    g30_r43_before = g30_r43;
+    g30_r44_before = g30_r44;
+    g30_r45_before = g30_r45;
+    g30_r46_before = g30_r46;
+    g30_r47_before = g30_r47;
+    g30_r48_before = g30_r48;
+    g30_r49_before = g30_r49;
+    g30_r50_before = g30_r50;
+    g30_r51_before = g30_r51;
+    g30_r52_before = g30_r52;
+    g30_r53_before = g30_r53;
+    g30_r54_before = g30_r54;
+    g30_r55_before = g30_r55;
+    g30_r56_before = g30_r56;
+    g30_r57_before = g30_r57;
+    g30_r58_before = g30_r58;
+    g30_r59_before = g30_r59;
+    g30_r60_before = g30_r60;
+    g30_r61_before = g30_r61;
+    g30_r62_before = g30_r62;
+    g30_r63_before = g30_r63;
+    g30_r64_before = g30_r64;
+    g30_r65_before = g30_r65;
+    g30_r66_before = g30_r66;
+    g30_r67_before = g30_r67;
+    g30_m0_before = g30_m0;
+    g30_reset_seen = 1'b0;
   end
 
   // The summary is asked for by plusarg, because the bench's own last line
   // must stay its verdict.
   final begin
     if ($test$plusargs("gate_summary")) begin
-      $display("GATE CHECK u_burst_buffer.u_ram0.u_read_gate closed %0d of %0d edges", g0_closed, g0_edges);
-      $display("GATE CHECK u_burst_buffer.u_ram1.u_read_gate closed %0d of %0d edges", g1_closed, g1_edges);
-      $display("GATE CHECK u_burst_buffer.u_ram2.u_read_gate closed %0d of %0d edges", g2_closed, g2_edges);
-      $display("GATE CHECK u_burst_buffer.u_ram3.u_read_gate closed %0d of %0d edges", g3_closed, g3_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[0].u_word_gate closed %0d of %0d edges", g4_closed, g4_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[1].u_word_gate closed %0d of %0d edges", g5_closed, g5_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[2].u_word_gate closed %0d of %0d edges", g6_closed, g6_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[3].u_word_gate closed %0d of %0d edges", g7_closed, g7_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[4].u_word_gate closed %0d of %0d edges", g8_closed, g8_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[5].u_word_gate closed %0d of %0d edges", g9_closed, g9_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[6].u_word_gate closed %0d of %0d edges", g10_closed, g10_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[7].u_word_gate closed %0d of %0d edges", g11_closed, g11_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[8].u_word_gate closed %0d of %0d edges", g12_closed, g12_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[9].u_word_gate closed %0d of %0d edges", g13_closed, g13_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[10].u_word_gate closed %0d of %0d edges", g14_closed, g14_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[11].u_word_gate closed %0d of %0d edges", g15_closed, g15_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[12].u_word_gate closed %0d of %0d edges", g16_closed, g16_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[13].u_word_gate closed %0d of %0d edges", g17_closed, g17_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[14].u_word_gate closed %0d of %0d edges", g18_closed, g18_edges);
-      $display("GATE CHECK u_stream_out.u_fifo.gen_word[15].u_word_gate closed %0d of %0d edges", g19_closed, g19_edges);
-      $display("GATE CHECK u_stream_out.u_unit_gate closed %0d of %0d edges", g20_closed, g20_edges);
-      $display("GATE CHECK u_traceback.u_surv0.u_read_gate closed %0d of %0d edges", g21_closed, g21_edges);
-      $display("GATE CHECK u_traceback.u_surv0.u_write_gate closed %0d of %0d edges", g22_closed, g22_edges);
-      $display("GATE CHECK u_traceback.u_surv1.u_read_gate closed %0d of %0d edges", g23_closed, g23_edges);
-      $display("GATE CHECK u_traceback.u_surv1.u_write_gate closed %0d of %0d edges", g24_closed, g24_edges);
-      $display("GATE CHECK u_traceback.u_unit_gate closed %0d of %0d edges", g25_closed, g25_edges);
+      $display("GATE CHECK u_acs_array.u_dec_word_gate closed %0d of %0d edges", g0_closed, g0_edges);
+      $display("GATE CHECK u_acs_array.u_unit_gate closed %0d of %0d edges", g1_closed, g1_edges);
+      $display("GATE CHECK u_branch_metric.u_table_gate closed %0d of %0d edges", g2_closed, g2_edges);
+      $display("GATE CHECK u_branch_metric.u_unit_gate closed %0d of %0d edges", g3_closed, g3_edges);
+      $display("GATE CHECK u_burst_buffer.u_ram0.u_read_gate closed %0d of %0d edges", g4_closed, g4_edges);
+      $display("GATE CHECK u_burst_buffer.u_ram1.u_read_gate closed %0d of %0d edges", g5_closed, g5_edges);
+      $display("GATE CHECK u_burst_buffer.u_ram2.u_read_gate closed %0d of %0d edges", g6_closed, g6_edges);
+      $display("GATE CHECK u_burst_buffer.u_ram3.u_read_gate closed %0d of %0d edges", g7_closed, g7_edges);
+      $display("GATE CHECK u_pilot_estimator.u_unit_gate closed %0d of %0d edges", g8_closed, g8_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[0].u_word_gate closed %0d of %0d edges", g9_closed, g9_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[1].u_word_gate closed %0d of %0d edges", g10_closed, g10_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[2].u_word_gate closed %0d of %0d edges", g11_closed, g11_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[3].u_word_gate closed %0d of %0d edges", g12_closed, g12_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[4].u_word_gate closed %0d of %0d edges", g13_closed, g13_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[5].u_word_gate closed %0d of %0d edges", g14_closed, g14_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[6].u_word_gate closed %0d of %0d edges", g15_closed, g15_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[7].u_word_gate closed %0d of %0d edges", g16_closed, g16_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[8].u_word_gate closed %0d of %0d edges", g17_closed, g17_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[9].u_word_gate closed %0d of %0d edges", g18_closed, g18_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[10].u_word_gate closed %0d of %0d edges", g19_closed, g19_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[11].u_word_gate closed %0d of %0d edges", g20_closed, g20_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[12].u_word_gate closed %0d of %0d edges", g21_closed, g21_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[13].u_word_gate closed %0d of %0d edges", g22_closed, g22_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[14].u_word_gate closed %0d of %0d edges", g23_closed, g23_edges);
+      $display("GATE CHECK u_stream_out.u_fifo.gen_word[15].u_word_gate closed %0d of %0d edges", g24_closed, g24_edges);
+      $display("GATE CHECK u_stream_out.u_unit_gate closed %0d of %0d edges", g25_closed, g25_edges);
+      $display("GATE CHECK u_traceback.u_surv0.u_read_gate closed %0d of %0d edges", g26_closed, g26_edges);
+      $display("GATE CHECK u_traceback.u_surv0.u_write_gate closed %0d of %0d edges", g27_closed, g27_edges);
+      $display("GATE CHECK u_traceback.u_surv1.u_read_gate closed %0d of %0d edges", g28_closed, g28_edges);
+      $display("GATE CHECK u_traceback.u_surv1.u_write_gate closed %0d of %0d edges", g29_closed, g29_edges);
+      $display("GATE CHECK u_traceback.u_unit_gate closed %0d of %0d edges", g30_closed, g30_edges);
       if (errors == 0)
-        $display("GATE CHECK PASS 26 gates");
+        $display("GATE CHECK PASS 31 gates");
       else
         $display("GATE CHECK FAIL %0d errors", errors);
     end

@@ -68,23 +68,56 @@ module symloop_tb;
   logic [UNITS-1:0][1:0]            eq_acs_choice;
   logic [UNITS-1:0][1:0]            eq_acs_point;
 
+  // --------------------------------------------------------------------------
+  // Input timing
+  // --------------------------------------------------------------------------
+  // The bench sets the inputs at the rising edge and the units take them at
+  // the falling edge. The units run on gated clocks, which the simulator can
+  // raise after the bench's updates at the same edge, so an input set there
+  // would otherwise reach a unit one cycle early.
+  logic        unit_rst_n     = 1'b0;
+  logic        unit_eq_start  = 1'b0;
+  logic [9:0]  unit_n_symbols = '0;
+  config_t     unit_cfg       = '0;
+  logic        unit_tab_we    = 1'b0;
+  logic [1:0]  unit_tab_sel   = '0;
+  logic [3:0]  unit_tab_index = '0;
+  logic [23:0] unit_tab_data  = '0;
+  logic        unit_sym_valid = 1'b0;
+  logic [23:0] unit_sym_data  = '0;
+  logic        unit_dec_allow = 1'b1;
+
+  always @(negedge clk) begin
+    unit_rst_n     <= rst_n;
+    unit_eq_start  <= eq_start;
+    unit_n_symbols <= n_symbols;
+    unit_cfg       <= cfg;
+    unit_tab_we    <= tab_we;
+    unit_tab_sel   <= tab_sel;
+    unit_tab_index <= tab_index;
+    unit_tab_data  <= tab_data;
+    unit_sym_valid <= sym_valid;
+    unit_sym_data  <= sym_data;
+    unit_dec_allow <= dec_allow;
+  end
+
   branch_metric #(
     .LANES (LANES)
   ) u_branch_metric (
     .clk        (clk),
-    .rst_n      (rst_n),
-    .eq_start   (eq_start),
-    .n_symbols  (n_symbols),
-    .modulation (cfg.modulation),
-    .bm_shift   (cfg.bm_shift),
-    .tab_we     (tab_we),
-    .tab_sel    (tab_sel),
-    .tab_index  (tab_index),
-    .tab_data   (tab_data),
-    .sym_valid  (sym_valid),
+    .rst_n      (unit_rst_n),
+    .eq_start   (unit_eq_start),
+    .n_symbols  (unit_n_symbols),
+    .modulation (unit_cfg.modulation),
+    .bm_shift   (unit_cfg.bm_shift),
+    .tab_we     (unit_tab_we),
+    .tab_sel    (unit_tab_sel),
+    .tab_index  (unit_tab_index),
+    .tab_data   (unit_tab_data),
+    .sym_valid  (unit_sym_valid),
     .sym_ready  (sym_ready),
-    .sym_data   (sym_data),
-    .dec_allow  (dec_allow),
+    .sym_data   (unit_sym_data),
+    .dec_allow  (unit_dec_allow),
     .rd_valid   (eq_rd_valid),
     .rd_slot    (eq_rd_slot),
     .rd_symbol  (eq_rd_symbol),
@@ -106,8 +139,8 @@ module symloop_tb;
     .LANES (LANES)
   ) u_acs_array (
     .clk             (clk),
-    .rst_n           (rst_n),
-    .eq_start        (eq_start),
+    .rst_n           (unit_rst_n),
+    .eq_start        (unit_eq_start),
     .rd_valid        (eq_rd_valid),
     .rd_slot         (eq_rd_slot),
     .rd_symbol       (eq_rd_symbol),
