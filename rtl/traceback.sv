@@ -554,12 +554,16 @@ module traceback
   assert property (@(posedge clk) disable iff (!rst_n)
     (rev_we || rev_block_done) |-> rev_free);
 
-  // The copies in the enable equal the comparisons they stand for. rst_n
-  // as the antecedent passes the unknown reset at power-up.
+  // The copies in the enable equal the comparisons they stand for. Where the
+  // reset pins start high, a four-state run releases rst_n before the first
+  // reset pulse with every register unknown, so the check waits for known
+  // operands. An unknown copy beside known operands still fails.
   assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n |-> start_written == (write_pointer > plan.start));
+    rst_n && !$isunknown({write_pointer, plan.start}) |->
+      start_written == (write_pointer > plan.start));
   assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n |-> above_block == training);
+    rst_n && !$isunknown({trace_pointer, plan.last}) |->
+      above_block == training);
 `endif
 
 endmodule
