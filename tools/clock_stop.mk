@@ -14,7 +14,8 @@ CLOCK_STOP_SEED    ?= 1
 CLOCK_STOP_LIST    ?= tb/clock_stop_tb.f
 CLOCK_STOP_POPPY   ?= poppy
 
-# Both simulators must run; a missing one fails the target
+# Both simulators must run; a missing one fails the target. An ERROR line in
+# Poppy's log fails it too, even where Poppy exits 0 (--error-exit 0).
 .PHONY: clock-stop clock-stop-verilator clock-stop-poppy
 clock-stop: clock-stop-verilator clock-stop-poppy
 
@@ -37,6 +38,7 @@ clock-stop-poppy:
 		--top clock_stop_tb --seed $(CLOCK_STOP_SEED) -f $(CLOCK_STOP_LIST) $(CLOCK_STOP_ARGS) \
 		> $(CLOCK_STOP_BUILD)/poppy/sim.log 2>&1 \
 		|| { grep -e FIGURE -e ERROR -e FAIL -e NOTE -e rror $(CLOCK_STOP_BUILD)/poppy/sim.log | tail -40; exit 1; }
+	! grep -m 10 -A 1 "^ERROR" $(CLOCK_STOP_BUILD)/poppy/sim.log
 	grep -e FIGURE -e NOTE -e "^PASS" $(CLOCK_STOP_BUILD)/poppy/sim.log
 	grep -q "^PASS clock_stop_tb" $(CLOCK_STOP_BUILD)/poppy/sim.log
 
