@@ -89,11 +89,12 @@ class Netlist:
         return "none", gates
 
     # Port that opens a clock gate in the shift mode, through buffers and an
-    # even number of inverters
+    # even number of inverters. Repair chains on the routed test_mode net
+    # reach 19 cells, so the walk stops only at 64.
     def test_enable(self, gate):
         net = self.net_of_pin.get((gate, "SCE"))
         inversions = 0
-        for _ in range(16):
+        for _ in range(64):
             if net is None:
                 return None
             if net in self.ports:
