@@ -131,10 +131,12 @@ gate-check:
 		-f tb/struvite_demod_tb.f tb/gate_enable_checks.sv -Mdir $(GATE_CHECK_BUILD)/obj -o gate_tb \
 		> $(GATE_CHECK_BUILD)/build.log 2>&1 || { tail -40 $(GATE_CHECK_BUILD)/build.log; exit 1; }
 	failed=""; \
+	gates=$$(python3 tb/gate_checks.py --count); \
 	for run in $(GATE_CHECK_RUNS); do \
 		name=$$(echo $$run | tr '@+=' '_  ' | tr -d ' '); \
 		$(GATE_CHECK_BUILD)/obj/gate_tb $$(echo $$run | tr '@' ' ') +gate_summary > $(GATE_CHECK_BUILD)/$$name.log 2>&1 || true; \
-		if grep -q "^BENCH PASS" $(GATE_CHECK_BUILD)/$$name.log && grep -q "^GATE CHECK PASS" $(GATE_CHECK_BUILD)/$$name.log \
+		if grep -q "^BENCH PASS" $(GATE_CHECK_BUILD)/$$name.log \
+			&& [ "$$(grep -c "^GATE CHECK .* closed" $(GATE_CHECK_BUILD)/$$name.log)" = "$$gates" ] \
 			&& ! grep -q "GATE CHECK FAIL\|%Error\|BENCH FAIL" $(GATE_CHECK_BUILD)/$$name.log; then \
 			echo "pass $$run"; \
 		else \
@@ -143,7 +145,7 @@ gate-check:
 		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "gate-check: FAIL in$$failed"; exit 1; fi; \
-	echo "gate-check: PASS, every run with every gate forced open"
+	echo "gate-check: PASS, every run with all $$gates gates forced open"
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -64,6 +64,34 @@ def elaborate(files, work):
     return json.loads(netlist.read_text())["modules"][TOP]
 
 
+# Module of every instance, from the RTL's own instantiations
+def instance_types(files):
+    types = {}
+    instantiation = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(u_\w+)\s*\(", re.M)
+    for path in files:
+        text = pathlib.Path(path).read_text()
+        for module in re.finditer(r"^module\s+(\w+)", text, re.M):
+            types[module.group(1)] = {m.group(2): m.group(1) for m in instantiation.finditer(text)}
+    return types
+
+
+# Module that holds a gate, its instance path and the gate's path inside it.
+# Generate blocks add to the path but not to the hierarchy of modules.
+def home_of(path, types):
+    module = TOP
+    prefix = []
+    inside = []
+    for part in path.split(".")[:-1]:
+        child = types.get(module, {}).get(part)
+        if child is not None:
+            module = child
+            prefix += inside + [part]
+            inside = []
+        else:
+            inside.append(part)
+    return module, ".".join(prefix), ".".join(inside + [path.split(".")[-1]])
+
+
 def clean(name):
     return name[1:] if name.startswith("\\") else name
 
@@ -90,7 +118,7 @@ def unpacked_dimensions(memory, source, required=True):
 # ------------------------------------------------------------------------------
 # Gates and what sits behind them
 # ------------------------------------------------------------------------------
-def collect(module):
+def collect(module, types):
     names = collections.defaultdict(list)
     widths = {}
     sources = {}
@@ -104,9 +132,9 @@ def collect(module):
             if isinstance(bit, int):
                 names[bit].append((name, index))
 
-    # The name declared deepest in the hierarchy stands for a bit
-    def name_of(bit):
-        candidates = names.get(bit)
+    # The name declared deepest inside the gate's own module stands for a bit
+    def name_of(bit, prefix):
+        candidates = [item for item in names.get(bit, ()) if item[0].startswith(prefix + ".")]
         if not candidates:
             return None
         return min(candidates, key=lambda item: (-item[0].count("."), len(item[0]), item[0]))
@@ -116,8 +144,10 @@ def collect(module):
         if cell["type"] == GATE_CELL:
             path = clean(cell_name).rsplit(".", 1)[0]
             if path != ROOT_GATE:
+                home, prefix, inside = home_of(path, types)
                 gates[cell["connections"]["GCLK"][0]] = {
-                    "path": path, "bits": collections.OrderedDict(), "memories": [], "ports": []}
+                    "path": path, "module": home, "prefix": prefix, "inside": inside,
+                    "bits": collections.OrderedDict(), "memories": [], "ports": []}
     if not gates:
         sys.exit("gate_checks: no clock gate below the root gate")
 
@@ -131,7 +161,7 @@ def collect(module):
             if gate is None:
                 continue
             for bit in connections["Q"]:
-                found = name_of(bit)
+                found = name_of(bit, gate["prefix"])
                 if found is None:
                     unnamed += 1
                     continue
@@ -207,6 +237,113 @@ def slices(indices):
             start = previous = index
 
 
+def relative(name, gate):
+    if not name.startswith(gate["prefix"] + "."):
+        sys.exit(f"gate_checks: {name} lies outside {gate['prefix']}, the module of {gate['path']}")
+    return gate["module"] + "." + name[len(gate["prefix"]) + 1:]
+
+
+# The checks of one gate, with names reached upward through the module name
+def gate_block(gate, tag, widths, memories):
+    module = gate["module"]
+    path = module + "." + gate["inside"]
+    reset = f"{TOP}.{RESET}"
+    total_bits = sum(len(bits) for bits in gate["bits"].values()) + \
+        sum(memories[m][0] for m in gate["memories"])
+    lines = [
+        "  // " + "-" * 74,
+        f"  // {gate['inside']}: {total_bits} register bits, {len(gate['ports'])} SRAM ports",
+        "  // " + "-" * 74,
+        f"  initial force {path}.u_cell.GATE = 1'b1;",
+        "",
+        f"  longint {tag}_edges;",
+        f"  longint {tag}_closed;",
+        f"  bit     {tag}_armed;",
+        f"  bit     {tag}_was_closed;",
+        f"  bit     {tag}_reset_seen;",
+        "",
+        "  // A core reset clears registers behind a closed gate, so the edges around",
+        "  // it are not compared.",
+        f"  always @(negedge {reset}) {tag}_reset_seen = 1'b1;",
+    ]
+    states = []
+    for index, (name, bits) in enumerate(gate["bits"].items()):
+        width = widths[name]
+        lines.append(f"  logic [{width - 1}:0] {tag}_r{index};")
+        lines.append(f"  logic [{width - 1}:0] {tag}_r{index}_before;")
+        lines.append(f"  assign {tag}_r{index} = {relative(name, gate)};")
+        parts = [f"{tag}_r{index}[{high}:{low}]" if high != low else f"{tag}_r{index}[{low}]"
+                 for low, high in slices(list(bits))]
+        states.append((name[len(gate["prefix"]) + 1:], f"{tag}_r{index}", parts))
+    for index, memory in enumerate(gate["memories"]):
+        bits, dimensions = memories[memory]
+        reference = relative(memory, gate)
+        base, fixed = re.match(r"(.*?)((?:\[\d+\])*)$", reference).groups()
+        first = fixed.count("[") + 1
+        element = reference + "".join(f"[i{d}]" for d in range(dimensions))
+        variable = f"{tag}_m{index}"
+        lines += [
+            f"  logic [{bits - 1}:0] {variable};",
+            f"  logic [{bits - 1}:0] {variable}_before;",
+            "  always_comb begin",
+            "    int unsigned position;",
+            "    position = 0;",
+        ]
+        for d in range(dimensions):
+            pad = "  " * d
+            lines.append(f"    {pad}for (int i{d} = $low({base}, {first + d}); "
+                         f"i{d} <= $high({base}, {first + d}); i{d}++) begin")
+        pad = "  " * dimensions
+        lines += [
+            f"    {pad}{variable}[position +: $bits({element})] = {element};",
+            f"    {pad}position += $bits({element});",
+        ]
+        for d in reversed(range(dimensions)):
+            lines.append(f"    {'  ' * d}end")
+        lines.append("  end")
+        states.append((memory[len(gate["prefix"]) + 1:], variable, [variable]))
+    lines += [
+        "",
+        f"  always @(posedge {path}.clk) begin",
+        f"    if ({tag}_armed && {tag}_was_closed && !{tag}_reset_seen && {reset}) begin",
+    ]
+    for name, variable, parts in states:
+        mask = " || ".join(f"({p} != {p.replace(variable, variable + '_before', 1)})" for p in parts)
+        lines += [
+            f"      if ({mask}) begin",
+            "        errors++;",
+            f"        $error(\"GATE CHECK FAIL %m.{gate['inside']}: {name} changed at an edge with the enable low\");",
+            "      end",
+        ]
+    lines.append("    end")
+    for macro, pin in gate["ports"]:
+        lines += [
+            f"    if (!{path}.enable && !{relative(macro, gate)}.{pin} && {reset}) begin",
+            "      errors++;",
+            f"      $error(\"GATE CHECK FAIL %m.{gate['inside']}: {macro[len(gate['prefix']) + 1:]} selected "
+            f"({pin} low) with the enable low\");",
+            "    end",
+        ]
+    lines += [
+        f"    {tag}_edges++;",
+        f"    if (!{path}.enable) {tag}_closed++;",
+        f"    {tag}_was_closed = !{path}.enable;",
+        f"    {tag}_armed = {reset};",
+    ]
+    for _, variable, _ in states:
+        lines.append(f"    {variable}_before = {variable};")
+    lines += [
+        f"    {tag}_reset_seen = 1'b0;",
+        "  end",
+        "",
+    ]
+    summary = (f"      $display(\"GATE CHECK %m.{gate['inside']} closed %0d of %0d edges\", "
+               f"{tag}_closed, {tag}_edges);")
+    return lines, summary
+
+
+# One module of checks for each module that holds gates, bound into it. A
+# bind whose module is missing, as in a flattened netlist, binds nothing.
 def write_checks(gates, widths, memories, command):
     lines = [
         "// ============================================================================",
@@ -214,124 +351,53 @@ def write_checks(gates, widths, memories, command):
         "// Enable completeness of every clock gate",
         "// ============================================================================",
         f"// Generated by tb/gate_checks.py ({command}). Do not edit by hand.",
-        "",
-        f"module gate_enable_checks (input logic {RESET});",
-        "",
-        "  int errors;",
+        f"// {len(gates)} gates",
         "",
     ]
-    finals = []
-    for number, gate in enumerate(gates):
-        path = gate["path"]
-        tag = f"g{number}"
-        total_bits = sum(len(bits) for bits in gate["bits"].values()) + \
-            sum(memories[m][0] for m in gate["memories"])
+    by_module = collections.OrderedDict()
+    for gate in gates:
+        by_module.setdefault(gate["module"], collections.OrderedDict())
+        signature = (tuple((n[len(gate["prefix"]):], tuple(sorted(b))) for n, b in gate["bits"].items()),
+                     tuple(m[len(gate["prefix"]):] for m in gate["memories"]),
+                     tuple((m[len(gate["prefix"]):], p) for m, p in gate["ports"]))
+        known = by_module[gate["module"]].get(gate["inside"])
+        if known is not None and known[1] != signature:
+            sys.exit(f"gate_checks: instances of {gate['module']} differ behind {gate['inside']}")
+        if known is None:
+            by_module[gate["module"]][gate["inside"]] = (gate, signature)
+    for module, entries in by_module.items():
         lines += [
-            "// " + "-" * 76,
-            f"  // {path}: {total_bits} register bits, {len(gate['memories'])} memories, "
-            f"{len(gate['ports'])} SRAM ports",
-            "  // " + "-" * 76,
-            f"  initial force {path}.u_cell.GATE = 1'b1;",
+            "// " + "=" * 76,
+            f"// {module}",
+            "// " + "=" * 76,
+            f"module {module}_gate_checks;",
             "",
-            f"  longint {tag}_edges;",
-            f"  longint {tag}_closed;",
-            f"  bit     {tag}_armed;",
-            f"  bit     {tag}_was_closed;",
-            f"  bit     {tag}_reset_seen;",
+            "  int errors;",
             "",
-            "  // A core reset clears registers behind a closed gate, so the edges around",
-            "  // it are not compared.",
-            f"  always @(negedge {RESET}) {tag}_reset_seen = 1'b1;",
         ]
-        states = []
-        for index, (name, bits) in enumerate(gate["bits"].items()):
-            width = widths[name]
-            lines.append(f"  logic [{width - 1}:0] {tag}_r{index};")
-            lines.append(f"  logic [{width - 1}:0] {tag}_r{index}_before;")
-            lines.append(f"  assign {tag}_r{index} = {name};")
-            parts = [f"{tag}_r{index}[{high}:{low}]" if high != low else f"{tag}_r{index}[{low}]"
-                     for low, high in slices(list(bits))]
-            states.append((name, f"{tag}_r{index}", parts))
-        for index, memory in enumerate(gate["memories"]):
-            bits, dimensions = memories[memory]
-            base, fixed = re.match(r"(.*?)((?:\[\d+\])*)$", memory).groups()
-            first = fixed.count("[") + 1
-            element = memory + "".join(f"[i{d}]" for d in range(dimensions))
-            variable = f"{tag}_m{index}"
-            lines += [
-                f"  logic [{bits - 1}:0] {variable};",
-                f"  logic [{bits - 1}:0] {variable}_before;",
-                "  always_comb begin",
-                "    int unsigned position;",
-                "    position = 0;",
-            ]
-            for d in range(dimensions):
-                pad = "  " * d
-                lines.append(f"    {pad}for (int i{d} = $low({base}, {first + d}); i{d} <= $high({base}, {first + d}); i{d}++) begin")
-            pad = "  " * dimensions
-            lines += [
-                f"    {pad}{variable}[position +: $bits({element})] = {element};",
-                f"    {pad}position += $bits({element});",
-            ]
-            for d in reversed(range(dimensions)):
-                lines.append(f"    {'  ' * d}end")
-            lines.append("  end")
-            states.append((memory, variable, [variable]))
-        lines.append("")
+        summaries = []
+        for number, (gate, _) in enumerate(entries.values()):
+            block, summary = gate_block(gate, f"g{number}", widths, memories)
+            lines += block
+            summaries.append(summary)
         lines += [
-            f"  always @(posedge {path}.clk) begin",
-            f"    if ({tag}_armed && {tag}_was_closed && !{tag}_reset_seen && {RESET}) begin",
-        ]
-        for name, variable, parts in states:
-            mask = " || ".join(
-                f"({p} != {p.replace(variable, variable + '_before', 1)})" for p in parts)
-            lines += [
-                f"      if ({mask}) begin",
-                "        errors++;",
-                f"        $error(\"GATE CHECK FAIL {path}: {name} changed at an edge with the enable low\");",
-                "      end",
-            ]
-        lines.append("    end")
-        for select in gate["ports"]:
-            macro, pin = select
-            lines += [
-                f"    if (!{path}.enable && !{macro}.{pin} && {RESET}) begin",
-                "      errors++;",
-                f"      $error(\"GATE CHECK FAIL {path}: {macro} selected ({pin} low) with the enable low\");",
-                "    end",
-            ]
-        lines += [
-            f"    {tag}_edges++;",
-            f"    if (!{path}.enable) {tag}_closed++;",
-            f"    {tag}_was_closed = !{path}.enable;",
-            f"    {tag}_armed = {RESET};",
-        ]
-        for _, variable, _ in states:
-            lines.append(f"    {variable}_before = {variable};")
-        lines += [
-            f"    {tag}_reset_seen = 1'b0;",
+            "  // The summary is asked for by plusarg, because the bench's own last line",
+            "  // must stay its verdict.",
+            "  final begin",
+            "    if ($test$plusargs(\"gate_summary\")) begin",
+            *summaries,
+            "      if (errors == 0)",
+            "        $display(\"GATE CHECK PASS %m\");",
+            "      else",
+            "        $display(\"GATE CHECK FAIL %m %0d errors\", errors);",
+            "    end",
             "  end",
             "",
+            "endmodule",
+            "",
+            f"bind {module} {module}_gate_checks u_gate_checks ();",
+            "",
         ]
-        finals.append(f"    $display(\"GATE CHECK {path} closed %0d of %0d edges\", {tag}_closed, {tag}_edges);")
-    lines += [
-        "  // The summary is asked for by plusarg, because the bench's own last line",
-        "  // must stay its verdict.",
-        "  final begin",
-        "    if ($test$plusargs(\"gate_summary\")) begin",
-        *["  " + line for line in finals],
-        "      if (errors == 0)",
-        f"        $display(\"GATE CHECK PASS {len(gates)} gates\");",
-        "      else",
-        "        $display(\"GATE CHECK FAIL %0d errors\", errors);",
-        "    end",
-        "  end",
-        "",
-        "endmodule",
-        "",
-        f"bind {TOP} gate_enable_checks u_gate_enable_checks (.{RESET}({RESET}));",
-        "",
-    ]
     return "\n".join(lines)
 
 
@@ -342,6 +408,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", default="tb/gate_enable_checks.sv")
+    parser.add_argument("--count", action="store_true", help="print the number of gates")
     parser.add_argument("--check", action="store_true",
                         help="fail if the file differs from a fresh generation")
     args = parser.parse_args()
@@ -349,7 +416,10 @@ def main():
     files = json.loads(pathlib.Path(args.design).read_text())["files"]
     with tempfile.TemporaryDirectory() as folder:
         module = elaborate(files, pathlib.Path(folder))
-    gates, widths, memories = collect(module)
+    gates, widths, memories = collect(module, instance_types(files))
+    if args.count:
+        print(len(gates))
+        return 0
     text = write_checks(gates, widths, memories, "python3 tb/gate_checks.py")
 
     out = pathlib.Path(args.out)
