@@ -147,12 +147,15 @@ module async_fifo #(
     end
   end
 
-  // Each word is clocked only when it is written
+  // Each word is clocked only when it is written. The words are registers of
+  // their own, since one array with a write clock per word is a memory that
+  // neither synthesis nor the equivalence prover maps.
   logic [WIDTH-1:0] storage [DEPTH];
 
   for (genvar w = 0; w < DEPTH; w++) begin : gen_word
-    logic word_enable;
-    logic word_clk;
+    logic             word_enable;
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
 
     assign word_enable = push & (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(w));
 
@@ -165,9 +168,11 @@ module async_fifo #(
 
     always_ff @(posedge word_clk) begin
       if (word_enable) begin
-        storage[w] <= wr_data;
+        word <= wr_data;
       end
     end
+
+    assign storage[w] = word;
   end
 
   // --------------------------------------------------------------------------

@@ -1452,13 +1452,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g0_reset_seen = 1'b1;
   logic [33:0] g0_r0;
   logic [33:0] g0_r0_before;
-  assign g0_r0 = async_fifo.storage[0];
+  assign g0_r0 = async_fifo.gen_word[0].word;
 
   always @(posedge async_fifo.gen_word[0].u_word_gate.clk) begin
     if (g0_armed && g0_was_closed && !g0_reset_seen && struvite_demod.core_reset_n) begin
       if ((g0_r0[33:0] != g0_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[0].u_word_gate: storage[0] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[0].u_word_gate: gen_word[0].word changed at an edge with the enable low");
       end
     end
     g0_edges++;
@@ -1485,13 +1485,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g1_reset_seen = 1'b1;
   logic [33:0] g1_r0;
   logic [33:0] g1_r0_before;
-  assign g1_r0 = async_fifo.storage[1];
+  assign g1_r0 = async_fifo.gen_word[1].word;
 
   always @(posedge async_fifo.gen_word[1].u_word_gate.clk) begin
     if (g1_armed && g1_was_closed && !g1_reset_seen && struvite_demod.core_reset_n) begin
       if ((g1_r0[33:0] != g1_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[1].u_word_gate: storage[1] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[1].u_word_gate: gen_word[1].word changed at an edge with the enable low");
       end
     end
     g1_edges++;
@@ -1518,13 +1518,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g2_reset_seen = 1'b1;
   logic [33:0] g2_r0;
   logic [33:0] g2_r0_before;
-  assign g2_r0 = async_fifo.storage[2];
+  assign g2_r0 = async_fifo.gen_word[2].word;
 
   always @(posedge async_fifo.gen_word[2].u_word_gate.clk) begin
     if (g2_armed && g2_was_closed && !g2_reset_seen && struvite_demod.core_reset_n) begin
       if ((g2_r0[33:0] != g2_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[2].u_word_gate: storage[2] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[2].u_word_gate: gen_word[2].word changed at an edge with the enable low");
       end
     end
     g2_edges++;
@@ -1551,13 +1551,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g3_reset_seen = 1'b1;
   logic [33:0] g3_r0;
   logic [33:0] g3_r0_before;
-  assign g3_r0 = async_fifo.storage[3];
+  assign g3_r0 = async_fifo.gen_word[3].word;
 
   always @(posedge async_fifo.gen_word[3].u_word_gate.clk) begin
     if (g3_armed && g3_was_closed && !g3_reset_seen && struvite_demod.core_reset_n) begin
       if ((g3_r0[33:0] != g3_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[3].u_word_gate: storage[3] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[3].u_word_gate: gen_word[3].word changed at an edge with the enable low");
       end
     end
     g3_edges++;
@@ -1584,13 +1584,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g4_reset_seen = 1'b1;
   logic [33:0] g4_r0;
   logic [33:0] g4_r0_before;
-  assign g4_r0 = async_fifo.storage[4];
+  assign g4_r0 = async_fifo.gen_word[4].word;
 
   always @(posedge async_fifo.gen_word[4].u_word_gate.clk) begin
     if (g4_armed && g4_was_closed && !g4_reset_seen && struvite_demod.core_reset_n) begin
       if ((g4_r0[33:0] != g4_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[4].u_word_gate: storage[4] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[4].u_word_gate: gen_word[4].word changed at an edge with the enable low");
       end
     end
     g4_edges++;
@@ -1617,13 +1617,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g5_reset_seen = 1'b1;
   logic [33:0] g5_r0;
   logic [33:0] g5_r0_before;
-  assign g5_r0 = async_fifo.storage[5];
+  assign g5_r0 = async_fifo.gen_word[5].word;
 
   always @(posedge async_fifo.gen_word[5].u_word_gate.clk) begin
     if (g5_armed && g5_was_closed && !g5_reset_seen && struvite_demod.core_reset_n) begin
       if ((g5_r0[33:0] != g5_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[5].u_word_gate: storage[5] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[5].u_word_gate: gen_word[5].word changed at an edge with the enable low");
       end
     end
     g5_edges++;
@@ -1650,13 +1650,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g6_reset_seen = 1'b1;
   logic [33:0] g6_r0;
   logic [33:0] g6_r0_before;
-  assign g6_r0 = async_fifo.storage[6];
+  assign g6_r0 = async_fifo.gen_word[6].word;
 
   always @(posedge async_fifo.gen_word[6].u_word_gate.clk) begin
     if (g6_armed && g6_was_closed && !g6_reset_seen && struvite_demod.core_reset_n) begin
       if ((g6_r0[33:0] != g6_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[6].u_word_gate: storage[6] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[6].u_word_gate: gen_word[6].word changed at an edge with the enable low");
       end
     end
     g6_edges++;
@@ -1683,13 +1683,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g7_reset_seen = 1'b1;
   logic [33:0] g7_r0;
   logic [33:0] g7_r0_before;
-  assign g7_r0 = async_fifo.storage[7];
+  assign g7_r0 = async_fifo.gen_word[7].word;
 
   always @(posedge async_fifo.gen_word[7].u_word_gate.clk) begin
     if (g7_armed && g7_was_closed && !g7_reset_seen && struvite_demod.core_reset_n) begin
       if ((g7_r0[33:0] != g7_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[7].u_word_gate: storage[7] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[7].u_word_gate: gen_word[7].word changed at an edge with the enable low");
       end
     end
     g7_edges++;
@@ -1716,13 +1716,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g8_reset_seen = 1'b1;
   logic [33:0] g8_r0;
   logic [33:0] g8_r0_before;
-  assign g8_r0 = async_fifo.storage[8];
+  assign g8_r0 = async_fifo.gen_word[8].word;
 
   always @(posedge async_fifo.gen_word[8].u_word_gate.clk) begin
     if (g8_armed && g8_was_closed && !g8_reset_seen && struvite_demod.core_reset_n) begin
       if ((g8_r0[33:0] != g8_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[8].u_word_gate: storage[8] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[8].u_word_gate: gen_word[8].word changed at an edge with the enable low");
       end
     end
     g8_edges++;
@@ -1749,13 +1749,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g9_reset_seen = 1'b1;
   logic [33:0] g9_r0;
   logic [33:0] g9_r0_before;
-  assign g9_r0 = async_fifo.storage[9];
+  assign g9_r0 = async_fifo.gen_word[9].word;
 
   always @(posedge async_fifo.gen_word[9].u_word_gate.clk) begin
     if (g9_armed && g9_was_closed && !g9_reset_seen && struvite_demod.core_reset_n) begin
       if ((g9_r0[33:0] != g9_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[9].u_word_gate: storage[9] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[9].u_word_gate: gen_word[9].word changed at an edge with the enable low");
       end
     end
     g9_edges++;
@@ -1782,13 +1782,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g10_reset_seen = 1'b1;
   logic [33:0] g10_r0;
   logic [33:0] g10_r0_before;
-  assign g10_r0 = async_fifo.storage[10];
+  assign g10_r0 = async_fifo.gen_word[10].word;
 
   always @(posedge async_fifo.gen_word[10].u_word_gate.clk) begin
     if (g10_armed && g10_was_closed && !g10_reset_seen && struvite_demod.core_reset_n) begin
       if ((g10_r0[33:0] != g10_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[10].u_word_gate: storage[10] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[10].u_word_gate: gen_word[10].word changed at an edge with the enable low");
       end
     end
     g10_edges++;
@@ -1815,13 +1815,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g11_reset_seen = 1'b1;
   logic [33:0] g11_r0;
   logic [33:0] g11_r0_before;
-  assign g11_r0 = async_fifo.storage[11];
+  assign g11_r0 = async_fifo.gen_word[11].word;
 
   always @(posedge async_fifo.gen_word[11].u_word_gate.clk) begin
     if (g11_armed && g11_was_closed && !g11_reset_seen && struvite_demod.core_reset_n) begin
       if ((g11_r0[33:0] != g11_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[11].u_word_gate: storage[11] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[11].u_word_gate: gen_word[11].word changed at an edge with the enable low");
       end
     end
     g11_edges++;
@@ -1848,13 +1848,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g12_reset_seen = 1'b1;
   logic [33:0] g12_r0;
   logic [33:0] g12_r0_before;
-  assign g12_r0 = async_fifo.storage[12];
+  assign g12_r0 = async_fifo.gen_word[12].word;
 
   always @(posedge async_fifo.gen_word[12].u_word_gate.clk) begin
     if (g12_armed && g12_was_closed && !g12_reset_seen && struvite_demod.core_reset_n) begin
       if ((g12_r0[33:0] != g12_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[12].u_word_gate: storage[12] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[12].u_word_gate: gen_word[12].word changed at an edge with the enable low");
       end
     end
     g12_edges++;
@@ -1881,13 +1881,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g13_reset_seen = 1'b1;
   logic [33:0] g13_r0;
   logic [33:0] g13_r0_before;
-  assign g13_r0 = async_fifo.storage[13];
+  assign g13_r0 = async_fifo.gen_word[13].word;
 
   always @(posedge async_fifo.gen_word[13].u_word_gate.clk) begin
     if (g13_armed && g13_was_closed && !g13_reset_seen && struvite_demod.core_reset_n) begin
       if ((g13_r0[33:0] != g13_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[13].u_word_gate: storage[13] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[13].u_word_gate: gen_word[13].word changed at an edge with the enable low");
       end
     end
     g13_edges++;
@@ -1914,13 +1914,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g14_reset_seen = 1'b1;
   logic [33:0] g14_r0;
   logic [33:0] g14_r0_before;
-  assign g14_r0 = async_fifo.storage[14];
+  assign g14_r0 = async_fifo.gen_word[14].word;
 
   always @(posedge async_fifo.gen_word[14].u_word_gate.clk) begin
     if (g14_armed && g14_was_closed && !g14_reset_seen && struvite_demod.core_reset_n) begin
       if ((g14_r0[33:0] != g14_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[14].u_word_gate: storage[14] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[14].u_word_gate: gen_word[14].word changed at an edge with the enable low");
       end
     end
     g14_edges++;
@@ -1947,13 +1947,13 @@ module async_fifo_gate_checks;
   always @(negedge struvite_demod.core_reset_n) g15_reset_seen = 1'b1;
   logic [33:0] g15_r0;
   logic [33:0] g15_r0_before;
-  assign g15_r0 = async_fifo.storage[15];
+  assign g15_r0 = async_fifo.gen_word[15].word;
 
   always @(posedge async_fifo.gen_word[15].u_word_gate.clk) begin
     if (g15_armed && g15_was_closed && !g15_reset_seen && struvite_demod.core_reset_n) begin
       if ((g15_r0[33:0] != g15_r0_before[33:0])) begin
         errors++;
-        $error("GATE CHECK FAIL %m.gen_word[15].u_word_gate: storage[15] changed at an edge with the enable low");
+        $error("GATE CHECK FAIL %m.gen_word[15].u_word_gate: gen_word[15].word changed at an edge with the enable low");
       end
     end
     g15_edges++;
