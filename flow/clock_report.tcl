@@ -36,28 +36,49 @@ if {[[$block findNet core_clk] getWire] ne "NULL"} {
 # ------------------------------------------------------------------------------
 # Tree tracing
 # ------------------------------------------------------------------------------
-# A tree runs through buffers, inverters and delay cells. Every other load is
-# a sink: registers, lockup latches, SRAM clock pins and the root gate.
-proc tree_sinks {net} {
+# A tree runs through buffers, inverters, delay cells and clock gates. Every
+# other load is a sink: registers, lockup latches and SRAM clock pins. Each
+# sink is owned by the nearest gate above it, and each gate by the gate above
+# it. The pins in stops end a trace, as the root gate ends the ungated branch.
+proc is_clock_gate {cell} {
+  return [regexp {__s?dlclkp_\d+$} [get_property $cell ref_name]]
+}
+
+proc trace_tree {net owner stops} {
   set sinks {}
+  set gates {}
   set buffers 0
-  set pending [list $net]
+  set pending [list [list $net $owner]]
   while {[llength $pending] > 0} {
-    set net [lindex $pending end]
+    lassign [lindex $pending end] net owner
     set pending [lrange $pending 0 end-1]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[lsearch -exact $stops [get_full_name $pin]] >= 0} continue
       set cell [get_cells -of_objects $pin]
-      if {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} [get_property $cell ref_name]]} {
+      set ref  [get_property $cell ref_name]
+      if {[is_clock_gate $cell] && [string match */CLK [get_full_name $pin]]} {
+        set gate [get_full_name $cell]
+        lappend gates [list $gate $owner]
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set gclk_net [get_nets -quiet -of_objects $output]
+          if {[llength $gclk_net] > 0} {
+            lappend pending [list $gclk_net $gate]
+          }
+        }
+      } elseif {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} $ref]} {
         incr buffers
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          lappend pending [get_nets -of_objects $output]
+          set output_net [get_nets -quiet -of_objects $output]
+          if {[llength $output_net] > 0} {
+            lappend pending [list $output_net $owner]
+          }
         }
       } else {
-        lappend sinks $pin
+        lappend sinks [list $pin $owner]
       }
     }
   }
-  return [list $sinks $buffers]
+  return [list $sinks $gates $buffers]
 }
 
 # Late arrival of the clock's rising source edge at a pin, which may see it
@@ -79,14 +100,15 @@ proc late_arrival {pin clock corner} {
 # ------------------------------------------------------------------------------
 # Domains
 # ------------------------------------------------------------------------------
-# The gated core tree is measured from the root gate's output. The ungated
-# branch and the other clocks are measured from their ports.
+# The gated core tree is measured from the root gate's output, through every
+# gate below it. The ungated branch and the other clocks are measured from
+# their ports.
 set root_gate_name u_clock_control/u_root_gate/u_cell
-set root_gate      [get_cells $root_gate_name]
 set gate_output    [get_pins $root_gate_name/GCLK]
-set gate_input     [get_pins $root_gate_name/CLK]
+set gate_input     [get_full_name [get_pins $root_gate_name/CLK]]
 
 set domains {}
+set gate_rows {}
 foreach {domain clock root} {
   core_gated   core_clk gate
   core_ungated core_clk port
@@ -95,17 +117,68 @@ foreach {domain clock root} {
   ring         ring_clk port
 } {
   if {$root eq "gate"} {
-    lassign [tree_sinks [get_nets -of_objects $gate_output]] sinks buffers
+    lassign [trace_tree [get_nets -of_objects $gate_output] $root_gate_name {}] sinks gates buffers
+    set gates [linsert $gates 0 [list $root_gate_name ""]]
   } else {
-    lassign [tree_sinks [get_nets -of_objects [get_ports $clock]]] sinks buffers
+    lassign [trace_tree [get_nets -of_objects [get_ports $clock]] "" [list $gate_input]] \
+      sinks gates buffers
   }
-  set registers {}
-  foreach pin $sinks {
-    if {[get_full_name $pin] ne [get_full_name $gate_input]} {
-      lappend registers $pin
+  lappend domains [list $domain $clock $root $sinks $buffers]
+  foreach gate $gates {
+    lappend gate_rows [list $domain $clock $root {*}$gate]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+set arrivals [dict create]
+set root_arrivals [dict create]
+foreach entry $domains {
+  lassign $entry domain clock root sinks buffers
+  foreach corner {slow fast} {
+    set root_arrival 0.0
+    if {$root eq "gate"} {
+      set root_arrival [late_arrival $gate_output $clock $corner]
+    }
+    dict set root_arrivals $domain $corner $root_arrival
+    foreach sink $sinks {
+      set pin [lindex $sink 0]
+      set arrival [late_arrival $pin $clock $corner]
+      if {$arrival ne ""} {
+        dict set arrivals [get_full_name $pin] $corner $arrival
+      }
     }
   }
-  lappend domains [list $domain $clock $root $registers $buffers]
+}
+
+# Arrivals at the sinks behind a gate at any depth, less the domain's root
+proc gate_arrivals {gate sinks gates corner root_arrival} {
+  global arrivals
+  set owners [list $gate]
+  set added 1
+  while {$added} {
+    set added 0
+    foreach entry $gates {
+      lassign $entry name parent
+      if {[lsearch -exact $owners $parent] >= 0 && [lsearch -exact $owners $name] < 0} {
+        lappend owners $name
+        set added 1
+      }
+    }
+  }
+  set delays {}
+  set count 0
+  foreach sink $sinks {
+    lassign $sink pin owner
+    if {[lsearch -exact $owners $owner] < 0} continue
+    incr count
+    set name [get_full_name $pin]
+    if {[dict exists $arrivals $name $corner]} {
+      lappend delays [expr {[dict get $arrivals $name $corner] - $root_arrival}]
+    }
+  }
+  return [list $count $delays]
 }
 
 # ------------------------------------------------------------------------------
@@ -125,27 +198,24 @@ lappend lines [format "%-13s %-6s %6s %8s %10s %10s %10s %8s  %s" \
   domain corner sinks buffers root_ns insert_ns first_ns skew_ns status]
 
 foreach entry $domains {
-  lassign $entry domain clock root registers buffers
+  lassign $entry domain clock root sinks buffers
   foreach corner {slow fast} {
-    set root_arrival 0.0
-    if {$root eq "gate"} {
-      set root_arrival [late_arrival $gate_output $clock $corner]
-    }
-    set arrivals {}
-    foreach pin $registers {
-      set arrival [late_arrival $pin $clock $corner]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
+    set root_arrival [dict get $root_arrivals $domain $corner]
+    set values {}
+    foreach sink $sinks {
+      set name [get_full_name [lindex $sink 0]]
+      if {[dict exists $arrivals $name $corner]} {
+        lappend values [dict get $arrivals $name $corner]
       }
     }
-    if {[llength $arrivals] == 0 || $root_arrival eq ""} {
+    if {[llength $values] == 0 || $root_arrival eq ""} {
       lappend lines [format "%-13s %-6s %6d %8d %10s %10s %10s %8s  FAIL (no arrival)" \
-        $domain $corner [llength $registers] $buffers - - - -]
+        $domain $corner [llength $sinks] $buffers - - - -]
       incr failures
       continue
     }
-    set first [tcl::mathfunc::min {*}$arrivals]
-    set last  [tcl::mathfunc::max {*}$arrivals]
+    set first [tcl::mathfunc::min {*}$values]
+    set last  [tcl::mathfunc::max {*}$values]
     set insertion [expr {$last - $root_arrival}]
     set skew      [expr {$last - $first}]
     set status pass
@@ -154,43 +224,99 @@ foreach entry $domains {
       incr failures
     }
     lappend lines [format "%-13s %-6s %6d %8d %10.3f %10.3f %10.3f %8.3f  %s" \
-      $domain $corner [llength $arrivals] $buffers $root_arrival $insertion \
+      $domain $corner [llength $values] $buffers $root_arrival $insertion \
       [expr {$first - $root_arrival}] $skew $status]
   }
 }
 
 # The whole core clock, both branches from the port, is given for reference.
 foreach corner {slow fast} {
-  set arrivals {}
+  set values {}
   foreach entry $domains {
-    lassign $entry domain clock root registers buffers
+    lassign $entry domain clock root sinks buffers
     if {$clock ne "core_clk"} continue
-    foreach pin $registers {
-      set arrival [late_arrival $pin $clock $corner]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
+    foreach sink $sinks {
+      set name [get_full_name [lindex $sink 0]]
+      if {[dict exists $arrivals $name $corner]} {
+        lappend values [dict get $arrivals $name $corner]
       }
     }
   }
   lappend lines [format "%-13s %-6s %6d %8s %10.3f %10.3f %10.3f %8.3f  %s" \
-    core_all $corner [llength $arrivals] - 0.0 [tcl::mathfunc::max {*}$arrivals] \
-    [tcl::mathfunc::min {*}$arrivals] \
-    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] reference]
+    core_all $corner [llength $values] - 0.0 [tcl::mathfunc::max {*}$values] \
+    [tcl::mathfunc::min {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] reference]
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# Own sinks are those whose nearest gate this is, all sinks those at any
+# depth. Delays run from the domain's root to the sinks behind the gate.
+lappend lines ""
+lappend lines [format "%-56s %-12s %5s %5s %15s %15s  %s" \
+  gate domain own all slow_ns fast_ns status]
+foreach row [lsort -dictionary -index 3 $gate_rows] {
+  lassign $row domain clock root gate parent
+  foreach entry $domains {
+    if {[lindex $entry 0] eq $domain} {
+      set sinks [lindex $entry 3]
+    }
+  }
+  set gates {}
+  foreach other $gate_rows {
+    if {[lindex $other 0] eq $domain} {
+      lappend gates [lrange $other 3 4]
+    }
+  }
+  set own 0
+  foreach sink $sinks {
+    if {[lindex $sink 1] eq $gate} {
+      incr own
+    }
+  }
+  set status pass
+  set ranges {}
+  foreach corner {slow fast} {
+    set root_arrival [dict get $root_arrivals $domain $corner]
+    if {$root_arrival eq ""} {
+      set status "FAIL (no arrival)"
+      lappend ranges -
+      continue
+    }
+    lassign [gate_arrivals $gate $sinks $gates $corner $root_arrival] count delays
+    if {[llength $delays] < $count} {
+      set status "FAIL (no arrival)"
+    }
+    if {[llength $delays] == 0} {
+      lappend ranges -
+      continue
+    }
+    lappend ranges [format "%.3f-%.3f" [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+  }
+  if {$count == 0} {
+    set status "FAIL (no sinks)"
+  }
+  if {$status ne "pass"} {
+    incr failures
+  }
+  lappend lines [format "%-56s %-12s %5d %5d %15s %15s  %s" \
+    $gate $domain $own $count {*}$ranges $status]
 }
 
 lappend lines ""
 if {$failures > 0} {
-  lappend lines "FAIL: $failures tree measurements over their limits"
+  lappend lines "FAIL: $failures clock tree measurements over their limits or without sinks"
 } else {
-  lappend lines "PASS: every tree within its limits at both corners"
+  lappend lines "PASS: every tree within its limits at both corners, every gate with sinks"
 }
+
+report_clock_skew -digits 3
 
 set report [open $::env(REPORT_FILE) w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
-
-report_clock_skew -digits 3
 if {$failures > 0} {
   exit 1
 }

@@ -64,6 +64,7 @@ export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
 export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(LAYOUT_DIR)/gate_placement.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 
 # ------------------------------------------------------------------------------
