@@ -93,7 +93,8 @@ ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/placement_guides.tcl flow/scan_stitch.tcl flow/check_constraints.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/placement_guides.tcl flow/scan_stitch.tcl flow/gate_placement.tcl \
+	flow/check_constraints.tcl
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
@@ -144,8 +145,12 @@ place-timing: $(PLACE_TIMING)
 # Clock tree, routing and finishing
 # ------------------------------------------------------------------------------
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
-# CTS_ARGS replaces the stock options, so these are repeated here.
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4
+# CTS_ARGS replaces the stock options, so these are repeated here. The
+# builder balances the branches behind every clock gate against the root
+# gate's direct sinks. With its default leaves of up to 64 sinks, the ungated
+# core branch reached 4.0 ns at ss once the unit gates were in, and leaves of
+# 16 to 28 sinks kept it under 3.3 ns, so the cluster size is set.
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4 -sink_clustering_size 20
 
 CTS_SCRIPTS = flow/route_config.mk flow/tie_padding.tcl flow/cts_repair.tcl flow/timing_modes.tcl \
 	constraints/shift.sdc

@@ -56,12 +56,16 @@ foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
 }
 
-# The root gate is instantiated by hand and must reach layout untouched.
+# Clock gates are instantiated by hand and must reach layout untouched and
+# under their own names.
 set root_gates [get_cells -hierarchical *u_root_gate/u_cell]
 if {[llength $root_gates] == 0} {
   error "root gate u_root_gate/u_cell not found"
 }
 set_dont_touch $root_gates
+set clock_gates [get_cells -hierarchical *u_*_gate/u_cell]
+set_dont_touch $clock_gates
+puts "dont_touch on [llength $clock_gates] clock gate cells"
 
 # ------------------------------------------------------------------------------
 # Synthesis and reports
