@@ -15,6 +15,7 @@ module root_gate_idle_check (
 
 endmodule
 
-// The root gate is the only instance of this cell, in the RTL and in a
-// flattened netlist alike
+// Every clock gate of the RTL is this cell. The gates below the root gate
+// pulse only when the root gate does, so any counted edge in the idle window
+// still means that the root gate was open.
 bind sky130_fd_sc_hd__sdlclkp_4 root_gate_idle_check u_idle_check (.GCLK(GCLK));
