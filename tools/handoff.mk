@@ -13,7 +13,7 @@ HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_THREADS ?= 2
 SIGNOFF_RUN     ?= build/signoff/full
 RUN_NAME        ?= $(FLOW_NAME)
-RELEASE         ?= 1.0.1
+RELEASE         ?= 1.1
 
 HANDOFF_ROUTER = $(PLACE_ROUTE) -threads $(HANDOFF_THREADS) -exit -no_init
 CELL_LIBS      = $(KIT)/sky130_fd_sc_hd/lib
@@ -97,6 +97,8 @@ handoff: $(MACRO_VIEWS)
 		--tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 	python3 flow/check_abstract.py --lef $(HANDOFF)/lef/$(DESIGN_NAME).lef \
 		--gds $(HANDOFF)/gds/$(DESIGN_NAME).gds --pins doc/pin_order.rst
+	python3 flow/abstract_compare.py check --lef $(HANDOFF)/lef/$(DESIGN_NAME).lef \
+		--reference $(ABSTRACT_REFERENCE)
 
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(call handoff_port_timing,$(corner),$(mode))))
