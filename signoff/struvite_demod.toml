@@ -153,7 +153,7 @@ reason = "FIFO clear request and acknowledge levels, held until the other side a
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_stream_out.u_fifo.storage"]
+from   = ["u_stream_out.u_fifo.gen_word[*].word"]
 reason = "FIFO words, read by the DSP side only at entries that the synchronized write pointer marks as written"
 
 # Reset pins
