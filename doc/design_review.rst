@@ -146,5 +146,50 @@ words by one or two core cycles before a crossing whose tolerance covers it.
 The placed burst and the fast dsp_clk burst make those shifts exceed the
 tolerance, and all three are caught (record lt1).
 
+5. Review of the release 1.1 power plan
+=======================================
+
+The plan for release 1.1 (clock gates on the SRAM ports, on units and on
+register banks below the root gate, under the locked sign-off bench) was
+reviewed before work began, with the requirements, the power report of run
+pw1, the RTL, the scan scripts and the locked files. Two faults were found and
+the plan was changed before it was issued. The change itself is listed as
+row 1 with what covers it.
+
+===  ============================================  ========  ============================================  ==============================
+No.  Failing case                                  Severity  Fix                                           Covered by
+===  ============================================  ========  ============================================  ==============================
+1    A unit gate whose enable misses a load        high      Every register keeps its own load condition,  make gate-check and the extra
+     drops data. The traceback enable of run                 and each enable is designed from the loads    bench of sign-off on all
+     pw1 misses loads at 5.1% of running edges               of its unit, with registered terms only.      twelve runs (failing with
+     (surv_we, the write pointer, dec_allow),                Checks bound into each module force its       pw1's traceback enable on
+     and data stages that load in every cycle                gates open and fail when a register behind a  dec_allow and surv_we, and
+     reload after a table write while every                  closed gate changes. Data stages load on      with stream_out's staged term
+     valid is low.                                           their valid.                                  left out on staged); records
+                                                                                                           gc1 and f15
+2    The scan stitcher puts every register behind  high      One rule in both scripts: every register      scan chain check and scan
+     any gate into one domain without lockup                 behind the root gate, at any depth of gates,  shift simulation on the
+     latches, while the chain check takes the                is in the gated core domain, and every gate   routed netlist; make
+     nearest gate as the clock root. A chain from            must be held open by test_mode. The shift     scan-chains-selftest (two
+     a register behind the root gate into one                hold between gates is timed at ff by          removed lockup latches and a
+     behind the traceback gate fails the check,              sign-off. The old check failed 550 links on   gate cut from test_mode
+     so every routed build fails sign-off.                   a placed build with 18 gates.                 fail); record sc2
+3    A gate on the whole stream_out unit also      high      No synchronizer stage goes behind a unit or   enable checks on every bench
+     clocks the output FIFO's write side, whose              bank gate. The FIFO write side stays on the   run, crossing check of
+     synchronizers take the read pointer and the             root gate's clock, and only the reversal,     sign-off, clock-stop
+     read handshakes from dsp_clk. The DSP still             drain, staging and discard registers go       simulation
+     drains up to 16 words after the unit goes               behind the unit gate. Each FIFO word has its
+     idle, so those registers would load behind a            own gate on its write.
+     closed gate, and an enable that saw them
+     would take an unsynchronized level.
+===  ============================================  ========  ============================================  ==============================
+
+The review also corrected two figures of the power report. The report split
+each SRAM's Liberty clock power evenly between its two ports, but both ports
+are charged the same energy per edge, so a burst-buffer read port on the core
+clock draws about 1.7 mW and its write port on rx_clk about 0.3 mW. The tail
+metrics and the survivor write banks lie inside the traceback, so their
+savings are not additive with its unit gate.
+
 Work that changes the architecture is reviewed in the same way before it
 lands.

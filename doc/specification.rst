@@ -244,6 +244,116 @@ is written. The core raises taken when it starts the burst, the rx side then
 lowers full, and the core lowers taken when it releases the half at the end of
 the burst.
 
+4.6 Clock gates below the root gate
+-----------------------------------
+
+Release 1.1 adds clock gates below the root gate to cut the workload power.
+Each gate is an instance of the clock-gate wrapper (clock_gate), the same
+latch-based sky130_fd_sc_hd__sdlclkp_4 as the root gate, on the root gate's
+output. Its test enable is test_mode, so every gate is open in the shift
+mode. No gate sits below another new gate, and no synchronizer stage sits
+behind any of them. A gate changes no value and no cycle at the ports,
+because every register behind it keeps its own load condition and the
+enable is high whenever one of those conditions is.
+
+The gates are listed in the following table. The register bits are those
+of the RTL behind each gate, and the closed share is the share of the 36,915
+gated core edges of the workload run at which the gate is closed (run gc1).
+
+====================================  ======================================  ========  ======
+Gate                                  Behind it                               Register  Closed
+                                                                              bits      (%)
+====================================  ======================================  ========  ======
+u_burst_buffer/u_ram0..3/u_read_gate  read port clock (clk1) of each buffer   macro     97.9 to
+                                      macro                                             98.2
+u_traceback/u_surv0..1/u_write_gate   write port clock (clk0) of each         macro     94.5
+                                      survivor macro
+u_traceback/u_surv0..1/u_read_gate    read port clock (clk1) of each          macro     89.6
+                                      survivor macro
+u_pilot_estimator/u_unit_gate         every estimator register                481       92.6
+u_branch_metric/u_unit_gate           every branch-metric register except     1,471     11.2
+                                      the tables
+u_branch_metric/u_table_gate          the three h-times-point tables          1,152     99.5
+u_acs_array/u_unit_gate               every ACS register except dec_word      849       11.2
+u_acs_array/u_dec_word_gate           decision word of a symbol (dec_word)    64        94.5
+u_traceback/u_unit_gate               every traceback register, with the      2,639     78.4
+                                      tail reliability and the reliability
+                                      store
+u_stream_out/u_unit_gate              reversal buffer, drain, staging and     563       92.9
+                                      discard registers
+u_stream_out/u_fifo/gen_word[w]/      word w of the output FIFO               34 each   99.9
+u_word_gate
+====================================  ======================================  ========  ======
+
+The enables are given in the following table. Every term is a register or a
+registered output of another unit, so each enable is a short cone that
+meets the gate's setup with most of a period to spare.
+
+==============================  ============================================================
+Gate                            Enable
+==============================  ============================================================
+SRAM port gates                 the port's select, exactly the inverse of its csb pin
+u_pilot_estimator               fe_start, stream_start, or a state other than idle
+u_branch_metric                 eq_start, a symbol offered to an empty hold register, a held
+                                symbol with dec_allow, or any valid of its four stages
+u_branch_metric tables          tab_we
+u_acs_array                     any valid of its five stages (rd_valid, pm_valid, bm_valid,
+                                acs_valid, slot_valid) or dec_valid
+u_acs_array dec_word            acs_valid in the last slot of a symbol
+u_traceback                     dec_valid, surv_we, the tail reliability active, a trace
+                                pointer load (eq_start, block plan, load start or a walk
+                                step) and the four cycles after it, the start of a block
+                                with its start symbol written, the flush, rev_block_done
+                                and eq_done
+u_stream_out                    rev_we, rev_block_done, a block in the reversal buffer
+                                (rev_free low), a staged word, or a FIFO clear served
+FIFO word w                     a write to word w
+==============================  ============================================================
+
+The traceback's trace pointer reaches its data registers through four
+pipeline stages that load in every cycle, and the tail reliability's
+candidate and distance registers through three, so their enables stay high
+for four and three cycles after the last term. Two comparisons of the
+traceback enable (start symbol written, pointer above the training block)
+are registered copies loaded from next-state values, so that no comparator
+stands in the cone. Data stages of the branch metric and the ACS array that
+loaded in every cycle in release 1.0.1 load on their valid in release 1.1, and
+three estimator registers have a reset, so that they hold while their unit
+is closed.
+
+Output FIFO. The FIFO's write pointer, its pointer and handshake
+synchronizers and the clear logic stay on the root gate's clock, because
+they must follow the DSP side while the DSP drains words after the unit has
+gone idle. Only the reversal, drain, staging and discard registers of
+stream_out go behind its unit gate, and each storage word has its own gate.
+
+Completeness. An enable is complete when no register behind the gate would
+load a different value while the gate is closed. Checks bound into each
+module that holds gates (tb/gate_enable_checks.sv, written from the RTL by
+tb/gate_checks.py)
+force every gate open and fail at any edge at which a gate's enable was low
+and a register behind it changed, or its SRAM port was selected. They run
+with all twelve runs of the sign-off bench (make gate-check, and an extra
+bench of sign-off). The root gate is not part of these checks, because its
+closing rule is the clock-stop rule of section 4.2.
+
+Scan. Every register whose clock passes through the root gate belongs to one
+scan domain, whatever gates lie between, and chains run through it without
+lockup latches. Every gate is open in the shift mode, and the shift-mode hold
+between registers behind different gates is timed at ff by sign-off.
+
+Layout. Each unit and bank gate is moved to the centre of its sinks after
+global placement, and the clock tree builds leaves of at most 20 sinks, so
+that the branches behind the gates and the root gate's direct sinks meet the
+insertion and skew limits of section 4.1 (flow/gate_placement.tcl and the
+clock tree settings). Cells, placement and routing change with release 1.1,
+so the comparison with release 1.0's routed layout and the GDS layer check
+against release 1.0 end with it. The outline, the layer, box and order of
+every pin and the met5 straps stay those of release 1.0.1, and the hand-off
+compares its abstract with release 1.0.1's and fails on any difference
+(``make abstract-compare``). Release 1.0.1 stays buildable from commit
+df6bde2.
+
 5. Units
 ========
 
@@ -1154,6 +1264,10 @@ no gated core edge comes from 2 us after the last word of a         top-level   
 traffic run until the run ends                                      testbench      outside the
                                                                     (bound         sign-off
                                                                     checker)       bench
+no register behind a closed gate below the root gate changes, and   every module   in place,
+no SRAM port behind one is selected (section 4.6)                   that holds a   extra
+                                                                    gate (bound    bench of
+                                                                    checker)       sign-off
 ==================================================================  =============  ========
 
 10.4 Reset, scan and clock-stop simulations
