@@ -6,15 +6,15 @@
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
-foreach name {RESULTS_DIR HANDOFF_DIR SIGNOFF_DIR SPEF_FILE OUT_DIR PLATFORM_DIR} {
+foreach name {DEF_FILE SIGNOFF_DIR SPEF_FILE SDC_FILE OUT_DIR PLATFORM_DIR} {
   if {![info exists ::env($name)]} {
     puts "Error: $name is not set"
     exit 1
   }
 }
-set def_file      $::env(RESULTS_DIR)/6_final.def
+set def_file      $::env(DEF_FILE)
 set spef_file     $::env(SPEF_FILE)
-set sdc_file      $::env(HANDOFF_DIR)/sdc/struvite_demod_func_flat_ss_100C_1v60.sdc
+set sdc_file      $::env(SDC_FILE)
 set activity_file $::env(SIGNOFF_DIR)/activity/activity.tcl
 if {[info exists ::env(ACTIVITY_FILE)]} { set activity_file $::env(ACTIVITY_FILE) }
 set sram_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -66,7 +66,13 @@ read_liberty $sram_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_liberty $sram_dir/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 read_def $def_file
 read_spef $spef_file
+
+# The constraints are read as sign-off reads them, with every clock
+# propagated through the built trees
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set_cmd_units -time ns -capacitance pF
 
 # ------------------------------------------------------------------------------
@@ -116,9 +122,10 @@ report_power -digits 6
 # Power by instance
 # ------------------------------------------------------------------------------
 # Each line gives the instance, its cell, whether an output carries a clock,
-# the net on its first output, the net on its clock pin and one load of the
-# output. Tree cells and flops are put in their domain by the nets, and
-# unnamed logic in the unit of the flop that it feeds.
+# the net on its first output, the net on its clock pin, one load of the
+# output and each input that carries a clock with its net (pin=net). Tree cells and
+# flops are put in their domain by the nets, and unnamed logic in the unit
+# of the flop that it feeds.
 set cells [list]
 foreach cell [get_cells *] {
   if {[get_property $cell liberty_cell] ne ""} { lappend cells $cell }
@@ -128,13 +135,14 @@ report_power -instances $cells -digits 9 -format json > $::env(OUT_DIR)/instance
 # Pins are taken through -of_objects, because names with brackets would be
 # read as patterns
 set table [open $::env(OUT_DIR)/instances.tsv w]
-puts $table "instance\tcell\tclock\tnet\tclock_net\tload"
+puts $table "instance\tcell\tclock\tnet\tclock_net\tload\tclock_in"
 set skipped 0
 foreach cell $cells {
   set clock 0
   set net ""
   set clock_net ""
   set load ""
+  set clock_in [list]
   foreach pin [get_pins -quiet -of_objects $cell] {
     set pin_net [get_nets -quiet -of_objects $pin]
     if {$pin_net eq "" || $pin_net eq "NULL"} continue
@@ -144,6 +152,7 @@ foreach cell $cells {
       continue
     }
     set direction [get_property $pin direction]
+    set has_clock [expr {![catch {get_property $pin clocks} clocks] && [llength $clocks] > 0}]
     if {$direction eq "output"} {
       if {$net eq ""} {
         set net [get_full_name $pin_net]
@@ -154,12 +163,14 @@ foreach cell $cells {
           }
         }
       }
-      if {![catch {get_property $pin clocks} clocks] && [llength $clocks] > 0} { set clock 1 }
-    } elseif {$pin_name eq "CLK" || $pin_name eq "clk1"} {
-      set clock_net [get_full_name $pin_net]
+      if {$has_clock} { set clock 1 }
+    } else {
+      if {$pin_name eq "CLK" || $pin_name eq "clk1"} { set clock_net [get_full_name $pin_net] }
+      if {$has_clock} { lappend clock_in "$pin_name=[get_full_name $pin_net]" }
     }
   }
-  puts $table [join [list [get_full_name $cell] [get_property $cell ref_name] $clock $net $clock_net $load] \t]
+  puts $table [join [list [get_full_name $cell] [get_property $cell ref_name] $clock $net $clock_net $load \
+                      [join $clock_in " "]] \t]
 }
 close $table
 puts "INSTANCES [llength $cells] pins without a library pin $skipped"

@@ -292,6 +292,37 @@ def step_report(args):
     changes = ", ".join(f"{kind} {float(at) / 1000:.3f}" for kind, at in runs)
     output.append(("Closure", table(rows, ["Figure", "Value"]) + f"\n\nGated clock (us): {changes}"))
 
+    if args.record:
+        record = power_report.read_record(args.record)
+        windows = record["window"]
+        rows = []
+        for key, label in labels + [("assumed", "macro (assumed)")]:
+            now = [data[name]["assumed"] if key == "assumed" else data[name]["classes"][key] for name in WINDOWS]
+            rows.append([label] + [mw(value) for pair in zip(windows[key], now) for value in pair])
+        rows.append("-")
+        rows.append(["total"] + [mw(value) for pair in zip(windows["total"], [data[n]["total"] for n in WINDOWS])
+                                 for value in pair])
+        header = ["Class"] + [f"{name} {run}" for name in WINDOWS for run in ("pw1", "now")]
+        output.append(("Classes against record pw1 (mW)", table(rows, header) + f"\n\nRecord: {args.record}"))
+
+        # A unit's gates and their trees count with the unit
+        def unit_power(name, unit):
+            units = data[name]["units"]
+            return units[unit] + units["clock gates, " + unit]
+
+        rows = []
+        for unit, values in record["window_unit"].items():
+            if unit.startswith("tree:"):
+                name = "clock tree, " + unit[len("tree:"):].replace("_", " ")
+            elif "/" in unit:
+                name = unit + " SRAM"
+            else:
+                name = unit
+            rows.append([name] + [mw(value) for pair in zip(values, [unit_power(w, name) for w in WINDOWS])
+                                  for value in pair])
+        output.append(("Units against record pw1 (mW)", table(rows, ["Unit"] + header[1:])
+                       + "\n\nA unit's figure now includes its own gates and the trees below them."))
+
     path = os.path.join(args.out, "windows_report.txt")
     with open(path, "w") as stream:
         for title, body in output:
@@ -312,6 +343,7 @@ def main():
     report.add_argument("--out", required=True)
     report.add_argument("--signoff", required=True)
     report.add_argument("--share-log", required=True)
+    report.add_argument("--record", default="", help="table of record pw1 to compare with")
     args = parser.parse_args()
     {"activity": step_activity, "report": step_report}[args.step](args)
 
