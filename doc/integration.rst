@@ -6,32 +6,31 @@ Struvite-DEMOD Integration Notes
 ==================
 
 Struvite-DEMOD is delivered to chip integration as one hard block,
-struvite_demod, at release 1.0.1. The chip has one instance, placed in the
+struvite_demod, at release 1.1. The chip has one instance, placed in the
 baseband subsystem on sky130hd. The block is built with four branch-metric
 lanes (LANES 4). Its ports and their behaviour are given in the
 Struvite-DEMOD Interface Specification, and its design in the Struvite-DEMOD
 Specification.
 
 The main figures of the block are listed in the following table. They were
-measured by sign-off run f6 for release 1.0, which built the layout from the
-RTL on a clean copy of its design inputs and signed it off. Release 1.0.1
-changes only the met5 supply straps and the abstract (section 5.1). Its
-sign-off run f9 rebuilt the same layout, applied that change and measured
-every figure of this document again. All of them equal those of f6 except
-the IR drop of section 5.3, which is that of f9.
+measured by sign-off run f16 for release 1.1, which built the layout from
+the RTL on a clean clone of the release commit and signed it off. Every
+figure of this document is that of f16, or of the hand-off built from the
+same layout (run ab1), unless another run is named.
 
 ==============================  ================================================
 Figure                          Value
 ==============================  ================================================
 Die                             2,708.62 um by 1,702.72 um (4.612 mm2)
 Core                            2,686.40 um by 1,680.96 um
-Cells after synthesis           31,390
-Placed cells                    45,135, without taps and fillers
-Flip-flops                      8,347, all of them scan flops
+Cells after synthesis           32,377
+Placed cells                    46,140, without taps and fillers
+Flip-flops                      8,357, all of them scan flops
+Clock gates                     32, the root gate and 31 below it
 SRAM macros                     six
-Utilization                     46.5%, with taps and macros
+Utilization                     46.6%, with taps and macros
 Signal layers                   met1 to met4, with met5 for the power grid only
-Signal wire length              2.043 m
+Signal wire length              2.060 m
 Burst latency                   9,315 core cycles for 512 symbols (limit 12,000),
                                 edges by step in the Interface Specification,
                                 section 8
@@ -79,7 +78,8 @@ The views are built from the signed-off database by ``make handoff``, which
 writes them into build/flow/handoff. The target stops unless the sign-off
 report (build/signoff/full/report.json, or the run that SIGNOFF_RUN names)
 has the verdict PASS on the same DEF and GDS, compared by their SHA-256. It
-checks the abstract against the GDS and the pin order, checks that the
+checks the abstract against the GDS, the pin order and release 1.0.1's
+abstract (outline, pins and straps), checks that the
 self-contained constraints give the same port slacks as the committed ones,
 and ends with the trial join of a chip grid (section 5.1).
 
@@ -123,6 +123,27 @@ abstract with moved and swapped pins, an abstract whose met5 obstruction
 covers the supply pins, a constraint form with a changed budget and a model
 with a broken arc.
 
+1.4 Changes in release 1.1
+--------------------------
+
+Release 1.1 cuts the workload power with 31 clock gates below the root gate
+(Struvite-DEMOD Specification, section 4.6). For the chip the changes are
+these:
+
+* The power on the sign-off workload falls from 75.45 mW (release 1.0.1,
+  run f9) to 42.98 mW (run f16), and the IR drop with it (sections 5.2 and
+  5.3).
+* test_mode opens every gate in the shift mode, as it opens the root gate,
+  so that every flip-flop shifts in its chain. The chip must keep test_mode
+  at 0 in functional mode, as before (section 6.1).
+* Nothing changes at the pins. The outline, the layer, box and order of
+  every pin and the met5 straps equal those of release 1.0.1, and the
+  hand-off compares its abstract with release 1.0.1's (run ab1). Every port
+  budget is met, and every word leaves at an edge that the Interface
+  Specification, section 8, allows.
+* Cells, placement and routing change, so the GDS, netlists, SPEF and
+  Liberty models of release 1.0.1 must be replaced together.
+
 2. Clocks
 =========
 
@@ -158,10 +179,16 @@ is test_mode, so the gated clock runs freely whenever test_mode is 1. Only the
 core reset synchronizer, the half-full synchronizers, the synchronizer of the
 FIFO clear request and the gate enable flop run on the ungated core_clk.
 
+Below the root gate, 31 further gates of the same cell switch the SRAM clock
+ports, five units and two register banks off in the cycles where they have
+nothing to load. Their test enable is test_mode as well, so every gate of
+the block is open whenever test_mode is 1. They change no value and no
+cycle at the pins.
+
 2.2 Clock trees
 ---------------
 
-The clock trees were measured on the routed layout of run f6 at
+The clock trees were measured on the routed layout of run f16 at
 ss_100C_1v60 and ff_n40C_1v95, with the platform's extraction rules. The
 limits are 3.5 ns of insertion delay and 0.6 ns of skew in every domain, with
 the gated core branch measured after the root gate. The insertion delay and
@@ -170,26 +197,28 @@ skew of each domain and branch are given in the following table (ns).
 =================================  ======  =======  =============  ========  =============  ========
 Tree                               Sinks   Buffers  Insertion, ss  Skew, ss  Insertion, ff  Skew, ff
 =================================  ======  =======  =============  ========  =============  ========
-core_clk, gated, after root gate   8,015   1,096    2.25           0.45      0.93           0.21
-core_clk, ungated                  10      12       2.87           0.14      1.04           0.06
-core_clk, every sink from the pin  8,025            2.87           0.50      1.13           0.21
-rx_clk                             138     43       2.31           0.26      0.91           0.08
-dsp_clk                            68      14       1.06           0.02      0.42           0.03
-ring_clk                           133     17       1.35           0.10      0.58           0.06
+core_clk, gated, after root gate   8,025   753      2.72           0.27      1.09           0.13
+core_clk, ungated                  10      12       3.40           0.08      1.23           0.03
+core_clk, every sink from the pin  8,035            3.40           0.33      1.32           0.13
+rx_clk                             138     34       1.45           0.11      0.59           0.05
+dsp_clk                            68      9        0.78           0.05      0.32           0.03
+ring_clk                           133     14       1.56           0.22      0.64           0.08
 =================================  ======  =======  =============  ========  =============  ========
 
 Insertion delay is the latest arrival at a sink of the tree, and skew is the
 spread of arrivals within it. The clock input of the root gate is reached
-0.57 ns (ss) and 0.20 ns (ff) after the core_clk pin. The sinks include the
-SRAM clock pins and the scan lockup latches. Every tree is within its limits
-at both corners. The gated core branch has 0.45 ns of skew at ss, because
-the tree builder may spend skew up to its bound of 0.4 ns on timing.
+0.62 ns (ss) and 0.23 ns (ff) after the core_clk pin. The sinks include the
+SRAM clock pins and the scan lockup latches, and the gated branch passes
+through the gates below the root gate, each placed at the centre of its
+sinks. Every tree is within its limits at both corners. The ungated core
+branch, which the tree builder balances against the gated one, reaches 3.40
+ns at ss, 0.10 ns under the limit.
 
 Sign-off times the clocks with its own extraction and counts register and
 latch clock pins only, without the eight SRAM clock pins on core_clk. Its
-widest spread of arrivals within one clock is 0.154 ns (core_clk at
-tt_025C_1v80), and every port register lies within 0.072 ns of the mean
-arrival of the port registers on its clock (core_clk at ff_n40C_1v95).
+widest spread of arrivals within one clock is 0.217 ns, and every port
+register lies within 0.099 ns of the mean arrival of the port registers on
+its clock (core_clk at ss_100C_1v60).
 
 3. Resets
 =========
@@ -241,7 +270,7 @@ Interface Specification, section 5.2.
 The four-state reset simulation (``make reset-check``) starts the block with
 every register unknown, applies the four resets with the clocks running and
 releases them in turn. The control outputs and the control state behind them
-must then be known. It passed in run f6.
+must then be known. It passed in run f16 with 93 values known.
 
 3.2 Resets in scan shift
 ------------------------
@@ -290,7 +319,7 @@ bursts of the qpsk case, with the core clock stopping and restarting after
 each. Meanwhile the testbench stops dsp_clk 100 times at random phases and
 twice for long periods, once for 25 us at decision 100 of the 512-symbol burst
 and once through a whole burst while the next completes. Every word and every
-status matched the reference model. The figures of run f6 in Verilator are
+status matched the reference model. The figures of run f16 in Verilator are
 given in the following table.
 
 =====================================  ========================================
@@ -325,7 +354,7 @@ nothing but the grid.
 The met5 straps are 1.60 um wide and run the full width of the die, from the
 west edge at x = 0 to the east edge at x = 2,708.62 um. Each strap is a pin
 shape of its net. Each rail has a strap every 27.20 um, and the VDD and VSS
-straps alternate 13.60 um apart. The straps of run f9 are listed in the
+straps alternate 13.60 um apart. The straps of run f16 are listed in the
 following table, by the y of their centre lines above the block's lower
 edge.
 
@@ -367,6 +396,7 @@ Abstract                 VDD joined W/E  VSS joined W/E  Connectivity        Res
 =======================  ==============  ==============  ==================  =======
 release 1.0 (run f8)     0 / 0 of 61     0 / 0 of 62     not connected       FAIL
 release 1.0.1 (run f9)   61 / 61         62 / 62         all shapes joined   PASS
+release 1.1 (run ab1)    61 / 61         62 / 62         all shapes joined   PASS
 =======================  ==============  ==============  ==================  =======
 
 The trial join checks connectivity only. No DRC ran on the trial chip, and
@@ -375,34 +405,38 @@ no chip signal was routed to the block's pins.
 5.2 Power on the workload
 -------------------------
 
-Power was measured by sign-off run f6 on the workload run of the testbench,
+Power was measured by sign-off run f16 on the workload run of the testbench,
 four 512-symbol bursts over 581.9 us, in the func mode at tt_025C_1v80. The
-activity of the routed netlist was annotated on all 164,372 pins, and the
-parasitics were extracted. The total is 75.45 mW, which is 43.90 uJ over the
-run. Its parts are listed in the following table.
+activity of the routed netlist was annotated on all 168,203 pins, and the
+parasitics were extracted. The total is 42.98 mW, which is 25.01 uJ over the
+run. Its parts are listed in the following table with those of release
+1.0.1 (run f9).
 
-=======================  ==========
-Part                     Power (mW)
-=======================  ==========
-clock network            11.47
-sequential cells         26.09
-combinational cells      8.88
-SRAM macros              29.01
-total                    75.45
-=======================  ==========
+=======================  ====================  ==================
+Part                     Release 1.0.1 (mW)    Release 1.1 (mW)
+=======================  ====================  ==================
+clock network            11.47                 5.33
+sequential cells         26.09                 10.75
+combinational cells      8.88                  9.25
+SRAM macros              29.01                 17.65
+total                    75.45                 42.98
+=======================  ====================  ==================
 
 Leakage is 0.09 mW of the total. The SRAM views are typical only, so the SRAM
 power, and with it the total, is an estimate. Sign-off adds an assumed 3 mW
 to each 512x32 macro and 2 mW to each 256x32 macro, 16 mW in all, to the
-13.01 mW that their Liberty views give. The activity comes from a simulation
-without cell delays, so glitch power is left out.
+1.65 mW that their Liberty views give, whether or not a port is clocked.
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The block draws 50.55 mW while the core clock runs and 14.05 mW
+while it is stopped (record pw2, on the layout of run f15, which differs
+from f16 only in the buffers of the test_mode net).
 
 5.3 IR drop
 -----------
 
 Static IR drop must stay under 3% of the supply on each rail (Struvite-DEMOD
 Specification, section 2), which is 54 mV at 1.80 V. The block's own drop was
-analysed by sign-off run f9 at the power of section 5.2, with an ideal source
+analysed by sign-off run f16 at the power of section 5.2, with an ideal source
 on a 1.60 um square at each end of every strap (122 on VDD, 124 on VSS),
 centred 0.80 um inside the die edge at x = 0.80 um and x = 2,707.82 um. It
 rests on the assumed SRAM power, so it is an estimate. The results and the
@@ -411,13 +445,13 @@ location of the worst drop are given in the following table.
 ===  =========  ========  ==============  ================  ==================
 Net  Drop (mV)  Drop (%)  Share of limit  Left for chip     Worst at (um)
 ===  =========  ========  ==============  ================  ==================
-VDD  4.09       0.2274    7.6%            49.91 mV, 2.773%  1,464.18, 1,324.64
-VSS  4.05       0.2251    7.5%            49.95 mV, 2.775%  1,532.49, 1,251.20
+VDD  2.74       0.1521    5.1%            51.26 mV, 2.848%  1,579.18, 1,324.64
+VSS  2.70       0.1501    5.0%            51.30 mV, 2.850%  1,579.18, 1,321.92
 ===  =========  ========  ==============  ================  ==================
 
-In release 1.0 the straps and their feed ended at the core edge, 11 um
-further in, and run f6 gave 4.04 mV (0.2245%) on VDD and 3.99 mV (0.2218%)
-on VSS at the same places.
+Release 1.0.1 drew more power and gave 4.09 mV (0.2274%) on VDD and 4.05 mV
+(0.2251%) on VSS (run f9), so the share left for the chip has grown by
+about 1.3 mV on each rail.
 
 The drop of the chip's grid from its supply pads to the strap ends adds to
 the block's own, so the chip must keep its share within the remainder given
@@ -432,16 +466,22 @@ Every flip-flop is a scan flop. The flops are stitched after placement into
 eight chains, each from scan_in[i] to scan_out[i]. Every chain begins and
 ends in the gated core domain, never on a register of the ungated core branch
 and never on the first stage of a synchronizer, whose second stage follows it
-directly in the chain. The chains of the delivered layout (run f6) are listed
-in the following table.
+directly in the chain. The chains of the delivered layout (run f16) are
+listed in the following table.
 
 =====  =============  ==============  ==================================================
 Chain  Flip-flops     Lockup latches  Clock domains, in chain order
 =====  =============  ==============  ==================================================
-0-6    1,044 each     0               core, gated
-7      1,039          5               core gated (697), rx (133), ring (132), dsp (67),
+0-6    1,045 each     0               core, gated
+7      1,042          5               core gated (700), rx (133), ring (132), dsp (67),
                                       core ungated (9), core gated (1)
 =====  =============  ==============  ==================================================
+
+Every flop behind the root gate belongs to the gated core domain, whichever
+gates below the root gate lie on its clock path. All of them are open in
+shift, so a chain runs from a flop behind one gate to a flop behind another
+without a lockup latch, and sign-off times the shift-mode hold between them
+at ff.
 
 A lockup latch (sky130_fd_sc_hd__dlxtn_1, named scan_lockup_7_0 to
 scan_lockup_7_4) is placed wherever chain 7 passes from one domain to the
@@ -463,7 +503,8 @@ reset pins   as in section 3              1 (inactive)
 clock pins   the four functional clocks   one 50 ns (20 MHz) test clock on all four
 ===========  ===========================  ===========================================
 
-test_mode opens the root gate and bypasses the reset synchronizers. The shift
+test_mode opens the root gate and every gate below it and bypasses the
+reset synchronizers. The shift
 constraints keep the four clock names and time them as one synchronous clock,
 with 1.5 ns of setup and 0.05 ns of hold uncertainty. Every port has a budget
 of 25 ns, half the test period, at its input or output, with the driver and
@@ -473,7 +514,7 @@ skew. Skew between these pins on the chip side was not analysed.
 
 The shift-mode slacks are given in section 7.3. The scan shift simulation
 shifted a pseudo-random sequence through every chain of the routed netlist
-and checked each chain's length and order in both simulators (run f6,
+and checked each chain's length and order in both simulators (run f16,
 ``make scan-check-final``).
 
 7. Timing model
@@ -495,14 +536,14 @@ The following figures are estimates:
 
 * The SRAM macros have a typical timing view only, timed with a 10% derate at
   every corner, so every arc and check that depends on an SRAM path is an
-  estimate. No port path starts or ends at an SRAM (run l2).
+  estimate. No port path starts or ends at an SRAM (run ab1).
 * The SRAM views limit address and mask slew to 0.04 ns, which no kit cell can
   drive, so those 128 pins are held to the 0.5 ns limit of the constraints.
-  The worst of them reaches 0.37 ns at ss_100C_1v60 (run f6).
+  The worst of them reaches 0.38 ns at ss_100C_1v60 (run f16).
 * The input checks of the models carry the block's derates, but the
   clock-to-output arcs and clock latencies carry none. At the outputs the slow
-  model reads up to 0.07 ns (stream) and 0.15 ns (ring and scan) better than
-  the routed block (run l2).
+  model reads up to 0.06 ns (stream and ring) and 0.16 ns (scan) better than
+  the routed block (run ab1).
 * The router's extraction gives 9.5% more total capacitance than the sign-off
   extraction from the same maximum rules (runs f6 and l2).
 
@@ -536,62 +577,59 @@ scan_out are timed.
 7.3 Sign-off slacks
 -------------------
 
-The worst slacks of the block in sign-off run f6 are given in the following
+The worst slacks of the block in sign-off run f16 are given in the following
 table (ns).
 
 =====  ============  ======  =====  ========  =======
 Mode   Corner        Setup   Hold   Recovery  Removal
 =====  ============  ======  =====  ========  =======
-func   ss_100C_1v60  1.444   0.575  3.609     0.438
-func   tt_025C_1v80  3.548   0.254  4.707     0.261
-func   ff_n40C_1v95  4.266   0.136  4.965     0.157
-shift  ss_100C_1v60  17.048  0.575
-shift  tt_025C_1v80  20.228  0.254
-shift  ff_n40C_1v95  21.472  0.136
+func   ss_100C_1v60  0.992   0.536  4.083     0.453
+func   tt_025C_1v80  3.525   0.258  4.720     0.283
+func   ff_n40C_1v95  4.401   0.147  4.998     0.215
+shift  ss_100C_1v60  16.711  0.536
+shift  tt_025C_1v80  20.066  0.258
+shift  ff_n40C_1v95  21.448  0.147
 =====  ============  ======  =====  ========  =======
 
-The worst functional setup path at ss runs within the gated core domain, from
-the frequency estimate of the pilot estimator to the NCO angle of the
-derotator. At tt and ff the worst functional setup path starts at a read
-port of a burst buffer macro, so these two figures are estimates. At every
-corner the worst hold path runs from scan_in[6] to the scan input of a
-flip-flop.
+At every corner the worst functional setup path is a crossing of the output
+FIFO, from a read-side handshake level on dsp_clk (read_pending at ss,
+read_ack at tt and ff) to the first stage of its synchronizer on the gated
+core clock, timed against the crossing's maximum delay. The worst hold path
+runs from rx_data[1] to the sample register at ss and tt, and at ff from a
+flop of the ACS array to the scan input of a branch-metric flop. Every
+enable of a gate below the root gate is timed as a setup and hold path to
+the gate's latch, with at least 3.09 ns of setup slack at ss (record pw2).
 
 7.4 Liberty read-back
 ---------------------
 
-Run l2 read the ss_100C_1v60 model of run f6 back into the timer, with the
-block as a black box under a generated wrapper and the boundary form of the
-functional constraints (``make liberty-check``). Every one of the 88 timed
-ports has an arc in the model and meets its budget through it. The worst
-slack of each interface through the model and in sign-off run f6 is given in
-the following table (ns).
+Run ab1 read the ss_100C_1v60 model of the release 1.1 layout back into the
+timer, with the block as a black box under a generated wrapper and the
+boundary form of the functional constraints (``make liberty-check``). Every
+one of the 88 timed ports has an arc in the model and meets its budget
+through it. The worst slack of each interface through the model and in
+sign-off is given in the following table (ns).
 
 ============  ========  =======  ============  ===============  ===========  ==============
 Interface     Clock     Budget   Setup, model  Setup, sign-off  Hold, model  Hold, sign-off
 ============  ========  =======  ============  ===============  ===========  ==============
-rx inputs     rx_clk    in 45    55.15         55.14            0.72         0.71
-dsp inputs    dsp_clk   in 8     4.83          4.95             0.59         0.57
-dsp outputs   dsp_clk   out 10   7.57          7.57             0.95         0.94
-ring inputs   ring_clk  in 50    41.12         41.17            0.99         0.90
-ring output   ring_clk  out 50   43.03         42.95            3.48         3.33
-core inputs   core_clk  in 6     2.79          2.74             0.37         0.44
-scan outputs  core_clk  out 6    3.06          3.02             0.95         1.02
+rx inputs     rx_clk    in 45    54.94         55.01            0.49         0.54
+dsp inputs    dsp_clk   in 8     4.42          4.61             0.60         0.57
+dsp outputs   dsp_clk   out 10   7.95          7.92             0.97         0.94
+ring inputs   ring_clk  in 50    42.49         42.49            1.42         1.43
+ring output   ring_clk  out 50   45.00         44.98            1.72         1.70
+core inputs   core_clk  in 6     2.56          2.46             0.38         0.45
+scan outputs  core_clk  out 6    2.90          2.86             0.86         0.94
 ============  ========  =======  ============  ===============  ===========  ==============
 
 At the inputs the model is within 0.02 ns of the routed block. The routed
-block and sign-off differ by up to 0.19 ns at a port (scan_out[0] hold),
-because they use different timers and extractions. The ff_n40C_1v95 model,
-read back the same way, was within 0.06 ns of the routed block at every
-interface. The flat forms of both modes gave the same 90 port slacks as the
-committed constraints within 1 ps at both corners.
-
-scan_en and test_mode are not timed in the functional mode. Sign-off's table
-holds the worst path of each endpoint only. It lists no path from ring_in,
-and its worst path from ring_shift (41.72 ns) is not the 41.16 ns path of the
-routed block, so the sign-off setup figure of the ring inputs is that of
-ring_capture. The minimum period and pulse width checks of the models and
-their clock latencies on their own were not compared with sign-off.
+block and sign-off differ by up to 0.19 ns at a port, because they use
+different timers and extractions. The flat forms of both modes gave the same
+90 port slacks as the committed constraints within 1 ps at both corners.
+The ff_n40C_1v95 model of release 1.1 was written but not read back. scan_en
+and test_mode are not timed in the functional mode, and the minimum period
+and pulse width checks of the models and their clock latencies on their own
+were not compared with sign-off.
 
 8. Left to the chip
 ===================
@@ -603,10 +641,11 @@ to chip integration.
 Item                       Status
 =========================  =========================================================
 Metal fill and density     The flow inserts filler cells but no metal fill, and the
-                           sign-off DRC did not check density (run f6).
+                           sign-off DRC did not check density (run f16).
 Current density            Not judged for the grid or the signals. The largest
-                           segment current of the grid, an estimate, is 2.21 mA
-                           on VDD and 2.23 mA on VSS, both on met4 (run f6).
+                           segment current of the grid, an estimate at release
+                           1.0's power, is 2.21 mA on VDD and 2.23 mA on VSS,
+                           both on met4 (run f6).
 IR drop                    Static only, from ideal sources at both strap ends. The
                            chip grid, a feed at one end and dynamic drop were not
                            analysed.
@@ -628,7 +667,8 @@ rx_clk stops               Not simulated (section 2).
 Equivalence                The routed netlist was proved equal to the synthesized
                            one, and that was compared with the RTL, both with
                            scan_en at 0 and without the scan_out ports. In the RTL
-                           comparison 20 of 25,494 compare points, the product
-                           bits of the pilot estimator, rest on random simulation
-                           (64 runs of 20,000 cycles) and not on a proof (run f6).
+                           comparison 20 of 8,420 register next states, the
+                           product bits of the pilot estimator, rest on random
+                           simulation (64 runs of 20,000 cycles) and not on a
+                           proof (run f16).
 =========================  =========================================================

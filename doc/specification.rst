@@ -1304,7 +1304,8 @@ Line and branch coverage of the RTL is measured by the sign-off coverage check
 over the twelve top-level runs. Both must reach 90%, and each excluded line
 is listed with its reason. The check runs in CI. In run m4's configuration it
 measured 99.5% of lines (1,385 of 1,392) and 98.9% of branches (561 of 567),
-with no exclusion.
+with no exclusion. On the RTL of release 1.1 run f16 measured 99.5% of lines
+and 99.0% of branches by the sign-off bench alone.
 
 11. Test vectors
 ================
