@@ -180,8 +180,8 @@ core reset synchronizer, the half-full synchronizers, the synchronizer of the
 FIFO clear request and the gate enable flop run on the ungated core_clk.
 
 Below the root gate, 31 further gates of the same cell switch the SRAM clock
-ports, five units and two register banks off in the cycles where they have
-nothing to load. Their test enable is test_mode as well, so every gate of
+ports, five units, two register banks and the 16 words of the output FIFO
+off in the cycles where they have nothing to load. Their test enable is test_mode as well, so every gate of
 the block is open whenever test_mode is 1. They change no value and no
 cycle at the pins.
 

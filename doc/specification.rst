@@ -310,6 +310,35 @@ u_stream_out                    rev_we, rev_block_done, a block in the reversal 
 FIFO word w                     a write to word w
 ==============================  ============================================================
 
+The reason for each gate is given in the following table, with the saving
+measured on the workload against release 1.0.1 (record pw2).
+
+==============================  ============================================================  ======
+Gate                            Reason                                                        Saving
+                                                                                              (mW)
+==============================  ============================================================  ======
+burst-buffer read ports         the macro charges clock-pin energy at every edge, and a read  1.72
+                                port is accessed at about 2% of gated edges                   each
+survivor write ports            accessed at 5.5% of gated edges                               1.15
+                                                                                              each
+survivor read ports             accessed at 10.4% of gated edges                              1.09
+                                                                                              each
+u_pilot_estimator               idle from the end of its table stream to the next burst       1.61
+u_branch_metric                 idle while no symbol is offered or in flight (11%)            0.34
+u_branch_metric tables          loaded once a burst, 1,152 flops                              4.59
+u_acs_array                     idle while no stage is valid (11%)                            -0.09
+u_acs_array dec_word            loaded once a symbol, in its last slot                        0.23
+u_traceback                     idle between decisions and pointer walks (78% of edges)       7.82
+u_stream_out                    idle outside the reversal and drain of a block (93%)          2.01
+FIFO words                      each word loads once in 16 writes                             0.13
+                                                                                              each
+==============================  ============================================================  ======
+
+The ACS unit gate measured no saving, because the enable cells and the
+tree below the gate cost what its 11% of closed edges saves. It stays,
+because its enable is complete and it costs nothing at the ports, and it is
+the first candidate to remove in a later release.
+
 The traceback's trace pointer reaches its data registers through four
 pipeline stages that load in every cycle, and the tail reliability's
 candidate and distance registers through three, so their enables stay high

@@ -37,6 +37,9 @@ st1    4      GDS, strap change   +1.444    0.000     +0.136    0         0     
 f9     4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
 f11    4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
 f12    4      GDS, sign-off       +1.444    0.000     +0.136    0         0           46.5%  2,097,897
+f14    4      GDS, sign-off       +1.161    0.000     +0.153    not kept  0           47%    not kept
+f15    4      GDS, sign-off       +0.993    0.000     +0.149    1         0           46.6%  2,102,317
+f16    4      GDS, sign-off       +0.992    0.000     +0.147    1         0           46.6%  2,102,379
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -53,6 +56,10 @@ stopped in detailed placement. Runs sq and sq2 build the netlist with the
 table of squares (record eq1), sq with the flow's settings and sq2 with the
 tree's skew bound at 0.25 ns in place of 0.4 ns, which made the ungated core
 branch 0.2 ns longer, so the bound was left at 0.4 ns.
+Runs f14 to f16 hold the clock gates of release 1.1. f14 is the first routed
+build with all 31 gates, whose figures were not kept beyond the slacks and
+utilization. f16 adds a repair of the test_mode net on the global routes to
+the layout of f15 (record f16).
 
 The sign-off runs of the bench and the mutants are listed in the following
 table.
@@ -129,4 +136,33 @@ l1     ``make liberty-check`` on r2's views          every port budget met, mode
                                                      the routed block (record l1)
 l2     ``make liberty-check`` on f6's views          every port budget met, model within 0.15 ns of
                                                      the routed block (record l1)
+f14    ``signoff run`` on the first routed build     every check passes but rtl (a FIFO storage array
+       with all 31 gates                             that its synthesis could not map) and mutants (the
+                                                     extra bench did not build); 43.60 mW; the routed
+                                                     scan chain check failed on 14 gates (record sc2)
+m10    ``--only lock,design,bench,mutants,``         PASS, 28 of 30 and 17 of 20 by the sign-off bench,
+       ``coverage``, 7afd2a7                         five survivors (record f16, section 5)
+gc1    ``make gate-check`` and incomplete            31 gates pass on all twelve runs, the incomplete
+       enables, c6918bc                              enables fail (record gc1)
+sc2    ``make scan-check`` and                       one rule across nested gates passes the 550 links
+       ``make scan-chains-selftest``, placed build   that failed before, and the three broken DEFs fail
+                                                     (record sc2)
+f15    ``make signoff`` on a clean clone, a577ce3    SIGNOFF FAIL on crossings, electrical and record;
+                                                     every own script passes; 42.98 mW (record f16)
+pw2    ``make power-report`` and ``make              42.983 mW by unit, bank, SRAM and gate against pw1;
+       power-windows`` on the database of f15        50.55 mW running, 14.05 mW stopped (record pw2)
+cr1    ``--only crossings``, FIFO entry renamed      14 of 14 items pass (record f16)
+el1    ``--only slack,electrical`` with the test     every item passes, setup +0.992 ns, hold +0.147 ns
+       mode repair                                   (record f16)
+rec3   ``--record`` on the layout of el1             SIGNOFF PASS, 29 checks, 14 figures written
+                                                     (record f16)
+f16    ``make signoff`` on a clean clone, a4e6e5d    SIGNOFF PASS, 30 checks with the lock and the
+       (release 1.1), and ``make handoff``           power goal (42.98 mW), every own script and the
+                                                     hand-off checks pass (record f16)
+f17    ``signoff run ... --release`` on the          SIGNOFF PASS, 30 checks, nothing open, 28 of 30
+       database of f16                               and 17 of 20 mutants by the sign-off bench
+                                                     (record f16)
+ab1    ``make handoff``, ``make liberty-check``      abstract equal to release 1.0.1's, altered copies
+       and ``make abstract-compare-selftest``        fail; port budgets met; trial join passes (record
+                                                     ab1)
 =====  ============================================  ==================================================
