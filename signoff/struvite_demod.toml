@@ -69,13 +69,17 @@ reason = "the SRAM views limit address and mask slew to 0.04 ns, which no kit ce
 # The bench sees only the ports, so a root gate that stays open while the core
 # is idle shows in no output. This second build of the bench binds a counter
 # to the root gate cell and fails on a gated core edge in the idle window that
-# ends every traffic run.
+# ends every traffic run. Sign-off refuses a bind in the design's own bench,
+# so the checks of tb/bound_checks.sv come here too: every gated edge on a
+# rising core_clk edge, the traceback gate's closed share in the workload
+# run, both stages of every synchronizer at their reset value in reset, and
+# the estimator's operand runs.
 [[extra_bench]]
 top       = "struvite_demod_tb"
 files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/struvite_demod_tb.sv",
-             "tb/root_gate_idle_check.sv"]
+             "tb/root_gate_idle_check.sv", "tb/bound_checks.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=qpsk +lanes=4"]
+plusargs  = ["+test=qpsk +lanes=4", "+test=workload +lanes=4"]
 
 # Clock gate enables. Every gate below the root gate is forced open by checks
 # bound into the top, which fail when a register behind a gate changes at an
@@ -83,7 +87,7 @@ plusargs  = ["+test=qpsk +lanes=4"]
 [[extra_bench]]
 top       = "struvite_demod_tb"
 files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/struvite_demod_tb.sv",
-             "tb/gate_enable_checks.sv"]
+             "tb/gate_enable_checks.sv", "tb/bound_checks.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload +lanes=4", "+test=qpsk +lanes=4", "+test=apsk +lanes=4",
              "+test=reliability +lanes=4", "+test=rx_reset +lanes=4", "+test=core_reset +lanes=4",

@@ -31,3 +31,4 @@ rtl/struvite_demod.sv
 tb/ring_master.sv
 tb/dsp_monitor.sv
 tb/struvite_demod_tb.sv
+tb/bound_checks.sv
