@@ -6,12 +6,26 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name core_clk -period 12.0  [get_ports core_clk]
-create_clock -name rx_clk   -period 106.8 [get_ports rx_clk]
-create_clock -name dsp_clk  -period 20.0  [get_ports dsp_clk]
-create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
+# The core period can be changed for a speed-grade trial (CORE_PERIOD_NS).
+# Every figure below that follows from it is derived here.
+set core_period 12.0
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
 
-set_clock_uncertainty -setup 0.36  [get_clocks core_clk]
+# Half a core period for the core's own ports and for the FIFO crossings
+set core_half [expr {$core_period / 2.0}]
+
+# Setup uncertainty is 3% of the period, never below the 0.36 ns that the
+# specification sets for the core clock
+set core_setup_uncertainty [expr {max(0.36, 0.03 * $core_period)}]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rx_clk   -period 106.8        [get_ports rx_clk]
+create_clock -name dsp_clk  -period 20.0         [get_ports dsp_clk]
+create_clock -name ring_clk -period 100.0        [get_ports ring_clk]
+
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 3.204 [get_clocks rx_clk]
 set_clock_uncertainty -setup 0.60  [get_clocks dsp_clk]
 set_clock_uncertainty -setup 3.00  [get_clocks ring_clk]
@@ -106,10 +120,10 @@ set core_edge    [at_mean_arrival core_clk]
 set core_inputs  [get_ports {core_rst_n test_mode scan_en scan_in[*]}]
 set core_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$core_edge -max 6.0 $core_inputs
-set_input_delay  {*}$core_edge -min 0.0 $core_inputs
-set_output_delay {*}$core_edge -max 6.0 $core_outputs
-set_output_delay {*}$core_edge -min 0.0 $core_outputs
+set_input_delay  {*}$core_edge -max $core_half $core_inputs
+set_input_delay  {*}$core_edge -min 0.0        $core_inputs
+set_output_delay {*}$core_edge -max $core_half $core_outputs
+set_output_delay {*}$core_edge -min 0.0        $core_outputs
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
@@ -118,39 +132,42 @@ set_output_delay {*}$core_edge -min 0.0 $core_outputs
 # synchronized level qualifies it, or a Gray-coded FIFO pointer. Each pair of
 # clocks is bounded by path delay alone and has no hold check, because the
 # clocks are asynchronous and the receiver never samples data while it moves.
+# A crossing into or out of the core is bounded by one core period, and the
+# FIFO crossings by half of one. The rx and ring pair keeps 12.0 ns, which
+# does not follow the core clock.
 
 # rx to core: half full levels, count and burst number held while full is high
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # rx to core: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
 # core to rx: half taken levels
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # core to rx: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # core to dsp: FIFO write pointer (Gray), FIFO words and clear handshake
 # levels. Half a core period keeps the skew between pointer bits well inside
 # one write cycle.
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dsp_clk]
+set_max_delay $core_half -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dsp_clk]
 # core to dsp: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dsp_clk]
 
 # dsp to core: FIFO read pointer (Gray) and clear handshake levels, bounded
 # like the write side
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks core_clk]
+set_max_delay $core_half -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks core_clk]
 # dsp to core: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks core_clk]
 
 # ring to core: snapshot and status acknowledge levels, configuration held
 # while the snapshot acknowledge is high
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # ring to core: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # core to ring: snapshot and status request levels, status held while its
 # request is high
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # core to ring: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 

@@ -13,6 +13,7 @@ SIGNOFF_MODE condition.
 
 import argparse
 import csv
+import os
 import pathlib
 import re
 import sys
@@ -23,7 +24,13 @@ PORTS = re.compile(r"^\s*set\s+(\w+)\s+\[get_ports\s+(?:\{([^}]*)\}|(\S+))\]\s*$
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)(\s+)\{\*\}\$(\w+)(\s+)(-max|-min)(\s+)"
                    r"([-0-9.]+)(\s+)\$(\w+)\s*$")
 MODE_TEST = re.compile(r"^(\s*)if\s+\{(!?)\[info exists ::env\(SIGNOFF_MODE\)\]\}\s+\{\s*$")
-LEFTOVERS = ("at_mean_arrival", "mean_clock_arrival", "SIGNOFF_MODE", "/opt/signoff", "source ")
+NUMBER = re.compile(r"^\s*set\s+(\w+)\s+([-0-9.]+)\s*$")
+EXPRESSION = re.compile(r"^\s*set\s+(\w+)\s+\[expr\s+\{([^}]*)\}\]\s*$")
+ENVIRONMENT_TEST = re.compile(r"^(\s*)if\s+\{\[info exists ::env\((\w+)\)\]\}\s+\{\s*$")
+ENVIRONMENT_SET = re.compile(r"^\s*set\s+(\w+)\s+\$::env\((\w+)\)\s*$")
+REFERENCE = re.compile(r"\$(\w+)\b")
+LEFTOVERS = ("at_mean_arrival", "mean_clock_arrival", "SIGNOFF_MODE", "/opt/signoff", "source ", "::env",
+             "expr ")
 
 
 # ------------------------------------------------------------------------------
@@ -43,7 +50,7 @@ def interfaces(path):
     edges = {}
     groups = {}
     delays = {}
-    for line in resolve_mode(lines):
+    for line in resolve_mode(resolve_numbers(lines)):
         match = EDGE.match(line)
         if match:
             edges[match.group(2)] = match.group(3)
@@ -92,10 +99,70 @@ def resolve_mode(lines):
     return output
 
 
+def number_text(value):
+    return f"{value:.6f}".rstrip("0").rstrip(".")
+
+
+def resolve_numbers(lines):
+    """Replace numeric variables (the core period and what follows from it) by their values.
+
+    An environment override of such a variable, as the speed-grade trials use,
+    is taken from this process's environment, so the forms match the run that
+    wrote them.
+    """
+    values = {}
+    output = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        match = ENVIRONMENT_TEST.match(line)
+        if match and match.group(2) != "SIGNOFF_MODE":
+            indent, variable = match.groups()
+            body = []
+            index += 1
+            while index < len(lines) and lines[index] != f"{indent}}}":
+                body.append(lines[index])
+                index += 1
+            if index == len(lines):
+                raise SystemExit(f"unterminated {variable} block")
+            index += 1
+            setting = [ENVIRONMENT_SET.match(entry) for entry in body]
+            if len(body) != 1 or not setting[0] or setting[0].group(2) != variable:
+                raise SystemExit(f"a {variable} block may only set one variable from it")
+            name = setting[0].group(1)
+            if name not in values:
+                raise SystemExit(f"{variable} overrides {name}, which has no default above it")
+            if variable in os.environ:
+                values[name] = float(os.environ[variable])
+            continue
+
+        match = NUMBER.match(line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+            index += 1
+            continue
+
+        match = EXPRESSION.match(line)
+        if match:
+            text = REFERENCE.sub(lambda found: repr(values[found.group(1)]), match.group(2))
+            if not re.fullmatch(r"[-+*/(), .0-9e]*", re.sub(r"\b(max|min)\(", "(", text)):
+                raise SystemExit(f"cannot evaluate: {line.strip()}")
+            values[match.group(1)] = float(eval(text, {"__builtins__": {}}, {"max": max, "min": min}))
+            index += 1
+            continue
+
+        if not line.lstrip().startswith("#"):
+            line = REFERENCE.sub(lambda found: number_text(values[found.group(1)])
+                                 if found.group(1) in values else found.group(0), line)
+        output.append(line)
+        index += 1
+    return output
+
+
 def rewrite(lines, references, form):
     edges = {}
     output = []
-    for line in resolve_mode(lines):
+    for line in resolve_mode(resolve_numbers(lines)):
         # The helper propagates every clock once the tree is built
         match = HELPER.match(line)
         if match:
