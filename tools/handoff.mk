@@ -137,35 +137,45 @@ trial-join:
 # ------------------------------------------------------------------------------
 # Liberty read-back
 # ------------------------------------------------------------------------------
-# The slow model in a wrapper, against the boundary form of the functional
-# constraints, compared with the routed block and with sign-off port by port.
-LIBERTY_CHECK        ?= $(BUILD)/liberty_check
-LIBERTY_CHECK_CORNER ?= ss_100C_1v60
-LIBERTY_CHECK_MODEL  ?= $(HANDOFF)/lib/$(DESIGN_NAME)_$(LIBERTY_CHECK_CORNER).lib
-LIBERTY_CHECK_SDC    ?= $(HANDOFF)/sdc/$(DESIGN_NAME)_func_boundary_$(LIBERTY_CHECK_CORNER).sdc
-LIBERTY_CHECK_INPUTS  = $(LIBERTY_CHECK_MODEL) $(LIBERTY_CHECK_SDC) $(HANDOFF)/netlist/$(DESIGN_NAME).v \
+# Each corner's model in a wrapper, against the boundary form of the
+# functional constraints at that corner, compared with the routed block and
+# with sign-off port by port. Each corner runs in a session of its own.
+LIBERTY_CHECK         ?= $(BUILD)/liberty_check
+LIBERTY_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+
+.PHONY: liberty-check liberty-check-corner
+liberty-check:
+	for corner in $(LIBERTY_CHECK_CORNERS); do \
+		$(MAKE) --no-print-directory liberty-check-corner LIBERTY_CHECK_CORNER=$$corner || exit 1; \
+	done
+	@echo "liberty-check: models of $(LIBERTY_CHECK_CORNERS) read back"
+
+LIBERTY_CHECK_DIR    = $(LIBERTY_CHECK)/$(LIBERTY_CHECK_CORNER)
+LIBERTY_CHECK_MODEL  = $(HANDOFF)/lib/$(DESIGN_NAME)_$(LIBERTY_CHECK_CORNER).lib
+LIBERTY_CHECK_SDC    = $(HANDOFF)/sdc/$(DESIGN_NAME)_func_boundary_$(LIBERTY_CHECK_CORNER).sdc
+LIBERTY_CHECK_INPUTS = $(LIBERTY_CHECK_MODEL) $(LIBERTY_CHECK_SDC) $(HANDOFF)/netlist/$(DESIGN_NAME).v \
 	$(HANDOFF_WORK)/func_$(LIBERTY_CHECK_CORNER).slacks.tsv \
 	$(SIGNOFF_RUN)/timing/func/$(LIBERTY_CHECK_CORNER)/sta.tsv
 
-.PHONY: liberty-check
-liberty-check:
+liberty-check-corner:
+	@test -n "$(LIBERTY_CHECK_CORNER)" || { echo "liberty-check: no corner given"; exit 1; }
 	@for file in $(LIBERTY_CHECK_INPUTS); do \
 		test -f $$file || { echo "liberty-check: $$file is missing (make handoff first)"; exit 1; }; \
 	done
-	rm -rf $(LIBERTY_CHECK)
-	mkdir -p $(LIBERTY_CHECK)
+	rm -rf $(LIBERTY_CHECK_DIR)
+	mkdir -p $(LIBERTY_CHECK_DIR)
 	python3 flow/liberty_check.py wrapper --netlist $(HANDOFF)/netlist/$(DESIGN_NAME).v \
-		--out $(LIBERTY_CHECK)/wrapper.v
+		--out $(LIBERTY_CHECK_DIR)/wrapper.v
 	CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(LIBERTY_CHECK_CORNER).lib MODEL_LIB=$(LIBERTY_CHECK_MODEL) \
-		WRAPPER=$(LIBERTY_CHECK)/wrapper.v SDC_FILE=$(LIBERTY_CHECK_SDC) \
-		SLACKS_OUT=$(LIBERTY_CHECK)/model.slacks.tsv \
-		$(HANDOFF_ROUTER) flow/liberty_check.tcl > $(LIBERTY_CHECK)/read_back.log 2>&1 \
-		|| { tail -20 $(LIBERTY_CHECK)/read_back.log; exit 1; }
+		WRAPPER=$(LIBERTY_CHECK_DIR)/wrapper.v SDC_FILE=$(LIBERTY_CHECK_SDC) \
+		SLACKS_OUT=$(LIBERTY_CHECK_DIR)/model.slacks.tsv \
+		$(HANDOFF_ROUTER) flow/liberty_check.tcl > $(LIBERTY_CHECK_DIR)/read_back.log 2>&1 \
+		|| { tail -20 $(LIBERTY_CHECK_DIR)/read_back.log; exit 1; }
 	python3 flow/liberty_check.py compare --model $(LIBERTY_CHECK_MODEL) \
-		--model-slacks $(LIBERTY_CHECK)/model.slacks.tsv \
+		--model-slacks $(LIBERTY_CHECK_DIR)/model.slacks.tsv \
 		--flat-slacks $(HANDOFF_WORK)/func_$(LIBERTY_CHECK_CORNER).slacks.tsv \
 		--signoff $(SIGNOFF_RUN)/timing/func/$(LIBERTY_CHECK_CORNER)/sta.tsv \
-		--sdc constraints/func.sdc --table $(LIBERTY_CHECK)/table.rst
+		--sdc constraints/func.sdc --table $(LIBERTY_CHECK_DIR)/table.rst
 
 # ------------------------------------------------------------------------------
 # Bad inputs that must fail
@@ -207,13 +217,17 @@ handoff-selftest:
 		$(HANDOFF_SELF)/flat.slacks.tsv > $(HANDOFF_SELF)/same.log
 	grep -m 3 FAIL $(HANDOFF_SELF)/same.log
 
-	sed '/pin("dsp_valid")/,/pin("/s/timing_type : rising_edge/timing_type : combinational/' \
-		$(LIBERTY_CHECK_MODEL) > $(HANDOFF_SELF)/model.lib
-	! cmp -s $(LIBERTY_CHECK_MODEL) $(HANDOFF_SELF)/model.lib
-	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) liberty-check \
-		LIBERTY_CHECK=$(HANDOFF_SELF)/liberty_check LIBERTY_CHECK_MODEL=$(HANDOFF_SELF)/model.lib \
-		> $(HANDOFF_SELF)/liberty_check.log 2>&1
-	grep FAIL $(HANDOFF_SELF)/liberty_check.log
+	for corner in $(HANDOFF_CORNERS); do \
+		model=$(HANDOFF)/lib/$(DESIGN_NAME)_$$corner.lib; \
+		sed '/pin("dsp_valid")/,/pin("/s/timing_type : rising_edge/timing_type : combinational/' \
+			$$model > $(HANDOFF_SELF)/model_$$corner.lib; \
+		! cmp -s $$model $(HANDOFF_SELF)/model_$$corner.lib || exit 1; \
+		! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) liberty-check-corner \
+			LIBERTY_CHECK_CORNER=$$corner LIBERTY_CHECK=$(HANDOFF_SELF)/liberty_check \
+			LIBERTY_CHECK_MODEL=$(HANDOFF_SELF)/model_$$corner.lib \
+			> $(HANDOFF_SELF)/liberty_check_$$corner.log 2>&1 || exit 1; \
+		grep FAIL $(HANDOFF_SELF)/liberty_check_$$corner.log || exit 1; \
+	done
 	@echo "handoff-selftest: the altered abstract, flat form and model failed as expected"
 
 # ------------------------------------------------------------------------------
