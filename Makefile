@@ -22,6 +22,7 @@ include tools/clock_stop.mk
 include tools/scan.mk
 include tools/handoff.mk
 include tools/power.mk
+include tools/period.mk
 
 .PHONY: help
 help:
@@ -40,14 +41,17 @@ help:
 	@echo "make scan-chains-selftest  scan chain check on broken copies of the placed DEF"
 	@echo "make cts, grt, route, finish, gds   later layout stages"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of the signed-off block"
-	@echo "make liberty-check the slow timing model read back against the port budgets"
+	@echo "make liberty-check the slow and fast timing models read back against the port budgets"
 	@echo "make handoff-selftest  altered hand-off views that the checks must reject"
 	@echo "make unit-picture  placed picture with the units in colour"
 	@echo "make latency       core cycles of each step of the workload bursts"
 	@echo "make gate-check    every bench run with the clock gates forced open and their enables checked"
 	@echo "make power-report  power by unit, bank and SRAM of the signed-off database"
 	@echo "make power-windows power with the core clock running and stopped, on the routed netlist"
+	@echo "make period-timing the signed-off database timed with the core at PERIOD_NS (default 10.0)"
+	@echo "make period-trial  synthesis and placement with the core at PERIOD_NS, timed by path class"
 	@echo "make signoff       clean build to GDS, full sign-off and the project's scripts"
+	@echo "make estimator-proof  k-induction proof of the estimator's multiplier idle flag"
 	@echo "make test          everything CI runs"
 
 # ------------------------------------------------------------------------------
@@ -148,6 +152,19 @@ gate-check:
 	echo "gate-check: PASS, every run with all $$gates gates forced open"
 
 # ------------------------------------------------------------------------------
+# Formal
+# ------------------------------------------------------------------------------
+# The estimator's multiplier idle flag never depends on operand_valid where the
+# sequencer reads it, by k-induction from reset. sby exits non-zero on a
+# failed or undecided proof, and the status file must say PASS.
+.PHONY: estimator-proof
+estimator-proof:
+	rm -rf build/formal/pilot_estimator_idle
+	mkdir -p build/formal
+	sby -f -j 2 -d build/formal/pilot_estimator_idle tb/formal/pilot_estimator_idle.sby prove
+	grep -q "^PASS" build/formal/pilot_estimator_idle/status
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 .PHONY: bench
@@ -205,5 +222,5 @@ unit-picture: $(RESULTS)/3_place.def flow/unit_picture.py
 # The flow runs through detailed placement, the checks that need the placed
 # design follow it.
 .PHONY: test
-test: model-check unit bench gate-check reset-check clock-stop place equivalence early-check
+test: model-check unit estimator-proof bench gate-check reset-check clock-stop place equivalence early-check
 	@echo "make test: all steps passed"
