@@ -40,6 +40,7 @@ f12    4      GDS, sign-off       +1.444    0.000     +0.136    0         0     
 f14    4      GDS, sign-off       +1.161    0.000     +0.153    not kept  0           47%    not kept
 f15    4      GDS, sign-off       +0.993    0.000     +0.149    1         0           46.6%  2,102,317
 f16    4      GDS, sign-off       +0.992    0.000     +0.147    1         0           46.6%  2,102,379
+pt2    4      detailed placement  +0.183    0.000     -0.287    0.099     not routed  46.7%  2,106,950
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -59,7 +60,9 @@ branch 0.2 ns longer, so the bound was left at 0.4 ns.
 Runs f14 to f16 hold the clock gates of release 1.1. f14 is the first routed
 build with all 31 gates, whose figures were not kept beyond the slacks and
 utilization. f16 adds a repair of the test_mode net on the global routes to
-the layout of f15 (record f16).
+the layout of f15 (record f16). pt2 is a placed trial of release 1.1's RTL
+synthesized and placed with the core at 10.0 ns, timed at that period with
+ideal clocks (record pt1).
 
 The sign-off runs of the bench and the mutants are listed in the following
 table.
@@ -165,4 +168,16 @@ f17    ``signoff run ... --release`` on the          SIGNOFF PASS, 30 checks, no
 ab1    ``make handoff``, ``make liberty-check``      abstract equal to release 1.0.1's, altered copies
        and ``make abstract-compare-selftest``        fail; port budgets met; trial join passes (record
                                                      ab1)
+bs1    ``make clock-stop`` at 12.0 and 10.0 ns, the  clock-stop 43,268 and 47,517 core cycles; twelve
+       twelve runs at both, mutants by hand and in   runs pass at both; 102 caught by the sign-off
+       sign-off's mutant netlist, bench of ca15dc8   bench, 15 and 96 by the bound checks, 93 by hand,
+                                                     28 proved without effect (record bs1)
+m11    ``--only lock,design,bench,mutants,           lock fails on the two changed bench files, every
+       coverage,gatesim``, ca15dc8                   other check passes; 28 of 30 and 18 of 20 by the
+                                                     sign-off bench, 48 of 50 with all (record bs1)
+pt1    ``make period-timing PERIOD_NS=10.0`` on the  -0.688 ns, 664 failing endpoints in six classes;
+       database of f16                               +0.992 ns at 12.0 ns as signed off (record pt1)
+lc2    ``make handoff`` and ``make liberty-check``   ss and ff models read back, every budget met;
+       on the database of f16                        90 port slacks of the flat forms equal (record
+                                                     lc2)
 =====  ============================================  ==================================================
