@@ -104,7 +104,9 @@ spef/struvite_demod_<corner>.spef              ss, ff, tt  parasitics extracted 
                                                            maximum, minimum and nominal RC rules
 lib/struvite_demod_<corner>.lib                ss, ff      timing model of the functional mode (section 7)
 sdc/func.sdc, sdc/shift.sdc                    any         constraints as committed, which source the
-                                                           sign-off helper that is not delivered
+                                                           sign-off helper that is not delivered, with
+                                                           the core period read from CORE_PERIOD_NS
+                                                           (12.0 ns when it is not set)
 sdc/struvite_demod_<mode>_flat_<corner>.sdc    ss, ff      self-contained func and shift constraints with
                                                            the reference registers named, for the netlist
                                                            and SPEF
@@ -626,7 +628,11 @@ At the inputs the model is within 0.02 ns of the routed block. The routed
 block and sign-off differ by up to 0.19 ns at a port, because they use
 different timers and extractions. The flat forms of both modes gave the same
 90 port slacks as the committed constraints within 1 ps at both corners.
-The ff_n40C_1v95 model of release 1.1 was written but not read back. scan_en
+Run lc2 read the ff_n40C_1v95 model of the same layout back in the same way,
+in a session of its own. Every port meets its budget through it, within
+0.05 ns of the routed block, and its hold slacks lie below those of the ss
+model (0.12 against 0.49 ns at the rx inputs), so it carries fast delays.
+scan_en
 and test_mode are not timed in the functional mode, and the minimum period
 and pulse width checks of the models and their clock latencies on their own
 were not compared with sign-off.

@@ -1194,8 +1194,10 @@ ring_reset    a first burst in the reset configuration with no ring write before
               sent with dsp_clk at 8 ns, faster than core_clk, ring resets alone and
               during a snapshot, reset values and the configuration that the burst
               uses, and the two bursts of the nopair case
-dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of them longer   m4
-              than a burst, with no word lost, repeated or changed
+dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of them longer   m4,
+              than a burst, with no word lost, repeated or changed, and a 512-symbol       bs1
+              burst sent with dsp_clk stopped until the survivor writer has had to
+              wait for the decoder
 busy_core     bursts that complete while the core is busy and with both halves full,       m4
               processing order and clock wake-up, all with test_mode high and scan_en
               low (reset pins acting directly, root gate open)
@@ -1259,7 +1261,8 @@ tb/unit/traceback_tb.sv  traceback on the model's decisions: block plan, output 
 
 The figure burst_cycles of a burst is the time from the rx_clk edge that
 transfers its last sample (rx_valid and rx_last high) to the dsp_clk edge that
-accepts its last word, divided by 12 ns and rounded up. dsp_ready is held high.
+accepts its last word, divided by the core period (12 ns unless +period_ns
+gives another) and rounded up. dsp_ready is held high.
 The workload run sends one sample per rx_clk cycle and leaves 188 idle rx_clk
 cycles (about 20 us) between bursts, so that no burst is dropped at either
 value of LANES. At LANES 4 bursts 1 and 3 still complete before the core has
@@ -1297,7 +1300,32 @@ no register behind a closed gate below the root gate changes, and   every module
 no SRAM port behind one is selected (section 4.6)                   that holds a   extra
                                                                     gate (bound    bench of
                                                                     checker)       sign-off
+every clock-gate output rises only at a rising edge of core_clk     every gate     in place,
+                                                                    cell (bound    extra
+                                                                    checker)       benches
+the traceback unit gate is closed on at least 78.4% of the gated    traceback      in place,
+core edges of the workload run (section 4.6)                        unit gate      extra
+                                                                    cell (bound    benches
+                                                                    checker)
+both stages of every synchronizer hold their reset value while      sync_bit       in place,
+their domain's reset is asserted                                    (bound         extra
+                                                                    checker)       benches,
+                                                                                   RTL only
+an operand run of the estimator's multiplier starts with an issue   pilot_         in place,
+count above zero, except at the first product of a table            estimator      extra
+                                                                    (bound         benches,
+                                                                    checker)       RTL only
+in the states that read multiply_idle, operand_valid never decides  pilot_         proved by
+it                                                                  estimator      k-induction
+                                                                    (formal)       (make
+                                                                                   estimator-
+                                                                                   proof)
 ==================================================================  =============  ========
+
+The bound checks of the last rows are in tb/bound_checks.sv, compiled into
+both extra benches of sign-off. Those bound to kit cells also run on a
+flattened netlist, while those bound to sync_bit and pilot_estimator bind
+nothing there.
 
 10.4 Reset, scan and clock-stop simulations
 -------------------------------------------
@@ -1318,6 +1346,7 @@ scan shift           the netlist after scan insertion in shift mode, with a pseu
                      traced from the layout (``make scan-check``, and on the routed netlist
                      ``make scan-check-final``)
 clock stop           six bursts of the qpsk case with the core clock stopped and restarted       passes
+                     (at the core period of +period_ns, 12 ns by default, and at 10 ns)
                      after each, 100 random dsp_clk stops and two long ones (25 us at decision
                      100 of the 512-symbol burst, and one held through a burst while the next
                      completes), all within 50,000 core cycles. Every word and status must be
