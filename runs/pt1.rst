@@ -225,7 +225,8 @@ fitted. On the 664 failing paths the slow cells are the launching scan flops
 setup, on 561 paths) and full adders (fa_2 on 356 paths, fa_1 on 169, up to
 1.27 ns each). No mux4 lies on a failing path. Every branch is balanced to
 the ungated core branch of 3.40 ns at ss, which costs 0.03 to 0.2 ns of OCV
-on each path. Each class is taken in turn below. None moves a port edge.
+on each path. Each class is taken in turn below, and none of the fixes
+proposed moves a port edge.
 
 * CORDIC and NCO. The step counter pair drives the shift-select muxes
   through an inverter with a fanout of 11, and two add-subtract steps follow
@@ -249,9 +250,10 @@ on each path. Each class is taken in turn below. None moves a port edge.
 * Branch metric and ISI cancellation, 73% of the TNS. Stages 1 to 3 and the
   ISI bank write all fail, with deep arithmetic of full adders and a2bb2o
   cells, and neither neighbouring stage has slack to give. Restructuring
-  inside the stages and sizing close it at placement (+0.183 ns), and plain
-  flops in place of the enable scan flops, where the unit gate already
-  holds the registers, take off about 0.3 ns.
+  inside the stages and sizing close it at placement (+0.183 ns). Where a
+  register's load enable can move into a clock gate, a plain scan flop in
+  place of the enable scan flop (sedfxtp) would shorten its clock-to-output
+  and setup, by an amount not measured here.
 * Estimator. The operand select is decoded from fit_count before a negation
   adder. The decode can be retimed into the previous stage (+5.65 ns), and
   the product's last three full adders sized. Synthesis at 10 ns reaches
@@ -281,7 +283,7 @@ last ACS on by one core cycle (Interface Specification, sections 8.6 to
 the tail reliability, every trace start TR_b and block edge BD_b, every FIFO
 write W_j, and with them the port edges O_j = max(dsp_4(t(W_j)), O_(j-1) + 1)
 of every word and the status and release edges after Z. The burst latency
-would rise from 9,315 to 9,316 core cycles.
+would rise by one core cycle (9,232 core cycles at 10.0 ns in record bs1).
 
 7. Not checked
 ==============
