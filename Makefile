@@ -29,8 +29,7 @@ help:
 	@echo "make model         regenerate tests/cases and run the model's own tests"
 	@echo "make model-check   model tests, and the committed cases equal a fresh generation"
 	@echo "make unit          unit benches in Verilator"
-	@echo "make bench         sign-off design, bench, mutant and coverage checks"
-	@echo "make lock          sign-off lock check"
+	@echo "make bench         sign-off lock, design, bench, mutant and coverage checks"
 	@echo "make synth         synthesis (LANES=$(LANES))"
 	@echo "make floorplan     floorplan, power grid and scan swap"
 	@echo "make place         global placement, scan stitch, detailed placement, picture, floorplan check"
@@ -168,18 +167,9 @@ estimator-proof:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# The lock check stays out of make test until the locked bench copies equal
-# those of commit ca15dc8. Sign-off refuses to list its lock as pending, so
-# with it the run can only fail. make lock runs it on its own.
-BENCH_CHECKS = design,bench,mutants,coverage
-
 .PHONY: bench
 bench:
-	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
-
-.PHONY: lock
-lock:
-	signoff run $(CONFIG) --only lock --out build/signoff/lock
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Full sign-off from a clean checkout: every layout stage to the GDS, the
 # sign-off command and the project's own scripts. Every step runs, and the
