@@ -22,10 +22,10 @@ CLOCK_STOP_POPPY   ?= poppy
 # bench fixes 12.0 ns). With a period given, each log must report it, so that
 # a bench or simulator dropping +period_ns cannot pass at its default.
 clock_stop_period_arg = $(if $(CLOCK_STOP_PERIOD),+period_ns=$(CLOCK_STOP_PERIOD))
-clock_stop_period_check = $(if $(CLOCK_STOP_PERIOD),awk -v want=$(CLOCK_STOP_PERIOD) \
+clock_stop_period_check = [ -z "$(CLOCK_STOP_PERIOD)" ] || awk -v want=$(CLOCK_STOP_PERIOD) \
 	'/^NOTE core_clk period / { found = 1; ran = $$4 } \
 	END { if (!found || ran + 0 != want + 0) { \
-		print "clock-stop: $(1) " (found ? "ran at " ran " ns" : "states no core_clk period") ", asked for " want " ns"; exit 1 } }' $(1),true)
+		print "clock-stop: $(1) " (found ? "ran at " ran " ns" : "states no core_clk period") ", asked for " want " ns"; exit 1 } }' $(1)
 
 .PHONY: clock-stop clock-stop-verilator clock-stop-poppy
 clock-stop: clock-stop-verilator clock-stop-poppy
