@@ -180,4 +180,7 @@ pt1    ``make period-timing PERIOD_NS=10.0`` on the  -0.688 ns, 664 failing endp
 lc2    ``make handoff`` and ``make liberty-check``   ss and ff models read back, every budget met;
        on the database of f16                        90 port slacks of the flat forms equal (record
                                                      lc2)
+m12    ``.ci/run`` on a clean clone, 56ed4fc, with   lock passes again; 28 of 30 and 17 of 20 by the
+       the bench of bs1 in tb/next                   locked sign-off bench, 29 of 30 and 19 of 20 with
+                                                     the extra benches (record m12)
 =====  ============================================  ==================================================

@@ -17,7 +17,10 @@ The bench changes are in commits 9f90f79 (clock-stop simulation), 79ecd8e
 (its make target), 5a05ace (sign-off bench) and ca15dc8 (bound checks). The
 locked copies of the bench files are to be renewed from commit ca15dc8, in
 which tb/clock_stop_tb.sv and tb/struvite_demod_tb.sv changed and
-tb/bound_checks.sv is new.
+tb/bound_checks.sv is new. After this record the two changed files moved to
+tb/next and tb/ took back the locked copies (run m12), so the commands below
+that name tb/ or ``make clock-stop CLOCK_STOP_PERIOD`` now read tb/next and
+``make clock-stop-next NEXT_PERIOD``.
 
 2. Clock-stop simulation at any core period
 ===========================================
