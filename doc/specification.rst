@@ -1161,15 +1161,6 @@ testbenches check the units and crossings in isolation. Every run ends with a
 PASS or FAIL line and exits non-zero on a failure. The status column of each
 table gives the run that last passed, or says that the item is not yet built.
 
-The top-level and clock-stop testbenches are described as they stand in
-tb/next, which holds the copies that are to replace the locked ones. The
-locked copies in tb/ are those of release 1.1. They are the sign-off bench
-and the clock-stop simulation of ``make signoff``, and they lack the held
-burst of the dsp_stall run and the core period from +period_ns in the
-clock-stop simulation (record bs1). Sign-off's extra benches, ``make
-gate-check``, ``make latency`` and ``make clock-stop-next`` run the copies
-in tb/next.
-
 10.1 Testbench runs
 -------------------
 
@@ -1361,7 +1352,7 @@ clock stop           six bursts of the qpsk case with the core clock stopped and
                      completes), all within 50,000 core cycles. Every word and status must be
                      exact, no gated core edge may occur while the block is idle, and the gate
                      checker of section 10.3 watches the real SRAM accesses
-                     (``make clock-stop`` at 12 ns, ``make clock-stop-next`` at 10 ns)
+                     (``make clock-stop``, at 12 ns and at 10 ns in ``make test``)
 ===================  ==========================================================================  =======
 
 10.5 Coverage

@@ -18,9 +18,9 @@ The bench changes are in commits 9f90f79 (clock-stop simulation), 79ecd8e
 locked copies of the bench files are to be renewed from commit ca15dc8, in
 which tb/clock_stop_tb.sv and tb/struvite_demod_tb.sv changed and
 tb/bound_checks.sv is new. After this record the two changed files moved to
-tb/next and tb/ took back the locked copies (run m12), so the commands below
-that name tb/ or ``make clock-stop CLOCK_STOP_PERIOD`` now read tb/next and
-``make clock-stop-next NEXT_PERIOD``.
+tb/next and tb/ took back the locked copies (run m12). Once the lock was
+renewed from them they moved back into tb/, and the commands below read as
+written.
 
 2. Clock-stop simulation at any core period
 ===========================================

@@ -73,11 +73,10 @@ reason = "the SRAM views limit address and mask slew to 0.04 ns, which no kit ce
 # so the checks of tb/bound_checks.sv come here too: every gated edge on a
 # rising core_clk edge, the traceback gate's closed share in the workload
 # run, both stages of every synchronizer at their reset value in reset, and
-# the estimator's operand runs. Both extra benches build the bench that is to
-# be locked next (tb/next), while the design's own bench is the locked copy.
+# the estimator's operand runs.
 [[extra_bench]]
 top       = "struvite_demod_tb"
-files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/next/struvite_demod_tb.sv",
+files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/struvite_demod_tb.sv",
              "tb/root_gate_idle_check.sv", "tb/bound_checks.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=qpsk +lanes=4", "+test=workload +lanes=4"]
@@ -87,7 +86,7 @@ plusargs  = ["+test=qpsk +lanes=4", "+test=workload +lanes=4"]
 # edge with the gate's enable low. Written by tb/gate_checks.py.
 [[extra_bench]]
 top       = "struvite_demod_tb"
-files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/next/struvite_demod_tb.sv",
+files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/struvite_demod_tb.sv",
              "tb/gate_enable_checks.sv", "tb/bound_checks.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload +lanes=4", "+test=qpsk +lanes=4", "+test=apsk +lanes=4",

@@ -13,13 +13,14 @@ module clock_stop_tb;
   localparam real RX_HALF   = 53.4;
   localparam real DSP_HALF  = 10.0;
   localparam real RING_HALF = 50.0;
-  localparam real CORE_HALF = 6.0;
 
   localparam int  CORE_CYCLE_LIMIT = 50000;
   localparam int  RANDOM_STOPS     = 100;
   localparam int  LONG_STOP_SYMBOL = 100;
   localparam real LONG_STOP        = 25000.0;
-  localparam real WATCHDOG         = 700000.0;
+  localparam int  STRAND_CYCLES    = 5000;
+  localparam real WATCHDOG_MARGIN  = 100000.0;
+  localparam real MIN_CORE_PERIOD  = 5.0;
 
   // The core releases its half after the status handshake on ring_clk, which
   // ends well within 2 us of the last word reaching the DSP.
@@ -40,6 +41,7 @@ module clock_stop_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
+  real  core_period = 12.0;
   logic core_clk    = 1'b0;
   logic rx_clk      = 1'b0;
   logic dsp_clk     = 1'b0;
@@ -48,9 +50,16 @@ module clock_stop_tb;
   bit   long_hold   = 1'b0;
   int   dsp_edges   = 0;
 
+  // core_clk period from +period_ns. Below 5 ns the window for the core
+  // reset release in initial_resets closes.
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period < MIN_CORE_PERIOD) begin
+      $display("FAIL clock_stop_tb: +period_ns %0.3f is under %0.1f ns", core_period, MIN_CORE_PERIOD);
+      $fatal(1);
+    end
     #1.3;
-    forever #(CORE_HALF) core_clk = ~core_clk;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
@@ -461,12 +470,6 @@ module clock_stop_tb;
     end
   endtask
 
-  task automatic ring_write(input logic [6:0] value);
-    config_value   = value;
-    config_request = 1'b1;
-    wait (!config_request);
-  endtask
-
   // ==========================================================================
   // Idle gaps
   // ==========================================================================
@@ -507,19 +510,29 @@ module clock_stop_tb;
   // ==========================================================================
   // Bursts
   // ==========================================================================
-  // Entry number is entry_tail at the call
+  // Entry number is entry_tail at the call. A configuration change is
+  // written on the ring while the samples stream in, and must be done before
+  // the last sample to apply to this burst (Struvite-DEMOD Interface
+  // Specification, section 5.2).
   task automatic send_burst(input int burst, input bit closes_gap);
     int e;
     int start;
     int count;
 
-    if (burst_config[burst] !== ring_config_now)
-      ring_write(burst_config[burst]);
+    if (burst_config[burst] !== ring_config_now) begin
+      config_value   = burst_config[burst];
+      config_request = 1'b1;
+    end
     e     = push_entry(burst);
     start = burst_sample_start[burst];
     count = burst_samples[burst];
-    for (int i = 0; i < count; i++)
+    for (int i = 0; i < count; i++) begin
+      if (i == count - 1 && config_request) begin
+        fail($sformatf("burst %0d: configuration write still pending at the last sample", burst));
+        wait (!config_request);
+      end
       rx_send(i == 0, i == count - 1, rx_mem[start + i][23:0]);
+    end
     entry_last_sample[e] = rx_edge_time;
     entry_edges_start[e] = gated_edges;
     if (closes_gap)
@@ -621,7 +634,7 @@ module clock_stop_tb;
           wait (entry_done[e_next]);
           begin
             wait (entry_done[e_n]);
-            #60000.0;
+            #(STRAND_CYCLES * core_period);
             fail("stalled pair: burst N+1 stranded after burst N");
           end
         join_any
@@ -652,9 +665,10 @@ module clock_stop_tb;
         #($urandom_range(50, 400) * 0.1);
         rx_rst_n = 1'b1;
       end
+      // Released from 0.5 ns after a falling edge to 2 ns before the next rising one
       begin
         repeat (20) @(negedge core_clk);
-        #($urandom_range(5, 40) * 0.1);
+        #($urandom_range(5, int'((core_period / 2.0 - 2.0) * 10.0)) * 0.1);
         core_rst_n = 1'b1;
       end
       begin
@@ -727,10 +741,13 @@ module clock_stop_tb;
     run_ended = 1'b1;
   endtask
 
+  // The margin is waited first, so that core_period already holds the
+  // plusarg when the cycle limit is turned into time.
   task automatic watchdog();
-    #(WATCHDOG);
+    #(WATCHDOG_MARGIN);
+    #(CORE_CYCLE_LIMIT * core_period);
     fail($sformatf("watchdog at %0.0f us: %0d of %0d bursts done, %0d words, %0d statuses",
-                   WATCHDOG / 1000.0, entry_head, entry_tail, words_taken, status_next));
+                   $realtime / 1000.0, entry_head, entry_tail, words_taken, status_next));
     run_ended = 1'b1;
   endtask
 
@@ -761,6 +778,7 @@ module clock_stop_tb;
     if (access_edges == 0)
       fail("no survivor memory access seen by the gate checker");
 
+    $display("NOTE core_clk period %0.3f ns", core_period);
     $display("FIGURE core_cycles %0d", core_cycles);
     $display("FIGURE dsp_stops %0d", random_stops + long_stops);
     for (int g = 0; g < gap_count; g++)

@@ -14,7 +14,7 @@ module struvite_demod_tb;
   localparam real DSP_HALF       = 10.0;
   localparam real DSP_FAST_HALF  = 4.0;
   localparam real RING_HALF      = 50.0;
-  localparam real FIGURE_UNIT    = 12.0;
+  localparam real NOMINAL_PERIOD = 12.0;
   localparam real DROP_LATENCY   = 2500.0;
   localparam real RELEASE_MARGIN = 6000.0;
 
@@ -42,7 +42,7 @@ module struvite_demod_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  real  core_period = 12.0;
+  real  core_period = NOMINAL_PERIOD;
   real  dsp_half    = DSP_HALF;
   logic core_clk    = 1'b0;
   logic rx_clk      = 1'b0;
@@ -78,6 +78,16 @@ module struvite_demod_tb;
       dsp_clk = ~dsp_clk;
     end
   end
+
+  // Delay of a core reset pin after a falling core_clk edge, 0.5 ns up to
+  // longest tenths of a ns, and always 1 ns or more before the rising edge
+  function automatic real core_pin_delay(input int longest);
+    int limit;
+    limit = int'($floor(10.0 * (core_period / 2.0 - 1.0)));
+    if (limit > longest)
+      limit = longest;
+    return $urandom_range(5, limit) * 0.1;
+  endfunction
 
   // A new half period is set 1 ns after a rising edge, so the half in
   // progress keeps its length and no pulse is cut short
@@ -306,6 +316,7 @@ module struvite_demod_tb;
   int         entry_rel_other   [MAX_ENTRIES];
   bit         entry_placed      [MAX_ENTRIES];
   bit         entry_fast        [MAX_ENTRIES];
+  bit         entry_held        [MAX_ENTRIES];
   int         worst_cycles = 0;
 
   // Case burst, or -1 for a made-up one
@@ -333,6 +344,7 @@ module struvite_demod_tb;
     entry_rel_other[e]   = 16;
     entry_placed[e]      = 1'b0;
     entry_fast[e]        = 1'b0;
+    entry_held[e]        = 1'b0;
     entry_first_word[e]  = -1;
     entry_word_count[e]  = 0;
     entry_release[e].delete();
@@ -431,7 +443,7 @@ module struvite_demod_tb;
       int cycles;
       entry_state[e]    = ENTRY_DONE;
       entry_end_time[e] = $realtime;
-      cycles = int'($ceil(($realtime - entry_last_sample[e]) / FIGURE_UNIT));
+      cycles = int'($ceil(($realtime - entry_last_sample[e]) / core_period));
       if (cycles > worst_cycles)
         worst_cycles = cycles;
       entry_head++;
@@ -760,13 +772,17 @@ module struvite_demod_tb;
   endtask
 
   // The snapshot request T + 1 of a placed burst, on an idle core, falls 1 to
-  // PLACE_WINDOW ns after a rising ring_clk edge, less than one core period.
-  // A clock start one core cycle early then puts the request before that
-  // ring edge and the whole burst one ring period early, which no tolerance
-  // of section 8 allows, since every tolerance is later.
+  // 10 ns after a rising ring_clk edge, and at least 1 ns less than one core
+  // period. A clock start one core cycle early then puts the request before
+  // that ring edge and the whole burst one ring period early, which no
+  // tolerance of section 8 allows, since every tolerance is later.
   localparam real PLACE_WINDOW = 10.0;
   localparam real PLACE_FLOOR  = 1.0;
   localparam int  PLACE_TRIES  = 100;
+
+  function automatic real place_window();
+    return (core_period - PLACE_FLOOR < PLACE_WINDOW) ? core_period - PLACE_FLOOR : PLACE_WINDOW;
+  endfunction
 
   // rx_clk cycles to hold the last sample, from the next edge on
   task automatic placement_wait(input int burst, output int cycles);
@@ -777,7 +793,7 @@ module struvite_demod_tb;
     for (int m = 1; m <= PLACE_TRIES; m++) begin
       real offset;
       offset = request_offset(recorded + m * 2.0 * RX_HALF);
-      if (offset >= PLACE_FLOOR && offset <= PLACE_WINDOW) begin
+      if (offset >= PLACE_FLOOR && offset <= place_window()) begin
         cycles = m - 1;
         return;
       end
@@ -891,7 +907,7 @@ module struvite_demod_tb;
       end
       begin
         repeat (20) @(negedge core_clk);
-        #($urandom_range(5, 40) * 0.1);
+        #(core_pin_delay(40));
         core_rst_n = 1'b1;
       end
       begin
@@ -1074,7 +1090,7 @@ module struvite_demod_tb;
     entry_must_cut[victim] = 1'b1;
     entry_status[victim]   = STATUS_NONE;
     @(negedge core_clk);
-    #($urandom_range(5, 50) * 0.1);
+    #(core_pin_delay(50));
     core_rst_n = 1'b0;
     taken_at_reset = words_taken;
     fork
@@ -1086,7 +1102,7 @@ module struvite_demod_tb;
     if (words_taken - taken_at_reset > 3)
       fail($sformatf("core reset: %0d words taken after core_rst_n fell", words_taken - taken_at_reset));
     @(negedge core_clk);
-    #($urandom_range(5, 50) * 0.1);
+    #(core_pin_delay(50));
     core_rst_n = 1'b1;
 
     // Waiting burst, then the late one
@@ -1184,6 +1200,12 @@ module struvite_demod_tb;
     status_last     = -1;
   endtask
 
+  // Fast dsp_clk period of 8 ns while that is shorter than the core period,
+  // else two thirds of the core period
+  function automatic real dsp_fast_half();
+    return (2.0 * DSP_FAST_HALF < core_period) ? DSP_FAST_HALF : core_period / 3.0;
+  endfunction
+
   task automatic nominal_dsp_after(input int e);
     wait (entry_state[e] == ENTRY_DONE);
     set_dsp_half(DSP_HALF);
@@ -1211,7 +1233,7 @@ module struvite_demod_tb;
     if (burst_config[nopair] !== CONFIG_RESET)
       fail($sformatf("ring reset: case configuration %02x is not the reset value %02x",
                      burst_config[nopair], CONFIG_RESET));
-    set_dsp_half(DSP_FAST_HALF);
+    set_dsp_half(dsp_fast_half());
     send_burst(nopair + 0, fast);
     entry_fast[fast] = 1'b1;
     fork
@@ -1251,6 +1273,26 @@ module struvite_demod_tb;
   // ------------------------------------------------------------------------
   bit sending_done = 1'b0;
 
+  // The held burst is sent with dsp_clk stopped, and the clock returns
+  // HOLD_CYCLES core periods after its last sample. At LANES 4 the survivor
+  // write of symbol 384 of a 512-symbol burst comes about 6,930 core cycles
+  // after the last sample (Interface Specification, sections 8.6 and 8.10),
+  // so the writer waits about 1,000 cycles for the clock.
+  localparam int HOLD_CYCLES = 8000;
+
+  realtime hold_to = 0.0;
+
+  task automatic send_held_burst(input int burst);
+    int e;
+    repeat (2) @(posedge dsp_clk);
+    dsp_hold = 1'b1;
+    send_burst(burst, e);
+    entry_held[e] = 1'b1;
+    #(HOLD_CYCLES * core_period - ($realtime - entry_last_sample[e]));
+    dsp_hold = 1'b0;
+    hold_to  = $realtime;
+  endtask
+
   task automatic send_stall_bursts(input int short_case, input int qpsk);
     int e;
     send_burst(qpsk + 2, e);
@@ -1275,12 +1317,13 @@ module struvite_demod_tb;
       random_stalls(1500, 800);
     join_none
 
-    // One stop longer than a burst
+    // One stop longer than a burst, which takes up to about 9,213 core
+    // cycles (Interface Specification, section 8.10)
     wait (entry_head == 0 && word_index >= 20);
     stalls_enabled = 1'b0;
     #1000.0;
     dsp_hold = 1'b1;
-    #120000.0;
+    #((10000.0 * core_period > 120000.0) ? 10000.0 * core_period : 120000.0);
     dsp_hold = 1'b0;
 
     stalls_enabled = 1'b1;
@@ -1294,6 +1337,11 @@ module struvite_demod_tb;
     dsp_hold = 1'b0;
     if (stall_count < 40)
       fail($sformatf("dsp stall: only %0d stops", stall_count));
+
+    // Survivor writer held up by a stop
+    ready_mode = READY_HIGH;
+    send_held_burst(qpsk + 3);
+    wait_all_done();
     final_checks();
   endtask
 
@@ -1980,7 +2028,7 @@ module struvite_demod_tb;
       foreach (entry_release[e - 1][i])
         if (entry_release[e - 1][i] >= full_seen)
           idle = 1'b0;
-    if (!exact || !idle || offset < PLACE_FLOOR || offset > PLACE_WINDOW)
+    if (!exact || !idle || offset < PLACE_FLOOR || offset > place_window())
       fail($sformatf("latency %s burst %0d: placement not met (%s, %s core, request %0.1f ns after a ring_clk edge)",
                      test_name, e, checked, idle ? "idle" : "busy", offset));
     return $sformatf(", request %0.1f ns after a ring_clk edge", offset);
@@ -2013,9 +2061,51 @@ module struvite_demod_tb;
     return $sformatf(", fast dsp_clk, %0d of %0d words waited for their write", waited, count);
   endfunction
 
+  // Words that can leave the reversal buffer while the FIFO's read side has
+  // no clock: the 16 of the output FIFO and the staged word (Specification,
+  // sections 4.6 and 6)
+  localparam int HELD_WORDS = 17;
+
+  // The held burst must start exactly, dsp_clk must stop before its earliest
+  // first write, and it must restart after the latest edge at which the
+  // survivor writer needs the place of a block that cannot be decoded yet.
+  // With the read side stopped only HELD_WORDS words leave the reversal
+  // buffer. The next block then fills the buffer, the one after it cannot
+  // be decoded, and the writer needs its place four blocks later, because
+  // the survivor memory holds four blocks.
+  function automatic void writer_wait_note(input int e, input edge_set_t front, input edge_set_t offsets,
+                                           input bit front_exact);
+    int      restart;
+    int      undecoded;
+    int      symbol;
+    realtime stopped;
+    realtime restarted;
+    realtime first_write;
+    realtime needed;
+    string   start;
+
+    start       = front_exact ? "exact start" : "start not exact";
+    restart     = edge_after(CLOCK_DSP, hold_to, 1);
+    stopped     = edge_time(CLOCK_DSP, restart - 1);
+    restarted   = edge_time(CLOCK_DSP, restart);
+    first_write = edge_time(CLOCK_CORE, front[0] + offsets[0]);
+    undecoded   = HELD_WORDS / 16 + 1;
+    symbol      = 64 * (undecoded + 4);
+    needed      = edge_time(CLOCK_CORE, front[front.size() - 1] + 23 + symbol_period * (symbol + 1));
+    if (!front_exact || symbol >= entry_symbols[e] || stopped >= first_write || restarted <= needed) begin
+      fail($sformatf("latency %s burst %0d: writer wait not shown (%s, symbol %0d of %0d, dsp_clk stopped %0.1f to %0.1f ns, first write from %0.1f ns, symbol %0d stored by %0.1f ns)",
+                     test_name, e, start, symbol, entry_symbols[e],
+                     stopped, restarted, first_write, symbol, needed));
+      return;
+    end
+    $display("NOTE %s burst %0d: dsp_clk stopped from %0.1f ns (first write not before %0.1f ns) to %0.1f ns, block %0d undecoded until then, symbol %0d due in the survivor memory by %0.1f ns: the survivor writer waited at least %0.1f ns",
+             test_name, e, stopped, first_write, restarted, undecoded, symbol, needed, restarted - needed);
+  endfunction
+
   function automatic void check_burst_latency(input int e);
     edge_set_t offsets;
     edge_set_t starts;
+    edge_set_t front;
     edge_set_t taken;
     int        count;
     int        first;
@@ -2071,6 +2161,7 @@ module struvite_demod_tb;
     starts = set_shift(starts, start_cycles(e));
     if (!front_exact)
       starts = '{starts[0]};
+    front = starts;
 
     lowest = starts[0];
     if (front_exact && back_exact) begin
@@ -2101,6 +2192,8 @@ module struvite_demod_tb;
       how = {how, placement_note(e, full_seen, front_exact && back_exact)};
     if (entry_fast[e])
       how = {how, fast_note(e, front_exact && back_exact)};
+    if (entry_held[e])
+      writer_wait_note(e, front, offsets, front_exact);
 
     if (back_exact && starts.size() > 0)
       entry_release[e] = release_edges(starts, offsets);
@@ -2218,6 +2311,8 @@ module struvite_demod_tb;
       "ring_config": watchdog_us = 500.0;
       default:       watchdog_us = 600.0;
     endcase
+    if (core_period > NOMINAL_PERIOD)
+      watchdog_us = watchdog_us * core_period / NOMINAL_PERIOD;
 
     fork
       run_selected();
