@@ -11,18 +11,16 @@ export PDK_ROOT ?= /opt/pdk
 CLOCK_STOP_BUILD   ?= build/clockstop
 CLOCK_STOP_THREADS ?= 2
 CLOCK_STOP_SEED    ?= 1
-CLOCK_STOP_PERIOD  ?=
+CLOCK_STOP_PERIOD  ?= 12.0
 CLOCK_STOP_LIST    ?= tb/clock_stop_tb.f
-CLOCK_STOP_NEXT    ?= tb/next/clock_stop_tb.f
 CLOCK_STOP_POPPY   ?= poppy
 
 # Both simulators must run; a missing one fails the target. An ERROR line in
 # Poppy's log fails it too, even where Poppy exits 0 (--error-exit 0).
-# With CLOCK_STOP_PERIOD empty the bench runs at its own period (the locked
-# bench fixes 12.0 ns). With a period given, each log must report it, so that
-# a bench or simulator dropping +period_ns cannot pass at its default.
-clock_stop_period_arg = $(if $(CLOCK_STOP_PERIOD),+period_ns=$(CLOCK_STOP_PERIOD))
-clock_stop_period_check = [ -z "$(CLOCK_STOP_PERIOD)" ] || awk -v want=$(CLOCK_STOP_PERIOD) \
+# Each log must report the period asked for, so that a bench or simulator
+# dropping +period_ns cannot pass at its default.
+clock_stop_period_arg = +period_ns=$(CLOCK_STOP_PERIOD)
+clock_stop_period_check = awk -v want=$(CLOCK_STOP_PERIOD) \
 	'/^NOTE core_clk period / { found = 1; ran = $$4 } \
 	END { if (!found || ran + 0 != want + 0) { \
 		print "clock-stop: $(1) " (found ? "ran at " ran " ns" : "states no core_clk period") ", asked for " want " ns"; exit 1 } }' $(1)
@@ -60,9 +58,8 @@ clock-stop-poppy:
 # ------------------------------------------------------------------------------
 # A scratch copy of clock_control with its gate enable stuck high must fail
 # the idle-edge count, a corrupted expected word must fail the compare, and a
-# scratch copy of the bench to be locked next that never reads +period_ns must
-# fail the period check when 10.0 ns is asked for. The locked bench itself,
-# which reads no period, must fail it too.
+# scratch copy of the bench that never reads +period_ns must fail the period
+# check when 10.0 ns is asked for.
 CLOCK_STOP_SELF = $(CLOCK_STOP_BUILD)/selftest
 
 .PHONY: clock-stop-selftest
@@ -85,15 +82,12 @@ clock-stop-selftest:
 	! $(MAKE) --no-print-directory -f $(CLOCK_STOP_MK) clock-stop-verilator CLOCK_STOP_BUILD=$(CLOCK_STOP_SELF)/bad_word \
 		CLOCK_STOP_ARGS=+cases=$(CLOCK_STOP_SELF)/cases > $(CLOCK_STOP_SELF)/bad_word.log 2>&1
 	grep -m 3 "word .*: got" $(CLOCK_STOP_SELF)/bad_word/verilator/run.log
-	sed '/period_ns=%f/d' tb/next/clock_stop_tb.sv > $(CLOCK_STOP_SELF)/clock_stop_tb.sv
-	! cmp -s tb/next/clock_stop_tb.sv $(CLOCK_STOP_SELF)/clock_stop_tb.sv
-	sed 's#^tb/next/clock_stop_tb.sv#$(CLOCK_STOP_SELF)/clock_stop_tb.sv#' $(CLOCK_STOP_NEXT) \
+	sed '/period_ns=%f/d' tb/clock_stop_tb.sv > $(CLOCK_STOP_SELF)/clock_stop_tb.sv
+	! cmp -s tb/clock_stop_tb.sv $(CLOCK_STOP_SELF)/clock_stop_tb.sv
+	sed 's#^tb/clock_stop_tb.sv#$(CLOCK_STOP_SELF)/clock_stop_tb.sv#' $(CLOCK_STOP_LIST) \
 		> $(CLOCK_STOP_SELF)/no_period.f
-	! cmp -s $(CLOCK_STOP_NEXT) $(CLOCK_STOP_SELF)/no_period.f
+	! cmp -s $(CLOCK_STOP_LIST) $(CLOCK_STOP_SELF)/no_period.f
 	! $(MAKE) --no-print-directory -f $(CLOCK_STOP_MK) clock-stop-verilator CLOCK_STOP_BUILD=$(CLOCK_STOP_SELF)/no_period \
 		CLOCK_STOP_LIST=$(CLOCK_STOP_SELF)/no_period.f CLOCK_STOP_PERIOD=10.0 > $(CLOCK_STOP_SELF)/no_period.log 2>&1
 	grep -m 1 "ran at 12.000 ns, asked for 10.0 ns" $(CLOCK_STOP_SELF)/no_period.log
-	! $(MAKE) --no-print-directory -f $(CLOCK_STOP_MK) clock-stop-verilator CLOCK_STOP_BUILD=$(CLOCK_STOP_SELF)/locked_period \
-		CLOCK_STOP_PERIOD=10.0 > $(CLOCK_STOP_SELF)/locked_period.log 2>&1
-	grep -m 1 "states no core_clk period, asked for 10.0 ns" $(CLOCK_STOP_SELF)/locked_period.log
-	@echo "clock-stop-selftest: all four bad inputs failed as expected"
+	@echo "clock-stop-selftest: all three bad inputs failed as expected"
