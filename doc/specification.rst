@@ -247,7 +247,8 @@ the burst.
 4.6 Clock gates below the root gate
 -----------------------------------
 
-Release 1.1 adds clock gates below the root gate to cut the workload power.
+Release 1.1 added clock gates below the root gate to cut the workload power,
+and release 2.0 keeps all of them but the ACS unit gate.
 Each gate is an instance of the clock-gate wrapper (clock_gate), the same
 latch-based sky130_fd_sc_hd__sdlclkp_4 as the root gate, on the root gate's
 output. Its test enable is test_mode, so every gate is open in the shift
@@ -274,7 +275,6 @@ u_pilot_estimator/u_unit_gate         every estimator register                48
 u_branch_metric/u_unit_gate           every branch-metric register except     1,471     11.2
                                       the tables
 u_branch_metric/u_table_gate          the three h-times-point tables          1,152     99.5
-u_acs_array/u_unit_gate               every ACS register except dec_word      849       11.2
 u_acs_array/u_dec_word_gate           decision word of a symbol (dec_word)    64        94.5
 u_traceback/u_unit_gate               every traceback register, with the      2,639     78.4
                                       tail reliability and the reliability
@@ -297,8 +297,6 @@ u_pilot_estimator               fe_start, stream_start, or a state other than id
 u_branch_metric                 eq_start, a symbol offered to an empty hold register, a held
                                 symbol with dec_allow, or any valid of its four stages
 u_branch_metric tables          tab_we
-u_acs_array                     any valid of its five stages (rd_valid, pm_valid, bm_valid,
-                                acs_valid, slot_valid) or dec_valid
 u_acs_array dec_word            acs_valid in the last slot of a symbol
 u_traceback                     dec_valid, surv_we, the tail reliability active, a trace
                                 pointer load (eq_start, block plan, load start or a walk
@@ -326,7 +324,6 @@ survivor read ports             accessed at 10.4% of gated edges                
 u_pilot_estimator               idle from the end of its table stream to the next burst       1.61
 u_branch_metric                 idle while no symbol is offered or in flight (11%)            0.34
 u_branch_metric tables          loaded once a burst, 1,152 flops                              4.59
-u_acs_array                     idle while no stage is valid (11%)                            -0.09
 u_acs_array dec_word            loaded once a symbol, in its last slot                        0.23
 u_traceback                     idle between decisions and pointer walks (78% of edges)       7.82
 u_stream_out                    idle outside the reversal and drain of a block (93%)          2.01
@@ -334,10 +331,11 @@ FIFO words                      each word loads once in 16 writes               
                                                                                               each
 ==============================  ============================================================  ======
 
-The ACS unit gate measured no saving, because the enable cells and the
-tree below the gate cost what its 11% of closed edges saves. It stays,
-because its enable is complete and it costs nothing at the ports, and it is
-the first candidate to remove in a later release.
+Release 1.1 also had a unit gate on every ACS register except dec_word. It
+measured no saving (-0.09 mW in record pw2), because the enable cells and
+the tree below the gate cost what its 11% of closed edges saved, and it put
+one more gate level on the clock of the add-compare-select loop. Release
+2.0 removes it, and those registers run on the root gate's clock.
 
 The traceback's trace pointer reaches its data registers through four
 pipeline stages that load in every cycle, and the tail reliability's
@@ -346,7 +344,7 @@ for four and three cycles after the last term. Two comparisons of the
 traceback enable (start symbol written, pointer above the training block)
 are registered copies loaded from next-state values, so that no comparator
 stands in the cone. Data stages of the branch metric and the ACS array that
-loaded in every cycle in release 1.0.1 load on their valid in release 1.1, and
+loaded in every cycle in release 1.0.1 load on their valid since release 1.1, and
 three estimator registers have a reset, so that they hold while their unit
 is closed.
 

@@ -61,24 +61,8 @@ module acs_array
     return difference[PM_W-1] || (difference == '0 && state_a < state_b);
   endfunction
 
-  // ==========================================================================
-  // Unit clock
-  // ==========================================================================
-  // The enable is the valid of every stage, from the path metric read to the
-  // decision. The data stages load only behind their valid.
   logic pm_valid;
   logic slot_valid;
-  logic unit_enable;
-  logic unit_clk;
-
-  assign unit_enable = rd_valid | pm_valid | bm_valid | acs_valid | slot_valid | dec_valid;
-
-  clock_gate u_unit_gate (
-    .clk         (clk),
-    .enable      (unit_enable),
-    .test_enable (test_mode),
-    .gclk        (unit_clk)
-  );
 
   // ==========================================================================
   // Path metric banks
@@ -99,7 +83,7 @@ module acs_array
   end
 
   // Every path metric starts at zero, so symbol 0 reads zeros
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rd_valid) begin
       for (int u = 0; u < UNITS; u++) begin
         for (int b = 0; b < 4; b++) begin
@@ -115,7 +99,7 @@ module acs_array
   logic [PM_W-1:0] p3_pm      [UNITS][4];
   logic [PM_W-1:0] p3_pm_diff [UNITS][4][4];
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pm_valid <= 1'b0;
     end else begin
@@ -123,7 +107,7 @@ module acs_array
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (pm_valid) begin
       for (int u = 0; u < UNITS; u++) begin
         for (int i = 0; i < 4; i++) begin
@@ -191,7 +175,7 @@ module acs_array
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (pm_write_en) begin
       for (int u = 0; u < UNITS; u++) begin
         pm_bank[pm_write_bank][select_state[u]] <= select_pm[u];
@@ -209,7 +193,7 @@ module acs_array
   logic [REL_W-1:0]    acs_margin [UNITS];
   logic [63:0]         decision_word;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acs_valid <= 1'b0;
     end else begin
@@ -217,7 +201,7 @@ module acs_array
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (bm_valid) begin
       acs_symbol      <= bm_symbol;
       acs_first_slot  <= bm_slot == '0;
@@ -235,7 +219,7 @@ module acs_array
 
   // Each nibble has its own enable. The front end that the mutation run uses
   // read a left-hand part-select with a variable base as a write to nibble 0.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     for (int s = 0; s < 16; s++) begin
       for (int u = 0; u < UNITS; u++) begin
         if (bm_valid && select_state[u] == 4'(s)) begin
@@ -256,7 +240,7 @@ module acs_array
   logic [3:0]       slot_best_state;
   logic [REL_W-1:0] slot_best_margin;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
     end else begin
@@ -264,7 +248,7 @@ module acs_array
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     logic [PM_W-1:0]  pm;
     logic [3:0]       state;
     logic [REL_W-1:0] margin;
@@ -323,7 +307,7 @@ module acs_array
 
   assign replace = slot_first || ranks_before(slot_best_pm, slot_best_state, best_pm, best_state);
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (slot_valid && replace) begin
       best_pm     <= slot_best_pm;
       best_state  <= slot_best_state;
@@ -331,7 +315,7 @@ module acs_array
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid       <= 1'b0;
       dec_index       <= '0;
