@@ -112,7 +112,7 @@ latency:
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module struvite_demod_tb \
 		-f tb/struvite_demod_tb.f tb/latency_probe.sv -Mdir build/latency -o latency_tb \
 		> build/latency/build.log 2>&1 || { tail -40 build/latency/build.log; exit 1; }
-	build/latency/latency_tb +test=workload +lanes=4 > build/latency/workload.log
+	build/latency/latency_tb +test=workload +lanes=4 +period_ns=10.0 > build/latency/workload.log
 	grep -q "^BENCH PASS" build/latency/workload.log
 	python3 tb/latency_table.py build/latency/workload.log | tee build/latency/table.txt
 
@@ -222,7 +222,7 @@ unit-picture: $(RESULTS)/3_place.def flow/unit_picture.py
 # The flow runs through detailed placement, the checks that need the placed
 # design follow it. The clock-stop simulation runs at the core period of the
 # release and again at the other period that the block supports.
-CLOCK_STOP_OTHER_PERIOD ?= 10.0
+CLOCK_STOP_OTHER_PERIOD ?= 12.0
 
 .PHONY: test
 test: model-check unit estimator-proof bench gate-check reset-check clock-stop place equivalence \

@@ -27,7 +27,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.0,  "target_ns": 12.0},
+    {"port": "core_clk", "period_ns": 10.0,  "target_ns": 10.0},
     {"port": "rx_clk",   "period_ns": 106.8, "target_ns": 106.8},
     {"port": "dsp_clk",  "period_ns": 20.0,  "target_ns": 20.0},
     {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
@@ -46,18 +46,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +lanes=4",
-      "+test=qpsk +lanes=4",
-      "+test=apsk +lanes=4",
-      "+test=reliability +lanes=4",
-      "+test=rx_reset +lanes=4",
-      "+test=core_reset +lanes=4",
-      "+test=dsp_reset +lanes=4",
-      "+test=ring_reset +lanes=4",
-      "+test=dsp_stall +lanes=4",
-      "+test=busy_core +lanes=4",
-      "+test=ring_config +lanes=4",
-      "+test=drops +lanes=4"
+      "+test=workload +lanes=4 +period_ns=10.0",
+      "+test=qpsk +lanes=4 +period_ns=10.0",
+      "+test=apsk +lanes=4 +period_ns=10.0",
+      "+test=reliability +lanes=4 +period_ns=10.0",
+      "+test=rx_reset +lanes=4 +period_ns=10.0",
+      "+test=core_reset +lanes=4 +period_ns=10.0",
+      "+test=dsp_reset +lanes=4 +period_ns=10.0",
+      "+test=ring_reset +lanes=4 +period_ns=10.0",
+      "+test=dsp_stall +lanes=4 +period_ns=10.0",
+      "+test=busy_core +lanes=4 +period_ns=10.0",
+      "+test=ring_config +lanes=4 +period_ns=10.0",
+      "+test=drops +lanes=4 +period_ns=10.0"
     ]
   },
   "spec": "doc/specification.rst",

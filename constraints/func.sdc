@@ -6,9 +6,9 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-# The core period can be changed for a speed-grade trial (CORE_PERIOD_NS).
-# Every figure below that follows from it is derived here.
-set core_period 12.0
+# The core runs at 100 MHz. CORE_PERIOD_NS=12.0 gives the 83.3 MHz clock of
+# release 1.1. Every figure below that follows from the period is derived here.
+set core_period 10.0
 if {[info exists ::env(CORE_PERIOD_NS)]} {
   set core_period $::env(CORE_PERIOD_NS)
 }
