@@ -11,7 +11,7 @@ export PDK_ROOT ?= /opt/pdk
 CLOCK_STOP_BUILD   ?= build/clockstop
 CLOCK_STOP_THREADS ?= 2
 CLOCK_STOP_SEED    ?= 1
-CLOCK_STOP_PERIOD  ?= 12.0
+CLOCK_STOP_PERIOD  ?= 10.0
 CLOCK_STOP_LIST    ?= tb/clock_stop_tb.f
 CLOCK_STOP_POPPY   ?= poppy
 

@@ -64,8 +64,8 @@ power-report: power-probe
 # POWER_THREADS.
 POWER_NETLIST      ?= $(POWER_RESULTS)/6_final.v
 POWER_WINDOWS      ?= $(POWER_BUILD)/windows
-POWER_RUNNING_US   ?= 111.78
-POWER_WINDOW_ARGS   = +test=workload +lanes=$(POWER_LANES) +period_ns=12
+POWER_RUNNING_US   ?= 92.32
+POWER_WINDOW_ARGS   = +test=workload +lanes=$(POWER_LANES) +period_ns=10.0
 
 power_window_sim = $(POPPY) sim -f $(POWER_WINDOWS)/netlist.f --top struvite_demod_tb --seed 1 \
 	--threads 1 --build-threads 1 $(POWER_WINDOW_ARGS)
