@@ -11,7 +11,8 @@ import sys
 from check_floorplan import LOCKUP, PASS_CELL, SCAN_FLOP, read_def, read_lef
 
 CHAINS = 8
-INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?inv")
+# The kit's bufinv cells are inverters (Y = !A), despite their name.
+INVERTER = re.compile(r"^sky130_fd_sc_hd__((clk)?inv|bufinv)")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_")
 
 
