@@ -14,9 +14,15 @@ PERIOD_THREADS ?= 2
 PERIOD_ROUTED   = $(PERIOD_TIMING)/routed_$(PERIOD_NS)
 PERIOD_REFERENCE = 12.0
 
+# Every endpoint under this slack gets its full path. The block built for
+# 10.0 ns has its worst ACS path above 2.0 ns at 12.0 ns, and the class
+# report fails when that path is missing.
+PERIOD_PATH_LIMIT ?= 3.0
+
 # $(1) corner, $(2) output folder, $(3) period
 define period_routed_run
 CORE_PERIOD_NS=$(3) CORNER=$(1) SDC_FILE=$(CURDIR)/constraints/func.sdc OUT_DIR=$(2)/$(1) \
+	PATH_SLACK_LIMIT=$(PERIOD_PATH_LIMIT) \
 	ODB_FILE=$(SIGNOFF_RUN)/layout/final.odb SPEF_FILE=$(SIGNOFF_RUN)/parasitics/$(1).spef \
 	$(OPENROAD) -exit -no_init -threads $(PERIOD_THREADS) flow/period_timing.tcl > $(2)/$(1).log 2>&1 \
 	|| { tail -20 $(2)/$(1).log; exit 1; }
