@@ -13,7 +13,7 @@ HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_THREADS ?= 2
 SIGNOFF_RUN     ?= build/signoff/full
 RUN_NAME        ?= $(FLOW_NAME)
-RELEASE         ?= 1.1
+RELEASE         ?= 2.0
 
 HANDOFF_ROUTER = $(PLACE_ROUTE) -threads $(HANDOFF_THREADS) -exit -no_init
 CELL_LIBS      = $(KIT)/sky130_fd_sc_hd/lib
