@@ -41,6 +41,9 @@ f14    4      GDS, sign-off       +1.161    0.000     +0.153    not kept  0     
 f15    4      GDS, sign-off       +0.993    0.000     +0.149    1         0           46.6%  2,102,317
 f16    4      GDS, sign-off       +0.992    0.000     +0.147    1         0           46.6%  2,102,379
 pt2    4      detailed placement  +0.183    0.000     -0.287    0.099     not routed  46.7%  2,106,950
+g1     4      GDS                 +0.393    0.000     +0.139    21        0           47.1%  2,126,004
+g2     4      GDS                 +0.374    0.000     +0.139    1         0           46.8%  2,113,987
+f18    4      GDS, sign-off       +0.2665   0.000     +0.143    1         0           46.8%  2,113,987
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -62,7 +65,12 @@ build with all 31 gates, whose figures were not kept beyond the slacks and
 utilization. f16 adds a repair of the test_mode net on the global routes to
 the layout of f15 (record f16). pt2 is a placed trial of release 1.1's RTL
 synthesized and placed with the core at 10.0 ns, timed at that period with
-ideal clocks (record pt1).
+ideal clocks (record pt1). Runs g1 and g2 take the core at 10.0 ns to the
+GDS with the released flow, g1 with release 1.1's RTL and g2 without the ACS
+unit gate, and their slacks are the flow's own after extraction (record g1).
+Their overflow is the tracks over the adjusted capacity after global
+routing, all on edges with free tracks. f18 rebuilt g2's layout on a clean
+clone of release 2.0 and gives sign-off's slacks (record f18).
 
 The sign-off runs of the bench and the mutants are listed in the following
 table.
@@ -183,4 +191,18 @@ lc2    ``make handoff`` and ``make liberty-check``   ss and ff models read back,
 m12    ``.ci/run`` on a clean clone, 56ed4fc, with   lock passes again; 28 of 30 and 17 of 20 by the
        the bench of bs1 in tb/next                   locked sign-off bench, 29 of 30 and 19 of 20 with
                                                      the extra benches (record m12)
+t20    ``signoff run ... --only timing`` on the      every timing check passes in both modes at every
+       layout of g2 at 10.0 ns                       corner, setup +0.2665 ns, hold +0.143 ns (record
+                                                     f18)
+rec4   ``--record`` on the layout of t20             SIGNOFF PASS, 29 checks, 14 figures written
+                                                     (record f18)
+pt3    ``make period-timing PERIOD_NS=10.0`` on the  no class fails at 10.0 ns, ACS loop +0.484 ns,
+       database of t20                               +2.485 ns at 12.0 ns (record f18)
+cs12   ``make clock-stop CLOCK_STOP_PERIOD=12.0``    passes in both simulators, 43,268 and 43,209 core
+       with the RTL of release 2.0                   cycles (record f18)
+f18    ``make signoff SIGNOFF_FLAGS=--release``,     SIGNOFF PASS, 30 checks with the lock, the record
+       ``make handoff`` and ``make liberty-check``   and the period, power, burst and die goals,
+       on a clean clone, eb3b360 (release 2.0)       nothing open, 29 of 30 and 18 of 20 mutants by
+                                                     the locked bench; every own script and the
+                                                     hand-off checks pass (record f18)
 =====  ============================================  ==================================================
