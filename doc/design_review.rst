@@ -191,5 +191,54 @@ clock draws about 1.7 mW and its write port on rx_clk about 0.3 mW. The tail
 metrics and the survivor write banks lie inside the traceback, so their
 savings are not additive with its unit gate.
 
+6. Review of the release 2.0 speed grade
+========================================
+
+The plan for release 2.0 (the core at 10.0 ns at LANES 4, in the outline,
+pins, straps and port edges of release 1.1, under the locked sign-off bench)
+was reviewed before work began, with the requirements, the 10.0 ns timing of
+release 1.1 (record pt1), its sign-off and power records, the constraints,
+the floorplan and tree scripts and the locked limits. Three faults were
+found and the plan was changed before it was issued.
+
+===  ============================================  ========  ============================================  ==============================
+No.  Failing case                                  Severity  Fix                                           Covered by
+===  ============================================  ========  ============================================  ==============================
+1    The floorplan check holds the utilization of  high      Area is the budget of the grade: about        floorplan check on each routed
+     the frozen core (4.516 mm2) to 47.0%. The               9,000 um2 over the trial for every fix and    trial and in make signoff
+     trial at 10.0 ns already places at 46.7%,               repair together. Fixes are chosen to fit      (g1 fails at 47.1%, g2 and
+     and release 1.1 grew by about 6,000 um2 from            it, and the floorplan check runs on every     f18 pass at 46.8%); records
+     placement to routing, so about 9,000 um2                trial. No fix beyond the removal of the ACS   g1 and f18
+     remain. A one-hot read decode of the                    unit gate was needed, because synthesis at
+     reliability store alone adds 256 registers,             10.0 ns closed every class.
+     about 6,700 um2, and prefix adders, sizing
+     and hold buffers come on top.
+2    The plan asked for 3.3 ns of insertion in     high      The 3.3 ns figure is dropped. The ungated     clock report and sign-off's
+     every domain, the ungated core branch                   branch stays balanced to the gated leaves     recovery and removal at ss and
+     included. Built from its own ten sinks that             under the 3.5 ns limit, and the tree is       ff on each routed trial;
+     branch would sit about 2.7 ns ahead of the              judged by setup with OCV at ss and by         records g1 and f18
+     gated leaves at ss and 1 ns at ff, so core              removal and hold at ff in the same run.
+     reset removal (+0.215 ns at ff in release
+     1.1) and hold from its synchronizer outputs
+     into gated registers would fail.
+3    The plan removed the three delay cells        high      The delay on the crossing pins is sized to    sign-off's hold in the shift
+     (3.60 ns) on the path from the FIFO's                   their window by the hold repair on the        mode at ff and the crossing
+     read-pending flag to its core-side                      10.0 ns constraints: enough for the shift     bound in the func mode at ss,
+     synchronizer, which missed its 5.0 ns bound             hold at ff, under the 5.0 ns bound at ss.     both in run f18; record f18
+     by 8 ps. In shift mode one test clock                   Both checks are read in the same run.
+     drives both trees, 0.29 ns (dsp) against
+     1.25 ns (core) at ff, and the scan flop's
+     hold arc on D has no scan-enable condition,
+     so the pin needs about 0.85 ns of data delay
+     at ff, which the hold repair would put back.
+===  ============================================  ========  ============================================  ==============================
+
+The review also corrected five figures of the plan: the frozen core is
+2,686.4 um by 1,681.0 um (4.516 mm2), the utilization of the grade was
+nearer 47% than stated, the list of ungated registers lacked the FIFO
+clear-request synchronizer, the latency budget counted 12 ns periods where
+the bench counts core periods, and sign-off takes the power workload at the
+SDC's core period, so the workload runs at 10.0 ns.
+
 Work that changes the architecture is reviewed in the same way before it
 lands.

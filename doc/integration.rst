@@ -6,32 +6,33 @@ Struvite-DEMOD Integration Notes
 ==================
 
 Struvite-DEMOD is delivered to chip integration as one hard block,
-struvite_demod, at release 1.1. The chip has one instance, placed in the
+struvite_demod, at release 2.0. The chip has one instance, placed in the
 baseband subsystem on sky130hd. The block is built with four branch-metric
-lanes (LANES 4). Its ports and their behaviour are given in the
+lanes (LANES 4), and its core clock runs at 100 MHz. Its ports and their behaviour are given in the
 Struvite-DEMOD Interface Specification, and its design in the Struvite-DEMOD
 Specification.
 
 The main figures of the block are listed in the following table. They were
-measured by sign-off run f16 for release 1.1, which built the layout from
+measured by sign-off run f18 for release 2.0, which built the layout from
 the RTL on a clean clone of the release commit and signed it off. Every
-figure of this document is that of f16, or of the hand-off built from the
-same layout (run ab1), unless another run is named.
+figure of this document is that of f18, or of the hand-off built from the
+same layout, unless another run is named.
 
 ==============================  ================================================
 Figure                          Value
 ==============================  ================================================
 Die                             2,708.62 um by 1,702.72 um (4.612 mm2)
 Core                            2,686.40 um by 1,680.96 um
-Cells after synthesis           32,377
-Placed cells                    46,140, without taps and fillers
+Core clock                      100 MHz (10.0 ns), 83.3 MHz (12.0 ns) allowed
+Cells after synthesis           34,231
+Placed cells                    48,438, without taps and fillers
 Flip-flops                      8,357, all of them scan flops
-Clock gates                     32, the root gate and 31 below it
+Clock gates                     31, the root gate and 30 below it
 SRAM macros                     six
-Utilization                     46.6%, with taps and macros
+Utilization                     46.8%, with taps and macros
 Signal layers                   met1 to met4, with met5 for the power grid only
-Signal wire length              2.060 m
-Burst latency                   9,315 core cycles for 512 symbols (limit 12,000),
+Signal wire length              2.135 m
+Burst latency                   9,232 core cycles for 512 symbols (limit 12,000),
                                 edges by step in the Interface Specification,
                                 section 8
 ==============================  ================================================
@@ -106,7 +107,7 @@ lib/struvite_demod_<corner>.lib                ss, ff      timing model of the f
 sdc/func.sdc, sdc/shift.sdc                    any         constraints as committed, which source the
                                                            sign-off helper that is not delivered, with
                                                            the core period read from CORE_PERIOD_NS
-                                                           (12.0 ns when it is not set)
+                                                           (10.0 ns when it is not set)
 sdc/struvite_demod_<mode>_flat_<corner>.sdc    ss, ff      self-contained func and shift constraints with
                                                            the reference registers named, for the netlist
                                                            and SPEF
@@ -119,8 +120,8 @@ doc/c1.rst, doc/clock_stop.txt                 any         clock-stop record and
 MANIFEST.rst                                   any         commit, sign-off run and SHA-256 of every file
 =============================================  ==========  ==================================================
 
-``make liberty-check`` reads the slow model back against the port budgets
-(section 7.4). ``make handoff-selftest`` shows that the checks reject an
+``make liberty-check`` reads the slow and the fast model back against the
+port budgets (section 7.4). ``make handoff-selftest`` shows that the checks reject an
 abstract with moved and swapped pins, an abstract whose met5 obstruction
 covers the supply pins, a constraint form with a changed budget and a model
 with a broken arc.
@@ -146,6 +147,32 @@ these:
 * Cells, placement and routing change, so the GDS, netlists, SPEF and
   Liberty models of release 1.0.1 must be replaced together.
 
+1.5 Changes in release 2.0
+--------------------------
+
+Release 2.0 is the 100 MHz speed grade of the block. For the chip the
+changes are these:
+
+* core_clk may run at 100 MHz (10.0 ns). Every port edge of the Interface
+  Specification, section 8, is the same in core cycles, so a 512-symbol
+  burst ends 92.3 us after its last sample instead of 111.8 us. The block
+  stays correct at any core period from 10.0 ns up, and 83.3 MHz (12.0 ns)
+  is still allowed (section 2).
+* The delivered constraints and their self-contained forms are at 10.0
+  ns, and the Liberty models were written from them. The committed
+  constraints give the core budgets of release 1.1 with CORE_PERIOD_NS=12.0
+  (section 7).
+* The power on the sign-off workload rises from 42.98 mW (release 1.1, run
+  f16) to 45.23 mW (run f18), with the same energy per burst to within
+  0.5%, and the IR drop with it (sections 5.2 and 5.3).
+* Nothing changes at the pins. The outline, the layer, box and order of
+  every pin and the met5 straps equal those of release 1.0.1, the hand-off
+  compares its abstract with release 1.0.1's, and the trial join of section
+  5.1 passes. rx_clk, dsp_clk, ring_clk and the shift mode are unchanged.
+* The ACS unit gate is removed, so 30 gates remain below the root gate.
+  Cells, placement and routing change, so the GDS, netlists, SPEF and
+  Liberty models of release 1.1 must be replaced together.
+
 2. Clocks
 =========
 
@@ -158,14 +185,16 @@ following table.
 ==========  ===================  ===============================  ==========================
 Clock       Frequency (period)   Source                           Stops
 ==========  ===================  ===============================  ==========================
-core_clk    83.3 MHz (12.0 ns)   chip PLL                         never in functional mode
+core_clk    100 MHz (10.0 ns)    chip PLL                         never in functional mode
 rx_clk      9.36 MHz (106.8 ns)  RF front end, with the samples   not specified
 dsp_clk     50 MHz (20.0 ns)     DSP                              at any time, for any length
 ring_clk    10 MHz (100.0 ns)    register ring                    never, always on
 ==========  ===================  ===============================  ==========================
 
-core_clk must toggle whenever the chip is in functional mode, because the
-wake-up logic of the block runs on it. The block stops and starts its own
+The core period may be anything from 10.0 ns up, and every port edge is
+the same in core cycles at any such period. core_clk must toggle whenever
+the chip is in functional mode, because the wake-up logic of the block runs
+on it. The block stops and starts its own
 gated core branch (section 4.1). The DSP may stop dsp_clk at will, and the
 block then holds its words (section 4.2). Stops of rx_clk were not simulated,
 so rx_clk should run whenever the block is in functional mode. In scan shift
@@ -181,8 +210,8 @@ is test_mode, so the gated clock runs freely whenever test_mode is 1. Only the
 core reset synchronizer, the half-full synchronizers, the synchronizer of the
 FIFO clear request and the gate enable flop run on the ungated core_clk.
 
-Below the root gate, 31 further gates of the same cell switch the SRAM clock
-ports, five units, two register banks and the 16 words of the output FIFO
+Below the root gate, 30 further gates of the same cell switch the SRAM clock
+ports, four units, two register banks and the 16 words of the output FIFO
 off in the cycles where they have nothing to load. Their test enable is test_mode as well, so every gate of
 the block is open whenever test_mode is 1. They change no value and no
 cycle at the pins.
@@ -190,7 +219,7 @@ cycle at the pins.
 2.2 Clock trees
 ---------------
 
-The clock trees were measured on the routed layout of run f16 at
+The clock trees were measured on the routed layout of run f18 at
 ss_100C_1v60 and ff_n40C_1v95, with the platform's extraction rules. The
 limits are 3.5 ns of insertion delay and 0.6 ns of skew in every domain, with
 the gated core branch measured after the root gate. The insertion delay and
@@ -199,28 +228,30 @@ skew of each domain and branch are given in the following table (ns).
 =================================  ======  =======  =============  ========  =============  ========
 Tree                               Sinks   Buffers  Insertion, ss  Skew, ss  Insertion, ff  Skew, ff
 =================================  ======  =======  =============  ========  =============  ========
-core_clk, gated, after root gate   8,025   753      2.72           0.27      1.09           0.13
-core_clk, ungated                  10      12       3.40           0.08      1.23           0.03
-core_clk, every sink from the pin  8,035            3.40           0.33      1.32           0.13
-rx_clk                             138     34       1.45           0.11      0.59           0.05
-dsp_clk                            68      9        0.78           0.05      0.32           0.03
-ring_clk                           133     14       1.56           0.22      0.64           0.08
+core_clk, gated, after root gate   8,025   723      2.57           0.23      1.04           0.11
+core_clk, ungated                  10      9        3.33           0.32      1.21           0.12
+core_clk, every sink from the pin  8,035            3.33           0.34      1.27           0.18
+rx_clk                             138     27       1.73           0.17      0.73           0.10
+dsp_clk                            68      15       0.79           0.05      0.32           0.03
+ring_clk                           133     12       1.19           0.04      0.52           0.03
 =================================  ======  =======  =============  ========  =============  ========
 
 Insertion delay is the latest arrival at a sink of the tree, and skew is the
 spread of arrivals within it. The clock input of the root gate is reached
-0.62 ns (ss) and 0.23 ns (ff) after the core_clk pin. The sinks include the
+0.65 ns (ss) and 0.23 ns (ff) after the core_clk pin. The sinks include the
 SRAM clock pins and the scan lockup latches, and the gated branch passes
 through the gates below the root gate, each placed at the centre of its
 sinks. Every tree is within its limits at both corners. The ungated core
-branch, which the tree builder balances against the gated one, reaches 3.40
-ns at ss, 0.10 ns under the limit.
+branch, which the tree builder balances against the gated one, reaches 3.33
+ns at ss, 0.17 ns under the limit. It must stay balanced to the gated
+leaves, because the core reset release, the synchronizer outputs and the
+gate enables launch from it into gated registers.
 
 Sign-off times the clocks with its own extraction and counts register and
 latch clock pins only, without the eight SRAM clock pins on core_clk. Its
-widest spread of arrivals within one clock is 0.217 ns, and every port
-register lies within 0.099 ns of the mean arrival of the port registers on
-its clock (core_clk at ss_100C_1v60).
+widest spread of arrivals within one clock is 0.196 ns, and every port
+register lies within 0.043 ns of the mean arrival of the port registers on
+its clock (core_clk at tt_025C_1v80).
 
 3. Resets
 =========
@@ -272,7 +303,7 @@ Interface Specification, section 5.2.
 The four-state reset simulation (``make reset-check``) starts the block with
 every register unknown, applies the four resets with the clocks running and
 releases them in turn. The control outputs and the control state behind them
-must then be known. It passed in run f16 with 93 values known.
+must then be known. It passed in run f18 with 93 values known.
 
 3.2 Resets in scan shift
 ------------------------
@@ -299,8 +330,8 @@ the chip. The gate enable is high while any of the following holds:
 * the core is busy with a burst,
 * the DSP side of the output FIFO requests a clear, or a clear is in progress.
 
-The first gated edge comes within 6 core periods (72 ns) of a half's full flag
-leaving the rx domain. The gate closes when the burst's last word is in the
+The first gated edge comes within 6 core periods (60 ns at 10.0 ns) of a
+half's full flag leaving the rx domain. The gate closes when the burst's last word is in the
 output FIFO, no SRAM access is in flight and no half is waiting. Words still
 in the FIFO are then read by the DSP on dsp_clk alone.
 
@@ -317,27 +348,28 @@ after dsp_clk restarts.
 -------------------------
 
 The clock-stop simulation (``make clock-stop``, LANES 4, record c1) sends six
-bursts of the qpsk case, with the core clock stopping and restarting after
-each. Meanwhile the testbench stops dsp_clk 100 times at random phases and
+bursts of the qpsk case at a core period of 10.0 ns, with the core clock
+stopping and restarting after each. Meanwhile the testbench stops dsp_clk 100 times at random phases and
 twice for long periods, once for 25 us at decision 100 of the 512-symbol burst
 and once through a whole burst while the next completes. Every word and every
-status matched the reference model. The figures of run f16 in Verilator are
+status matched the reference model. The figures of run f18 in Verilator are
 given in the following table.
 
 =====================================  ========================================
 Figure                                 Value
 =====================================  ========================================
-core cycles                            45,867 (limit 50,000)
+core cycles                            47,517 (limit 50,000)
 dsp_clk stops                          102 (100 random and 2 long)
 gated core edges while idle            0 in each of the six gaps
-gated core edges per burst             2,324, 9,182, 4,962, 1,651, 3,691, 1,969
-output FIFO full in the 25 us stop     1,498 gated edges
-survivor-memory access edges           2,862, with no gate assertion failing
+gated core edges per burst             2,338, 9,222, 4,975, 1,667, 3,978, 2,038
+output FIFO full in the 25 us stop     1,915 gated edges
+survivor-memory access edges           2,863, with no gate assertion failing
 =====================================  ========================================
 
-The four-state simulator passed the same run in 45,875 core cycles, with the
+The four-state simulator passed the same run in 47,516 core cycles, with the
 same 102 dsp_clk stops, no gated edge while idle and a few edges more or less
-per burst. A dsp_clk stop long enough to make the survivor writer wait was
+per burst. At 12.0 ns the run took 43,268 and 43,209 core cycles in the two
+simulators (run cs12). A dsp_clk stop long enough to make the survivor writer wait was
 not simulated, because at LANES 4 the writer leads the decoder by about 49 us.
 
 5. Power
@@ -356,7 +388,7 @@ nothing but the grid.
 The met5 straps are 1.60 um wide and run the full width of the die, from the
 west edge at x = 0 to the east edge at x = 2,708.62 um. Each strap is a pin
 shape of its net. Each rail has a strap every 27.20 um, and the VDD and VSS
-straps alternate 13.60 um apart. The straps of run f16 are listed in the
+straps alternate 13.60 um apart. The straps of run f18 are listed in the
 following table, by the y of their centre lines above the block's lower
 edge.
 
@@ -399,6 +431,7 @@ Abstract                 VDD joined W/E  VSS joined W/E  Connectivity        Res
 release 1.0 (run f8)     0 / 0 of 61     0 / 0 of 62     not connected       FAIL
 release 1.0.1 (run f9)   61 / 61         62 / 62         all shapes joined   PASS
 release 1.1 (run ab1)    61 / 61         62 / 62         all shapes joined   PASS
+release 2.0 (run f18)    61 / 61         62 / 62         all shapes joined   PASS
 =======================  ==============  ==============  ==================  =======
 
 The trial join checks connectivity only. No DRC ran on the trial chip, and
@@ -407,38 +440,40 @@ no chip signal was routed to the block's pins.
 5.2 Power on the workload
 -------------------------
 
-Power was measured by sign-off run f16 on the workload run of the testbench,
-four 512-symbol bursts over 581.9 us, in the func mode at tt_025C_1v80. The
-activity of the routed netlist was annotated on all 168,203 pins, and the
-parasitics were extracted. The total is 42.98 mW, which is 25.01 uJ over the
-run. Its parts are listed in the following table with those of release
-1.0.1 (run f9).
+Power was measured by sign-off run f18 on the workload run of the testbench
+at a core period of 10.0 ns, four 512-symbol bursts over 555.5 us, in the
+func mode at tt_025C_1v80. The activity of the routed netlist was annotated
+on all 174,497 pins, and the parasitics were extracted. The total is 45.23
+mW, which is 25.13 uJ over the run. Its parts are listed in the following
+table with those of release 1.0.1 (run f9) and release 1.1 (run f16), both
+at 12.0 ns.
 
-=======================  ====================  ==================
-Part                     Release 1.0.1 (mW)    Release 1.1 (mW)
-=======================  ====================  ==================
-clock network            11.47                 5.33
-sequential cells         26.09                 10.75
-combinational cells      8.88                  9.25
-SRAM macros              29.01                 17.65
-total                    75.45                 42.98
-=======================  ====================  ==================
+=======================  ====================  ==================  ==================
+Part                     Release 1.0.1 (mW)    Release 1.1 (mW)    Release 2.0 (mW)
+=======================  ====================  ==================  ==================
+clock network            11.47                 5.33                5.59
+sequential cells         26.09                 10.75               11.62
+combinational cells      8.88                  9.25                10.34
+SRAM macros              29.01                 17.65               17.68
+total                    75.45                 42.98               45.23
+=======================  ====================  ==================  ==================
 
 Leakage is 0.09 mW of the total. The SRAM views are typical only, so the SRAM
 power, and with it the total, is an estimate. Sign-off adds an assumed 3 mW
 to each 512x32 macro and 2 mW to each 256x32 macro, 16 mW in all, to the
 1.65 mW that their Liberty views give, whether or not a port is clocked.
 The activity comes from a simulation without cell delays, so glitch power is
-left out. The block draws 50.55 mW while the core clock runs and 14.05 mW
-while it is stopped (record pw2, on the layout of run f15, which differs
-from f16 only in the buffers of the test_mode net).
+left out. A burst takes the same core cycles at 10.0 ns, so its energy is
+within 0.5% of release 1.1's and the power rises with the shorter run.
+Release 1.1 drew 50.55 mW while the core clock ran and 14.05 mW while it was
+stopped (record pw2). These windows were not measured for release 2.0.
 
 5.3 IR drop
 -----------
 
 Static IR drop must stay under 3% of the supply on each rail (Struvite-DEMOD
 Specification, section 2), which is 54 mV at 1.80 V. The block's own drop was
-analysed by sign-off run f16 at the power of section 5.2, with an ideal source
+analysed by sign-off run f18 at the power of section 5.2, with an ideal source
 on a 1.60 um square at each end of every strap (122 on VDD, 124 on VSS),
 centred 0.80 um inside the die edge at x = 0.80 um and x = 2,707.82 um. It
 rests on the assumed SRAM power, so it is an estimate. The results and the
@@ -447,13 +482,13 @@ location of the worst drop are given in the following table.
 ===  =========  ========  ==============  ================  ==================
 Net  Drop (mV)  Drop (%)  Share of limit  Left for chip     Worst at (um)
 ===  =========  ========  ==============  ================  ==================
-VDD  2.74       0.1521    5.1%            51.26 mV, 2.848%  1,579.18, 1,324.64
-VSS  2.70       0.1501    5.0%            51.30 mV, 2.850%  1,579.18, 1,321.92
+VDD  2.91       0.1617    5.4%            51.09 mV, 2.838%  1,620.12, 1,297.44
+VSS  2.87       0.1597    5.3%            51.13 mV, 2.840%  1,620.12, 1,294.72
 ===  =========  ========  ==============  ================  ==================
 
-Release 1.0.1 drew more power and gave 4.09 mV (0.2274%) on VDD and 4.05 mV
-(0.2251%) on VSS (run f9), so the share left for the chip has grown by
-about 1.3 mV on each rail.
+Release 1.1 gave 2.74 mV (0.1521%) on VDD and 2.70 mV (0.1501%) on VSS (run
+f16), and release 1.0.1 4.09 mV and 4.05 mV (run f9). The share left for the
+chip is 0.17 mV smaller on each rail than in release 1.1.
 
 The drop of the chip's grid from its supply pads to the strap ends adds to
 the block's own, so the chip must keep its share within the remainder given
@@ -468,7 +503,7 @@ Every flip-flop is a scan flop. The flops are stitched after placement into
 eight chains, each from scan_in[i] to scan_out[i]. Every chain begins and
 ends in the gated core domain, never on a register of the ungated core branch
 and never on the first stage of a synchronizer, whose second stage follows it
-directly in the chain. The chains of the delivered layout (run f16) are
+directly in the chain. The chains of the delivered layout (run f18) are
 listed in the following table.
 
 =====  =============  ==============  ==================================================
@@ -516,7 +551,7 @@ skew. Skew between these pins on the chip side was not analysed.
 
 The shift-mode slacks are given in section 7.3. The scan shift simulation
 shifted a pseudo-random sequence through every chain of the routed netlist
-and checked each chain's length and order in both simulators (run f16,
+and checked each chain's length and order in both simulators (run f18,
 ``make scan-check-final``).
 
 7. Timing model
@@ -538,14 +573,14 @@ The following figures are estimates:
 
 * The SRAM macros have a typical timing view only, timed with a 10% derate at
   every corner, so every arc and check that depends on an SRAM path is an
-  estimate. No port path starts or ends at an SRAM (run ab1).
+  estimate. No port path starts or ends at an SRAM (run f18).
 * The SRAM views limit address and mask slew to 0.04 ns, which no kit cell can
   drive, so those 128 pins are held to the 0.5 ns limit of the constraints.
-  The worst of them reaches 0.38 ns at ss_100C_1v60 (run f16).
+  The worst of them reaches 0.38 ns at ss_100C_1v60 (run f18).
 * The input checks of the models carry the block's derates, but the
   clock-to-output arcs and clock latencies carry none. At the outputs the slow
-  model reads up to 0.06 ns (stream and ring) and 0.16 ns (scan) better than
-  the routed block (run ab1).
+  model reads up to 0.06 ns (stream and ring) and 0.14 ns (scan) better than
+  the routed block (run f18).
 * The router's extraction gives 9.5% more total capacitance than the sign-off
   extraction from the same maximum rules (runs f6 and l2).
 
@@ -565,7 +600,7 @@ Stream         dsp_rst_n, dsp_ready                              dsp_clk   8 ns
 Stream         dsp_valid, dsp_first, dsp_last, dsp_data          dsp_clk                10 ns
 Register ring  ring_rst_n, ring_in, ring_shift, ring_update,     ring_clk  50 ns        50 ns
                ring_capture, ring_out
-Core and test  core_rst_n, test_mode, scan_en, scan_in,          core_clk  6 ns         6 ns
+Core and test  core_rst_n, test_mode, scan_en, scan_in,          core_clk  5 ns         5 ns
                scan_out
 =============  ================================================  ========  ===========  ============
 
@@ -579,63 +614,67 @@ scan_out are timed.
 7.3 Sign-off slacks
 -------------------
 
-The worst slacks of the block in sign-off run f16 are given in the following
+The worst slacks of the block in sign-off run f18 are given in the following
 table (ns).
 
 =====  ============  ======  =====  ========  =======
 Mode   Corner        Setup   Hold   Recovery  Removal
 =====  ============  ======  =====  ========  =======
-func   ss_100C_1v60  0.992   0.536  4.083     0.453
-func   tt_025C_1v80  3.525   0.258  4.720     0.283
-func   ff_n40C_1v95  4.401   0.147  4.998     0.215
-shift  ss_100C_1v60  16.711  0.536
-shift  tt_025C_1v80  20.066  0.258
-shift  ff_n40C_1v95  21.448  0.147
+func   ss_100C_1v60  0.267   0.471  0.638     0.507
+func   tt_025C_1v80  2.626   0.239  3.760     0.245
+func   ff_n40C_1v95  3.443   0.146  4.014     0.143
+shift  ss_100C_1v60  16.698  0.471
+shift  tt_025C_1v80  19.960  0.239
+shift  ff_n40C_1v95  21.318  0.146
 =====  ============  ======  =====  ========  =======
 
-At every corner the worst functional setup path is a crossing of the output
-FIFO, from a read-side handshake level on dsp_clk (read_pending at ss,
-read_ack at tt and ff) to the first stage of its synchronizer on the gated
-core clock, timed against the crossing's maximum delay. The worst hold path
-runs from rx_data[1] to the sample register at ss and tt, and at ff from a
-flop of the ACS array to the scan input of a branch-metric flop. Every
+At ss and tt the worst functional setup path is a crossing of the output
+FIFO, from read-pointer bit rd_gray[3] on dsp_clk to the first stage of its
+synchronizer on the gated core clock, timed against the crossing's maximum
+delay of half a core period. At ff it is the read data of a burst-buffer
+SRAM. The worst core-to-core class is the add-compare-select loop, +0.484
+ns at ss (record f18). The worst hold path runs from a survivor write
+register to a survivor SRAM's data pin at ss and tt, and at ff from a
+derotator flop to the scan input of an estimator flop. Removal at ff is
+set by the DSP reset synchronizer into the output FIFO's read data. Every
 enable of a gate below the root gate is timed as a setup and hold path to
-the gate's latch, with at least 3.09 ns of setup slack at ss (record pw2).
+the gate's latch, with at least 1.50 ns of setup slack at ss (record f18).
 
 7.4 Liberty read-back
 ---------------------
 
-Run ab1 read the ss_100C_1v60 model of the release 1.1 layout back into the
-timer, with the block as a black box under a generated wrapper and the
-boundary form of the functional constraints (``make liberty-check``). Every
-one of the 88 timed ports has an arc in the model and meets its budget
-through it. The worst slack of each interface through the model and in
-sign-off is given in the following table (ns).
+``make liberty-check`` read the ss_100C_1v60 model of the release 2.0
+layout back into the timer, with the block as a black box under a generated
+wrapper and the boundary form of the functional constraints at 10.0 ns, and
+then the ff_n40C_1v95 model in a session of its own (run f18). Every one of
+the 88 timed ports has an arc in each model and meets its budget through it.
+The worst slack of each interface through the slow model, in the routed
+block and in sign-off is given in the following table (ns).
 
 ============  ========  =======  ============  ===============  ===========  ==============
 Interface     Clock     Budget   Setup, model  Setup, sign-off  Hold, model  Hold, sign-off
 ============  ========  =======  ============  ===============  ===========  ==============
-rx inputs     rx_clk    in 45    54.94         55.01            0.49         0.54
-dsp inputs    dsp_clk   in 8     4.42          4.61             0.60         0.57
-dsp outputs   dsp_clk   out 10   7.95          7.92             0.97         0.94
-ring inputs   ring_clk  in 50    42.49         42.49            1.42         1.43
-ring output   ring_clk  out 50   45.00         44.98            1.72         1.70
-core inputs   core_clk  in 6     2.56          2.46             0.38         0.45
-scan outputs  core_clk  out 6    2.90          2.86             0.86         0.94
+rx inputs     rx_clk    in 45    55.40         55.41            0.59         0.57
+dsp inputs    dsp_clk   in 8     4.51          4.60             0.58         0.56
+dsp outputs   dsp_clk   out 10   7.94          7.91             1.01         0.97
+ring inputs   ring_clk  in 50    42.36         42.37            1.51         2.72
+ring output   ring_clk  out 50   45.08         45.01            1.66         1.64
+core inputs   core_clk  in 5     1.85          1.77             0.41         0.51
+scan outputs  core_clk  out 5    1.58          1.52             1.00         1.08
 ============  ========  =======  ============  ===============  ===========  ==============
 
-At the inputs the model is within 0.02 ns of the routed block. The routed
-block and sign-off differ by up to 0.19 ns at a port, because they use
-different timers and extractions. The flat forms of both modes gave the same
-90 port slacks as the committed constraints within 1 ps at both corners.
-Run lc2 read the ff_n40C_1v95 model of the same layout back in the same way,
-in a session of its own. Every port meets its budget through it, within
-0.05 ns of the routed block, and its hold slacks lie below those of the ss
-model (0.12 against 0.49 ns at the rx inputs), so it carries fast delays.
-scan_en
-and test_mode are not timed in the functional mode, and the minimum period
-and pulse width checks of the models and their clock latencies on their own
-were not compared with sign-off.
+At the inputs the model is within 0.02 ns of the routed block, and at the
+outputs it reads up to 0.14 ns better (section 7.1). The routed block and
+sign-off differ by up to 0.11 ns at a port, because they use different
+timers and extractions. At the ring inputs sign-off times 3 of the 5 ports
+for hold, so its figure is higher. The flat forms of both modes gave the
+same 90 port slacks as the committed constraints within 1 ps at both
+corners. Through the ff model every port meets its budget within 0.02 ns of
+the routed block, and its hold slacks lie below those of the ss model (0.16
+against 0.59 ns at the rx inputs), so it carries fast delays. scan_en and
+test_mode are not timed in the functional mode, and the minimum period and
+pulse width checks of the models and their clock latencies on their own were
+not compared with sign-off.
 
 8. Left to the chip
 ===================
@@ -647,7 +686,7 @@ to chip integration.
 Item                       Status
 =========================  =========================================================
 Metal fill and density     The flow inserts filler cells but no metal fill, and the
-                           sign-off DRC did not check density (run f16).
+                           sign-off DRC did not check density (run f18).
 Current density            Not judged for the grid or the signals. The largest
                            segment current of the grid, an estimate at release
                            1.0's power, is 2.21 mA on VDD and 2.23 mA on VSS,
@@ -673,8 +712,8 @@ rx_clk stops               Not simulated (section 2).
 Equivalence                The routed netlist was proved equal to the synthesized
                            one, and that was compared with the RTL, both with
                            scan_en at 0 and without the scan_out ports. In the RTL
-                           comparison 20 of 8,420 register next states, the
+                           comparison 19 of 8,420 register next states, the
                            product bits of the pilot estimator, rest on random
                            simulation (64 runs of 20,000 cycles) and not on a
-                           proof (run f16).
+                           proof (run f18).
 =========================  =========================================================

@@ -26,7 +26,8 @@ edge of its clock.
 ===============  ===  =====  ========  =========  ==================================================
 Port             Dir  Width  Clock     Reset      Meaning
 ===============  ===  =====  ========  =========  ==================================================
-core_clk         in   1                           core clock, 83.3 MHz, may run at all times
+core_clk         in   1                           core clock, 100 MHz (period 10.0 ns or longer),
+                                                  may run at all times
 core_rst_n       in   1      async                core reset, active low
 rx_clk           in   1                           sample clock, 9.36 MHz
 rx_rst_n         in   1      async                rx reset, active low
@@ -372,11 +373,13 @@ the first rising dsp_clk edge at which dsp_valid is high with that word on
 dsp_data. With dsp_ready high it is also transferred at that edge.
 
 Core cycles are counted on core_clk as it enters the port, whether the root
-gate is open or not. An event is placed at the rising edge of its clock at
-which the register concerned changes, so the signal is high in the cycle after
-that edge. For an edge e, e + m is the m-th rising edge of the same clock
-after e, t(e) is the time of e, and X_k(t) is the k-th rising edge of clock X
-(core, rx, ring or dsp) strictly after time t.
+gate is open or not. The shortest core period is 10.0 ns (release 2.0), and
+every edge below is the same in core cycles at any period from 10.0 ns up,
+83.3 MHz (12.0 ns) included. An event is placed at the rising edge of its
+clock at which the register concerned changes, so the signal is high in the
+cycle after that edge. For an edge e, e + m is the m-th rising edge of the
+same clock after e, t(e) is the time of e, and X_k(t) is the k-th rising edge
+of clock X (core, rx, ring or dsp) strictly after time t.
 
 Every crossing passes a level through a two-stage synchronizer, or a Gray
 pointer through one synchronizer per bit. A level that a sending-clock edge
@@ -627,11 +630,11 @@ edge W_j, therefore appears at
 
 The write pointer crossing adds its tolerance of 0 or +1 dsp_clk cycle to
 dsp_4(t(W_j)), independently for every word. The words of a block are written
-on consecutive core edges. At the nominal clocks (core_clk 83.3 MHz, dsp_clk
-50 MHz) the read side is the slower one, so with dsp_ready high the words of a
-block appear on consecutive dsp_clk edges. With a dsp_clk faster than
-core_clk, the first term of the maximum governs and the words appear at the
-spacing of their core edges.
+on consecutive core edges. At the nominal clocks (core_clk 100 MHz or 83.3
+MHz, dsp_clk 50 MHz) the read side is the slower one, so with dsp_ready high
+the words of a block appear on consecutive dsp_clk edges. With a dsp_clk
+faster than core_clk, the first term of the maximum governs and the words
+appear at the spacing of their core edges.
 
 The core sees the output idle at Z, the core edge after the last word of the
 burst is written. It then reports the burst's status to the ring and releases

@@ -36,7 +36,8 @@ Item                             Value
 Top module                       struvite_demod, one flat level
 Kit                              sky130hd, corners ss_100C_1v60, tt_025C_1v80,
                                  ff_n40C_1v95
-Core clock                       83.3 MHz (12.0 ns), behind the block's root gate
+Core clock                       100 MHz (10.0 ns) from release 2.0, 83.3 MHz
+                                 (12.0 ns) before, behind the block's root gate
 Planned size                     about 36,000 cells after synthesis, six SRAM macros
 Sizing parameter                 LANES (branch-metric lanes), 4 or 8
 Burst                            64 to 1,024 samples, 32 to 512 symbols,
@@ -83,12 +84,14 @@ No port accepts a transfer while the logic behind it is in reset.
 
 The four clocks are mutually asynchronous in functional mode. Their
 constraints are given in the following table. Setup uncertainty is 3% of each
-period and hold uncertainty is 50 ps.
+period and hold uncertainty is 50 ps. The core clock keeps 0.36 ns, the
+figure of its 12.0 ns period, as a floor, because 3% of 10.0 ns would be
+less.
 
 ==========  ===============================  ============  ===========  ==========
 Clock       Source                           Period (ns)   Setup (ns)   Hold (ns)
 ==========  ===============================  ============  ===========  ==========
-core_clk    chip PLL, then the root gate     12.0          0.36         0.05
+core_clk    chip PLL, then the root gate     10.0          0.36         0.05
 rx_clk      front end, with the samples      106.8         3.204        0.05
 dsp_clk     DSP, stopped at will             20.0          0.60         0.05
 ring_clk    register ring, always on         100.0         3.00         0.05
@@ -100,6 +103,23 @@ Setup is checked at ss_100C_1v60 with 5% OCV, and hold at ss and ff. The SRAM
 macros have a typical view only and are derated by 10% at the other corners, so
 their timing figures are estimates. Insertion delay is at most 3.5 ns and skew
 at most 0.6 ns in every domain, with the core measured after the root gate.
+
+Release 2.0 runs the core at 10.0 ns. The constraints take the period from
+CORE_PERIOD_NS (10.0 by default) and derive from it the setup uncertainty,
+half a period for the core's own ports and the output FIFO crossings, and one
+period for the rx and ring crossings to and from the core. With
+CORE_PERIOD_NS=12.0 they are those of release 1.1. The block is correct at
+any core period from 10.0 ns up, and every port edge of the Interface
+Specification, section 8, is the same in core cycles at every such period.
+
+The ungated core branch (the root gate and the registers of section 4.2) is
+balanced to the gated leaves, not built short. The core reset release, the
+half-full and clear-request synchronizer outputs and the gate enables launch
+from it into gated registers, so a short branch would fail removal and hold at
+ff. Its insertion delay at ss is that of the gated leaves from the pin, 0.65
+ns to the root gate and up to 2.57 ns after it, and the branch reaches 3.33 ns
+(run f18). Any change to the tree is judged by setup with OCV at ss and by
+removal and hold at ff in the same run.
 
 4.2 Core clock gating
 ---------------------
@@ -384,9 +404,10 @@ df6bde2.
 5. Units
 ========
 
-The RTL is one module per file, written by hand and pipelined for 12 ns. SRAMs,
-clock gates and synchronizers sit behind wrappers. The units are listed in
-data-flow order in the following table.
+The RTL is one module per file, written by hand and pipelined for 12 ns, and
+release 2.0 closes the same pipeline at 10.0 ns without moving a register's
+cycle. SRAMs, clock gates and synchronizers sit behind wrappers. The units are
+listed in data-flow order in the following table.
 
 ==================  =========  ================================================================
 Unit                Domain     Function
@@ -1112,6 +1133,10 @@ the next block takes 512 core cycles at LANES 8. With dsp_ready high the FIFO is
 empty again long before the next block, so the DSP never holds up the
 equalizer.
 
+With the core at 10.0 ns the ratio is 0.5, and the crossings take at most 7
+and 5 core cycles. A whole block still fits in the FIFO whatever the DSP
+takes, and a full FIFO empties in 32 core cycles, so the depth of 16 holds.
+
 9.5 Outline
 -----------
 
@@ -1136,6 +1161,14 @@ by 1,681.0 um (4.516 mm2), 5,840 sites of 0.46 um by 618 rows of 2.72 um, at
 on each side: 2,708.62 um by 1,702.72 um (4,612,021 um2). The sign-off limit
 of the die area is 4,620,000 um2. The outline is frozen at these figures, and
 a later netlist changes the utilization but not the outline.
+
+The floorplan check holds the utilization of the frozen core to 45% plus or
+minus 2 points, so at most 47.0% (2,122,394 um2 with taps and macros). Area
+is the tightest budget of release 2.0. The RTL of release 1.1 synthesized for
+10.0 ns routed at 47.1% and failed the check (run g1), because the repair
+that closes 10.0 ns sizes up about 13,000 cells after the tree. Without the
+ACS unit gate the routed design of release 2.0 is 46.8% (2,113,987 um2, run
+g2).
 
 9.6 Channels
 ------------
@@ -1259,8 +1292,9 @@ tb/unit/traceback_tb.sv  traceback on the model's decisions: block plan, output 
 
 The figure burst_cycles of a burst is the time from the rx_clk edge that
 transfers its last sample (rx_valid and rx_last high) to the dsp_clk edge that
-accepts its last word, divided by the core period (12 ns unless +period_ns
-gives another) and rounded up. dsp_ready is held high.
+accepts its last word, divided by the core period (+period_ns, 12 ns unless
+given, and 10.0 ns in every sign-off run since release 2.0) and rounded up.
+dsp_ready is held high.
 The workload run sends one sample per rx_clk cycle and leaves 188 idle rx_clk
 cycles (about 20 us) between bursts, so that no burst is dropped at either
 value of LANES. At LANES 4 bursts 1 and 3 still complete before the core has
@@ -1361,7 +1395,8 @@ over the twelve top-level runs. Both must reach 90%, and each excluded line
 is listed with its reason. The check runs in CI. In run m4's configuration it
 measured 99.5% of lines (1,385 of 1,392) and 98.9% of branches (561 of 567),
 with no exclusion. On the RTL of release 1.1 run f16 measured 99.5% of lines
-and 99.0% of branches by the sign-off bench alone.
+and 99.0% of branches by the sign-off bench alone, and on that of release
+2.0 run f18 measured the same.
 
 11. Test vectors
 ================
