@@ -205,4 +205,8 @@ f18    ``make signoff SIGNOFF_FLAGS=--release``,     SIGNOFF PASS, 30 checks wit
        on a clean clone, eb3b360 (release 2.0)       nothing open, 29 of 30 and 18 of 20 mutants by
                                                      the locked bench; every own script and the
                                                      hand-off checks pass (record f18)
+m13    ``.ci/run`` on a clean clone, bef4196         make test passes in 18 min 06 s: lock, bench,
+                                                     mutants (29 of 30 and 18 of 20 by the locked
+                                                     bench), coverage, clock-stop at 10.0 and 12.0 ns,
+                                                     placement at 46.6%, equivalence and the early run
 =====  ============================================  ==================================================

@@ -44,8 +44,8 @@ The chain runs from p1_slot[3] to p1_slot[1] through an inv_2, a buf_2 and a
 bufinv_8, which the repair after the tree added. The kit's bufinv cells are
 inverters (Y = !A), so the link does not invert. The chain tracer
 (flow/scan_chains.py) knew only the inv and clkinv cells as inverters, took
-the link as inverting and expected every later bit of chain 5 inverted. No
-earlier layout held a bufinv on a chain. With bufinv added to the inverters
+the link as inverting and expected every later bit of chain 5 inverted. The
+check had passed on every earlier routed layout. With bufinv added to the inverters
 (commit fd59257) both simulators shift all eight chains with no wrong bit
 and no wrong probe.
 
@@ -77,7 +77,8 @@ release bars applied, and printed:
 
 Every figure of its report.json equals that of rec4 but the simulator's run
 time and the mutant figures, which at a release count the locked bench
-alone.
+alone. Nothing failed on the routed database, so no ECO stage was
+needed.
 
 The goals are the core clock period (10.0 of at most 10.0 ns), the burst
 latency (9,232 of at most 12,000 core cycles), the die area and the workload
