@@ -807,8 +807,8 @@ LANES    Cells after synthesis  Distance from 36,000
 
 LANES is therefore 4. The two distances differ by less than 0.3%, so the choice
 rests on the rule and not on a clear difference in size. At LANES 4 a
-512-symbol burst takes 9,315 core cycles in the workload run of the bench,
-within the limit of 12,000.
+512-symbol burst takes 9,232 core cycles in the workload run of the bench at
+10.0 ns (9,315 at 12.0 ns), within the limit of 12,000.
 
 5.6 Traceback
 -------------
@@ -970,13 +970,16 @@ at the last word written into the output FIFO. The first word appears 2,957
 cycles after the last sample.
 
 Samples may arrive on every rx_clk cycle, so a full burst of 1,024 samples
-takes 109.4 us, about 9,100 core cycles. At LANES 8 a full burst is finished
-before the next full burst is complete. At LANES 4 a burst takes longer than
-the next one needs to arrive, so back-to-back full-rate bursts can find no free
-half, and the drop rule of the Interface Specification, section 3.3, applies.
-A burst that completes while the previous one is still in the core waits for
-its release. In the workload run bursts 1 and 3 wait 106 and 25 cycles, and
-burst 1 sets the figure burst_cycles at 9,315.
+takes 109.4 us, about 9,100 core cycles at 12.0 ns and 10,900 at 10.0 ns. At
+LANES 8 a full burst is finished before the next full burst is complete. At
+LANES 4 and 12.0 ns a burst takes longer than the next one needs to arrive,
+so back-to-back full-rate bursts can find no free half, and the drop rule of
+the Interface Specification, section 3.3, applies. A burst that completes
+while the previous one is still in the core waits for its release. In the
+workload run at 12.0 ns bursts 1 and 3 wait 106 and 25 cycles, and burst 1
+sets the figure burst_cycles at 9,315. At 10.0 ns a burst takes 92.3 us,
+less than the next full burst needs to arrive, no burst of the workload run
+waits, and burst 0 sets the figure at 9,232 (``make latency``).
 
 8. Floorplan
 ============

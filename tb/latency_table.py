@@ -6,6 +6,7 @@
 
 import argparse
 import bisect
+import re
 import sys
 from collections import defaultdict
 
@@ -35,7 +36,8 @@ def read_log(path):
             continue
         if parts[0] == "LATENCY_EDGE" and parts[1] == "core":
             core_edges.append(int(parts[3]))
-        elif parts[0] == "LATENCY":
+        elif parts[0] == "LATENCY" and re.fullmatch(r"-?\d+", parts[1]):
+            # The bench's own LATENCY lines name a run, not a burst
             burst, step, at = int(parts[1]), parts[2], int(parts[5])
             if burst >= 0:
                 if step in LAST_STAMP:
