@@ -39,6 +39,8 @@ help:
 	@echo "make clock-stop    clock-stop simulation against the model"
 	@echo "make scan-check    scan shift simulation of the placed netlist"
 	@echo "make scan-chains-selftest  scan chain check on broken copies of the placed DEF"
+	@echo "make reset-tree-check  the reset nets of the signed-off database against the core tree's limits"
+	@echo "make area-ledger   cell area by class of the routed DEF"
 	@echo "make cts, grt, route, finish, gds   later layout stages"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of the signed-off block"
 	@echo "make liberty-check the slow and fast timing models read back against the port budgets"
@@ -196,6 +198,45 @@ signoff:
 floorplan-check-final: $(RESULTS)/6_final.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk --pins doc/pin_order.rst \
 		--survivors $(SURVIVOR_SRAMS) \
+		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
+
+# The four reset nets of the signed-off database at ss and ff, in one session
+# a corner, with the core reset tree held to its limits: at most 3.5 ns from
+# the bypass mux to any reset pin and at least 4.0 ns of recovery at ss, and
+# removal met on every reset pin at ff.
+RESET_REPORT  ?= $(BUILD)/reset_report
+RESET_LIMITS_ss_100C_1v60 = CORE_DELAY_LIMIT=3.5 CORE_RECOVERY_LIMIT=4.0
+RESET_LIMITS_ff_n40C_1v95 = REMOVAL_LIMIT=0.0
+
+.PHONY: reset-tree-check
+reset-tree-check:
+	@for file in $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/parasitics/ss_100C_1v60.spef \
+		$(SIGNOFF_RUN)/parasitics/ff_n40C_1v95.spef; do \
+		test -f $$file || { echo "reset-tree-check: $$file is missing (make signoff first)"; exit 1; }; \
+	done
+	rm -rf $(RESET_REPORT)
+	mkdir -p $(RESET_REPORT)
+	failed=""; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		env $$(if [ $$corner = ss_100C_1v60 ]; then echo $(RESET_LIMITS_ss_100C_1v60); else echo $(RESET_LIMITS_ff_n40C_1v95); fi) \
+		CORNER=$$corner SDC_FILE=$(CURDIR)/constraints/func.sdc REPORT_FILE=$(RESET_REPORT)/$$corner.txt \
+		ODB_FILE=$(SIGNOFF_RUN)/layout/final.odb SPEF_FILE=$(SIGNOFF_RUN)/parasitics/$$corner.spef \
+		$(OPENROAD) -exit -no_init -threads 2 flow/reset_nets.tcl > $(RESET_REPORT)/$$corner.log 2>&1 \
+		|| failed="$$failed $$corner"; \
+		grep -h -A5 "^Summary" $(RESET_REPORT)/$$corner.txt; grep -h "^pass\|^FAIL" $(RESET_REPORT)/$$corner.txt; \
+		grep -h "^Error" $(RESET_REPORT)/$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset-tree-check: failed at$$failed"; exit 1; fi
+
+# Cell area by class of the routed DEF, against the routed area of release
+# 2.0 (run f18)
+AREA_REFERENCE ?= 2113987
+AREA_COLUMNS   ?=
+
+.PHONY: area-ledger
+area-ledger: $(RESULTS)/6_final.def
+	python3 flow/area_ledger.py --column $(RUN_NAME)=$< $(foreach c,$(AREA_COLUMNS),--column $(c)) \
+		--reference $(AREA_REFERENCE) \
 		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
 
 # The sign-off feed points against the met5 strap ends of the routed DEF. The

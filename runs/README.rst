@@ -209,4 +209,8 @@ m13    ``.ci/run`` on a clean clone, bef4196         make test passes in 18 min 
                                                      mutants (29 of 30 and 18 of 20 by the locked
                                                      bench), coverage, clock-stop at 10.0 and 12.0 ns,
                                                      placement at 46.6%, equivalence and the early run
+rt0    ``make reset-tree-check`` and ``make          core reset: 449 pins, 81 buffers, 23 in series,
+       area-ledger`` on rec4 (release 2.0)           7.625 ns at ss, recovery +0.638 ns, removal
+                                                     +0.178 ns at ff; 2,113,987 um2, 8,407 under the
+                                                     bound (record rt0)
 =====  ============================================  ==================================================
