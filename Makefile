@@ -177,7 +177,7 @@ bench:
 # sign-off command and the project's own scripts. Every step runs, and the
 # target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check-final \
-	feed-points-check-final gate-check
+	feed-points-check-final gate-check reset-tree-check
 
 # SIGNOFF_FLAGS passes options such as --release or --record to the command.
 SIGNOFF_FLAGS ?=
@@ -223,8 +223,9 @@ reset-tree-check:
 		ODB_FILE=$(SIGNOFF_RUN)/layout/final.odb SPEF_FILE=$(SIGNOFF_RUN)/parasitics/$$corner.spef \
 		$(OPENROAD) -exit -no_init -threads 2 flow/reset_nets.tcl > $(RESET_REPORT)/$$corner.log 2>&1 \
 		|| failed="$$failed $$corner"; \
-		grep -h -A5 "^Summary" $(RESET_REPORT)/$$corner.txt; grep -h "^pass\|^FAIL" $(RESET_REPORT)/$$corner.txt; \
-		grep -h "^Error" $(RESET_REPORT)/$$corner.log; \
+		grep -h -A5 "^Summary" $(RESET_REPORT)/$$corner.txt || true; \
+		grep -h "^pass\|^FAIL" $(RESET_REPORT)/$$corner.txt || true; \
+		grep -h "^Error" $(RESET_REPORT)/$$corner.log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "reset-tree-check: failed at$$failed"; exit 1; fi
 

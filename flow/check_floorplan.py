@@ -31,6 +31,8 @@ ORIENTATIONS = {
 }
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
+REGISTER = re.compile(r"^sky130_fd_sc_hd__(s|e|se)?df")
+SPARE_PREFIX = "spare_"
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_")
 PASS_CELL = re.compile(r"^sky130_fd_sc_hd__((clk)?(buf|inv|dlygate|dlymetal)|clkdlybuf)")
 
@@ -472,8 +474,19 @@ def check_scan(checks, design, outputs):
     loose = scan_flops - chained
     if loose:
         faults.append(f"{len(loose)} scan flops on no chain, such as {sorted(loose)[0]}")
+
+    # Spare flops stay off the chains, so that a later metal-only change can
+    # use one without touching a chain. The shift simulation does not load them.
+    registers = {name for name, component in components.items() if REGISTER.match(component["master"])}
+    off_chain = registers - scan_flops - chained
+    spares = {name for name in off_chain if name.startswith(SPARE_PREFIX)}
+    stray = sorted(off_chain - spares)
+    if stray:
+        faults.append(f"{len(stray)} non-scan registers on no chain, such as {stray[0]} "
+                      f"({components[stray[0]]['master']})")
     checks.report("scan chains", not faults,
-                  f"lengths {lengths}, {len(scan_flops)} scan flops" + (f"; {faults[0]}" if faults else ""))
+                  f"lengths {lengths}, {len(scan_flops)} scan flops, {len(spares)} spare flops off the chains"
+                  + (f"; {faults[0]}" if faults else ""))
 
 
 # ------------------------------------------------------------------------------

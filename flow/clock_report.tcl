@@ -65,6 +65,9 @@ proc trace_tree {net owner stops} {
             lappend pending [list $gclk_net $gate]
           }
         }
+      } elseif {[regexp {__diode_} $ref]} {
+        # An antenna diode loads the net but takes no clock
+        continue
       } elseif {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} $ref]} {
         incr buffers
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {

@@ -63,8 +63,11 @@ export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/placement_guides.tcl
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
-export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL         = $(LAYOUT_DIR)/gate_placement.tcl
+export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL         = $(LAYOUT_DIR)/pre_resize.tcl
+export POST_RESIZE_TCL        = $(LAYOUT_DIR)/reset_tree_lock.tcl
+export PRE_DETAIL_PLACE_TCL   = $(LAYOUT_DIR)/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/spare_fix.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 
 # ------------------------------------------------------------------------------

@@ -34,6 +34,7 @@ VIEWS = [
     (r"sdc/.*_flat_.*\.sdc$", "self-contained, reference registers named, for netlist and SPEF"),
     (r"sdc/.*_boundary_.*\.sdc$", "self-contained, delays at the clock pins, for the timing model"),
     (r"doc/pin_order\.rst$", "pin order"),
+    (r"doc/.*_spares\.csv$", "spare cells: cluster, place, status, tie and clock nets"),
     (r"doc/c1\.rst$", "clock-stop simulation record"),
     (r"doc/clock_stop\.txt$", "clock-stop simulation summary lines"),
 ]

@@ -8,7 +8,7 @@ import pathlib
 import re
 import sys
 
-from check_floorplan import LOCKUP, PASS_CELL, SCAN_FLOP, read_def, read_lef
+from check_floorplan import LOCKUP, PASS_CELL, REGISTER, SCAN_FLOP, SPARE_PREFIX, read_def, read_lef
 
 CHAINS = 8
 # The kit's bufinv cells are inverters (Y = !A), despite their name.
@@ -294,6 +294,16 @@ def main():
     if scan_flops - chained:
         faults.append(f"{len(scan_flops - chained)} scan flops on no chain, such as {sorted(scan_flops - chained)[0]}")
 
+    # Spare flops stay off the chains, so that a later metal-only change can
+    # use one without touching a chain. The shift simulation does not load them.
+    registers = {name for name, component in netlist.components.items() if REGISTER.match(component["master"])}
+    off_chain = registers - scan_flops - chained
+    spares = {name for name in off_chain if name.startswith(SPARE_PREFIX)}
+    stray = sorted(off_chain - spares)
+    if stray:
+        faults.append(f"{len(stray)} non-scan registers on no chain, such as {stray[0]} "
+                      f"({netlist.master(stray[0])})")
+
     write_list(args.list, chains)
     probes = write_include(args.include, chains, args.probe_step)
     for index, elements in enumerate(chains):
@@ -308,7 +318,8 @@ def main():
         print(f"FAIL: {len(faults)} faults in the scan chains of {args.def_file}")
         return 1
     print(f"PASS: {len(chained)} scan flops in {CHAINS} chains, {len(gates)} clock gates open in the shift mode, "
-          f"{across} links between gates of one domain, {probes} probes written")
+          f"{across} links between gates of one domain, {probes} probes written, "
+          f"{len(spares)} spare flops off the chains")
     return 0
 
 

@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# spare_list.py
+# Lists the spare cell clusters of a DEF
+# ==============================================================================
+import argparse
+import csv
+import hashlib
+import pathlib
+import re
+import sys
+
+from check_floorplan import PASS_CELL, SPARE_PREFIX, read_def, read_lef
+
+# Role, kit cell and logic inputs of each cell of a cluster
+ROLES = {
+    "flop": ("sky130_fd_sc_hd__dfrtp_1", ("D", "RESET_B")),
+    "mux": ("sky130_fd_sc_hd__mux2_1", ("A0", "A1", "S")),
+    "nand_0": ("sky130_fd_sc_hd__nand2_1", ("A", "B")),
+    "nand_1": ("sky130_fd_sc_hd__nand2_1", ("A", "B")),
+    "nor_0": ("sky130_fd_sc_hd__nor2_1", ("A", "B")),
+    "nor_1": ("sky130_fd_sc_hd__nor2_1", ("A", "B")),
+    "inv_0": ("sky130_fd_sc_hd__inv_2", ("A",)),
+    "inv_1": ("sky130_fd_sc_hd__inv_2", ("A",)),
+    "aoi": ("sky130_fd_sc_hd__a21oi_1", ("A1", "A2", "B1")),
+    "xor": ("sky130_fd_sc_hd__xor2_1", ("A", "B")),
+    "buf": ("sky130_fd_sc_hd__buf_2", ("A",)),
+    "tie": ("sky130_fd_sc_hd__conb_1", ()),
+}
+SPARE_NAME = re.compile(r"^spare_c(\d+)_(\w+)$")
+ROOT_GATE = "u_clock_control/u_root_gate/u_cell"
+COLUMNS = ["cluster", "instance", "cell", "x_um", "y_um", "orientation", "status", "tie_net", "clock_net"]
+
+
+# ------------------------------------------------------------------------------
+# Connections
+# ------------------------------------------------------------------------------
+class Connections:
+    def __init__(self, design, outputs):
+        self.components = design["components"]
+        self.outputs = outputs
+        self.net_of_pin = {}
+        self.pins_of_inst = {}
+        self.driver = {}
+        for net, pins in design["nets"].items():
+            for inst, pin in pins:
+                self.net_of_pin[(inst, pin)] = net
+                self.pins_of_inst.setdefault(inst, []).append((pin, net))
+                if pin in outputs.get(self.master(inst), ()):
+                    self.driver[net] = (inst, pin)
+        self.pins_of_net = design["nets"]
+
+    def master(self, inst):
+        return self.components.get(inst, {}).get("master", "")
+
+    # Walks from a clock pin back through clock buffers to the root gate
+    def reaches_root(self, inst, pin):
+        net = self.net_of_pin.get((inst, pin))
+        inversions = 0
+        for _ in range(64):
+            if net not in self.driver:
+                return False
+            source, output = self.driver[net]
+            if source == ROOT_GATE:
+                return output == "GCLK" and inversions % 2 == 0
+            master = self.master(source)
+            if not PASS_CELL.match(master):
+                return False
+            inversions += "inv" in master
+            net = self.net_of_pin.get((source, "A"))
+        return False
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+def check_cell(name, cluster, role, connections, sizes, faults):
+    component = connections.components[name]
+    cell, inputs = ROLES[role]
+    tie_net = f"spare_c{cluster}_lo"
+    if component["master"] != cell:
+        faults.append(f"{name} is {component['master']}, not {cell}")
+    if component["master"] not in sizes:
+        faults.append(f"{name}: no LEF size for {component['master']}")
+    if component["status"] != "FIXED":
+        faults.append(f"{name} is {component['status']}, not FIXED")
+
+    for pin in inputs:
+        net = connections.net_of_pin.get((name, pin))
+        if net is None:
+            faults.append(f"{name} pin {pin} is on no net, not {tie_net}")
+        elif net != tie_net:
+            faults.append(f"{name} pin {pin} is on net {net}, not {tie_net}")
+    if role == "tie" and connections.net_of_pin.get((name, "LO")) != tie_net:
+        faults.append(f"{name} pin LO drives {connections.net_of_pin.get((name, 'LO'), 'no net')}, not {tie_net}")
+    outputs = connections.outputs.get(component["master"], set())
+    for pin, net in connections.pins_of_inst.get(name, []):
+        if pin in outputs and not (role == "tie" and pin == "LO"):
+            faults.append(f"{name} output {pin} drives net {net}")
+
+    clock_net = ""
+    if role == "flop":
+        clock_net = connections.net_of_pin.get((name, "CLK"), "")
+        if not clock_net:
+            faults.append(f"{name} pin CLK is on no net")
+        elif not connections.reaches_root(name, "CLK"):
+            faults.append(f"{name} pin CLK is on net {clock_net}, which is not clocked from GCLK of {ROOT_GATE}")
+
+    return tie_net, clock_net
+
+
+# The tie net holds the cluster's own inputs and nothing else
+def check_tie_net(cluster, members, connections, faults):
+    tie_net = f"spare_c{cluster}_lo"
+    pins = connections.pins_of_net.get(tie_net)
+    if pins is None:
+        faults.append(f"cluster {cluster} has no net {tie_net}")
+        return
+    strangers = [f"{inst}/{pin}" for inst, pin in pins if inst not in members]
+    if strangers:
+        faults.append(f"net {tie_net} reaches {len(strangers)} pins outside cluster {cluster}, such as {strangers[0]}")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes, outputs, _ = read_lef(args.lef)
+    design = read_def(args.def_file)
+    connections = Connections(design, outputs)
+    dbu = design["dbu"]
+
+    faults = []
+    clusters = {}
+    for name in sorted(design["components"]):
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) not in ROLES:
+            faults.append(f"{name} has the prefix of a spare cell but no cluster and role of one")
+            continue
+        clusters.setdefault(match.group(1), {})[match.group(2)] = name
+    if not clusters and not faults:
+        print(f"FAIL: no spare cell (spare_cNN_ROLE) in {args.def_file}")
+        return 1
+
+    rows = []
+    area = 0.0
+    for cluster in sorted(clusters, key=int):
+        members = clusters[cluster]
+        for role in ROLES:
+            if role not in members:
+                faults.append(f"cluster {cluster} has no {role} (spare_c{cluster}_{role})")
+        for role, name in sorted(members.items(), key=lambda item: list(ROLES).index(item[0])):
+            tie_net, clock_net = check_cell(name, cluster, role, connections, sizes, faults)
+            component = design["components"][name]
+            if component["x"] is None:
+                continue
+            rows.append([cluster, name, component["master"], f"{component['x'] / dbu:.3f}",
+                         f"{component['y'] / dbu:.3f}", component["orient"], component["status"],
+                         tie_net, clock_net])
+            width, height = sizes.get(component["master"], (0.0, 0.0))
+            area += width * height
+        check_tie_net(cluster, set(members.values()), connections, faults)
+
+    for fault in faults:
+        print(f"fault  {fault}")
+    if faults:
+        print(f"FAIL: {len(faults)} faults in the spare cells of {args.def_file}")
+        return 1
+
+    with open(args.out, "w", newline="") as handle:
+        digest = hashlib.sha256(pathlib.Path(args.def_file).read_bytes()).hexdigest()[:16]
+        handle.write(f"# generated by flow/spare_list.py from {args.def_file} (SHA-256 {digest})\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(COLUMNS)
+        writer.writerows(rows)
+    print(f"PASS: {len(clusters)} spare clusters, {len(rows)} cells, {area:.2f} um2, listed in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
