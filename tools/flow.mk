@@ -93,7 +93,9 @@ ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/placement_guides.tcl flow/scan_stitch.tcl flow/gate_placement.tcl \
+PLACE_SCRIPTS     = flow/config.mk flow/placement_guides.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
+	flow/spare_cells.tcl flow/pre_resize.tcl flow/gate_placement.tcl flow/reset_tree.tcl flow/keepouts.tcl \
+	flow/reset_tree_lock.tcl flow/tie_padding.tcl flow/spare_fix.tcl \
 	flow/check_constraints.tcl
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)

@@ -13,11 +13,12 @@ HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_THREADS ?= 2
 SIGNOFF_RUN     ?= build/signoff/full
 RUN_NAME        ?= $(FLOW_NAME)
-RELEASE         ?= 2.0
+RELEASE         ?= 2.1
 
-HANDOFF_ROUTER = $(PLACE_ROUTE) -threads $(HANDOFF_THREADS) -exit -no_init
-CELL_LIBS      = $(KIT)/sky130_fd_sc_hd/lib
-RC_RULES       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+HANDOFF_ROUTER  = $(PLACE_ROUTE) -threads $(HANDOFF_THREADS) -exit -no_init
+CELL_LIBS       = $(KIT)/sky130_fd_sc_hd/lib
+RC_RULES        = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SPARE_LIST_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS))
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -85,6 +86,8 @@ handoff: $(MACRO_VIEWS)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/lib \
 		$(HANDOFF)/sdc $(HANDOFF)/doc $(HANDOFF_WORK)
+	python3 flow/spare_list.py --def $(HANDOFF_RESULTS)/6_final.def $(addprefix --lef ,$(SPARE_LIST_LEFS)) \
+		--out $(HANDOFF)/doc/$(DESIGN_NAME)_spares.csv
 
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/gds/$(DESIGN_NAME).gds
 	NETLIST_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb \
@@ -229,6 +232,50 @@ handoff-selftest:
 		grep FAIL $(HANDOFF_SELF)/liberty_check_$$corner.log || exit 1; \
 	done
 	@echo "handoff-selftest: the altered abstract, flat form and model failed as expected"
+
+# ------------------------------------------------------------------------------
+# Spare list on broken copies of the DEF
+# ------------------------------------------------------------------------------
+# The DEF must hold spare cells and give a list. In the first cluster of that
+# list, one copy moves input A of nand_0 onto the spare flop's clock net and
+# another drops the xor cell. Each copy must fail with its own fault.
+SPARE_LIST_DEF    ?= $(HANDOFF_RESULTS)/6_final.def
+SPARE_LIST_SELF   ?= $(BUILD)/spare_list_selftest
+SPARE_LIST_SCRIPT ?= flow/spare_list.py
+
+spare_moved_fault   = spare_c$${cluster}_nand_0 pin A is on net .*, not spare_c$${cluster}_lo$$
+spare_removed_fault = cluster $${cluster} has no xor \(spare_c$${cluster}_xor\)
+
+spare_list_first = cluster=$$(awk -F, 'NR == 3 { print $$1 }' $(SPARE_LIST_SELF)/spares.csv); \
+	test -n "$$cluster" || { echo "FAIL spare-list-selftest: no cluster in $(SPARE_LIST_SELF)/spares.csv"; exit 1; }
+
+spare_list_check = ! cmp -s $(SPARE_LIST_DEF) $(SPARE_LIST_SELF)/$(1).def \
+	|| { echo "FAIL spare-list-selftest: the $(1) copy equals $(SPARE_LIST_DEF)"; exit 1; }; \
+	python3 $(SPARE_LIST_SCRIPT) --def $(SPARE_LIST_SELF)/$(1).def $(addprefix --lef ,$(SPARE_LIST_LEFS)) \
+		--out $(SPARE_LIST_SELF)/$(1).csv > $(SPARE_LIST_SELF)/$(1).log \
+	&& { echo "FAIL spare-list-selftest: the $(1) case passed the spare list"; exit 1; }; \
+	grep -m 1 -E "^fault  $(2)" $(SPARE_LIST_SELF)/$(1).log \
+	|| { echo "FAIL spare-list-selftest: the $(1) case failed on another fault"; \
+	     grep -m 3 '^fault' $(SPARE_LIST_SELF)/$(1).log; exit 1; }
+
+.PHONY: spare-list-selftest
+spare-list-selftest: $(MACRO_VIEWS)
+	@test -f $(SPARE_LIST_DEF) || { echo "spare-list-selftest: $(SPARE_LIST_DEF) is missing"; exit 1; }
+	rm -rf $(SPARE_LIST_SELF)
+	mkdir -p $(SPARE_LIST_SELF)
+	python3 $(SPARE_LIST_SCRIPT) --def $(SPARE_LIST_DEF) $(addprefix --lef ,$(SPARE_LIST_LEFS)) \
+		--out $(SPARE_LIST_SELF)/spares.csv
+	$(spare_list_first); \
+	sed -e "s/ ( spare_c$${cluster}_nand_0 A )//" \
+		-e "s/( spare_c$${cluster}_flop CLK )/& ( spare_c$${cluster}_nand_0 A )/" \
+		$(SPARE_LIST_DEF) > $(SPARE_LIST_SELF)/moved.def; \
+	$(call spare_list_check,moved,$(spare_moved_fault))
+	$(spare_list_first); \
+	awk -v cell="spare_c$${cluster}_xor" '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 - 1 " ;"; next } \
+		$$1 == "-" && $$2 == cell { next } { gsub(" \\( " cell " [A-Z0-9_]+ \\)", "") } 1' \
+		$(SPARE_LIST_DEF) > $(SPARE_LIST_SELF)/removed.def; \
+	$(call spare_list_check,removed,$(spare_removed_fault))
+	@echo "PASS spare-list-selftest: the moved input and the removed cell failed the spare list"
 
 # ------------------------------------------------------------------------------
 # Abstract against release 1.0.1

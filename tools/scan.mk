@@ -58,11 +58,13 @@ scan-chains: $(SCAN_CHAIN_FILES)
 # a buffer, at the edge of the ungated core branch and where the gated core
 # domain hands over to another clock. The third cuts a nested clock gate off
 # test_mode. DEF escapes the slashes and brackets of that gate's name, so awk
-# matches its pin as a plain string taken from the environment.
-SCAN_SELFTEST        = $(SCAN_BUILD)/selftest
-SCAN_SELFTEST_SCRIPT ?= flow/scan_chains.py
-SCAN_CORE_CLOCK      ?= core_clk
-SCAN_SELFTEST_GATE   ?= u_stream_out/u_unit_gate/u_cell
+# matches its pin as a plain string taken from the environment. The fourth
+# adds a placed register without scan and outside the spare clusters.
+SCAN_SELFTEST          = $(SCAN_BUILD)/selftest
+SCAN_SELFTEST_SCRIPT   ?= flow/scan_chains.py
+SCAN_CORE_CLOCK        ?= core_clk
+SCAN_SELFTEST_GATE     ?= u_stream_out/u_unit_gate/u_cell
+SCAN_SELFTEST_REGISTER ?= u_loose_register
 
 # Latch between a flop of domain $(1) and the next flop of domain $(2), in
 # the chain list, where "other" is any clock but the core clock
@@ -87,6 +89,7 @@ scan_selftest_check = python3 $(SCAN_SELFTEST_SCRIPT) --def $(SCAN_SELFTEST)/$(1
 	     grep -m 3 '^fault' $(SCAN_SELFTEST)/$(1).log; exit 1; }
 
 scan_core_domain = \($(SCAN_CORE_CLOCK)(/gated)?\)
+scan_loose_fault = 1 non-scan registers on no chain, such as $(SCAN_SELFTEST_REGISTER) \(sky130_fd_sc_hd__dfrtp_1\)
 
 scan-chains-selftest: $(SCAN_CHAIN_FILES)
 	rm -rf $(SCAN_SELFTEST)
@@ -106,7 +109,11 @@ scan-chains-selftest: $(SCAN_CHAIN_FILES)
 	! cmp -s $(SCAN_DEF) $(SCAN_SELFTEST)/gate.def \
 		|| { echo "FAIL scan-chains-selftest: no SCE pin of $(SCAN_SELFTEST_GATE) in $(SCAN_DEF)"; exit 1; }
 	$(call scan_selftest_check,gate,clock gate $(SCAN_SELFTEST_GATE) is not held open by test_mode)
-	@echo "PASS scan-chains-selftest: the chain check refused the branch, clock and gate cases"
+	awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + 1 " ;"; \
+		print "    - $(SCAN_SELFTEST_REGISTER) sky130_fd_sc_hd__dfrtp_1 + PLACED ( 30000 10880 ) N ;"; next } 1' \
+		$(SCAN_DEF) > $(SCAN_SELFTEST)/loose.def
+	$(call scan_selftest_check,loose,$(scan_loose_fault))
+	@echo "PASS scan-chains-selftest: the chain check refused the branch, clock, gate and loose register cases"
 
 # ------------------------------------------------------------------------------
 # Four-state run
