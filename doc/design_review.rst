@@ -240,5 +240,49 @@ clear-request synchronizer, the latency budget counted 12 ns periods where
 the bench counts core periods, and sign-off takes the power workload at the
 SDC's core period, so the workload runs at 10.0 ns.
 
+7. Review of the release 2.1 plan
+=================================
+
+The plan for release 2.1 (the core reset net built as a tree in the layout
+and clusters of spare cells, as a drop-in replacement for release 2.0) was
+reviewed before work began, with the requirements, the release 2.0 records,
+the constraints, the flow hooks, the scan and floorplan checks, the reset
+RTL, the kit's Liberty areas and the sign-off command's help. Three faults
+were found and the plan was changed before it was issued.
+
+===  ============================================  ========  ============================================  ==============================
+No.  Failing case                                  Severity  Fix                                           Covered by
+===  ============================================  ========  ============================================  ==============================
+1    The plan tied each spare flop's clock pin to  high      Each spare flop is a dfrtp_1 with D and       the constraints check at
+     its cluster's tie cell. A register clock pin            RESET_B tied low and its clock pin on the     placement and sign-off's
+     that no clock reaches is unclocked for the              root-gated core clock, a sink of the core     constrained check pass with 34
+     constraints check, which stops the build at             tree. It is not dont_touch, so the tree       spare flops (runs rt4 and s2);
+     placement, and for sign-off's constrained               builder takes it, and it is on no scan        the scan checks list them and
+     check, and a scan flop there stops the scan             chain. The scan checks name the spare flops   fail on a loose register
+     stitcher.                                               and fail on any other register off a chain.   (make scan-chains-selftest);
+                                                                                                           record rt1
+2    The plan held utilization to release 2.0's    high      An area ledger comes first (record rt0), the  the ledger of rt0 and rt4 and
+     46.8% with about 50 clusters of about 100               cluster is cut to 81 um2 with one flop, the   the floorplan check at
+     um2. Release 2.0 routes 8,770 um2 under the             grid to tiles of at most 250 um over the      placement and after routing on
+     bound, 50 clusters take over 5,300 um2, runs            logic (34 clusters, 2,765 um2), and each      every trial; rt4 routes at
+     g1 and g2 differ by 12,000 um2 from                     trial runs the floorplan check at placement   46.915%, 4,555 um2 over
+     placement and repair alone, and a tree of               and after routing. Four attempts to pay for   release 2.0 and 3,852 um2
+     small groups is not evidently smaller than              the spares failed, so the bound holds and     under the bound (record rt1)
+     the chain it replaces.                                  the aim of release 2.0's area stays open.
+3    The fallback copied the synchronizer's        medium    The fallback would keep the two-stage         not taken: the tree met its
+     second stage into each region, all fed by               synchronizer whole and add an ordinary        figures in run rt4 (2.598 ns,
+     one first stage, whose possibly metastable              third stage for each region, fed by the       +6.192 ns recovery at ss,
+     output would then travel up to about 2.4 mm.            second stage, and stand only if sign-off's    +0.372 ns removal at ff), so
+     Sign-off's crossings check requires each                crossings check and the locked bench pass     the RTL is release 2.0's;
+     stage but the last to feed only the next                unchanged.                                    record rt1
+     flip-flop.
+===  ============================================  ========  ============================================  ==============================
+
+The review also corrected four figures of the plan: a cluster with two flops
+is 106 um2, release 2.0's utilization is 46.81% and is restated as an area,
+the +2.98 ns of recovery set against sign-off's +0.638 ns was the flow's
+figure for run g1 (+0.449 ns for g2), and the +0.143 ns of removal belongs
+to the dsp reset, so the core reset's own removal is given apart.
+
 Work that changes the architecture is reviewed in the same way before it
 lands.

@@ -173,6 +173,27 @@ changes are these:
   Cells, placement and routing change, so the GDS, netlists, SPEF and
   Liberty models of release 1.1 must be replaced together.
 
+1.6 Changes in release 2.1
+--------------------------
+
+Release 2.1 is a drop-in replacement for release 2.0 with two changes in the
+base layers. For the chip the changes are these:
+
+* The core reset reaches its 449 reset pins through a planned buffer tree,
+  six buffers deep, in 2.60 ns at ss instead of 7.63 ns, and recovery at ss
+  on those pins rises from +0.638 ns to +6.192 ns (Struvite-DEMOD
+  Specification, section 4.3.1).
+* 34 clusters of spare cells stand over the logic for later changes in the
+  metal layers alone (section 8). Their list is part of the hand-off.
+* Nothing changes at the pins or in the timing budgets. core_clk runs at
+  10.0 ns, the outline, pins and met5 straps equal those of release 1.0.1,
+  and every port edge is unchanged. Cells, placement and routing change, so
+  the GDS, netlists, SPEF and Liberty models of release 2.0 must be replaced
+  together.
+* The routed cell area is 4,555 um2 larger than release 2.0's (46.9% of the
+  core), and the workload power and IR drop change with it (sections 5.2 and
+  5.3).
+
 2. Clocks
 =========
 
@@ -676,7 +697,57 @@ test_mode are not timed in the functional mode, and the minimum period and
 pulse width checks of the models and their clock latencies on their own were
 not compared with sign-off.
 
-8. Left to the chip
+8. Metal-only changes
+=====================
+
+A later functional change can be made in the metal layers alone with the
+spare cells of the block. The spare set is 34 clusters of 12 cells each, on
+tiles of about 244 um by 240 um over the logic, so that 98.5% of the logic
+lies within 180 um of a cluster (Struvite-DEMOD Specification, section 8.1).
+One cluster holds the cells listed in the following table.
+
+==============  ==============  =====  ==========================================
+Instance        Cell            Count  Use in a change
+==============  ==============  =====  ==========================================
+flop            dfrtp_1         1      a new register, such as a sticky status
+                                       bit, on the root-gated core clock
+mux             mux2_1          1      a new select or bypass
+nand_0, nand_1  nand2_1         2      any small function
+nor_0, nor_1    nor2_1          2      any small function
+inv_0, inv_1    inv_2           2      polarity and buffering
+aoi             a21oi_1         1      a gated set or clear
+xor             xor2_1          1      a parity or compare
+buf             buf_2           1      a repeater
+tie             conb_1          1      ties the cluster's inputs (net
+                                       spare_cNN_lo)
+==============  ==============  =====  ==========================================
+
+The hand-off file doc/struvite_demod_spares.csv lists every spare cell with
+its cluster, instance name (spare_cNN_ROLE), cell, lower-left corner in um,
+orientation, placement status, tie net and, for the flop, its clock net. It
+is generated from the routed DEF by flow/spare_list.py, which fails where a
+cluster lacks a cell, an input is not on its tie net, an output drives a net
+or a cell is not fixed.
+
+A change that uses the spares must keep the following rules.
+
+* Every layer below met1 and every cell's place and orientation stay as
+  released, fill included. The change moves, adds, removes and resizes no
+  cell, and only wires and vias from met1 up change.
+* A spare input is taken off its tie net and joined to the new signal. An
+  unused input stays on the tie net. A spare output may drive any net.
+* The spare flop is clocked from a leaf of the core tree with its own leaf
+  buffer. Its reset and data pins are tied low, so a change that uses it
+  must join RESET_B to the core reset and D to its signal. It holds no scan
+  cell and stays off the chains.
+* Spare gates may feed registers of any domain, but a new crossing between
+  domains needs a synchronizer, which two spare flops of one cluster cannot
+  make, since a cluster has one.
+* The change is signed off like a release, with sign-off's frozen
+  comparison of the base layers against release 2.1 (its except list names
+  the spare cells that the change uses).
+
+9. Left to the chip
 ===================
 
 Sign-off did not check the items listed in the following table. Each is left

@@ -213,6 +213,56 @@ In shift mode test_mode bypasses every reset synchronizer, so the reset pins
 control the registers directly. The shift constraints hold every reset pin at
 its inactive level.
 
+4.3.1 Core reset tree
+'''''''''''''''''''''
+
+The synchronized core reset leaves the bypass mux after the core reset
+synchronizer as one net to the 449 reset pins of the core registers, which
+lie around the six macros from the north edge, where the synchronizer sits
+beside the root gate, to stream_out at the south edge. The layout builds this
+net as a buffer tree (flow/reset_tree.tcl) after global placement and before
+the placement repair, and the same tree carries core_rst_n in the shift mode.
+The tree is built as follows.
+
+* The reset pins are split across the longer side of their box, in shares
+  of equal size, until each group holds at most 24 pins within 400 um of half
+  perimeter. Each group is a leaf, driven by a buf_8 at its centre.
+* Leaves are grouped by four into branches on a buf_12, branches by four
+  into trunks on a buf_16, until three trunks or fewer remain.
+* A root buf_16 stands beside the bypass mux and drives the trunks. Each
+  root wire gets a buf_8 every 600 um along its L-shaped path.
+* Every net from the mux to the reset pins is dont_touch, so no repair adds
+  or removes a buffer in the tree. The placement repair may size the tree's
+  buffers up for a slew limit, and after it the buffers are dont_touch too
+  (flow/reset_tree_lock.tcl).
+
+The parameters follow from the 0.5 ns transition limit of the constraints at
+ss. A leaf of 24 pins within 400 um loads its buf_8 with up to about 0.2 pF,
+and a root wire of 600 um loads a buf_8 with about 0.15 pF. Leaves formed by
+count alone spanned the gaps between clusters of registers, with 1.10 ns of
+slew on a buf_4 (run rt1). Unlocked, the repair after the clock tree shrank
+leaves to buf_1 against the several nanoseconds of recovery slack, and the
+tree grew to 3.73 ns (run rt2). The tree's figures on the released layout
+are given in the following table (run rt4, sign-off's database and
+parasitics, ``make reset-tree-check``), against the chain of repair buffers
+of release 2.0 (run rt0).
+
+==================================  ================  ================  ==========
+Figure                              Release 2.0       Release 2.1       Limit
+==================================  ================  ================  ==========
+buffers on the net                  81                58                none
+buffers in series from the mux      23                6                 none
+buffer area (um2)                   651               971               none
+delay, mux output to pin, ss        7.625 ns          2.598 ns          3.5 ns
+recovery at ss, core tree pins      +0.638 ns         +6.192 ns         +4.0 ns
+removal at ff, core tree pins       +0.178 ns         +0.372 ns         0
+==================================  ================  ================  ==========
+
+The rx, dsp and ring reset nets reach 59, 55 and 123 pins and are left to the
+repair, three buffers deep at most, with removal at ff of +0.165, +0.168 and
++0.182 ns. The recovery of the core synchronizer's own reset pins from the
+core_rst_n port is +3.146 ns at ss, set by the port's input delay.
+
 4.4 Modes
 ---------
 
@@ -1052,6 +1102,48 @@ edge, so the buffer is a 2 by 2 block. The placement follows the data flow.
 Macro, pin and region placement are scripts that find objects by query
 (flow/floorplan.tcl, flow/pins.tcl and flow/placement_guides.tcl).
 
+8.1 Spare cells
+---------------
+
+Clusters of spare cells let a later change be made in the metal layers
+alone. After global placement and scan stitching, flow/spare_cells.tcl cuts
+the core into the fewest equal tiles of at most 250 um a side, 11 by 7 tiles
+of 244.2 um by 240.1 um. Each tile whose standard cells cover 2% of it or
+more holds logic and gets one cluster at its centre, moved off the macros,
+their halos and the placement blockages. The north-west of the core and the
+macro rows get none. The cells are legalized with the rest and then fixed.
+The cells of one cluster are listed in the following table (81.3 um2).
+
+==============  ==============  =====  =====================================
+Instance        Cell            Count  Connection
+==============  ==============  =====  =====================================
+flop            dfrtp_1         1      D and RESET_B tied low, CLK on the
+                                       root-gated core clock
+mux             mux2_1          1      inputs tied low
+nand_0, nand_1  nand2_1         2      inputs tied low
+nor_0, nor_1    nor2_1          2      inputs tied low
+inv_0, inv_1    inv_2           2      input tied low
+aoi             a21oi_1         1      inputs tied low
+xor             xor2_1          1      inputs tied low
+buf             buf_2           1      input tied low
+tie             conb_1          1      LO drives the net spare_cNN_lo
+==============  ==============  =====  =====================================
+
+Instance names are spare_cNN_ROLE, with NN the cluster. Every output is
+open. The gates and the tie net are dont_touch. The flop holds 0 under its
+reset, and its clock pin is a sink of the core tree, because a register pin
+that no clock reaches fails the constraints check at placement and in
+sign-off. It is not dont_touch, since the tree builder stops on such a flop,
+and it is on no scan chain. The scan checks name the spare flops and fail on
+any other register off a chain.
+
+The released layout holds 34 clusters, 408 cells and 2,765 um2 (run rt4).
+98.5% of the logic cells lie within 180 um of a cluster and 99% within
+250 um. The cells farthest from a cluster, up to 826 um, are the sparse
+registers of the read channel and the rx strips, in tiles with under 2% of
+logic. The hand-off lists every spare cell with its place and nets
+(flow/spare_list.py).
+
 9. Derivation of sizes and margins
 ==================================
 
@@ -1172,6 +1264,13 @@ is the tightest budget of release 2.0. The RTL of release 1.1 synthesized for
 that closes 10.0 ns sizes up about 13,000 cells after the tree. Without the
 ACS unit gate the routed design of release 2.0 is 46.8% (2,113,987 um2, run
 g2).
+
+Release 2.1 adds the spare cells (2,765 um2) and replaces the core reset
+chain (651 um2) by the tree (971 um2). It routes at 2,118,542 um2 (46.915%),
+4,555 um2 over release 2.0 and 3,852 um2 under the bound (run rt4). The
+routed area of release 2.0 was the aim. The flow's power recovery changed no
+cell, slack given to area and smaller leaves raised the area, and a flat
+price of area changed nothing, so the aim is missed (record rt1).
 
 9.6 Channels
 ------------

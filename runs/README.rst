@@ -44,6 +44,13 @@ pt2    4      detailed placement  +0.183    0.000     -0.287    0.099     not ro
 g1     4      GDS                 +0.393    0.000     +0.139    21        0           47.1%  2,126,004
 g2     4      GDS                 +0.374    0.000     +0.139    1         0           46.8%  2,113,987
 f18    4      GDS, sign-off       +0.2665   0.000     +0.143    1         0           46.8%  2,113,987
+rt1    4      global route        +0.123    0.000     +0.149    3         not routed  46.9%  2,119,837
+rt2    4      global route        +0.479    0.000     +0.145    not kept  not routed  47.2%  2,133,080
+rt3    4      global route        +0.188    0.000     +0.146    6         not routed  47.1%  2,128,248
+rt4    4      GDS, sign-off       +0.1117   0.000     +0.1367   2         0           46.9%  2,118,542
+ar2    4      global route        +0.116    0.000     +0.146    not kept  not routed  47.0%  2,122,836
+ar3    4      global route        +0.111    0.000     +0.149    2         not routed  46.9%  2,118,482
+ar4    4      GDS                 not kept  not kept  not kept  12        0           47.1%  2,126,116
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -71,6 +78,13 @@ unit gate, and their slacks are the flow's own after extraction (record g1).
 Their overflow is the tracks over the adjusted capacity after global
 routing, all on edges with free tracks. f18 rebuilt g2's layout on a clean
 clone of release 2.0 and gives sign-off's slacks (record f18).
+Runs rt1 to rt4 add the spare cells and the core reset tree of release 2.1
+to release 2.0's netlist and floorplan, and ar2 to ar4 try to pay for them in
+area (record rt1). Their figures at global route are the flow's own on the
+global routes, and their area is the cell area of flow/area_ledger.py or
+report_design_area. rt4 gives sign-off's slacks of run s2, whose layout t8
+rebuilt with the same DEF; the flow's own figure after extraction was
++0.052 ns.
 
 The sign-off runs of the bench and the mutants are listed in the following
 table.
@@ -213,4 +227,13 @@ rt0    ``make reset-tree-check`` and ``make          core reset: 449 pins, 81 bu
        area-ledger`` on rec4 (release 2.0)           7.625 ns at ss, recovery +0.638 ns, removal
                                                      +0.178 ns at ff; 2,113,987 um2, 8,407 under the
                                                      bound (record rt0)
+ar1    ``repair_timing -recover_power`` on the       no cell changed at 100% with 0.15 and 0 ns of
+       global routes of rt3                          margin and at 50% with 0.05 ns (record rt1)
+sc1    spare flops moved onto the nearest leaf of    latest core arrival 3.12 ns, some spares 1,000 um
+       the root gate's branch after the tree         from a leaf; dropped (record rt1)
+s2     ``signoff run`` on the layout of rt4          every check passes; setup +0.1117 ns, hold
+                                                     +0.1367 ns, core tree 2.598 ns, recovery +6.192
+                                                     ns (record rt1)
+lk2    ``--only lock`` with a pending row of the     fails: "1 pending rows are not on the locked
+       project's own                                 list" (record rt1)
 =====  ============================================  ==================================================
