@@ -736,13 +736,14 @@ A change that uses the spares must keep the following rules.
   cell, and only wires and vias from met1 up change.
 * A spare input is taken off its tie net and joined to the new signal. An
   unused input stays on the tie net. A spare output may drive any net.
-* The spare flop is clocked from a leaf of the core tree with its own leaf
-  buffer. Its reset and data pins are tied low, so a change that uses it
-  must join RESET_B to the core reset and D to its signal. It holds no scan
-  cell and stays off the chains.
-* Spare gates may feed registers of any domain, but a new crossing between
-  domains needs a synchronizer, which two spare flops of one cluster cannot
-  make, since a cluster has one.
+* The spare flop is clocked from a leaf of the root gate's core tree, at
+  the latency of the other core registers, and its clock net is listed. Its
+  reset and data pins are tied low, so a change that uses it must join
+  RESET_B to the core reset and D to its signal. It is no scan cell and
+  stays off the chains.
+* Spare gates may feed registers of any domain. A new crossing between
+  domains needs a two-stage synchronizer, which takes the flops of two
+  clusters, since a cluster has one and both are on the core clock.
 * The change is signed off like a release, with sign-off's frozen
   comparison of the base layers against release 2.1 (its except list names
   the spare cells that the change uses).

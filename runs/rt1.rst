@@ -59,6 +59,12 @@ pins within 400 um. Its leaves reach 0.3 ns of slew at most on the global
 routes, and the tree closes every figure of the specification with 0.9 ns
 in hand on the delay.
 
+The routed tree of rt4 holds the 58 buffers that flow/reset_tree.tcl built,
+six in series at most, each at the size it was built with: the root and
+three trunks on buf_16, ten branches on buf_12, 39 leaves and five repeaters
+on buf_8. The placement repair found no slew to mend in it, and no later
+repair added, removed or resized a tree buffer.
+
 The path of rt4 from the bypass mux to the slowest pin (the reset of
 u_stream_out/block_len[3]) runs through the root buf_16, two buf_8
 repeaters, a trunk, a branch and a leaf. The rx, dsp and ring nets are left
@@ -83,14 +89,21 @@ on, but the spare clusters were legalized and fixed before it, with the tie
 cell abutting its neighbour. The padding now also applies before detailed
 placement (PRE_DETAIL_PLACE_TCL).
 
-The tree builder gave each spare flop a leaf buffer of its own, at the
-latency of the other leaves. The first clock report read a skew of 1.65 ns
+The leaves of the spare flops stand at the latency of the other leaves.
+The first clock report read a skew of 1.65 ns
 in the gated core tree, because it counted an antenna diode on one such
 leaf net as a sink. Moving each spare flop onto the nearest leaf of the root
 gate's own branch instead (trial sc1) made it worse: some spares lay 1,000 um
 from such a leaf, and the latest arrival grew to 3.12 ns. sc1 was dropped,
 and the clock report now skips diodes: the gated core tree of rt4 has a skew
 of 0.27 ns at ss (2.50 to 2.77 ns).
+
+Synthesis and the scan stitcher never see the spare cells, which the layout
+adds after both. The repairs leave them as they are: the gates and the tie
+nets are dont_touch, and the flops, which the repair could size, are still
+dfrtp_1 in the routed DEF, where flow/spare_list.py finds every role of every
+cluster fixed and tied. The tree builder put 15 spare flops on 13 leaves
+of their own and 19 on leaves shared with other core registers.
 
 Sign-off's checks treat the spare cells as follows on the layout of rt4
 (run s2): structure, equiv and rtl pass with the 34 spare flops in the
