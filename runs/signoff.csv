@@ -1,15 +1,15 @@
 name,figure,value
 struvite_demod,bench_burst_cycles,9232
-struvite_demod,cell_area_um2,546747
+struvite_demod,cell_area_um2,551302
 struvite_demod,core_area_um2,4.51573e+06
 struvite_demod,die_area_um2,4.61202e+06
 struvite_demod,excepted_endpoints,236
 struvite_demod,exceptions,21
-struvite_demod,hold_slack_ns,0.143428
+struvite_demod,hold_slack_ns,0.136695
 struvite_demod,max_delays_ns,27
 struvite_demod,period_ns,10
-struvite_demod,power_mw,45.2337
-struvite_demod,setup_slack_ns,0.2665
+struvite_demod,power_mw,45.7256
+struvite_demod,setup_slack_ns,0.111659
 struvite_demod,synth_cells,34231
 struvite_demod,timed_endpoints,48826
-struvite_demod,wire_length_um,2.13485e+06
+struvite_demod,wire_length_um,2.15301e+06
