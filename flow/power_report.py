@@ -1319,8 +1319,10 @@ def record_savings(data, gates, sram_rows, record):
     # power with their leaf share (the traceback's follows from its saving
     # if completed). A bank gate with a bank of the record takes that bank,
     # and the rest of the unit is split by flop count.
+    # A unit without a unit gate of its own (acs_array from release 2.0 on)
+    # still splits its record figure among its bank gates.
     before, basis = {}, {}
-    for unit in sorted({gate["unit"] for gate in gates if gate["kind"] == "unit"}):
+    for unit in sorted({gate["unit"] for gate in gates if gate["kind"] in ("unit", "bank")}):
         flops, idle, internal, leaf, saving = unit_gates[unit]
         if internal is None:
             total = (saving + quarter) / idle
