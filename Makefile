@@ -46,6 +46,7 @@ help:
 	@echo "make liberty-check the slow and fast timing models read back against the port budgets"
 	@echo "make handoff-selftest  altered hand-off views that the checks must reject"
 	@echo "make unit-picture  placed picture with the units in colour"
+	@echo "make spare-picture routed picture with the spare cells and the core reset tree in colour"
 	@echo "make latency       core cycles of each step of the workload bursts"
 	@echo "make gate-check    every bench run with the clock gates forced open and their enables checked"
 	@echo "make power-report  power by unit, bank and SRAM of the signed-off database"
@@ -256,6 +257,13 @@ scan-check-final:
 .PHONY: unit-picture
 unit-picture: $(RESULTS)/3_place.def flow/unit_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/unit_picture.py --def $< --out $(BUILD)/struvite_demod_units.png \
+		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
+
+# The routed picture with the spare cells and the core reset tree in colour
+.PHONY: spare-picture
+spare-picture: $(RESULTS)/6_final.def flow/unit_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/unit_picture.py --spares --def $< \
+		--out $(BUILD)/struvite_demod_spares.png \
 		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
 
 # ------------------------------------------------------------------------------

@@ -22,6 +22,11 @@ UNITS = [
     ("ring",                 0xe377c2, ("u_reg_ring", "u_ring_reset")),
     ("clock control",        0xffd700, ("u_clock_control", "u_core_reset", "u_dsp_reset")),
 ]
+# With --spares, the spare cells and the core reset tree instead of the units
+SPARE_GROUPS = [
+    ("spare cells",          0xff3030, ("spare_",)),
+    ("core reset tree",      0x30c0ff, ("core_reset_",)),
+]
 OTHER_COLOUR = 0x5a5a5a
 MACRO_COLOUR = 0xc8c8c8
 
@@ -55,10 +60,10 @@ def read_components(path):
     return dbu, die, components
 
 
-def unit_of(name):
+def unit_of(name, groups):
     top = name.split("/")[0]
-    for index, (_, _, prefixes) in enumerate(UNITS):
-        if top in prefixes:
+    for index, (_, _, prefixes) in enumerate(groups):
+        if top in prefixes or (groups is SPARE_GROUPS and top.startswith(prefixes)):
             return index
     return None
 
@@ -69,7 +74,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--spares", action="store_true")
     args = parser.parse_args()
+    groups = SPARE_GROUPS if args.spares else UNITS
 
     sizes = read_sizes(args.lef)
     dbu, die, components = read_components(args.def_file)
@@ -81,7 +88,7 @@ def main():
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("placement")
     layers = {key: layout.layer(index + 1, 0) for index, key in
-              enumerate(["macro", "other"] + list(range(len(UNITS))))}
+              enumerate(["macro", "other"] + list(range(len(groups))))}
     top.shapes(layout.layer(100, 0)).insert(db.Box(*die))
 
     counts = {}
@@ -98,7 +105,7 @@ def main():
         if master.startswith("sky130_sram"):
             key = "macro"
         else:
-            unit = unit_of(name)
+            unit = unit_of(name, groups)
             key = "other" if unit is None else unit
         counts[key] = counts.get(key, 0) + 1
         top.shapes(layers[key]).insert(db.Box(x, y, x + width, y + height))
@@ -112,8 +119,8 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     colours = {"macro": MACRO_COLOUR, "other": OTHER_COLOUR}
-    colours.update({index: colour for index, (_, colour, _) in enumerate(UNITS)})
-    for key in ["macro", "other"] + list(range(len(UNITS))):
+    colours.update({index: colour for index, (_, colour, _) in enumerate(groups)})
+    for key in ["macro", "other"] + list(range(len(groups))):
         node = lay.LayerProperties()
         node.source = f"{layout.get_info(layers[key]).layer}/0"
         node.fill_color = colours[key]
@@ -131,7 +138,7 @@ def main():
     view.save_image(args.out, args.width, height)
 
     for key, label in [("macro", "SRAM macros"), ("other", "other cells")] + \
-                      [(index, unit[0]) for index, unit in enumerate(UNITS)]:
+                      [(index, unit[0]) for index, unit in enumerate(groups)]:
         colour = colours[key]
         print(f"{label:<22} #{colour:06x} {counts.get(key, 0):>7} cells")
     print(f"PASS: picture written to {args.out}")

@@ -83,6 +83,11 @@ within 250 um. The farthest, 826 um away, are the sparse registers of the
 read channel and the rx strips, whose tiles hold under 2% of logic. Every
 cell of a cluster lies within 25 um of its centre after legalization.
 
+The routed picture of rt4 below shows the spare clusters in red and the
+buffers of the core reset tree in blue (``make spare-picture``).
+
+.. image:: rt4_spares.png
+
 The first placement with spares stopped at the clock tree with DPL-0033:
 the tie cells carry a padding of one site for rule npc.2 from the clock tree
 on, but the spare clusters were legalized and fixed before it, with the tie
