@@ -6,16 +6,16 @@ Struvite-DEMOD Integration Notes
 ==================
 
 Struvite-DEMOD is delivered to chip integration as one hard block,
-struvite_demod, at release 2.0. The chip has one instance, placed in the
+struvite_demod, at release 2.1. The chip has one instance, placed in the
 baseband subsystem on sky130hd. The block is built with four branch-metric
 lanes (LANES 4), and its core clock runs at 100 MHz. Its ports and their behaviour are given in the
 Struvite-DEMOD Interface Specification, and its design in the Struvite-DEMOD
 Specification.
 
 The main figures of the block are listed in the following table. They were
-measured by sign-off run f18 for release 2.0, which built the layout from
+measured by sign-off run f19 for release 2.1, which built the layout from
 the RTL on a clean clone of the release commit and signed it off. Every
-figure of this document is that of f18, or of the hand-off built from the
+figure of this document is that of f19, or of the hand-off built from the
 same layout, unless another run is named.
 
 ==============================  ================================================
@@ -25,13 +25,13 @@ Die                             2,708.62 um by 1,702.72 um (4.612 mm2)
 Core                            2,686.40 um by 1,680.96 um
 Core clock                      100 MHz (10.0 ns), 83.3 MHz (12.0 ns) allowed
 Cells after synthesis           34,231
-Placed cells                    48,438, without taps and fillers
-Flip-flops                      8,357, all of them scan flops
+Placed cells                    48,696, without taps and fillers
+Flip-flops                      8,391: 8,357 scan flops and 34 spare flops
 Clock gates                     31, the root gate and 30 below it
 SRAM macros                     six
-Utilization                     46.8%, with taps and macros
+Utilization                     46.9%, with taps and macros
 Signal layers                   met1 to met4, with met5 for the power grid only
-Signal wire length              2.135 m
+Signal wire length              2.153 m
 Burst latency                   9,232 core cycles for 512 symbols (limit 12,000),
                                 edges by step in the Interface Specification,
                                 section 8
@@ -240,7 +240,7 @@ cycle at the pins.
 2.2 Clock trees
 ---------------
 
-The clock trees were measured on the routed layout of run f18 at
+The clock trees were measured on the routed layout of run f19 at
 ss_100C_1v60 and ff_n40C_1v95, with the platform's extraction rules. The
 limits are 3.5 ns of insertion delay and 0.6 ns of skew in every domain, with
 the gated core branch measured after the root gate. The insertion delay and
@@ -249,30 +249,34 @@ skew of each domain and branch are given in the following table (ns).
 =================================  ======  =======  =============  ========  =============  ========
 Tree                               Sinks   Buffers  Insertion, ss  Skew, ss  Insertion, ff  Skew, ff
 =================================  ======  =======  =============  ========  =============  ========
-core_clk, gated, after root gate   8,025   723      2.57           0.23      1.04           0.11
-core_clk, ungated                  10      9        3.33           0.32      1.21           0.12
-core_clk, every sink from the pin  8,035            3.33           0.34      1.27           0.18
-rx_clk                             138     27       1.73           0.17      0.73           0.10
-dsp_clk                            68      15       0.79           0.05      0.32           0.03
-ring_clk                           133     12       1.19           0.04      0.52           0.03
+core_clk, gated, after root gate   8,059   790      2.77           0.27      1.14           0.17
+core_clk, ungated                  10      10       3.39           0.24      1.23           0.09
+core_clk, every sink from the pin  8,069            3.49           0.34      1.40           0.26
+rx_clk                             138     29       1.56           0.05      0.65           0.03
+dsp_clk                            68      10       0.77           0.07      0.32           0.03
+ring_clk                           133     16       1.25           0.09      0.54           0.05
 =================================  ======  =======  =============  ========  =============  ========
 
 Insertion delay is the latest arrival at a sink of the tree, and skew is the
 spread of arrivals within it. The clock input of the root gate is reached
-0.65 ns (ss) and 0.23 ns (ff) after the core_clk pin. The sinks include the
-SRAM clock pins and the scan lockup latches, and the gated branch passes
-through the gates below the root gate, each placed at the centre of its
-sinks. Every tree is within its limits at both corners. The ungated core
-branch, which the tree builder balances against the gated one, reaches 3.33
-ns at ss, 0.17 ns under the limit. It must stay balanced to the gated
-leaves, because the core reset release, the synchronizer outputs and the
-gate enables launch from it into gated registers.
+0.72 ns (ss) and 0.26 ns (ff) after the core_clk pin. The sinks include the
+SRAM clock pins, the scan lockup latches and the 34 spare flops, and the
+gated branch passes through the gates below the root gate, each placed at
+the centre of its sinks. Every tree is within its limits at both corners.
+The ungated core branch, which the tree builder balances against the gated
+one, reaches 3.39 ns at ss, and the latest gated leaf 3.49 ns from the pin,
+0.01 ns under the limit that applies to the branch after the root gate
+(2.77 ns). The ungated branch must stay balanced to the gated leaves,
+because the core reset release, the synchronizer outputs and the gate
+enables launch from it into gated registers.
 
 Sign-off times the clocks with its own extraction and counts register and
-latch clock pins only, without the eight SRAM clock pins on core_clk. Its
-widest spread of arrivals within one clock is 0.196 ns, and every port
-register lies within 0.043 ns of the mean arrival of the port registers on
-its clock (core_clk at tt_025C_1v80).
+latch clock pins only, without the eight SRAM clock pins on core_clk. Every
+port register lies within 0.277 ns (ss) and 0.172 ns (tt) of the mean
+arrival of the port registers on its clock, against a limit of 0.5 ns. The
+earliest is the core reset synchronizer on the ungated branch, which stands
+0.1 ns ahead of the latest gated leaves since release 2.1 (release 2.0:
+0.043 ns at tt).
 
 3. Resets
 =========
@@ -324,7 +328,7 @@ Interface Specification, section 5.2.
 The four-state reset simulation (``make reset-check``) starts the block with
 every register unknown, applies the four resets with the clocks running and
 releases them in turn. The control outputs and the control state behind them
-must then be known. It passed in run f18 with 93 values known.
+must then be known. It passed in run f19 with 93 values known.
 
 3.2 Resets in scan shift
 ------------------------
@@ -373,7 +377,7 @@ bursts of the qpsk case at a core period of 10.0 ns, with the core clock
 stopping and restarting after each. Meanwhile the testbench stops dsp_clk 100 times at random phases and
 twice for long periods, once for 25 us at decision 100 of the 512-symbol burst
 and once through a whole burst while the next completes. Every word and every
-status matched the reference model. The figures of run f18 in Verilator are
+status matched the reference model. The figures of run f19 in Verilator are
 given in the following table.
 
 =====================================  ========================================
@@ -409,7 +413,7 @@ nothing but the grid.
 The met5 straps are 1.60 um wide and run the full width of the die, from the
 west edge at x = 0 to the east edge at x = 2,708.62 um. Each strap is a pin
 shape of its net. Each rail has a strap every 27.20 um, and the VDD and VSS
-straps alternate 13.60 um apart. The straps of run f18 are listed in the
+straps alternate 13.60 um apart. The straps of run f19 are listed in the
 following table, by the y of their centre lines above the block's lower
 edge.
 
@@ -453,6 +457,7 @@ release 1.0 (run f8)     0 / 0 of 61     0 / 0 of 62     not connected       FAI
 release 1.0.1 (run f9)   61 / 61         62 / 62         all shapes joined   PASS
 release 1.1 (run ab1)    61 / 61         62 / 62         all shapes joined   PASS
 release 2.0 (run f18)    61 / 61         62 / 62         all shapes joined   PASS
+release 2.1 (run f19)    61 / 61         62 / 62         all shapes joined   PASS
 =======================  ==============  ==============  ==================  =======
 
 The trial join checks connectivity only. No DRC ran on the trial chip, and
@@ -461,23 +466,23 @@ no chip signal was routed to the block's pins.
 5.2 Power on the workload
 -------------------------
 
-Power was measured by sign-off run f18 on the workload run of the testbench
+Power was measured by sign-off run f19 on the workload run of the testbench
 at a core period of 10.0 ns, four 512-symbol bursts over 555.5 us, in the
 func mode at tt_025C_1v80. The activity of the routed netlist was annotated
-on all 174,497 pins, and the parasitics were extracted. The total is 45.23
-mW, which is 25.13 uJ over the run. Its parts are listed in the following
+on all 174,706 pins, and the parasitics were extracted. The total is 45.73
+mW, which is 25.40 uJ over the run. Its parts are listed in the following
 table with those of release 1.0.1 (run f9) and release 1.1 (run f16), both
-at 12.0 ns.
+at 12.0 ns, and release 2.0 (run f18).
 
-=======================  ====================  ==================  ==================
-Part                     Release 1.0.1 (mW)    Release 1.1 (mW)    Release 2.0 (mW)
-=======================  ====================  ==================  ==================
-clock network            11.47                 5.33                5.59
-sequential cells         26.09                 10.75               11.62
-combinational cells      8.88                  9.25                10.34
-SRAM macros              29.01                 17.65               17.68
-total                    75.45                 42.98               45.23
-=======================  ====================  ==================  ==================
+=======================  ==================  ================  ================  ================
+Part                     Release 1.0.1 (mW)  Release 1.1 (mW)  Release 2.0 (mW)  Release 2.1 (mW)
+=======================  ==================  ================  ================  ================
+clock network            11.47               5.33              5.59              6.01
+sequential cells         26.09               10.75             11.62             11.70
+combinational cells      8.88                9.25              10.34             10.34
+SRAM macros              29.01               17.65             17.68             17.68
+total                    75.45               42.98             45.23             45.73
+=======================  ==================  ================  ================  ================
 
 Leakage is 0.09 mW of the total. The SRAM views are typical only, so the SRAM
 power, and with it the total, is an estimate. Sign-off adds an assumed 3 mW
@@ -487,14 +492,17 @@ The activity comes from a simulation without cell delays, so glitch power is
 left out. A burst takes the same core cycles at 10.0 ns, so its energy is
 within 0.5% of release 1.1's and the power rises with the shorter run.
 Release 1.1 drew 50.55 mW while the core clock ran and 14.05 mW while it was
-stopped (record pw2). These windows were not measured for release 2.0.
+stopped (record pw2). Release 2.1 draws 59.55 mW while the core clock runs
+(the 92.33 us of the second burst) and 14.13 mW while it is stopped, and
+with the core clock running for 66.6% of the run these add up to 45.73 mW
+(run pw4, record f19).
 
 5.3 IR drop
 -----------
 
 Static IR drop must stay under 3% of the supply on each rail (Struvite-DEMOD
 Specification, section 2), which is 54 mV at 1.80 V. The block's own drop was
-analysed by sign-off run f18 at the power of section 5.2, with an ideal source
+analysed by sign-off run f19 at the power of section 5.2, with an ideal source
 on a 1.60 um square at each end of every strap (122 on VDD, 124 on VSS),
 centred 0.80 um inside the die edge at x = 0.80 um and x = 2,707.82 um. It
 rests on the assumed SRAM power, so it is an estimate. The results and the
@@ -503,13 +511,14 @@ location of the worst drop are given in the following table.
 ===  =========  ========  ==============  ================  ==================
 Net  Drop (mV)  Drop (%)  Share of limit  Left for chip     Worst at (um)
 ===  =========  ========  ==============  ================  ==================
-VDD  2.91       0.1617    5.4%            51.09 mV, 2.838%  1,620.12, 1,297.44
-VSS  2.87       0.1597    5.3%            51.13 mV, 2.840%  1,620.12, 1,294.72
+VDD  2.95       0.1641    5.5%            51.05 mV, 2.836%  1,647.26, 1,226.72
+VSS  2.91       0.1617    5.4%            51.09 mV, 2.838%  1,647.26, 1,229.44
 ===  =========  ========  ==============  ================  ==================
 
-Release 1.1 gave 2.74 mV (0.1521%) on VDD and 2.70 mV (0.1501%) on VSS (run
-f16), and release 1.0.1 4.09 mV and 4.05 mV (run f9). The share left for the
-chip is 0.17 mV smaller on each rail than in release 1.1.
+Release 2.0 gave 2.91 mV (0.1617%) on VDD and 2.87 mV (0.1597%) on VSS (run
+f18), release 1.1 2.74 mV and 2.70 mV (run f16), and release 1.0.1 4.09 mV
+and 4.05 mV (run f9). The share left for the chip is 0.04 mV smaller on each
+rail than in release 2.0.
 
 The drop of the chip's grid from its supply pads to the strap ends adds to
 the block's own, so the chip must keep its share within the remainder given
@@ -524,7 +533,7 @@ Every flip-flop is a scan flop. The flops are stitched after placement into
 eight chains, each from scan_in[i] to scan_out[i]. Every chain begins and
 ends in the gated core domain, never on a register of the ungated core branch
 and never on the first stage of a synchronizer, whose second stage follows it
-directly in the chain. The chains of the delivered layout (run f18) are
+directly in the chain. The chains of the delivered layout (run f19) are
 listed in the following table.
 
 =====  =============  ==============  ==================================================
@@ -572,7 +581,7 @@ skew. Skew between these pins on the chip side was not analysed.
 
 The shift-mode slacks are given in section 7.3. The scan shift simulation
 shifted a pseudo-random sequence through every chain of the routed netlist
-and checked each chain's length and order in both simulators (run f18,
+and checked each chain's length and order in both simulators (run f19,
 ``make scan-check-final``).
 
 7. Timing model
@@ -594,14 +603,14 @@ The following figures are estimates:
 
 * The SRAM macros have a typical timing view only, timed with a 10% derate at
   every corner, so every arc and check that depends on an SRAM path is an
-  estimate. No port path starts or ends at an SRAM (run f18).
+  estimate. No port path starts or ends at an SRAM (run f19).
 * The SRAM views limit address and mask slew to 0.04 ns, which no kit cell can
   drive, so those 128 pins are held to the 0.5 ns limit of the constraints.
-  The worst of them reaches 0.38 ns at ss_100C_1v60 (run f18).
+  The worst of them reaches 0.37 ns at ss_100C_1v60 (run f19).
 * The input checks of the models carry the block's derates, but the
   clock-to-output arcs and clock latencies carry none. At the outputs the slow
-  model reads up to 0.06 ns (stream and ring) and 0.14 ns (scan) better than
-  the routed block (run f18).
+  model reads up to 0.07 ns (stream and ring) and 0.18 ns (scan) better than
+  the routed block (run f19).
 * The router's extraction gives 9.5% more total capacitance than the sign-off
   extraction from the same maximum rules (runs f6 and l2).
 
@@ -635,39 +644,41 @@ scan_out are timed.
 7.3 Sign-off slacks
 -------------------
 
-The worst slacks of the block in sign-off run f18 are given in the following
+The worst slacks of the block in sign-off run f19 are given in the following
 table (ns).
 
 =====  ============  ======  =====  ========  =======
 Mode   Corner        Setup   Hold   Recovery  Removal
 =====  ============  ======  =====  ========  =======
-func   ss_100C_1v60  0.267   0.471  0.638     0.507
-func   tt_025C_1v80  2.626   0.239  3.760     0.245
-func   ff_n40C_1v95  3.443   0.146  4.014     0.143
-shift  ss_100C_1v60  16.698  0.471
-shift  tt_025C_1v80  19.960  0.239
-shift  ff_n40C_1v95  21.318  0.146
+func   ss_100C_1v60  0.112   0.477  3.146     0.335
+func   tt_025C_1v80  2.283   0.248  3.742     0.230
+func   ff_n40C_1v95  3.218   0.137  4.020     0.153
+shift  ss_100C_1v60  16.434  0.477
+shift  tt_025C_1v80  19.857  0.248
+shift  ff_n40C_1v95  21.255  0.137
 =====  ============  ======  =====  ========  =======
 
-At ss and tt the worst functional setup path is a crossing of the output
-FIFO, from read-pointer bit rd_gray[3] on dsp_clk to the first stage of its
-synchronizer on the gated core clock, timed against the crossing's maximum
-delay of half a core period. At ff it is the read data of a burst-buffer
-SRAM. The worst core-to-core class is the add-compare-select loop, +0.484
-ns at ss (record f18). The worst hold path runs from a survivor write
-register to a survivor SRAM's data pin at ss and tt, and at ff from a
-derotator flop to the scan input of an estimator flop. Removal at ff is
-set by the DSP reset synchronizer into the output FIFO's read data. Every
-enable of a gate below the root gate is timed as a setup and hold path to
-the gate's latch, with at least 1.50 ns of setup slack at ss (record f18).
+At ss the worst functional setup path is a crossing of the output FIFO, from
+a read-pointer bit on dsp_clk to the first stage of its synchronizer on the
+gated core clock (gen_rd_gray_sync[4]), timed against the crossing's maximum
+delay of half a core period. At ff it is the read acknowledge crossing into
+the same FIFO. The worst core-to-core class is the add-compare-select loop,
++0.192 ns at ss (run pt4, record f19). The worst hold path at ss runs to a
+survivor SRAM's data pin, and at ff to the scan input of a survivor write
+register. Recovery is set at ss by the core reset synchronizer's own reset
+pins from the core_rst_n port, and the core reset tree keeps +6.192 ns on its
+pins (Struvite-DEMOD Specification, section 4.3.1). Removal at ff is set by
+the DSP reset synchronizer. Every enable of a gate below the root gate is
+timed as a setup and hold path to the gate's latch, with at least 1.89 ns of
+setup slack at ss (run pw3).
 
 7.4 Liberty read-back
 ---------------------
 
-``make liberty-check`` read the ss_100C_1v60 model of the release 2.0
+``make liberty-check`` read the ss_100C_1v60 model of the release 2.1
 layout back into the timer, with the block as a black box under a generated
 wrapper and the boundary form of the functional constraints at 10.0 ns, and
-then the ff_n40C_1v95 model in a session of its own (run f18). Every one of
+then the ff_n40C_1v95 model in a session of its own (run f19). Every one of
 the 88 timed ports has an arc in each model and meets its budget through it.
 The worst slack of each interface through the slow model, in the routed
 block and in sign-off is given in the following table (ns).
@@ -675,24 +686,24 @@ block and in sign-off is given in the following table (ns).
 ============  ========  =======  ============  ===============  ===========  ==============
 Interface     Clock     Budget   Setup, model  Setup, sign-off  Hold, model  Hold, sign-off
 ============  ========  =======  ============  ===============  ===========  ==============
-rx inputs     rx_clk    in 45    55.40         55.41            0.59         0.57
-dsp inputs    dsp_clk   in 8     4.51          4.60             0.58         0.56
-dsp outputs   dsp_clk   out 10   7.94          7.91             1.01         0.97
-ring inputs   ring_clk  in 50    42.36         42.37            1.51         2.72
-ring output   ring_clk  out 50   45.08         45.01            1.66         1.64
-core inputs   core_clk  in 5     1.85          1.77             0.41         0.51
-scan outputs  core_clk  out 5    1.58          1.52             1.00         1.08
+rx inputs     rx_clk    in 45    55.69         55.73            0.79         0.79
+dsp inputs    dsp_clk   in 8     4.22          4.33             0.35         0.33
+dsp outputs   dsp_clk   out 10   7.93          7.90             1.01         0.98
+ring inputs   ring_clk  in 50    42.46         42.46            1.49         2.73
+ring output   ring_clk  out 50   44.99         44.97            1.76         1.72
+core inputs   core_clk  in 5     1.35          1.23             0.27         0.39
+scan outputs  core_clk  out 5    1.45          1.54             1.01         1.11
 ============  ========  =======  ============  ===============  ===========  ==============
 
 At the inputs the model is within 0.02 ns of the routed block, and at the
-outputs it reads up to 0.14 ns better (section 7.1). The routed block and
-sign-off differ by up to 0.11 ns at a port, because they use different
+outputs it reads up to 0.18 ns better (section 7.1). The routed block and
+sign-off differ by up to 0.22 ns at a port, because they use different
 timers and extractions. At the ring inputs sign-off times 3 of the 5 ports
 for hold, so its figure is higher. The flat forms of both modes gave the
 same 90 port slacks as the committed constraints within 1 ps at both
-corners. Through the ff model every port meets its budget within 0.02 ns of
-the routed block, and its hold slacks lie below those of the ss model (0.16
-against 0.59 ns at the rx inputs), so it carries fast delays. scan_en and
+corners. Through the ff model every port meets its budget within 0.06 ns of
+the routed block, and its hold slacks lie below those of the ss model (0.27
+against 0.79 ns at the rx inputs), so it carries fast delays. scan_en and
 test_mode are not timed in the functional mode, and the minimum period and
 pulse width checks of the models and their clock latencies on their own were
 not compared with sign-off.
@@ -727,7 +738,8 @@ its cluster, instance name (spare_cNN_ROLE), cell, lower-left corner in um,
 orientation, placement status, tie net and, for the flop, its clock net. It
 is generated from the routed DEF by flow/spare_list.py, which fails where a
 cluster lacks a cell, an input is not on its tie net, an output drives a net
-or a cell is not fixed.
+or a cell is not fixed. The list of release 2.1 is also kept in the
+repository as doc/spare_cells.csv (run f19).
 
 A change that uses the spares must keep the following rules.
 
@@ -758,7 +770,7 @@ to chip integration.
 Item                       Status
 =========================  =========================================================
 Metal fill and density     The flow inserts filler cells but no metal fill, and the
-                           sign-off DRC did not check density (run f18).
+                           sign-off DRC did not check density (run f19).
 Current density            Not judged for the grid or the signals. The largest
                            segment current of the grid, an estimate at release
                            1.0's power, is 2.21 mA on VDD and 2.23 mA on VSS,
@@ -787,5 +799,5 @@ Equivalence                The routed netlist was proved equal to the synthesize
                            comparison 19 of 8,420 register next states, the
                            product bits of the pilot estimator, rest on random
                            simulation (64 runs of 20,000 cycles) and not on a
-                           proof (run f18).
+                           proof (run f19).
 =========================  =========================================================

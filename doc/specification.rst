@@ -116,10 +116,11 @@ The ungated core branch (the root gate and the registers of section 4.2) is
 balanced to the gated leaves, not built short. The core reset release, the
 half-full and clear-request synchronizer outputs and the gate enables launch
 from it into gated registers, so a short branch would fail removal and hold at
-ff. Its insertion delay at ss is that of the gated leaves from the pin, 0.65
-ns to the root gate and up to 2.57 ns after it, and the branch reaches 3.33 ns
-(run f18). Any change to the tree is judged by setup with OCV at ss and by
-removal and hold at ff in the same run.
+ff. Its insertion delay at ss follows that of the gated leaves from the pin,
+0.72 ns to the root gate and up to 2.77 ns after it. The branch reaches
+3.39 ns, 0.1 ns ahead of the latest gated leaf (run f19, release 2.1; 3.33 ns
+in run f18 of release 2.0). Any change to the tree is judged by setup with
+OCV at ss and by removal and hold at ff in the same run.
 
 4.2 Core clock gating
 ---------------------
@@ -1497,8 +1498,8 @@ over the twelve top-level runs. Both must reach 90%, and each excluded line
 is listed with its reason. The check runs in CI. In run m4's configuration it
 measured 99.5% of lines (1,385 of 1,392) and 98.9% of branches (561 of 567),
 with no exclusion. On the RTL of release 1.1 run f16 measured 99.5% of lines
-and 99.0% of branches by the sign-off bench alone, and on that of release
-2.0 run f18 measured the same.
+and 99.0% of branches by the sign-off bench alone, and on that of releases
+2.0 and 2.1 runs f18 and f19 measured the same.
 
 11. Test vectors
 ================

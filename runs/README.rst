@@ -51,6 +51,7 @@ rt4    4      GDS, sign-off       +0.1117   0.000     +0.1367   2         0     
 ar2    4      global route        +0.116    0.000     +0.146    not kept  not routed  47.0%  2,122,836
 ar3    4      global route        +0.111    0.000     +0.149    2         not routed  46.9%  2,118,482
 ar4    4      GDS                 not kept  not kept  not kept  12        0           47.1%  2,126,116
+f19    4      GDS, sign-off       +0.1117   0.000     +0.1367   2         0           46.9%  2,118,542
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -84,7 +85,8 @@ area (record rt1). Their figures at global route are the flow's own on the
 global routes, and their area is the cell area of flow/area_ledger.py or
 report_design_area. rt4 gives sign-off's slacks of run s2, whose layout t8
 rebuilt with the same DEF; the flow's own figure after extraction was
-+0.052 ns.
++0.052 ns. f19 rebuilt the same layout on a clean clone of release 2.1
+(record f19).
 
 The sign-off runs of the bench and the mutants are listed in the following
 table.
@@ -236,4 +238,22 @@ s2     ``signoff run`` on the layout of rt4          every check passes; setup +
                                                      ns (record rt1)
 lk2    ``--only lock`` with a pending row of the     fails: "1 pending rows are not on the locked
        project's own                                 list" (record rt1)
+rec5   ``--record`` on the layout of rt4             SIGNOFF PASS, 29 checks, 14 figures written
+                                                     (record f19)
+pt4    ``make period-timing`` on the database of s2  no class fails at 10.0 ns, ACS loop +0.192 ns,
+                                                     crossing bounds +0.112 ns (record f19)
+pw3    ``make power-report`` on the database of s2   45.725 mW by unit, bank, SRAM and gate, within
+                                                     0.19 uW of sign-off in every class (record f19)
+pw4    ``make power-windows`` on the routed netlist  59.55 mW running, 14.13 mW stopped, weighted sum
+       of rt4                                        within 0.01% of sign-off (record f19)
+mh1    mutants 15 and 96 by hand in the idle-check   15 caught in every run at 10.0 and 12.0 ns, 96 in
+       bench                                         the workload runs, 7 edges under the limit at
+                                                     10.0 ns (record f19)
+m14    ``.ci/run`` on a clean clone, 563ac20         make test passes in 15 min 31 s (record f19)
+f19    ``make signoff SIGNOFF_FLAGS=--release``,     SIGNOFF PASS, 30 checks with the lock, the record
+       ``make handoff`` and ``make liberty-check``   and the period, power, burst and die goals,
+       on a clean clone, 563ac20 (release 2.1)       nothing open, 29 of 30 and 18 of 20 mutants by
+                                                     the locked bench; every own script, the reset
+                                                     tree check and the hand-off checks pass (record
+                                                     f19)
 =====  ============================================  ==================================================
