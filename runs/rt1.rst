@@ -194,7 +194,10 @@ removal, ff, core tree pins            +0.178      +0.372
 =====================================  ==========  ==========
 
 The worst setup path is the output FIFO's read-pointer crossing
-(gen_rd_gray_sync[4]), as in release 2.0. The worst recovery is that of the
+(gen_rd_gray_sync[4]), as in release 2.0. The read-pending crossing of
+design review finding 16 keeps +0.253 ns on its 5.0 ns bound at ss and
++0.266 ns of shift-mode hold at ff on the first stage's D pin, both from
+sign-off's endpoint tables of s2 (release 2.0: +0.298 and +0.318 ns). The worst recovery is that of the
 core synchronizer's own reset pins from the core_rst_n port, which the tree
 does not touch. The flow's own extracted figures after routing were +0.052 ns
 for core_clk and +0.094 ns for the crossing bounds at ss.
