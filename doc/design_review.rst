@@ -263,7 +263,7 @@ No.  Failing case                                  Severity  Fix                
                                                                                                            record rt1
 2    The plan held utilization to release 2.0's    high      An area ledger comes first (record rt0), the  the ledger of rt0 and rt4 and
      46.8% with about 50 clusters of about 100               cluster is cut to 81 um2 with one flop, the   the floorplan check at
-     um2. Release 2.0 routes 8,770 um2 under the             grid to tiles of at most 250 um over the      placement and after routing on
+     um2. Release 2.0 routes 8,407 um2 under the             grid to tiles of at most 250 um over the      placement and after routing on
      bound, 50 clusters take over 5,300 um2, runs            logic (34 clusters, 2,765 um2), and each      every trial; rt4 routes at
      g1 and g2 differ by 12,000 um2 from                     trial runs the floorplan check at placement   46.915%, 4,555 um2 over
      placement and repair alone, and a tree of               and after routing. Four attempts to pay for   release 2.0 and 3,852 um2
