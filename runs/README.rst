@@ -256,4 +256,8 @@ f19    ``make signoff SIGNOFF_FLAGS=--release``,     SIGNOFF PASS, 30 checks wit
                                                      the locked bench; every own script, the reset
                                                      tree check and the hand-off checks pass (record
                                                      f19)
+e0     ``make eco-plan`` on release 2.1's routed     12 spare cells in clusters 11 and 19, 29 nets
+       database, ``make eco-window-case`` and        changed, worst 0.375 ns at ss (126 um from an
+       ``make eco-drop-case``                        a22o_1); the window case fails on release 2.1's
+                                                     RTL, the drop case on both (record e0)
 =====  ============================================  ==================================================
