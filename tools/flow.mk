@@ -76,6 +76,9 @@ $(MACRO_VIEWS) &: flow/macro_views.py
 	python3 flow/macro_views.py --lef-dir $(KIT)/sky130_sram_macros/lef \
 		--lib-dir $(KIT)/sky130_sram_macros/lib --out $(BUILD) $(SRAMS)
 
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
@@ -176,9 +179,13 @@ $(RESULTS)/5_4_straps.odb: $(RESULTS)/5_route.odb flow/strap_eco.tcl
 		|| { rm -f $@; tail -20 $(LOGS)/5_4_straps.log; exit 1; }
 	cat $(REPORTS)/5_4_straps.rpt
 
+# The metal-only change of tools/eco_layout.mk writes its own final
+# database from another build's, so its build has no earlier stages.
+ifneq ($(FLOW_NAME),eco1)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_4_straps.odb
 	cp $< $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
+endif
 
 # 6_final.def comes from the final report step, not from flow/write_def.tcl.
 $(RESULTS)/6_final.def: $(RESULTS)/6_final.odb

@@ -14,6 +14,9 @@ HANDOFF_THREADS ?= 2
 SIGNOFF_RUN     ?= build/signoff/full
 RUN_NAME        ?= $(FLOW_NAME)
 RELEASE         ?= 2.1
+# The base release's routed DEF, for a metal-only change: the hand-off then
+# lists the masks that change.
+HANDOFF_BASE_DEF ?=
 
 HANDOFF_ROUTER  = $(PLACE_ROUTE) -threads $(HANDOFF_THREADS) -exit -no_init
 CELL_LIBS       = $(KIT)/sky130_fd_sc_hd/lib
@@ -88,6 +91,10 @@ handoff: $(MACRO_VIEWS)
 		$(HANDOFF)/sdc $(HANDOFF)/doc $(HANDOFF_WORK)
 	python3 flow/spare_list.py --def $(HANDOFF_RESULTS)/6_final.def $(addprefix --lef ,$(SPARE_LIST_LEFS)) \
 		--out $(HANDOFF)/doc/$(DESIGN_NAME)_spares.csv
+	$(if $(HANDOFF_BASE_DEF),python3 flow/mask_changes.py --before $(HANDOFF_BASE_DEF) \
+		--after $(HANDOFF_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+		--frozen met5 via4 > $(HANDOFF)/doc/$(DESIGN_NAME)_masks.txt \
+		|| { cat $(HANDOFF)/doc/$(DESIGN_NAME)_masks.txt; exit 1; })
 
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/gds/$(DESIGN_NAME).gds
 	NETLIST_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb \
@@ -239,12 +246,19 @@ handoff-selftest:
 # The DEF must hold spare cells and give a list. In the first cluster of that
 # list, one copy moves input A of nand_0 onto the spare flop's clock net and
 # another drops the xor cell. Each copy must fail with its own fault.
+#
+# A third copy puts a spare flop and its mux to use as a metal-only change
+# would (flow/spare_case.py), and the list must accept it and mark exactly
+# those two cells of the cluster used, with their nets. A fourth copy then moves input A of
+# that cluster's inv_0 onto the flop's output net and leaves its own output
+# open, which must fail as a loose input of an unused cell.
 SPARE_LIST_DEF    ?= $(HANDOFF_RESULTS)/6_final.def
 SPARE_LIST_SELF   ?= $(BUILD)/spare_list_selftest
 SPARE_LIST_SCRIPT ?= flow/spare_list.py
 
 spare_moved_fault   = spare_c$${cluster}_nand_0 pin A is on net .*, not spare_c$${cluster}_lo$$
 spare_removed_fault = cluster $${cluster} has no xor \(spare_c$${cluster}_xor\)
+spare_half_fault    = $${prefix}inv_0 pin A is on net $${flop}_q, not $${prefix}lo$$
 
 spare_list_first = cluster=$$(awk -F, 'NR == 3 { print $$1 }' $(SPARE_LIST_SELF)/spares.csv); \
 	test -n "$$cluster" || { echo "FAIL spare-list-selftest: no cluster in $(SPARE_LIST_SELF)/spares.csv"; exit 1; }
@@ -275,7 +289,24 @@ spare-list-selftest: $(MACRO_VIEWS)
 		$$1 == "-" && $$2 == cell { next } { gsub(" \\( " cell " [A-Z0-9_]+ \\)", "") } 1' \
 		$(SPARE_LIST_DEF) > $(SPARE_LIST_SELF)/removed.def; \
 	$(call spare_list_check,removed,$(spare_removed_fault))
-	@echo "PASS spare-list-selftest: the moved input and the removed cell failed the spare list"
+	flop=$$(python3 flow/spare_case.py --def $(SPARE_LIST_DEF) $(addprefix --lef ,$(SPARE_LIST_LEFS)) \
+		--out $(SPARE_LIST_SELF)/used.def --stitch) || exit 1; \
+	prefix=$${flop%flop}; \
+	python3 $(SPARE_LIST_SCRIPT) --def $(SPARE_LIST_SELF)/used.def $(addprefix --lef ,$(SPARE_LIST_LEFS)) \
+		--out $(SPARE_LIST_SELF)/used.csv > $(SPARE_LIST_SELF)/used.log \
+	|| { echo "FAIL spare-list-selftest: the used case failed the spare list"; \
+	     grep -m 3 '^fault' $(SPARE_LIST_SELF)/used.log; exit 1; }; \
+	used=$$(awk -F, -v prefix=$$prefix 'index($$2, prefix) == 1 && $$8 == "used" && $$11 != "" { print $$2 }' \
+		$(SPARE_LIST_SELF)/used.csv | sort | xargs); \
+	test "$$used" = "$${prefix}flop $${prefix}mux" \
+	|| { echo "FAIL spare-list-selftest: the used case marks '$$used' used, not $${prefix}flop and $${prefix}mux"; \
+	     exit 1; }; \
+	grep -E "^[0-9]+,$${prefix}(flop|mux)," $(SPARE_LIST_SELF)/used.csv; \
+	sed -e "s/ ( $${prefix}inv_0 A )//" -e "s/^\( *- $${flop}_q .*\) + USE SIGNAL/\1 ( $${prefix}inv_0 A ) + USE SIGNAL/" \
+		$(SPARE_LIST_SELF)/used.def > $(SPARE_LIST_SELF)/half.def; \
+	$(call spare_list_check,half,$(spare_half_fault))
+	@echo "PASS spare-list-selftest: the moved input, the removed cell and the loose input of an unused cell" \
+		"failed the spare list, and the used flop and mux were accepted and marked"
 
 # ------------------------------------------------------------------------------
 # Abstract against release 1.0.1

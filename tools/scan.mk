@@ -60,11 +60,19 @@ scan-chains: $(SCAN_CHAIN_FILES)
 # test_mode. DEF escapes the slashes and brackets of that gate's name, so awk
 # matches its pin as a plain string taken from the environment. The fourth
 # adds a placed register without scan and outside the spare clusters.
+#
+# The spare cases put the unused spare flop nearest a link of the ring domain
+# to use (flow/spare_case.py), on the clock and reset of the register before
+# the link. Left off the chain, it must fail by name in the chain check and
+# the floorplan check. Stitched into the link behind its scan mux, it must
+# pass both. With that mux's select back on the tie net, the chain must
+# break at the mux.
 SCAN_SELFTEST          = $(SCAN_BUILD)/selftest
 SCAN_SELFTEST_SCRIPT   ?= flow/scan_chains.py
 SCAN_CORE_CLOCK        ?= core_clk
 SCAN_SELFTEST_GATE     ?= u_stream_out/u_unit_gate/u_cell
 SCAN_SELFTEST_REGISTER ?= u_loose_register
+SCAN_SPARE_DOMAIN      ?= ring_clk
 
 # Latch between a flop of domain $(1) and the next flop of domain $(2), in
 # the chain list, where "other" is any clock but the core clock
@@ -80,16 +88,39 @@ scan_latch_to_buffer = sed -e "s/^\( *- $$latch \)sky130_fd_sc_hd__dlxtn_1 /\1sk
 	-e "s/( $$latch D )/( $$latch A )/" -e "s/( $$latch Q )/( $$latch X )/" -e "s/ ( $$latch GATE_N )//" \
 	$(SCAN_DEF) > $(SCAN_SELFTEST)/$(1).def
 
-scan_selftest_check = python3 $(SCAN_SELFTEST_SCRIPT) --def $(SCAN_SELFTEST)/$(1).def --report $(SCAN_REPORT) \
+scan_selftest_chains = python3 $(SCAN_SELFTEST_SCRIPT) --def $(SCAN_SELFTEST)/$(1).def --report $(SCAN_REPORT) \
 	$(addprefix --lef ,$(SCAN_LEFS)) --list $(SCAN_SELFTEST)/$(1).txt --include $(SCAN_SELFTEST)/$(1).svh \
-	> $(SCAN_SELFTEST)/$(1).log \
+	> $(SCAN_SELFTEST)/$(1).log
+
+# The fault pattern is in double quotes, so that it may name a shell variable
+scan_selftest_check = $(call scan_selftest_chains,$(1)) \
 	&& { echo "FAIL scan-chains-selftest: the $(1) case passed the chain check"; exit 1; }; \
-	grep -m 1 -E '^fault  $(2)' $(SCAN_SELFTEST)/$(1).log \
+	grep -m 1 -E "^fault  $(2)" $(SCAN_SELFTEST)/$(1).log \
 	|| { echo "FAIL scan-chains-selftest: the $(1) case failed on another fault"; \
 	     grep -m 3 '^fault' $(SCAN_SELFTEST)/$(1).log; exit 1; }
 
+scan_floorplan = python3 flow/check_floorplan.py --def $(SCAN_SELFTEST)/$(1).def --config flow/config.mk \
+	--pins doc/pin_order.rst --survivors $(SURVIVOR_SRAMS) $(addprefix --lef ,$(SCAN_LEFS)) \
+	> $(SCAN_SELFTEST)/$(1)_floorplan.log
+
+scan_floorplan_refuses = $(call scan_floorplan,$(1)) \
+	&& { echo "FAIL scan-chains-selftest: the $(1) case passed the floorplan check"; exit 1; }; \
+	grep -m 1 -E "^FAIL  scan chains .*$(2)" $(SCAN_SELFTEST)/$(1)_floorplan.log \
+	|| { echo "FAIL scan-chains-selftest: the floorplan check failed the $(1) case on another fault"; \
+	     grep -m 3 '^FAIL' $(SCAN_SELFTEST)/$(1)_floorplan.log; exit 1; }
+
+scan_floorplan_passes = $(call scan_floorplan,$(1)) \
+	|| { echo "FAIL scan-chains-selftest: the $(1) case failed the floorplan check"; \
+	     grep -m 3 '^FAIL' $(SCAN_SELFTEST)/$(1)_floorplan.log; exit 1; }; \
+	grep -m 1 -E "^pass  scan chains .*$(2)" $(SCAN_SELFTEST)/$(1)_floorplan.log \
+	|| { echo "FAIL scan-chains-selftest: the floorplan check of the $(1) case lacks $(2)"; exit 1; }
+
+scan_spare_case = python3 flow/spare_case.py --def $(SCAN_DEF) $(addprefix --lef ,$(SCAN_LEFS)) \
+	--domain $(SCAN_SPARE_DOMAIN) --out $(SCAN_SELFTEST)/$(1).def $(2)
+
 scan_core_domain = \($(SCAN_CORE_CLOCK)(/gated)?\)
 scan_loose_fault = 1 non-scan registers on no chain, such as $(SCAN_SELFTEST_REGISTER) \(sky130_fd_sc_hd__dfrtp_1\)
+scan_spare_fault = 1 used spare flops on no chain: $$flop
 
 scan-chains-selftest: $(SCAN_CHAIN_FILES)
 	rm -rf $(SCAN_SELFTEST)
@@ -113,7 +144,23 @@ scan-chains-selftest: $(SCAN_CHAIN_FILES)
 		print "    - $(SCAN_SELFTEST_REGISTER) sky130_fd_sc_hd__dfrtp_1 + PLACED ( 30000 10880 ) N ;"; next } 1' \
 		$(SCAN_DEF) > $(SCAN_SELFTEST)/loose.def
 	$(call scan_selftest_check,loose,$(scan_loose_fault))
-	@echo "PASS scan-chains-selftest: the chain check refused the branch, clock, gate and loose register cases"
+	flop=$$($(call scan_spare_case,spare_loose)) || exit 1; \
+	$(call scan_selftest_check,spare_loose,$(scan_spare_fault)); \
+	$(call scan_floorplan_refuses,spare_loose,$(scan_spare_fault))
+	flop=$$($(call scan_spare_case,spare_chained,--stitch)) || exit 1; \
+	$(call scan_selftest_chains,spare_chained) \
+	|| { echo "FAIL scan-chains-selftest: the spare_chained case failed the chain check"; \
+	     grep -m 3 '^fault' $(SCAN_SELFTEST)/spare_chained.log; exit 1; }; \
+	awk -v flop=$$flop '$$3 == "flop" && $$NF == flop { found = 1 } END { exit !found }' \
+		$(SCAN_SELFTEST)/spare_chained.txt \
+	|| { echo "FAIL scan-chains-selftest: $$flop is missing from the chain list of the spare_chained case"; exit 1; }; \
+	$(call scan_floorplan_passes,spare_chained,[1-9][0-9]* used on them); \
+	cluster=$${flop%flop}; \
+	sed -e "s/ ( $${cluster}mux S )//" -e "s/^\( *- $${cluster}lo ( $${cluster}tie LO )\)/\1 ( $${cluster}mux S )/" \
+		$(SCAN_SELFTEST)/spare_chained.def > $(SCAN_SELFTEST)/spare_select.def; \
+	$(call scan_selftest_check,spare_select,chain [0-9]+: 0 scan sinks after position )
+	@echo "PASS scan-chains-selftest: the chain check refused the branch, clock, gate, loose register, unchained" \
+		"spare flop and tied scan mux cases, and passed the spare flop stitched behind its scan mux"
 
 # ------------------------------------------------------------------------------
 # Four-state run
