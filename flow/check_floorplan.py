@@ -32,9 +32,14 @@ ORIENTATIONS = {
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 REGISTER = re.compile(r"^sky130_fd_sc_hd__(s|e|se)?df")
+PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__df")
+SCAN_MUX = re.compile(r"^sky130_fd_sc_hd__mux2_\d")
+SCAN_ENABLE = "scan_en"
 SPARE_PREFIX = "spare_"
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_")
 PASS_CELL = re.compile(r"^sky130_fd_sc_hd__((clk)?(buf|inv|dlygate|dlymetal)|clkdlybuf)")
+# The kit's bufinv cells are inverters (Y = !A), despite their name.
+INVERTER = re.compile(r"^sky130_fd_sc_hd__((clk)?inv|bufinv)")
 
 
 # ------------------------------------------------------------------------------
@@ -144,6 +149,26 @@ def read_def(path):
                                                  re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
     design["special"] = special
     return design
+
+
+# True where a net carries scan_en itself, through buffers and an even number
+# of inverters. A mux2 with such a select is a scan mux, and takes A1 in the
+# shift mode.
+def on_scan_enable(net, driver, net_of_pin, ports, master):
+    inversions = 0
+    for _ in range(64):
+        if net is None:
+            return False
+        if net in ports:
+            return SCAN_ENABLE in ports[net] and inversions % 2 == 0
+        if net not in driver:
+            return False
+        source = driver[net][0]
+        if not PASS_CELL.match(master(source)):
+            return False
+        inversions += bool(INVERTER.match(master(source)))
+        net = net_of_pin.get((source, "A"))
+    return False
 
 
 def read_config(path):
@@ -395,7 +420,7 @@ def check_layers(checks, design, settings):
 
 def check_scan(checks, design, outputs):
     components = design["components"]
-    driver_of, sinks_of = {}, {}
+    driver_of, sinks_of, driver_of_net = {}, {}, {}
     for net, pins in design["nets"].items():
         for inst, pin in pins:
             if inst == "PIN":
@@ -403,6 +428,7 @@ def check_scan(checks, design, outputs):
             master = components.get(inst, {}).get("master")
             if master and pin in outputs.get(master, set()):
                 driver_of[(inst, pin)] = net
+                driver_of_net[net] = (inst, pin)
             else:
                 sinks_of.setdefault(net, []).append((inst, pin))
     net_of_pin = {}
@@ -415,6 +441,9 @@ def check_scan(checks, design, outputs):
             if inst == "PIN":
                 port_of_net.setdefault(net, []).append(pin)
 
+    def master_of(inst):
+        return components.get(inst, {}).get("master", "")
+
     def output_net(inst):
         master = components[inst]["master"]
         for pin in sorted(outputs.get(master, ())):
@@ -422,8 +451,12 @@ def check_scan(checks, design, outputs):
                 return driver_of[(inst, pin)]
         return None
 
-    # Scan data sinks of a net, through buffers and inverters
-    def next_stage(net, depth=0):
+    def scan_mux(inst):
+        return on_scan_enable(net_of_pin.get((inst, "S")), driver_of_net, net_of_pin, port_of_net, master_of)
+
+    # Scan data sinks of a net, through buffers, inverters and scan muxes. A
+    # plain flop counts only at a D pin behind a scan mux.
+    def next_stage(net, depth=0, muxed=False):
         found = []
         for port in port_of_net.get(net, []):
             if port.startswith("scan_out"):
@@ -432,12 +465,15 @@ def check_scan(checks, design, outputs):
             master = components[inst]["master"]
             if SCAN_FLOP.match(master) and pin == "SCD":
                 found.append(("flop", inst))
+            elif muxed and PLAIN_FLOP.match(master) and pin == "D":
+                found.append(("flop", inst))
             elif LOCKUP.match(master) and pin == "D":
                 found.append(("lockup", inst))
-            elif PASS_CELL.match(master) and pin == "A" and depth < 16:
+            elif depth < 16 and (PASS_CELL.match(master) and pin == "A"
+                                 or SCAN_MUX.match(master) and pin == "A1" and scan_mux(inst)):
                 following = output_net(inst)
                 if following:
-                    found += next_stage(following, depth + 1)
+                    found += next_stage(following, depth + 1, muxed or SCAN_MUX.match(master) is not None)
         return found
 
     scan_flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
@@ -475,17 +511,23 @@ def check_scan(checks, design, outputs):
     if loose:
         faults.append(f"{len(loose)} scan flops on no chain, such as {sorted(loose)[0]}")
 
-    # Spare flops stay off the chains, so that a later metal-only change can
-    # use one without touching a chain. The shift simulation does not load them.
+    # An unused spare flop stays off the chains, so that a metal-only change
+    # can take it without touching a chain. Once its Q drives a net it must
+    # sit on a chain behind its own scan mux.
     registers = {name for name, component in components.items() if REGISTER.match(component["master"])}
-    off_chain = registers - scan_flops - chained
-    spares = {name for name in off_chain if name.startswith(SPARE_PREFIX)}
-    stray = sorted(off_chain - spares)
+    spares = {name for name in registers if name.startswith(SPARE_PREFIX)}
+    used = {name for name in spares
+            if any((name, pin) in driver_of for pin in outputs.get(components[name]["master"], ()))}
+    unchained = sorted(used - chained)
+    if unchained:
+        faults.append(f"{len(unchained)} used spare flops on no chain: {', '.join(unchained)}")
+    stray = sorted(registers - scan_flops - chained - spares)
     if stray:
         faults.append(f"{len(stray)} non-scan registers on no chain, such as {stray[0]} "
                       f"({components[stray[0]]['master']})")
     checks.report("scan chains", not faults,
-                  f"lengths {lengths}, {len(scan_flops)} scan flops, {len(spares)} spare flops off the chains"
+                  f"lengths {lengths}, {len(scan_flops)} scan flops, {len(spares - used)} unused spare flops "
+                  f"off the chains, {len(used & chained)} used on them"
                   + (f"; {faults[0]}" if faults else ""))
 
 

@@ -8,11 +8,10 @@ import pathlib
 import re
 import sys
 
-from check_floorplan import LOCKUP, PASS_CELL, REGISTER, SCAN_FLOP, SPARE_PREFIX, read_def, read_lef
+from check_floorplan import (INVERTER, LOCKUP, PASS_CELL, PLAIN_FLOP, REGISTER, SCAN_FLOP, SCAN_MUX, SPARE_PREFIX,
+                             on_scan_enable, read_def, read_lef)
 
 CHAINS = 8
-# The kit's bufinv cells are inverters (Y = !A), despite their name.
-INVERTER = re.compile(r"^sky130_fd_sc_hd__((clk)?inv|bufinv)")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_")
 
 
@@ -43,9 +42,13 @@ class Netlist:
     def output_net(self, inst, pin):
         return self.net_of_pin.get((inst, pin))
 
-    # Scan sinks of a net through buffers and inverters, each with the number
-    # of inversions on the way
-    def scan_sinks(self, net, inversions=0, depth=0):
+    def scan_mux(self, inst):
+        return on_scan_enable(self.net_of_pin.get((inst, "S")), self.driver, self.net_of_pin, self.ports, self.master)
+
+    # Scan sinks of a net through buffers, inverters and scan muxes, each with
+    # the number of inversions on the way. A plain flop counts only at a D pin
+    # behind a scan mux.
+    def scan_sinks(self, net, inversions=0, depth=0, muxed=False):
         found = []
         for port in self.ports.get(net, []):
             if port.startswith("scan_out"):
@@ -54,13 +57,17 @@ class Netlist:
             master = self.master(inst)
             if SCAN_FLOP.match(master) and pin == "SCD":
                 found.append(("flop", inst, inversions))
+            elif muxed and PLAIN_FLOP.match(master) and pin == "D":
+                found.append(("flop", inst, inversions))
             elif LOCKUP.match(master) and pin == "D":
                 found.append(("lockup", inst, inversions))
-            elif PASS_CELL.match(master) and pin == "A" and depth < 16:
+            elif depth < 16 and (PASS_CELL.match(master) and pin == "A"
+                                 or SCAN_MUX.match(master) and pin == "A1" and self.scan_mux(inst)):
                 following = next((self.output_net(inst, out) for out in sorted(self.outputs.get(master, ()))
                                   if self.output_net(inst, out)), None)
                 if following:
-                    found += self.scan_sinks(following, inversions + bool(INVERTER.match(master)), depth + 1)
+                    found += self.scan_sinks(following, inversions + bool(INVERTER.match(master)), depth + 1,
+                                             muxed or SCAN_MUX.match(master) is not None)
         return found
 
     # Clock domain of a register: the port its clock comes from, through
@@ -194,11 +201,14 @@ def read_report(path):
     return summary
 
 
+# The stitch report is written at placement, so a spare flop that a
+# metal-only change later put on a chain is left out of the comparison.
 def compare_report(index, elements, summary, faults):
     if index not in summary:
         faults.append(f"chain {index}: missing from the stitch report")
         return
-    flops = [element["name"] for element in elements if element["kind"] == "flop"]
+    flops = [element["name"] for element in elements
+             if element["kind"] == "flop" and not element["name"].startswith(SPARE_PREFIX)]
     found = {
         "length": len(flops),
         "lockups": sum(element["kind"] == "lockup" for element in elements),
@@ -294,12 +304,18 @@ def main():
     if scan_flops - chained:
         faults.append(f"{len(scan_flops - chained)} scan flops on no chain, such as {sorted(scan_flops - chained)[0]}")
 
-    # Spare flops stay off the chains, so that a later metal-only change can
-    # use one without touching a chain. The shift simulation does not load them.
+    # An unused spare flop stays off the chains, so that a metal-only change
+    # can take it without touching a chain, and the shift simulation does not
+    # load it. Once its Q drives a net it must sit on a chain behind its own
+    # scan mux.
     registers = {name for name, component in netlist.components.items() if REGISTER.match(component["master"])}
-    off_chain = registers - scan_flops - chained
-    spares = {name for name in off_chain if name.startswith(SPARE_PREFIX)}
-    stray = sorted(off_chain - spares)
+    spares = {name for name in registers if name.startswith(SPARE_PREFIX)}
+    used = {name for name in spares
+            if any(netlist.output_net(name, pin) for pin in netlist.outputs.get(netlist.master(name), ()))}
+    unchained = sorted(used - chained)
+    if unchained:
+        faults.append(f"{len(unchained)} used spare flops on no chain: {', '.join(unchained)}")
+    stray = sorted(registers - scan_flops - chained - spares)
     if stray:
         faults.append(f"{len(stray)} non-scan registers on no chain, such as {stray[0]} "
                       f"({netlist.master(stray[0])})")
@@ -317,9 +333,10 @@ def main():
     if faults:
         print(f"FAIL: {len(faults)} faults in the scan chains of {args.def_file}")
         return 1
-    print(f"PASS: {len(chained)} scan flops in {CHAINS} chains, {len(gates)} clock gates open in the shift mode, "
-          f"{across} links between gates of one domain, {probes} probes written, "
-          f"{len(spares)} spare flops off the chains")
+    print(f"PASS: {len(chained & scan_flops)} scan flops in {CHAINS} chains, "
+          f"{len(gates)} clock gates open in the shift mode, {across} links between gates of one domain, "
+          f"{probes} probes written, {len(spares - used)} unused spare flops off the chains, "
+          f"{len(used & chained)} used on them")
     return 0
 
 

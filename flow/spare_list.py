@@ -29,7 +29,8 @@ ROLES = {
 }
 SPARE_NAME = re.compile(r"^spare_c(\d+)_(\w+)$")
 ROOT_GATE = "u_clock_control/u_root_gate/u_cell"
-COLUMNS = ["cluster", "instance", "cell", "x_um", "y_um", "orientation", "status", "tie_net", "clock_net"]
+COLUMNS = ["cluster", "instance", "cell", "x_um", "y_um", "orientation", "status", "use", "tie_net", "clock_net",
+           "nets"]
 
 
 # ------------------------------------------------------------------------------
@@ -74,6 +75,14 @@ class Connections:
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+# A spare cell is used once an output drives a net. The tie cell's LO always
+# drives the tie net, so only its HI counts.
+def outputs_in_use(name, role, connections):
+    outputs = connections.outputs.get(connections.master(name), set())
+    return [(pin, net) for pin, net in connections.pins_of_inst.get(name, [])
+            if pin in outputs and not (role == "tie" and pin == "LO")]
+
+
 def check_cell(name, cluster, role, connections, sizes, faults):
     component = connections.components[name]
     cell, inputs = ROLES[role]
@@ -84,6 +93,25 @@ def check_cell(name, cluster, role, connections, sizes, faults):
         faults.append(f"{name}: no LEF size for {component['master']}")
     if component["status"] != "FIXED":
         faults.append(f"{name} is {component['status']}, not FIXED")
+    if role == "tie" and connections.net_of_pin.get((name, "LO")) != tie_net:
+        faults.append(f"{name} pin LO drives {connections.net_of_pin.get((name, 'LO'), 'no net')}, not {tie_net}")
+
+    driven = outputs_in_use(name, role, connections)
+    clock_net = connections.net_of_pin.get((name, "CLK"), "") if role == "flop" else ""
+    if role == "flop" and not clock_net:
+        faults.append(f"{name} pin CLK is on no net")
+
+    # A used cell may take any net, and some inputs may stay on the tie net
+    # (an a21oi_1 used as a nand2 with B1 low), so its nets are listed. An
+    # input left open is refused all the same.
+    if driven:
+        for pin in inputs:
+            if connections.net_of_pin.get((name, pin)) is None:
+                faults.append(f"{name} is used and its pin {pin} is on no net")
+        order = list(inputs) + ["CLK"]
+        pins = sorted(connections.pins_of_inst.get(name, []),
+                      key=lambda item: (order.index(item[0]) if item[0] in order else len(order), item[0]))
+        return "used", tie_net, clock_net, " ".join(f"{pin}={net}" for pin, net in pins)
 
     for pin in inputs:
         net = connections.net_of_pin.get((name, pin))
@@ -91,22 +119,9 @@ def check_cell(name, cluster, role, connections, sizes, faults):
             faults.append(f"{name} pin {pin} is on no net, not {tie_net}")
         elif net != tie_net:
             faults.append(f"{name} pin {pin} is on net {net}, not {tie_net}")
-    if role == "tie" and connections.net_of_pin.get((name, "LO")) != tie_net:
-        faults.append(f"{name} pin LO drives {connections.net_of_pin.get((name, 'LO'), 'no net')}, not {tie_net}")
-    outputs = connections.outputs.get(component["master"], set())
-    for pin, net in connections.pins_of_inst.get(name, []):
-        if pin in outputs and not (role == "tie" and pin == "LO"):
-            faults.append(f"{name} output {pin} drives net {net}")
-
-    clock_net = ""
-    if role == "flop":
-        clock_net = connections.net_of_pin.get((name, "CLK"), "")
-        if not clock_net:
-            faults.append(f"{name} pin CLK is on no net")
-        elif not connections.reaches_root(name, "CLK"):
-            faults.append(f"{name} pin CLK is on net {clock_net}, which is not clocked from GCLK of {ROOT_GATE}")
-
-    return tie_net, clock_net
+    if clock_net and not connections.reaches_root(name, "CLK"):
+        faults.append(f"{name} pin CLK is on net {clock_net}, which is not clocked from GCLK of {ROOT_GATE}")
+    return "unused", tie_net, clock_net, ""
 
 
 # The tie net holds the cluster's own inputs and nothing else
@@ -119,6 +134,10 @@ def check_tie_net(cluster, members, connections, faults):
     strangers = [f"{inst}/{pin}" for inst, pin in pins if inst not in members]
     if strangers:
         faults.append(f"net {tie_net} reaches {len(strangers)} pins outside cluster {cluster}, such as {strangers[0]}")
+    drivers = [f"{inst}/{pin}" for inst, pin in pins if pin in connections.outputs.get(connections.master(inst), ())
+               and (inst, pin) != (f"spare_c{cluster}_tie", "LO")]
+    if drivers:
+        faults.append(f"net {tie_net} is also driven by {', '.join(drivers)}")
 
 
 # ------------------------------------------------------------------------------
@@ -152,19 +171,21 @@ def main():
 
     rows = []
     area = 0.0
+    used = 0
     for cluster in sorted(clusters, key=int):
         members = clusters[cluster]
         for role in ROLES:
             if role not in members:
                 faults.append(f"cluster {cluster} has no {role} (spare_c{cluster}_{role})")
         for role, name in sorted(members.items(), key=lambda item: list(ROLES).index(item[0])):
-            tie_net, clock_net = check_cell(name, cluster, role, connections, sizes, faults)
+            use, tie_net, clock_net, nets = check_cell(name, cluster, role, connections, sizes, faults)
             component = design["components"][name]
             if component["x"] is None:
                 continue
             rows.append([cluster, name, component["master"], f"{component['x'] / dbu:.3f}",
                          f"{component['y'] / dbu:.3f}", component["orient"], component["status"],
-                         tie_net, clock_net])
+                         use, tie_net, clock_net, nets])
+            used += use == "used"
             width, height = sizes.get(component["master"], (0.0, 0.0))
             area += width * height
         check_tie_net(cluster, set(members.values()), connections, faults)
@@ -181,7 +202,8 @@ def main():
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(COLUMNS)
         writer.writerows(rows)
-    print(f"PASS: {len(clusters)} spare clusters, {len(rows)} cells, {area:.2f} um2, listed in {args.out}")
+    print(f"PASS: {len(clusters)} spare clusters, {len(rows)} cells ({used} used), {area:.2f} um2, "
+          f"listed in {args.out}")
     return 0
 
 

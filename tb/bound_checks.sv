@@ -124,6 +124,7 @@ endmodule
 module bound_gate_summary (
   input logic core_clk,
   input logic core_rst_n,
+  input logic core_idle,
   input logic verdict_started
 );
 
@@ -131,8 +132,11 @@ module bound_gate_summary (
 
   localparam real TRACEBACK_CLOSED_MIN = 78.4;
 
-  string test;
-  real   closed_share;
+  string  test;
+  real    closed_share;
+  bit     share_due;
+  bit     share_failed;
+  longint judged_edges = -1;
 
   always @(core_clk) begin
     if (core_clk === 1'b1)
@@ -163,20 +167,48 @@ module bound_gate_summary (
              traceback_gates, gate_cells);
   end
 
-  // The share is judged only once the bench has reached its verdict. A run
-  // that another probe ends early (a power window) has no BENCH PASS to
-  // protect.
-  final begin
+  // Share judgement
+  function automatic void judge_share();
+    judged_edges = traceback_edges;
     closed_share = traceback_edges == 0 ? 0.0
                  : 100.0 * real'(traceback_edges - traceback_open) / real'(traceback_edges);
-
-    if (test == "workload" && verdict_started && gate_cells > 0 && !gates_forced) begin
-      if (traceback_gates != 1 || traceback_edges == 0)
-        $error("BOUND CHECK FAIL traceback share: no gated core edge counted at the traceback unit gate");
-      else if (closed_share < TRACEBACK_CLOSED_MIN)
-        $error("BOUND CHECK FAIL traceback share: closed at %0.2f%% of %0d gated core edges, below %0.1f%%",
-               closed_share, traceback_edges, TRACEBACK_CLOSED_MIN);
+    if (share_failed || gate_cells == 0 || gates_forced)
+      return;
+    if (traceback_gates != 1 || traceback_edges == 0) begin
+      share_failed = 1'b1;
+      $error("BOUND CHECK FAIL traceback share: no gated core edge counted at the traceback unit gate");
+    end else if (closed_share < TRACEBACK_CLOSED_MIN) begin
+      share_failed = 1'b1;
+      $error("BOUND CHECK FAIL traceback share: closed at %0.2f%% of %0d gated core edges, below %0.1f%%",
+             closed_share, traceback_edges, TRACEBACK_CLOSED_MIN);
     end
+  endfunction
+
+  // The bench prints its verdict and calls $finish in one time step. Once
+  // $finish has run, a Verilator build ignores $error and $fatal, so a
+  // failure found at the verdict or in a final block leaves exit code 0.
+  // The share is therefore judged where the bench's idle window ends, with
+  // the core stopped and every burst done, and again at the next falling
+  // core_clk edge whenever a later gated edge moves the count. A run that
+  // another probe ends before that window (a power window) is not judged.
+  always @(negedge core_idle)
+    if (test == "workload" && !share_due) begin
+      share_due = 1'b1;
+      judge_share();
+    end
+
+  always @(negedge core_clk)
+    if (share_due && traceback_edges != judged_edges)
+      judge_share();
+
+  // A workload run that reached its verdict without a judgement, or with
+  // edges after the last one, is judged here. Only the four-state simulator
+  // then exits with an error.
+  final begin
+    if (test == "workload" && verdict_started && (!share_due || traceback_edges != judged_edges))
+      judge_share();
+    closed_share = traceback_edges == 0 ? 0.0
+                 : 100.0 * real'(traceback_edges - traceback_open) / real'(traceback_edges);
 
     // Asked for by plusarg, because the bench's last line must stay its verdict
     if ($test$plusargs("bound_summary")) begin
@@ -319,6 +351,7 @@ endmodule
 bind struvite_demod_tb bound_gate_summary u_bound_gates (
   .core_clk        (core_clk),
   .core_rst_n      (core_rst_n),
+  .core_idle       (core_idle),
   .verdict_started (verdict_started)
 );
 
