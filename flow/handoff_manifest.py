@@ -37,6 +37,7 @@ VIEWS = [
     (r"doc/.*_spares\.csv$", "spare cells: cluster, place, status, tie and clock nets"),
     (r"doc/c1\.rst$", "clock-stop simulation record"),
     (r"doc/clock_stop\.txt$", "clock-stop simulation summary lines"),
+    (r"doc/.*_masks\.txt$", "masks changed from the base release, by routed layer"),
 ]
 CORNER = re.compile(r"(ss_100C_1v60|ff_n40C_1v95|tt_025C_1v80)")
 
