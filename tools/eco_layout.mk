@@ -110,3 +110,14 @@ eco-clock-stop:
 eco-gate-check:
 	$(ECO_MAKE) gate-check GATE_CHECK_JSON=$(ECO_JSON) GATE_CHECK_LIST=$(ECO_COPY)/tb/struvite_demod_tb.f \
 		GATE_CHECK_SOURCE=$(ECO_COPY)/tb/gate_enable_checks.sv GATE_CHECK_BUILD=build/$(ECO_FLOW_NAME)/gate_check
+
+# ------------------------------------------------------------------------------
+# Hand-off of release 2.1.1
+# ------------------------------------------------------------------------------
+# The views of the changed database, with the clock-stop results of the
+# copy's RTL and the masks that differ from release 2.1's routed DEF.
+.PHONY: eco-handoff
+eco-handoff:
+	$(ECO_MAKE) handoff RELEASE=2.1.1 SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
+		CLOCK_STOP_BUILD=build/$(ECO_FLOW_NAME)/clockstop \
+		HANDOFF_BASE_DEF=$(ECO_START)/6_final.def
