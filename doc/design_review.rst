@@ -284,5 +284,65 @@ the +2.98 ns of recovery set against sign-off's +0.638 ns was the flow's
 figure for run g1 (+0.449 ns for g2), and the +0.143 ns of removal belongs
 to the dsp reset, so the core reset's own removal is given apart.
 
+8. Review of the release 2.1.1 plan
+===================================
+
+The plan for release 2.1.1 (the status data held through a core reset, and
+the status fields last_modulation and revision, made in the metal layers
+alone from release 2.1's spare cells) was reviewed before work began, with
+the requirements, the register ring RTL, the Interface Specification's ring
+and reset sections, the spare cell list and records, the constraints, the
+scan checks, the kit's Liberty at ss and the sign-off command's help. Five
+faults were found, one of them in every release so far, and the plan was
+changed before it was issued.
+
+===  ============================================  ========  ============================================  ==============================
+No.  Failing case                                  Severity  Fix                                           Covered by
+===  ============================================  ========  ============================================  ==============================
+1    The plan let a spare gate of drive 1 or 2     high      The change is planned from release 2.1's      the plan of record e0 (worst
+     reach a few hundred um and repeat a longer              routed database before any edit, with the     net 0.375 ns at 126 um from
+     wire from a cluster on its way. At ss with              driver, length and ss transition of every     the existing a22o_1), and
+     the 0.5 ns limit an a21oi_1 reaches about 70            net that it adds or lengthens. The two        sign-off's electrical check on
+     um and a mux2_1 about 210 um, clusters stand            wires of 242 um between the clusters are      the changed database (record
+     244 um apart, and an a21oi_1 that drives                driven by an inv_2 pair and a buf_2, and      e1)
+     ring[50] at 121 um gives 0.74 ns.                       each gate drives its register's D pin
+                                                             through an inv_2 in its own cluster.
+2    The plan added a directed run and an          medium    The cases join the core_reset, ring_config    sign-off's design and bench
+     assertion on the ring's snapshot to the                 and ring_reset runs. Bit 50 is checked at     checks on the patched copy,
+     design's bench, which already holds the                 the ring port against the configuration       and its third extra bench
+     twelve runs that sign-off allows, and                   each burst ran with, and an extra bench       (record e1)
+     sign-off refuses a bench that names the                 checks at every status load that the ring's
+     design's inside. The assertion also fired in            snapshot modulation equals the core's
+     a legal case: a ring reset just after the               configuration copy.
+     ring accepts a snapshot request serves the
+     request again with the reset configuration.
+3    Every release so far: a core reset after the  medium    The three held status copies have no reset    make eco-window-case: the
+     ring's first synchronizer stage took the                in release 2.1.1 (their 27 reset pins tied    core_reset run's window case
+     status request and before the ring loads                inactive in metal), and the Interface         fails on release 2.1's RTL
+     the status (about 200 ns) counts the burst              Specification, sections 6 and 9, states the   and passes on release 2.1.1's
+     with its last_* fields read as 0 or as a mix            outcome. The drop count has the same fault    (records e0 and e1); the drop
+     of old and cleared bits. An rx reset does               under an rx reset, and stays open for the     count case fails on both
+     the same to the drop count.                             next base-layer release, because the count    (make eco-drop-case)
+                                                             must keep its reset.
+4    The plan left the new register, a plain       medium    A spare mux2_1 ahead of the register takes    the scan checks and the scan
+     spare flop, off every scan chain, and the               scan_en as its select and the previous        shift simulation of the
+     scan checks exempt every spare flop, so they            register of the ring domain's chain on its    changed netlist (record e1);
+     would not report it. Full scan is required,             other input, and the register's output        make scan-chains-selftest
+     and a capture with ring_capture high would              feeds the next register's scan input. The     fails on a used spare flop
+     load an unscanned value into ring[50].                  scan checks require every used spare flop     left off its chain
+                                                             on a chain.
+5    The spare gates and their tie nets are        low       The change clears dont_touch on the cells     the change itself (record e1)
+     dont_touch, and the database refuses to                 and nets that it edits and sets it again      and make spare-list-selftest,
+     connect or disconnect their pins, so the                after. The spare list marks used cells and    which accepts a used cell and
+     change would stop at its first edit. The                still refuses an unused one with a loose      refuses a loose unused one
+     spare list also refused any spare input that            input.
+     is not tied.
+===  ============================================  ========  ============================================  ==============================
+
+The review found no fault in the order of a burst's status before the next
+snapshot, in a ring reset during either handshake, in the ring tree's gain
+of one sink, in hold at ff, or in the frozen table and goals of the sign-off
+configuration.
+
 Work that changes the architecture is reviewed in the same way before it
 lands.

@@ -6,7 +6,7 @@ Struvite-DEMOD Integration Notes
 ==================
 
 Struvite-DEMOD is delivered to chip integration as one hard block,
-struvite_demod, at release 2.1. The chip has one instance, placed in the
+struvite_demod, at release 2.1.1. The chip has one instance, placed in the
 baseband subsystem on sky130hd. The block is built with four branch-metric
 lanes (LANES 4), and its core clock runs at 100 MHz. Its ports and their behaviour are given in the
 Struvite-DEMOD Interface Specification, and its design in the Struvite-DEMOD
@@ -14,9 +14,12 @@ Specification.
 
 The main figures of the block are listed in the following table. They were
 measured by sign-off run f19 for release 2.1, which built the layout from
-the RTL on a clean clone of the release commit and signed it off. Every
-figure of this document is that of f19, or of the hand-off built from the
-same layout, unless another run is named.
+the RTL on a clean clone of the release commit and signed it off. Release
+2.1.1 changes only wires and vias from li1 to met4 (section 1.7), and run f21
+rebuilt release 2.1, made the change and signed off both releases with the
+same figures except where section 1.7 names them. Every figure of this
+document is that of f19, or of the hand-off built from the same layout,
+unless another run is named.
 
 ==============================  ================================================
 Figure                          Value
@@ -193,6 +196,38 @@ base layers. For the chip the changes are these:
 * The routed cell area is 4,555 um2 larger than release 2.0's (46.9% of the
   core), and the workload power and IR drop change with it (sections 5.2 and
   5.3).
+
+1.7 Changes in release 2.1.1
+----------------------------
+
+Release 2.1.1 is a metal-only change of release 2.1, made from 12 of its
+spare cells in clusters 11 and 19. No cell is added, removed, moved or
+resized, met5 and via4 are unchanged, and the outline, pins and straps equal
+those of release 1.0.1 (make abstract-compare on the hand-off of run f21).
+For the chip and its software the changes are these:
+
+* The status crossing to the ring is held through a core reset. A core reset
+  in the status window no longer makes the ring count a burst whose
+  last_phase, last_symbols and last_frequency read 0 or a mix of old and
+  cleared bits (Interface Specification, sections 6 and 9).
+* Ring bit 50 (last_modulation) gives the modulation of the last burst from
+  the configuration snapshot that it ran with, and bits 63:60 (revision) read
+  1. Both read 0 in release 2.1 and earlier, so software tells the releases
+  apart by the revision field and reads a burst's symbol fields by bit 50
+  when the modulation changes between bursts (Interface Specification,
+  section 5.3).
+* The dropped-burst count keeps its window fault under an rx reset in every
+  release (Interface Specification, section 9).
+* The ring tree gains one sink (134), with 1.26 ns of insertion and 0.10 ns
+  of skew at ss, and the ring domain's scan chain (chain 7) gains one
+  register (1,042 to 1,043). The core reset tree
+  loses the 27 reset pins of the held status copies, whose pins are tied
+  inactive. Timing, power and IR drop are those of release 2.1 within the
+  last digit given (run f21).
+* Every mask from li1 to met4 with its vias changes (li1, mcon, met1, via,
+  met2, via2, met3, via3, met4), on 30 nets. The hand-off lists them in
+  doc/struvite_demod_masks.txt. The GDS, netlists, SPEF and Liberty models
+  of release 2.1 must be replaced together.
 
 2. Clocks
 =========
@@ -735,11 +770,12 @@ tie             conb_1          1      ties the cluster's inputs (net
 
 The hand-off file doc/struvite_demod_spares.csv lists every spare cell with
 its cluster, instance name (spare_cNN_ROLE), cell, lower-left corner in um,
-orientation, placement status, tie net and, for the flop, its clock net. It
-is generated from the routed DEF by flow/spare_list.py, which fails where a
-cluster lacks a cell, an input is not on its tie net, an output drives a net
-or a cell is not fixed. The list of release 2.1 is also kept in the
-repository as doc/spare_cells.csv (run f19).
+orientation, placement status, tie net, whether a change uses it, the nets
+on its pins and, for the flop, its clock net. It is generated from the
+routed DEF by flow/spare_list.py, which fails where a cluster lacks a cell,
+an unused cell has an input off its tie net or an output on a net, or a cell
+is not fixed. The list of release 2.1.1, with its 12 used cells, is also
+kept in the repository as doc/spare_cells.csv (run f21).
 
 A change that uses the spares must keep the following rules.
 
@@ -751,14 +787,19 @@ A change that uses the spares must keep the following rules.
 * The spare flop is clocked from a leaf of the root gate's core tree, at
   the latency of the other core registers, and its clock net is listed. Its
   reset and data pins are tied low, so a change that uses it must join
-  RESET_B to the core reset and D to its signal. It is no scan cell and
-  stays off the chains.
+  RESET_B to a reset and D to its signal. A change may move its CLK pin to a
+  leaf net of another domain, as release 2.1.1 does with ring_clk.
+* An unused spare flop is no scan cell and stays off the chains. A used one
+  must be put on a chain through a spare mux2_1 with scan_en on its select
+  and the previous register of its domain's chain on the other input, and
+  the scan checks fail on a used spare flop left off its chain.
 * Spare gates may feed registers of any domain. A new crossing between
   domains needs a two-stage synchronizer, which takes the flops of two
-  clusters, since a cluster has one and both are on the core clock.
+  clusters.
 * The change is signed off like a release, with sign-off's frozen
-  comparison of the base layers against release 2.1 (its except list names
-  the spare cells that the change uses).
+  comparison of the base layers, pins, pin order, outline and ports, and of
+  met5 and via4, against release 2.1's routed database, and with goals of
+  no cell added, removed, moved or resized.
 
 9. Left to the chip
 ===================

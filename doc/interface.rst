@@ -256,13 +256,32 @@ Bits     Name                    Reset  Meaning
 33:24    last_symbols            0      symbol count N of the last burst
 49:34    last_frequency          0      frequency word of the last burst, signed,
                                         2 pi / 65536 rad per symbol
-63:50    zero                    0      always 0
+50       last_modulation         0      modulation of the last burst, from the
+                                        configuration snapshot that it was
+                                        demodulated with (release 2.1.1)
+59:51    zero                    0      always 0
+63:60    revision                1      1 in release 2.1.1
 =======  ======================  =====  ==========================================
+
+Bits 63:50 read 0 in release 2.1 and every earlier release, so software can
+tell release 2.1.1 by a nonzero revision field.
 
 A burst's status is sent to the ring after its last word has been written into
 the output FIFO, before the half is released. A capture at the same edge as
 the arrival of a status or a dropped-burst count loads the values from before
 that edge, and the new values appear at the next capture.
+
+last_modulation is loaded at the ring_clk edge that loads last_phase,
+last_symbols and last_frequency, from the ring's copy of the burst's
+configuration snapshot. The read-back in bits 6:0 gives the configuration
+registers at the capture, which an update near a burst's last sample can
+leave different from the configuration that the burst ran with (section 5.2).
+A host that changes the modulation between bursts reads the symbol fields of
+a burst's words (section 4.1) by last_modulation. The ring's snapshot copy
+holds burst k's configuration until burst k+1's snapshot is accepted, which is
+after burst k's status has reached the ring. A ring reset during a snapshot
+handshake can serve the request again with the reset configuration (section
+6), and the burst then runs with it and reports it.
 
 6. Resets
 =========
@@ -293,7 +312,14 @@ rx reset
 core reset
    The burst in progress is abandoned. Its words still in the output FIFO and
    its remaining decisions are never sent, and no status is reported for it
-   unless its status had already reached the ring. dsp_valid falls at the
+   unless its status had already reached the ring. In release 2.1.1 the core's
+   held copy of the status has no reset, so a status whose request the ring's
+   synchronizer had taken before the reset is accepted with the burst's own
+   figures. In release 2.1 and earlier a core reset that falls after the
+   ring's first synchronizer stage has taken the request and before the ring
+   loads the status (up to about two ring_clk periods) can count the burst in
+   completed_bursts with last_phase, last_symbols and last_frequency read as
+   0 or as a mix of old and cleared bits (section 9). dsp_valid falls at the
    latest at the third rising dsp_clk edge after core_rst_n falls, and stays
    low until both sides of the output FIFO are clear. Words transferred before
    then belong to the abandoned burst or to earlier ones. A burst taken so
@@ -705,3 +731,30 @@ last ACS to the last FIFO write             243           243
 last FIFO write to its appearance           about 16      about 16
 R to the last word                          about 9,213   about 5,117
 ==========================================  ============  ============
+
+9. Errata
+=========
+
+The faults known in the released blocks are listed in the following table,
+each with the bench case that shows it.
+
+====  ==========================================  =============  ==================================
+No.   Fault                                       Releases       Case
+====  ==========================================  =============  ==================================
+1     A core reset after the ring's first         1.0 to 2.1,    the core_reset run's window case
+      synchronizer stage has taken the status     mended in      (make eco-window-case), which
+      request and before the ring loads the       2.1.1          fails on release 2.1's RTL and
+      status counts the burst with its last_*                    passes on release 2.1.1's
+      fields read as 0 or as a mix of old and
+      cleared bits.
+2     An rx reset after the ring's first          every          the drop_window run
+      synchronizer stage has taken the drop       release        (make eco-drop-case), which
+      request and before the ring loads the                      fails on both RTLs
+      count sets dropped_bursts to 0 or to a
+      mix of old and cleared bits.
+====  ==========================================  =============  ==================================
+
+Fault 2 is left for the next release that changes the base layers. The
+count itself is the rx domain's register, which section 6 returns to 0 at an
+rx reset, so it cannot lose its reset as the core's held status copy did.
+

@@ -180,7 +180,9 @@ core reset
    taken after the reset, the older by burst number first. The core-side FIFO logic clears
    itself and requests a clear of the DSP side, as described for the output
    FIFO below. Pending snapshot and status handshakes return to idle through
-   their four phases.
+   their four phases. In release 2.1.1 the core's held copy of the status has
+   no reset, so a status request that the ring has already taken is served
+   with the burst's own figures (section 12).
 
 dsp reset
    The DSP-side FIFO logic clears itself and requests a clear of the core side.
@@ -1446,11 +1448,11 @@ both stages of every synchronizer hold their reset value while      sync_bit    
 their domain's reset is asserted                                    (bound         extra
                                                                     checker)       benches,
                                                                                    RTL only
-an operand run of the estimator's multiplier starts with an issue   pilot_         in place,
+an operand run of the estimator's multiplier starts with an issue   pilot\_        in place,
 count above zero, except at the first product of a table            estimator      extra
                                                                     (bound         benches,
                                                                     checker)       RTL only
-in the states that read multiply_idle, operand_valid never decides  pilot_         proved by
+in the states that read multiply_idle, operand_valid never decides  pilot\_        proved by
 it                                                                  estimator      k-induction
                                                                     (formal)       (make
                                                                                    estimator-
@@ -1526,6 +1528,7 @@ NAME.bursts.hex            per burst   40: 39:29 sample count, 28:22 configurati
                                        vectored, 4:0 normalization shifts n
 NAME.dsp.hex               per word    34: bit 33 dsp_first, 32 dsp_last, 31:0 dsp_data
 NAME.status.hex            per burst   28: bit 27 phase, 26:17 N, 16 zero, 15:0 frequency word
+                                       (release 2.1.1: 32, with 31:28 revision and 16 modulation)
 reliability.disturbed.hex  per burst   10: index of the disturbed symbol
 =========================  ==========  =======================================================
 
@@ -1568,3 +1571,36 @@ nopair        pi/4-QPSK 34 in the reset configuration, and      no lag-32 pilot 
               16APSK 33 with 67 samples, phase_mode 1 and       is not used, and the reset configuration
               freq_enable 0
 ============  ================================================  ===============================================
+
+12. Release 2.1.1
+=================
+
+Release 2.1.1 is a change of release 2.1 in the metal layers alone, made
+from the spare cells of section 8.1 by a script on release 2.1's routed
+database. The RTL, model and bench changes are kept as patches that the build
+applies to a copy, so the committed sources stay those of release 2.1 and
+every other statement of this document applies to both releases. The
+change has two parts.
+
+* The core's held copies of the status (phase, symbol count and frequency
+  word) lose their reset, so a core reset that falls after the ring's first
+  synchronizer stage has taken the status request and before the ring loads
+  the status no longer clears them. In release 2.1 and earlier such a reset
+  lets the ring count the burst with its status fields read as 0 or as a mix
+  of old and cleared bits, about two ring_clk periods wide (Interface
+  Specification, section 9).
+* The ring reports the modulation of the last burst (last_modulation, bit
+  50) from its copy of that burst's configuration snapshot, and the revision
+  field in bits 63:60 reads 1 (Interface Specification, section 5.3). The
+  new register sits in a ring_clk spare flop with the ring reset, on the
+  ring domain's scan chain.
+
+The dropped-burst count has the same window under an rx reset. It stays as
+it is in release 2.1.1, because the count is the rx domain's own register
+and must return to 0 at an rx reset, and it is left for the next release
+that changes the base layers. The patched bench adds the window case to the
+core_reset run, modulation changes on both sides of the snapshot to the
+ring_config run and a ring reset in the snapshot handshake to the ring_reset
+run, and an extra bench compares the ring's snapshot modulation with the
+core's configuration copy at every status load.
+
