@@ -52,6 +52,8 @@ ar2    4      global route        +0.116    0.000     +0.146    not kept  not ro
 ar3    4      global route        +0.111    0.000     +0.149    2         not routed  46.9%  2,118,482
 ar4    4      GDS                 not kept  not kept  not kept  12        0           47.1%  2,126,116
 f19    4      GDS, sign-off       +0.1117   0.000     +0.1367   2         0           46.9%  2,118,542
+f21    4      GDS, sign-off       +0.1117   0.000     +0.1367   2         0           46.9%  2,118,542
+e1     4      GDS, metal ECO      +0.1117   0.000     +0.1367   n/a       0           46.9%  2,118,542
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -260,4 +262,19 @@ e0     ``make eco-plan`` on release 2.1's routed     12 spare cells in clusters 
        database, ``make eco-window-case`` and        changed, worst 0.375 ns at ss (126 um from an
        ``make eco-drop-case``                        a22o_1); the window case fails on release 2.1's
                                                      RTL, the drop case on both (record e0)
+f21    ``make signoff SIGNOFF_FLAGS=--release``,     SIGNOFF PASS for struvite_demod (30 checks)
+       ``NUM_CORES=8``, clean clone of eb32648       and struvite_demod_eco1 (frozen and goals
+                                                     with no cell added, removed, moved or
+                                                     resized); every own script passes on both
+                                                     builds; 71 min (record e1)
+e1     ``make eco`` in run f21: the metal-only       12 spare cells, 30 nets rerouted, 0 router
+       change of release 2.1 into release 2.1.1      violations, masks li1 to met4 and their vias
+                                                     change, met5 and via4 do not (record e1)
+h21    ``make eco-handoff``, ``make handoff`` and    both hand-offs built with their abstract
+       ``make liberty-check`` for release 2.1.1 on   compare and trial join; release 2.1.1's
+       run f21's build, commit df37214               models meet the port budgets at ss and ff
+                                                     (record e1)
+m16    ``.ci/run`` on a clean clone, df37214         make test passes in 14 min, with the copy's
+                                                     lock and design checks and the window case
+                                                     (record e1)
 =====  ============================================  ==================================================
