@@ -24,6 +24,7 @@ include tools/handoff.mk
 include tools/power.mk
 include tools/period.mk
 include tools/eco_layout.mk
+include tools/force_case.mk
 
 .PHONY: help
 help:
@@ -42,6 +43,7 @@ help:
 	@echo "make scan-chains-selftest  scan chain check on broken copies of the placed DEF"
 	@echo "make reset-tree-check  the reset nets of the signed-off database against the core tree's limits"
 	@echo "make area-ledger   cell area by class of the routed DEF"
+	@echo "make area-causes   repair cell area by reason, unit and net (AREA_STAGE=6_final)"
 	@echo "make cts, grt, route, finish, gds   later layout stages"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of the signed-off block"
 	@echo "make liberty-check the slow and fast timing models read back against the port budgets"
@@ -259,6 +261,19 @@ area-ledger: $(RESULTS)/6_final.def
 	python3 flow/area_ledger.py --column $(RUN_NAME)=$< $(foreach c,$(AREA_COLUMNS),--column $(c)) \
 		--reference $(AREA_REFERENCE) \
 		$(foreach f,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS)),--lef $(f))
+
+# The repair's cells of one stage's database split by the reason that put
+# them in, by unit and by net, against the netlist from synthesis
+AREA_STAGE ?= 6_final
+
+.PHONY: area-causes
+area-causes:
+	@test -f $(RESULTS)/$(AREA_STAGE).odb || { echo "area-causes: $(RESULTS)/$(AREA_STAGE).odb is missing"; exit 1; }
+	SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v ODB_FILE=$(RESULTS)/$(AREA_STAGE).odb \
+		REPORT_FILE=$(REPORTS)/$(AREA_STAGE)_area_causes.txt \
+		$(PLACE_ROUTE) -exit -no_init -threads 1 flow/area_causes.tcl > $(LOGS)/$(AREA_STAGE)_area_causes.log 2>&1 \
+		|| { tail -5 $(LOGS)/$(AREA_STAGE)_area_causes.log; exit 1; }
+	cat $(REPORTS)/$(AREA_STAGE)_area_causes.txt
 
 # The sign-off feed points against the met5 strap ends of the routed DEF. The
 # DEF is no prerequisite, so that the check never starts a layout run.

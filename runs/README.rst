@@ -54,6 +54,7 @@ ar4    4      GDS                 not kept  not kept  not kept  12        0     
 f19    4      GDS, sign-off       +0.1117   0.000     +0.1367   2         0           46.9%  2,118,542
 f21    4      GDS, sign-off       +0.1117   0.000     +0.1367   2         0           46.9%  2,118,542
 e1     4      GDS, metal ECO      +0.1117   0.000     +0.1367   n/a       0           46.9%  2,118,542
+a0     4      GDS, rebuild        not kept  not kept  not kept  2         not kept    46.9%  2,118,542
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -277,4 +278,7 @@ h21    ``make eco-handoff``, ``make handoff`` and    both hand-offs built with t
 m16    ``.ci/run`` on a clean clone, df37214         make test passes in 14 min, with the copy's
                                                      lock and design checks and the window case
                                                      (record e1)
+a0     ``make gds`` at 4 threads on commit 9f96664,  routed area 2,118,542 um2 as in f21; area by
+       then ``make area-causes`` at each stage;      reason, unit and net; the four-state failure
+       ``make force-case``                           comes from the forced pin (record a0)
 =====  ============================================  ==================================================
