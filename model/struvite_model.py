@@ -11,6 +11,9 @@ MIN_SAMPLES = 64
 MASK12 = 0xFFF
 DEFAULT_BM_SHIFT = 2
 
+# Ring status bits 63:60 (Interface Specification, section 5.3)
+STATUS_REVISION = 2
+
 
 # ----------------------------------------------------------------------------
 # Configuration field (ring bits 6:0)
@@ -88,6 +91,7 @@ def run_burst(samples, config=RESET_CONFIG):
         "phase": front["phase"],
         "n_symbols": n_symbols,
         "freq_word": front["freq_word"] & 0xFFFF,
+        "modulation": fields["modulation"],
     }
     return {
         "count": count,
@@ -97,6 +101,12 @@ def run_burst(samples, config=RESET_CONFIG):
         "words": words,
         "status": status,
     }
+
+
+def status_line(status):
+    """Status line of the cases: 31:28 revision, 27 phase, 26:17 N, 16 modulation, 15:0 frequency."""
+    return ((STATUS_REVISION << 28) | (status["phase"] << 27) | (status["n_symbols"] << 17)
+            | (status["modulation"] << 16) | status["freq_word"])
 
 
 # ----------------------------------------------------------------------------

@@ -161,14 +161,30 @@ def test_bursts_without_pair():
         assert result["equalizer"]["symbols"] == made["values"]
 
 
+def test_status_line():
+    for modulation in (QPSK, APSK):
+        made = generator.make_burst(modulation, 64, 41 + modulation, freq=0.004, phase=1)
+        config = struvite_model.config_bits(modulation=modulation)
+        result = struvite_model.run_burst(made["samples"], config)
+        line = struvite_model.status_line(result["status"])
+        assert line >> 28 == struvite_model.STATUS_REVISION == 2
+        assert (line >> 27) & 1 == 1
+        assert (line >> 17) & 0x3FF == 64
+        assert (line >> 16) & 1 == modulation
+        assert line & 0xFFFF == result["status"]["freq_word"]
+
+
 def test_vectors_regenerate():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, os.path.join(ROOT, "model", "make_vectors.py"), "--out", folder],
                        check=True)
-        names = sorted(os.listdir(folder))
-        assert names == sorted(os.listdir(make_vectors.CASES_DIR))
-        match, mismatch, errors = filecmp.cmpfiles(folder, make_vectors.CASES_DIR, names, shallow=False)
-        assert mismatch == [] and errors == []
+        for sub in ("", make_vectors.NEXT_RELEASE):
+            made = os.path.join(folder, sub)
+            kept = os.path.join(make_vectors.CASES_DIR, sub)
+            names = sorted(name for name in os.listdir(made) if os.path.isfile(os.path.join(made, name)))
+            assert names == sorted(name for name in os.listdir(kept) if os.path.isfile(os.path.join(kept, name)))
+            match, mismatch, errors = filecmp.cmpfiles(made, kept, names, shallow=False)
+            assert mismatch == [] and errors == []
 
 
 if __name__ == "__main__":

@@ -113,9 +113,6 @@ module burst_control
       fe_done_seen     <= 1'b0;
       eq_done_seen     <= 1'b0;
       status_request   <= 1'b0;
-      status_phase     <= 1'b0;
-      status_symbols   <= '0;
-      status_frequency <= '0;
     end else begin
       fe_start <= 1'b0;
       eq_start <= 1'b0;
@@ -165,10 +162,7 @@ module burst_control
         // Wait for the last word to reach the output FIFO
         DRAIN: begin
           if (so_idle) begin
-            status_phase     <= fe_phase;
-            status_symbols   <= n_symbols;
-            status_frequency <= fe_frequency;
-            state            <= STATUS;
+            state <= STATUS;
           end
         end
 
@@ -195,6 +189,19 @@ module burst_control
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status held for the ring
+  // --------------------------------------------------------------------------
+  // The copy has no reset, so a core reset that falls while the ring is
+  // taking the request cannot clear the figures under it.
+  always_ff @(posedge clk) begin
+    if (state == DRAIN && so_idle) begin
+      status_phase     <= fe_phase;
+      status_symbols   <= n_symbols;
+      status_frequency <= fe_frequency;
     end
   end
 

@@ -30,8 +30,9 @@ module reg_ring
   input  logic [7:0]  drop_count
 );
 
-  localparam int      RING_LENGTH  = 64;
-  localparam config_t CONFIG_RESET = '{
+  localparam int         RING_LENGTH  = 64;
+  localparam logic [3:0] REVISION     = 4'd2;
+  localparam config_t    CONFIG_RESET = '{
     phase_mode:  1'b0,
     freq_enable: 1'b1,
     bm_shift:    4'd2,
@@ -107,6 +108,7 @@ module reg_ring
   logic        last_phase;
   logic [9:0]  last_symbols;
   logic [15:0] last_frequency;
+  logic        last_modulation;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,12 +117,14 @@ module reg_ring
       last_phase       <= 1'b0;
       last_symbols     <= '0;
       last_frequency   <= '0;
+      last_modulation  <= 1'b0;
     end else if (status_request_synced && !status_ack) begin
       status_ack       <= 1'b1;
       completed_bursts <= completed_bursts + 8'd1;
       last_phase       <= status_phase;
       last_symbols     <= status_symbols;
       last_frequency   <= status_frequency;
+      last_modulation  <= snapshot.modulation;
     end else if (!status_request_synced && status_ack) begin
       status_ack       <= 1'b0;
     end
@@ -144,7 +148,9 @@ module reg_ring
   logic [RING_LENGTH-1:0] capture_word;
 
   assign capture_word = {
-    14'd0,
+    REVISION,
+    9'd0,
+    last_modulation,
     last_frequency,
     last_symbols,
     last_phase,

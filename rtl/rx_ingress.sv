@@ -223,30 +223,72 @@ module rx_ingress (
   // Dropped bursts
   // --------------------------------------------------------------------------
   logic [7:0] dropped;
+  logic [7:0] dropped_next;
   logic [1:0] drop_increment;
 
   assign drop_increment = {1'b0, abort_drop} + {1'b0, burst_drop};
+  assign dropped_next   = dropped + {6'd0, drop_increment};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= '0;
     end else begin
-      dropped <= dropped + {6'd0, drop_increment};
+      dropped <= dropped_next;
     end
   end
 
-  // Four-phase report to the ring, count held while the request is high
+  // --------------------------------------------------------------------------
+  // Drop report to the ring
+  // --------------------------------------------------------------------------
+  // Four-phase handshake. A drop sets the pending flag, which raises the
+  // request once the request and the synchronized acknowledge are both low,
+  // so a drop decided during a handshake is sent by the next one.
+  logic       drop_idle;
+  logic       drop_pending;
+  logic       drop_launch;
+
+  assign drop_idle = ~drop_request & ~drop_ack_synced;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pending <= 1'b0;
+    end else if (drop_increment != 2'd0) begin
+      drop_pending <= 1'b1;
+    end else if (drop_launch) begin
+      drop_pending <= 1'b0;
+    end
+  end
+
+  // The launch flag sits one edge ahead of the request, so the count is
+  // already stable at the edge where the request rises.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_launch <= 1'b0;
+    end else begin
+      drop_launch <= drop_idle & drop_pending & ~drop_launch;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_request <= 1'b0;
-      drop_count   <= '0;
     end else if (drop_request) begin
       if (drop_ack_synced) begin
         drop_request <= 1'b0;
       end
-    end else if (!drop_ack_synced && dropped != drop_count) begin
+    end else if (drop_launch) begin
       drop_request <= 1'b1;
-      drop_count   <= dropped;
+    end
+  end
+
+  // The count that crosses has no reset, so an rx reset during a handshake
+  // cannot change it under the ring. It follows the counter only while no
+  // handshake is in flight. The acknowledge's synchronizer resets to 1, so
+  // the count also holds through an rx reset until the ring's acknowledge is
+  // seen low.
+  always_ff @(posedge clk) begin
+    if (drop_idle && !drop_launch) begin
+      drop_count <= dropped_next;
     end
   end
 
