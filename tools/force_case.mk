@@ -10,7 +10,7 @@
 # keeps the force on the pin.
 
 FORCE_CASE_BUILD ?= build/force_case
-FORCE_CASE_SOURCE = tests/cases/force_port.sv
+FORCE_CASE_SOURCE = tests/cases/hand/force_port.sv
 
 .PHONY: force-case
 force-case:
