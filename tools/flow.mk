@@ -91,12 +91,12 @@ ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
 	OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(abspath $(firstword $(SDC_FILES))) \
-	VIEW_DIR=$(BUILD) \
+	VIEW_DIR=$(BUILD) PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/place_settings.tcl \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/placement_guides.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS     = flow/config.mk tools/place_settings.tcl flow/placement_guides.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
 	flow/spare_cells.tcl flow/pre_resize.tcl flow/gate_placement.tcl flow/reset_tree.tcl flow/keepouts.tcl \
 	flow/reset_tree_lock.tcl flow/tie_padding.tcl flow/spare_fix.tcl \
 	flow/check_constraints.tcl
@@ -179,13 +179,9 @@ $(RESULTS)/5_4_straps.odb: $(RESULTS)/5_route.odb flow/strap_eco.tcl
 		|| { rm -f $@; tail -20 $(LOGS)/5_4_straps.log; exit 1; }
 	cat $(REPORTS)/5_4_straps.rpt
 
-# The metal-only change of tools/eco_layout.mk writes its own final
-# database from another build's, so its build has no earlier stages.
-ifneq ($(FLOW_NAME),eco1)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_4_straps.odb
 	cp $< $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
-endif
 
 # 6_final.def comes from the final report step, not from flow/write_def.tcl.
 $(RESULTS)/6_final.def: $(RESULTS)/6_final.odb

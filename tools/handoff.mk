@@ -259,8 +259,9 @@ SPARE_LIST_SCRIPT ?= flow/spare_list.py
 spare_moved_fault   = spare_c$${cluster}_nand_0 pin A is on net .*, not spare_c$${cluster}_lo$$
 spare_removed_fault = cluster $${cluster} has no xor \(spare_c$${cluster}_xor\)
 spare_half_fault    = $${prefix}inv_0 pin A is on net $${flop}_q, not $${prefix}lo$$
+spare_far_fault     = $${far} lies [0-9.]+ um from the nearest spare flop, over the 250 um reach$$
 
-spare_list_first = cluster=$$(awk -F, 'NR == 3 { print $$1 }' $(SPARE_LIST_SELF)/spares.csv); \
+spare_list_first = cluster=$$(awk -F, 'NR == 4 { print $$1 }' $(SPARE_LIST_SELF)/spares.csv); \
 	test -n "$$cluster" || { echo "FAIL spare-list-selftest: no cluster in $(SPARE_LIST_SELF)/spares.csv"; exit 1; }
 
 spare_list_check = ! cmp -s $(SPARE_LIST_DEF) $(SPARE_LIST_SELF)/$(1).def \
@@ -296,7 +297,7 @@ spare-list-selftest: $(MACRO_VIEWS)
 		--out $(SPARE_LIST_SELF)/used.csv > $(SPARE_LIST_SELF)/used.log \
 	|| { echo "FAIL spare-list-selftest: the used case failed the spare list"; \
 	     grep -m 3 '^fault' $(SPARE_LIST_SELF)/used.log; exit 1; }; \
-	used=$$(awk -F, -v prefix=$$prefix 'index($$2, prefix) == 1 && $$8 == "used" && $$11 != "" { print $$2 }' \
+	used=$$(awk -F, -v prefix=$$prefix 'index($$2, prefix) == 1 && $$8 == "used" && $$12 != "" { print $$2 }' \
 		$(SPARE_LIST_SELF)/used.csv | sort | xargs); \
 	test "$$used" = "$${prefix}flop $${prefix}mux" \
 	|| { echo "FAIL spare-list-selftest: the used case marks '$$used' used, not $${prefix}flop and $${prefix}mux"; \
@@ -305,8 +306,13 @@ spare-list-selftest: $(MACRO_VIEWS)
 	sed -e "s/ ( $${prefix}inv_0 A )//" -e "s/^\( *- $${flop}_q .*\) + USE SIGNAL/\1 ( $${prefix}inv_0 A ) + USE SIGNAL/" \
 		$(SPARE_LIST_SELF)/used.def > $(SPARE_LIST_SELF)/half.def; \
 	$(call spare_list_check,half,$(spare_half_fault))
-	@echo "PASS spare-list-selftest: the moved input, the removed cell and the loose input of an unused cell" \
-		"failed the spare list, and the used flop and mux were accepted and marked"
+	far=$$(awk '$$1 == "-" && $$2 ~ /^_[0-9]+_$$/ { print $$2; exit }' $(SPARE_LIST_DEF)); \
+	test -n "$$far" || { echo "FAIL spare-list-selftest: no synthesis cell in $(SPARE_LIST_DEF)"; exit 1; }; \
+	sed -E "/^ *- $$far /s/PLACED \( -?[0-9]+ -?[0-9]+ \)/PLACED ( 0 1690000 )/" \
+		$(SPARE_LIST_DEF) > $(SPARE_LIST_SELF)/far.def; \
+	$(call spare_list_check,far,$(spare_far_fault))
+	@echo "PASS spare-list-selftest: the moved input, the removed cell, the loose input of an unused cell" \
+		"and a logic cell out of reach failed the spare list, and the used flop and mux were accepted and marked"
 
 # ------------------------------------------------------------------------------
 # Abstract against release 1.0.1
