@@ -51,7 +51,7 @@ The evidence, from probes in copies of the bench (not committed):
 
 No register of the reliability path is read before it is written. The
 failure comes from the forced-open bench in a simulator that collapses port
-nets, and silicon is not affected. tests/cases/force_port.sv is a minimal
+nets, and silicon is not affected. tests/cases/hand/force_port.sv is a minimal
 case of a gate cell, a clock gate wrapper and a table with a complete load
 condition. ``make force-case`` runs it in both simulators, with the pin and
 the internal node forced, and expects exactly the four-state run with the

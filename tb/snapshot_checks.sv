@@ -1,6 +1,6 @@
 // ============================================================================
 // snapshot_checks.sv
-// Ring snapshot modulation against the core's copy
+// Ring snapshot modulation and held drop count
 // ============================================================================
 
 package snapshot_checks_pkg;
@@ -12,6 +12,10 @@ package snapshot_checks_pkg;
   int   ring_binds;
   int   loads;
   int   errors;
+
+  int   drop_binds;
+  int   drop_requests;
+  int   drop_errors;
 
 endpackage
 
@@ -74,6 +78,43 @@ module snapshot_ring_load (
 endmodule
 
 // ============================================================================
+// Drop count
+// ============================================================================
+// The count that crosses to the ring must already be stable at the rx_clk
+// edge where the request rises and hold while the request is high. A count
+// loaded at the request's edge is only wrong when an rx reset falls near
+// that edge, which a simulation without delays cannot show at the ports.
+// Levels are compared at falling edges, so each check covers one rising edge.
+module drop_count_hold (
+  input logic       clk,
+  input logic       drop_request,
+  input logic [7:0] drop_count
+);
+
+  import snapshot_checks_pkg::*;
+
+  initial drop_binds++;
+
+  logic       request_seen;
+  logic [7:0] count_seen;
+
+  always @(negedge clk) begin
+    if (drop_request === 1'b1) begin
+      if (request_seen !== 1'b1)
+        drop_requests++;
+      if (drop_count !== count_seen) begin
+        drop_errors++;
+        $error("DROP CHECK FAIL at %0.1f ns: drop_count %0d changed to %0d with the request high", $realtime,
+               count_seen, drop_count);
+      end
+    end
+    request_seen = drop_request;
+    count_seen   = drop_count;
+  end
+
+endmodule
+
+// ============================================================================
 // Summary
 // ============================================================================
 // A netlist without the two modules leaves nothing to bind to, and the run
@@ -101,6 +142,10 @@ module snapshot_summary (
     else if (core_binds != 1 || ring_binds != 1)
       $error("SNAPSHOT CHECK FAIL: %0d core and %0d ring modules bound, expected one each",
              core_binds, ring_binds);
+    if (drop_binds == 0)
+      $display("DROP CHECK not run: no rx_ingress in this design");
+    else if (drop_binds != 1)
+      $error("DROP CHECK FAIL: %0d rx modules bound, expected one", drop_binds);
   end
 
   bit judged;
@@ -118,8 +163,10 @@ module snapshot_summary (
   final begin
     if (verdict_started && !judged)
       judge_loads();
-    if ($test$plusargs("snapshot_summary"))
+    if ($test$plusargs("snapshot_summary")) begin
       $display("SNAPSHOT CHECK %0d status loads, %0d errors", loads, errors);
+      $display("DROP CHECK %0d requests, %0d errors", drop_requests, drop_errors);
+    end
   end
 
 endmodule
@@ -145,4 +192,10 @@ bind reg_ring snapshot_ring_load u_snapshot_load (
   .status_request_synced (status_request_synced),
   .status_ack            (status_ack),
   .snapshot              (snapshot)
+);
+
+bind rx_ingress drop_count_hold u_drop_count_hold (
+  .clk          (clk),
+  .drop_request (drop_request),
+  .drop_count   (drop_count)
 );
