@@ -168,19 +168,21 @@ module bound_gate_summary (
   end
 
   // Share judgement
-  function automatic void judge_share();
+  function automatic void judge_share(input bit ahead);
+    longint edges;
+    real    share;
     judged_edges = traceback_edges;
-    closed_share = traceback_edges == 0 ? 0.0
-                 : 100.0 * real'(traceback_edges - traceback_open) / real'(traceback_edges);
+    edges        = traceback_edges + longint'(ahead);
+    share        = edges == 0 ? 0.0 : 100.0 * real'(traceback_edges - traceback_open) / real'(edges);
     if (share_failed || gate_cells == 0 || gates_forced)
       return;
     if (traceback_gates != 1 || traceback_edges == 0) begin
       share_failed = 1'b1;
       $error("BOUND CHECK FAIL traceback share: no gated core edge counted at the traceback unit gate");
-    end else if (closed_share < TRACEBACK_CLOSED_MIN) begin
+    end else if (share < TRACEBACK_CLOSED_MIN) begin
       share_failed = 1'b1;
-      $error("BOUND CHECK FAIL traceback share: closed at %0.2f%% of %0d gated core edges, below %0.1f%%",
-             closed_share, traceback_edges, TRACEBACK_CLOSED_MIN);
+      $error("BOUND CHECK FAIL traceback share: closed at %0.3f%% of %0d gated core edges%s, below %0.1f%%",
+             share, edges, ahead ? " with the next one open" : "", TRACEBACK_CLOSED_MIN);
     end
   endfunction
 
@@ -191,22 +193,27 @@ module bound_gate_summary (
   // the core stopped and every burst done, and again at the next falling
   // core_clk edge whenever a later gated edge moves the count. A run that
   // another probe ends before that window (a power window) is not judged.
+  //
+  // A gated edge in the verdict step itself falls after the last judgement,
+  // and judging it would come after $finish. Each judgement therefore counts
+  // the next gated edge as an open one (ahead), which applies the limit one
+  // edge early (0.002 point of the workload run's 36,961 edges).
   always @(negedge core_idle)
     if (test == "workload" && !share_due) begin
       share_due = 1'b1;
-      judge_share();
+      judge_share(1'b1);
     end
 
   always @(negedge core_clk)
     if (share_due && traceback_edges != judged_edges)
-      judge_share();
+      judge_share(1'b1);
 
   // A workload run that reached its verdict without a judgement, or with
-  // edges after the last one, is judged here. Only the four-state simulator
-  // then exits with an error.
+  // edges after the last one, is judged here on its own count. Only the
+  // four-state simulator then exits with an error.
   final begin
     if (test == "workload" && verdict_started && (!share_due || traceback_edges != judged_edges))
-      judge_share();
+      judge_share(1'b0);
     closed_share = traceback_edges == 0 ? 0.0
                  : 100.0 * real'(traceback_edges - traceback_open) / real'(traceback_edges);
 
