@@ -30,7 +30,16 @@ ROLES = {
 SPARE_NAME = re.compile(r"^spare_c(\d+)_(\w+)$")
 ROOT_GATE = "u_clock_control/u_root_gate/u_cell"
 COLUMNS = ["cluster", "instance", "cell", "x_um", "y_um", "orientation", "status", "use", "tie_net", "clock_net",
-           "nets"]
+           "domain", "nets"]
+# Every logic cell lies within this Manhattan distance of a cluster's flop
+REACH_UM = 250.0
+NOT_LOGIC = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)_")
+CLOCK_PORTS = {"core_clk": "core", "rx_clk": "rx", "dsp_clk": "dsp", "ring_clk": "ring"}
+CLOCK_GATE = re.compile(r"__s?dlclkp_")
+# Repeaters that the layout steps add, named by the step. A metal-only change
+# acts on logic, so these are measured but not held to the reach.
+LAYOUT_REPEATER = re.compile(r"^(rebuffer|load_slew|max_cap|max_fanout|hold|clkbuf|clkload|input|output|split|wire|"
+                             r"core_reset_|antbuf|delaybuf)")
 
 
 # ------------------------------------------------------------------------------
@@ -70,6 +79,85 @@ class Connections:
             inversions += "inv" in master
             net = self.net_of_pin.get((source, "A"))
         return False
+
+
+    # The clock port behind a register's clock pin, through clock buffers and
+    # clock gates
+    def clock_domain(self, inst, pin="CLK"):
+        net = self.net_of_pin.get((inst, pin))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [name for source, name in self.pins_of_net.get(net, []) if source == "PIN"]
+            if ports:
+                return CLOCK_PORTS.get(ports[0])
+            if net not in self.driver:
+                return None
+            source, _ = self.driver[net]
+            master = self.master(source)
+            if CLOCK_GATE.search(master):
+                net = self.net_of_pin.get((source, "CLK"))
+            elif PASS_CELL.match(master):
+                net = self.net_of_pin.get((source, "A"))
+            else:
+                return None
+        return None
+
+
+# ------------------------------------------------------------------------------
+# Reach and domains
+# ------------------------------------------------------------------------------
+def centre(component, sizes, dbu):
+    width, height = sizes.get(component["master"], (0.0, 0.0))
+    return component["x"] / dbu + width / 2, component["y"] / dbu + height / 2
+
+
+# The distance from every logic cell to the nearest cluster's flop, and the
+# domain of the register nearest to each flop, whose leaf the flop would take
+# in a change of that domain
+def reach_and_domains(design, clusters, connections, sizes, faults):
+    dbu = design["dbu"]
+    flops = {}
+    for cluster, members in clusters.items():
+        component = design["components"].get(members.get("flop", ""), {})
+        if component.get("x") is not None:
+            flops[cluster] = centre(component, sizes, dbu)
+    if not flops:
+        faults.append("no placed spare flop")
+        return None, None, {}
+
+    registers = []
+    farthest = (0.0, None)
+    farthest_repeater = (0.0, None)
+    for name, component in design["components"].items():
+        master = component["master"]
+        if name.startswith(SPARE_PREFIX) or component["x"] is None or master not in sizes:
+            continue
+        if NOT_LOGIC.search(master) or not master.startswith("sky130_fd_sc_hd__"):
+            continue
+        x, y = centre(component, sizes, dbu)
+        distance = min(abs(x - fx) + abs(y - fy) for fx, fy in flops.values())
+        if PASS_CELL.match(master) and LAYOUT_REPEATER.match(name):
+            if distance > farthest_repeater[0]:
+                farthest_repeater = (distance, name)
+            continue
+        if distance > farthest[0]:
+            farthest = (distance, name)
+        if distance > REACH_UM:
+            faults.append(f"{name} lies {distance:.1f} um from the nearest spare flop, over the {REACH_UM:.0f} um reach")
+        if (name, "CLK") in connections.net_of_pin and not CLOCK_GATE.search(master):
+            registers.append((x, y, name))
+
+    domains = {}
+    for cluster, (fx, fy) in flops.items():
+        near = sorted(registers, key=lambda item: abs(item[0] - fx) + abs(item[1] - fy))[:5]
+        found = [connections.clock_domain(name) for _, _, name in near]
+        found = [domain for domain in found if domain]
+        if not found:
+            faults.append(f"cluster {cluster}: no clock domain found for the registers near its flop")
+            continue
+        domains[cluster] = max(set(found), key=found.count)
+    return farthest, farthest_repeater, domains
 
 
 # ------------------------------------------------------------------------------
@@ -189,6 +277,9 @@ def main():
             width, height = sizes.get(component["master"], (0.0, 0.0))
             area += width * height
         check_tie_net(cluster, set(members.values()), connections, faults)
+    farthest, farthest_repeater, domains = reach_and_domains(design, clusters, connections, sizes, faults)
+    for row in rows:
+        row.insert(10, domains.get(row[0], ""))
 
     for fault in faults:
         print(f"fault  {fault}")
@@ -199,11 +290,14 @@ def main():
     with open(args.out, "w", newline="") as handle:
         digest = hashlib.sha256(pathlib.Path(args.def_file).read_bytes()).hexdigest()[:16]
         handle.write(f"# generated by flow/spare_list.py from {args.def_file} (SHA-256 {digest})\n")
+        handle.write(f"# largest distance from a logic cell to a spare flop: {farthest[0]:.1f} um ({farthest[1]}), "
+                     f"from a layout repeater {farthest_repeater[0]:.1f} um ({farthest_repeater[1]})\n")
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(COLUMNS)
         writer.writerows(rows)
     print(f"PASS: {len(clusters)} spare clusters, {len(rows)} cells ({used} used), {area:.2f} um2, "
-          f"listed in {args.out}")
+          f"every logic cell within {farthest[0]:.1f} um of a spare flop ({farthest[1]}, layout repeaters "
+          f"{farthest_repeater[0]:.1f} um), listed in {args.out}")
     return 0
 
 
