@@ -10,6 +10,8 @@ SHELL         := /bin/bash
 NUM_CORES ?= 8
 LANES     ?= 4
 CONFIG     = signoff/struvite_demod.toml
+# Release 2.2 with its own bench, until the lock takes it
+NEXT_CONFIG = signoff/struvite_demod_next.toml
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -23,8 +25,8 @@ include tools/scan.mk
 include tools/handoff.mk
 include tools/power.mk
 include tools/period.mk
-include tools/eco_layout.mk
 include tools/force_case.mk
+include tools/cases.mk
 
 .PHONY: help
 help:
@@ -74,7 +76,7 @@ model-test:
 model-check: model-test
 	rm -rf build/model/cases
 	python3 model/make_vectors.py --out build/model/cases
-	diff -r build/model/cases tests/cases
+	diff -r --exclude=hand build/model/cases tests/cases
 
 # ------------------------------------------------------------------------------
 # Unit benches
@@ -179,38 +181,30 @@ estimator-proof:
 .PHONY: bench
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(NEXT_CONFIG) --only design,bench,mutants,coverage --out build/signoff/bench_next
 
-# Full sign-off from a clean checkout: every layout stage to the GDS, release
-# 2.1.1's change on that database, both sign-off configurations side by side
-# and the project's own scripts on both builds. Every step runs, and the
+# Full sign-off from a clean checkout: every layout stage to the GDS, the
+# sign-off command and the project's own scripts. Every step runs, and the
 # target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check-final \
-	feed-points-check-final gate-check reset-tree-check
-ECO_SIGNOFF_SCRIPTS = eco-clock-report eco-reset-check eco-clock-stop eco-scan-check-final \
-	eco-floorplan-check-final eco-feed-points-check-final eco-gate-check eco-reset-tree-check \
-	eco-window-case eco-snapshot-check eco-drop-case
+	feed-points-check-final gate-check reset-tree-check spare-list-selftest drop-window-case \
+	snapshot-check force-case
 
-# SIGNOFF_FLAGS passes options such as --release to the command. A record is
-# renewed for each configuration in a run of its own.
+# SIGNOFF_FLAGS passes options such as --release to the command.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds FLOW_NAME=flow
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco
 	mkdir -p build/signoff
 	failed=""; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_RUN) > build/signoff/eco1_full.log 2>&1 & eco=$$!; \
-	wait $$base || failed="$$failed signoff"; \
-	wait $$eco || failed="$$failed signoff-eco1"; \
-	cat build/signoff/full.log build/signoff/eco1_full.log; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 & block=$$!; \
+	signoff run $(NEXT_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/next > build/signoff/next.log 2>&1 & next=$$!; \
+	wait $$block || failed="$$failed signoff"; \
+	wait $$next || failed="$$failed signoff-next"; \
+	cat build/signoff/full.log build/signoff/next.log; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$step FLOW_NAME=flow || failed="$$failed $$step"; \
-	done; \
-	for step in $(ECO_SIGNOFF_SCRIPTS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -310,87 +304,7 @@ CLOCK_STOP_OTHER_PERIOD ?= 12.0
 
 .PHONY: test
 test: model-check unit estimator-proof bench gate-check reset-check clock-stop place equivalence \
-	early-check eco-design eco-window-case
+	early-check drop-window-case force-case
 	$(MAKE) --no-print-directory clock-stop CLOCK_STOP_PERIOD=$(CLOCK_STOP_OTHER_PERIOD) \
 		CLOCK_STOP_BUILD=build/clockstop_$(CLOCK_STOP_OTHER_PERIOD)
 	@echo "make test: all steps passed"
-
-# ------------------------------------------------------------------------------
-# Release 2.1.1 sources
-# ------------------------------------------------------------------------------
-# Release 2.1.1 is a metal-only change of release 2.1. The committed sources
-# stay those of release 2.1, and the patches in eco/ make release 2.1.1 in a
-# copy. A patch must apply with neither fuzz nor offset, because each was made
-# against release 2.1 exactly and any shift means that the base has moved. The
-# copy's model then rewrites the cases, and every status file must change and
-# nothing else. The copy's bench reads its cases from build/eco1/src.
-ECO_BASE      ?= .
-ECO_BUILD     ?= build/eco1
-ECO_SOURCE     = $(ECO_BUILD)/src
-ECO_RUNS      ?= $(ECO_BUILD)/runs
-ECO_PATCHES    = eco/rtl.patch eco/model.patch eco/tb.patch eco/clock_stop.patch
-ECO_CONFIG     = signoff/struvite_demod_eco1.toml
-ECO_BENCH_OUT ?= build/signoff/eco1_bench
-
-# ECO_SIGNOFF_FLAGS passes options such as -j to the sign-off command
-ECO_SIGNOFF_FLAGS ?=
-
-# The copy is made again only when a patch or a copied file changes.
-ECO_SOURCE_STAMP  = $(ECO_SOURCE)/.made
-ECO_SOURCE_INPUTS = $(ECO_PATCHES) eco/files.txt eco/design_copy.py \
-	$(shell find $(shell grep -v '^\#' eco/files.txt) -type f -not -path '*/__pycache__/*')
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE_STAMP)
-
-$(ECO_SOURCE_STAMP): $(ECO_SOURCE_INPUTS)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE) $(ECO_RUNS)
-	for path in $$(grep -v '^#' eco/files.txt); do \
-		mkdir -p $(ECO_SOURCE)/$$(dirname $$path); \
-		cp -r $(ECO_BASE)/$$path $(ECO_SOURCE)/$$path; \
-	done
-	rm -rf $(ECO_SOURCE)/model/__pycache__
-	for patch in $(ECO_PATCHES); do \
-		log=$(ECO_RUNS)/$$(basename $$patch .patch)_patch.log; \
-		patch -p1 -d $(ECO_SOURCE) --fuzz=0 --forward --no-backup-if-mismatch --reject-file=- \
-			< $$patch > $$log 2>&1 || { cat $$log; echo "eco-source: $$patch does not apply"; exit 1; }; \
-		if grep -qi "offset\|fuzz" $$log; then \
-			cat $$log; echo "eco-source: $$patch applies only with an offset or fuzz"; exit 1; \
-		fi; \
-		echo "applied $$patch"; \
-	done
-
-	python3 $(ECO_SOURCE)/model/make_vectors.py
-	status=0; diff -rq $(ECO_BASE)/tests/cases $(ECO_SOURCE)/tests/cases > $(ECO_RUNS)/cases.diff || status=$$?; \
-	test $$status -le 1 || { cat $(ECO_RUNS)/cases.diff; exit 1; }; \
-	if grep -v '\.status\.hex differ$$' $(ECO_RUNS)/cases.diff; then \
-		echo "eco-source: the copy's model changed more than the status files"; exit 1; \
-	fi; \
-	expected=$$(ls $(ECO_BASE)/tests/cases/*.status.hex | wc -l); \
-	changed=$$(grep -c . $(ECO_RUNS)/cases.diff || true); \
-	test "$$changed" = "$$expected" || { echo "eco-source: $$changed of $$expected status files rewritten"; exit 1; }; \
-	echo "the copy's model rewrote the $$changed status files and nothing else"
-	python3 $(ECO_SOURCE)/model/test_model.py
-
-	python3 eco/design_copy.py --design $(ECO_BASE)/design.json --copy $(ECO_SOURCE)
-	sed -i -e 's|^rtl/|$(ECO_SOURCE)/rtl/|' -e 's|^tb/|$(ECO_SOURCE)/tb/|' $(ECO_SOURCE)/tb/*.f
-	python3 tb/gate_checks.py --design $(ECO_SOURCE)/design.json --out $(ECO_SOURCE)/tb/gate_enable_checks.sv --check
-	touch $@
-
-# The copy's sign-off bench, and the four-state reset check on its RTL.
-# CI runs the lock and design checks alone.
-.PHONY: eco-bench eco-design eco-reset-check
-eco-bench: eco-source
-	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --only design,bench --out $(ECO_BENCH_OUT)
-
-eco-design: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design --out build/signoff/eco1_design
-
-eco-reset-check: eco-source
-	$(MAKE) --no-print-directory reset-check RESET_CHECK_BUILD=$(ECO_RUNS)/reset_check \
-		RESET_CHECK_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['files']))")"
-
-# The window cases on the RTL of release 2.1 and of the copy, and the
-# snapshot checks on the copy
-include tools/eco.mk
