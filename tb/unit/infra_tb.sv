@@ -673,8 +673,8 @@ module infra_tb;
     if (done_count >= 0 && int'(word[22:15]) != done_count) begin
       fail($sformatf("%s: completed count %0d, expected %0d", label, word[22:15], done_count));
     end
-    if (word[63:50] != 0) begin
-      fail($sformatf("%s: bits 63:50 not zero", label));
+    if (word[63:60] != 4'd2 || word[59:51] != 0) begin
+      fail($sformatf("%s: bits 63:51 %h, not revision 2 and zeros", label, word[63:51]));
     end
     $display("%0t status %s: config %h dropped %0d completed %0d phase %b symbols %0d frequency %h",
              $time, label, word[6:0], word[14:7], word[22:15], word[23], word[33:24], word[49:34]);
@@ -997,6 +997,9 @@ module infra_tb;
     // ------------------------------------------------------------------------
     $display("%0t --- ring reset", $time);
     pulse_reset(ring_rst_n, 250);
+    // A capture before the ring logic leaves reset is ignored and reads 0,
+    // which the revision field tells from a real capture.
+    repeat (4) @(posedge ring_clk);
     check_status(0, 0, "ring reset");
     ring_read(word);
     if (word[6:0] != 7'h24) begin
