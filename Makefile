@@ -190,8 +190,10 @@ SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan
 	feed-points-check-final gate-check reset-tree-check spare-list-selftest drop-window-case \
 	snapshot-check force-case
 
-# SIGNOFF_FLAGS passes options such as --release to the command.
-SIGNOFF_FLAGS ?=
+# SIGNOFF_FLAGS passes options such as --release to the command, and
+# NEXT_SIGNOFF_FLAGS to the run of the next configuration alone (--record).
+SIGNOFF_FLAGS      ?=
+NEXT_SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -199,7 +201,7 @@ signoff:
 	mkdir -p build/signoff
 	failed=""; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 & block=$$!; \
-	signoff run $(NEXT_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/next > build/signoff/next.log 2>&1 & next=$$!; \
+	signoff run $(NEXT_CONFIG) $(SIGNOFF_FLAGS) $(NEXT_SIGNOFF_FLAGS) --out build/signoff/next > build/signoff/next.log 2>&1 & next=$$!; \
 	wait $$block || failed="$$failed signoff"; \
 	wait $$next || failed="$$failed signoff-next"; \
 	cat build/signoff/full.log build/signoff/next.log; \
