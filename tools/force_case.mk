@@ -27,11 +27,11 @@ force-case:
 		$(FORCE_CASE_BUILD)/obj_$$define/force_port > $(FORCE_CASE_BUILD)/verilator_$$define.log 2>&1 || true; \
 		expected=$$([ $$define = PIN ] && echo FAIL || echo PASS); \
 		grep -q "^FORCE CASE $$expected" $(FORCE_CASE_BUILD)/poppy_$$define.log \
-			|| failed="$$failed poppy-$$define"; \
+			|| failed="$$failed four-state-$$define"; \
 		grep -q "^FORCE CASE PASS" $(FORCE_CASE_BUILD)/verilator_$$define.log \
-			|| failed="$$failed verilator-$$define"; \
-		grep -h "^enable\|^FORCE CASE" $(FORCE_CASE_BUILD)/poppy_$$define.log | sed "s/^/poppy $$define: /"; \
-		grep -h "^enable\|^FORCE CASE" $(FORCE_CASE_BUILD)/verilator_$$define.log | sed "s/^/verilator $$define: /"; \
+			|| failed="$$failed two-state-$$define"; \
+		grep -h "^enable\|^FORCE CASE" $(FORCE_CASE_BUILD)/poppy_$$define.log | sed "s/^/four-state $$define: /"; \
+		grep -h "^enable\|^FORCE CASE" $(FORCE_CASE_BUILD)/verilator_$$define.log | sed "s/^/two-state $$define: /"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "force-case: FAIL, not as expected in$$failed"; exit 1; fi; \
-	echo "force-case: PASS, poppy carries the forced pin into the enable, Verilator and the internal force do not"
+	echo "force-case: PASS, the four-state run carries the forced pin into the enable, the two-state run and the internal force do not"
