@@ -316,13 +316,14 @@ No.  Failing case                                  Severity  Fix                
      a legal case: a ring reset just after the               configuration copy.
      ring accepts a snapshot request serves the
      request again with the reset configuration.
-3    Every release so far: a core reset after the  medium    The three held status copies have no reset    make eco-window-case: the
+3    Every release so far: a core reset after the  medium    The three held status copies have no reset    the patched bench's     
      ring's first synchronizer stage took the                in release 2.1.1 (their 27 reset pins tied    core_reset run's window case
      status request and before the ring loads                inactive in metal), and the Interface         fails on release 2.1's RTL
      the status (about 200 ns) counts the burst              Specification, sections 6 and 9, states the   and passes on release 2.1.1's
      with its last_* fields read as 0 or as a mix            outcome. The drop count has the same fault    (records e0 and e1); the drop
      of old and cleared bits. An rx reset does               under an rx reset, and stays open for the     count case fails on both
-     the same to the drop count.                             next base-layer release, because the count    (make eco-drop-case)
+     the same to the drop count.                             next base-layer release, because the count    (mended in release 2.2,
+                                                                                                           section 9)
                                                              must keep its reset.
 4    The plan left the new register, a plain       medium    A spare mux2_1 ahead of the register takes    the scan checks and the scan
      spare flop, off every scan chain, and the               scan_en as its select and the previous        shift simulation of the
@@ -343,6 +344,58 @@ The review found no fault in the order of a burst's status before the next
 snapshot, in a ring reset during either handshake, in the ring tree's gain
 of one sink, in hold at ff, or in the frozen table and goals of the sign-off
 configuration.
+
+9. Review of the release 2.2 plan
+=================================
+
+The plan for release 2.2 (release 2.1.1's change written into the RTL, the
+drop count's crossing mended, the cause of the four-state failure found,
+spare clusters over the rx strips and the read channel, and a fresh layout in
+the same outline) was reviewed before work began, with the requirements, the
+rx, ring and burst control RTL, the synchronizer, release 2.1.1's patch, the
+Interface Specification's drop, ring and reset sections, the records of
+release 2.1.1 and of release 2.1's area, and the README's weaknesses. Four
+faults were found and the plan was changed.
+
+===  ============================================  ========  ============================================  ==============================
+No.  Failing case                                  Severity  Fix                                           Covered by
+===  ============================================  ========  ============================================  ==============================
+1    The plan raised the drop request on a drop    high      A pending flag, reset to 0, is set by every   the drops run's final count
+     event. A drop decided during a handshake                drop and cleared when the request rises,      and the rx_reset run's
+     then has no event to raise one: the drops               and the request rises from it whenever the    first-edge burst, which must
+     run's 257 stray runs drop at nearly every               request and the synchronized acknowledge are  read 1 (run f23); the hand
+     rx_clk edge and lose those decided in the               both low.                                     mutant that ignores drops
+     0.8 to 1.2 us of a handshake. A burst opened                                                          during a handshake fails both
+     at the first edge after an rx reset is                                                                runs (record f23)
+     dropped while the acknowledge's synchronizer
+     still reads 1, so its drop is never sent.
+2    The routed area must stay under the           high      The repair's area is split by reason, unit    record a0 (area by cause),
+     floorplan check's 47.0% (2,122,394 um2).                and net (make area-causes) and cut at its     record a1 (the attempts and
+     Release 2.1 left 3,852 um2, release 2.2 adds            cause. The aim is release 2.0's 2,113,987     their areas at global route),
+     about 1,000 um2, and layouts of release                 um2, and a layout over the bound at global    and the floorplan check on run
+     2.1's own RTL scattered by more than the                route is not routed further.                  f23
+     margin (rt2 and rt3 at 2,133,080 and
+     2,128,248 um2 on the global routes).
+3    The held drop copy and the request loaded at  medium    The copy freezes one rx_clk edge before the   the rx_reset run's drop window
+     the same rx_clk edge. An rx reset in that               request rises, as the core loads its status   with the reset at each edge of
+     edge's setup and hold window clears the                 copy a state before it raises its request.    the handshake (make
+     counter while the copy samples it, which can                                                          drop-window-case), and the
+     leave old, new and cleared bits, and a runt                                                           drop-count bound check of make
+     request that the ring resolves to 1.                                                                  snapshot-check (record f23)
+4    A copy without reset that loads only when a   low       The copy follows the counter while no         the four-state reset check
+     request rises is unknown after power-up                 handshake is in flight, so it is known once   (run f23)
+     until the first drop, and the four-state                the acknowledge is first seen low after the
+     reset check requires drop_count to be known             reset.
+     after the resets.
+===  ============================================  ========  ============================================  ==============================
+
+The review found no fault in the status handshake under a core or ring reset
+with release 2.1.1's RTL, in the order of last_modulation against the next
+snapshot, in an rx reset inside the drop window once the copy has no reset,
+or in a ring reset during a drop handshake. It did not find the cause of the
+four-state failure (record a0 found it in the bench), did not show a place
+where the 250 um spare reach cannot be met, and did not work out each run's
+length against its watchdog.
 
 Work that changes the architecture is reviewed in the same way before it
 lands.

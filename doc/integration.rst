@@ -6,7 +6,8 @@ Struvite-DEMOD Integration Notes
 ==================
 
 Struvite-DEMOD is delivered to chip integration as one hard block,
-struvite_demod, at release 2.1.1. The chip has one instance, placed in the
+struvite_demod, at release 2.1.1, with release 2.2 to follow as its
+drop-in replacement (section 1.8). The chip has one instance, placed in the
 baseband subsystem on sky130hd. The block is built with four branch-metric
 lanes (LANES 4), and its core clock runs at 100 MHz. Its ports and their behaviour are given in the
 Struvite-DEMOD Interface Specification, and its design in the Struvite-DEMOD
@@ -228,6 +229,34 @@ For the chip and its software the changes are these:
   met2, via2, met3, via3, met4), on 30 nets. The hand-off lists them in
   doc/struvite_demod_masks.txt. The GDS, netlists, SPEF and Liberty models
   of release 2.1 must be replaced together.
+
+1.8 Changes in release 2.2
+--------------------------
+
+Release 2.2 changes the base layers and replaces release 2.1.1 in place. The
+outline, pins, pin order, met5 straps and the abstract equal those of
+release 1.0.1, and the ports, modes, corners and port budgets are those of
+release 2.1.1. Figures of release 2.2 are those of run f23 and are given in
+the README. For the chip and its software the changes are these:
+
+* The revision field (ring bits 63:60) reads 2. last_modulation (bit 50)
+  and the held status behave as in release 2.1.1 (Interface Specification,
+  section 5.3).
+* The dropped-burst count is held through an rx reset: dropped_bursts shows
+  the count from before the reset or that count with the drop in flight,
+  never 0 or a mix of bits, and the next drop reports the rx counter's new
+  total from 1. A drop decided during a handshake is reported by the next
+  one, at most about 1 us later than before and within the 2.5 us of the
+  Interface Specification, section 3.3. Software that read dropped_bursts
+  as 0 after an rx reset must not rely on that in release 2.2 (section 6
+  and erratum 2 of the Interface Specification).
+* Every mask changes, since the cells are placed afresh. The GDS, LEF,
+  netlists, SPEF, Liberty models and SDC of release 2.1.1 must be replaced
+  together, and the chip's timing, power and IR checks rerun with the new
+  views.
+* The spare set is 51 clusters (section 8), placed so that every logic cell
+  lies within 250 um of a spare flop. The spare list gives each cluster the
+  clock domain of the registers nearest its flop.
 
 2. Clocks
 =========
@@ -747,9 +776,10 @@ not compared with sign-off.
 =====================
 
 A later functional change can be made in the metal layers alone with the
-spare cells of the block. The spare set is 34 clusters of 12 cells each, on
-tiles of about 244 um by 240 um over the logic, so that 98.5% of the logic
-lies within 180 um of a cluster (Struvite-DEMOD Specification, section 8.1).
+spare cells of the block. In release 2.2 the spare set is 51 clusters of 12
+cells each on two offset lattices, so that every logic cell lies within
+250 um of a cluster's flop (Struvite-DEMOD Specification, section 8.1).
+Release 2.1 and 2.1.1 have 34 clusters on tiles of about 244 um by 240 um.
 One cluster holds the cells listed in the following table.
 
 ==============  ==============  =====  ==========================================
@@ -771,11 +801,12 @@ tie             conb_1          1      ties the cluster's inputs (net
 The hand-off file doc/struvite_demod_spares.csv lists every spare cell with
 its cluster, instance name (spare_cNN_ROLE), cell, lower-left corner in um,
 orientation, placement status, tie net, whether a change uses it, the nets
-on its pins and, for the flop, its clock net. It is generated from the
-routed DEF by flow/spare_list.py, which fails where a cluster lacks a cell,
-an unused cell has an input off its tie net or an output on a net, or a cell
-is not fixed. The list of release 2.1.1, with its 12 used cells, is also
-kept in the repository as doc/spare_cells.csv (run f21).
+on its pins and, for the flop, its clock net, and each cluster's clock
+domain. It is generated from the routed DEF by flow/spare_list.py, which
+fails where a cluster lacks a cell, an unused cell has an input off its tie
+net or an output on a net, a cell is not fixed, or a logic cell lies over
+250 um from every spare flop. The list of release 2.2 is also kept in the
+repository as doc/spare_cells.csv (run f23).
 
 A change that uses the spares must keep the following rules.
 
@@ -798,8 +829,8 @@ A change that uses the spares must keep the following rules.
   clusters.
 * The change is signed off like a release, with sign-off's frozen
   comparison of the base layers, pins, pin order, outline and ports, and of
-  met5 and via4, against release 2.1's routed database, and with goals of
-  no cell added, removed, moved or resized.
+  met5 and via4, against the routed database of the release that it
+  changes, and with goals of no cell added, removed, moved or resized.
 
 9. Left to the chip
 ===================

@@ -258,13 +258,13 @@ Bits     Name                    Reset  Meaning
                                         2 pi / 65536 rad per symbol
 50       last_modulation         0      modulation of the last burst, from the
                                         configuration snapshot that it was
-                                        demodulated with (release 2.1.1)
+                                        demodulated with (release 2.1.1 on)
 59:51    zero                    0      always 0
-63:60    revision                1      1 in release 2.1.1
+63:60    revision                2      2 in release 2.2, 1 in release 2.1.1
 =======  ======================  =====  ==========================================
 
 Bits 63:50 read 0 in release 2.1 and every earlier release, so software can
-tell release 2.1.1 by a nonzero revision field.
+tell the release by the revision field.
 
 A burst's status is sent to the ring after its last word has been written into
 the output FIFO, before the half is released. A capture at the same edge as
@@ -303,7 +303,13 @@ rx reset
    case it is processed whole. A burst that the core has taken is processed
    and sent normally. The dropped-burst counter of the rx domain returns to 0,
    and the status field keeps its last value until the next drop, which
-   reports 1. A burst opened at the first rx_clk edge after the rx logic
+   reports 1. In release 2.2 the field then shows either the count from
+   before the reset or that count with the drop whose handshake the reset
+   fell into, wherever in the handshake the reset falls, and a drop decided
+   in the first rx_clk edges after the reset is sent once the ring's
+   acknowledge is seen low. In earlier releases a reset inside the handshake
+   can set the field to 0 or to a mix of old and cleared bits (section 9).
+   A burst opened at the first rx_clk edge after the rx logic
    leaves reset finds no free half and is dropped by rule 2 of section 3.3,
    because the taken flags read 1 until the core's levels have passed the
    synchronizer. From the next edge on, every half that the core does not
@@ -312,7 +318,7 @@ rx reset
 core reset
    The burst in progress is abandoned. Its words still in the output FIFO and
    its remaining decisions are never sent, and no status is reported for it
-   unless its status had already reached the ring. In release 2.1.1 the core's
+   unless its status had already reached the ring. From release 2.1.1 on the core's
    held copy of the status has no reset, so a status whose request the ring's
    synchronizer had taken before the reset is accepted with the burst's own
    figures. In release 2.1 and earlier a core reset that falls after the
@@ -741,20 +747,21 @@ each with the bench case that shows it.
 ====  ==========================================  =============  ==================================
 No.   Fault                                       Releases       Case
 ====  ==========================================  =============  ==================================
-1     A core reset after the ring's first         1.0 to 2.1,    the core_reset run's window case
-      synchronizer stage has taken the status     mended in      (make eco-window-case), which
-      request and before the ring loads the       2.1.1          fails on release 2.1's RTL and
-      status counts the burst with its last_*                    passes on release 2.1.1's
+1     A core reset after the ring's first         1.0 to 2.1,    the core_reset run's window case,
+      synchronizer stage has taken the status     mended in      which failed on release 2.1's RTL
+      request and before the ring loads the       2.1.1          and passes from release 2.1.1 on
+      status counts the burst with its last_*                    (record e0)
       fields read as 0 or as a mix of old and
       cleared bits.
-2     An rx reset after the ring's first          every          the drop_window run
-      synchronizer stage has taken the drop       release        (make eco-drop-case), which
-      request and before the ring loads the                      fails on both RTLs
-      count sets dropped_bursts to 0 or to a
+2     An rx reset after the ring's first          1.0 to         the rx_reset run's drop window
+      synchronizer stage has taken the drop       2.1.1,         cases (make drop-window-case),
+      request and before the ring loads the       mended in      which fail on release 2.1.1's RTL
+      count sets dropped_bursts to 0 or to a      2.2            and pass on release 2.2's
       mix of old and cleared bits.
 ====  ==========================================  =============  ==================================
 
-Fault 2 is left for the next release that changes the base layers. The
-count itself is the rx domain's register, which section 6 returns to 0 at an
-rx reset, so it cannot lose its reset as the core's held status copy did.
+In release 2.2 the count that crosses to the ring is a copy without reset,
+which follows the rx counter only while no handshake is in flight and is
+frozen one rx_clk edge before the request rises. A drop decided during a
+handshake sets a pending flag and is sent by the next handshake.
 

@@ -1109,12 +1109,18 @@ Macro, pin and region placement are scripts that find objects by query
 ---------------
 
 Clusters of spare cells let a later change be made in the metal layers
-alone. After global placement and scan stitching, flow/spare_cells.tcl cuts
-the core into the fewest equal tiles of at most 250 um a side, 11 by 7 tiles
-of 244.2 um by 240.1 um. Each tile whose standard cells cover 2% of it or
-more holds logic and gets one cluster at its centre, moved off the macros,
-their halos and the placement blockages. The north-west of the core and the
-macro rows get none. The cells are legalized with the rest and then fixed.
+alone. After global placement and scan stitching, flow/spare_cells.tcl
+places them on two square lattices of 470 um pitch, the second offset by
+235 um in x and y, so that every point of the core lies within 235 um
+(Manhattan) of a lattice point. A point that is the nearest point of at least
+one logic cell gets a cluster, centred on it. A point inside a macro, its
+halo or a placement blockage moves to the median of its cells instead. Where
+such a move leaves cells over 240 um from every flop, a cluster is added at
+the place on a 40 um grid that covers the most of them, and a cluster whose
+cells all lie within 240 um of other flops is dropped, the smallest first.
+The flop stands near the middle of the cluster's row. The cells are legalized
+with the rest and then fixed. Every logic cell must then lie within 250 um
+of a cluster's flop, which the spare list checks on the routed layout.
 The cells of one cluster are listed in the following table (81.3 um2).
 
 ==============  ==============  =====  =====================================
@@ -1140,12 +1146,17 @@ sign-off. It is not dont_touch, since the tree builder stops on such a flop,
 and it is on no scan chain. The scan checks name the spare flops and fail on
 any other register off a chain.
 
-The released layout holds 34 clusters, 408 cells and 2,765 um2 (run rt4).
-98.5% of the logic cells lie within 180 um of a cluster and 99% within
-250 um. The cells farthest from a cluster, up to 826 um, are the sparse
-registers of the read channel and the rx strips, in tiles with under 2% of
-logic. The hand-off lists every spare cell with its place and nets
-(flow/spare_list.py).
+Logic cells are the cells of the netlist from synthesis and the logic that
+the repair rebuilds. The buffers and inverters that layout steps add on long
+wires and in the clock and reset trees are measured but not held to the
+reach, because a metal-only change acts on logic. The spare list gives each
+cluster the clock domain of the registers nearest its flop. A flop in an rx
+or ring cluster that serves a change in that domain is re-clocked from a leaf
+of that domain, as release 2.1.1 did. Release 2.2's layout holds the
+clusters, cells, area and distances that the README gives for run f23, and
+the hand-off lists every spare cell with its place, nets and domain
+(flow/spare_list.py). Release 2.1 had 34 clusters on tiles of at most 250 um
+a side, with cells up to 826 um from a cluster.
 
 9. Derivation of sizes and margins
 ==================================
@@ -1320,8 +1331,13 @@ apsk          the same burst lengths in 16APSK, and a 100-symbol burst at -0.07 
               symbol, whose frequency correlation lies past -90 degrees
 reliability   words bit-exact, and the disturbed symbol has the lowest reliability of      m4
               its burst
-rx_reset      rx resets during a write, with a half waiting and with a half taken, with    m4
-              the delivered bursts and the drop count compared with the model's framing
+rx_reset      rx resets during a write, with a half waiting and with a half taken, with    m4,
+              the delivered bursts and the drop count compared with the model's framing;   f23
+              from release 2.2 the drop window, an rx reset 1 to 4 ns after the first
+              ring_clk edge that follows each of eight rx_clk edges from the deciding
+              sample, after which dropped_bursts must read the old count or the old
+              count plus one, and a burst opened at the first rx_clk edge after the
+              reset, whose drop must read 1
 core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         m4
               without dsp_last, and the waiting halves are processed older first
 dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      m4
@@ -1337,12 +1353,15 @@ dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of the
 busy_core     bursts that complete while the core is busy and with both halves full,       m4
               processing order and clock wake-up, all with test_mode high and scan_en
               low (reset pins acting directly, root gate open)
-ring_config   the short case with each burst's configuration written through the ring,     m4
-              read-back and the collisions of the Interface Specification, section 7
+ring_config   the short case with each burst's configuration written through the ring,     m4,
+              read-back and the collisions of the Interface Specification, section 7;      f23
+              from release 2.2 also modulation switches on both sides of the snapshot
+              and a capture between the status load and the acknowledge's fall
 drops         each drop rule of the Interface Specification, section 3.3, with the drop    m4
               count compared with the model's framing, and an rx reset 600 ns and 750 ns
               after a lone drop, inside its ring handshake, after which dropped_bursts
-              must keep the acknowledged count
+              must keep the acknowledged count; from release 2.2 the exact count after
+              the 257 stray runs
 ============  ===========================================================================  =======
 
 In every run the testbench also checks when each word appears. It records
@@ -1577,10 +1596,9 @@ nopair        pi/4-QPSK 34 in the reset configuration, and      no lag-32 pilot 
 
 Release 2.1.1 is a change of release 2.1 in the metal layers alone, made
 from the spare cells of section 8.1 by a script on release 2.1's routed
-database. The RTL, model and bench changes are kept as patches that the build
-applies to a copy, so the committed sources stay those of release 2.1 and
-every other statement of this document applies to both releases. The
-change has two parts.
+database. The RTL, model and bench changes were kept as patches that the
+build applied to a copy, and release 2.1.1 is built with make signoff on a
+clean clone of commit df37214. The change has two parts.
 
 * The core's held copies of the status (phase, symbol count and frequency
   word) lose their reset, so a core reset that falls after the ring's first
@@ -1597,10 +1615,74 @@ change has two parts.
 
 The dropped-burst count has the same window under an rx reset. It stays as
 it is in release 2.1.1, because the count is the rx domain's own register
-and must return to 0 at an rx reset, and it is left for the next release
-that changes the base layers. The patched bench adds the window case to the
+and must return to 0 at an rx reset, and release 2.2 mends it (section 13). The patched bench adds the window case to the
 core_reset run, modulation changes on both sides of the snapshot to the
 ring_config run and a ring reset in the snapshot handshake to the ring_reset
 run, and an extra bench compares the ring's snapshot modulation with the
 core's configuration copy at every status load.
 
+13. Release 2.2
+===============
+
+Release 2.2 changes the base layers and is a drop-in replacement for
+release 2.1.1, with the same outline, pins, pin order, met5 straps, ports,
+modes, corners and limits, and core_clk at 10.0 ns. Its RTL holds release
+2.1.1's change (held status copies without reset, last_modulation in bit 50,
+bits 59:51 reading 0) with the revision field reading 2, and it mends the
+dropped-burst count's window.
+
+13.1 Drop count crossing
+------------------------
+
+The rx domain keeps its 8-bit counter of dropped bursts, which an rx reset
+returns to 0. The count reaches the ring through the following logic in
+rx_ingress.
+
+* A pending flag, reset to 0, is set by every drop and cleared when the
+  request rises. A drop at that same edge keeps it set.
+* A launch flag rises when the pending flag is set while the request and the
+  synchronized acknowledge are both low, and the request rises at the next
+  rx_clk edge. A drop decided during a handshake, or in the first edges after
+  an rx reset while the acknowledge's synchronizer still reads its reset
+  value of 1, is therefore sent by the next handshake.
+* The copy that crosses has no reset. It loads the counter's next value at
+  every edge at which no handshake is in flight and the launch flag is low,
+  so its last load is the edge that raises the launch flag, one edge before
+  the request. An rx reset at the request's edge finds it stable, and the
+  acknowledge synchronizer's reset value holds it through the reset. After
+  power-up it is known once the acknowledge is first seen low, which the
+  four-state reset check requires.
+
+The ring side is unchanged. After an rx reset the ring shows the count from
+before the reset or the count with the drop in flight, and the next drop
+reports the rx counter's new total from 1 (Interface Specification, sections
+6 and 9). A drop is sent at most about one handshake (about 1 us) later than
+in release 2.1, within the 2.5 us of section 3.3 of the Interface
+Specification.
+
+13.2 Bench of release 2.2
+-------------------------
+
+Sign-off's bench of record is release 2.1's, which the lock holds, and its
+status checks fail on release 2.2's map. Release 2.2's bench stands in
+tb/release_2.2 with the same twelve runs and is used by every project
+target. The sign-off configuration struvite_demod_next runs sign-off with it
+until the lock takes it, and the block's own configuration lists the checks
+that run the locked bench as open. The model writes release 2.2's status
+lines to tests/cases/release_2.2, beside the locked cases. make
+drop-window-case runs the rx_reset run on a copy of the RTL turned back into
+release 2.1.1 (tests/cases/hand/release_2.1.1.patch), where the drop window
+fails, and on release 2.2's RTL, where it passes.
+
+13.3 Layout
+-----------
+
+The flow and floorplan are those of release 2.1, with the spare clusters of
+section 8.1 and the repair's area price of speed set to 0 (record a1). Area
+is judged at global route against the floorplan check's 47.0% bound. The
+core reset tree is built as in release 2.1, and a stage on the routed
+database then gives the branches that lie over 600 um from their trunk a
+buf_12 of their own (flow/reset_repeaters.tcl), because a trunk of release
+2.2's placement drove a branch 747 um away at 0.526 ns of transition at ss
+(record f23). The tree is then seven buffers deep and 3.084 ns from the
+bypass mux at ss.
