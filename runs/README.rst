@@ -55,6 +55,11 @@ f19    4      GDS, sign-off       +0.1117   0.000     +0.1367   2         0     
 f21    4      GDS, sign-off       +0.1117   0.000     +0.1367   2         0           46.9%  2,118,542
 e1     4      GDS, metal ECO      +0.1117   0.000     +0.1367   n/a       0           46.9%  2,118,542
 a0     4      GDS, rebuild        not kept  not kept  not kept  2         not kept    46.9%  2,118,542
+a00    4      global route        +0.252    0.000     +0.497    1         not routed  46.8%  2,113,422
+c1     4      GDS                 +0.034    0.000     +0.131    4         0           46.9%  2,116,831
+r2     4      GDS                 +0.035    0.000     -0.054    not kept  not kept    47.1%  2,125,723
+f22    4      GDS, sign-off       +0.1332   0.000     +0.1160   4         0           46.9%  2,116,831
+f23    4      GDS, sign-off       +0.1332   0.000     +0.1160   4         0           46.9%  2,116,851
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -281,4 +286,21 @@ m16    ``.ci/run`` on a clean clone, df37214         make test passes in 14 min,
 a0     ``make gds`` at 4 threads on commit 9f96664,  routed area 2,118,542 um2 as in f21; area by
        then ``make area-causes`` at each stage;      reason, unit and net; the four-state failure
        ``make force-case``                           comes from the forced pin (record a0)
+a1     area price of speed, slack for area and       price 0 cuts the rebuilt logic by 8,756 um2;
+       kept or lightly rebuilt logic on release      with the spare lattice the best routes at
+       2.2 (runs a06 to k2), and the spare lattice   2,116,831 um2, 2,844 over the aim (record a1)
+f22    ``make signoff NUM_CORES=4`` on a clean       SIGNOFF FAIL: core_reset_branch_4/A 0.5261 ns
+       clone of c7a7ff8                              of transition at ss; every own script passed
+                                                     (record f23)
+r1     reset trunks bounded to 900 um in the flow    0.570 ns at a new level of the tree (record f23)
+r2     r1 with four trunks on the root               slew passes, 3,329 um2 over the bound, shift
+                                                     hold -0.054 ns at ff; dropped (record f23)
+f23    ``make signoff NUM_CORES=4                    SIGNOFF PASS struvite_demod_next, SIGNOFF
+       NEXT_SIGNOFF_FLAGS=--record`` on a clean      OPEN struvite_demod with the bench rows,
+       clone of 592120b                              every own script passed, 32 min (record f23)
+h23    ``make handoff`` and ``make liberty-check``   abstract equals release 1.0.1's, trial join
+       on run f23's build, SIGNOFF_RUN of the next   passes, 88 ports meet their budgets at ss
+       configuration                                 and ff (record f23)
+m17    ``.ci/run`` on a clean clone, a6c53e6         make test passes in 13.7 min
+m18    ``.ci/run`` on a clean clone, 592120b         make test passes in 14.5 min (record f23)
 =====  ============================================  ==================================================

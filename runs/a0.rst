@@ -59,15 +59,15 @@ pin forced to write an entry with the enable low:
 
 .. code-block:: text
 
-   poppy PIN: enable: driven 0, table_unit.we 1, clock_gate.enable 1; gated edges 7 of 7
-   poppy PIN: FORCE CASE FAIL: entry 2 written with the enable low
-   verilator PIN: FORCE CASE PASS
-   poppy INTERNAL: FORCE CASE PASS
-   verilator INTERNAL: FORCE CASE PASS
-   force-case: PASS, poppy carries the forced pin into the enable, Verilator and the internal force do not
+   four-state PIN: enable: driven 0, table_unit.we 1, clock_gate.enable 1; gated edges 7 of 7
+   four-state PIN: FORCE CASE FAIL: entry 2 written with the enable low
+   two-state PIN: FORCE CASE PASS
+   four-state INTERNAL: FORCE CASE PASS
+   two-state INTERNAL: FORCE CASE PASS
+   force-case: PASS, the four-state run carries the forced pin into the enable, the two-state run and the internal force do not
 
 The target was seen failing once, on a copy that forces the internal node in
-both runs (``force-case: FAIL, not as expected in poppy-PIN``).
+both runs (``force-case: FAIL, not as expected in four-state-PIN``).
 make gate-check keeps its force on the pin and runs in Verilator, where the
 force stays on the pin. The extra bench's share check recognizes a forced
 gate by its pin differing from its enable, so the internal force would need a
@@ -148,8 +148,8 @@ transition limit. The eight write-data bits of the traceback entry each reach
 
 The two classes that move are the repair's rebuilt logic and the placement
 buffering. The price that the router sets on area against period steers
-both: the placement's log says that "a lower set_opt_config -area_per_period
-spends less", and the rebuilt cones meet the clock with slack to spare (the
+both: the placement's log says that a lower price of area against period
+spends less, and the rebuilt cones meet the clock with slack to spare (the
 worst core path had +0.123 ns at global route in rt1). Release 2.2 therefore
 tries that price first, then the slack trade of the repair, and then the
 heavy nets. The scan enable is the one heavy net with a large share (5.7% of
