@@ -174,7 +174,26 @@ The two copy mutants change no port in a simulation without delays, because
 the ring always loads a stable count there. They are caught only by the
 bound check, which binds into rx_ingress.
 
-6. Not checked
+6. Traceback share check
+=========================
+
+The share check of tb/bound_checks.sv judged the traceback gate's closed
+share at the end of the idle window and at each later gated edge, but a
+gated edge in the verdict step itself fell after the last judgement, and
+Verilator exits with 0 once $finish has run. Each judgement now counts the
+next gated edge as open, and the final block judges the real count. On a
+copy of the bench that forces one traceback gate edge at the verdict, with
+the limit set to the measured share, the old check exited 0 and printed its
+error only after $finish, and the new one exited 1 before the verdict:
+
+.. code-block:: text
+
+   %Error: ... closed at 78.483% of 36962 gated core edges with the next one open
+
+The workload and qpsk runs of the extra bench pass at 10.0 and 12.0 ns with
+the real limit. A run within one edge of the limit now fails.
+
+7. Not checked
 ==============
 
 * The hand-off (run h23) was built from this run's database with SIGNOFF_RUN
