@@ -303,4 +303,5 @@ h23    ``make handoff`` and ``make liberty-check``   abstract equals release 1.0
        configuration                                 and ff (record f23)
 m17    ``.ci/run`` on a clean clone, a6c53e6         make test passes in 13.7 min
 m18    ``.ci/run`` on a clean clone, 592120b         make test passes in 14.5 min (record f23)
+m19    ``.ci/run`` on a clean clone, 4d874a9         make test passes in 13.4 min
 =====  ============================================  ==================================================
