@@ -14,6 +14,7 @@ module burst_control
   input  logic [1:0][1:0]  half_number,
   output logic [1:0]       taken,
   output logic             busy,
+  output logic             ack_high,
 
   output logic             snap_request,
   input  logic             snap_ack,
@@ -66,6 +67,11 @@ module burst_control
     .d     (status_ack),
     .q     (status_ack_synced)
   );
+
+  // Both run on the gated clock, so the root gate stays open until they have
+  // seen the ring's acknowledges low. Otherwise a reset value could hold the
+  // next request back by a cycle at the next wake.
+  assign ack_high = snap_ack_synced | status_ack_synced;
 
   // --------------------------------------------------------------------------
   // Half selection

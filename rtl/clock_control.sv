@@ -11,6 +11,7 @@ module clock_control (
   input  logic [1:0] full,
   input  logic [1:0] taken,
   input  logic       busy,
+  input  logic       ack_high,
   input  logic       clear_request,
   input  logic       clear_busy,
 
@@ -57,7 +58,7 @@ module clock_control (
     if (!rst_n) begin
       gate_enable <= 1'b0;
     end else begin
-      gate_enable <= busy | waiting | clear_request_synced | clear_busy;
+      gate_enable <= busy | waiting | clear_request_synced | clear_busy | ack_high;
     end
   end
 
@@ -101,7 +102,8 @@ module clock_control (
 
   // wake_edges counts the ungated edges without a gated one, from the first
   // that sees a full flag high. That edge comes at most one period after the
-  // rise, so a gated edge by the sixth edge lies within 72 ns of it.
+  // rise, so a gated edge by the sixth edge lies within 6 core periods of it
+  // (60 ns at 10.0 ns).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gated_tick_seen <= 1'b0;

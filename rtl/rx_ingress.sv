@@ -96,13 +96,14 @@ module rx_ingress (
 
   // Free halves
   logic [1:0] closing;
+  logic [1:0] handing;
   logic [1:0] free;
   logic       any_free;
   logic       chosen_half;
 
   assign closing[0]  = (|close_stage) & ~close_half;
   assign closing[1]  = (|close_stage) & close_half;
-  assign free        = ~full & ~taken_synced & ~closing;
+  assign free        = ~full & ~taken_synced & ~closing & ~handing;
   assign any_free    = |free;
   assign chosen_half = ~free[0];
 
@@ -208,6 +209,23 @@ module rx_ingress (
       end
     end
   end
+
+  // A core reset withdraws taken, and the core can then take the half again
+  // from a full level up to two core periods old. The half stays out of use
+  // for two rx edges after full falls, until such a retake has passed both
+  // synchronizer stages, and only then does a low taken level free it.
+  logic [1:0] hand_stage [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hand_stage <= '{default: '0};
+    end else begin
+      hand_stage[0] <= full & taken_synced;
+      hand_stage[1] <= hand_stage[0];
+    end
+  end
+
+  assign handing = hand_stage[0] | hand_stage[1];
 
   // Count and burst number are held data, read by the core only while the
   // half is full. They have no reset, so an rx reset cannot change them under

@@ -138,7 +138,8 @@ module stream_out (
   // Discard after a clear
   // --------------------------------------------------------------------------
   // When the read side clears the FIFO in mid-burst, the rest of that burst
-  // is dropped, so the DSP never receives a tail without its head.
+  // is dropped, so the DSP never receives a tail without its head. A later
+  // clear during the discard keeps it, since in_burst is already low then.
   logic fifo_ready;
   logic fifo_clear_busy;
   logic in_burst;
@@ -156,7 +157,7 @@ module stream_out (
       discard  <= 1'b0;
     end else if (fifo_cleared) begin
       in_burst <= 1'b0;
-      discard  <= in_burst;
+      discard  <= discard | in_burst;
     end else if (push_word && fifo_ready) begin
       in_burst <= ~staged_last;
       discard  <= 1'b0;
