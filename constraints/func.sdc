@@ -43,13 +43,15 @@ set_clock_uncertainty -hold  0.05  [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
 # scan_en is held at 0 only at sign-off. Synthesis and layout leave the scan
-# muxes free, so that the shift paths get hold repair from this mode. There
-# the enable reaches every domain, and it only has to settle within half a
-# test clock period.
+# muxes free, so that the shift paths get hold repair from this mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
+  # The enable switches only under the test clock, so in layout it gets the
+  # shift mode's 25 ns input budget instead of the core's port delay
   set_max_delay 25.0 -from [get_ports scan_en]
+  # Its hold against the functional clocks has no meaning. Sign-off times
+  # its hold at the test clock in the shift mode.
   set_false_path -hold -from [get_ports scan_en]
 }
 

@@ -19,8 +19,10 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # ------------------------------------------------------------------------------
 # Test inputs
 # ------------------------------------------------------------------------------
-# Shift selects the scan path of every flop.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here. It is timed as a port with half the test period
+# (below), to the scan enable of every register in all four domains, so the
+# shift and capture paths through the scan muxes are both timed at the test
+# clock.
 
 # test_mode opens the root gate and passes each reset pin straight to its
 # registers, bypassing the reset synchronizers.
