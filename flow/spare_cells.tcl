@@ -134,7 +134,8 @@ foreach point [lsort -dictionary [dict keys $point_cells]] {
 # ------------------------------------------------------------------------------
 # A point moved off a macro can leave cells of its share over 240 um from any
 # flop. Such cells get clusters of their own, each at the place that reaches
-# the most of them.
+# the most of them. The read channel between the buffer macro rows can take
+# over 20 of these, and the pruning below drops those that end up redundant.
 set reach [expr {round(240.0 * $dbu)}]
 
 proc uncovered {cells places reach} {
@@ -173,7 +174,7 @@ for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
 
 set left [uncovered $logic_cells $places $reach]
 set added 0
-while {[llength $left] > 0 && $added < 20} {
+while {[llength $left] > 0 && $added < 40} {
   set best_place {}
   set best_count 0
   foreach candidate $candidates {
