@@ -97,3 +97,48 @@ snapshot-check:
 	done; \
 	if [ -n "$$failed" ]; then echo "snapshot-check: FAIL in$$failed"; exit 1; fi; \
 	echo "snapshot-check: PASS"
+
+# ------------------------------------------------------------------------------
+# Reset mends of release 2.2
+# ------------------------------------------------------------------------------
+# Each case must fail on a copy of rtl/ with its own mend taken out by a patch
+# (with neither fuzz nor offset), and every case must pass on rtl/.
+# $(1) patch name, $(2) run, $(3) the case's NOTE line, $(4) its error text
+define reset_mend_case
+rm -rf $(CASES_BUILD)/pre_$(1)
+mkdir -p $(CASES_BUILD)/pre_$(1)
+cp -r rtl $(CASES_BUILD)/pre_$(1)/rtl
+patch -p1 --fuzz=0 -d $(CASES_BUILD)/pre_$(1) < tests/cases/hand/$(1).patch > $(CASES_BUILD)/pre_$(1)/patch.log 2>&1 \
+	|| { cat $(CASES_BUILD)/pre_$(1)/patch.log; echo "reset-mend-cases: $(1).patch does not apply"; exit 1; }
+if grep -q -e offset -e fuzz $(CASES_BUILD)/pre_$(1)/patch.log; then \
+	cat $(CASES_BUILD)/pre_$(1)/patch.log; echo "reset-mend-cases: $(1).patch applies only with an offset or fuzz"; exit 1; fi
+code=0; $(CASES_SIM) $(patsubst rtl/%,$(CASES_BUILD)/pre_$(1)/rtl/%,$(CASES_RTL)) $(CASES_BENCH) \
+	+test=$(2) +lanes=4 +period_ns=10.0 > $(CASES_BUILD)/pre_$(1).log 2>&1 || code=$$?; \
+python3 tb/case_verdict.py $(CASES_BUILD)/pre_$(1).log --exit-code $$code \
+	--name "$(2) on rtl/ without its $(1) mend" --expect fail \
+	--require "$(3)" --after "$(3)" --error "$(4)" || echo $(1) >> $(CASES_BUILD)/reset_mend_failed
+
+endef
+
+RESET_MEND_RTL_RUNS = core_reset dsp_reset
+
+.PHONY: reset-mend-cases
+reset-mend-cases:
+	mkdir -p $(CASES_BUILD)
+	rm -f $(CASES_BUILD)/reset_mend_failed
+	$(call reset_mend_case,retake_free,core_reset,^NOTE core reset retake,core reset retake case)
+	$(call reset_mend_case,gate_acknowledge,core_reset,^NOTE snapshot after core reset,snapshot after core reset case)
+	$(call reset_mend_case,second_clear,dsp_reset,^NOTE dsp double reset,dsp double reset case)
+	for run in $(RESET_MEND_RTL_RUNS); do \
+		code=0; $(CASES_SIM) $(CASES_RTL) $(CASES_BENCH) +test=$$run +lanes=4 +period_ns=10.0 \
+			> $(CASES_BUILD)/reset_mend_$$run.log 2>&1 || code=$$?; \
+		case $$run in \
+			core_reset) need="--require ^NOTE.core.reset.retake:.entries --require ^NOTE.snapshot.after.core.reset.case";; \
+			dsp_reset)  need="--require ^NOTE.dsp.double.reset.case";; \
+		esac; \
+		python3 tb/case_verdict.py $(CASES_BUILD)/reset_mend_$$run.log --exit-code $$code \
+			--name "$$run on rtl/" --expect pass $$need || echo "rtl/ $$run" >> $(CASES_BUILD)/reset_mend_failed; \
+	done
+	if [ -s $(CASES_BUILD)/reset_mend_failed ]; then \
+		echo "reset-mend-cases: FAIL, not as expected: $$(tr '\n' ' ' < $(CASES_BUILD)/reset_mend_failed)"; exit 1; fi
+	echo "reset-mend-cases: PASS, each case fails without its mend and passes on rtl/"
