@@ -188,7 +188,7 @@ bench:
 # target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan-check-final \
 	feed-points-check-final gate-check reset-tree-check spare-list-selftest drop-window-case \
-	snapshot-check force-case
+	snapshot-check force-case reset-mend-cases
 
 # SIGNOFF_FLAGS passes options such as --release to the command, and
 # NEXT_SIGNOFF_FLAGS to the run of the next configuration alone (--record).
@@ -306,7 +306,7 @@ CLOCK_STOP_OTHER_PERIOD ?= 12.0
 
 .PHONY: test
 test: model-check unit estimator-proof bench gate-check reset-check clock-stop place equivalence \
-	early-check drop-window-case force-case
+	early-check drop-window-case force-case reset-mend-cases
 	$(MAKE) --no-print-directory clock-stop CLOCK_STOP_PERIOD=$(CLOCK_STOP_OTHER_PERIOD) \
 		CLOCK_STOP_BUILD=build/clockstop_$(CLOCK_STOP_OTHER_PERIOD)
 	@echo "make test: all steps passed"

@@ -191,11 +191,25 @@ module struvite_demod_tb;
   string first_error = "";
   int    errors      = 0;
 
+  // Name of the reset case in progress, put in front of every error while
+  // it runs, so that an error raised by the scoreboard names the case too
+  string case_label  = "";
+
   function automatic void fail(input string message);
+    string text;
+    text = (case_label == "") ? message : {case_label, ": ", message};
     errors++;
-    $display("ERROR %0.1f ns %s", $realtime, message);
+    $display("ERROR %0.1f ns %s", $realtime, text);
     if (first_error == "")
-      first_error = message;
+      first_error = text;
+  endfunction
+
+  function automatic void case_fail(input string name, input string message);
+    string saved;
+    saved      = case_label;
+    case_label = name;
+    fail(message);
+    case_label = saved;
   endfunction
 
   // ==========================================================================
@@ -394,11 +408,14 @@ module struvite_demod_tb;
     end
   endfunction
 
+  logic [33:0] last_taken_word = '0;
+
   function automatic void take_word(input logic first, input logic last, input logic [31:0] data);
     int          e;
     logic [33:0] expected;
 
     words_taken++;
+    last_taken_word = {first, last, data};
     if (entry_head >= entry_tail) begin
       fail($sformatf("unexpected word %b %b %08x", first, last, data));
       return;
@@ -1206,13 +1223,23 @@ module struvite_demod_tb;
 
   task automatic run_core_reset();
     int qpsk;
+    int short_case;
+    int nopair;
     int victim;
     int waiting;
     int taken_at_reset;
 
-    qpsk = load_case("qpsk");
+    qpsk       = load_case("qpsk");
+    short_case = load_case("short");
+    nopair     = load_case("nopair");
     ready_mode  = READY_HIGH;
     poll_enable = 1'b1;
+
+    // Resets after a snapshot and around the take of a half. The first
+    // cases start in the reset configuration and hand over in that of the
+    // second.
+    core_abandon_cases(nopair + 1, nopair + 0, nopair + 1, burst_config[qpsk + 0]);
+    core_retake_cases(qpsk + 0, short_case + 0);
 
     send_burst(qpsk + 3, victim);
     send_burst(qpsk + 1, waiting);
@@ -1357,17 +1384,433 @@ module struvite_demod_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Placement helpers for the core reset cases
+  // ------------------------------------------------------------------------
+  // A reset pin or a crossing kept at least EDGE_CLEARANCE from the edges
+  // of the receiving clock, so that no case depends on the order of events
+  // within one time step
+  localparam real EDGE_CLEARANCE = 1.0;
+
+  function automatic bit near_edge(input realtime recorded, input real period, input realtime t);
+    realtime previous;
+    previous = edge_ahead(recorded, period, t, 0);
+    return t - previous < EDGE_CLEARANCE || previous + period - t < EDGE_CLEARANCE;
+  endfunction
+
+  function automatic bit near_core_edge(input realtime t);
+    return near_edge(core_edge[core_edge.size() - 1], core_period, t);
+  endfunction
+
+  function automatic bit near_rx_edge(input realtime t);
+    return near_edge(rx_edge[rx_edge.size() - 1], 2.0 * RX_HALF, t);
+  endfunction
+
+  function automatic bit near_ring_edge(input realtime t);
+    return near_edge(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, t);
+  endfunction
+
+  // Reset pin change moved clear of the core_clk and rx_clk edges
+  function automatic realtime pin_time(input realtime t);
+    realtime moved;
+    moved = t;
+    while (near_core_edge(moved) || near_rx_edge(moved))
+      moved += 0.5;
+    return moved;
+  endfunction
+
+  // T of a burst whose last sample is taken at last_sample, on an idle core
+  function automatic realtime take_time(input realtime last_sample);
+    realtime full_seen;
+    full_seen = edge_ahead(core_edge[core_edge.size() - 1], core_period, last_sample + 6.0 * RX_HALF, 2);
+    return full_seen + 2.0 * core_period;
+  endfunction
+
+  // Every burst before entry upto ended and its half released, so the core
+  // is idle
+  task automatic wait_core_idle(input int upto);
+    wait (entry_head >= upto);
+    for (int e = 0; e < upto; e++)
+      if ($realtime < entry_end_time[e] + RELEASE_WINDOW)
+        #(entry_end_time[e] + RELEASE_WINDOW - $realtime);
+  endtask
+
+  task automatic core_reset_pulse_at(input realtime from, input realtime to);
+    #(from - $realtime);
+    core_rst_n = 1'b0;
+    #(to - $realtime);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Bounded wait for the scoreboard to pass entry e
+  task automatic wait_entry_passed(input int e, input real limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (entry_head <= e && $realtime < deadline)
+      #1000.0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // core reset just after the core takes a half
+  // ------------------------------------------------------------------------
+  // A burst closed on an idle core is taken at T = C + 2. The rx side's
+  // first stage takes the taken flag at rx_1(t(T)), and the rx side lowers
+  // full at rx_3(t(T)) (Interface Specification, section 8.2). Case k drops
+  // core_rst_n RETAKE_LEAD[k] before rx_2(t(T)) for RETAKE_PULSE[k], so the
+  // taken flag is withdrawn between the two stages and the core leaves reset
+  // after rx_2. The next burst opens at rx_3(t(T)). The reset falls before
+  // the rx side lowers full, so the first burst must be taken again and sent
+  // whole, and the next one must be written into the other half and sent
+  // whole after it.
+  //
+  // The next burst of case k is closed on the idle core once the first one
+  // has been released, and it is the first burst of case k + 1.
+  localparam int  RETAKE_CASES = 3;
+  localparam real RETAKE_PULSE [RETAKE_CASES] = '{3.0, 13.0, 40.0};
+  localparam real RETAKE_LEAD  [RETAKE_CASES] = '{9.0, 21.0, 30.0};
+  localparam real RETAKE_LIMIT = 100000.0;
+
+  // rx_clk cycles to hold the last sample, so that neither crossing of the
+  // take meets an edge of its receiving clock
+  task automatic retake_wait(output int cycles);
+    realtime recorded;
+    @(posedge rx_clk);
+    #1.0;
+    recorded = rx_edge[rx_edge.size() - 1];
+    for (int m = 1; m <= PLACE_TRIES; m++) begin
+      realtime last_sample;
+      last_sample = recorded + m * 2.0 * RX_HALF;
+      if (!near_core_edge(last_sample + 6.0 * RX_HALF) && !near_rx_edge(take_time(last_sample))) begin
+        cycles = m - 1;
+        return;
+      end
+    end
+    fail($sformatf("no rx_clk edge in %0d places the take clear of the rx_clk edges", PLACE_TRIES));
+    cycles = 0;
+  endtask
+
+  // Entry a's samples but the last are sent. Its last sample is placed on
+  // the idle core, and the next burst is opened and sent but its last sample.
+  task automatic core_retake_case(input int step, input int a, input int next_burst, output int c);
+    int      count;
+    int      cycles;
+    bit      accepted;
+    realtime take;
+    realtime second_stage;
+    realtime opening;
+    realtime pin_low;
+    realtime pin_high;
+
+    // Last sample on the idle core
+    wait_core_idle(a);
+    if (step > 0 && entry_state[a - 1] != ENTRY_DONE)
+      fail($sformatf("entry %0d not received whole, %0d of %0d words", a - 1, entry_word_count[a - 1],
+                     entry_words[a - 1]));
+    case_label = $sformatf("core reset retake case %0d", step);
+    if (burst_config[next_burst] !== entry_config[a] || entry_config[a] !== ring_config_now)
+      fail("the bursts differ from the ring in configuration");
+    count = burst_samples[entry_burst[a]];
+    retake_wait(cycles);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(entry_burst[a], count - 1), accepted);
+    entry_last_sample[a] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", entry_burst[a]));
+
+    // Reset around rx_2(t(T)), next burst from rx_3(t(T))
+    take         = take_time(rx_edge_time);
+    second_stage = edge_ahead(rx_edge[rx_edge.size() - 1], 2.0 * RX_HALF, take, 2);
+    opening      = second_stage + 2.0 * RX_HALF;
+    pin_low      = pin_time(second_stage - RETAKE_LEAD[step]);
+    pin_high     = pin_time(pin_low + RETAKE_PULSE[step]);
+    fork
+      core_reset_pulse_at(pin_low, pin_high);
+    join_none
+    c     = push_entry(next_burst, 0, burst_config[next_burst]);
+    count = burst_samples[next_burst];
+    #(opening - 2.0 * RX_HALF + 1.0 - $realtime);
+    send_slice(next_burst, 0, count - 1, 1'b1, 1'b0);
+    if (rx_edge[rx_edge.size() - count + 1] > opening + EDGE_CLEARANCE
+        || rx_edge[rx_edge.size() - count + 1] < opening - EDGE_CLEARANCE)
+      fail($sformatf("next burst opened at %0.1f ns, planned for %0.1f ns", rx_edge[rx_edge.size() - count + 1],
+                     opening));
+    $display("NOTE core reset retake case %0d: entry %0d taken at T %0.1f ns, core_rst_n low from %0.1f ns (%0.1f ns after T) for %0.1f ns, rx_2(t(T)) at %0.1f ns, entry %0d opened at %0.1f ns",
+             step, a, take, pin_low, pin_low - take, pin_high - pin_low, second_stage, c, opening);
+  endtask
+
+  task automatic core_retake_cases(input int first_burst, input int second_burst);
+    int a;
+    int c;
+    int count;
+    bit accepted;
+
+    $display("NOTE core reset retake: core resets as the rx side takes the taken flag, %0d cases", RETAKE_CASES);
+    wait_free_half();
+    if (burst_config[first_burst] !== ring_config_now)
+      ring_write(burst_config[first_burst]);
+    a = push_entry(first_burst, 0, burst_config[first_burst]);
+    send_slice(first_burst, 0, burst_samples[first_burst] - 1, 1'b1, 1'b0);
+    for (int step = 0; step < RETAKE_CASES; step++) begin
+      core_retake_case(step, a, (step % 2 == 0) ? second_burst : first_burst, c);
+      a = c;
+    end
+
+    // Last burst closed at once
+    count = burst_samples[entry_burst[c]];
+    rx_send(1'b0, 1'b1, sample_of(entry_burst[c], count - 1), accepted);
+    entry_last_sample[c] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", entry_burst[c]));
+    fork
+      retake_check(c);
+    join_none
+  endtask
+
+  // Both bursts of the last case whole
+  task automatic retake_check(input int c);
+    string name;
+    name = $sformatf("core reset retake case %0d", RETAKE_CASES - 1);
+    wait_entry_passed(c, RETAKE_LIMIT);
+    for (int e = c - 1; e <= c; e++)
+      if (entry_state[e] != ENTRY_DONE)
+        case_fail(name, $sformatf("entry %0d not received whole, %0d of %0d words", e, entry_word_count[e],
+                                  entry_words[e]));
+    $display("NOTE core reset retake: entries %0d to %0d received whole", c - RETAKE_CASES, c);
+    if (case_label == name)
+      case_label = "";
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Snapshot request after a core reset
+  // ------------------------------------------------------------------------
+  // A burst closed on an idle core raises its snapshot request at T + 1, the
+  // ring accepts it at G = ring_3(t(T + 1)), and the core takes the snapshot
+  // at K = core_3(t(G)) (Interface Specification, section 8.3). Case k drops
+  // core_rst_n ABANDON_AFTER_K[k] after K, for ABANDON_PULSE[k], once the
+  // core has seen the rx side lower the burst's full flag. The burst is then
+  // abandoned while the ring still holds its acknowledge high, and the core
+  // is idle. The next burst is placed so that its T + 1 falls less than one
+  // core period before a ring_clk edge, and ring_update is raised at its G.
+  // Its snapshot must be accepted at G with the configuration from before
+  // the update, and its first word must appear at the edge that G gives.
+  localparam int  ABANDON_CASES = 2;
+  localparam real ABANDON_AFTER_K [ABANDON_CASES] = '{30.0, 60.0};
+  localparam real ABANDON_PULSE   [ABANDON_CASES] = '{17.0, 8.0};
+  localparam real ABANDON_SEEN    = 10.0;
+  localparam real ABANDON_LIMIT   = 60000.0;
+
+  // Snapshot edges of a burst whose last sample is taken at last_sample
+  function automatic realtime accept_time(input realtime last_sample);
+    return edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, take_time(last_sample) + core_period, 3);
+  endfunction
+
+  function automatic realtime snapshot_time(input realtime last_sample);
+    return edge_ahead(core_edge[core_edge.size() - 1], core_period, accept_time(last_sample), 3);
+  endfunction
+
+  // rx_clk cycles to hold the last sample of the abandoned burst, so that the
+  // core sees its full flag low in time for a reset after_k after K
+  task automatic abandon_wait(input real after_k, output int cycles);
+    realtime recorded;
+    @(posedge rx_clk);
+    #1.0;
+    recorded = rx_edge[rx_edge.size() - 1];
+    for (int m = 1; m <= PLACE_TRIES; m++) begin
+      realtime last_sample;
+      realtime take;
+      realtime full_low;
+      realtime low_seen;
+      last_sample = recorded + m * 2.0 * RX_HALF;
+      take        = take_time(last_sample);
+      full_low    = edge_ahead(rx_edge[rx_edge.size() - 1], 2.0 * RX_HALF, take, 3);
+      low_seen    = edge_ahead(core_edge[core_edge.size() - 1], core_period, full_low, 2);
+      if (!near_core_edge(last_sample + 6.0 * RX_HALF) && !near_rx_edge(take)
+          && !near_ring_edge(take + core_period) && !near_core_edge(full_low)
+          && !near_core_edge(accept_time(last_sample))
+          && low_seen + ABANDON_SEEN <= snapshot_time(last_sample) + after_k) begin
+        cycles = m - 1;
+        return;
+      end
+    end
+    fail($sformatf("no rx_clk edge in %0d places the reset after the full flag is seen low", PLACE_TRIES));
+    cycles = 0;
+  endtask
+
+  // rx_clk cycles to hold the last sample, so that T + 1 falls less than one
+  // core period before a ring_clk edge and T + 2 after it
+  task automatic late_request_wait(output int cycles);
+    realtime recorded;
+    @(posedge rx_clk);
+    #1.0;
+    recorded = rx_edge[rx_edge.size() - 1];
+    for (int m = 1; m <= PLACE_TRIES; m++) begin
+      realtime last_sample;
+      real     offset;
+      last_sample = recorded + m * 2.0 * RX_HALF;
+      offset      = request_offset(last_sample);
+      if (offset >= 2.0 * RING_HALF - core_period + EDGE_CLEARANCE && offset <= 2.0 * RING_HALF - EDGE_CLEARANCE
+          && !near_core_edge(last_sample + 6.0 * RX_HALF) && !near_core_edge(accept_time(last_sample))) begin
+        cycles = m - 1;
+        return;
+      end
+    end
+    fail($sformatf("no rx_clk edge in %0d places T + 1 just before a ring_clk edge", PLACE_TRIES));
+    cycles = 0;
+  endtask
+
+  task automatic core_abandon_case(input int step, input int abandoned, input int burst, input logic [6:0] update);
+    int          b;
+    int          count;
+    int          cycles;
+    bit          accepted;
+    bit          shifted;
+    logic        sampled;
+    logic [6:0]  old_config;
+    logic [6:0]  new_config;
+    logic [63:0] noise;
+    logic [63:0] unused;
+    realtime     snapshot;
+    realtime     pin_low;
+    realtime     pin_high;
+    realtime     request;
+    realtime     accepting;
+
+    old_config = burst_config[burst];
+    new_config = update;
+    if (new_config[0] === old_config[0])
+      case_fail($sformatf("snapshot after core reset case %0d", step),
+                "the update keeps the modulation of the next burst");
+
+    // Configuration of the next burst in the registers, once every earlier
+    // burst has its snapshot, and the update waiting in the ring register
+    // while the samples arrive
+    shifted = 1'b0;
+    fork
+      begin
+        ring_take();
+        if (ring_config_now !== old_config) begin
+          wait (started_count >= entry_tail);
+          ring.write_config(old_config);
+          ring_config_now = old_config;
+        end
+        noise = {$urandom, $urandom};
+        ring.exchange({noise[56:0], new_config}, unused);
+        ring.idle(1);
+        shifted = 1'b1;
+      end
+    join_none
+
+    // Burst abandoned by a reset after its snapshot, closed on the idle core
+    wait_free_half();
+    count = burst_samples[abandoned];
+    send_slice(abandoned, 0, count - 1, 1'b1, 1'b0);
+    wait_core_idle(entry_tail);
+    case_label = $sformatf("snapshot after core reset case %0d", step);
+    abandon_wait(ABANDON_AFTER_K[step], cycles);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(abandoned, count - 1), accepted);
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", abandoned));
+    snapshot = snapshot_time(rx_edge_time);
+    pin_low  = pin_time(snapshot + ABANDON_AFTER_K[step]);
+    pin_high = pin_time(pin_low + ABANDON_PULSE[step]);
+    fork
+      core_reset_pulse_at(pin_low, pin_high);
+    join_none
+
+    // Next burst, its snapshot request just before a ring_clk edge
+    b     = push_entry(burst, 0, old_config);
+    count = burst_samples[burst];
+    send_slice(burst, 0, count - 1, 1'b1, 1'b0);
+    wait (shifted);
+    late_request_wait(cycles);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(burst, count - 1), accepted);
+    entry_last_sample[b] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", burst));
+    request   = take_time(rx_edge_time) + core_period;
+    accepting = accept_time(rx_edge_time);
+
+    // ring_update at G
+    #(accepting - 2.0 * RING_HALF + 1.0 - $realtime);
+    ring.step(1'b0, 1'b1, 1'b0, 1'b0, sampled);
+    ring.idle(1);
+    ring_config_now = new_config;
+    poll_enable     = 1'b1;
+    $display("NOTE snapshot after core reset case %0d: K at %0.1f ns, core_rst_n low from %0.1f ns (%0.1f ns after K) for %0.1f ns, next request T + 1 at %0.1f ns, G at %0.1f ns with ring_update from %02x to %02x",
+             step, snapshot, pin_low, pin_low - snapshot, pin_high - pin_low, request, accepting, old_config, new_config);
+    fork
+      abandon_check(step, b, accepting);
+    join_none
+  endtask
+
+  // First word at the edge that G gives, and the burst whole in the
+  // configuration from before the update
+  task automatic abandon_check(input int step, input int b, input realtime accepting);
+    int      offsets [$];
+    int      expected;
+    string   name;
+    realtime deadline;
+
+    name     = $sformatf("snapshot after core reset case %0d", step);
+    deadline = $realtime + ABANDON_LIMIT;
+    while (entry_word_count[b] == 0 && $realtime < deadline)
+      #1000.0;
+    if (entry_word_count[b] == 0) begin
+      case_fail(name, $sformatf("no word of entry %0d", b));
+    end else begin
+      offsets  = write_offsets(entry_symbols[b]);
+      expected = edge_after(CLOCK_CORE, accepting, 3) + start_cycles(b) + offsets[0];
+      expected = edge_after(CLOCK_DSP, edge_time(CLOCK_CORE, expected), 4);
+      if (word_appear[entry_first_word[b]] != expected)
+        case_fail(name, $sformatf("first word of entry %0d at %0.1f ns, expected at %0.1f ns from G at %0.1f ns", b,
+                                  edge_time(CLOCK_DSP, word_appear[entry_first_word[b]]),
+                                  edge_time(CLOCK_DSP, expected), accepting));
+    end
+
+    wait_entry_passed(b, ABANDON_LIMIT);
+    if (entry_state[b] != ENTRY_DONE)
+      case_fail(name, $sformatf("entry %0d not received whole, %0d of %0d words", b, entry_word_count[b],
+                                entry_words[b]));
+    else
+      $display("NOTE snapshot after core reset case %0d: entry %0d received whole in configuration %02x, first word at %0.1f ns",
+               step, b, entry_config[b], edge_time(CLOCK_DSP, word_appear[entry_first_word[b]]));
+    if (case_label == name)
+      case_label = "";
+  endtask
+
+  // Each update writes the configuration of the burst that follows, so no
+  // ring write is needed in between
+  task automatic core_abandon_cases(input int abandoned, input int first_burst, input int second_burst,
+                                    input logic [6:0] last_update);
+    $display("NOTE snapshot after core reset: core resets after a snapshot, then a ring_update at the next G, %0d cases",
+             ABANDON_CASES);
+    for (int step = 0; step < ABANDON_CASES; step++)
+      if (step % 2 == 0)
+        core_abandon_case(step, abandoned, first_burst,
+                          (step == ABANDON_CASES - 1) ? last_update : burst_config[second_burst]);
+      else
+        core_abandon_case(step, abandoned, second_burst,
+                          (step == ABANDON_CASES - 1) ? last_update : burst_config[first_burst]);
+  endtask
+
+  // ------------------------------------------------------------------------
   // dsp reset
   // ------------------------------------------------------------------------
   task automatic run_dsp_reset();
     int qpsk;
+    int apsk;
     int victim;
     int waiting;
     int e;
 
     qpsk = load_case("qpsk");
+    apsk = load_case("apsk");
     ready_mode  = READY_HIGH;
     poll_enable = 1'b1;
+
+    // Two resets in one burst, the second while it is discarded
+    dsp_double_resets(qpsk + 2, apsk + 2);
 
     send_burst(qpsk + 3, victim);
     send_burst(qpsk + 1, waiting);
@@ -1402,6 +1845,121 @@ module struvite_demod_tb;
     send_burst(qpsk + 0, e);
     wait_all_done();
     final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Second dsp reset while a burst is discarded
+  // ------------------------------------------------------------------------
+  // A dsp reset after a burst's first words leaves the rest of the burst to
+  // be discarded, and a second reset while the core is still writing that
+  // burst must not end the discard. Case k holds dsp_rst_n low for
+  // DOUBLE_FIRST[k], and again DOUBLE_DELAY[k] after the first fall for
+  // DOUBLE_SECOND[k]. The delay is cut so that the second reset ends at
+  // least DOUBLE_ROOM before the earliest edge at which the core can write
+  // the burst's last word, which follows the first word's write by the
+  // offsets of the Interface Specification, section 8.7. That write is at
+  // least five dsp_clk periods before the word appears (section 8.8).
+  localparam int  DOUBLE_CASES = 2;
+  localparam real DOUBLE_DELAY  [DOUBLE_CASES] = '{5000.0, 20000.0};
+  localparam real DOUBLE_FIRST  [DOUBLE_CASES] = '{1900.0, 400.0};
+  localparam real DOUBLE_SECOND [DOUBLE_CASES] = '{1400.0, 600.0};
+  localparam real DOUBLE_AFTER_WORD = 500.0;
+  localparam real DOUBLE_ROOM       = 1000.0;
+  localparam real DOUBLE_MIN_DELAY  = 5000.0;
+
+  int double_entry [DOUBLE_CASES];
+
+  task automatic dsp_reset_pin(input logic level);
+    @(negedge dsp_clk);
+    #($urandom_range(10, 80) * 0.1);
+    dsp_rst_n = level;
+  endtask
+
+  task automatic dsp_double_reset_case(input int step);
+    int      e;
+    int      offsets [$];
+    int      count;
+    int      taken;
+    string   name;
+    realtime appeared;
+    realtime last_write;
+    realtime first_low;
+    realtime first_high;
+    realtime second_low;
+    realtime second_high;
+    real     delay;
+
+    name = $sformatf("dsp double reset case %0d", step);
+    wait (double_entry[step] >= 0);
+    e = double_entry[step];
+    entry_may_cut[e]  = 1'b1;
+    entry_must_cut[e] = 1'b1;
+
+    // Earliest write of the last word, from the first word
+    wait (entry_word_count[e] > 0);
+    appeared   = edge_time(CLOCK_DSP, word_appear[entry_first_word[e]]);
+    offsets    = write_offsets(entry_symbols[e]);
+    last_write = appeared - 5.0 * 2.0 * DSP_HALF
+               + (offsets[offsets.size() - 1] - offsets[0]) * core_period;
+
+    // First reset after the first words
+    if (appeared + DOUBLE_AFTER_WORD > $realtime)
+      #(appeared + DOUBLE_AFTER_WORD - $realtime);
+    case_label = name;
+    dsp_reset_pin(1'b0);
+    first_low = $realtime;
+    count     = entry_word_count[e];
+    taken     = words_taken;
+    #(DOUBLE_FIRST[step]);
+    dsp_reset_pin(1'b1);
+    first_high = $realtime;
+
+    // Second reset while the core still writes the burst
+    delay = last_write - DOUBLE_ROOM - DOUBLE_SECOND[step] - 2.0 * 2.0 * DSP_HALF - first_low;
+    if (delay > DOUBLE_DELAY[step])
+      delay = DOUBLE_DELAY[step];
+    if (delay < DOUBLE_MIN_DELAY || first_low + delay < first_high + 4.0 * DSP_HALF)
+      fail($sformatf("no room for a second reset %0.1f us after the first in entry %0d", DOUBLE_MIN_DELAY / 1000.0, e));
+    #(first_low + delay - $realtime);
+    dsp_reset_pin(1'b0);
+    second_low = $realtime;
+    #(DOUBLE_SECOND[step]);
+    dsp_reset_pin(1'b1);
+    second_high = $realtime;
+    $display("NOTE dsp double reset case %0d: entry %0d first word at %0.1f ns, dsp_rst_n low from %0.1f to %0.1f ns and from %0.1f to %0.1f ns (%0.1f us after the first), last word written not before %0.1f ns, %0d words before the first reset",
+             step, e, appeared, first_low, first_high, second_low, second_high, (second_low - first_low) / 1000.0,
+             last_write, count);
+
+    // The next word opens a later burst
+    wait (words_taken > taken);
+    if (entry_head <= e || last_taken_word[33] !== 1'b1)
+      case_fail(name, $sformatf("word %b %b %08x after the dsp resets, not the dsp_first word of a later burst",
+                                last_taken_word[33], last_taken_word[32], last_taken_word[31:0]));
+    if (entry_word_count[e] != count)
+      case_fail(name, $sformatf("%0d words of entry %0d after the first dsp reset", entry_word_count[e] - count, e));
+    else
+      $display("NOTE dsp double reset case %0d: no word of entry %0d after the first reset, the next word opens entry %0d",
+               step, e, entry_head);
+    if (case_label == name)
+      case_label = "";
+  endtask
+
+  // The resets run in one thread beside the samples of the next burst, and
+  // the last case ends at the first word of the burst sent after it. Case
+  // k + 1 starts at the word that ends case k, its burst's first word.
+  task automatic dsp_double_resets(input int first_burst, input int second_burst);
+    int e;
+    $display("NOTE dsp double reset: a second dsp reset while a burst is discarded, %0d cases", DOUBLE_CASES);
+    foreach (double_entry[step])
+      double_entry[step] = -1;
+    fork
+      for (int step = 0; step < DOUBLE_CASES; step++)
+        dsp_double_reset_case(step);
+    join_none
+    for (int step = 0; step < DOUBLE_CASES; step++) begin
+      send_burst((step % 2 == 0) ? first_burst : second_burst, e);
+      double_entry[step] = e;
+    end
   endtask
 
   // ------------------------------------------------------------------------
