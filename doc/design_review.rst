@@ -397,5 +397,74 @@ four-state failure (record a0 found it in the bench), did not show a place
 where the 250 um spare reach cannot be met, and did not work out each run's
 length against its watchdog.
 
+10. Review of the reset and crossing mends of release 2.2
+=========================================================
+
+Three faults of release 2.2 as first built were mended in its RTL: a short
+core reset just after the core takes a half let a new burst be written into
+that half, which the core then read again; a second dsp reset during a
+discard ended the discard; and after a core reset the root gate could close
+while an acknowledge synchronizer still read its reset value. One reader took
+the fault report, the RTL change and the text of the specifications, and
+worked cases through them in a bench of its own, with both core periods,
+both LANES values and a synchronizer model whose first stage resolves one
+edge late. Two faults remain open, and four statements of the documents were
+corrected.
+
+===  ============================================  ========  ============================================  ==============================
+No.  Failing case                                  Severity  Fix                                           Covered by
+===  ============================================  ========  ============================================  ==============================
+1    The gate enable looks at the acknowledge      medium    None in release 2.2. A count after each core  Interface Specification,
+     synchronizers' second stage only. After two             reset that raises no request and holds the    erratum 6; the case is not in
+     core resets, with the ring answering the                gate open for 63 core periods mends both      the bench
+     withdrawn request of the first just as the              this case and case 2 (commit 41f7924), but
+     gate closes, the first stage keeps 1 behind             its layout (run g2) routed 2,920 um2 over
+     the closed gate, and the next burst raises              the floorplan check's bound, so it was taken
+     its snapshot request at T + 2 (9 to 17 cases            out again.
+     in 320 trials with an rx reset as well).
+2    A core reset withdraws a pending snapshot     medium    As for case 1.                                Interface Specification,
+     request that the ring accepts one ring_clk                                                            erratum 6; the case is not in
+     edge later. The core, out of reset, has seen                                                          the bench
+     the acknowledge low and raised a new
+     request, takes the late acknowledge as its
+     answer and runs the burst with the old
+     configuration, while the ring accepts the
+     new request too and reloads its held
+     snapshot after a ring_update. The status
+     then gives the updated last_modulation (11
+     to 13 cases in 200 trials with an update
+     near the reset, in every release).
+3    Interface Specification, section 6: a half    low       The text gives the third rx_clk edge after    the core_reset run's retake
+     released by a core reset is free only from              full falls, and a retake only when the core   cases
+     the third rx_clk edge after the rx side                 still sees the half full as it leaves reset.
+     lowers its full flag, and a burst taken
+     before a long core reset is abandoned.
+4    Interface Specification, section 8.2: the     low       Three core_clk edges.                         the review bench's long core
+     core sees both acknowledges low three                                                                 resets
+     core_clk edges after it leaves reset, not
+     two.
+5    Interface Specification, section 3.3: a drop  low       The window is 1.5 us when the drop waits for  worked from the handshake's
+     that waits for an earlier drop's handshake              an earlier one.                               edges; the case is not in the
+     is lost to an rx reset up to 1.2 us after                                                             bench
+     its deciding sample, not 0.5 us.
+6    Specification, section 4.5: the margin of     low       The text gives three core periods and the     worked from the synchronizer
+     the retake against the rx_clk period leaves             crossing's bound.                             stages and the crossing bound
+     out the late first stage and the crossing's
+     bound of one core period.
+===  ============================================  ========  ============================================  ==============================
+
+The reader found the retake and the release exclusive in about 12,000
+random trials with every core reset placement and length tried, rx resets
+before, during and after it, a second burst waiting and bursts back to back,
+where the same bench finds 94 to 182 faults per 400 trials on the RTL before
+the mend. Without resets the word times, take edges, ring acceptances and
+drops were those of the RTL before the mend. The reader found no fault in
+the discard over about 1,000 trials of clears with a first word staged,
+second clears, core resets during a discard and overlapping resets, and no
+case where the gate stays open longer than 270 ns when idle. The reader did
+not check gate-level or layout behaviour, the decision data against the
+model, resets with dsp_clk stopped or dsp_ready low, or ring resets together
+with cases 1 and 2.
+
 Work that changes the architecture is reviewed in the same way before it
 lands.

@@ -58,9 +58,11 @@ scan_out         out  8      test      see text   scan chain outputs
 ===============  ===  =====  ========  =========  ==================================================
 
 Each reset asserts asynchronously and is released on its own clock after two
-synchronizer stages. In functional mode test_mode and scan_en are 0. Each
-scan_out bit is the output of the last register of its chain, so its value in
-functional mode carries no meaning.
+synchronizer stages. In functional mode test_mode and scan_en are 0. With
+test_mode 1 and scan_en 0 the block works as in functional mode, with every
+clock gate open and each reset pin acting on its registers without its
+synchronizer. Each scan_out bit is the output of the last register of its
+chain, so its value in functional mode carries no meaning.
 
 3. Samples
 ==========
@@ -122,11 +124,18 @@ domain is in reset.
 
 The counter value reaches the ring through a four-phase handshake, so a drop
 appears at every ring_capture that comes at least 2.5 us (25 ring_clk periods)
-after the rx_clk edge of the sample that decided it.
+after the rx_clk edge of the sample that decided it, unless an rx reset
+asserts before the ring has taken the request, which can lose the drop
+(section 6). That is within 0.5 us after the edge, or within 1.5 us when the
+drop waits for the handshake of an earlier one.
+The deciding sample is the one with rx_first for rules 1 and 2, the 1,025th
+sample for rule 3, the closing sample for rule 4 and the first sample of the
+run for rule 5.
 
-At LANES 4 a burst takes longer to process than a full burst takes to arrive,
-so back-to-back bursts of 1,024 samples at the full sample rate find no free
-half in turn, and every second one is dropped by rule 2.
+At LANES 4 with the core at 12.0 ns a burst of 1,024 samples takes longer to
+process than the next one takes to arrive, so back-to-back full bursts at the
+full sample rate now and then find no free half and are dropped by rule 2.
+With the core at 10.0 ns, and at LANES 8, none is dropped.
 
 4. Decision stream
 ==================
@@ -290,60 +299,70 @@ Each domain has its own reset, and a reset of one domain alone leaves the
 others running. No port accepts a transfer while the logic behind it is in
 reset. A reset pin passes two synchronizer stages, so the domain's logic
 leaves reset at the second or third rising edge of its clock after the pin
-rises, depending on the pin's phase against the clock. A transfer at the first
+rises, depending on the pin's phase against the clock (the second in a
+simulation without delays). A transfer at the first
 edge after that is served normally, except as stated below.
 
 rx reset
    Samples are ignored while the rx domain is in reset. The burst being
-   written is dropped without being counted. If its samples go on after the
-   rx logic has left reset, they arrive without rx_first and are counted once
-   as a run of stray samples by rule 5 of section 3.3. A burst that is full
-   but not yet taken is dropped without being counted, unless the core takes
-   it in the last core cycles before the cleared flag reaches it, in which
-   case it is processed whole. A burst that the core has taken is processed
-   and sent normally. The dropped-burst counter of the rx domain returns to 0,
-   and the status field keeps its last value until the next drop, which
-   reports 1. In release 2.2 the field then shows either the count from
-   before the reset or that count with the drop whose handshake the reset
-   fell into, wherever in the handshake the reset falls, and a drop decided
-   in the first rx_clk edges after the reset is sent once the ring's
-   acknowledge is seen low. In earlier releases a reset inside the handshake
-   can set the field to 0 or to a mix of old and cleared bits (section 9).
-   A burst opened at the first rx_clk edge after the rx logic
-   leaves reset finds no free half and is dropped by rule 2 of section 3.3,
-   because the taken flags read 1 until the core's levels have passed the
-   synchronizer. From the next edge on, every half that the core does not
-   hold is free.
+   written is dropped without being counted. If its samples go on after the rx
+   logic has left reset, they arrive without rx_first and are counted once as
+   a run of stray samples by rule 5 of section 3.3. A burst that is full but
+   not yet taken is dropped without being counted, unless the core takes it in
+   the last core cycles before the cleared flag reaches it, in which case it
+   is processed whole. A burst that the core has taken is processed and sent
+   normally. The dropped-burst counter of the rx domain returns to 0, and the
+   status field keeps its last value until the next drop, which reports 1. In
+   release 2.2 the field then shows either the count that the field showed
+   before the reset or that count with the drop whose handshake the reset fell
+   into, wherever in the handshake the reset falls, and a drop decided in the
+   first rx_clk edges after the reset is sent once the ring's acknowledge is
+   seen low. In earlier releases a reset inside the handshake can set the
+   field to 0 or to a mix of old and cleared bits (section 9). A burst opened
+   at the first rx_clk edge after the rx logic leaves reset finds no free half
+   and is dropped by rule 2 of section 3.3, because the taken flags read 1
+   until the core's levels have passed the synchronizer. From the next edge
+   on, every half that the core does not hold is free.
 
 core reset
    The burst in progress is abandoned. Its words still in the output FIFO and
    its remaining decisions are never sent, and no status is reported for it
-   unless its status had already reached the ring. From release 2.1.1 on the core's
-   held copy of the status has no reset, so a status whose request the ring's
-   synchronizer had taken before the reset is accepted with the burst's own
-   figures. In release 2.1 and earlier a core reset that falls after the
+   unless its status had already reached the ring. From release 2.1.1 on the
+   core's held copy of the status has no reset, so a status whose request the
+   ring's synchronizer had taken before the reset is accepted with the burst's
+   own figures. In release 2.1 and earlier a core reset that falls after the
    ring's first synchronizer stage has taken the request and before the ring
    loads the status (up to about two ring_clk periods) can count the burst in
-   completed_bursts with last_phase, last_symbols and last_frequency read as
-   0 or as a mix of old and cleared bits (section 9). dsp_valid falls at the
+   completed_bursts with last_phase, last_symbols and last_frequency read as 0
+   or as a mix of old and cleared bits (section 9). dsp_valid falls at the
    latest at the third rising dsp_clk edge after core_rst_n falls, and stays
    low until both sides of the output FIFO are clear. Words transferred before
    then belong to the abandoned burst or to earlier ones. A burst taken so
-   recently that the rx side still shows its half as full is taken again after
-   the reset and processed whole, which can only happen before its first
-   output word. A burst that is full and not taken is processed after the
-   reset, the older first when both halves are full. Samples keep being
-   accepted.
+   recently that the rx side still shows its half as full when the core leaves
+   reset is taken again and processed whole, which can only happen before its
+   first output word. The rx side keeps that half in use until the new take
+   has reached it, so no new burst is written into it. Otherwise the half is
+   free once the rx side has seen the core's taken flag low, and at the
+   earliest from the third rx_clk edge after it lowered the half's full flag.
+   A snapshot request that the reset cuts short can still be answered by the
+   ring after the core has raised a new one, which erratum 6 of section 9
+   describes. A burst that is full and not taken is processed after the reset,
+   the older first when both halves are full. Samples keep being accepted. The
+   clear of the output FIFO also discards the untransferred words of earlier
+   bursts.
 
 dsp reset
    dsp_valid, dsp_first, dsp_last and dsp_data are 0 while the DSP domain is
    in reset, and dsp_valid stays 0 until both sides of the output FIFO are
    clear. Processing stalls while the DSP side is in reset, as it does for a
-   stopped dsp_clk, and resumes after the clear. The words of the burst in
-   progress that have not been transferred are then discarded, and the next
-   word sent is the dsp_first word of a later burst. When no word of the burst
-   in progress had entered the output FIFO, that burst is sent whole. The
-   burst's status is reported as usual, and no drop is counted.
+   stopped dsp_clk, and resumes after the clear. The clear empties the output
+   FIFO, so the untransferred words of earlier bursts are discarded too. The
+   words of the burst in progress that have not been transferred are then
+   discarded, and the next word sent is the dsp_first word of a later burst,
+   also when another dsp reset comes while that burst is still being
+   discarded. When no word of the burst in progress had entered the output
+   FIFO, that burst is sent whole. The burst's status is reported as usual,
+   and no drop is counted.
 
 ring reset
    ring_shift, ring_update and ring_capture are ignored while the ring domain
@@ -353,8 +372,8 @@ ring reset
    had already received the acknowledge, in which case it uses the
    configuration from before the reset. A burst status or drop count that is
    pending is accepted once the ring leaves reset. The dropped_bursts field
-   then reads 0 until the next drop, which reports the rx domain's total
-   count, since the rx counter is not reset by the ring.
+   reads 0 until the ring takes the next drop count, which can be one that was
+   pending at the reset, and which gives the rx domain's total count.
 
 7. Colliding requests
 =====================
@@ -464,9 +483,16 @@ C not later than E_prev (core busy, burst queued)     E_prev + 1
 ====================================================  ===============
 
 With the core idle and test_mode low, the gate enable register rises at C + 1
-and the first gated core edge is C + 2. A pending clear of the output FIFO also
-holds the gate open, and T is then C + 1 as with test_mode high. The rx side
-sees the taken flag at rx edge rx_3(t(T)) and lowers the full flag there.
+and the first gated core edge is C + 2. A pending clear of the output FIFO
+also holds the gate open, and T is then C + 1 as with test_mode high. A clear
+is pending for at most 8 dsp_clk and 8 core_clk cycles after the later of the
+output FIFO's two sides has left reset, and a burst whose C falls in that time
+is taken at C + 1 or C + 2. The gate is held open in the same way after a
+core reset until the core sees both ring acknowledges low, at most 0.4 us
+after core_rst_n falls or three core_clk edges after the core leaves reset,
+whichever is later, and a burst whose C falls in that time is taken at C + 1
+or C + 2 too. The rx side sees the taken flag at rx edge rx_3(t(T)) and
+lowers the full flag there.
 
 8.3 Configuration snapshot
 --------------------------
@@ -672,22 +698,21 @@ The core sees the output idle at Z, the core edge after the last word of the
 burst is written. It then reports the burst's status to the ring and releases
 the half, as listed in the following table.
 
-==============================================  ==================================
-Event                                           Edge
-==============================================  ==================================
-status request rises                            Z + 1 (core)
-ring raises the status acknowledge              H1 = ring_3(t(Z + 1))
-core lowers the status request                  Q = core_3(t(H1))
-ring lowers the status acknowledge              H2 = ring_3(t(Q))
-core releases the half and returns to idle      E = core_3(t(H2))
-==============================================  ==================================
+=======================================================  =====================
+Event                                                    Edge
+=======================================================  =====================
+status request rises                                     Z + 1 (core)
+ring loads the status and raises the status acknowledge  H1 = ring_3(t(Z + 1))
+core lowers the status request                           Q = core_3(t(H1))
+ring lowers the status acknowledge                       H2 = ring_3(t(Q))
+core releases the half and returns to idle               E = core_3(t(H2))
+=======================================================  =====================
 
 The release also waits for the half's full flag to be low as seen by the
 core, which is the case long before E. With no half waiting, the gate enable
 falls at E + 1 and the root gate passes no core edge after E + 1. A burst whose
-C is not later than E is taken at E + 1 (section 8.2). The rx side sees the
-taken flag low at rx edge rx_3(t(E)), and from then the half is free for a new
-burst.
+C is not later than E is taken at E + 1 (section 8.2). A burst whose first
+sample is transferred at rx edge rx_2(t(E)) or later finds the half free.
 
 8.9 Conditions
 --------------
@@ -758,6 +783,38 @@ No.   Fault                                       Releases       Case
       request and before the ring loads the       mended in      which fail on release 2.1.1's RTL
       count sets dropped_bursts to 0 or to a      2.2            and pass on release 2.2's
       mix of old and cleared bits.
+3     A core reset just after the core takes a    1.0 to         the core_reset run's retake
+      half lowers the taken flag, which the rx    2.1.1,         cases, which fail on release 2.2's
+      side took for the release. A core that      mended in      RTL before the mend (make
+      left reset while it still saw the half      2.2            reset-mend-cases)
+      full took it again, and a new burst was
+      written into the half that it read.
+4     A second dsp reset while the words of a     1.0 to         the dsp_reset run's double reset
+      burst are discarded ends the discard, and   2.1.1,         cases (make reset-mend-cases)
+      the DSP receives the rest of that burst     mended in
+      without its dsp_first word.                 2.2
+5     After a core reset the root gate could      1.0 to         the core_reset run's snapshot
+      close while an acknowledge synchronizer     2.1.1,         cases (make reset-mend-cases)
+      still read its reset value of 1, and the    mended in
+      next burst raised its snapshot request at   2.2
+      T + 2, so an update at G applied to it.
+6     A core reset withdraws a pending snapshot   1.0 to 2.2,    a case worked in the design
+      request, and the ring can still accept it   open           review (Struvite-DEMOD Design
+      and raise its acknowledge up to five                       Review, section 10), not in the
+      ring_clk periods later. A core that has                    bench
+      left reset by then and raised a new
+      request takes that acknowledge as its
+      answer and runs the burst with the
+      configuration of the withdrawn request.
+      The ring then accepts the new request
+      too and reloads its held snapshot, so an
+      update between the two gives a
+      last_modulation that differs from the
+      burst's. After two such resets the late
+      acknowledge can also stay in the first
+      stage of the core's synchronizer when the
+      root gate closes, and the next burst's
+      snapshot request rises at T + 2.
 ====  ==========================================  =============  ==================================
 
 In release 2.2 the count that crosses to the ring is a copy without reset,

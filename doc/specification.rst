@@ -138,14 +138,18 @@ The gate enable is a level. It is high while any of the following holds:
   status handshakes,
 * a half is full and not yet taken,
 * the DSP side requests a clear of the output FIFO, or the core side of the
-  FIFO is clearing.
+  FIFO is clearing,
+* either ring acknowledge still reads high in the core's synchronizer, which
+  runs on the gated clock and resets to 1. After a core reset this keeps the
+  gate open until both synchronizers have seen the ring's acknowledges low,
+  so that the next request is not held back at the next wake.
 
 The gate closes only when no SRAM access is in flight, the last decision word of
 the burst has been written into the output FIFO and no half is waiting. A burst
 that completes while the core is busy therefore keeps the clock running. The
-first gated core edge must come within 6 core periods (72 ns) of a half's full
-flag leaving the rx domain. The path is two synchronizer stages, the enable
-flop and the gate latch, which gives 55 to 64 ns.
+first gated core edge must come within 6 core periods (60 ns at 10.0 ns) of a
+half's full flag leaving the rx domain. The path is two synchronizer stages,
+the enable flop and the gate latch, which gives three to four core periods.
 
 4.3 Resets
 ----------
@@ -174,22 +178,27 @@ rx reset
 core reset
    The core side clears its taken flags and abandons the burst in progress,
    whose remaining decisions are never sent. The half it was reading becomes
-   free once the rx side has lowered its full flag. A reset that comes before
-   that leaves the half full and not taken, so the burst is taken again and
-   processed whole. A half that is full and not taken stays full and is
-   taken after the reset, the older by burst number first. The core-side FIFO logic clears
-   itself and requests a clear of the DSP side, as described for the output
-   FIFO below. Pending snapshot and status handshakes return to idle through
-   their four phases. In release 2.1.1 the core's held copy of the status has
-   no reset, so a status request that the ring has already taken is served
-   with the burst's own figures (section 12).
+   free once the rx side has lowered its full flag and seen the taken flag
+   low. A core that leaves reset while it still sees the half full takes the
+   burst again and processes it whole, and the rx side keeps the half in use
+   until that take has reached it (section 4.5). A half that is full and not
+   taken stays full and is taken after the reset, the older by burst number
+   first. The core-side FIFO logic clears itself and requests a clear of the
+   DSP side, as described for the output FIFO below. Pending snapshot and
+   status handshakes return to idle through their four phases, except in the
+   case of erratum 6 of the Interface Specification, where the ring answers a
+   request that the reset withdrew after the core has raised a new one. In
+   release 2.1.1 the core's held copy of the status has no reset, so a status
+   request that the ring has already taken is served with the burst's own
+   figures (section 12).
 
 dsp reset
    The DSP-side FIFO logic clears itself and requests a clear of the core side.
    The core clock is woken to serve the request. The core side is blocked
    while the DSP side is in reset, so processing stalls as it does for a
    stopped dsp_clk. After the clear, the words of the burst in progress are
-   discarded until the next burst's first word.
+   discarded until the next burst's first word, and a further clear during the
+   discard keeps it.
 
 ring reset
    The ring register and the configuration registers return to their reset
@@ -312,10 +321,20 @@ acknowledge to 1, so a side that leaves reset raises no request until it has
 seen the other side's real acknowledge low.
 
 A half is free for writing only when its full and taken flags, as seen in the
-rx domain, are both low. The rx side raises full when the burst's last sample
-is written. The core raises taken when it starts the burst, the rx side then
-lowers full, and the core lowers taken when it releases the half at the end of
-the burst.
+rx domain, are both low, and not in the two rx edges after the rx side lowered
+full. The rx side raises full when the burst's last sample is written. The
+core raises taken when it starts the burst, the rx side then lowers full, and
+the core lowers taken when it releases the half at the end of the burst.
+
+A core reset lowers taken without a release. A core that leaves reset while
+its synchronizer still shows the half full takes it again. That retake raises
+taken at most three core periods after the rx side lowered full (two
+synchronizer stages, and one more when the first stage resolves late), and
+the crossing's bound of one core period brings it to the rx side within about
+50 ns of that rx edge, well inside the next rx_clk period of 106.8 ns. The
+two rx edges in which the half stays in use therefore let the retake pass both
+stages of the rx side's taken synchronizer before a low taken level can free
+the half.
 
 4.6 Clock gates below the root gate
 -----------------------------------
@@ -1108,20 +1127,20 @@ Macro, pin and region placement are scripts that find objects by query
 8.1 Spare cells
 ---------------
 
-Clusters of spare cells let a later change be made in the metal layers
-alone. After global placement and scan stitching, flow/spare_cells.tcl
-places them on two square lattices of 470 um pitch, the second offset by
-235 um in x and y, so that every point of the core lies within 235 um
-(Manhattan) of a lattice point. A point that is the nearest point of at least
-one logic cell gets a cluster, centred on it. A point inside a macro, its
-halo or a placement blockage moves to the median of its cells instead. Where
-such a move leaves cells over 240 um from every flop, a cluster is added at
-the place on a 40 um grid that covers the most of them, and a cluster whose
-cells all lie within 240 um of other flops is dropped, the smallest first.
-The flop stands near the middle of the cluster's row. The cells are legalized
-with the rest and then fixed. Every logic cell must then lie within 250 um
-of a cluster's flop, which the spare list checks on the routed layout.
-The cells of one cluster are listed in the following table (81.3 um2).
+Clusters of spare cells let a later change be made in the metal layers alone.
+After global placement and scan stitching, flow/spare_cells.tcl places them on
+two square lattices of 470 um pitch, the second offset by 235 um in x and y,
+so that every point of the core lies within 235 um (Manhattan) of a lattice
+point. A point that is the nearest point of at least one logic cell gets a
+cluster, centred on it. A point inside a macro, its halo or a placement
+blockage moves to the median of its cells instead. Where such a move leaves
+cells over 240 um from every flop, a cluster is added at the place on a 40 um
+grid that covers the most of them, up to 40 such clusters, and a cluster whose
+cells all lie within 240 um of other flops is dropped, the smallest first. The
+flop stands near the middle of the cluster's row. The cells are legalized with
+the rest and then fixed. Every logic cell must then lie within 250 um of a
+cluster's flop, which the spare list checks on the routed layout. The cells of
+one cluster are listed in the following table (81.3 um2).
 
 ==============  ==============  =====  =====================================
 Instance        Cell            Count  Connection
@@ -1338,10 +1357,16 @@ rx_reset      rx resets during a write, with a half waiting and with a half take
               sample, after which dropped_bursts must read the old count or the old
               count plus one, and a burst opened at the first rx_clk edge after the
               reset, whose drop must read 1
-core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         m4
-              without dsp_last, and the waiting halves are processed older first
-dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      m4
-              first dsp_clk edge after the reset
+core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         m4,
+              without dsp_last, and the waiting halves are processed older first; from     f24
+              release 2.2 three resets as the rx side takes the taken flag, after which
+              the burst is taken again and both it and the next burst arrive whole, and
+              two resets after a snapshot, after which the next burst's request comes at
+              T + 1 and it runs with the configuration from before an update at G
+dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      m4,
+              first dsp_clk edge after the reset; from release 2.2 a second dsp reset      f24
+              5.0 or 19.3 us after the first while the burst is discarded, after which
+              the next word is the dsp_first word of a later burst
 ring_reset    a first burst in the reset configuration with no ring write before it,       m8
               sent with dsp_clk at 8 ns, faster than core_clk, ring resets alone and
               during a snapshot, reset values and the configuration that the burst
@@ -1439,8 +1464,8 @@ bench files, so it does not run there.
 ==================================================================  =============  ========
 Property                                                            Unit           Status
 ==================================================================  =============  ========
-the first gated core edge comes within 6 core periods (72 ns) of a  clock_control  in place
-half's full flag leaving the rx domain
+the first gated core edge comes within 6 core periods (60 ns at     clock_control  in place
+10.0 ns) of a half's full flag leaving the rx domain
 the gate never closes while a half is full and not taken            clock_control  in place
 the gate never closes while an SRAM access is in flight or the      infra_tb       in place,
 last decision word of the burst is not yet in the output FIFO       (bound         survivor
@@ -1629,7 +1654,10 @@ release 2.1.1, with the same outline, pins, pin order, met5 straps, ports,
 modes, corners and limits, and core_clk at 10.0 ns. Its RTL holds release
 2.1.1's change (held status copies without reset, last_modulation in bit 50,
 bits 59:51 reading 0) with the revision field reading 2, and it mends the
-dropped-burst count's window.
+dropped-burst count's window and three faults of the resets: the retake of a
+half after a short core reset (section 4.5), the discard after a second dsp
+reset (section 4.3) and the gate enable after a core reset (section 4.2).
+These are errata 2 to 5 of the Interface Specification, section 9.
 
 13.1 Drop count crossing
 ------------------------
@@ -1672,7 +1700,10 @@ that run the locked bench as open. The model writes release 2.2's status
 lines to tests/cases/release_2.2, beside the locked cases. make
 drop-window-case runs the rx_reset run on a copy of the RTL turned back into
 release 2.1.1 (tests/cases/hand/release_2.1.1.patch), where the drop window
-fails, and on release 2.2's RTL, where it passes.
+fails, and on release 2.2's RTL, where it passes. make reset-mend-cases runs
+the core_reset and dsp_reset runs on three copies of the RTL, each with one
+reset mend taken out by a patch of tests/cases/hand, where its own cases
+fail, and on the RTL, where they pass.
 
 13.3 Layout
 -----------
@@ -1685,4 +1716,7 @@ database then gives the branches that lie over 600 um from their trunk a
 buf_12 of their own (flow/reset_repeaters.tcl), because a trunk of release
 2.2's placement drove a branch 747 um away at 0.526 ns of transition at ss
 (record f23). The tree is then seven buffers deep and 3.084 ns from the
-bypass mux at ss.
+bypass mux at ss. At most 40 reach clusters are added to the lattice, since
+the mended RTL's placement needed 24 of them (record f24). Sign-off times
+scan_en in the shift mode against its 25 ns budget, setup at ss and hold at
+ff, with the capture paths through the scan muxes.
