@@ -104,24 +104,35 @@ proc late_arrival {pin clock corner} {
 # Domains
 # ------------------------------------------------------------------------------
 # The gated core tree is measured from the root gate's output, through every
-# gate below it. The ungated branch and the other clocks are measured from
-# their ports.
+# gate below it. The spare flops' own tree behind the root gate is measured
+# apart from it, from the same output, since it is not balanced to the
+# registers. The ungated branch and the other clocks are measured from their
+# ports.
 set root_gate_name u_clock_control/u_root_gate/u_cell
 set gate_output    [get_pins $root_gate_name/GCLK]
 set gate_input     [get_full_name [get_pins $root_gate_name/CLK]]
+set spare_input    [get_pins -quiet spare_clock_root/A]
+if {[llength $spare_input] != 1} {
+  error "no spare clock root buffer spare_clock_root"
+}
+set spare_stop     [get_full_name $spare_input]
 
 set domains {}
 set gate_rows {}
 foreach {domain clock root} {
   core_gated   core_clk gate
+  core_spare   core_clk spare
   core_ungated core_clk port
   rx           rx_clk   port
   dsp          dsp_clk  port
   ring         ring_clk port
 } {
   if {$root eq "gate"} {
-    lassign [trace_tree [get_nets -of_objects $gate_output] $root_gate_name {}] sinks gates buffers
+    lassign [trace_tree [get_nets -of_objects $gate_output] $root_gate_name [list $spare_stop]] sinks gates buffers
     set gates [linsert $gates 0 [list $root_gate_name ""]]
+  } elseif {$root eq "spare"} {
+    lassign [trace_tree [get_nets -of_objects [get_pins spare_clock_root/X]] "" {}] sinks gates buffers
+    incr buffers
   } else {
     lassign [trace_tree [get_nets -of_objects [get_ports $clock]] "" [list $gate_input]] \
       sinks gates buffers
@@ -141,7 +152,7 @@ foreach entry $domains {
   lassign $entry domain clock root sinks buffers
   foreach corner {slow fast} {
     set root_arrival 0.0
-    if {$root eq "gate"} {
+    if {$root in {gate spare}} {
       set root_arrival [late_arrival $gate_output $clock $corner]
     }
     dict set root_arrivals $domain $corner $root_arrival

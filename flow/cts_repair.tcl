@@ -6,6 +6,12 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Spare flop clocks
+# ------------------------------------------------------------------------------
+source $::env(LAYOUT_DIR)/spare_clocks.tcl
+build_spare_clock_tree $block
+
+# ------------------------------------------------------------------------------
 # Clock nets without a tree
 # ------------------------------------------------------------------------------
 # The tree builder may leave a clock of ten registers or fewer on its source

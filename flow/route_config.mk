@@ -11,7 +11,7 @@
 export CONSTRAINTS_SDC       := $(SDC_FILE)
 export SHIFT_SDC             := $(abspath $(LAYOUT_DIR)/../constraints/shift.sdc)
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(LAYOUT_DIR)/tie_padding.tcl
+export PRE_CTS_TCL            = $(LAYOUT_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_repair.tcl
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,71 @@
+# ==============================================================================
+# spare_clocks.tcl
+# Spare flop clocks on a tree of their own behind the root gate
+# ==============================================================================
+
+# The spare flops hold 0 and feed nothing, but as sinks of the core tree they
+# drew its deepest paths to the reach clusters at the core's edges and in the
+# read channel. With them the tree builder gave the core clock 15 levels and
+# 3.53 to 3.79 ns of latency, and 12 levels and 2.97 to 3.24 ns without them
+# (run f24). Their clock pins are left open while the core tree is built, and
+# then get a tree of their own from one clock buffer on the root gate's
+# output, which is not balanced to the registers.
+
+proc spare_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_c*_flop [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] == 0} {
+    utl::error FLW 990 "No spare flops found."
+  }
+  return $flops
+}
+
+proc detach_spare_clocks {block} {
+  set count 0
+  foreach inst [spare_flops $block] {
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL"} {
+      utl::error FLW 991 "Spare flop [$inst getName] has no clock before the tree is built."
+    }
+    $clock disconnect
+    incr count
+  }
+  utl::report "Spare flop clocks left open for the core tree: $count"
+}
+
+proc build_spare_clock_tree {block} {
+  set root_gate [$block findInst u_clock_control/u_root_gate/u_cell]
+  if {$root_gate eq "NULL"} {
+    utl::error FLW 992 "No root clock gate u_clock_control/u_root_gate/u_cell."
+  }
+
+  # Root buffer beside the root gate, on its output
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set root [odb::dbInst_create $block $master spare_clock_root]
+  lassign [$root_gate getLocation] x y
+  $root setLocation [expr {$x + [[$root_gate getMaster] getWidth]}] $y
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block spare_clock]
+  $net setSigType CLOCK
+  [$root findITerm A] connect [[$root_gate findITerm GCLK] getNet]
+  [$root findITerm X] connect $net
+
+  set count 0
+  foreach inst [spare_flops $block] {
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      utl::error FLW 994 "Spare flop [$inst getName] already has a clock."
+    }
+    $clock connect $net
+    incr count
+  }
+  detailed_placement
+
+  # Small leaves keep the slew at the flops near that of the core tree
+  clock_tree_synthesis -clk_nets spare_clock -sink_clustering_size 8 -max_skew 0.4
+  utl::report "Spare flop clock tree: $count flops behind spare_clock_root"
+}
