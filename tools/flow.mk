@@ -157,7 +157,8 @@ place-timing: $(PLACE_TIMING)
 # 16 to 28 sinks kept it under 3.3 ns, so the cluster size is set.
 CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4 -sink_clustering_size 20
 
-CTS_SCRIPTS = flow/route_config.mk flow/tie_padding.tcl flow/cts_repair.tcl flow/timing_modes.tcl \
+CTS_SCRIPTS = flow/route_config.mk flow/pre_cts.tcl flow/tie_padding.tcl flow/spare_clocks.tcl flow/cts_repair.tcl \
+	flow/timing_modes.tcl \
 	constraints/shift.sdc
 GRT_SCRIPTS = flow/route_config.mk flow/route_setup.tcl flow/antenna_repair.tcl flow/timing_modes.tcl
 
