@@ -65,7 +65,9 @@ proc build_spare_clock_tree {block} {
   }
   detailed_placement
 
-  # Small leaves keep the slew at the flops near that of the core tree
-  clock_tree_synthesis -clk_nets spare_clock -sink_clustering_size 8 -max_skew 0.4
+  # Small leaves and a sink slew limit keep the slew at the far flops near
+  # that of the core tree. Without the limit the flop farthest from others
+  # saw 0.254 ns at ss and 0.158 ns at tt, over sign-off's 0.15 ns at tt.
+  clock_tree_synthesis -clk_nets spare_clock -sink_clustering_size 8 -max_skew 0.4 -max_sink_slew 0.2
   utl::report "Spare flop clock tree: $count flops behind spare_clock_root"
 }
