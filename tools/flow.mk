@@ -92,6 +92,7 @@ ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(abspath $(firstword $(SDC_FILES))) \
 	VIEW_DIR=$(BUILD) PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/place_settings.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/route_settings.tcl \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
@@ -160,7 +161,8 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4 -sink_cluste
 CTS_SCRIPTS = flow/route_config.mk flow/pre_cts.tcl flow/tie_padding.tcl flow/spare_clocks.tcl flow/cts_repair.tcl \
 	flow/timing_modes.tcl \
 	constraints/shift.sdc
-GRT_SCRIPTS = flow/route_config.mk flow/route_setup.tcl flow/antenna_repair.tcl flow/timing_modes.tcl
+GRT_SCRIPTS = flow/route_config.mk tools/route_settings.tcl flow/route_setup.tcl flow/antenna_repair.tcl \
+	flow/timing_modes.tcl
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	$(ORFS) do-cts CTS_ARGS="$(CTS_ARGS)"
