@@ -111,9 +111,9 @@ proc late_arrival {pin clock corner} {
 set root_gate_name u_clock_control/u_root_gate/u_cell
 set gate_output    [get_pins $root_gate_name/GCLK]
 set gate_input     [get_full_name [get_pins $root_gate_name/CLK]]
-set spare_input    [get_pins -quiet spare_clock_root/A]
+set spare_input    [get_pins -quiet clock_spares_delay/A]
 if {[llength $spare_input] != 1} {
-  error "no spare clock root buffer spare_clock_root"
+  error "no spare clock delay cell clock_spares_delay"
 }
 set spare_stop     [get_full_name $spare_input]
 
@@ -131,7 +131,7 @@ foreach {domain clock root} {
     lassign [trace_tree [get_nets -of_objects $gate_output] $root_gate_name [list $spare_stop]] sinks gates buffers
     set gates [linsert $gates 0 [list $root_gate_name ""]]
   } elseif {$root eq "spare"} {
-    lassign [trace_tree [get_nets -of_objects [get_pins spare_clock_root/X]] "" {}] sinks gates buffers
+    lassign [trace_tree [get_nets -of_objects [get_pins clock_spares_delay/X]] "" {}] sinks gates buffers
     incr buffers
   } else {
     lassign [trace_tree [get_nets -of_objects [get_ports $clock]] "" [list $gate_input]] \

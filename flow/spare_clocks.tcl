@@ -6,10 +6,12 @@
 # The spare flops hold 0 and feed nothing, but as sinks of the core tree they
 # drew its deepest paths to the reach clusters at the core's edges and in the
 # read channel. With them the tree builder gave the core clock 15 levels and
-# 3.53 to 3.79 ns of latency, and 12 levels and 2.97 to 3.24 ns without them
+# 3.53 to 3.79 ns of latency, and 12 levels and 2.97 to 3.23 ns without them
 # (run f24). Their clock pins are left open while the core tree is built, and
-# then get a tree of their own from one clock buffer on the root gate's
-# output, which is not balanced to the registers.
+# then get a tree of their own behind a delay cell and one clock buffer on the
+# root gate's output. The delay cell brings the spare flops near the latency
+# of the core registers, so that a change can use one as a core register on
+# its own leaf. The names avoid the spare_ prefix of the spare cells.
 
 proc spare_flops {block} {
   set flops {}
@@ -43,15 +45,25 @@ proc build_spare_clock_tree {block} {
     utl::error FLW 992 "No root clock gate u_clock_control/u_root_gate/u_cell."
   }
 
-  # Root buffer beside the root gate, on its output
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-  set root [odb::dbInst_create $block $master spare_clock_root]
+  # Delay cell and root buffer beside the root gate, on its output. At ss the
+  # delay cell adds about 0.85 ns, the spare tree's own latency being about
+  # 1.8 ns against 2.3 to 2.75 ns for the core leaves (run g6).
+  set db [ord::get_db]
   lassign [$root_gate getLocation] x y
-  $root setLocation [expr {$x + [[$root_gate getMaster] getWidth]}] $y
+  set x [expr {$x + [[$root_gate getMaster] getWidth]}]
+  set delay [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkdlybuf4s50_2] clock_spares_delay]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] clock_spares_root]
+  $root setLocation [expr {$x + [[$delay getMaster] getWidth]}] $y
   $root setPlacementStatus PLACED
-  set net [odb::dbNet_create $block spare_clock]
+  set delayed [odb::dbNet_create $block clock_spares_delayed]
+  $delayed setSigType CLOCK
+  set net [odb::dbNet_create $block clock_spares]
   $net setSigType CLOCK
-  [$root findITerm A] connect [[$root_gate findITerm GCLK] getNet]
+  [$delay findITerm A] connect [[$root_gate findITerm GCLK] getNet]
+  [$delay findITerm X] connect $delayed
+  [$root findITerm A] connect $delayed
   [$root findITerm X] connect $net
 
   set count 0
@@ -68,6 +80,6 @@ proc build_spare_clock_tree {block} {
   # Small leaves and a sink slew limit keep the slew at the far flops near
   # that of the core tree. Without the limit the flop farthest from others
   # saw 0.254 ns at ss and 0.158 ns at tt, over sign-off's 0.15 ns at tt.
-  clock_tree_synthesis -clk_nets spare_clock -sink_clustering_size 8 -max_skew 0.4 -max_sink_slew 0.2
-  utl::report "Spare flop clock tree: $count flops behind spare_clock_root"
+  clock_tree_synthesis -clk_nets clock_spares -sink_clustering_size 8 -max_skew 0.4 -max_sink_slew 0.2
+  utl::report "Spare flop clock tree: $count flops behind clock_spares_delay and clock_spares_root"
 }
