@@ -47,8 +47,9 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # The enable switches only under the test clock, so in layout it gets the
-  # shift mode's 25 ns input budget instead of the core's port delay
+  # The enable switches only under the test clock. In layout a 25 ns bound
+  # takes the place of the core period, which with the 5 ns input delay
+  # leaves it 20 ns from the port, under the shift mode's budget.
   set_max_delay 25.0 -from [get_ports scan_en]
   # Its hold against the functional clocks has no meaning. Sign-off times
   # its hold at the test clock in the shift mode.
