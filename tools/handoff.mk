@@ -13,7 +13,7 @@ HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_THREADS ?= 2
 SIGNOFF_RUN     ?= build/signoff/full
 RUN_NAME        ?= $(FLOW_NAME)
-RELEASE         ?= 2.1
+RELEASE         ?= 2.2
 # The base release's routed DEF, for a metal-only change: the hand-off then
 # lists the masks that change.
 HANDOFF_BASE_DEF ?=
