@@ -1276,10 +1276,119 @@ module struvite_demod_tb;
     wait (late_sent);
     wait_all_done();
 
+    // Reset with dsp_ready low and the output FIFO full
+    core_full_fifo_reset(qpsk + 1, qpsk + 0);
+
     // Reset in the status handshake, with the next burst waiting
     core_reset_window(qpsk + 1, qpsk + 0);
     wait_all_done();
     final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // core reset with the output FIFO full
+  // ------------------------------------------------------------------------
+  // dsp_ready falls after the burst's first words, so the FIFO fills and the
+  // next word waits in the core with the rest of the burst behind it. The
+  // reset lasts past the fourth dsp_clk edge, because dsp_monitor takes a
+  // word withdrawn after core_rst_n has risen for a protocol error.
+  localparam int  FULL_FIFO_WORDS  = 16;
+  localparam int  FULL_FIFO_MARGIN = 50;
+  localparam real FULL_FIFO_LIMIT  = 100000.0;
+
+  task automatic stall_after_first_word(input int e);
+    wait (entry_head == e && word_index >= 1);
+    ready_mode = READY_MANUAL;
+    @(negedge dsp_clk);
+    dsp_ready = 1'b0;
+  endtask
+
+  task automatic core_full_fifo_reset(input int burst, input int next_burst);
+    int      e;
+    int      next_entry;
+    int      count;
+    int      taken;
+    int      pulse;
+    int      errors_before;
+    int      offsets [$];
+    string   name;
+    realtime appeared;
+    realtime written;
+    realtime reset_at;
+    realtime released_at;
+    realtime offered_at;
+
+    name = "core reset full FIFO";
+
+    // Stall after the first word, next burst waiting
+    send_burst(burst, e);
+    fork
+      stall_after_first_word(e);
+    join_none
+    send_burst(next_burst, next_entry);
+    wait (ready_mode == READY_MANUAL && dsp_ready === 1'b0);
+    count = entry_word_count[e];
+    if (entry_words[e] - count < FULL_FIFO_WORDS + 2)
+      case_fail(name, $sformatf("entry %0d has %0d words left, too few to fill the FIFO", e,
+                                entry_words[e] - count));
+
+    // Every word due, and the next burst's full flag across
+    appeared = edge_time(CLOCK_DSP, word_appear[entry_first_word[e]]);
+    offsets  = write_offsets(entry_symbols[e]);
+    written  = appeared + (offsets[offsets.size() - 1] - offsets[0] + FULL_FIFO_MARGIN) * core_period;
+    #2000.0;
+    if (written > $realtime)
+      #(written - $realtime);
+    if (entry_state[next_entry] != ENTRY_PENDING)
+      case_fail(name, $sformatf("entry %0d is not waiting in its half", next_entry));
+    if (dsp_valid !== 1'b1)
+      case_fail(name, "no word offered before the reset");
+
+    entry_may_cut[e]  = 1'b1;
+    entry_must_cut[e] = 1'b1;
+    entry_status[e]   = STATUS_NONE;
+    case_label    = name;
+    errors_before = errors;
+    taken         = words_taken;
+    @(negedge core_clk);
+    #(core_pin_delay(50));
+    reset_at   = $realtime;
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge dsp_clk);
+    pulse = $urandom_range(1, 20);
+    repeat (pulse) @(negedge core_clk);
+    #(core_pin_delay(50));
+    core_rst_n  = 1'b1;
+    released_at = $realtime;
+
+    // First word offered after the reset, still with dsp_ready low
+    do
+      @(posedge dsp_clk);
+    while (dsp_valid !== 1'b1 && $realtime < released_at + FULL_FIFO_LIMIT);
+    offered_at = $realtime;
+    if (dsp_valid !== 1'b1)
+      fail($sformatf("no word offered within %0.0f us of the reset", FULL_FIFO_LIMIT / 1000.0));
+    else if (dsp_first !== 1'b1)
+      fail($sformatf("word %b %b %08x offered after the reset, not the dsp_first word of a later burst",
+                     dsp_first, dsp_last, dsp_data));
+    ready_mode = READY_HIGH;
+    $display("NOTE core reset full FIFO: entry %0d with %0d of %0d words taken, dsp_ready low, core_rst_n low from %0.1f to %0.1f ns, first word after it offered at %0.1f ns",
+             e, count, entry_words[e], reset_at, released_at, offered_at);
+
+    // Later burst whole, nothing of the abandoned one
+    wait (words_taken > taken);
+    if (entry_head <= e || last_taken_word[33] !== 1'b1)
+      fail($sformatf("word %b %b %08x taken after the reset, not the dsp_first word of a later burst",
+                     last_taken_word[33], last_taken_word[32], last_taken_word[31:0]));
+    if (entry_word_count[e] != count)
+      fail($sformatf("%0d words of entry %0d after the reset", entry_word_count[e] - count, e));
+    wait (entry_head > next_entry);
+    if (entry_state[next_entry] != ENTRY_DONE)
+      fail($sformatf("entry %0d not received whole", next_entry));
+    if (errors == errors_before)
+      $display("NOTE core reset full FIFO: no word of entry %0d after the reset, entry %0d received whole",
+               e, next_entry);
+    case_label = "";
   endtask
 
   // ------------------------------------------------------------------------
