@@ -466,5 +466,47 @@ not check gate-level or layout behaviour, the decision data against the
 model, resets with dsp_clk stopped or dsp_ready low, or ring resets together
 with cases 1 and 2.
 
+A second reader took the layout's changes of the same release: the spare
+flops on a clock tree of their own behind the root gate, the repair on the
+global routes limited to failing paths, and scan_en timed in the shift mode,
+with the routed database of run g6 and sign-off's timing of it. Its findings
+were mended before run f26.
+
+===  ============================================  ========  ============================================  ==============================
+No.  Failing case                                  Severity  Fix                                           Covered by
+===  ============================================  ========  ============================================  ==============================
+7    The spare tree's root buffer                  high      The tree's cells and nets are named           the spare list and its
+     spare_clock_root carries the prefix of a                clock_spares_* (run g7).                      self-test in make signoff
+     spare cell, and the spare list refuses it                                                             (run f26)
+     (no cluster and role), so make signoff and
+     the hand-off fail.
+8    A change that uses a spare flop as a core     medium    A clkdlybuf4s50_2 at the spare tree's root    the clock report's
+     register would have to move its clock over              puts the spare flops at 2.60 to 2.74 ns       core_spare row (run f26)
+     up to 566 um to reach a core leaf, or run it            after the root gate at ss, inside the core
+     0.4 to 1.0 ns early at ss, a hold hazard.               leaves' 2.31 to 2.77 ns.
+9    The whole core clock's spread, 1.08 ns over   low       With the delay cell the spread is 0.46 ns,    Integration Notes, section
+     all sinks behind the root gate, is shown by             and the Integration Notes give the row of     2.2
+     no table.                                               every sink from the pin again.
+10   On the global routes two ends of the output   low       The texts say so. Sign-off passes them on     sign-off's slack check (run
+     FIFO's crossings stand 0.009 ns short after             the routed database.                          f26)
+     the hold pass of the few-cells repair, while
+     the records said none failed.
+11   The comment on scan_en's bound in the         low       The comment gives 20 ns from the port.        the constraints as read by
+     functional constraints calls it the shift                                                             sign-off's sdc check
+     mode's 25 ns budget, but with the 5 ns input
+     delay it leaves 20 ns from the port.
+12   The README said that scan_en gets no hold     low       The README says that the flow repairs it in   the flow's shift scenes
+     repair in the layout, but the flow's shift              its shift scenes only.                        from the tree on
+     scenes time and repair it.
+===  ============================================  ========  ============================================  ==============================
+
+The second reader found every spare clock pin reached from the root gate
+with the right polarity and clocked wherever a check runs, the clock
+report's and the Integration Notes' clock figures equal, scan_en timed with
+setup and hold at all 8,364 scan enables, and the capture paths across the
+four clocks, which are one test clock in the shift mode, timed with positive
+hold. It did not run make signoff or the hand-off, try a metal-only change
+that uses a spare flop, or look at power.
+
 Work that changes the architecture is reviewed in the same way before it
 lands.

@@ -254,7 +254,7 @@ the README. For the chip and its software the changes are these:
   netlists, SPEF, Liberty models and SDC of release 2.1.1 must be replaced
   together, and the chip's timing, power and IR checks rerun with the new
   views.
-* The spare set is 51 clusters (section 8), placed so that every logic cell
+* The spare set is 55 clusters (section 8), placed so that every logic cell
   lies within 250 um of a spare flop. The spare list gives each cluster the
   clock domain of the registers nearest its flop.
 
@@ -304,7 +304,7 @@ cycle at the pins.
 2.2 Clock trees
 ---------------
 
-The clock trees were measured on the routed layout of run f19 at
+The clock trees were measured on the routed layout of run f26 at
 ss_100C_1v60 and ff_n40C_1v95, with the platform's extraction rules. The
 limits are 3.5 ns of insertion delay and 0.6 ns of skew in every domain, with
 the gated core branch measured after the root gate. The insertion delay and
@@ -313,34 +313,37 @@ skew of each domain and branch are given in the following table (ns).
 =================================  ======  =======  =============  ========  =============  ========
 Tree                               Sinks   Buffers  Insertion, ss  Skew, ss  Insertion, ff  Skew, ff
 =================================  ======  =======  =============  ========  =============  ========
-core_clk, gated, after root gate   8,059   790      2.77           0.27      1.14           0.17
-core_clk, ungated                  10      10       3.39           0.24      1.23           0.09
-core_clk, every sink from the pin  8,069            3.49           0.34      1.40           0.26
-rx_clk                             138     29       1.56           0.05      0.65           0.03
-dsp_clk                            68      10       0.77           0.07      0.32           0.03
-ring_clk                           133     16       1.25           0.09      0.54           0.05
+core_clk, gated, after root gate   8,025   757      2.77           0.46      1.13           0.21
+core_clk, spare flops, after root  55      82       2.74           0.14      1.11           0.07
+gate
+core_clk, ungated                  10      10       3.22           0.03      1.18           0.02
+core_clk, every sink from the pin  8,090            3.42           0.46      1.36           0.21
+rx_clk                             144     28       1.57           0.13      0.68           0.08
+dsp_clk                            68      12       1.03           0.05      0.41           0.02
+ring_clk                           134     12       1.27           0.05      0.54           0.03
 =================================  ======  =======  =============  ========  =============  ========
 
 Insertion delay is the latest arrival at a sink of the tree, and skew is the
 spread of arrivals within it. The clock input of the root gate is reached
-0.72 ns (ss) and 0.26 ns (ff) after the core_clk pin. The sinks include the
-SRAM clock pins, the scan lockup latches and the 34 spare flops, and the
-gated branch passes through the gates below the root gate, each placed at
-the centre of its sinks. Every tree is within its limits at both corners.
-The ungated core branch, which the tree builder balances against the gated
-one, reaches 3.39 ns at ss, and the latest gated leaf 3.49 ns from the pin,
-0.01 ns under the limit that applies to the branch after the root gate
-(2.77 ns). The ungated branch must stay balanced to the gated leaves,
-because the core reset release, the synchronizer outputs and the gate
-enables launch from it into gated registers.
+0.65 ns (ss) and 0.23 ns (ff) after the core_clk pin. The sinks include the
+SRAM clock pins and the scan lockup latches, and the gated branch passes
+through the gates below the root gate, each placed at the centre of its
+sinks. The 55 spare flops hang on a tree of their own behind the root gate
+and a delay cell, so that the core tree is built without them, and the delay
+cell puts them inside the span of the core leaves. Every tree is within its
+limits at both corners. The ungated core branch, which the tree builder
+balances against the gated one, reaches 3.22 ns at ss, and the latest gated
+leaf 3.42 ns from the pin. The ungated
+branch must stay balanced to the gated leaves, because the core reset
+release, the synchronizer outputs and the gate enables launch from it into
+gated registers.
 
 Sign-off times the clocks with its own extraction and counts register and
 latch clock pins only, without the eight SRAM clock pins on core_clk. Every
-port register lies within 0.277 ns (ss) and 0.172 ns (tt) of the mean
-arrival of the port registers on its clock, against a limit of 0.5 ns. The
-earliest is the core reset synchronizer on the ungated branch, which stands
-0.1 ns ahead of the latest gated leaves since release 2.1 (release 2.0:
-0.043 ns at tt).
+core port register lies within 0.165 ns (ss) and 0.099 ns (tt) of the mean
+arrival of the port registers on its clock, against a limit of 0.5 ns, and
+the earliest is the core reset synchronizer on the ungated branch (run f26).
+The worst clock pin slew at tt is 119.3 ps, against sign-off's 150 ps.
 
 3. Resets
 =========
@@ -639,7 +642,11 @@ reset synchronizers. The shift
 constraints keep the four clock names and time them as one synchronous clock,
 with 1.5 ns of setup and 0.05 ns of hold uncertainty. Every port has a budget
 of 25 ns, half the test period, at its input or output, with the driver and
-load of section 7.2. The constraints place the test clock edge at all four
+load of section 7.2. test_mode and the reset pins are held at 1 by case
+analysis. scan_en is not held: it is timed from its 25 ns input budget to the
+scan enable pin of every register of the four domains, setup at ss and hold
+at ff, and the capture paths through the scan muxes are timed at the test
+clock with it. The constraints place the test clock edge at all four
 clock pins at the same time, so the chip must deliver it to them with little
 skew. Skew between these pins on the chip side was not analysed.
 
@@ -703,36 +710,38 @@ the port registers of its interface. The flat forms name that reference
 register, and the boundary forms shift every delay by its clock arrival, so
 that the budget counts from the block's clock pin. Sign-off holds test_mode
 and scan_en at 0 in this mode, so on core_clk only core_rst_n, scan_in and
-scan_out are timed.
+scan_out are timed. scan_en is timed in the shift mode (section 6.1).
 
 7.3 Sign-off slacks
 -------------------
 
-The worst slacks of the block in sign-off run f19 are given in the following
+The worst slacks of the block in sign-off run f26 are given in the following
 table (ns).
 
 =====  ============  ======  =====  ========  =======
 Mode   Corner        Setup   Hold   Recovery  Removal
 =====  ============  ======  =====  ========  =======
-func   ss_100C_1v60  0.112   0.477  3.146     0.335
-func   tt_025C_1v80  2.283   0.248  3.742     0.230
-func   ff_n40C_1v95  3.218   0.137  4.020     0.153
-shift  ss_100C_1v60  16.434  0.477
-shift  tt_025C_1v80  19.857  0.248
-shift  ff_n40C_1v95  21.255  0.137
+func   ss_100C_1v60  0.275   0.530  3.033     0.529
+func   tt_025C_1v80  2.710   0.253  3.766     0.263
+func   ff_n40C_1v95  3.481   0.140  4.019     0.157
+shift  ss_100C_1v60  12.912  0.530
+shift  tt_025C_1v80  17.768  0.253
+shift  ff_n40C_1v95  19.735  0.140
 =====  ============  ======  =====  ========  =======
 
-At ss the worst functional setup path is a crossing of the output FIFO, from
-a read-pointer bit on dsp_clk to the first stage of its synchronizer on the
-gated core clock (gen_rd_gray_sync[4]), timed against the crossing's maximum
-delay of half a core period. At ff it is the read acknowledge crossing into
-the same FIFO. The worst core-to-core class is the add-compare-select loop,
-+0.192 ns at ss (run pt4, record f19). The worst hold path at ss runs to a
-survivor SRAM's data pin, and at ff to the scan input of a survivor write
-register. Recovery is set at ss by the core reset synchronizer's own reset
-pins from the core_rst_n port, and the core reset tree keeps +6.192 ns on its
-pins (Struvite-DEMOD Specification, section 4.3.1). Removal at ff is set by
-the DSP reset synchronizer. Every enable of a gate below the root gate is
+In the shift mode the worst setup path at every corner starts at scan_en, and
+scan_en keeps +0.303 ns of hold at ff (run h27).
+
+At ss the worst functional setup path is the symbol loop, within the branch
+metric pipeline ahead of the add-compare-select array. At tt
+it is the output FIFO's read-pointer crossing against its bound of half a
+core period. The worst hold path at ss runs to a survivor SRAM's data pin,
+and at ff from rx_data to the sample register.
+Recovery is set at ss by the core reset synchronizer's own reset pins from
+the core_rst_n port, and the core reset tree keeps +5.476 ns on its
+pins (Struvite-DEMOD Specification, section 4.3.1). Removal is set at ss by
+the core reset synchronizer's first stage and at ff by the ring reset
+synchronizer's output at the ring's status registers. Every enable of a gate below the root gate is
 timed as a setup and hold path to the gate's latch, with at least 1.89 ns of
 setup slack at ss (run pw3).
 
@@ -776,7 +785,7 @@ not compared with sign-off.
 =====================
 
 A later functional change can be made in the metal layers alone with the
-spare cells of the block. In release 2.2 the spare set is 51 clusters of 12
+spare cells of the block. In release 2.2 the spare set is 55 clusters of 12
 cells each on two offset lattices, so that every logic cell lies within
 250 um of a cluster's flop (Struvite-DEMOD Specification, section 8.1).
 Release 2.1 and 2.1.1 have 34 clusters on tiles of about 244 um by 240 um.
@@ -806,7 +815,7 @@ domain. It is generated from the routed DEF by flow/spare_list.py, which
 fails where a cluster lacks a cell, an unused cell has an input off its tie
 net or an output on a net, a cell is not fixed, or a logic cell lies over
 250 um from every spare flop. The list of release 2.2 is also kept in the
-repository as doc/spare_cells.csv (run f23).
+repository as doc/spare_cells.csv (run f27).
 
 A change that uses the spares must keep the following rules.
 
@@ -815,8 +824,12 @@ A change that uses the spares must keep the following rules.
   cell, and only wires and vias from met1 up change.
 * A spare input is taken off its tie net and joined to the new signal. An
   unused input stays on the tie net. A spare output may drive any net.
-* The spare flop is clocked from a leaf of the root gate's core tree, at
-  the latency of the other core registers, and its clock net is listed. Its
+* The spare flop is clocked from the spare tree, a tree of its own behind
+  the root gate and a delay cell, at 2.60 to 2.74 ns after the root gate at
+  ss against 2.31 to 2.77 ns for the core leaves (run f26), and its clock
+  net is listed. A change may use it as a core register on that leaf, and
+  its hold and setup are then checked with the change, since the tree
+  builder did not balance that tree to the registers. Its
   reset and data pins are tied low, so a change that uses it must join
   RESET_B to a reset and D to its signal. A change may move its CLK pin to a
   leaf net of another domain, as release 2.1.1 does with ring_clk.

@@ -117,10 +117,12 @@ balanced to the gated leaves, not built short. The core reset release, the
 half-full and clear-request synchronizer outputs and the gate enables launch
 from it into gated registers, so a short branch would fail removal and hold at
 ff. Its insertion delay at ss follows that of the gated leaves from the pin,
-0.72 ns to the root gate and up to 2.77 ns after it. The branch reaches
-3.39 ns, 0.1 ns ahead of the latest gated leaf (run f19, release 2.1; 3.33 ns
-in run f18 of release 2.0). Any change to the tree is judged by setup with
-OCV at ss and by removal and hold at ff in the same run.
+0.65 ns to the root gate and up to 2.77 ns after it. The branch reaches
+3.22 ns, 0.2 ns ahead of the latest gated leaf (run f26). The spare flops
+stay off the core tree (section 8.1): as its sinks they took the gated
+leaves to 3.94 ns from the pin and the branch to 3.90 ns (run f24). Any
+change to the tree is judged by setup with OCV at ss and by removal and hold
+at ff in the same run.
 
 4.2 Core clock gating
 ---------------------
@@ -1157,13 +1159,23 @@ buf             buf_2           1      input tied low
 tie             conb_1          1      LO drives the net spare_cNN_lo
 ==============  ==============  =====  =====================================
 
-Instance names are spare_cNN_ROLE, with NN the cluster. Every output is
-open. The gates and the tie net are dont_touch. The flop holds 0 under its
-reset, and its clock pin is a sink of the core tree, because a register pin
-that no clock reaches fails the constraints check at placement and in
-sign-off. It is not dont_touch, since the tree builder stops on such a flop,
-and it is on no scan chain. The scan checks name the spare flops and fail on
-any other register off a chain.
+Instance names are spare_cNN_ROLE, with NN the cluster. Every output is open.
+The gates and the tie net are dont_touch. The flop holds 0 under its reset,
+and its clock pin is on the root-gated core clock, because a register pin that
+no clock reaches fails the constraints check at placement and in sign-off. The
+core tree is built with the spare flops' clock pins open (flow/pre_cts.tcl),
+since as its sinks they drew the deepest paths out to the reach clusters: 15
+levels and 3.53 to 3.79 ns of latency in the tree builder's estimate, against
+12 levels and 2.97 to 3.23 ns without them. flow/spare_clocks.tcl then joins
+them to a net of their own behind a clkdlybuf4s50_2 and a clkbuf_8 on the
+root gate's output and builds a tree on it, with leaves of at most 8 flops
+and a sink slew limit of 0.2 ns. The delay cell puts the spare flops at 2.60
+to 2.74 ns after the root gate at ss, inside the 2.31 to 2.77 ns of the core
+leaves (run f26), so that a change can use one as a core register on its own
+leaf. The tree builder does not balance that tree to the registers, and the
+clock report measures it apart. The flop is not dont_touch, since the tree builder stops on
+such a flop, and it is on no scan chain. The scan checks name the spare flops
+and fail on any other register off a chain.
 
 Logic cells are the cells of the netlist from synthesis and the logic that
 the repair rebuilds. The buffers and inverters that layout steps add on long
@@ -1358,11 +1370,13 @@ rx_reset      rx resets during a write, with a half waiting and with a half take
               count plus one, and a burst opened at the first rx_clk edge after the
               reset, whose drop must read 1
 core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         m4,
-              without dsp_last, and the waiting halves are processed older first; from     f24
-              release 2.2 three resets as the rx side takes the taken flag, after which
+              without dsp_last, and the waiting halves are processed older first; from     f24,
+              release 2.2 three resets as the rx side takes the taken flag, after which    f28
               the burst is taken again and both it and the next burst arrive whole, and
               two resets after a snapshot, after which the next burst's request comes at
-              T + 1 and it runs with the configuration from before an update at G
+              T + 1 and it runs with the configuration from before an update at G, and
+              a reset with dsp_ready low and the output FIFO full, after which the next
+              word is the dsp_first word of a later burst
 dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer at the      m4,
               first dsp_clk edge after the reset; from release 2.2 a second dsp reset      f24
               5.0 or 19.3 us after the first while the burst is discarded, after which
@@ -1715,8 +1729,8 @@ core reset tree is built as in release 2.1, and a stage on the routed
 database then gives the branches that lie over 600 um from their trunk a
 buf_12 of their own (flow/reset_repeaters.tcl), because a trunk of release
 2.2's placement drove a branch 747 um away at 0.526 ns of transition at ss
-(record f23). The tree is then seven buffers deep and 3.084 ns from the
-bypass mux at ss. At most 40 reach clusters are added to the lattice, since
-the mended RTL's placement needed 24 of them (record f24). Sign-off times
+(record f23). The tree is then seven buffers deep and 3.127 ns from the
+bypass mux at ss (run f26). At most 40 reach clusters are added to the lattice, since
+the mended RTL's placement needed 24 of them (record f26). Sign-off times
 scan_en in the shift mode against its 25 ns budget, setup at ss and hold at
 ff, with the capture paths through the scan muxes.
