@@ -418,10 +418,10 @@ No.  Failing case                                  Severity  Fix                
      synchronizers' second stage only. After two             reset that raises no request and holds the    erratum 6; the case is not in
      core resets, with the ring answering the                gate open for 63 core periods mends both      the bench
      withdrawn request of the first just as the              this case and case 2 (commit 41f7924), but
-     gate closes, the first stage keeps 1 behind             its layout (run g2) routed 2,920 um2 over
-     the closed gate, and the next burst raises              the floorplan check's bound, so it was taken
-     its snapshot request at T + 2 (9 to 17 cases            out again.
-     in 320 trials with an rx reset as well).
+     gate closes, the first stage keeps 1 behind             each of its layouts routed over the
+     the closed gate, and the next burst raises              floorplan check's bound (runs g2, g3 and
+     its snapshot request at T + 2 (9 to 17 cases            g8, the last 8,195 um2 over), so it stays
+     in 320 trials with an rx reset as well).                out.
 2    A core reset withdraws a pending snapshot     medium    As for case 1.                                Interface Specification,
      request that the ring accepts one ring_clk                                                            erratum 6; the case is not in
      edge later. The core, out of reset, has seen                                                          the bench

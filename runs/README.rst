@@ -60,6 +60,19 @@ c1     4      GDS                 +0.034    0.000     +0.131    4         0     
 r2     4      GDS                 +0.035    0.000     -0.054    not kept  not kept    47.1%  2,125,723
 f22    4      GDS, sign-off       +0.1332   0.000     +0.1160   4         0           46.9%  2,116,831
 f23    4      GDS, sign-off       +0.1332   0.000     +0.1160   4         0           46.9%  2,116,851
+g1     4      GDS, sign-off       +0.150    0.000     +0.1264   0         0           46.9%  2,116,858
+g2     4      GDS                 0.00      0.00      not kept  2         0           47.1%  2,125,314
+g3     4      global route        -0.012    0.000     +0.082    not kept  not routed  47.0%  2,123,514
+f24    4      GDS, sign-off       +0.150    0.000     +0.1264   0         0           46.9%  2,116,858
+g4     4      GDS, timing         +0.4751   0.000     +0.1303   not kept  0           47.0%  2,121,669
+g5     4      GDS                 not kept  not kept  not kept  not kept  0           47.0%  2,123,992
+g6     4      GDS, timing         +0.3401   0.000     +0.1381   not kept  0           46.9%  2,116,239
+f25    4      GDS, sign-off       +0.3401   0.000     +0.1381   0         0           46.9%  2,116,239
+g7     4      GDS, timing         +0.2747   0.000     +0.1402   0         0           46.9%  2,116,602
+f26    4      GDS, sign-off       +0.2747   0.000     +0.1402   0         0           46.9%  2,116,602
+f27    4      GDS, sign-off       +0.2747   0.000     +0.1402   0         0           46.9%  2,116,602
+f28    4      GDS, sign-off       +0.2747   0.000     +0.1402   0         0           46.9%  2,116,602
+g8     4      GDS                 +0.09     0.000     not kept  not kept  0           47.2%  2,130,589
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -304,4 +317,50 @@ h23    ``make handoff`` and ``make liberty-check``   abstract equals release 1.0
 m17    ``.ci/run`` on a clean clone, a6c53e6         make test passes in 13.7 min
 m18    ``.ci/run`` on a clean clone, 592120b         make test passes in 14.5 min (record f23)
 m19    ``.ci/run`` on a clean clone, 4d874a9         make test passes in 13.4 min
+g1     reset mends and spare reach clusters up to    routed 2,116,858 um2; SIGNOFF PASS of the next
+       40, ``make gds`` at 4 threads                 configuration but the record (record f26)
+g2     g1 with a settling count after a core reset   2,125,314 um2, 2,920 over the bound; the count
+                                                     is taken out (record f26)
+g3     g2's tree stage with the few-cells repair on  2,123,514 um2 at global route, over the bound
+       the global routes                             (record f26)
+f24    ``make signoff NUM_CORES=4`` on a clean       SIGNOFF PASS struvite_demod_next; the clock
+       clone of 1c312e0                              report fails, ungated branch 3.90 ns at ss
+                                                     (record f26)
+g4     spare flops on a tree of their own            ungated 3.21 ns; spare_c17_flop clock slew
+                                                     157.6 ps at tt, over 150 (record f26)
+g5     g4 with a sink slew limit on the spare tree   2,123,992 um2, over the bound (record f26)
+g6     g5 with the few-cells repair on the global    2,116,239 um2; sign-off timing passes, setup
+       routes                                        +0.340 ns, hold +0.138 ns (record f26)
+f25    ``make signoff NUM_CORES=4`` on a clean       stopped in DRC, every other check of the next
+       clone of f16542d                              configuration passed; the spare list refuses
+                                                     spare_clock_root (record f26)
+g7     spare tree behind a delay cell, its cells     spare flops 2.60 to 2.74 ns after the root
+       named clock_spares_*                          gate at ss; 2,116,602 um2; sign-off timing
+                                                     passes (record f26)
+f26    ``make signoff NUM_CORES=4                    SIGNOFF PASS for struvite_demod_next (29
+       NEXT_SIGNOFF_FLAGS=--record`` on a clean      checks, record written), SIGNOFF OPEN for
+       clone of 8047e95                              struvite_demod with the eight pending rows,
+                                                     every own script passes, 42 min (record f26)
+h26    ``make handoff`` and ``make liberty-check``   not read to its end
+       on run f26's build
+m21    ``.ci/run`` on a clean clone, f16542d         make test passes in 33 min, beside a sign-off
+                                                     run
+f27    ``make signoff NUM_CORES=4`` on a clean       layout equal to f26's; SIGNOFF PASS for
+       clone of 5c9402d (f26's record)               struvite_demod_next (30 checks), struvite_demod
+                                                     as in f26, every own script passes, 37 min
+                                                     (record f26)
+h27    ``make handoff`` and ``make liberty-check``   abstract equals release 1.0.1's, trial join
+       on run f27's build                            passes, 88 ports meet their budgets in both
+                                                     models, scan_en hold +0.303 ns at ff in shift
+m22    ``.ci/run`` on a clean clone, 08a3bd4         make test passes in 26.4 min; clock-stop at
+                                                     12.0 ns 43,268 core cycles (43,236 in four
+                                                     states), 102 dsp stops
+g8     the settling count of 41f7924 with the        2,130,589 um2, 8,195 over the bound; the count
+       acknowledge term, ``make gds`` on the flow    stays out (record f26)
+       of f28
+f28    ``make signoff NUM_CORES=4`` on a clean       layout equal to f26's; SIGNOFF PASS for
+       clone of 08a3bd4 (bench case for mutant 10)   struvite_demod_next (30 checks), mutants 30 of
+                                                     30 and 18 of 20, mutant 10 caught by
+                                                     core_reset; struvite_demod as in f26; every own
+                                                     script passes, 37 min (record f26)
 =====  ============================================  ==================================================
