@@ -10,7 +10,7 @@ SHELL         := /bin/bash
 NUM_CORES ?= 8
 LANES     ?= 4
 CONFIG     = signoff/struvite_demod.toml
-# Release 2.2 with its own bench, until the lock takes it
+# The bench of record with the settling count's cases, until the lock takes it
 NEXT_CONFIG = signoff/struvite_demod_next.toml
 
 export PDK_ROOT  ?= /opt/pdk

@@ -17,9 +17,6 @@ from model import struvite_model
 from model.equalizer import APSK, QPSK
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
-# Status lines of release 2.2 (revision and modulation bits), in a folder of
-# their own beside the locked cases of release 2.1
-NEXT_RELEASE = "release_2.2"
 NOISE = 6.0
 
 # The cases were made at bm_shift 3, one above the reset value, and keep it so
@@ -115,7 +112,6 @@ def build_case(bursts):
     burst_lines = []
     dsp_lines = []
     status_lines = []
-    next_status_lines = []
     disturbed_lines = []
     results = []
 
@@ -145,9 +141,7 @@ def build_case(bursts):
             dsp_lines.append(hex_line((word["first"] << 33) | (word["last"] << 32) | word["data"], 34))
 
         status = result["status"]
-        status_lines.append(hex_line(
-            (status["phase"] << 27) | (status["n_symbols"] << 17) | status["freq_word"], 28))
-        next_status_lines.append(hex_line(struvite_model.status_line(status), 32))
+        status_lines.append(hex_line(struvite_model.status_line(status), 32))
 
         if spec["spike"] is not None:
             disturbed_lines.append(hex_line(spec["spike"][0], 10))
@@ -157,7 +151,6 @@ def build_case(bursts):
         "bursts": burst_lines,
         "dsp": dsp_lines,
         "status": status_lines,
-        NEXT_RELEASE + "/status": next_status_lines,
     }
     if disturbed_lines:
         files["disturbed"] = disturbed_lines

@@ -178,13 +178,12 @@ def test_vectors_regenerate():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, os.path.join(ROOT, "model", "make_vectors.py"), "--out", folder],
                        check=True)
-        for sub in ("", make_vectors.NEXT_RELEASE):
-            made = os.path.join(folder, sub)
-            kept = os.path.join(make_vectors.CASES_DIR, sub)
-            names = sorted(name for name in os.listdir(made) if os.path.isfile(os.path.join(made, name)))
-            assert names == sorted(name for name in os.listdir(kept) if os.path.isfile(os.path.join(kept, name)))
-            match, mismatch, errors = filecmp.cmpfiles(made, kept, names, shallow=False)
-            assert mismatch == [] and errors == []
+        made = folder
+        kept = make_vectors.CASES_DIR
+        names = sorted(name for name in os.listdir(made) if os.path.isfile(os.path.join(made, name)))
+        assert names == sorted(name for name in os.listdir(kept) if os.path.isfile(os.path.join(kept, name)))
+        match, mismatch, errors = filecmp.cmpfiles(made, kept, names, shallow=False)
+        assert mismatch == [] and errors == []
 
 
 if __name__ == "__main__":

@@ -1,14 +1,14 @@
 # ==============================================================================
 # struvite_demod_next.toml
-# Release 2.2 judged with its own bench
+# The block judged with the bench that the lock takes next
 # ==============================================================================
 
-# The bench of record in the lock is release 2.1's, whose status checks fail
-# on release 2.2's map. This configuration runs every check of the block's
-# own configuration with release 2.2's bench, which awaits renewal in the
-# lock. Only the bench files differ.
+# The bench in tb/next is the bench of record with the cases of the core
+# reset's settling count (Interface Specification, section 6) added, which
+# await renewal in the lock. This configuration runs every check of the
+# block's own configuration with it. Only the bench files differ.
 include = "signoff/struvite_demod.limits.toml"
-design  = "tb/release_2.2/design.json"
+design  = "tb/next/design.json"
 
 # About 36,000 cells and six SRAMs take longer than the default time-outs
 patience = 2
@@ -85,8 +85,8 @@ reason = "the SRAM views limit address and mask slew to 0.04 ns, which no kit ce
 # the estimator's operand runs.
 [[extra_bench]]
 top       = "struvite_demod_tb"
-files     = ["tb/release_2.2/ring_master.sv", "tb/dsp_monitor.sv",
-             "tb/release_2.2/struvite_demod_tb.sv",
+files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv",
+             "tb/next/struvite_demod_tb.sv",
              "tb/root_gate_idle_check.sv", "tb/bound_checks.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=qpsk +lanes=4 +period_ns=10.0", "+test=workload +lanes=4 +period_ns=10.0",
@@ -97,8 +97,8 @@ plusargs  = ["+test=qpsk +lanes=4 +period_ns=10.0", "+test=workload +lanes=4 +pe
 # edge with the gate's enable low. Written by tb/gate_checks.py.
 [[extra_bench]]
 top       = "struvite_demod_tb"
-files     = ["tb/release_2.2/ring_master.sv", "tb/dsp_monitor.sv",
-             "tb/release_2.2/struvite_demod_tb.sv",
+files     = ["tb/ring_master.sv", "tb/dsp_monitor.sv",
+             "tb/next/struvite_demod_tb.sv",
              "tb/gate_enable_checks.sv", "tb/bound_checks.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload +lanes=4 +period_ns=10.0", "+test=qpsk +lanes=4 +period_ns=10.0",

@@ -28,7 +28,7 @@ rtl/traceback.sv
 rtl/stream_out.sv
 rtl/reg_ring.sv
 rtl/struvite_demod.sv
-tb/release_2.2/ring_master.sv
+tb/ring_master.sv
 tb/dsp_monitor.sv
 tb/clock_gate_checks.sv
-tb/release_2.2/clock_stop_tb.sv
+tb/clock_stop_tb.sv

@@ -38,6 +38,11 @@ module clock_stop_tb;
 
   localparam logic [6:0] CONFIG_RESET = 7'h24;
 
+  // Revision in bits 63:60 of the status map. An older RTL is judged with
+  // +status_revision=1 (release 2.1.1) or +status_revision=0 (release 2.1,
+  // which reads 0 in bits 63:50).
+  localparam logic [3:0] STATUS_REVISION = 4'd2;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -247,7 +252,7 @@ module clock_stop_tb;
   logic [25:0] rx_mem      [MAX_SAMPLES];
   logic [33:0] dsp_mem     [MAX_WORDS];
   logic [39:0] bursts_mem  [MAX_BURSTS];
-  logic [27:0] status_mem  [MAX_BURSTS];
+  logic [31:0] status_mem  [MAX_BURSTS];
   int          burst_total = 0;
   int          burst_samples      [MAX_BURSTS];
   int          burst_sample_start [MAX_BURSTS];
@@ -283,6 +288,9 @@ module clock_stop_tb;
       burst_word_start[b]   = words;
       if (status_mem[b] === '1)
         fail($sformatf("case %s burst %0d has no status line", name, b));
+      else if (status_mem[b][31:28] !== STATUS_REVISION || status_mem[b][16] !== bursts_mem[b][22])
+        fail($sformatf("case %s burst %0d status line is not of revision %0d with its modulation", name, b,
+                       STATUS_REVISION));
       if (rx_mem[samples][25] !== 1'b1 || rx_mem[samples + burst_samples[b] - 1][24] !== 1'b1)
         fail($sformatf("case %s burst %0d sample flags do not frame its samples", name, b));
       if (dsp_mem[words][33] !== 1'b1 || dsp_mem[words + burst_words[b] - 1][32] !== 1'b1)
@@ -415,13 +423,16 @@ module clock_stop_tb;
   int          completed_seen  = 0;
   int          status_next     = 0;
   int          captures        = 0;
+  int          status_revision = STATUS_REVISION;
+
+  initial void'($value$plusargs("status_revision=%d", status_revision));
 
   function automatic void check_status(input logic [63:0] word);
     int reports;
 
     captures++;
-    if (word[63:50] !== '0)
-      fail($sformatf("status bits 63:50 not 0: %016x", word));
+    if (word[63:51] !== {4'(status_revision), 9'd0})
+      fail($sformatf("status bits 63:51 not revision %0d and zeros: %016x", status_revision, word));
     if (word[6:0] !== ring_config_now)
       fail($sformatf("configuration read-back %02x, expected %02x", word[6:0], ring_config_now));
     if (word[14:7] !== 8'd0)
@@ -436,13 +447,14 @@ module clock_stop_tb;
     end
     if (reports > 0) begin
       int          e;
-      logic [27:0] status;
+      logic [31:0] status;
       e      = status_next + reports - 1;
       status = status_mem[entry_burst[e]];
       if (int'(word[33:24]) != int'(status[26:17]) || word[23] !== status[27] ||
-          word[49:34] !== status[15:0])
-        fail($sformatf("entry %0d status N %0d phase %0d frequency %04x, expected %0d %0d %04x", e,
-                       word[33:24], word[23], word[49:34], status[26:17], status[27], status[15:0]));
+          word[49:34] !== status[15:0] || word[50] !== (status[16] & (status_revision != 0)))
+        fail($sformatf("entry %0d status N %0d phase %0d frequency %04x modulation %0d, expected %0d %0d %04x %0d",
+                       e, word[33:24], word[23], word[49:34], word[50], status[26:17], status[27], status[15:0],
+                       status[16]));
       entry_status_seen[e] = 1'b1;
       status_next += reports;
     end

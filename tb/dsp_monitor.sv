@@ -20,6 +20,7 @@ module dsp_monitor (
 
   int          release_edges = 0;
   int          core_reset_edges = 0;
+  int          core_fall_edges = 1000;
   bit          offer_held = 1'b0;
   logic [33:0] offer = '0;
   realtime     rise_time = 0.0;
@@ -49,7 +50,10 @@ module dsp_monitor (
       if (core_rst_n === 1'b0 && core_reset_edges >= 3 && dsp_valid !== 1'b0)
         report("dsp_valid high at the fourth dsp_clk edge of a core reset");
 
-      if (offer_held && dsp_rst_n === 1'b1 && core_rst_n === 1'b1)
+      // A core reset may withdraw the word at any dsp_clk edge up to the third
+      // after core_rst_n falls, also when the pin has risen again by then, and
+      // this block sees that edge's change at the fourth
+      if (offer_held && dsp_rst_n === 1'b1 && core_rst_n === 1'b1 && core_fall_edges >= 4)
         if (dsp_valid !== 1'b1 || {dsp_first, dsp_last, dsp_data} !== offer)
           report("offered word changed or withdrawn before it was taken");
 
@@ -67,7 +71,11 @@ module dsp_monitor (
     offer            = {dsp_first, dsp_last, dsp_data};
     release_edges    = (dsp_rst_n === 1'b1) ? ((release_edges < 1000) ? release_edges + 1 : release_edges) : 0;
     core_reset_edges = (core_rst_n === 1'b0) ? ((core_reset_edges < 1000) ? core_reset_edges + 1 : core_reset_edges) : 0;
+    core_fall_edges  = (core_fall_edges < 1000) ? core_fall_edges + 1 : core_fall_edges;
   end
+
+  always @(negedge core_rst_n)
+    core_fall_edges = 0;
 
   // ==========================================================================
   // Asynchronous rules

@@ -71,4 +71,17 @@ module ring_master (
     idle(1);
   endtask
 
+  // Capture, then shift the word out while a new configuration goes in
+  task automatic capture_write(input logic [6:0] config_value, output logic [63:0] value,
+                               output realtime captured_at);
+    logic        unused;
+    logic [63:0] noise;
+    step(1'b0, 1'b0, 1'b1, 1'b0, unused);
+    @(posedge ring_clk);
+    captured_at = $realtime;
+    noise = {$urandom, $urandom};
+    exchange({noise[56:0], config_value}, value);
+    update();
+  endtask
+
 endmodule

@@ -28,7 +28,7 @@ rtl/traceback.sv
 rtl/stream_out.sv
 rtl/reg_ring.sv
 rtl/struvite_demod.sv
-tb/release_2.2/ring_master.sv
+tb/ring_master.sv
 tb/dsp_monitor.sv
-tb/release_2.2/struvite_demod_tb.sv
+tb/next/struvite_demod_tb.sv
 tb/bound_checks.sv

@@ -26,6 +26,11 @@ module struvite_demod_tb;
 
   localparam logic [6:0] CONFIG_RESET = 7'h24;
 
+  // Revision in bits 63:60 of the status map and in the cases' status
+  // lines. An older RTL is judged with +status_revision=1 (release 2.1.1) or
+  // +status_revision=0 (release 2.1, which reads 0 in bits 63:50).
+  localparam logic [3:0] STATUS_REVISION = 4'd2;
+
   localparam int STATUS_NONE = 0;
   localparam int STATUS_YES  = 1;
 
@@ -186,11 +191,25 @@ module struvite_demod_tb;
   string first_error = "";
   int    errors      = 0;
 
+  // Name of the reset case in progress, put in front of every error while
+  // it runs, so that an error raised by the scoreboard names the case too
+  string case_label  = "";
+
   function automatic void fail(input string message);
+    string text;
+    text = (case_label == "") ? message : {case_label, ": ", message};
     errors++;
-    $display("ERROR %0.1f ns %s", $realtime, message);
+    $display("ERROR %0.1f ns %s", $realtime, text);
     if (first_error == "")
-      first_error = message;
+      first_error = text;
+  endfunction
+
+  function automatic void case_fail(input string name, input string message);
+    string saved;
+    saved      = case_label;
+    case_label = name;
+    fail(message);
+    case_label = saved;
   endfunction
 
   // ==========================================================================
@@ -206,7 +225,7 @@ module struvite_demod_tb;
   int          burst_word_start   [MAX_BURSTS];
   int          burst_words        [MAX_BURSTS];
   logic [6:0]  burst_config       [MAX_BURSTS];
-  logic [27:0] burst_status       [MAX_BURSTS];
+  logic [31:0] burst_status       [MAX_BURSTS];
   bit          burst_vectored     [MAX_BURSTS];
   int          burst_shifts       [MAX_BURSTS];
   int          burst_disturbed    [MAX_BURSTS];
@@ -214,7 +233,7 @@ module struvite_demod_tb;
   logic [25:0] rx_file        [8192];
   logic [33:0] dsp_file       [1024];
   logic [39:0] bursts_file    [8];
-  logic [27:0] status_file    [8];
+  logic [31:0] status_file    [8];
   logic [9:0]  disturbed_file [8];
 
   // Load one case after the ones already loaded, and return its first burst
@@ -264,6 +283,9 @@ module struvite_demod_tb;
       // Framing of the files themselves
       if (status_file[b] === '1)
         fail($sformatf("case %s burst %0d has no status line", name, b));
+      else if (status_file[b][31:28] !== STATUS_REVISION || status_file[b][16] !== bursts_file[b][22])
+        fail($sformatf("case %s burst %0d status line is not of revision %0d with its modulation", name, b,
+                       STATUS_REVISION));
       if (rx_file[samples][25] !== 1'b1 || rx_file[samples + burst_samples[id] - 1][24] !== 1'b1)
         fail($sformatf("case %s burst %0d sample flags do not frame %0d samples", name, b, burst_samples[id]));
       if (burst_words[id] != (burst_samples[id] / 2 + 3) / 4)
@@ -386,11 +408,14 @@ module struvite_demod_tb;
     end
   endfunction
 
+  logic [33:0] last_taken_word = '0;
+
   function automatic void take_word(input logic first, input logic last, input logic [31:0] data);
     int          e;
     logic [33:0] expected;
 
     words_taken++;
+    last_taken_word = {first, last, data};
     if (entry_head >= entry_tail) begin
       fail($sformatf("unexpected word %b %b %08x", first, last, data));
       return;
@@ -646,13 +671,15 @@ module struvite_demod_tb;
   int          captures        = 0;
   logic [63:0] last_capture    = '0;
 
+  int status_revision = STATUS_REVISION;
+
   function automatic void check_status(input logic [63:0] word, input realtime captured_at);
     int reports;
 
     captures++;
     last_capture = word;
-    if (word[63:50] !== '0)
-      fail($sformatf("status bits 63:50 not 0: %016x", word));
+    if (word[63:51] !== {4'(status_revision), 9'd0})
+      fail($sformatf("status bits 63:51 not revision %0d and zeros: %016x", status_revision, word));
     if (word[6:0] !== ring_config_now)
       fail($sformatf("configuration read-back %02x, expected %02x", word[6:0], ring_config_now));
     if (captured_at - drop_time >= DROP_LATENCY && word[14:7] !== 8'(drop_field))
@@ -672,13 +699,18 @@ module struvite_demod_tb;
     completed_seen = int'(word[22:15]);
 
     if (status_last < 0) begin
-      if (word[49:23] !== '0)
+      if (word[50:23] !== '0)
         fail($sformatf("last-burst fields not 0 before any status: %016x", word));
     end else begin
       int          burst;
-      logic [27:0] status;
-      burst  = entry_burst[status_last];
-      status = (burst >= 0) ? burst_status[burst] : '0;
+      logic [31:0] status;
+      logic        modulation;
+      burst      = entry_burst[status_last];
+      status     = (burst >= 0) ? burst_status[burst] : '0;
+      modulation = (status_revision == 0) ? 1'b0 : entry_config[status_last][0];
+      if (word[50] !== modulation)
+        fail($sformatf("entry %0d last_modulation %b, expected %b of configuration %02x", status_last,
+                       word[50], modulation, entry_config[status_last]));
       if (int'(word[33:24]) != entry_symbols[status_last])
         fail($sformatf("entry %0d last_symbols %0d, expected %0d", status_last, word[33:24],
                        entry_symbols[status_last]));
@@ -686,6 +718,10 @@ module struvite_demod_tb;
         fail($sformatf("entry %0d last_phase %0d last_frequency %04x, expected %0d %04x", status_last,
                        word[23], word[49:34], status[27], status[15:0]));
     end
+  endfunction
+
+  function automatic logic [63:0] reset_word();
+    return {4'(status_revision), 53'd0, CONFIG_RESET};
   endfunction
 
   task automatic capture_check();
@@ -785,7 +821,7 @@ module struvite_demod_tb;
   endfunction
 
   // rx_clk cycles to hold the last sample, from the next edge on
-  task automatic placement_wait(input int burst, output int cycles);
+  task automatic placement_wait(input int burst, output int cycles, input real floor = PLACE_FLOOR);
     realtime recorded;
     @(posedge rx_clk);
     #1.0;
@@ -793,7 +829,7 @@ module struvite_demod_tb;
     for (int m = 1; m <= PLACE_TRIES; m++) begin
       real offset;
       offset = request_offset(recorded + m * 2.0 * RX_HALF);
-      if (offset >= PLACE_FLOOR && offset <= place_window()) begin
+      if (offset >= floor && offset <= place_window()) begin
         cycles = m - 1;
         return;
       end
@@ -971,6 +1007,114 @@ module struvite_demod_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // rx reset in the drop handshake
+  // ------------------------------------------------------------------------
+  // The rx side raises the request of a lone drop some rx_clk edges after
+  // the edge that takes the deciding sample, the ring's first stage takes it
+  // at the next ring_clk edge and the ring loads the count two edges later.
+  // The request's edge is not seen at the ports, so case k places the reset
+  // just after the first ring_clk edge that follows rx_clk edge k, counted
+  // from the deciding edge. At the request's own edge the reset then falls
+  // in the same rx_clk cycle, after the first stage has taken the request
+  // and before the load. The ring must show the count from before or the
+  // count with the drop, and it is read at the fourth ring_clk edge after
+  // the reset, which is after any load of the count in flight and before
+  // the next drop can reach the ring.
+  //
+  // The count before is odd and has several bits set, so that 0 or a mix of
+  // old and cleared bits matches neither value. The next drop is a burst
+  // opened at the first rx_clk edge after the rx logic leaves reset, which
+  // finds no free half and must read 1.
+  localparam int  DROP_WINDOW_EDGES  = 8;
+  localparam int  DROP_WINDOW_COUNT  = 11;
+  localparam int  DROP_WINDOW_BURST  = 64;
+  localparam real DROP_WINDOW_SETTLE = DROP_LATENCY + 500.0;
+
+  int drop_window_old = -1;
+  int drop_window_new = -1;
+
+  task automatic drop_window_next(input int burst);
+    rx_idle(3);
+    @(negedge rx_clk);
+    #($urandom_range(50, 450) * 0.1);
+    rx_rst_n = 1'b1;
+    @(negedge rx_clk);
+    if (rx_release_edges != 1)
+      fail("drop window: release not between edges");
+    send_slice(burst, 0, DROP_WINDOW_BURST, 1'b1, 1'b1);
+    if (rx_drops != 1 || drop_field != 1)
+      fail("drop window: the burst after the reset was not dropped by the framing rules");
+  endtask
+
+  task automatic drop_window_read(input realtime reset_at, output logic [63:0] word,
+                                  output realtime captured_at);
+    realtime target;
+    target = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, reset_at, 4);
+    #(target - 2.0 * RING_HALF + 1.0 - $realtime);
+    ring.capture_read(word, captured_at);
+    if (captured_at < target - 1.0 || captured_at > target + 1.0)
+      fail($sformatf("drop window: capture at %0.1f ns, planned for %0.1f ns", captured_at, target));
+  endtask
+
+  task automatic drop_window_case(input int step, input int burst);
+    int          count_before;
+    int          field;
+    realtime     decided;
+    realtime     first_stage;
+    realtime     reset_at;
+    realtime     captured_at;
+    logic [63:0] word;
+
+    // Known count, with every earlier handshake over
+    count_before = DROP_WINDOW_COUNT + 2 * step;
+    while (rx_drops < count_before)
+      send_strays(1, 1'b1);
+    #(DROP_WINDOW_SETTLE);
+    capture_check();
+    if (int'(last_capture[14:7]) != count_before)
+      fail($sformatf("drop window: dropped_bursts %0d before case %0d, expected %0d", last_capture[14:7],
+                     step, count_before));
+
+    // The drop, and the reset after the ring_clk edge that follows rx_clk edge step
+    send_strays(1, 1'b1);
+    decided     = rx_edge_time;
+    first_stage = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF,
+                             decided + step * 2.0 * RX_HALF, 1);
+    reset_at    = first_stage + $urandom_range(10, 40) * 0.1;
+    if (reset_at > $realtime)
+      #(reset_at - $realtime);
+    reset_at = $realtime;
+    rx_rst_n = 1'b0;
+
+    fork
+      drop_window_read(reset_at, word, captured_at);
+      drop_window_next(burst);
+    join
+
+    field = int'(word[14:7]);
+    $display("NOTE drop window case %0d: drop decided at %0.1f ns, rx reset at %0.1f ns after the ring_clk edge at %0.1f ns, capture at %0.1f ns, dropped_bursts %0d, %0d before",
+             step, decided, reset_at, first_stage, captured_at, field, count_before);
+    if (field == count_before) begin
+      drop_window_old = step;
+    end else if (field == (count_before + 1) % 256) begin
+      if (drop_window_new < 0)
+        drop_window_new = step;
+    end else begin
+      fail($sformatf("drop window: dropped_bursts %0d after an rx reset in case %0d, expected %0d or %0d",
+                     field, step, count_before, (count_before + 1) % 256));
+    end
+    check_status(word, captured_at);
+
+    // The next drop reports 1
+    if ($realtime - drop_time < DROP_LATENCY)
+      #(DROP_LATENCY - ($realtime - drop_time));
+    capture_check();
+    if (last_capture[14:7] !== 8'd1)
+      fail($sformatf("drop window: dropped_bursts %0d after the burst opened at the first rx_clk edge in case %0d, expected 1",
+                     last_capture[14:7], step));
+  endtask
+
+  // ------------------------------------------------------------------------
   // rx reset
   // ------------------------------------------------------------------------
   task automatic run_rx_reset();
@@ -1044,8 +1188,18 @@ module struvite_demod_tb;
     send_slice(qpsk + 2, 63, burst_samples[qpsk + 2] - 63, 1'b0, 1'b1);
     if (rx_drops != 1)
       fail("rx reset: the rest of the burst was not counted as one stray run");
-
     wait_all_done();
+
+    // Resets in the drop handshake
+    ring_take();
+    $display("NOTE drop window: rx resets from the deciding rx_clk edge of a drop on, %0d cases",
+             DROP_WINDOW_EDGES);
+    for (int step = 0; step < DROP_WINDOW_EDGES; step++)
+      drop_window_case(step, qpsk + 0);
+    $display("NOTE drop window: old count up to case %0d, count with the drop from case %0d",
+             drop_window_old, drop_window_new);
+    poll_enable = 1'b1;
+
     final_checks();
     seen = completed_seen;
     if (seen != 2)
@@ -1069,13 +1223,23 @@ module struvite_demod_tb;
 
   task automatic run_core_reset();
     int qpsk;
+    int short_case;
+    int nopair;
     int victim;
     int waiting;
     int taken_at_reset;
 
-    qpsk = load_case("qpsk");
+    qpsk       = load_case("qpsk");
+    short_case = load_case("short");
+    nopair     = load_case("nopair");
     ready_mode  = READY_HIGH;
     poll_enable = 1'b1;
+
+    // Resets after a snapshot and around the take of a half. The first
+    // cases start in the reset configuration and hand over in that of the
+    // second.
+    core_abandon_cases(nopair + 1, nopair + 0, nopair + 1, burst_config[qpsk + 0]);
+    core_retake_cases(qpsk + 0, short_case + 0);
 
     send_burst(qpsk + 3, victim);
     send_burst(qpsk + 1, waiting);
@@ -1111,7 +1275,632 @@ module struvite_demod_tb;
       fail("core reset: the abandoned burst was not cut short");
     wait (late_sent);
     wait_all_done();
+
+    // Reset with dsp_ready low and the output FIFO full
+    core_full_fifo_reset(qpsk + 1, qpsk + 0);
+
+    // Reset in the status handshake, with the next burst waiting
+    core_reset_window(qpsk + 1, qpsk + 0);
+    wait_all_done();
     final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // core reset with the output FIFO full
+  // ------------------------------------------------------------------------
+  // dsp_ready falls after the burst's first words, so the FIFO fills and the
+  // next word waits in the core with the rest of the burst behind it. The
+  // reset lasts past the fourth dsp_clk edge, because dsp_monitor takes a
+  // word withdrawn after core_rst_n has risen for a protocol error.
+  localparam int  FULL_FIFO_WORDS  = 16;
+  localparam int  FULL_FIFO_MARGIN = 50;
+  localparam real FULL_FIFO_LIMIT  = 100000.0;
+
+  task automatic stall_after_first_word(input int e);
+    wait (entry_head == e && word_index >= 1);
+    ready_mode = READY_MANUAL;
+    @(negedge dsp_clk);
+    dsp_ready = 1'b0;
+  endtask
+
+  task automatic core_full_fifo_reset(input int burst, input int next_burst);
+    int      e;
+    int      next_entry;
+    int      count;
+    int      taken;
+    int      pulse;
+    int      errors_before;
+    int      offsets [$];
+    string   name;
+    realtime appeared;
+    realtime written;
+    realtime reset_at;
+    realtime released_at;
+    realtime offered_at;
+
+    name = "core reset full FIFO";
+
+    // Stall after the first word, next burst waiting
+    send_burst(burst, e);
+    fork
+      stall_after_first_word(e);
+    join_none
+    send_burst(next_burst, next_entry);
+    wait (ready_mode == READY_MANUAL && dsp_ready === 1'b0);
+    count = entry_word_count[e];
+    if (entry_words[e] - count < FULL_FIFO_WORDS + 2)
+      case_fail(name, $sformatf("entry %0d has %0d words left, too few to fill the FIFO", e,
+                                entry_words[e] - count));
+
+    // Every word due, and the next burst's full flag across
+    appeared = edge_time(CLOCK_DSP, word_appear[entry_first_word[e]]);
+    offsets  = write_offsets(entry_symbols[e]);
+    written  = appeared + (offsets[offsets.size() - 1] - offsets[0] + FULL_FIFO_MARGIN) * core_period;
+    #2000.0;
+    if (written > $realtime)
+      #(written - $realtime);
+    if (entry_state[next_entry] != ENTRY_PENDING)
+      case_fail(name, $sformatf("entry %0d is not waiting in its half", next_entry));
+    if (dsp_valid !== 1'b1)
+      case_fail(name, "no word offered before the reset");
+
+    entry_may_cut[e]  = 1'b1;
+    entry_must_cut[e] = 1'b1;
+    entry_status[e]   = STATUS_NONE;
+    case_label    = name;
+    errors_before = errors;
+    taken         = words_taken;
+    @(negedge core_clk);
+    #(core_pin_delay(50));
+    reset_at   = $realtime;
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge dsp_clk);
+    pulse = $urandom_range(1, 20);
+    repeat (pulse) @(negedge core_clk);
+    #(core_pin_delay(50));
+    core_rst_n  = 1'b1;
+    released_at = $realtime;
+
+    // First word offered after the reset, still with dsp_ready low
+    do
+      @(posedge dsp_clk);
+    while (dsp_valid !== 1'b1 && $realtime < released_at + FULL_FIFO_LIMIT);
+    offered_at = $realtime;
+    if (dsp_valid !== 1'b1)
+      fail($sformatf("no word offered within %0.0f us of the reset", FULL_FIFO_LIMIT / 1000.0));
+    else if (dsp_first !== 1'b1)
+      fail($sformatf("word %b %b %08x offered after the reset, not the dsp_first word of a later burst",
+                     dsp_first, dsp_last, dsp_data));
+    ready_mode = READY_HIGH;
+    $display("NOTE core reset full FIFO: entry %0d with %0d of %0d words taken, dsp_ready low, core_rst_n low from %0.1f to %0.1f ns, first word after it offered at %0.1f ns",
+             e, count, entry_words[e], reset_at, released_at, offered_at);
+
+    // Later burst whole, nothing of the abandoned one
+    wait (words_taken > taken);
+    if (entry_head <= e || last_taken_word[33] !== 1'b1)
+      fail($sformatf("word %b %b %08x taken after the reset, not the dsp_first word of a later burst",
+                     last_taken_word[33], last_taken_word[32], last_taken_word[31:0]));
+    if (entry_word_count[e] != count)
+      fail($sformatf("%0d words of entry %0d after the reset", entry_word_count[e] - count, e));
+    wait (entry_head > next_entry);
+    if (entry_state[next_entry] != ENTRY_DONE)
+      fail($sformatf("entry %0d not received whole", next_entry));
+    if (errors == errors_before)
+      $display("NOTE core reset full FIFO: no word of entry %0d after the reset, entry %0d received whole",
+               e, next_entry);
+    case_label = "";
+  endtask
+
+  // ------------------------------------------------------------------------
+  // core reset in the status handshake
+  // ------------------------------------------------------------------------
+  // The status request rises two core edges after the burst's last write
+  // into the output FIFO (Interface Specification, section 8.8). The ring's
+  // first stage takes it at ring_1, and the ring loads the status at ring_3.
+  // A core reset between the two must leave either no new status or the
+  // burst's own figures. The first word appears at dsp_4 of its write, which
+  // places that write within a core period, and the last write follows at
+  // the offsets of section 8.7. The reset falls just after ring_1 and lasts
+  // one core period while the next burst waits in the other half, so the
+  // core has taken that burst and cleared its output FIFO before the ring
+  // loads the status. A held copy that reloads outside DRAIN then shows the
+  // next burst's figures.
+  localparam real WINDOW_MARGIN = 20.0;
+  localparam int  WINDOW_PULSE  = 1;
+
+  task automatic core_reset_window(input int burst, input int next_burst);
+    int          e;
+    int          next_entry;
+    int          observed;
+    int          completed_before;
+    int          reported;
+    int          errors_before;
+    int          offsets [$];
+    realtime     request;
+    realtime     opened;
+    realtime     closed;
+    realtime     reset_at;
+    realtime     captured_at;
+    logic [63:0] word;
+
+    // Earlier reports read first, so that the window burst's stands alone
+    ring_take();
+    ring.idle(10);
+    capture_check();
+    completed_before = completed_seen;
+
+    send_burst(burst, e);
+    entry_may_cut[e] = 1'b1;
+    send_burst(next_burst, next_entry);
+    wait (entry_word_count[e] > 0);
+    if (entry_state[next_entry] != ENTRY_PENDING || entry_last_sample[next_entry] == 0.0)
+      fail("core reset window: the next burst is not waiting in its half");
+
+    // The window common to every write edge that fits the first word
+    offsets  = write_offsets(entry_symbols[e]);
+    observed = word_appear[entry_first_word[e]];
+    opened   = 0.0;
+    closed   = NEVER;
+    for (int w = edge_after(CLOCK_CORE, edge_time(CLOCK_DSP, observed - 6), 0);
+         w <= edge_after(CLOCK_CORE, edge_time(CLOCK_DSP, observed - 2), 1); w++) begin
+      realtime first_stage;
+      realtime load;
+      if (edge_after(CLOCK_DSP, edge_time(CLOCK_CORE, w), 4) != observed)
+        continue;
+      request     = edge_time(CLOCK_CORE, w)
+                  + (offsets[offsets.size() - 1] - offsets[0] + 2) * core_period;
+      first_stage = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, request, 1);
+      load        = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, request, 3);
+      if (first_stage > opened)
+        opened = first_stage;
+      if (load < closed)
+        closed = load;
+    end
+    if (closed - opened < 4.0 * WINDOW_MARGIN || opened <= $realtime) begin
+      fail($sformatf("core reset window: no window from the first word at %0.1f ns",
+                     edge_time(CLOCK_DSP, observed)));
+      return;
+    end
+
+    // The pin falls and rises between core edges, as for every other core
+    // reset, and the core leaves reset at the third core edge after it rises
+    #(opened - $realtime);
+    @(negedge core_clk);
+    #(core_pin_delay(50));
+    reset_at   = $realtime;
+    core_rst_n = 1'b0;
+    repeat (WINDOW_PULSE) @(negedge core_clk);
+    #(core_pin_delay(50));
+    core_rst_n = 1'b1;
+    if (reset_at > closed - WINDOW_MARGIN || $realtime + 3.0 * core_period > closed - WINDOW_MARGIN)
+      fail($sformatf("core reset window: reset from %0.1f to %0.1f ns, not early in %0.1f to %0.1f ns",
+                     reset_at, $realtime, opened, closed));
+
+    // One report or none
+    #(closed + WINDOW_MARGIN - $realtime);
+    ring.capture_read(word, captured_at);
+    reported = (int'(word[22:15]) - completed_before) & 255;
+    if (reported > 1)
+      fail($sformatf("core reset window: completed_bursts moved by %0d", reported));
+    entry_status[e] = (reported == 1) ? STATUS_YES : STATUS_NONE;
+    $display("NOTE core_reset window: ring first stage at %0.1f ns, status load at %0.1f ns, core reset from %0.1f ns for %0d core periods, %s",
+             opened, closed, reset_at, WINDOW_PULSE, (reported == 1) ? "status accepted" : "no status");
+    errors_before = errors;
+    check_status(word, captured_at);
+    if (errors != errors_before)
+      fail($sformatf("core reset window: status %016x is not entry %0d's own", word, e));
+    poll_enable = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Placement helpers for the core reset cases
+  // ------------------------------------------------------------------------
+  // A reset pin or a crossing kept at least EDGE_CLEARANCE from the edges
+  // of the receiving clock, so that no case depends on the order of events
+  // within one time step
+  localparam real EDGE_CLEARANCE = 1.0;
+
+  function automatic bit near_edge(input realtime recorded, input real period, input realtime t);
+    realtime previous;
+    previous = edge_ahead(recorded, period, t, 0);
+    return t - previous < EDGE_CLEARANCE || previous + period - t < EDGE_CLEARANCE;
+  endfunction
+
+  function automatic bit near_core_edge(input realtime t);
+    return near_edge(core_edge[core_edge.size() - 1], core_period, t);
+  endfunction
+
+  function automatic bit near_rx_edge(input realtime t);
+    return near_edge(rx_edge[rx_edge.size() - 1], 2.0 * RX_HALF, t);
+  endfunction
+
+  function automatic bit near_ring_edge(input realtime t);
+    return near_edge(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, t);
+  endfunction
+
+  // Reset pin change moved clear of the core_clk and rx_clk edges
+  function automatic realtime pin_time(input realtime t);
+    realtime moved;
+    moved = t;
+    while (near_core_edge(moved) || near_rx_edge(moved))
+      moved += 0.5;
+    return moved;
+  endfunction
+
+  // T of a burst whose last sample is taken at last_sample, on an idle core
+  function automatic realtime take_time(input realtime last_sample);
+    realtime full_seen;
+    full_seen = edge_ahead(core_edge[core_edge.size() - 1], core_period, last_sample + 6.0 * RX_HALF, 2);
+    return full_seen + 2.0 * core_period;
+  endfunction
+
+  // Every burst before entry upto ended and its half released, so the core
+  // is idle
+  task automatic wait_core_idle(input int upto);
+    wait (entry_head >= upto);
+    for (int e = 0; e < upto; e++)
+      if ($realtime < entry_end_time[e] + RELEASE_WINDOW)
+        #(entry_end_time[e] + RELEASE_WINDOW - $realtime);
+  endtask
+
+  task automatic core_reset_pulse_at(input realtime from, input realtime to);
+    #(from - $realtime);
+    core_rst_n = 1'b0;
+    #(to - $realtime);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Bounded wait for the scoreboard to pass entry e
+  task automatic wait_entry_passed(input int e, input real limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (entry_head <= e && $realtime < deadline)
+      #1000.0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // core reset just after the core takes a half
+  // ------------------------------------------------------------------------
+  // A burst closed on an idle core is taken at T = C + 2. The rx side's
+  // first stage takes the taken flag at rx_1(t(T)), and the rx side lowers
+  // full at rx_3(t(T)) (Interface Specification, section 8.2). Case k drops
+  // core_rst_n RETAKE_LEAD[k] before rx_2(t(T)) for RETAKE_PULSE[k], so the
+  // taken flag is withdrawn between the two stages and the core leaves reset
+  // after rx_2. The next burst opens at rx_3(t(T)). The reset falls before
+  // the rx side lowers full, so the first burst must be taken again and sent
+  // whole, and the next one must be written into the other half and sent
+  // whole after it.
+  //
+  // The next burst of case k is closed on the idle core once the first one
+  // has been released, and it is the first burst of case k + 1.
+  localparam int  RETAKE_CASES = 3;
+  localparam real RETAKE_PULSE [RETAKE_CASES] = '{3.0, 13.0, 40.0};
+  localparam real RETAKE_LEAD  [RETAKE_CASES] = '{9.0, 21.0, 30.0};
+  localparam real RETAKE_LIMIT = 100000.0;
+
+  // rx_clk cycles to hold the last sample, so that neither crossing of the
+  // take meets an edge of its receiving clock
+  task automatic retake_wait(output int cycles);
+    realtime recorded;
+    @(posedge rx_clk);
+    #1.0;
+    recorded = rx_edge[rx_edge.size() - 1];
+    for (int m = 1; m <= PLACE_TRIES; m++) begin
+      realtime last_sample;
+      last_sample = recorded + m * 2.0 * RX_HALF;
+      if (!near_core_edge(last_sample + 6.0 * RX_HALF) && !near_rx_edge(take_time(last_sample))) begin
+        cycles = m - 1;
+        return;
+      end
+    end
+    fail($sformatf("no rx_clk edge in %0d places the take clear of the rx_clk edges", PLACE_TRIES));
+    cycles = 0;
+  endtask
+
+  // Entry a's samples but the last are sent. Its last sample is placed on
+  // the idle core, and the next burst is opened and sent but its last sample.
+  task automatic core_retake_case(input int step, input int a, input int next_burst, output int c);
+    int      count;
+    int      cycles;
+    bit      accepted;
+    realtime take;
+    realtime second_stage;
+    realtime opening;
+    realtime pin_low;
+    realtime pin_high;
+
+    // Last sample on the idle core
+    wait_core_idle(a);
+    if (step > 0 && entry_state[a - 1] != ENTRY_DONE)
+      fail($sformatf("entry %0d not received whole, %0d of %0d words", a - 1, entry_word_count[a - 1],
+                     entry_words[a - 1]));
+    case_label = $sformatf("core reset retake case %0d", step);
+    if (burst_config[next_burst] !== entry_config[a] || entry_config[a] !== ring_config_now)
+      fail("the bursts differ from the ring in configuration");
+    count = burst_samples[entry_burst[a]];
+    retake_wait(cycles);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(entry_burst[a], count - 1), accepted);
+    entry_last_sample[a] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", entry_burst[a]));
+
+    // Reset around rx_2(t(T)), next burst from rx_3(t(T))
+    take         = take_time(rx_edge_time);
+    second_stage = edge_ahead(rx_edge[rx_edge.size() - 1], 2.0 * RX_HALF, take, 2);
+    opening      = second_stage + 2.0 * RX_HALF;
+    pin_low      = pin_time(second_stage - RETAKE_LEAD[step]);
+    pin_high     = pin_time(pin_low + RETAKE_PULSE[step]);
+    fork
+      core_reset_pulse_at(pin_low, pin_high);
+    join_none
+    c     = push_entry(next_burst, 0, burst_config[next_burst]);
+    count = burst_samples[next_burst];
+    #(opening - 2.0 * RX_HALF + 1.0 - $realtime);
+    send_slice(next_burst, 0, count - 1, 1'b1, 1'b0);
+    if (rx_edge[rx_edge.size() - count + 1] > opening + EDGE_CLEARANCE
+        || rx_edge[rx_edge.size() - count + 1] < opening - EDGE_CLEARANCE)
+      fail($sformatf("next burst opened at %0.1f ns, planned for %0.1f ns", rx_edge[rx_edge.size() - count + 1],
+                     opening));
+    $display("NOTE core reset retake case %0d: entry %0d taken at T %0.1f ns, core_rst_n low from %0.1f ns (%0.1f ns after T) for %0.1f ns, rx_2(t(T)) at %0.1f ns, entry %0d opened at %0.1f ns",
+             step, a, take, pin_low, pin_low - take, pin_high - pin_low, second_stage, c, opening);
+  endtask
+
+  task automatic core_retake_cases(input int first_burst, input int second_burst);
+    int a;
+    int c;
+    int count;
+    bit accepted;
+
+    $display("NOTE core reset retake: core resets as the rx side takes the taken flag, %0d cases", RETAKE_CASES);
+    wait_free_half();
+    if (burst_config[first_burst] !== ring_config_now)
+      ring_write(burst_config[first_burst]);
+    a = push_entry(first_burst, 0, burst_config[first_burst]);
+    send_slice(first_burst, 0, burst_samples[first_burst] - 1, 1'b1, 1'b0);
+    for (int step = 0; step < RETAKE_CASES; step++) begin
+      core_retake_case(step, a, (step % 2 == 0) ? second_burst : first_burst, c);
+      a = c;
+    end
+
+    // Last burst closed at once
+    count = burst_samples[entry_burst[c]];
+    rx_send(1'b0, 1'b1, sample_of(entry_burst[c], count - 1), accepted);
+    entry_last_sample[c] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", entry_burst[c]));
+    fork
+      retake_check(c);
+    join_none
+  endtask
+
+  // Both bursts of the last case whole
+  task automatic retake_check(input int c);
+    string name;
+    name = $sformatf("core reset retake case %0d", RETAKE_CASES - 1);
+    wait_entry_passed(c, RETAKE_LIMIT);
+    for (int e = c - 1; e <= c; e++)
+      if (entry_state[e] != ENTRY_DONE)
+        case_fail(name, $sformatf("entry %0d not received whole, %0d of %0d words", e, entry_word_count[e],
+                                  entry_words[e]));
+    $display("NOTE core reset retake: entries %0d to %0d received whole", c - RETAKE_CASES, c);
+    if (case_label == name)
+      case_label = "";
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Snapshot request after a core reset
+  // ------------------------------------------------------------------------
+  // A burst closed on an idle core raises its snapshot request at T + 1, the
+  // ring accepts it at G = ring_3(t(T + 1)), and the core takes the snapshot
+  // at K = core_3(t(G)) (Interface Specification, section 8.3). Case k drops
+  // core_rst_n ABANDON_AFTER_K[k] after K, for ABANDON_PULSE[k], once the
+  // core has seen the rx side lower the burst's full flag. The burst is then
+  // abandoned while the ring still holds its acknowledge high, and the core
+  // is idle. The next burst is placed so that its T + 1 falls less than one
+  // core period before a ring_clk edge, and ring_update is raised at its G.
+  // Its snapshot must be accepted at G with the configuration from before
+  // the update, and its first word must appear at the edge that G gives.
+  localparam int  ABANDON_CASES = 2;
+  localparam real ABANDON_AFTER_K [ABANDON_CASES] = '{30.0, 60.0};
+  localparam real ABANDON_PULSE   [ABANDON_CASES] = '{17.0, 8.0};
+  localparam real ABANDON_SEEN    = 10.0;
+  localparam real ABANDON_LIMIT   = 60000.0;
+
+  // Snapshot edges of a burst whose last sample is taken at last_sample
+  function automatic realtime accept_time(input realtime last_sample);
+    return edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, take_time(last_sample) + core_period, 3);
+  endfunction
+
+  function automatic realtime snapshot_time(input realtime last_sample);
+    return edge_ahead(core_edge[core_edge.size() - 1], core_period, accept_time(last_sample), 3);
+  endfunction
+
+  // rx_clk cycles to hold the last sample of the abandoned burst, so that the
+  // core sees its full flag low in time for a reset after_k after K
+  task automatic abandon_wait(input real after_k, output int cycles);
+    realtime recorded;
+    @(posedge rx_clk);
+    #1.0;
+    recorded = rx_edge[rx_edge.size() - 1];
+    for (int m = 1; m <= PLACE_TRIES; m++) begin
+      realtime last_sample;
+      realtime take;
+      realtime full_low;
+      realtime low_seen;
+      last_sample = recorded + m * 2.0 * RX_HALF;
+      take        = take_time(last_sample);
+      full_low    = edge_ahead(rx_edge[rx_edge.size() - 1], 2.0 * RX_HALF, take, 3);
+      low_seen    = edge_ahead(core_edge[core_edge.size() - 1], core_period, full_low, 2);
+      if (!near_core_edge(last_sample + 6.0 * RX_HALF) && !near_rx_edge(take)
+          && !near_ring_edge(take + core_period) && !near_core_edge(full_low)
+          && !near_core_edge(accept_time(last_sample))
+          && low_seen + ABANDON_SEEN <= snapshot_time(last_sample) + after_k) begin
+        cycles = m - 1;
+        return;
+      end
+    end
+    fail($sformatf("no rx_clk edge in %0d places the reset after the full flag is seen low", PLACE_TRIES));
+    cycles = 0;
+  endtask
+
+  // rx_clk cycles to hold the last sample, so that T + 1 falls less than one
+  // core period before a ring_clk edge and T + 2 after it
+  task automatic late_request_wait(output int cycles);
+    realtime recorded;
+    @(posedge rx_clk);
+    #1.0;
+    recorded = rx_edge[rx_edge.size() - 1];
+    for (int m = 1; m <= PLACE_TRIES; m++) begin
+      realtime last_sample;
+      real     offset;
+      last_sample = recorded + m * 2.0 * RX_HALF;
+      offset      = request_offset(last_sample);
+      if (offset >= 2.0 * RING_HALF - core_period + EDGE_CLEARANCE && offset <= 2.0 * RING_HALF - EDGE_CLEARANCE
+          && !near_core_edge(last_sample + 6.0 * RX_HALF) && !near_core_edge(accept_time(last_sample))) begin
+        cycles = m - 1;
+        return;
+      end
+    end
+    fail($sformatf("no rx_clk edge in %0d places T + 1 just before a ring_clk edge", PLACE_TRIES));
+    cycles = 0;
+  endtask
+
+  task automatic core_abandon_case(input int step, input int abandoned, input int burst, input logic [6:0] update);
+    int          b;
+    int          count;
+    int          cycles;
+    bit          accepted;
+    bit          shifted;
+    logic        sampled;
+    logic [6:0]  old_config;
+    logic [6:0]  new_config;
+    logic [63:0] noise;
+    logic [63:0] unused;
+    realtime     snapshot;
+    realtime     pin_low;
+    realtime     pin_high;
+    realtime     request;
+    realtime     accepting;
+
+    old_config = burst_config[burst];
+    new_config = update;
+    if (new_config[0] === old_config[0])
+      case_fail($sformatf("snapshot after core reset case %0d", step),
+                "the update keeps the modulation of the next burst");
+
+    // Configuration of the next burst in the registers, once every earlier
+    // burst has its snapshot, and the update waiting in the ring register
+    // while the samples arrive
+    shifted = 1'b0;
+    fork
+      begin
+        ring_take();
+        if (ring_config_now !== old_config) begin
+          wait (started_count >= entry_tail);
+          ring.write_config(old_config);
+          ring_config_now = old_config;
+        end
+        noise = {$urandom, $urandom};
+        ring.exchange({noise[56:0], new_config}, unused);
+        ring.idle(1);
+        shifted = 1'b1;
+      end
+    join_none
+
+    // Burst abandoned by a reset after its snapshot, closed on the idle core
+    wait_free_half();
+    count = burst_samples[abandoned];
+    send_slice(abandoned, 0, count - 1, 1'b1, 1'b0);
+    wait_core_idle(entry_tail);
+    case_label = $sformatf("snapshot after core reset case %0d", step);
+    abandon_wait(ABANDON_AFTER_K[step], cycles);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(abandoned, count - 1), accepted);
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", abandoned));
+    snapshot = snapshot_time(rx_edge_time);
+    pin_low  = pin_time(snapshot + ABANDON_AFTER_K[step]);
+    pin_high = pin_time(pin_low + ABANDON_PULSE[step]);
+    fork
+      core_reset_pulse_at(pin_low, pin_high);
+    join_none
+
+    // Next burst, its snapshot request just before a ring_clk edge
+    b     = push_entry(burst, 0, old_config);
+    count = burst_samples[burst];
+    send_slice(burst, 0, count - 1, 1'b1, 1'b0);
+    wait (shifted);
+    late_request_wait(cycles);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(burst, count - 1), accepted);
+    entry_last_sample[b] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", burst));
+    request   = take_time(rx_edge_time) + core_period;
+    accepting = accept_time(rx_edge_time);
+
+    // ring_update at G
+    #(accepting - 2.0 * RING_HALF + 1.0 - $realtime);
+    ring.step(1'b0, 1'b1, 1'b0, 1'b0, sampled);
+    ring.idle(1);
+    ring_config_now = new_config;
+    poll_enable     = 1'b1;
+    $display("NOTE snapshot after core reset case %0d: K at %0.1f ns, core_rst_n low from %0.1f ns (%0.1f ns after K) for %0.1f ns, next request T + 1 at %0.1f ns, G at %0.1f ns with ring_update from %02x to %02x",
+             step, snapshot, pin_low, pin_low - snapshot, pin_high - pin_low, request, accepting, old_config, new_config);
+    fork
+      abandon_check(step, b, accepting);
+    join_none
+  endtask
+
+  // First word at the edge that G gives, and the burst whole in the
+  // configuration from before the update
+  task automatic abandon_check(input int step, input int b, input realtime accepting);
+    int      offsets [$];
+    int      expected;
+    string   name;
+    realtime deadline;
+
+    name     = $sformatf("snapshot after core reset case %0d", step);
+    deadline = $realtime + ABANDON_LIMIT;
+    while (entry_word_count[b] == 0 && $realtime < deadline)
+      #1000.0;
+    if (entry_word_count[b] == 0) begin
+      case_fail(name, $sformatf("no word of entry %0d", b));
+    end else begin
+      offsets  = write_offsets(entry_symbols[b]);
+      expected = edge_after(CLOCK_CORE, accepting, 3) + start_cycles(b) + offsets[0];
+      expected = edge_after(CLOCK_DSP, edge_time(CLOCK_CORE, expected), 4);
+      if (word_appear[entry_first_word[b]] != expected)
+        case_fail(name, $sformatf("first word of entry %0d at %0.1f ns, expected at %0.1f ns from G at %0.1f ns", b,
+                                  edge_time(CLOCK_DSP, word_appear[entry_first_word[b]]),
+                                  edge_time(CLOCK_DSP, expected), accepting));
+    end
+
+    wait_entry_passed(b, ABANDON_LIMIT);
+    if (entry_state[b] != ENTRY_DONE)
+      case_fail(name, $sformatf("entry %0d not received whole, %0d of %0d words", b, entry_word_count[b],
+                                entry_words[b]));
+    else
+      $display("NOTE snapshot after core reset case %0d: entry %0d received whole in configuration %02x, first word at %0.1f ns",
+               step, b, entry_config[b], edge_time(CLOCK_DSP, word_appear[entry_first_word[b]]));
+    if (case_label == name)
+      case_label = "";
+  endtask
+
+  // Each update writes the configuration of the burst that follows, so no
+  // ring write is needed in between
+  task automatic core_abandon_cases(input int abandoned, input int first_burst, input int second_burst,
+                                    input logic [6:0] last_update);
+    $display("NOTE snapshot after core reset: core resets after a snapshot, then a ring_update at the next G, %0d cases",
+             ABANDON_CASES);
+    for (int step = 0; step < ABANDON_CASES; step++)
+      if (step % 2 == 0)
+        core_abandon_case(step, abandoned, first_burst,
+                          (step == ABANDON_CASES - 1) ? last_update : burst_config[second_burst]);
+      else
+        core_abandon_case(step, abandoned, second_burst,
+                          (step == ABANDON_CASES - 1) ? last_update : burst_config[first_burst]);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1119,13 +1908,18 @@ module struvite_demod_tb;
   // ------------------------------------------------------------------------
   task automatic run_dsp_reset();
     int qpsk;
+    int apsk;
     int victim;
     int waiting;
     int e;
 
     qpsk = load_case("qpsk");
+    apsk = load_case("apsk");
     ready_mode  = READY_HIGH;
     poll_enable = 1'b1;
+
+    // Two resets in one burst, the second while it is discarded
+    dsp_double_resets(qpsk + 2, apsk + 2);
 
     send_burst(qpsk + 3, victim);
     send_burst(qpsk + 1, waiting);
@@ -1160,6 +1954,121 @@ module struvite_demod_tb;
     send_burst(qpsk + 0, e);
     wait_all_done();
     final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Second dsp reset while a burst is discarded
+  // ------------------------------------------------------------------------
+  // A dsp reset after a burst's first words leaves the rest of the burst to
+  // be discarded, and a second reset while the core is still writing that
+  // burst must not end the discard. Case k holds dsp_rst_n low for
+  // DOUBLE_FIRST[k], and again DOUBLE_DELAY[k] after the first fall for
+  // DOUBLE_SECOND[k]. The delay is cut so that the second reset ends at
+  // least DOUBLE_ROOM before the earliest edge at which the core can write
+  // the burst's last word, which follows the first word's write by the
+  // offsets of the Interface Specification, section 8.7. That write is at
+  // least five dsp_clk periods before the word appears (section 8.8).
+  localparam int  DOUBLE_CASES = 2;
+  localparam real DOUBLE_DELAY  [DOUBLE_CASES] = '{5000.0, 20000.0};
+  localparam real DOUBLE_FIRST  [DOUBLE_CASES] = '{1900.0, 400.0};
+  localparam real DOUBLE_SECOND [DOUBLE_CASES] = '{1400.0, 600.0};
+  localparam real DOUBLE_AFTER_WORD = 500.0;
+  localparam real DOUBLE_ROOM       = 1000.0;
+  localparam real DOUBLE_MIN_DELAY  = 5000.0;
+
+  int double_entry [DOUBLE_CASES];
+
+  task automatic dsp_reset_pin(input logic level);
+    @(negedge dsp_clk);
+    #($urandom_range(10, 80) * 0.1);
+    dsp_rst_n = level;
+  endtask
+
+  task automatic dsp_double_reset_case(input int step);
+    int      e;
+    int      offsets [$];
+    int      count;
+    int      taken;
+    string   name;
+    realtime appeared;
+    realtime last_write;
+    realtime first_low;
+    realtime first_high;
+    realtime second_low;
+    realtime second_high;
+    real     delay;
+
+    name = $sformatf("dsp double reset case %0d", step);
+    wait (double_entry[step] >= 0);
+    e = double_entry[step];
+    entry_may_cut[e]  = 1'b1;
+    entry_must_cut[e] = 1'b1;
+
+    // Earliest write of the last word, from the first word
+    wait (entry_word_count[e] > 0);
+    appeared   = edge_time(CLOCK_DSP, word_appear[entry_first_word[e]]);
+    offsets    = write_offsets(entry_symbols[e]);
+    last_write = appeared - 5.0 * 2.0 * DSP_HALF
+               + (offsets[offsets.size() - 1] - offsets[0]) * core_period;
+
+    // First reset after the first words
+    if (appeared + DOUBLE_AFTER_WORD > $realtime)
+      #(appeared + DOUBLE_AFTER_WORD - $realtime);
+    case_label = name;
+    dsp_reset_pin(1'b0);
+    first_low = $realtime;
+    count     = entry_word_count[e];
+    taken     = words_taken;
+    #(DOUBLE_FIRST[step]);
+    dsp_reset_pin(1'b1);
+    first_high = $realtime;
+
+    // Second reset while the core still writes the burst
+    delay = last_write - DOUBLE_ROOM - DOUBLE_SECOND[step] - 2.0 * 2.0 * DSP_HALF - first_low;
+    if (delay > DOUBLE_DELAY[step])
+      delay = DOUBLE_DELAY[step];
+    if (delay < DOUBLE_MIN_DELAY || first_low + delay < first_high + 4.0 * DSP_HALF)
+      fail($sformatf("no room for a second reset %0.1f us after the first in entry %0d", DOUBLE_MIN_DELAY / 1000.0, e));
+    #(first_low + delay - $realtime);
+    dsp_reset_pin(1'b0);
+    second_low = $realtime;
+    #(DOUBLE_SECOND[step]);
+    dsp_reset_pin(1'b1);
+    second_high = $realtime;
+    $display("NOTE dsp double reset case %0d: entry %0d first word at %0.1f ns, dsp_rst_n low from %0.1f to %0.1f ns and from %0.1f to %0.1f ns (%0.1f us after the first), last word written not before %0.1f ns, %0d words before the first reset",
+             step, e, appeared, first_low, first_high, second_low, second_high, (second_low - first_low) / 1000.0,
+             last_write, count);
+
+    // The next word opens a later burst
+    wait (words_taken > taken);
+    if (entry_head <= e || last_taken_word[33] !== 1'b1)
+      case_fail(name, $sformatf("word %b %b %08x after the dsp resets, not the dsp_first word of a later burst",
+                                last_taken_word[33], last_taken_word[32], last_taken_word[31:0]));
+    if (entry_word_count[e] != count)
+      case_fail(name, $sformatf("%0d words of entry %0d after the first dsp reset", entry_word_count[e] - count, e));
+    else
+      $display("NOTE dsp double reset case %0d: no word of entry %0d after the first reset, the next word opens entry %0d",
+               step, e, entry_head);
+    if (case_label == name)
+      case_label = "";
+  endtask
+
+  // The resets run in one thread beside the samples of the next burst, and
+  // the last case ends at the first word of the burst sent after it. Case
+  // k + 1 starts at the word that ends case k, its burst's first word.
+  task automatic dsp_double_resets(input int first_burst, input int second_burst);
+    int e;
+    $display("NOTE dsp double reset: a second dsp reset while a burst is discarded, %0d cases", DOUBLE_CASES);
+    foreach (double_entry[step])
+      double_entry[step] = -1;
+    fork
+      for (int step = 0; step < DOUBLE_CASES; step++)
+        dsp_double_reset_case(step);
+    join_none
+    for (int step = 0; step < DOUBLE_CASES; step++) begin
+      send_burst((step % 2 == 0) ? first_burst : second_burst, e);
+      double_entry[step] = e;
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1254,7 +2163,7 @@ module struvite_demod_tb;
     ring.exchange(64'd0, word);
     ring.idle(1);
     check_status(word, captured_at);
-    if (word !== {57'd0, CONFIG_RESET})
+    if (word !== reset_word())
       fail($sformatf("ring reset: first capture %016x, expected reset values", word));
 
     // Configuration again, rx total on the next drop
@@ -1265,7 +2174,68 @@ module struvite_demod_tb;
     if (drop_field != 2)
       fail("ring reset: bench drop count out of step");
     wait_all_done();
+
+    // Reset in the snapshot handshake
+    snapshot_ring_reset(nopair + 0);
+    wait_all_done();
     final_checks();
+  endtask
+
+  // The ring accepts the snapshot request of a burst placed on the idle core
+  // at G = ring_3(t(C + 3)) (Interface Specification, section 8.3). A ring
+  // reset SNAPSHOT_RESET_DELAY after G drops the acknowledge before the next
+  // core edge, so the core never sees it, and the ring serves the request
+  // again after the reset with the reset configuration. The burst's samples
+  // are those of a case decoded in the reset configuration, and the
+  // configuration before the reset differs in the modulation.
+  localparam real SNAPSHOT_RESET_DELAY = 5.0;
+  localparam real SNAPSHOT_PLACE_FLOOR = 6.5;
+
+  task automatic snapshot_ring_reset(input int burst);
+    int      e;
+    int      count;
+    int      cycles;
+    bit      accepted;
+    realtime full_seen;
+    realtime accepting;
+    realtime core_next;
+
+    if (burst_config[burst] !== CONFIG_RESET)
+      fail($sformatf("ring reset: case configuration %02x is not the reset value", burst_config[burst]));
+    ring_take();
+    ring_write(CONFIG_RESET ^ 7'h01);
+    capture_check();
+
+    wait_free_half();
+    e     = push_entry(burst, 0, CONFIG_RESET);
+    count = burst_samples[burst];
+    send_slice(burst, 0, count - 1, 1'b1, 1'b0);
+    placement_wait(burst, cycles, SNAPSHOT_PLACE_FLOOR);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(burst, count - 1), accepted);
+    entry_last_sample[e] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", burst));
+
+    full_seen = edge_ahead(core_edge[core_edge.size() - 1], core_period, rx_edge_time + 6.0 * RX_HALF, 2);
+    accepting = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, full_seen + 3.0 * core_period, 3);
+    core_next = edge_ahead(core_edge[core_edge.size() - 1], core_period, accepting, 1);
+    if (core_next - accepting < SNAPSHOT_RESET_DELAY + 1.0)
+      fail($sformatf("ring reset: core edge %0.1f ns after the accepting ring edge", core_next - accepting));
+    #(accepting + SNAPSHOT_RESET_DELAY - $realtime);
+    ring_rst_n = 1'b0;
+    $display("NOTE ring_reset snapshot: accepted at %0.1f ns, ring reset at %0.1f ns, next core edge at %0.1f ns",
+             accepting, $realtime, core_next);
+
+    repeat (3) @(negedge ring_clk);
+    #($urandom_range(50, 400) * 0.1);
+    ring_rst_n = 1'b1;
+    ring_config_now = CONFIG_RESET;
+    drop_field      = 0;
+    completed_seen  = 0;
+    status_last     = -1;
+    ring.idle(3);
+    poll_enable = 1'b1;
   endtask
 
   // ------------------------------------------------------------------------
@@ -1384,7 +2354,7 @@ module struvite_demod_tb;
   endtask
 
   function automatic logic [63:0] status_word();
-    return {14'd0, 16'd0, 10'd0, 1'b0, 8'd0, 8'(drop_field), ring_config_now};
+    return {4'(status_revision), 10'd0, 16'd0, 10'd0, 1'b0, 8'd0, 8'(drop_field), ring_config_now};
   endfunction
 
   task automatic run_ring_config();
@@ -1395,11 +2365,12 @@ module struvite_demod_tb;
     logic        sampled;
     int          values [$];
     int          last_seen;
+    realtime     captured_at;
 
     ready_mode = READY_HIGH;
 
     // Reset values
-    expect_capture({57'd0, CONFIG_RESET}, "after reset");
+    expect_capture(reset_word(), "after reset");
 
     // Full 64-bit path
     pattern = {$urandom, $urandom};
@@ -1408,14 +2379,23 @@ module struvite_demod_tb;
     if (word !== pattern)
       fail($sformatf("ring path: shifted %016x back out as %016x", pattern, word));
 
-    // Configuration write and read-back
+    // Configuration write and read-back, each captured word shifted out
+    // while the next value goes in
     values = '{'h00, 'h7f, 'h55, 'h2a, 'h01, 'h40};
     repeat (6) values.push_back($urandom_range(0, 127));
-    foreach (values[i]) begin
-      value = 7'(values[i]);
-      ring.write_config(value);
-      ring_config_now = value;
-      expect_capture(status_word(), $sformatf("read-back of %02x", value));
+    ring.write_config(7'(values[0]));
+    ring_config_now = 7'(values[0]);
+    for (int i = 1; i <= values.size(); i++) begin
+      expected = status_word();
+      if (i < values.size())
+        ring.capture_write(7'(values[i]), word, captured_at);
+      else
+        ring.capture_read(word, captured_at);
+      check_status(word, captured_at);
+      if (word !== expected)
+        fail($sformatf("read-back of %02x: captured %016x, expected %016x", values[i - 1], word, expected));
+      if (i < values.size())
+        ring_config_now = 7'(values[i]);
     end
 
     // Capture and shift at one edge: the capture wins and ring_in is lost
@@ -1479,7 +2459,7 @@ module struvite_demod_tb;
     ring_reset_pulse();
     ring.exchange(64'd0, word);
     ring.idle(1);
-    if (word !== {57'd0, CONFIG_RESET})
+    if (word !== reset_word())
       fail($sformatf("ring reset: first capture %016x, expected reset values", word));
 
     // rx total on the next drop
@@ -1491,6 +2471,142 @@ module struvite_demod_tb;
     ring.write_config(7'h33);
     ring_config_now = 7'h33;
     expect_capture(status_word(), "write after a ring reset");
+
+    ring_config_bursts();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Modulation in the status map
+  // ------------------------------------------------------------------------
+  // The short case alternates the modulation. The second burst's
+  // configuration lands while the first burst runs, after its snapshot and
+  // before its first word, and must not show in the first burst's status.
+  // The third burst's configuration lands after its last sample and before
+  // the earliest snapshot, three rx_clk edges and two ring_clk edges later,
+  // and applies to it. The snapshot of a burst on an idle core is accepted
+  // within snapshot_bound() of its last sample (Interface Specification,
+  // sections 8.2 and 8.3, every crossing one edge late).
+  function automatic real snapshot_bound();
+    return 8.0 * RX_HALF + 6.0 * core_period + 8.0 * RING_HALF;
+  endfunction
+
+  task automatic ring_config_update(output realtime updated);
+    logic sampled;
+    ring.step(1'b0, 1'b1, 1'b0, 1'b0, sampled);
+    updated = $realtime + RING_HALF;
+    ring.idle(1);
+  endtask
+
+  task automatic ring_config_bursts();
+    int          short_case;
+    int          e;
+    int          count;
+    bit          accepted;
+    bit          shifted;
+    realtime     updated;
+    logic [63:0] noise;
+    logic [63:0] unused;
+
+    short_case = load_case("short");
+
+    // First burst, then the second's configuration behind its snapshot
+    ring.write_config(burst_config[short_case + 0]);
+    ring_config_now = burst_config[short_case + 0];
+    send_burst(short_case + 0, e);
+    noise = {$urandom, $urandom};
+    ring.exchange({noise[56:0], burst_config[short_case + 1]}, unused);
+    ring_config_update(updated);
+    ring_config_now = burst_config[short_case + 1];
+    if (updated < entry_last_sample[e] + snapshot_bound() || entry_state[e] != ENTRY_PENDING)
+      fail($sformatf("modulation: update at %0.1f ns not between the snapshot and the first word of entry %0d",
+                     updated, e));
+    wait_all_done();
+    ring.idle(10);
+    capture_check();
+
+    // Second burst in the configuration already written
+    send_burst(short_case + 1, e);
+    capture_in_status_handshake(e);
+    wait_all_done();
+
+    // Third burst, its configuration shifted in while its samples arrive
+    // and updated after its last sample
+    wait_free_half();
+    e       = push_entry(short_case + 2, 0, burst_config[short_case + 2]);
+    count   = burst_samples[short_case + 2];
+    noise   = {$urandom, $urandom};
+    shifted = 1'b0;
+    fork
+      begin
+        ring.exchange({noise[56:0], burst_config[short_case + 2]}, unused);
+        ring.idle(1);
+        shifted = 1'b1;
+      end
+    join_none
+    send_slice(short_case + 2, 0, count - 1, 1'b1, 1'b0);
+    wait (shifted);
+    rx_send(1'b0, 1'b1, sample_of(short_case + 2, count - 1), accepted);
+    entry_last_sample[e] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", short_case + 2));
+    ring_config_update(updated);
+    ring_config_now = burst_config[short_case + 2];
+    if (updated >= entry_last_sample[e] + 6.0 * RX_HALF)
+      fail($sformatf("modulation: update at %0.1f ns too late for the snapshot of entry %0d", updated, e));
+    capture_in_status_handshake(e);
+    wait_all_done();
+    final_checks();
+  endtask
+
+  // The ring loads a burst's status at H1 = ring_3(t(Z + 1)) and lowers its
+  // acknowledge at H2, three ring_clk edges later (Interface Specification,
+  // section 8.8). Z + 1 follows from the first word's write edge and the
+  // offsets of section 8.7. A capture one edge after the latest H1 must
+  // show last_modulation with the burst's other figures, which a
+  // last_modulation loaded at any later edge of the handshake does not.
+  task automatic capture_in_status_handshake(input int e);
+    int          observed;
+    int          completed_before;
+    int          offsets [$];
+    realtime     load_first;
+    realtime     load_last;
+    realtime     target;
+    realtime     captured_at;
+    logic [63:0] word;
+
+    wait (entry_word_count[e] > 0);
+    offsets    = write_offsets(entry_symbols[e]);
+    observed   = word_appear[entry_first_word[e]];
+    load_first = NEVER;
+    load_last  = 0.0;
+    for (int w = edge_after(CLOCK_CORE, edge_time(CLOCK_DSP, observed - 6), 0);
+         w <= edge_after(CLOCK_CORE, edge_time(CLOCK_DSP, observed - 2), 1); w++) begin
+      realtime request;
+      realtime load;
+      if (edge_after(CLOCK_DSP, edge_time(CLOCK_CORE, w), 4) != observed)
+        continue;
+      request = edge_time(CLOCK_CORE, w) + (offsets[offsets.size() - 1] - offsets[0] + 2) * core_period;
+      load    = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, request, 3);
+      if (load < load_first)
+        load_first = load;
+      if (load > load_last)
+        load_last = load;
+    end
+    target = load_last + 2.0 * RING_HALF;
+    if (load_first == NEVER || target > load_first + 4.0 * RING_HALF + EDGE_EPSILON
+        || target - 2.0 * RING_HALF < $realtime) begin
+      fail($sformatf("modulation: no capture edge in the status handshake of entry %0d", e));
+      return;
+    end
+
+    #(target - 2.0 * RING_HALF + 1.0 - $realtime);
+    completed_before = completed_seen;
+    ring.capture_read(word, captured_at);
+    check_status(word, captured_at);
+    if (((completed_seen - completed_before) & 255) != 1)
+      fail($sformatf("modulation: capture at %0.1f ns does not hold the status of entry %0d", captured_at, e));
+    $display("NOTE modulation: entry %0d status load at %0.1f ns, capture at %0.1f ns, last_modulation %b",
+             e, load_last, captured_at, word[50]);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1505,11 +2621,10 @@ module struvite_demod_tb;
       fail({"drops: after ", what});
   endtask
 
-  // A lone drop raises the rx request two rx_clk cycles after its sample, the
-  // ring acknowledges it by 520 ns and still sees the request until at least
-  // 850 ns. An rx reset in between clears the held count while the ring's
-  // synchronized request is high, and the field must keep the acknowledged
-  // count.
+  // The ring's first stage has taken the request of a lone drop well before
+  // 600 ns, and the ring still sees the request at 750 ns. An rx reset at
+  // either time clears the rx counter while the ring's synchronized request
+  // is high, and the field must keep the count with the drop.
   localparam real HANDSHAKE_RESET_NS [2] = '{600.0, 750.0};
 
   task automatic drop_then_rx_reset(input real reset_after);
@@ -1567,10 +2682,14 @@ module struvite_demod_tb;
       fail("drops: bench count out of step after the long bursts");
     settle_drops("a burst of 1,025 samples cut by rx_first");
 
-    // The counter wraps at 8 bits
+    // The counter wraps at 8 bits. The runs come at every rx_clk edge, so
+    // most of them are decided while a handshake is in flight.
+    expected = (rx_drops + 257) % 256;
     for (int i = 0; i < 257; i++)
       send_strays(1, 1'b1);
     settle_drops("257 single-sample stray runs");
+    if (int'(last_capture[14:7]) != expected)
+      fail($sformatf("drops: dropped_bursts %0d after 257 stray runs, expected %0d", last_capture[14:7], expected));
 
     // Bursts at 64 samples and over the FIFO's worth of words are accepted
     // and hold both halves, because no word is taken
@@ -2234,6 +3353,7 @@ module struvite_demod_tb;
              idle_watch ? $sformatf("%0d idle gated edges", idle_edges) : "idle edges not watched",
              $sformatf("latency %0d exact and %0d bounded checks in %0d bursts", exact_checks,
                        bounded_checks, burst_checks));
+    $display("NOTE run time %0.1f us of a %0.0f us watchdog", $realtime / 1000.0, watchdog_us);
     total = errors + monitor_errors;
     if (total == 0) begin
       $display("BENCH PASS");
@@ -2294,6 +3414,7 @@ module struvite_demod_tb;
   task automatic main_sequence();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+    void'($value$plusargs("status_revision=%d", status_revision));
 
     // LANES sets the symbol period and comes from the run, never from the design
     if (!$value$plusargs("lanes=%d", lanes) || (lanes != 4 && lanes != 8)) begin

@@ -27,60 +27,22 @@
   ],
   "inc": [],
   "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    },
-    {
-      "port": "rx_clk",
-      "period_ns": 106.8,
-      "target_ns": 106.8
-    },
-    {
-      "port": "dsp_clk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 100.0,
-      "target_ns": 100.0
-    }
+    {"port": "core_clk", "period_ns": 10.0,  "target_ns": 10.0},
+    {"port": "rx_clk",   "period_ns": 106.8, "target_ns": 106.8},
+    {"port": "dsp_clk",  "period_ns": 20.0,  "target_ns": 20.0},
+    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
   ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
-    {
-      "port": "rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "dsp_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
+    {"port": "rx_rst_n",   "active": "low", "sync": false},
+    {"port": "dsp_rst_n",  "active": "low", "sync": false},
+    {"port": "ring_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "struvite_demod_tb",
-    "files": [
-      "tb/release_2.2/ring_master.sv",
-      "tb/dsp_monitor.sv",
-      "tb/release_2.2/struvite_demod_tb.sv"
-    ],
+    "files": ["tb/ring_master.sv", "tb/dsp_monitor.sv", "tb/next/struvite_demod_tb.sv"],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -100,23 +62,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/struvite_model.py",
-  "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8",
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
-  ],
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_burst_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_burst_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
 }
