@@ -65,14 +65,13 @@ CLOCK_STOP_SELF = $(CLOCK_STOP_BUILD)/selftest
 .PHONY: clock-stop-selftest
 clock-stop-selftest:
 	rm -rf $(CLOCK_STOP_SELF)
-	mkdir -p $(CLOCK_STOP_SELF)/rtl $(CLOCK_STOP_SELF)/cases/release_2.2
-	sed 's/gate_enable <= busy | waiting | clear_request_synced | clear_busy;/gate_enable <= 1'"'"'b1;/' \
+	mkdir -p $(CLOCK_STOP_SELF)/rtl $(CLOCK_STOP_SELF)/cases
+	sed 's/gate_enable <= busy | .*;/gate_enable <= 1'"'"'b1;/' \
 		rtl/clock_control.sv > $(CLOCK_STOP_SELF)/rtl/clock_control.sv
 	! cmp -s rtl/clock_control.sv $(CLOCK_STOP_SELF)/rtl/clock_control.sv
 	sed 's#^rtl/clock_control.sv#$(CLOCK_STOP_SELF)/rtl/clock_control.sv#' $(CLOCK_STOP_LIST) \
 		> $(CLOCK_STOP_SELF)/stuck_gate.f
 	cp tests/cases/qpsk.* $(CLOCK_STOP_SELF)/cases/
-	cp tests/cases/release_2.2/qpsk.* $(CLOCK_STOP_SELF)/cases/release_2.2/
 	python3 -c "import sys; p = sys.argv[1]; w = open(p).read().split(); \
 		w[40] = format(int(w[40], 16) ^ 1, '09x'); open(p, 'w').write('\n'.join(w) + '\n')" \
 		$(CLOCK_STOP_SELF)/cases/qpsk.dsp.hex
@@ -83,9 +82,9 @@ clock-stop-selftest:
 	! $(MAKE) --no-print-directory -f $(CLOCK_STOP_MK) clock-stop-verilator CLOCK_STOP_BUILD=$(CLOCK_STOP_SELF)/bad_word \
 		CLOCK_STOP_ARGS=+cases=$(CLOCK_STOP_SELF)/cases > $(CLOCK_STOP_SELF)/bad_word.log 2>&1
 	grep -m 3 "word .*: got" $(CLOCK_STOP_SELF)/bad_word/verilator/run.log
-	sed '/period_ns=%f/d' tb/release_2.2/clock_stop_tb.sv > $(CLOCK_STOP_SELF)/clock_stop_tb.sv
-	! cmp -s tb/release_2.2/clock_stop_tb.sv $(CLOCK_STOP_SELF)/clock_stop_tb.sv
-	sed 's#^tb/release_2.2/clock_stop_tb.sv#$(CLOCK_STOP_SELF)/clock_stop_tb.sv#' $(CLOCK_STOP_LIST) \
+	sed '/period_ns=%f/d' tb/clock_stop_tb.sv > $(CLOCK_STOP_SELF)/clock_stop_tb.sv
+	! cmp -s tb/clock_stop_tb.sv $(CLOCK_STOP_SELF)/clock_stop_tb.sv
+	sed 's#^tb/clock_stop_tb.sv#$(CLOCK_STOP_SELF)/clock_stop_tb.sv#' $(CLOCK_STOP_LIST) \
 		> $(CLOCK_STOP_SELF)/no_period.f
 	! cmp -s $(CLOCK_STOP_LIST) $(CLOCK_STOP_SELF)/no_period.f
 	! $(MAKE) --no-print-directory -f $(CLOCK_STOP_MK) clock-stop-verilator CLOCK_STOP_BUILD=$(CLOCK_STOP_SELF)/no_period \
