@@ -14,7 +14,7 @@ module burst_control
   input  logic [1:0][1:0]  half_number,
   output logic [1:0]       taken,
   output logic             busy,
-  output logic             ack_high,
+  output logic             handshake_busy,
 
   output logic             snap_request,
   input  logic             snap_ack,
@@ -68,10 +68,31 @@ module burst_control
     .q     (status_ack_synced)
   );
 
-  // Both run on the gated clock, so the root gate stays open until they have
-  // seen the ring's acknowledges low. Otherwise a reset value could hold the
-  // next request back by a cycle at the next wake.
-  assign ack_high = snap_ack_synced | status_ack_synced;
+  // --------------------------------------------------------------------------
+  // Settling after a core reset
+  // --------------------------------------------------------------------------
+  // A core reset withdraws a pending request, which the ring can still accept
+  // and answer up to about three ring_clk periods later. No request is raised
+  // for 63 core periods after the reset, so that such a late acknowledge is
+  // never taken for the answer to a new request.
+  logic [5:0] settle_count;
+  logic       settling;
+
+  assign settling = settle_count != 6'd63;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (settling) begin
+      settle_count <= settle_count + 6'd1;
+    end
+  end
+
+  // The synchronizers and the count run on the gated clock, so the root gate
+  // stays open until the count ends and both have seen the ring's
+  // acknowledges low. A late acknowledge is then never left in a first stage
+  // behind the closed gate.
+  assign handshake_busy = settling | snap_ack_synced | status_ack_synced;
 
   // --------------------------------------------------------------------------
   // Half selection
@@ -136,7 +157,7 @@ module burst_control
 
         // Configuration snapshot, four-phase
         SNAPSHOT: begin
-          if (!snap_request && !snap_ack_synced) begin
+          if (!snap_request && !snap_ack_synced && !settling) begin
             snap_request <= 1'b1;
           end else if (snap_request && snap_ack_synced) begin
             snap_request <= 1'b0;
@@ -174,7 +195,7 @@ module burst_control
 
         // Status report, four-phase
         STATUS: begin
-          if (!status_request && !status_ack_synced) begin
+          if (!status_request && !status_ack_synced && !settling) begin
             status_request <= 1'b1;
           end else if (status_request && status_ack_synced) begin
             status_request <= 1'b0;

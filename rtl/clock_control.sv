@@ -11,7 +11,7 @@ module clock_control (
   input  logic [1:0] full,
   input  logic [1:0] taken,
   input  logic       busy,
-  input  logic       ack_high,
+  input  logic       handshake_busy,
   input  logic       clear_request,
   input  logic       clear_busy,
 
@@ -58,7 +58,7 @@ module clock_control (
     if (!rst_n) begin
       gate_enable <= 1'b0;
     end else begin
-      gate_enable <= busy | waiting | clear_request_synced | clear_busy | ack_high;
+      gate_enable <= busy | waiting | clear_request_synced | clear_busy | handshake_busy;
     end
   end
 

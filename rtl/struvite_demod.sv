@@ -142,7 +142,7 @@ module struvite_demod
   // ==========================================================================
   logic [1:0] full_synced;
   logic       busy;
-  logic       ack_high;
+  logic       handshake_busy;
   logic       clear_request;
   logic       clear_request_synced;
   logic       clear_busy;
@@ -154,7 +154,7 @@ module struvite_demod
     .full                 (full),
     .taken                (taken),
     .busy                 (busy),
-    .ack_high             (ack_high),
+    .handshake_busy       (handshake_busy),
     .clear_request        (clear_request),
     .clear_busy           (clear_busy),
     .full_synced          (full_synced),
@@ -189,7 +189,7 @@ module struvite_demod
     .half_number      (half_number),
     .taken            (taken),
     .busy             (busy),
-    .ack_high         (ack_high),
+    .handshake_busy   (handshake_busy),
     .snap_request     (snap_request),
     .snap_ack         (snap_ack),
     .snapshot         (snapshot),
