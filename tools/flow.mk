@@ -92,6 +92,7 @@ ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(abspath $(firstword $(SDC_FILES))) \
 	VIEW_DIR=$(BUILD) PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/place_settings.tcl \
+	PRE_CTS_TCL=$(CURDIR)/tools/cts_settings.tcl \
 	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/route_settings.tcl \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -158,7 +159,7 @@ place-timing: $(PLACE_TIMING)
 # 16 to 28 sinks kept it under 3.3 ns, so the cluster size is set.
 CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4 -sink_clustering_size 20
 
-CTS_SCRIPTS = flow/route_config.mk flow/pre_cts.tcl flow/tie_padding.tcl flow/spare_clocks.tcl flow/cts_repair.tcl \
+CTS_SCRIPTS = flow/route_config.mk tools/cts_settings.tcl flow/pre_cts.tcl flow/tie_padding.tcl flow/spare_clocks.tcl flow/cts_repair.tcl \
 	flow/timing_modes.tcl \
 	constraints/shift.sdc
 GRT_SCRIPTS = flow/route_config.mk tools/route_settings.tcl flow/route_setup.tcl flow/antenna_repair.tcl \
