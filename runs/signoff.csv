@@ -1,18 +1,18 @@
 name,figure,value
 struvite_demod,bench_burst_cycles,9232
-struvite_demod,cell_area_um2,551302
+struvite_demod,cell_area_um2,554449
 struvite_demod,core_area_um2,4.51573e+06
 struvite_demod,die_area_um2,4.61202e+06
 struvite_demod,excepted_endpoints,236
-struvite_demod,exceptions,21
-struvite_demod,hold_slack_ns,0.136695
+struvite_demod,exceptions,20
+struvite_demod,hold_slack_ns,0.110966
 struvite_demod,max_delays_ns,27
 struvite_demod,period_ns,10
-struvite_demod,power_mw,45.7256
-struvite_demod,setup_slack_ns,0.111659
-struvite_demod,synth_cells,34231
-struvite_demod,timed_endpoints,48826
-struvite_demod,wire_length_um,2.15301e+06
+struvite_demod,power_mw,46.6264
+struvite_demod,setup_slack_ns,0.110885
+struvite_demod,synth_cells,33858
+struvite_demod,timed_endpoints,57296
+struvite_demod,wire_length_um,2.1666e+06
 struvite_demod_eco1,bench_burst_cycles,9232
 struvite_demod_eco1,cell_area_um2,551302
 struvite_demod_eco1,core_area_um2,4.51573e+06
@@ -28,16 +28,16 @@ struvite_demod_eco1,synth_cells,33915
 struvite_demod_eco1,timed_endpoints,48802
 struvite_demod_eco1,wire_length_um,2.15445e+06
 struvite_demod_next,bench_burst_cycles,9232
-struvite_demod_next,cell_area_um2,549362
+struvite_demod_next,cell_area_um2,554449
 struvite_demod_next,core_area_um2,4.51573e+06
 struvite_demod_next,die_area_um2,4.61202e+06
 struvite_demod_next,excepted_endpoints,236
 struvite_demod_next,exceptions,20
-struvite_demod_next,hold_slack_ns,0.140152
+struvite_demod_next,hold_slack_ns,0.110966
 struvite_demod_next,max_delays_ns,27
 struvite_demod_next,period_ns,10
-struvite_demod_next,power_mw,46.3663
-struvite_demod_next,setup_slack_ns,0.274722
-struvite_demod_next,synth_cells,33745
-struvite_demod_next,timed_endpoints,57260
-struvite_demod_next,wire_length_um,2.16503e+06
+struvite_demod_next,power_mw,46.6264
+struvite_demod_next,setup_slack_ns,0.110885
+struvite_demod_next,synth_cells,33858
+struvite_demod_next,timed_endpoints,57296
+struvite_demod_next,wire_length_um,2.1666e+06
