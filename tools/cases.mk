@@ -102,7 +102,8 @@ snapshot-check:
 # Reset mends of release 2.2
 # ------------------------------------------------------------------------------
 # Each case must fail on a copy of rtl/ with its own mend taken out by a patch
-# (with neither fuzz nor offset), and every case must pass on rtl/.
+# (with neither fuzz nor offset), and every case must pass on rtl/. One patch
+# can serve cases in several runs, so each log is named by patch and run.
 # $(1) patch name, $(2) run, $(3) the case's NOTE line, $(4) its error text
 define reset_mend_case
 rm -rf $(CASES_BUILD)/pre_$(1)
@@ -113,14 +114,14 @@ patch -p1 --fuzz=0 -d $(CASES_BUILD)/pre_$(1) < tests/cases/hand/$(1).patch > $(
 if grep -q -e offset -e fuzz $(CASES_BUILD)/pre_$(1)/patch.log; then \
 	cat $(CASES_BUILD)/pre_$(1)/patch.log; echo "reset-mend-cases: $(1).patch applies only with an offset or fuzz"; exit 1; fi
 code=0; $(CASES_SIM) $(patsubst rtl/%,$(CASES_BUILD)/pre_$(1)/rtl/%,$(CASES_RTL)) $(CASES_BENCH) \
-	+test=$(2) +lanes=4 +period_ns=10.0 > $(CASES_BUILD)/pre_$(1).log 2>&1 || code=$$?; \
-python3 tb/case_verdict.py $(CASES_BUILD)/pre_$(1).log --exit-code $$code \
+	+test=$(2) +lanes=4 +period_ns=10.0 > $(CASES_BUILD)/pre_$(1)_$(2).log 2>&1 || code=$$?; \
+python3 tb/case_verdict.py $(CASES_BUILD)/pre_$(1)_$(2).log --exit-code $$code \
 	--name "$(2) on rtl/ without its $(1) mend" --expect fail \
-	--require "$(3)" --after "$(3)" --error "$(4)" || echo $(1) >> $(CASES_BUILD)/reset_mend_failed
+	--require "$(3)" --after "$(3)" --error "$(4)" || echo "$(1) in $(2)" >> $(CASES_BUILD)/reset_mend_failed
 
 endef
 
-RESET_MEND_RTL_RUNS = core_reset dsp_reset
+RESET_MEND_RTL_RUNS = core_reset dsp_reset ring_reset rx_reset
 
 .PHONY: reset-mend-cases
 reset-mend-cases:
@@ -129,12 +130,16 @@ reset-mend-cases:
 	$(call reset_mend_case,retake_free,core_reset,^NOTE core reset retake,core reset retake case)
 	$(call reset_mend_case,gate_acknowledge,core_reset,^NOTE snapshot after core reset,snapshot after core reset case)
 	$(call reset_mend_case,second_clear,dsp_reset,^NOTE dsp double reset,dsp double reset case)
+	$(call reset_mend_case,settling,ring_reset,^NOTE withdrawn request,withdrawn request case)
+	$(call reset_mend_case,settling,rx_reset,^NOTE late acknowledge,late acknowledge case)
 	for run in $(RESET_MEND_RTL_RUNS); do \
 		code=0; $(CASES_SIM) $(CASES_RTL) $(CASES_BENCH) +test=$$run +lanes=4 +period_ns=10.0 \
 			> $(CASES_BUILD)/reset_mend_$$run.log 2>&1 || code=$$?; \
 		case $$run in \
 			core_reset) need="--require ^NOTE.core.reset.retake:.entries --require ^NOTE.snapshot.after.core.reset.case";; \
 			dsp_reset)  need="--require ^NOTE.dsp.double.reset.case";; \
+			ring_reset) need="--require ^NOTE.withdrawn.request.case..:.status";; \
+			rx_reset)   need="--require ^NOTE.late.acknowledge.case..:.entry";; \
 		esac; \
 		python3 tb/case_verdict.py $(CASES_BUILD)/reset_mend_$$run.log --exit-code $$code \
 			--name "$$run on rtl/" --expect pass $$need || echo "rtl/ $$run" >> $(CASES_BUILD)/reset_mend_failed; \
