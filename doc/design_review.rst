@@ -408,23 +408,24 @@ while an acknowledge synchronizer still read its reset value. One reader took
 the fault report, the RTL change and the text of the specifications, and
 worked cases through them in a bench of its own, with both core periods,
 both LANES values and a synchronizer model whose first stage resolves one
-edge late. Two faults remain open, and four statements of the documents were
-corrected.
+edge late. Two more faults were found, which a settling count after each
+core reset mends (Struvite-DEMOD Specification, section 4.5), and four
+statements of the documents were corrected.
 
 ===  ============================================  ========  ============================================  ==============================
 No.  Failing case                                  Severity  Fix                                           Covered by
 ===  ============================================  ========  ============================================  ==============================
-1    The gate enable looks at the acknowledge      medium    None in release 2.2. A count after each core  Interface Specification,
-     synchronizers' second stage only. After two             reset that raises no request and holds the    erratum 6; the case is not in
-     core resets, with the ring answering the                gate open for 63 core periods mends both      the bench
-     withdrawn request of the first just as the              this case and case 2 (commit 41f7924), but
-     gate closes, the first stage keeps 1 behind             each of its layouts routed over the
-     the closed gate, and the next burst raises              floorplan check's bound (runs g2, g3 and
-     its snapshot request at T + 2 (9 to 17 cases            g8, the last 8,195 um2 over), so it stays
-     in 320 trials with an rx reset as well).                out.
-2    A core reset withdraws a pending snapshot     medium    As for case 1.                                Interface Specification,
-     request that the ring accepts one ring_clk                                                            erratum 6; the case is not in
-     edge later. The core, out of reset, has seen                                                          the bench
+1    The gate enable looks at the acknowledge      medium    The core counts 63 core periods after each    the rx_reset run's late
+     synchronizers' second stage only. After two             core reset and raises no request until then,  acknowledge cases (make
+     core resets, with the ring answering the                and the count holds the root gate open. With  reset-mend-cases)
+     withdrawn request of the first just as the              the repair after the tree giving surplus
+     gate closes, the first stage keeps 1 behind             slack for area, the layout routes under the
+     the closed gate, and the next burst raises              floorplan check's bound (record f29).
+     its snapshot request at T + 2 (9 to 17 cases
+     in 320 trials with an rx reset as well).
+2    A core reset withdraws a pending snapshot     medium    As for case 1.                                the ring_reset run's withdrawn
+     request that the ring accepts one ring_clk                                                            request cases (make
+     edge later. The core, out of reset, has seen                                                          reset-mend-cases)
      the acknowledge low and raised a new
      request, takes the late acknowledge as its
      answer and runs the burst with the old

@@ -344,9 +344,11 @@ core reset
    has reached it, so no new burst is written into it. Otherwise the half is
    free once the rx side has seen the core's taken flag low, and at the
    earliest from the third rx_clk edge after it lowered the half's full flag.
-   A snapshot request that the reset cuts short can still be answered by the
-   ring after the core has raised a new one, which erratum 6 of section 9
-   describes. A burst that is full and not taken is processed after the reset,
+   The ring can still accept a snapshot or status request that the reset cut
+   short, up to about three ring_clk periods later. The core therefore raises
+   no request in the first 64 core cycles after it leaves reset (section
+   8.3), so that the acknowledge of such a request is never taken for the
+   answer to a new one. A burst that is full and not taken is processed after the reset,
    the older first when both halves are full. Samples keep being accepted. The
    clear of the output FIFO also discards the untransferred words of earlier
    bursts.
@@ -424,9 +426,11 @@ the first rising dsp_clk edge at which dsp_valid is high with that word on
 dsp_data. With dsp_ready high it is also transferred at that edge.
 
 Core cycles are counted on core_clk as it enters the port, whether the root
-gate is open or not. The shortest core period is 10.0 ns (release 2.0), and
-every edge below is the same in core cycles at any period from 10.0 ns up,
-83.3 MHz (12.0 ns) included. An event is placed at the rising edge of its
+gate is open or not. The core period may be from 10.0 ns (release 2.0) to
+26.0 ns, 83.3 MHz (12.0 ns) included, and every edge below is the same in
+core cycles at any such period. Above 26.0 ns a retake after a short core
+reset can meet the rx side's release of the half (Struvite-DEMOD
+Specification, section 4.5). An event is placed at the rising edge of its
 clock at which the register concerned changes, so the signal is high in the
 cycle after that edge. For an edge e, e + m is the m-th rising edge of the
 same clock after e, t(e) is the time of e, and X_k(t) is the k-th rising edge
@@ -488,9 +492,9 @@ also holds the gate open, and T is then C + 1 as with test_mode high. A clear
 is pending for at most 8 dsp_clk and 8 core_clk cycles after the later of the
 output FIFO's two sides has left reset, and a burst whose C falls in that time
 is taken at C + 1 or C + 2. The gate is held open in the same way after a
-core reset until the core sees both ring acknowledges low, at most 0.4 us
-after core_rst_n falls or three core_clk edges after the core leaves reset,
-whichever is later, and a burst whose C falls in that time is taken at C + 1
+core reset, from the core edge L at which the core's logic leaves reset
+(section 6) until L + 64 and then until the core sees both ring
+acknowledges low, and a burst whose C falls in that time is taken at C + 1
 or C + 2 too. The rx side sees the taken flag at rx edge rx_3(t(T)) and
 lowers the full flag there.
 
@@ -499,7 +503,10 @@ lowers the full flag there.
 
 The core raises its snapshot request at core edge T + 1. The acknowledge of
 the previous snapshot must then be low as seen by the core, which holds from
-three core edges after the ring lowered it. The ring raises its acknowledge
+three core edges after the ring lowered it. Within 64 core cycles of a core
+reset the request waits for the end of the core's settling count and rises
+at the later of T + 1 and L + 65, with L the core edge at which the core's
+logic leaves reset (section 6). The same holds for the status request. The ring raises its acknowledge
 and copies the configuration registers at ring edge
 
    G = ring_3(t(T + 1)).
@@ -798,23 +805,23 @@ No.   Fault                                       Releases       Case
       still read its reset value of 1, and the    mended in
       next burst raised its snapshot request at   2.2
       T + 2, so an update at G applied to it.
-6     A core reset withdraws a pending snapshot   1.0 to 2.2,    a case worked in the design
-      request, and the ring can still accept it   open           review (Struvite-DEMOD Design
-      and raise its acknowledge up to five                       Review, section 10), not in the
-      ring_clk periods later. A core that has                    bench
-      left reset by then and raised a new
-      request takes that acknowledge as its
+6     A core reset withdraws a pending snapshot   1.0 to         the ring_reset run's withdrawn
+      request, and the ring can still accept it   2.1.1,         request cases and the rx_reset
+      and raise its acknowledge up to about       mended in      run's late acknowledge cases,
+      three ring_clk periods later. A core that   2.2            which fail on release 2.2's RTL
+      has left reset by then and raised a new                    before the mend (make
+      request takes that acknowledge as its                      reset-mend-cases)
       answer and runs the burst with the
       configuration of the withdrawn request.
       The ring then accepts the new request
       too and reloads its held snapshot, so an
       update between the two gives a
       last_modulation that differs from the
-      burst's. After two such resets the late
-      acknowledge can also stay in the first
-      stage of the core's synchronizer when the
-      root gate closes, and the next burst's
-      snapshot request rises at T + 2.
+      burst's. The late acknowledge can also
+      stay in the first stage of the core's
+      synchronizer when the root gate closes,
+      and the next burst's snapshot request
+      rises at T + 2.
 ====  ==========================================  =============  ==================================
 
 In release 2.2 the count that crosses to the ring is a copy without reset,
