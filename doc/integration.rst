@@ -160,8 +160,8 @@ changes are these:
 * core_clk may run at 100 MHz (10.0 ns). Every port edge of the Interface
   Specification, section 8, is the same in core cycles, so a 512-symbol
   burst ends 92.3 us after its last sample instead of 111.8 us. The block
-  stays correct at any core period from 10.0 ns up, and 83.3 MHz (12.0 ns)
-  is still allowed (section 2).
+  stays correct at any core period from 10.0 ns to 26.0 ns, and 83.3 MHz
+  (12.0 ns) is still allowed (section 2).
 * The delivered constraints and their self-contained forms are at 10.0
   ns, and the Liberty models were written from them. The committed
   constraints give the core budgets of release 1.1 with CORE_PERIOD_NS=12.0
@@ -236,7 +236,7 @@ For the chip and its software the changes are these:
 Release 2.2 changes the base layers and replaces release 2.1.1 in place. The
 outline, pins, pin order, met5 straps and the abstract equal those of
 release 1.0.1, and the ports, modes, corners and port budgets are those of
-release 2.1.1. Figures of release 2.2 are those of run f23 and are given in
+release 2.1.1. Figures of release 2.2 are those of run f30 and are given in
 the README. For the chip and its software the changes are these:
 
 * The revision field (ring bits 63:60) reads 2. last_modulation (bit 50)
@@ -250,11 +250,16 @@ the README. For the chip and its software the changes are these:
   Interface Specification, section 3.3. Software that read dropped_bursts
   as 0 after an rx reset must not rely on that in release 2.2 (section 6
   and erratum 2 of the Interface Specification).
+* After a core reset the core raises no snapshot or status request for 64
+  core cycles, and the root gate stays open for that time (Interface
+  Specification, sections 6 and 8.3). A burst that waits at the reset is
+  taken as before, and only its snapshot request comes later.
+* The core period may be at most 26.0 ns (section 2).
 * Every mask changes, since the cells are placed afresh. The GDS, LEF,
   netlists, SPEF, Liberty models and SDC of release 2.1.1 must be replaced
   together, and the chip's timing, power and IR checks rerun with the new
   views.
-* The spare set is 55 clusters (section 8), placed so that every logic cell
+* The spare set is 51 clusters (section 8), placed so that every logic cell
   lies within 250 um of a spare flop. The spare list gives each cluster the
   clock domain of the registers nearest its flop.
 
@@ -276,8 +281,10 @@ dsp_clk     50 MHz (20.0 ns)     DSP                              at any time, f
 ring_clk    10 MHz (100.0 ns)    register ring                    never, always on
 ==========  ===================  ===============================  ==========================
 
-The core period may be anything from 10.0 ns up, and every port edge is
-the same in core cycles at any such period. core_clk must toggle whenever
+The core period may be anything from 10.0 ns to 26.0 ns, and every port
+edge is the same in core cycles at any such period. Above 26.0 ns a retake
+after a short core reset can meet the rx side's release of the half
+(Struvite-DEMOD Specification, section 4.5). core_clk must toggle whenever
 the chip is in functional mode, because the wake-up logic of the block runs
 on it. The block stops and starts its own
 gated core branch (section 4.1). The DSP may stop dsp_clk at will, and the
@@ -304,7 +311,7 @@ cycle at the pins.
 2.2 Clock trees
 ---------------
 
-The clock trees were measured on the routed layout of run f26 at
+The clock trees were measured on the routed layout of run f30 at
 ss_100C_1v60 and ff_n40C_1v95, with the platform's extraction rules. The
 limits are 3.5 ns of insertion delay and 0.6 ns of skew in every domain, with
 the gated core branch measured after the root gate. The insertion delay and
@@ -313,37 +320,41 @@ skew of each domain and branch are given in the following table (ns).
 =================================  ======  =======  =============  ========  =============  ========
 Tree                               Sinks   Buffers  Insertion, ss  Skew, ss  Insertion, ff  Skew, ff
 =================================  ======  =======  =============  ========  =============  ========
-core_clk, gated, after root gate   8,025   757      2.77           0.46      1.13           0.21
-core_clk, spare flops, after root  55      82       2.74           0.14      1.11           0.07
+core_clk, gated, after root gate   8,031   674      2.68           0.19      1.08           0.10
+core_clk, spare flops, after root  51      74       3.19           0.19      1.28           0.07
 gate
-core_clk, ungated                  10      10       3.22           0.03      1.18           0.02
-core_clk, every sink from the pin  8,090            3.42           0.46      1.36           0.21
-rx_clk                             144     28       1.57           0.13      0.68           0.08
-dsp_clk                            68      12       1.03           0.05      0.41           0.02
-ring_clk                           134     12       1.27           0.05      0.54           0.03
+core_clk, ungated                  10      11       3.35           0.10      1.22           0.04
+core_clk, every sink from the pin  8,092            3.80           0.70      1.50           0.32
+rx_clk                             144     27       1.52           0.14      0.63           0.06
+dsp_clk                            68      9        0.80           0.07      0.33           0.04
+ring_clk                           134     14       1.58           0.12      0.64           0.06
 =================================  ======  =======  =============  ========  =============  ========
 
 Insertion delay is the latest arrival at a sink of the tree, and skew is the
 spread of arrivals within it. The clock input of the root gate is reached
-0.65 ns (ss) and 0.23 ns (ff) after the core_clk pin. The sinks include the
+0.61 ns (ss) and 0.22 ns (ff) after the core_clk pin. The sinks include the
 SRAM clock pins and the scan lockup latches, and the gated branch passes
 through the gates below the root gate, each placed at the centre of its
-sinks. The 55 spare flops hang on a tree of their own behind the root gate
-and a delay cell, so that the core tree is built without them, and the delay
-cell puts them inside the span of the core leaves. Every tree is within its
-limits at both corners. The ungated core branch, which the tree builder
-balances against the gated one, reaches 3.22 ns at ss, and the latest gated
-leaf 3.42 ns from the pin. The ungated
-branch must stay balanced to the gated leaves, because the core reset
-release, the synchronizer outputs and the gate enables launch from it into
-gated registers.
+sinks. The 51 spare flops hang on a tree of their own behind the root gate
+and a delay cell, so that the core tree is built without them. At ss the
+spare flops are reached 3.00 to 3.19 ns after the root gate and the core
+leaves 2.49 to 2.68 ns after it. The spare flops are therefore no longer
+inside the span of the core leaves, but 0.32 to 0.70 ns behind them
+(section 8). Every tree is within its limits at both corners. The row of
+every core_clk sink from the pin is given for reference and has no limit,
+and the spare flops set its latest arrival and most of its skew. The
+ungated core branch, which the tree builder balances against the gated one,
+reaches 3.35 ns at ss, and the latest gated leaf 3.29 ns from the pin. The
+ungated branch must stay balanced to the gated leaves, because the core
+reset release, the synchronizer outputs and the gate enables launch from it
+into gated registers.
 
 Sign-off times the clocks with its own extraction and counts register and
 latch clock pins only, without the eight SRAM clock pins on core_clk. Every
-core port register lies within 0.165 ns (ss) and 0.099 ns (tt) of the mean
+core port register lies within 0.116 ns (ss) and 0.080 ns (tt) of the mean
 arrival of the port registers on its clock, against a limit of 0.5 ns, and
-the earliest is the core reset synchronizer on the ungated branch (run f26).
-The worst clock pin slew at tt is 119.3 ps, against sign-off's 150 ps.
+the earliest is the core reset synchronizer on the ungated branch (run f30).
+The worst clock pin slew at tt is 120.9 ps, against sign-off's 150 ps.
 
 3. Resets
 =========
@@ -715,35 +726,35 @@ scan_out are timed. scan_en is timed in the shift mode (section 6.1).
 7.3 Sign-off slacks
 -------------------
 
-The worst slacks of the block in sign-off run f26 are given in the following
+The worst slacks of the block in sign-off run f30 are given in the following
 table (ns).
 
 =====  ============  ======  =====  ========  =======
 Mode   Corner        Setup   Hold   Recovery  Removal
 =====  ============  ======  =====  ========  =======
-func   ss_100C_1v60  0.275   0.530  3.033     0.529
-func   tt_025C_1v80  2.710   0.253  3.766     0.263
-func   ff_n40C_1v95  3.481   0.140  4.019     0.157
-shift  ss_100C_1v60  12.912  0.530
-shift  tt_025C_1v80  17.768  0.253
-shift  ff_n40C_1v95  19.735  0.140
+func   ss_100C_1v60  0.111   0.573  3.094     0.402
+func   tt_025C_1v80  2.617   0.229  3.793     0.223
+func   ff_n40C_1v95  3.403   0.111  4.035     0.151
+shift  ss_100C_1v60  12.876  0.573
+shift  tt_025C_1v80  17.709  0.229
+shift  ff_n40C_1v95  19.672  0.111
 =====  ============  ======  =====  ========  =======
 
 In the shift mode the worst setup path at every corner starts at scan_en, and
 scan_en keeps +0.303 ns of hold at ff (run h27).
 
-At ss the worst functional setup path is the symbol loop, within the branch
-metric pipeline ahead of the add-compare-select array. At tt
-it is the output FIFO's read-pointer crossing against its bound of half a
-core period. The worst hold path at ss runs to a survivor SRAM's data pin,
-and at ff from rx_data to the sample register.
-Recovery is set at ss by the core reset synchronizer's own reset pins from
-the core_rst_n port, and the core reset tree keeps +5.476 ns on its
-pins (Struvite-DEMOD Specification, section 4.3.1). Removal is set at ss by
-the core reset synchronizer's first stage and at ff by the ring reset
-synchronizer's output at the ring's status registers. Every enable of a gate below the root gate is
-timed as a setup and hold path to the gate's latch, with at least 1.89 ns of
-setup slack at ss (run pw3).
+At ss the worst functional setup path is the symbol loop, from a branch
+metric register through the add-compare-select array to its decision word.
+At tt it is the output FIFO's read-pointer crossing against its bound of
+half a core period. The worst hold path at every corner runs from the
+decision word to the scan input of a survivor write register. Recovery is
+set at ss by the core reset synchronizer's own reset pins from the
+core_rst_n port, and the core reset tree keeps +5.554 ns on its pins
+(Struvite-DEMOD Specification, section 4.3.1). Removal is set at ss by the
+core reset synchronizer's first stage and at ff by the DSP reset
+synchronizer's output at the output FIFO's read data register. Every enable
+of a gate below the root gate is timed as a setup and hold path to the
+gate's latch, with at least 1.89 ns of setup slack at ss (run pw3).
 
 7.4 Liberty read-back
 ---------------------
@@ -785,9 +796,11 @@ not compared with sign-off.
 =====================
 
 A later functional change can be made in the metal layers alone with the
-spare cells of the block. In release 2.2 the spare set is 55 clusters of 12
-cells each on two offset lattices, so that every logic cell lies within
-250 um of a cluster's flop (Struvite-DEMOD Specification, section 8.1).
+spare cells of the block. In release 2.2 the spare set is 51 clusters of 12
+cells each (612 cells, 4,147.73 um2) on two offset lattices, so that every
+logic cell lies within 250 um of a cluster's flop (Struvite-DEMOD
+Specification, section 8.1). In run f30 the farthest logic cell lies
+237.7 um from a spare flop.
 Release 2.1 and 2.1.1 have 34 clusters on tiles of about 244 um by 240 um.
 One cluster holds the cells listed in the following table.
 
@@ -815,7 +828,7 @@ domain. It is generated from the routed DEF by flow/spare_list.py, which
 fails where a cluster lacks a cell, an unused cell has an input off its tie
 net or an output on a net, a cell is not fixed, or a logic cell lies over
 250 um from every spare flop. The list of release 2.2 is also kept in the
-repository as doc/spare_cells.csv (run f27).
+repository as doc/spare_cells.csv (run h30).
 
 A change that uses the spares must keep the following rules.
 
@@ -825,14 +838,15 @@ A change that uses the spares must keep the following rules.
 * A spare input is taken off its tie net and joined to the new signal. An
   unused input stays on the tie net. A spare output may drive any net.
 * The spare flop is clocked from the spare tree, a tree of its own behind
-  the root gate and a delay cell, at 2.60 to 2.74 ns after the root gate at
-  ss against 2.31 to 2.77 ns for the core leaves (run f26), and its clock
-  net is listed. A change may use it as a core register on that leaf, and
-  its hold and setup are then checked with the change, since the tree
-  builder did not balance that tree to the registers. Its
-  reset and data pins are tied low, so a change that uses it must join
-  RESET_B to a reset and D to its signal. A change may move its CLK pin to a
-  leaf net of another domain, as release 2.1.1 does with ring_clk.
+  the root gate and a delay cell, and its clock net is listed. At ss it is
+  reached 3.00 to 3.19 ns after the root gate against 2.49 to 2.68 ns for
+  the core leaves (run f30), so it is no longer inside the span of the core
+  leaves but 0.32 to 0.70 ns behind them. A change that uses it as a core
+  register must check its hold and setup against the registers it exchanges
+  data with, because the tree builder did not balance the spare tree to
+  them. Its reset and data pins are tied low, so a change that uses it must
+  join RESET_B to a reset and D to its signal. A change may move its CLK
+  pin to a leaf net of another domain, as release 2.1.1 does with ring_clk.
 * An unused spare flop is no scan cell and stays off the chains. A used one
   must be put on a chain through a spare mux2_1 with scan_en on its select
   and the previous register of its domain's chain on the other input, and

@@ -109,16 +109,17 @@ CORE_PERIOD_NS (10.0 by default) and derive from it the setup uncertainty,
 half a period for the core's own ports and the output FIFO crossings, and one
 period for the rx and ring crossings to and from the core. With
 CORE_PERIOD_NS=12.0 they are those of release 1.1. The block is correct at
-any core period from 10.0 ns up, and every port edge of the Interface
-Specification, section 8, is the same in core cycles at every such period.
+any core period from 10.0 ns to 26.0 ns (section 4.5), and every port edge
+of the Interface Specification, section 8, is the same in core cycles at
+every such period.
 
 The ungated core branch (the root gate and the registers of section 4.2) is
 balanced to the gated leaves, not built short. The core reset release, the
 half-full and clear-request synchronizer outputs and the gate enables launch
 from it into gated registers, so a short branch would fail removal and hold at
 ff. Its insertion delay at ss follows that of the gated leaves from the pin,
-0.65 ns to the root gate and up to 2.77 ns after it. The branch reaches
-3.22 ns, 0.2 ns ahead of the latest gated leaf (run f26). The spare flops
+0.61 ns to the root gate and up to 2.68 ns after it. The branch reaches
+3.35 ns, 0.06 ns after the latest gated leaf (run f30). The spare flops
 stay off the core tree (section 8.1): as its sinks they took the gated
 leaves to 3.94 ns from the pin and the branch to 3.90 ns (run f24). Any
 change to the tree is judged by setup with OCV at ss and by removal and hold
@@ -187,9 +188,9 @@ core reset
    taken stays full and is taken after the reset, the older by burst number
    first. The core-side FIFO logic clears itself and requests a clear of the
    DSP side, as described for the output FIFO below. Pending snapshot and
-   status handshakes return to idle through their four phases, except in the
-   case of erratum 6 of the Interface Specification, where the ring answers a
-   request that the reset withdrew after the core has raised a new one. In
+   status handshakes return to idle through their four phases. A request
+   that the reset withdrew can still be accepted by the ring, and the core
+   raises no new one until its settling count ends (section 4.5). In
    release 2.1.1 the core's held copy of the status has no reset, so a status
    request that the ring has already taken is served with the burst's own
    figures (section 12).
@@ -332,11 +333,22 @@ A core reset lowers taken without a release. A core that leaves reset while
 its synchronizer still shows the half full takes it again. That retake raises
 taken at most three core periods after the rx side lowered full (two
 synchronizer stages, and one more when the first stage resolves late), and
-the crossing's bound of one core period brings it to the rx side within about
-50 ns of that rx edge, well inside the next rx_clk period of 106.8 ns. The
-two rx edges in which the half stays in use therefore let the retake pass both
-stages of the rx side's taken synchronizer before a low taken level can free
-the half.
+the crossing's bound of one core period brings it to the rx side within four
+core periods of that rx edge. The two rx edges in which the half stays in use
+let the retake pass both stages of the rx side's taken synchronizer before a
+low taken level can free the half only while those four periods fit in one
+rx_clk period of 106.8 ns. The core period must therefore be at most
+26.0 ns (the four periods take 40 ns at 10.0 ns). At longer periods a new
+burst can be written into the half that the core reads again.
+
+The ring can accept a request that a core reset withdrew up to about three
+ring_clk periods (300 ns) after the reset, and raise its acknowledge then.
+The core counts 63 gated core edges after it leaves reset (settle_count in
+burst_control) and raises no snapshot or status request until the count
+ends, at least 630 ns after the reset, so that a late acknowledge has come
+and gone by then. The count also holds the root gate open, so both
+acknowledge synchronizers have seen the ring's acknowledge when the gate
+closes.
 
 4.6 Clock gates below the root gate
 -----------------------------------
@@ -1169,13 +1181,17 @@ levels and 3.53 to 3.79 ns of latency in the tree builder's estimate, against
 12 levels and 2.97 to 3.23 ns without them. flow/spare_clocks.tcl then joins
 them to a net of their own behind a clkdlybuf4s50_2 and a clkbuf_8 on the
 root gate's output and builds a tree on it, with leaves of at most 8 flops
-and a sink slew limit of 0.2 ns. The delay cell puts the spare flops at 2.60
-to 2.74 ns after the root gate at ss, inside the 2.31 to 2.77 ns of the core
-leaves (run f26), so that a change can use one as a core register on its own
-leaf. The tree builder does not balance that tree to the registers, and the
-clock report measures it apart. The flop is not dont_touch, since the tree builder stops on
-such a flop, and it is on no scan chain. The scan checks name the spare flops
-and fail on any other register off a chain.
+and a sink slew limit of 0.2 ns. The delay cell was added to bring the spare
+flops inside the span of the core leaves. In run f30 it puts them at 3.00 to
+3.19 ns after the root gate at ss, while the core leaves lie at 2.49 to
+2.68 ns, and the spare flops are no longer inside that span but 0.32 to
+0.70 ns behind it. The tree builder does not balance the spare tree to the
+registers, and the clock report measures it apart. A change that uses a
+spare flop as a core register on its own leaf must therefore check its hold
+and setup against the registers it exchanges data with. The flop is not
+dont_touch, since the tree builder stops on such a flop, and it is on no
+scan chain. The scan checks name the spare flops and fail on any other
+register off a chain.
 
 Logic cells are the cells of the netlist from synthesis and the logic that
 the repair rebuilds. The buffers and inverters that layout steps add on long
@@ -1184,7 +1200,7 @@ reach, because a metal-only change acts on logic. The spare list gives each
 cluster the clock domain of the registers nearest its flop. A flop in an rx
 or ring cluster that serves a change in that domain is re-clocked from a leaf
 of that domain, as release 2.1.1 did. Release 2.2's layout holds the
-clusters, cells, area and distances that the README gives for run f23, and
+clusters, cells, area and distances that the README gives for run f30, and
 the hand-off lists every spare cell with its place, nets and domain
 (flow/spare_list.py). Release 2.1 had 34 clusters on tiles of at most 250 um
 a side, with cells up to 826 um from a cluster.
@@ -1705,32 +1721,43 @@ Specification.
 13.2 Bench of release 2.2
 -------------------------
 
-Sign-off's bench of record is release 2.1's, which the lock holds, and its
-status checks fail on release 2.2's map. Release 2.2's bench stands in
-tb/release_2.2 with the same twelve runs and is used by every project
-target. The sign-off configuration struvite_demod_next runs sign-off with it
-until the lock takes it, and the block's own configuration lists the checks
-that run the locked bench as open. The model writes release 2.2's status
-lines to tests/cases/release_2.2, beside the locked cases. make
-drop-window-case runs the rx_reset run on a copy of the RTL turned back into
-release 2.1.1 (tests/cases/hand/release_2.1.1.patch), where the drop window
-fails, and on release 2.2's RTL, where it passes. make reset-mend-cases runs
-the core_reset and dsp_reset runs on three copies of the RTL, each with one
-reset mend taken out by a patch of tests/cases/hand, where its own cases
+The bench of record, which the lock holds, is release 2.2's. The cases of
+the settling count (section 4.5) join its ring_reset and rx_reset runs in
+tb/next, a copy of it with the same twelve runs, which every project target
+uses. The sign-off configuration struvite_demod_next runs sign-off with it
+until the lock takes it. make drop-window-case runs the rx_reset run on a
+copy of the RTL turned back into release 2.1.1
+(tests/cases/hand/release_2.1.1.patch), where the drop window fails, and on
+the RTL, where it passes. make reset-mend-cases runs the core_reset,
+dsp_reset, ring_reset and rx_reset runs on four copies of the RTL, each with
+one reset mend taken out by a patch of tests/cases/hand, where its own cases
 fail, and on the RTL, where they pass.
 
 13.3 Layout
 -----------
 
 The flow and floorplan are those of release 2.1, with the spare clusters of
-section 8.1 and the repair's area price of speed set to 0 (record a1). Area
-is judged at global route against the floorplan check's 47.0% bound. The
-core reset tree is built as in release 2.1, and a stage on the routed
-database then gives the branches that lie over 600 um from their trunk a
-buf_12 of their own (flow/reset_repeaters.tcl), because a trunk of release
-2.2's placement drove a branch 747 um away at 0.526 ns of transition at ss
-(record f23). The tree is then seven buffers deep and 3.127 ns from the
-bypass mux at ss (run f26). At most 40 reach clusters are added to the lattice, since
-the mended RTL's placement needed 24 of them (record f26). Sign-off times
+section 8.1, the spare flops on a clock tree of their own and the repair's
+area price of speed set to 0 (record a1). The repair on the global routes
+changes only the cells of failing paths (record f26). The repair after the
+clock tree gives the slack beyond the target back for area, a setting of the
+hook that runs before the tree (tools/cts_settings.tcl, record f29). Without
+it that repair upsized about 10,000 cells where no end failed, and the
+layout routed over the area bound. Area is judged at global route against
+the floorplan check's bound of 47.0% (2,122,394 um2). Release 2.2 routes at
+2,121,689 um2 (46.984%), 705 um2 under it (run f30).
+
+The core reset tree is built as in release 2.1. On the layout of run f30 it
+reaches its 428 pins through six buffers in series, 3.100 ns from the bypass
+mux at ss, with +5.554 ns of recovery at ss and +0.455 ns of removal at ff.
+Earlier layouts of release 2.2 needed a stage on the routed database that
+gave the branches lying over 600 um from their trunk a buf_12 of their own
+(flow/reset_repeaters.tcl), because a trunk drove a branch 747 um away at
+0.526 ns of transition at ss (record f23). The layout of run f30 has no
+branch over 600 um from its trunk, so make no longer runs that stage. The
+script stays in the tree for commit b83741b, which still runs it.
+
+At most 40 reach clusters are added to the spare lattice. The placement of
+run f30 needed 17 of them and dropped 8 lattice clusters. Sign-off times
 scan_en in the shift mode against its 25 ns budget, setup at ss and hold at
 ff, with the capture paths through the scan muxes.
