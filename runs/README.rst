@@ -73,6 +73,15 @@ f26    4      GDS, sign-off       +0.2747   0.000     +0.1402   0         0     
 f27    4      GDS, sign-off       +0.2747   0.000     +0.1402   0         0           46.9%  2,116,602
 f28    4      GDS, sign-off       +0.2747   0.000     +0.1402   0         0           46.9%  2,116,602
 g8     4      GDS                 +0.09     0.000     not kept  not kept  0           47.2%  2,130,589
+g9     4      global route        not kept  not kept  not kept  not kept  not routed  47.2%  2,130,346
+g10    4      global route        +0.109    0.000     not kept  not kept  not routed  47.0%  2,124,042
+g11    4      global route        not kept  not kept  not kept  not kept  not routed  47.0%  2,124,046
+g12    4      GDS, timing         +0.1109   0.000     +0.1110   not kept  0           47.0%  2,121,689
+g13    4      global route        not kept  not kept  not kept  not kept  not routed  47.0%  2,122,197
+g14    4      global route        not kept  not kept  not kept  not kept  not routed  46.8%  2,114,835
+f29    4      GDS, sign-off       +0.1109   0.000     +0.1110   3         0           47.0%  2,121,689
+f30    4      GDS, sign-off       +0.1109   0.000     +0.1110   3         0           47.0%  2,121,689
+g15    4      GDS                 not kept  not kept  not kept  not kept  0           47.3%  2,135,014
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -363,4 +372,31 @@ f28    ``make signoff NUM_CORES=4`` on a clean       layout equal to f26's; SIGN
                                                      30 and 18 of 20, mutant 10 caught by
                                                      core_reset; struvite_demod as in f26; every own
                                                      script passes, 37 min (record f26)
+g9     the settling count (6584036), ``make``        2,130,346 um2 at global route, as g8; the repair
+       ``grt`` on the flow of f28, logs kept         after the tree upsizes 10,006 cells where no end
+                                                     fails (record f29)
+g10    g9 with only the few-cells steps in the       2,124,042 um2, over the bound (record f29)
+       repair after the tree
+g11    g10 with slack beyond the target for area     2,124,046 um2, over the bound (record f29)
+g12    g9 with slack beyond the target for area      2,121,689 um2 routed, 705 under the bound; setup
+       (``set_opt_config -spend_slack 1``), ``make   +0.111 ns and hold +0.111 ns at sign-off (record
+       gds``                                         f29)
+g13    f28's RTL with the repair of g10              2,122,197 um2 at global route (record f29)
+g14    f28's RTL with the repair of g12              2,114,835 um2 at global route (record f29)
+f29    ``make signoff NUM_CORES=4                    SIGNOFF PASS for struvite_demod and
+       SIGNOFF_FLAGS=--record`` on a clean clone of  struvite_demod_next (29 checks each, records
+       eea05fc, with the renewed lock                written); every own script but reset-mend-cases
+                                                     passes, 52 min (record f29)
+f30    ``make signoff NUM_CORES=4`` on a clean       layout equal to f29's; SIGNOFF PASS for
+       clone of e0080bd (the count's cases, no       struvite_demod and struvite_demod_next (30
+       reset repeater stage)                         checks each); every own script passes, 61 min
+                                                     (record f29)
+m23    ``.ci/run`` on a clean clone, e0080bd         make test passes in 62 min beside f30;
+                                                     clock-stop at 12.0 ns 43,268 core cycles
+h30    ``make handoff`` and ``make liberty-check``   abstract equals release 1.0.1's, trial join
+       on run f30's build                            passes, 88 ports meet their budgets in both
+                                                     models, scan_en hold +0.300 ns at ff in shift
+g15    f30 with the spare tree's delay cell          spare flops 2.48 to 2.66 ns at ss; 2,135,014
+       clkdlybuf4s15_2, ``make gds``                 um2, 12,620 over the bound; not kept (record
+                                                     f29)
 =====  ============================================  ==================================================
