@@ -379,8 +379,8 @@ g10    g9 with only the few-cells steps in the       2,124,042 um2, over the bou
        repair after the tree
 g11    g10 with slack beyond the target for area     2,124,046 um2, over the bound (record f29)
 g12    g9 with slack beyond the target for area      2,121,689 um2 routed, 705 under the bound; setup
-       (``set_opt_config -spend_slack 1``), ``make   +0.111 ns and hold +0.111 ns at sign-off (record
-       gds``                                         f29)
+       (tools/cts_settings.tcl), ``make gds``        +0.111 ns and hold +0.111 ns at sign-off (record
+                                                     f29)
 g13    f28's RTL with the repair of g10              2,122,197 um2 at global route (record f29)
 g14    f28's RTL with the repair of g12              2,114,835 um2 at global route (record f29)
 f29    ``make signoff NUM_CORES=4                    SIGNOFF PASS for struvite_demod and

@@ -97,7 +97,7 @@ g10    only the few-cells steps, as on the global   2,124,042      2,122,197 (g1
        routes
 g11    few-cells steps and slack for area           2,124,046      not run
 g12    slack beyond the target for area             2,121,551      2,114,835 (g14)
-       (``set_opt_config -spend_slack 1``)
+       (tools/cts_settings.tcl)
 =====  ===========================================  =============  =============
 
 The few-cells steps leave the placement's buffers in, which the full repair
