@@ -172,3 +172,9 @@ states) and 102 dsp stops.
   12.0 ns they were run in Verilator, with the same outcome.
 * The spare flops now sit 0.32 to 0.70 ns after the core's gated leaves at
   ss. No metal-only change that uses one as a core register was tried.
+* The dropped-burst handshake under an rx reset was worked by hand only. A
+  withdrawn drop request is accepted at most 200 ns after the reset without
+  delays, before the rx side's first look at the acknowledge (213.6 ns at the
+  earliest), but 300 ns with a ring first stage that resolves one edge late,
+  so a late acknowledge could then answer a new drop request. No case tests
+  it and the RTL has no count for it (README, weaknesses).
