@@ -501,15 +501,16 @@ lowers the full flag there.
 8.3 Configuration snapshot
 --------------------------
 
-The core raises its snapshot request at core edge T + 1. The acknowledge of
-the previous snapshot must then be low as seen by the core, which holds from
-three core edges after the ring lowered it. Within 64 core cycles of a core
-reset the request waits for the end of the core's settling count and rises
-at the later of T + 1 and L + 65, with L the core edge at which the core's
-logic leaves reset (section 6). The same holds for the status request. The ring raises its acknowledge
-and copies the configuration registers at ring edge
+The core raises its snapshot request at core edge S = T + 1. The acknowledge
+of the previous snapshot must then be low as seen by the core, which holds
+from three core edges after the ring lowered it. Within 64 core cycles of a
+core reset the request waits for the end of the core's settling count, and S
+is the later of T + 1 and L + 65, with L the core edge at which the core's
+logic leaves reset (section 6). The same holds for the status request. The
+ring raises its acknowledge and copies the configuration registers at ring
+edge
 
-   G = ring_3(t(T + 1)).
+   G = ring_3(t(S)).
 
 The core takes the snapshot, lowers its request and enters START at core edge
 
