@@ -103,11 +103,12 @@ proc late_arrival {pin clock corner} {
 # ------------------------------------------------------------------------------
 # Domains
 # ------------------------------------------------------------------------------
-# The gated core tree is measured from the root gate's output, through every
-# gate below it. The spare flops' own tree behind the root gate is measured
-# apart from it, from the same output, since it is not balanced to the
-# registers. The ungated branch and the other clocks are measured from their
-# ports.
+# The core domain is every sink behind the root gate, measured from its
+# output and judged against the limits, the spare flops included. Its two
+# trees are also given apart: the registers' tree through every gate below
+# the root gate, and the spare flops' own tree behind their delay cell. The
+# ungated branch, which lies ahead of the root gate, and the other clocks are
+# measured from their ports.
 set root_gate_name u_clock_control/u_root_gate/u_cell
 set gate_output    [get_pins $root_gate_name/GCLK]
 set gate_input     [get_full_name [get_pins $root_gate_name/CLK]]
@@ -120,6 +121,7 @@ set spare_stop     [get_full_name $spare_input]
 set domains {}
 set gate_rows {}
 foreach {domain clock root} {
+  core         core_clk behind
   core_gated   core_clk gate
   core_spare   core_clk spare
   core_ungated core_clk port
@@ -127,7 +129,10 @@ foreach {domain clock root} {
   dsp          dsp_clk  port
   ring         ring_clk port
 } {
-  if {$root eq "gate"} {
+  if {$root eq "behind"} {
+    lassign [trace_tree [get_nets -of_objects $gate_output] $root_gate_name {}] sinks gates buffers
+    set gates {}
+  } elseif {$root eq "gate"} {
     lassign [trace_tree [get_nets -of_objects $gate_output] $root_gate_name [list $spare_stop]] sinks gates buffers
     set gates [linsert $gates 0 [list $root_gate_name ""]]
   } elseif {$root eq "spare"} {
@@ -152,7 +157,7 @@ foreach entry $domains {
   lassign $entry domain clock root sinks buffers
   foreach corner {slow fast} {
     set root_arrival 0.0
-    if {$root in {gate spare}} {
+    if {$root in {behind gate spare}} {
       set root_arrival [late_arrival $gate_output $clock $corner]
     }
     dict set root_arrivals $domain $corner $root_arrival
@@ -248,7 +253,7 @@ foreach corner {slow fast} {
   set values {}
   foreach entry $domains {
     lassign $entry domain clock root sinks buffers
-    if {$clock ne "core_clk"} continue
+    if {$clock ne "core_clk" || $domain eq "core"} continue
     foreach sink $sinks {
       set name [get_full_name [lindex $sink 0]]
       if {[dict exists $arrivals $name $corner]} {

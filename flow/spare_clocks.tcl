@@ -9,9 +9,9 @@
 # 3.53 to 3.79 ns of latency, and 12 levels and 2.97 to 3.23 ns without them
 # (run f24). Their clock pins are left open while the core tree is built, and
 # then get a tree of their own behind a delay cell and one clock buffer on the
-# root gate's output. The delay cell brings the spare flops near the latency
-# of the core registers, so that a change can use one as a core register on
-# its own leaf. The names avoid the spare_ prefix of the spare cells.
+# root gate's output. The delay cell brings the spare flops into the latency
+# span of the core registers, so that a change can use one as a core register
+# on its own leaf. The names avoid the spare_ prefix of the spare cells.
 
 proc spare_flops {block} {
   set flops {}
@@ -45,9 +45,9 @@ proc build_spare_clock_tree {block} {
     utl::error FLW 992 "No root clock gate u_clock_control/u_root_gate/u_cell."
   }
 
-  # Delay cell and root buffer beside the root gate, on its output. At ss the
-  # delay cell adds about 0.85 ns, the spare tree's own latency being about
-  # 1.8 ns against 2.3 to 2.75 ns for the core leaves (run g6).
+  # Delay cell and root buffer beside the root gate, on its output. The delay
+  # cell is resized on the routed database (spare_delay_eco.tcl), once the
+  # latency of the core leaves is known.
   set db [ord::get_db]
   lassign [$root_gate getLocation] x y
   set x [expr {$x + [[$root_gate getMaster] getWidth]}]
