@@ -183,10 +183,19 @@ $(RESULTS)/5_4_straps.odb: $(RESULTS)/5_route.odb flow/strap_eco.tcl
 		|| { rm -f $@; tail -20 $(LOGS)/5_4_straps.log; exit 1; }
 	cat $(REPORTS)/5_4_straps.rpt
 
+# The spare flops' clock delay cell resized on the routed database, with its
+# two nets rerouted
+$(RESULTS)/5_5_spare_delay.odb: $(RESULTS)/5_4_straps.odb flow/spare_delay_eco.tcl
+	ODB_IN=$< ODB_OUT=$@ REPORT_FILE=$(REPORTS)/5_5_spare_delay.rpt \
+		DRC_REPORT=$(REPORTS)/5_5_spare_delay_drc.rpt ANTENNA_REPORT=$(REPORTS)/5_5_spare_delay_antennas.rpt \
+		$(PLACE_ROUTE) -exit -no_init -threads $(NUM_CORES) flow/spare_delay_eco.tcl > $(LOGS)/5_5_spare_delay.log 2>&1 \
+		|| { rm -f $@; tail -20 $(LOGS)/5_5_spare_delay.log; exit 1; }
+	cat $(REPORTS)/5_5_spare_delay.rpt
+
 # flow/reset_repeaters.tcl, the stage that gave far branches of the core
 # reset tree repeaters on the routed database, is not run: the layout of
 # run f29 has no branch over 600 um from its trunk.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_4_straps.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_5_spare_delay.odb
 	cp $< $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
@@ -240,11 +249,12 @@ $(ROUTED_PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
 		LEF_FILES="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(MACRO_VIEWS))" \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
-.PHONY: cts grt route straps finish gds clock-report
+.PHONY: cts grt route straps spare-delay finish gds clock-report
 cts: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def $(REPORTS)/4_cts_clocks.rpt $(REPORTS)/4_cts_timing.rpt
 grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/5_1_grt_timing.rpt
 route: $(RESULTS)/5_route.odb $(RESULTS)/5_route.def
 straps: $(RESULTS)/5_4_straps.odb
+spare-delay: $(RESULTS)/5_5_spare_delay.odb
 finish: $(RESULTS)/6_final.def $(REPORTS)/6_final_clocks.rpt $(REPORTS)/6_final_timing.rpt $(ROUTED_PICTURE)
 # The routed DEF from before the strap change is the start that sign-off
 # compares the final layout with.
