@@ -10,8 +10,6 @@ SHELL         := /bin/bash
 NUM_CORES ?= 8
 LANES     ?= 4
 CONFIG     = signoff/struvite_demod.toml
-# The bench of record with the settling count's cases, until the lock takes it
-NEXT_CONFIG = signoff/struvite_demod_next.toml
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -181,7 +179,6 @@ estimator-proof:
 .PHONY: bench
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
-	signoff run $(NEXT_CONFIG) --only design,bench,mutants,coverage --out build/signoff/bench_next
 
 # Full sign-off from a clean checkout: every layout stage to the GDS, the
 # sign-off command and the project's own scripts. Every step runs, and the
@@ -190,21 +187,17 @@ SIGNOFF_SCRIPTS = clock-report reset-check clock-stop scan-check-final floorplan
 	feed-points-check-final gate-check reset-tree-check spare-list-selftest drop-window-case \
 	snapshot-check force-case reset-mend-cases
 
-# SIGNOFF_FLAGS passes options such as --release to the command, and
-# NEXT_SIGNOFF_FLAGS to the run of the next configuration alone (--record).
-SIGNOFF_FLAGS      ?=
-NEXT_SIGNOFF_FLAGS ?=
+# SIGNOFF_FLAGS passes options such as --release or --record to the command.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds FLOW_NAME=flow
 	mkdir -p build/signoff
 	failed=""; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 & block=$$!; \
-	signoff run $(NEXT_CONFIG) $(SIGNOFF_FLAGS) $(NEXT_SIGNOFF_FLAGS) --out build/signoff/next > build/signoff/next.log 2>&1 & next=$$!; \
-	wait $$block || failed="$$failed signoff"; \
-	wait $$next || failed="$$failed signoff-next"; \
-	cat build/signoff/full.log build/signoff/next.log; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 \
+		|| failed="$$failed signoff"; \
+	cat build/signoff/full.log; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$step FLOW_NAME=flow || failed="$$failed $$step"; \
 	done; \

@@ -1384,7 +1384,10 @@ rx_reset      rx resets during a write, with a half waiting and with a half take
               ring_clk edge that follows each of eight rx_clk edges from the deciding
               sample, after which dropped_bursts must read the old count or the old
               count plus one, and a burst opened at the first rx_clk edge after the
-              reset, whose drop must read 1
+              reset, whose drop must read 1; three core resets after an rx reset has
+              emptied a half whose snapshot request the ring has taken, with dsp_clk
+              stopped, after which the next burst's request rises at T + 1 and is
+              accepted at G with the configuration from before an update there
 core_reset    core resets in mid-burst and with a half waiting, the cut burst ends         m4,
               without dsp_last, and the waiting halves are processed older first; from     f24,
               release 2.2 three resets as the rx side takes the taken flag, after which    f28
@@ -1400,7 +1403,10 @@ dsp_reset     DSP resets in mid-burst and with dsp_clk stopped, and a transfer a
 ring_reset    a first burst in the reset configuration with no ring write before it,       m8
               sent with dsp_clk at 8 ns, faster than core_clk, ring resets alone and
               during a snapshot, reset values and the configuration that the burst
-              uses, and the two bursts of the nopair case
+              uses, and the two bursts of the nopair case; three core resets that
+              withdraw a snapshot request which the ring's first stage has taken, after
+              which the words, the first word's edge and last_modulation show the next
+              burst's own configuration
 dsp_stall     random dsp_clk stops and long periods of dsp_ready low, one of them longer   m4,
               than a burst, with no word lost, repeated or changed, and a 512-symbol       bs1
               burst sent with dsp_clk stopped until the survivor writer has had to
@@ -1721,11 +1727,9 @@ Specification.
 13.2 Bench of release 2.2
 -------------------------
 
-The bench of record, which the lock holds, is release 2.2's. The cases of
-the settling count (section 4.5) join its ring_reset and rx_reset runs in
-tb/next, a copy of it with the same twelve runs, which every project target
-uses. The sign-off configuration struvite_demod_next runs sign-off with it
-until the lock takes it. make drop-window-case runs the rx_reset run on a
+The bench of record, which the lock holds, is release 2.2's, with the cases
+of the settling count (section 4.5) in its ring_reset and rx_reset runs.
+make drop-window-case runs the rx_reset run on a
 copy of the RTL turned back into release 2.1.1
 (tests/cases/hand/release_2.1.1.patch), where the drop window fails, and on
 the RTL, where it passes. make reset-mend-cases runs the core_reset,

@@ -27,17 +27,3 @@ struvite_demod_eco1,setup_slack_ns,0.111659
 struvite_demod_eco1,synth_cells,33915
 struvite_demod_eco1,timed_endpoints,48802
 struvite_demod_eco1,wire_length_um,2.15445e+06
-struvite_demod_next,bench_burst_cycles,9232
-struvite_demod_next,cell_area_um2,554449
-struvite_demod_next,core_area_um2,4.51573e+06
-struvite_demod_next,die_area_um2,4.61202e+06
-struvite_demod_next,excepted_endpoints,236
-struvite_demod_next,exceptions,20
-struvite_demod_next,hold_slack_ns,0.110966
-struvite_demod_next,max_delays_ns,27
-struvite_demod_next,period_ns,10
-struvite_demod_next,power_mw,46.6264
-struvite_demod_next,setup_slack_ns,0.110885
-struvite_demod_next,synth_cells,33858
-struvite_demod_next,timed_endpoints,57296
-struvite_demod_next,wire_length_um,2.1666e+06

@@ -30,5 +30,5 @@ rtl/reg_ring.sv
 rtl/struvite_demod.sv
 tb/ring_master.sv
 tb/dsp_monitor.sv
-tb/next/struvite_demod_tb.sv
+tb/struvite_demod_tb.sv
 tb/bound_checks.sv

@@ -1120,11 +1120,14 @@ module struvite_demod_tb;
   task automatic run_rx_reset();
     int qpsk;
     int apsk;
+    int nopair;
     int e;
+    int late_bursts;
     int seen;
 
-    qpsk = load_case("qpsk");
-    apsk = load_case("apsk");
+    qpsk   = load_case("qpsk");
+    apsk   = load_case("apsk");
+    nopair = load_case("nopair");
     ready_mode  = READY_HIGH;
     poll_enable = 1'b1;
 
@@ -1200,10 +1203,13 @@ module struvite_demod_tb;
              drop_window_old, drop_window_new);
     poll_enable = 1'b1;
 
+    // Late acknowledge of a request that a core reset withdrew
+    late_acks(qpsk + 0, nopair + 0, nopair + 1, late_bursts);
+
     final_checks();
     seen = completed_seen;
-    if (seen != 2)
-      fail($sformatf("rx reset: completed_bursts %0d, expected 2", seen));
+    if (seen != 2 + late_bursts)
+      fail($sformatf("rx reset: completed_bursts %0d, expected %0d", seen, 2 + late_bursts));
   endtask
 
   // ------------------------------------------------------------------------
@@ -1856,13 +1862,21 @@ module struvite_demod_tb;
   // First word at the edge that G gives, and the burst whole in the
   // configuration from before the update
   task automatic abandon_check(input int step, input int b, input realtime accepting);
+    string name;
+    name = $sformatf("snapshot after core reset case %0d", step);
+    snapshot_word_check(name, b, accepting, ABANDON_LIMIT);
+    if (case_label == name)
+      case_label = "";
+  endtask
+
+  // First word of entry b at the edge that a snapshot accepted at accepting
+  // gives, and the entry whole in its configuration
+  task automatic snapshot_word_check(input string name, input int b, input realtime accepting, input real limit);
     int      offsets [$];
     int      expected;
-    string   name;
     realtime deadline;
 
-    name     = $sformatf("snapshot after core reset case %0d", step);
-    deadline = $realtime + ABANDON_LIMIT;
+    deadline = $realtime + limit;
     while (entry_word_count[b] == 0 && $realtime < deadline)
       #1000.0;
     if (entry_word_count[b] == 0) begin
@@ -1877,15 +1891,13 @@ module struvite_demod_tb;
                                   edge_time(CLOCK_DSP, expected), accepting));
     end
 
-    wait_entry_passed(b, ABANDON_LIMIT);
+    wait_entry_passed(b, limit);
     if (entry_state[b] != ENTRY_DONE)
       case_fail(name, $sformatf("entry %0d not received whole, %0d of %0d words", b, entry_word_count[b],
                                 entry_words[b]));
     else
-      $display("NOTE snapshot after core reset case %0d: entry %0d received whole in configuration %02x, first word at %0.1f ns",
-               step, b, entry_config[b], edge_time(CLOCK_DSP, word_appear[entry_first_word[b]]));
-    if (case_label == name)
-      case_label = "";
+      $display("NOTE %s: entry %0d received whole in configuration %02x, first word at %0.1f ns",
+               name, b, entry_config[b], edge_time(CLOCK_DSP, word_appear[entry_first_word[b]]));
   endtask
 
   // Each update writes the configuration of the burst that follows, so no
@@ -1901,6 +1913,373 @@ module struvite_demod_tb;
       else
         core_abandon_case(step, abandoned, second_burst,
                           (step == ABANDON_CASES - 1) ? last_update : burst_config[first_burst]);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Snapshot request withdrawn by a core reset
+  // ------------------------------------------------------------------------
+  // A burst closed on an idle core raises its snapshot request at T + 1, and
+  // the ring's first stage takes it at ring_1(t(T + 1)). Case k drops
+  // core_rst_n WITHDRAW_AFTER[k] after that edge, for WITHDRAW_PULSE[k], so
+  // the ring can still accept the withdrawn request at G = ring_3(t(T + 1)).
+  // The rx side still shows the half full when the core leaves reset at L,
+  // so the core takes the burst again, and ring_update is raised
+  // WITHDRAW_UPDATE[k] ring_clk edges after G. After a core reset the core
+  // raises no request before L + 65 (Interface Specification, sections 6
+  // and 8.3), so the burst's request is accepted at ring_3(t(L + 65)), after
+  // the update. Its words, the edge of its first word and the
+  // last_modulation of its status must all come from the configuration that
+  // the update wrote.
+  //
+  // Each update writes the configuration of the burst, which differs from
+  // the one before it in the modulation. The bursts alternate, so no ring
+  // write is needed between the cases.
+  localparam int  WITHDRAW_CASES = 3;
+  localparam real WITHDRAW_AFTER  [WITHDRAW_CASES] = '{40.0, 95.0, 8.0};
+  localparam real WITHDRAW_PULSE  [WITHDRAW_CASES] = '{10.0, 20.0, 35.0};
+  localparam int  WITHDRAW_UPDATE [WITHDRAW_CASES] = '{1, 2, 1};
+  localparam int  SETTLE_EDGES    = 65;
+  localparam real WITHDRAW_LIMIT  = 80000.0;
+
+  // Planned edges for the last sample at last_sample, with leaving at L,
+  // the core edge at which the core's logic leaves reset
+  function automatic void withdraw_plan(input int step, input realtime last_sample, output realtime take,
+                                        output realtime first_stage, output realtime pin_low,
+                                        output realtime pin_high, output realtime leaving);
+    take        = take_time(last_sample);
+    first_stage = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, take + core_period, 1);
+    pin_low     = pin_time(first_stage + WITHDRAW_AFTER[step]);
+    pin_high    = pin_time(pin_low + WITHDRAW_PULSE[step]);
+    leaving     = edge_ahead(core_edge[core_edge.size() - 1], core_period, pin_high, 2);
+  endfunction
+
+  // rx_clk cycles to hold the last sample, so that the crossings of the take
+  // and of both requests keep clear of their receiving clocks' edges, and
+  // the rx side lowers the full flag, at rx_3(t(T)), more than a core period
+  // after L
+  task automatic withdraw_wait(input int step, output int cycles);
+    realtime recorded;
+    @(posedge rx_clk);
+    #1.0;
+    recorded = rx_edge[rx_edge.size() - 1];
+    for (int m = 1; m <= PLACE_TRIES; m++) begin
+      realtime last_sample;
+      realtime take;
+      realtime first_stage;
+      realtime pin_low;
+      realtime pin_high;
+      realtime leaving;
+      realtime full_low;
+      last_sample = recorded + m * 2.0 * RX_HALF;
+      withdraw_plan(step, last_sample, take, first_stage, pin_low, pin_high, leaving);
+      full_low = edge_ahead(rx_edge[rx_edge.size() - 1], 2.0 * RX_HALF, take, 3);
+      if (!near_core_edge(last_sample + 6.0 * RX_HALF) && !near_rx_edge(take)
+          && !near_ring_edge(take + core_period) && !near_ring_edge(leaving + SETTLE_EDGES * core_period)
+          && full_low > leaving + core_period + EDGE_CLEARANCE) begin
+        cycles = m - 1;
+        return;
+      end
+    end
+    fail($sformatf("no rx_clk edge in %0d places the reset before the rx side lowers the full flag", PLACE_TRIES));
+    cycles = 0;
+  endtask
+
+  task automatic withdraw_case(input int step, input int burst);
+    int          e;
+    int          count;
+    int          cycles;
+    int          errors_before;
+    int          completed_before;
+    bit          accepted;
+    bit          shifted;
+    logic        sampled;
+    logic [6:0]  old_config;
+    logic [6:0]  new_config;
+    logic [63:0] noise;
+    logic [63:0] unused;
+    logic [63:0] word;
+    string       name;
+    realtime     take;
+    realtime     first_stage;
+    realtime     pin_low;
+    realtime     pin_high;
+    realtime     leaving;
+    realtime     updating;
+    realtime     accepting;
+    realtime     captured_at;
+
+    name       = $sformatf("withdrawn request case %0d", step);
+    old_config = ring_config_now;
+    new_config = burst_config[burst];
+    if (new_config[0] === old_config[0])
+      case_fail(name, $sformatf("configuration %02x keeps the modulation of %02x", new_config, old_config));
+
+    // The update waits in the ring register while the samples arrive
+    ring_take();
+    wait_free_half();
+    e       = push_entry(burst, 0, new_config);
+    count   = burst_samples[burst];
+    shifted = 1'b0;
+    fork
+      begin
+        noise = {$urandom, $urandom};
+        ring.exchange({noise[56:0], new_config}, unused);
+        ring.idle(1);
+        shifted = 1'b1;
+      end
+    join_none
+    send_slice(burst, 0, count - 1, 1'b1, 1'b0);
+    wait (shifted);
+
+    // Last sample on the idle core, then the reset after the ring's first stage
+    wait_core_idle(e);
+    case_label = name;
+    withdraw_wait(step, cycles);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(burst, count - 1), accepted);
+    entry_last_sample[e] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", burst));
+    withdraw_plan(step, rx_edge_time, take, first_stage, pin_low, pin_high, leaving);
+    updating  = first_stage + (2 + WITHDRAW_UPDATE[step]) * 2.0 * RING_HALF;
+    accepting = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF,
+                           leaving + SETTLE_EDGES * core_period, 3);
+    fork
+      core_reset_pulse_at(pin_low, pin_high);
+    join_none
+
+    // ring_update after G
+    #(updating - 2.0 * RING_HALF + 1.0 - $realtime);
+    ring.step(1'b0, 1'b1, 1'b0, 1'b0, sampled);
+    ring.idle(1);
+    ring_config_now = new_config;
+    $display("NOTE withdrawn request case %0d: T + 1 at %0.1f ns, ring first stage at %0.1f ns, core_rst_n low from %0.1f ns (%0.1f ns after it) for %0.1f ns, L at %0.1f ns, ring_update at G + %0d (%0.1f ns) from %02x to %02x, request at L + %0d accepted at %0.1f ns",
+             step, take + core_period, first_stage, pin_low, pin_low - first_stage, pin_high - pin_low, leaving,
+             WITHDRAW_UPDATE[step], updating, old_config, new_config, SETTLE_EDGES, accepting);
+    snapshot_word_check(name, e, accepting, WITHDRAW_LIMIT);
+
+    // last_modulation once the status has reached the ring
+    if ($realtime < entry_end_time[e] + RELEASE_WINDOW)
+      #(entry_end_time[e] + RELEASE_WINDOW - $realtime);
+    completed_before = completed_seen;
+    errors_before    = errors;
+    ring.capture_read(word, captured_at);
+    check_status(word, captured_at);
+    if (((completed_seen - completed_before) & 255) != 1 || status_last != e)
+      fail($sformatf("capture at %0.1f ns does not hold the status of entry %0d", captured_at, e));
+    else if (errors == errors_before)
+      $display("NOTE withdrawn request case %0d: status of entry %0d with last_modulation %b", step, e, word[50]);
+    if (case_label == name)
+      case_label = "";
+  endtask
+
+  task automatic withdrawn_requests(input int first_burst, input int second_burst);
+    $display("NOTE withdrawn request: core resets after the ring's first stage takes a snapshot request, %0d cases",
+             WITHDRAW_CASES);
+
+    // Earlier reports read first, so that each case's status stands alone
+    wait_core_idle(entry_tail);
+    ring_take();
+    capture_check();
+    for (int step = 0; step < WITHDRAW_CASES; step++)
+      withdraw_case(step, (step % 2 == 0) ? first_burst : second_burst);
+    poll_enable = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Late acknowledge after a core reset
+  // ------------------------------------------------------------------------
+  // A burst closed on an idle core raises its snapshot request at T + 1, and
+  // the ring's first stage takes it at ring_1(t(T + 1)). An rx reset
+  // LATE_RX_AFTER after T empties the half, and a core reset LATE_AFTER[k]
+  // after that ring_clk edge, for LATE_PULSE[k], abandons the burst for
+  // good. The ring still accepts the withdrawn request at G = ring_3(t(T + 1))
+  // and raises its acknowledge, which the core must see low again before
+  // the root gate closes. The next burst on the idle core must then raise
+  // its request at T + 1. It is placed so that a ring_clk edge falls between
+  // its T + 1 and T + 2, and ring_update is raised at its G. Its snapshot
+  // must be accepted at G with the configuration from before the update,
+  // and its first word must appear at the edge that G gives.
+  //
+  // dsp_clk stops after the abandoned burst's last sample. The clear of the
+  // output FIFO that the core reset starts holds the root gate open
+  // (Interface Specification, section 8.2) and waits for dsp_clk, whose
+  // first rising edge after the stop comes two dsp_clk periods and
+  // LATE_RESTART[k] core periods before the first core edge after G.
+  // Without the settling count the gate then closes at that edge, where the
+  // acknowledge synchronizer's first stage takes the acknowledge and keeps
+  // it behind the closed gate. The restarts lie within one core period, so
+  // each case meets that edge at 10.0 and 12.0 ns. With the bench's clock
+  // phases no placement of the reset alone meets it at 10.0 ns, because the
+  // clear can end only on every other core edge there.
+  localparam int  LATE_CASES = 3;
+  localparam real LATE_AFTER   [LATE_CASES] = '{5.0, 12.0, 3.0};
+  localparam real LATE_PULSE   [LATE_CASES] = '{10.0, 6.0, 20.0};
+  localparam real LATE_RESTART [LATE_CASES] = '{4.5, 4.25, 4.75};
+  localparam real LATE_RX_AFTER = 5.0;
+  localparam real LATE_RX_PULSE = 190.0;
+  localparam int  LATE_SAMPLES  = 64;
+  localparam real LATE_LIMIT    = 60000.0;
+
+  task automatic rx_reset_pulse_at(input realtime from, input realtime to);
+    #(from - $realtime);
+    rx_rst_n = 1'b0;
+    #(to - $realtime);
+    rx_rst_n = 1'b1;
+  endtask
+
+  // dsp_clk held high from the next rising edge, with its first rising edge
+  // after the stop at first_edge
+  task automatic dsp_stop_until(input realtime first_edge);
+    @(posedge dsp_clk);
+    #1.0;
+    dsp_hold = 1'b1;
+    #(first_edge - 2.0 * dsp_half - $realtime);
+    dsp_hold = 1'b0;
+  endtask
+
+  // rx_clk cycles to hold the last sample of the abandoned burst, so that
+  // the crossings of its full flag and its request keep clear of the edges
+  task automatic late_abandon_wait(output int cycles);
+    realtime recorded;
+    @(posedge rx_clk);
+    #1.0;
+    recorded = rx_edge[rx_edge.size() - 1];
+    for (int m = 1; m <= PLACE_TRIES; m++) begin
+      realtime last_sample;
+      last_sample = recorded + m * 2.0 * RX_HALF;
+      if (!near_core_edge(last_sample + 6.0 * RX_HALF) && !near_ring_edge(take_time(last_sample) + core_period)) begin
+        cycles = m - 1;
+        return;
+      end
+    end
+    fail($sformatf("no rx_clk edge in %0d places the request clear of the ring_clk edges", PLACE_TRIES));
+    cycles = 0;
+  endtask
+
+  task automatic late_ack_case(input int step, input int abandoned, input int burst, input logic [6:0] update);
+    int          b;
+    int          count;
+    int          cycles;
+    bit          accepted;
+    bit          shifted;
+    logic        sampled;
+    logic [6:0]  old_config;
+    logic [6:0]  new_config;
+    logic [63:0] noise;
+    logic [63:0] unused;
+    string       name;
+    realtime     take;
+    realtime     first_stage;
+    realtime     ack_edge;
+    realtime     restart_edge;
+    realtime     pin_low;
+    realtime     pin_high;
+    realtime     rx_low;
+    realtime     rx_high;
+    realtime     request;
+    realtime     accepting;
+
+    name       = $sformatf("late acknowledge case %0d", step);
+    old_config = burst_config[burst];
+    new_config = update;
+    if (new_config[0] === old_config[0])
+      case_fail(name, "the update keeps the modulation of the next burst");
+
+    // Configuration of the next burst in the registers, once every earlier
+    // burst has its snapshot, and the update waiting in the ring register
+    shifted = 1'b0;
+    fork
+      begin
+        ring_take();
+        if (ring_config_now !== old_config) begin
+          wait (started_count >= entry_tail);
+          ring.write_config(old_config);
+          ring_config_now = old_config;
+        end
+        noise = {$urandom, $urandom};
+        ring.exchange({noise[56:0], new_config}, unused);
+        ring.idle(1);
+        shifted = 1'b1;
+      end
+    join_none
+
+    // Burst abandoned after its request, closed on the idle core
+    wait_free_half();
+    send_slice(abandoned, 0, LATE_SAMPLES - 1, 1'b1, 1'b0);
+    wait_core_idle(entry_tail);
+    case_label = name;
+    late_abandon_wait(cycles);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(abandoned, LATE_SAMPLES - 1), accepted);
+    if (!accepted)
+      fail($sformatf("the %0d samples of burst %0d were not accepted by the framing rules", LATE_SAMPLES,
+                     abandoned));
+    take         = take_time(rx_edge_time);
+    first_stage  = edge_ahead(ring_edge[ring_edge.size() - 1], 2.0 * RING_HALF, take + core_period, 1);
+    ack_edge     = edge_ahead(core_edge[core_edge.size() - 1], core_period, first_stage + 4.0 * RING_HALF, 1);
+    restart_edge = ack_edge - 4.0 * dsp_half - LATE_RESTART[step] * core_period;
+    rx_low       = pin_time(take + LATE_RX_AFTER);
+    rx_high      = pin_time(rx_low + LATE_RX_PULSE);
+    pin_low      = pin_time(first_stage + LATE_AFTER[step]);
+    pin_high     = pin_time(pin_low + LATE_PULSE[step]);
+    fork
+      dsp_stop_until(restart_edge);
+      rx_reset_pulse_at(rx_low, rx_high);
+      core_reset_pulse_at(pin_low, pin_high);
+    join
+    $display("NOTE late acknowledge case %0d: T + 1 at %0.1f ns, rx_rst_n low from %0.1f ns for %0.1f ns, ring first stage at %0.1f ns, core_rst_n low from %0.1f ns (%0.1f ns after it) for %0.1f ns, first dsp_clk edge after the stop at %0.1f ns, %0.2f core periods and two dsp_clk periods before the core edge at %0.1f ns after G",
+             step, take + core_period, rx_low, rx_high - rx_low, first_stage, pin_low, pin_low - first_stage,
+             pin_high - pin_low, restart_edge, (ack_edge - restart_edge - 4.0 * dsp_half) / core_period, ack_edge);
+
+    // Next burst, opened once the rx side has a free half again, with its
+    // snapshot request just before a ring_clk edge
+    rx_idle(3);
+    b     = push_entry(burst, 0, old_config);
+    count = burst_samples[burst];
+    send_slice(burst, 0, count - 1, 1'b1, 1'b0);
+    wait (shifted);
+    late_request_wait(cycles);
+    rx_idle(cycles);
+    rx_send(1'b0, 1'b1, sample_of(burst, count - 1), accepted);
+    entry_last_sample[b] = rx_edge_time;
+    if (!accepted)
+      fail($sformatf("burst %0d was not accepted by the framing rules", burst));
+    request   = take_time(rx_edge_time) + core_period;
+    accepting = accept_time(rx_edge_time);
+
+    // ring_update at G
+    #(accepting - 2.0 * RING_HALF + 1.0 - $realtime);
+    ring.step(1'b0, 1'b1, 1'b0, 1'b0, sampled);
+    ring.idle(1);
+    ring_config_now = new_config;
+    poll_enable     = 1'b1;
+    $display("NOTE late acknowledge case %0d: next request T + 1 at %0.1f ns, G at %0.1f ns with ring_update from %02x to %02x",
+             step, request, accepting, old_config, new_config);
+    fork
+      late_ack_check(name, b, accepting);
+    join_none
+  endtask
+
+  task automatic late_ack_check(input string name, input int b, input realtime accepting);
+    snapshot_word_check(name, b, accepting, LATE_LIMIT);
+    if (case_label == name)
+      case_label = "";
+  endtask
+
+  // Each update writes the configuration of the burst that follows, and
+  // every case adds one status
+  task automatic late_acks(input int abandoned, input int first_burst, input int second_burst,
+                           output int bursts);
+    $display("NOTE late acknowledge: core resets after the ring's first stage takes a request of a burst that an rx reset emptied, %0d cases",
+             LATE_CASES);
+    for (int step = 0; step < LATE_CASES; step++)
+      if (step % 2 == 0)
+        late_ack_case(step, abandoned, first_burst, burst_config[second_burst]);
+      else
+        late_ack_case(step, abandoned, second_burst, burst_config[first_burst]);
+    wait_all_done();
+    bursts = LATE_CASES;
   endtask
 
   // ------------------------------------------------------------------------
@@ -2124,15 +2503,17 @@ module struvite_demod_tb;
     int          qpsk;
     int          apsk;
     int          nopair;
+    int          short_case;
     int          fast;
     int          victim;
     int          e;
     logic [63:0] word;
     realtime     captured_at;
 
-    qpsk   = load_case("qpsk");
-    apsk   = load_case("apsk");
-    nopair = load_case("nopair");
+    qpsk       = load_case("qpsk");
+    apsk       = load_case("apsk");
+    nopair     = load_case("nopair");
+    short_case = load_case("short");
     ready_mode  = READY_HIGH;
     poll_enable = 1'b1;
 
@@ -2178,6 +2559,10 @@ module struvite_demod_tb;
     // Reset in the snapshot handshake
     snapshot_ring_reset(nopair + 0);
     wait_all_done();
+
+    // Core resets that withdraw a snapshot request, from the reset
+    // configuration on
+    withdrawn_requests(short_case + 1, nopair + 0);
     final_checks();
   endtask
 
