@@ -8,7 +8,7 @@ struvite_demod,exceptions,20
 struvite_demod,hold_slack_ns,0.110966
 struvite_demod,max_delays_ns,27
 struvite_demod,period_ns,10
-struvite_demod,power_mw,46.6264
+struvite_demod,power_mw,46.6251
 struvite_demod,setup_slack_ns,0.110885
 struvite_demod,synth_cells,33858
 struvite_demod,timed_endpoints,57296
