@@ -236,7 +236,7 @@ For the chip and its software the changes are these:
 Release 2.2 changes the base layers and replaces release 2.1.1 in place. The
 outline, pins, pin order, met5 straps and the abstract equal those of
 release 1.0.1, and the ports, modes, corners and port budgets are those of
-release 2.1.1. Figures of release 2.2 are those of run f30 and are given in
+release 2.1.1. Figures of release 2.2 are those of run f32 and are given in
 the README. For the chip and its software the changes are these:
 
 * The revision field (ring bits 63:60) reads 2. last_modulation (bit 50)
@@ -311,20 +311,21 @@ cycle at the pins.
 2.2 Clock trees
 ---------------
 
-The clock trees were measured on the routed layout of run f30 at
+The clock trees were measured on the routed layout of run f32 at
 ss_100C_1v60 and ff_n40C_1v95, with the platform's extraction rules. The
 limits are 3.5 ns of insertion delay and 0.6 ns of skew in every domain, with
-the gated core branch measured after the root gate. The insertion delay and
-skew of each domain and branch are given in the following table (ns).
+the core measured after its root gate over every sink behind it, the spare
+flops included. The insertion delay and skew of each domain and branch are
+given in the following table (ns).
 
 =================================  ======  =======  =============  ========  =============  ========
 Tree                               Sinks   Buffers  Insertion, ss  Skew, ss  Insertion, ff  Skew, ff
 =================================  ======  =======  =============  ========  =============  ========
-core_clk, gated, after root gate   8,031   674      2.68           0.19      1.08           0.10
-core_clk, spare flops, after root  51      74       3.19           0.19      1.28           0.07
-gate
+core_clk, after root gate          8,082   748      2.68           0.24      1.07           0.09
+core_clk, registers' tree          8,031   674      2.68           0.19      1.07           0.09
+core_clk, spare flops' tree        51      74       2.63           0.19      1.06           0.07
 core_clk, ungated                  10      11       3.35           0.10      1.22           0.04
-core_clk, every sink from the pin  8,092            3.80           0.70      1.50           0.32
+core_clk, every sink from the pin  8,092            3.35           0.30      1.29           0.11
 rx_clk                             144     27       1.52           0.14      0.63           0.06
 dsp_clk                            68      9        0.80           0.07      0.33           0.04
 ring_clk                           134     14       1.58           0.12      0.64           0.06
@@ -336,13 +337,12 @@ spread of arrivals within it. The clock input of the root gate is reached
 SRAM clock pins and the scan lockup latches, and the gated branch passes
 through the gates below the root gate, each placed at the centre of its
 sinks. The 51 spare flops hang on a tree of their own behind the root gate
-and a delay cell, so that the core tree is built without them. At ss the
-spare flops are reached 3.00 to 3.19 ns after the root gate and the core
-leaves 2.49 to 2.68 ns after it. The spare flops are therefore no longer
-inside the span of the core leaves, but 0.32 to 0.70 ns behind them
-(section 8). Every tree is within its limits at both corners. The row of
-every core_clk sink from the pin is given for reference and has no limit,
-and the spare flops set its latest arrival and most of its skew. The
+and a delay cell, so that the core tree is built without them. At ss they
+are reached 2.44 to 2.63 ns after the root gate and the core registers 2.49
+to 2.68 ns after it, so the core domain spreads over 0.24 ns. Every domain
+is within its limits at both corners. The row of every core_clk sink from
+the pin includes the ungated branch, which lies ahead of the root gate, and
+is given for reference. The
 ungated core branch, which the tree builder balances against the gated one,
 reaches 3.35 ns at ss, and the latest gated leaf 3.29 ns from the pin. The
 ungated branch must stay balanced to the gated leaves, because the core
@@ -351,9 +351,9 @@ into gated registers.
 
 Sign-off times the clocks with its own extraction and counts register and
 latch clock pins only, without the eight SRAM clock pins on core_clk. Every
-core port register lies within 0.116 ns (ss) and 0.080 ns (tt) of the mean
+core port register lies within 0.112 ns (ss) and 0.078 ns (tt) of the mean
 arrival of the port registers on its clock, against a limit of 0.5 ns, and
-the earliest is the core reset synchronizer on the ungated branch (run f30).
+the earliest is the core reset synchronizer on the ungated branch (run f32).
 The worst clock pin slew at tt is 120.9 ps, against sign-off's 150 ps.
 
 3. Resets
@@ -726,22 +726,22 @@ scan_out are timed. scan_en is timed in the shift mode (section 6.1).
 7.3 Sign-off slacks
 -------------------
 
-The worst slacks of the block in sign-off run f30 are given in the following
+The worst slacks of the block in sign-off run f32 are given in the following
 table (ns).
 
 =====  ============  ======  =====  ========  =======
 Mode   Corner        Setup   Hold   Recovery  Removal
 =====  ============  ======  =====  ========  =======
-func   ss_100C_1v60  0.111   0.573  3.094     0.402
-func   tt_025C_1v80  2.617   0.229  3.793     0.223
-func   ff_n40C_1v95  3.403   0.111  4.035     0.151
-shift  ss_100C_1v60  12.876  0.573
-shift  tt_025C_1v80  17.709  0.229
-shift  ff_n40C_1v95  19.672  0.111
+func   ss_100C_1v60  0.111   0.573  3.099     0.398
+func   tt_025C_1v80  2.617   0.229  3.795     0.220
+func   ff_n40C_1v95  3.403   0.111  4.036     0.151
+shift  ss_100C_1v60  12.881  0.573
+shift  tt_025C_1v80  17.712  0.229
+shift  ff_n40C_1v95  19.673  0.111
 =====  ============  ======  =====  ========  =======
 
 In the shift mode the worst setup path at every corner starts at scan_en, and
-scan_en keeps +0.303 ns of hold at ff (run h27).
+scan_en keeps +0.299 ns of hold at ff (run h31).
 
 At ss the worst functional setup path is the symbol loop, from a branch
 metric register through the add-compare-select array to its decision word.
@@ -799,7 +799,7 @@ A later functional change can be made in the metal layers alone with the
 spare cells of the block. In release 2.2 the spare set is 51 clusters of 12
 cells each (612 cells, 4,147.73 um2) on two offset lattices, so that every
 logic cell lies within 250 um of a cluster's flop (Struvite-DEMOD
-Specification, section 8.1). In run f30 the farthest logic cell lies
+Specification, section 8.1). In run f32 the farthest logic cell lies
 237.7 um from a spare flop.
 Release 2.1 and 2.1.1 have 34 clusters on tiles of about 244 um by 240 um.
 One cluster holds the cells listed in the following table.
@@ -839,12 +839,10 @@ A change that uses the spares must keep the following rules.
   unused input stays on the tie net. A spare output may drive any net.
 * The spare flop is clocked from the spare tree, a tree of its own behind
   the root gate and a delay cell, and its clock net is listed. At ss it is
-  reached 3.00 to 3.19 ns after the root gate against 2.49 to 2.68 ns for
-  the core leaves (run f30), so it is no longer inside the span of the core
-  leaves but 0.32 to 0.70 ns behind them. A change that uses it as a core
-  register must check its hold and setup against the registers it exchanges
-  data with, because the tree builder did not balance the spare tree to
-  them. Its reset and data pins are tied low, so a change that uses it must
+  reached 2.44 to 2.63 ns after the root gate against 2.49 to 2.68 ns for
+  the core registers (run f32). A change that uses it as a core register
+  must check its hold and setup against the registers it exchanges data
+  with, because the tree builder did not balance the spare tree to them. Its reset and data pins are tied low, so a change that uses it must
   join RESET_B to a reset and D to its signal. A change may move its CLK
   pin to a leaf net of another domain, as release 2.1.1 does with ring_clk.
 * An unused spare flop is no scan cell and stays off the chains. A used one

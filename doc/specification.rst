@@ -119,7 +119,7 @@ half-full and clear-request synchronizer outputs and the gate enables launch
 from it into gated registers, so a short branch would fail removal and hold at
 ff. Its insertion delay at ss follows that of the gated leaves from the pin,
 0.61 ns to the root gate and up to 2.68 ns after it. The branch reaches
-3.35 ns, 0.06 ns after the latest gated leaf (run f30). The spare flops
+3.35 ns, 0.06 ns after the latest gated leaf (run f32). The spare flops
 stay off the core tree (section 8.1): as its sinks they took the gated
 leaves to 3.94 ns from the pin and the branch to 3.90 ns (run f24). Any
 change to the tree is judged by setup with OCV at ss and by removal and hold
@@ -1181,12 +1181,15 @@ levels and 3.53 to 3.79 ns of latency in the tree builder's estimate, against
 12 levels and 2.97 to 3.23 ns without them. flow/spare_clocks.tcl then joins
 them to a net of their own behind a clkdlybuf4s50_2 and a clkbuf_8 on the
 root gate's output and builds a tree on it, with leaves of at most 8 flops
-and a sink slew limit of 0.2 ns. The delay cell was added to bring the spare
-flops inside the span of the core leaves. In run f30 it puts them at 3.00 to
-3.19 ns after the root gate at ss, while the core leaves lie at 2.49 to
-2.68 ns, and the spare flops are no longer inside that span but 0.32 to
-0.70 ns behind it. The tree builder does not balance the spare tree to the
-registers, and the clock report measures it apart. A change that uses a
+and a sink slew limit of 0.2 ns. The delay cell brings the spare flops
+inside the span of the core leaves. Its delay is set on the routed database,
+once the core leaves' latency is known, by flow/spare_delay_eco.tcl, which
+swaps it for the clkdlybuf4s15_2 of the same footprint and reroutes its two
+nets. In run f32 the spare flops lie 2.44 to 2.63 ns after the root gate at
+ss and the core leaves 2.49 to 2.68 ns, so the 8,082 sinks behind the root
+gate spread over 0.24 ns. The tree builder does not balance the spare tree
+to the registers, and the clock report gives it apart as well as among the
+core's sinks. A change that uses a
 spare flop as a core register on its own leaf must therefore check its hold
 and setup against the registers it exchanges data with. The flop is not
 dont_touch, since the tree builder stops on such a flop, and it is on no
@@ -1200,7 +1203,7 @@ reach, because a metal-only change acts on logic. The spare list gives each
 cluster the clock domain of the registers nearest its flop. A flop in an rx
 or ring cluster that serves a change in that domain is re-clocked from a leaf
 of that domain, as release 2.1.1 did. Release 2.2's layout holds the
-clusters, cells, area and distances that the README gives for run f30, and
+clusters, cells, area and distances that the README gives for run f32, and
 the hand-off lists every spare cell with its place, nets and domain
 (flow/spare_list.py). Release 2.1 had 34 clusters on tiles of at most 250 um
 a side, with cells up to 826 um from a cluster.
@@ -1749,19 +1752,21 @@ hook that runs before the tree (tools/cts_settings.tcl, record f29). Without
 it that repair upsized about 10,000 cells where no end failed, and the
 layout routed over the area bound. Area is judged at global route against
 the floorplan check's bound of 47.0% (2,122,394 um2). Release 2.2 routes at
-2,121,689 um2 (46.984%), 705 um2 under it (run f30).
+2,121,689 um2 (46.984%), 705 um2 under it (run f32). After the strap stage
+the spare tree's delay cell is resized on the routed database (section 8.1,
+record f31), which moves no cell and leaves the area as it was.
 
-The core reset tree is built as in release 2.1. On the layout of run f30 it
+The core reset tree is built as in release 2.1. On the layout of run f32 it
 reaches its 428 pins through six buffers in series, 3.100 ns from the bypass
 mux at ss, with +5.554 ns of recovery at ss and +0.455 ns of removal at ff.
 Earlier layouts of release 2.2 needed a stage on the routed database that
 gave the branches lying over 600 um from their trunk a buf_12 of their own
 (flow/reset_repeaters.tcl), because a trunk drove a branch 747 um away at
-0.526 ns of transition at ss (record f23). The layout of run f30 has no
+0.526 ns of transition at ss (record f23). The layout of run f32 has no
 branch over 600 um from its trunk, so make no longer runs that stage. The
 script stays in the tree for commit b83741b, which still runs it.
 
 At most 40 reach clusters are added to the spare lattice. The placement of
-run f30 needed 17 of them and dropped 8 lattice clusters. Sign-off times
+run f32 needed 17 of them and dropped 8 lattice clusters. Sign-off times
 scan_en in the shift mode against its 25 ns budget, setup at ss and hold at
 ff, with the capture paths through the scan muxes.

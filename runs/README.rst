@@ -82,6 +82,8 @@ g14    4      global route        not kept  not kept  not kept  not kept  not ro
 f29    4      GDS, sign-off       +0.1109   0.000     +0.1110   3         0           47.0%  2,121,689
 f30    4      GDS, sign-off       +0.1109   0.000     +0.1110   3         0           47.0%  2,121,689
 g15    4      GDS                 not kept  not kept  not kept  not kept  0           47.3%  2,135,014
+f31    4      GDS, sign-off       +0.1109   0.000     +0.1110   3         0           47.0%  2,121,689
+f32    4      GDS, sign-off       +0.1109   0.000     +0.1110   3         0           47.0%  2,121,689
 =====  =====  ==================  ========  ========  ========  ========  ==========  =====  ==========
 
 WNS and TNS are those of core_clk at ss, and hold is the worst hold slack at
@@ -399,4 +401,19 @@ h30    ``make handoff`` and ``make liberty-check``   abstract equals release 1.0
 g15    f30 with the spare tree's delay cell          spare flops 2.48 to 2.66 ns at ss; 2,135,014
        clkdlybuf4s15_2, ``make gds``                 um2, 12,620 over the bound; not kept (record
                                                      f29)
+k1     f30's final database with four delay cells    clkdlybuf4s15_2, same footprint, puts the spare
+       swapped in for the spare tree, clock report   flops at 2.44 to 2.64 ns at ss inside the core's
+       with the wires as routed                      2.49 to 2.68 ns (record f31)
+f31    ``make signoff NUM_CORES=4                    SIGNOFF PASS for struvite_demod with the
+       SIGNOFF_FLAGS=--record`` on a clean clone of  renewed bench (29 checks, record written); core
+       396aa4b (spare delay stage, one               skew 0.24 ns with the spare flops; every own
+       configuration)                                script passes, 52 min (record f31)
+f32    ``make signoff NUM_CORES=4`` on a clean       layout equal to f31's; SIGNOFF PASS for
+       clone of 69f1d21 (f31's record row)           struvite_demod (30 checks, record within its
+                                                     bounds); every own script passes, 52 min
+                                                     (record f31)
+m24    ``.ci/run`` on a clean clone, 396aa4b         make test passes in 37 min beside f31
+h31    ``make handoff`` and ``make liberty-check``   abstract equals release 1.0.1's, trial join
+       on run f31's build                            passes, 88 ports meet their budgets in both
+                                                     models, scan_en hold +0.299 ns at ff in shift
 =====  ============================================  ==================================================
